@@ -1,0 +1,476 @@
+Chub-CDE specification
+======================
+
+Chub-CDE is the blind chromatic-dispersion estimator of the metro coherent
+receiver DSP, for one 60 GBd DP-16QAM channel. At link bring-up it takes a
+snapshot of raw receiver samples, compensates it with each of 32 trial
+dispersion values, lets a short constant-modulus (CMA) equalizer converge on
+each, and hands the best value and its taps to the main adaptive equalizer.
+
+The block is closed in ASAP7 at 1.06 GHz. It has one top level, ``chub_cde``,
+and four copies of one hardened partition, ``cde_lane``. Ports, registers and
+the outcome of every access are in ``doc/interface.rst``. This document gives
+the arithmetic bit for bit, the schedule, the clocking and the floorplan. The
+reference model in ``model/`` follows it exactly.
+
+Data flow
+---------
+
+We capture 256 beats of four T/2 samples (1,024 samples) and scan a window of
+640 of them, starting at sample ``128 * OFFSET``.
+
+#. Forward pass, once per scan. The FFT engine transforms four overlapping
+   blocks of 256 window samples (block ``b`` starts at window sample
+   ``128b``) and writes their spectra, X and Y side by side, into the two
+   snapshot-spectrum stores.
+#. Inverse pass, once per hypothesis. For each bin the block multiplies the
+   snapshot bin by the trial response and the engine transforms it back.
+   Overlap-save keeps outputs 64 to 191 of each block, so the four blocks give
+   window samples 64 to 575 (512 samples, 256 symbols).
+#. Fill. The kept samples are requantized to 8 bits, paired into symbols and
+   written into the idle half of one lane's double buffer.
+#. Lane. Lane ``l`` scores hypotheses ``l``, ``l + 4``, ..., ``l + 28``. It runs
+   ``PASSES`` passes of the CMA equalizer over its 256 symbols and reports the
+   error power of the last pass as the cost.
+#. Scoring. The running minimum of the costs and its index are kept (ties go
+   to the lower index). At the end the winner's cost and taps are sent over
+   the hand-off port.
+
+Notation
+--------
+
+All values are two's complement integers. ``>>`` is an arithmetic right shift
+(floor division by a power of two).
+
+- ``rnd(v, s)`` rounds half up: ``(v + 2^(s-1)) >> s`` for ``s >= 1``, and
+  ``v`` for ``s = 0``.
+- ``satN(v)`` clamps ``v`` to ``[-2^(N-1), 2^(N-1) - 1]``.
+- ``usatN(v)`` clamps ``v`` to ``[0, 2^N - 1]``.
+- A complex value ``z`` has parts ``z.r`` and ``z.i``. ``conj(z)`` is
+  ``(z.r, sat16(-z.i))`` on 16-bit parts.
+- ``bitrev8(n)`` reverses the 8 bits of ``n``.
+
+A complex product of ``a`` by ``b`` is computed exactly,
+``(a.r*b.r - a.i*b.i, a.r*b.i + a.i*b.r)``, before any rounding. How the
+hardware forms it (four or three multipliers) does not change the result.
+
+Capture window
+--------------
+
+Window sample ``w`` (0 to 639) is snapshot sample ``c = 128 * OFFSET + w``,
+taken from beat ``c / 4``, position ``c % 4``. Its X value is
+``(XI, XQ)`` and its Y value ``(YI, YQ)``, sign-extended to 16 bits.
+
+FFT engine
+----------
+
+The engine is a 256-point radix-2^2 single-path delay-feedback pipeline,
+decimation in time. It takes its input in bit-reversed order and delivers
+natural order. Its word is 64 bits: the X and Y values, each a complex number
+with 16-bit parts, go through side by side with the same operations.
+
+Let ``a[0..255]`` hold one block in bit-reversed order, ``a[n] = x[bitrev8(n)]``.
+The engine computes eight radix-2 stages ``s = 0..7`` in place on ``a``. Stage
+``s`` has span ``m = 2^s``. For every index ``n`` with bit ``s`` clear:
+
+- ``u = a[n]`` and ``v = a[n + m]``
+- ``a[n] = B(u + v)`` and ``a[n + m] = B(u - v)``
+
+where ``B`` is ``sat16`` on each part, except at stage 7 of a forward pass,
+where it is ``sat16(rnd(., 1))`` on each part. That single halving is the
+whole scaling schedule of the forward pass: bins are then bounded by
+256 x 181 / 2 = 23,170. The inverse pass has no halving.
+
+Between stages, two rotations are applied to ``a``:
+
+- After each even stage ``s = 2p`` (p = 0 to 3), every ``a[n]`` with bits
+  ``2p`` and ``2p + 1`` of ``n`` both set is multiplied by ``-j``:
+  ``(r, i)`` becomes ``(i, sat16(-r))``.
+- Before each even stage ``s = 2p`` with p = 1, 2, 3, every ``a[n]`` is
+  multiplied by the twiddle ``W(e)`` with exponent
+  ``e = j * q' * 256 / (4m)``, where ``m = 4^p``, ``j = n mod m``,
+  ``q = (n / m) mod 4``, and ``q'`` is ``q`` with its two bits swapped
+  (0, 2, 1, 3 for q = 0, 1, 2, 3). The product is
+  ``sat16(rnd(z * W(e), 10))`` on each part.
+
+The twiddle table holds 12-bit signed values with 10 fraction bits:
+``W(e).r = floor(1024 * cos(2 pi e / 256) + 0.5)`` and
+``W(e).i = floor(-1024 * sin(2 pi e / 256) + 0.5)``, computed in double
+precision, for e = 0 to 255. ``W(0)`` is exactly 1, so those products are
+exact, and the hardware may bypass them. Twelve bits keep the coefficient
+error near 2^-11, about 66 dB below full scale, well under the 8-bit input.
+
+The 1-to-32-word delays of stages 0 to 5 are flip-flops (63 words, 4,032
+flops). Stage 6 uses the 64 x 64 register file and stage 7 the 128 x 64
+register file.
+
+Forward pass
+~~~~~~~~~~~~
+
+Block ``b`` (0 to 3) is window samples ``128b`` to ``128b + 255``. The engine
+reads them from the capture buffer at bit-reversed positions, one sample per
+cycle, and its output ``S_b[k]`` (k = 0 to 255, natural order) is written to the
+snapshot-spectrum stores.
+
+Inverse pass
+~~~~~~~~~~~~
+
+For hypothesis ``h`` and block ``b``, the engine input at bit-reversed position
+``n`` is ``conj(T[k])`` with ``k = bitrev8(n)``, and the kept output is
+``conj`` of the engine output. The trial product of bin ``k`` is
+
+- ``T[k] = sat16(rnd(S_b[k] * H_h(k'), 14))`` on each part, for X and Y alike,
+- ``k' = k`` for k = 0 to 127, ``k' = 256 - k`` for k = 129 to 255,
+- ``T[128] = 0``, since bin 128 lies at 60 GHz, outside the signal.
+
+``H_h(k')`` is ``TRIAL[h][k']``, 16-bit parts with 14 fraction bits. The
+inverse transform has no 1/256 factor. For a unit response its output is 128
+times the input samples, and ``SHIFT`` = 7 returns it to the input scale.
+
+Overlap-save and requantization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trial response is even, so its impulse response is centred on sample 0 and
+reaches both ways. Outputs 0 to 63 and 192 to 255 of each block are dropped.
+Output ``n`` (64 to 191) of block ``b`` becomes lane sample
+``i = 128b + n - 64`` (0 to 511), which is window sample ``i + 64``. This is
+exact for a dispersion spread of up to 129 samples, about 130 km of standard
+fibre.
+
+Each part of a kept output is requantized to ``sat8(rnd(v, SHIFT))``. Lane
+symbol ``j`` (0 to 255) is the pair of samples ``2j`` and ``2j + 1``, written
+as one 64-bit word with sample ``2j`` in bits 31:0 and sample ``2j + 1`` in
+bits 63:32, each in the capture sample format.
+
+CMA lane
+--------
+
+Each lane equalizes one hypothesis at a time with a 2x2 butterfly of four
+filters (XX, XY, YX, YY), each ``TAPS`` complex T/2-spaced taps. ``TAPS`` is 5.
+Let ``c = (TAPS - 1) / 2`` and let ``xX[i]``, ``xY[i]`` be the complex X and Y
+values of lane sample ``i``.
+
+Taps are 16-bit signed with 14 fraction bits. At the start of a hypothesis
+``hXX[c] = hYY[c] = 16384`` (1.0) and every other tap is 0.
+
+For symbol ``n``, with window ``xX[2n + t - c]``, ``xY[2n + t - c]``
+(t = 0 to ``TAPS - 1``, zero outside 0 to 511):
+
+#. ``accX = sum_t (hXX[t] * xX[2n+t-c] + hXY[t] * xY[2n+t-c])`` and
+   ``accY = sum_t (hYX[t] * xX[2n+t-c] + hYY[t] * xY[2n+t-c])``, exact.
+#. ``y = sat10(rnd(acc, 14))`` on each part.
+#. ``mod = y.r^2 + y.i^2`` (unsigned, at most 2^19).
+#. ``d = sat16(R2 - mod)``.
+#. ``e = sat16(rnd(y * d, 10))`` on each part (``y * d`` is real times
+   complex).
+#. For every tap, with ``g`` the X or Y input value that the tap multiplies:
+   ``h = sat16(h + rnd(e * conj(g), 8 + STEP))``, where ``e`` is ``eX`` for the
+   XX and XY taps and ``eY`` for the YX and YY taps, and ``conj(g)`` is taken
+   on 8-bit parts without saturation.
+#. The symbol adds ``(dX^2 + dY^2) >> 4`` to the pass's error power.
+
+A symbol is valid when its whole window lies in the block
+(``2n - c >= 0`` and ``2n + c <= 511``). Symbols 0 and 255 are not valid at
+``TAPS`` = 5. A symbol that is not valid is filtered with zeros outside the
+block, but it neither updates taps nor adds to the error power.
+
+Tap-use delay. Within a pass, symbol ``n`` is filtered with the taps after the
+updates of symbols ``0`` to ``n - 3`` of that pass. The updates of symbols
+``n - 2`` and ``n - 1`` are not yet written. Every pass begins with all
+updates of the previous pass applied. This is the delay of the 12-cycle update
+loop (below), and the model reproduces it exactly.
+
+Second output. After the last update of pass 0, and before pass 1, the Y
+output's taps are set from the X output's, so that the two outputs cannot
+converge on the same tributary:
+``hYY[t] = conj(hXX[TAPS-1-t])`` and ``hYX[t] = sat16(-1 * conj(hXY[TAPS-1-t]))``
+on each part, with ``conj`` saturating as above. With one pass this step is
+not taken.
+
+Pass cost. The error power of a pass is ``usat32`` of its running sum, taken
+after each symbol. The cost of a hypothesis is the error power of its last
+pass, and all per-pass values are kept in the tap store.
+
+Update loop
+~~~~~~~~~~~
+
+The lane reads one symbol from its buffer every four cycles. A shared array of
+``2 * TAPS`` complex 16 x 8 multipliers, with one pipeline stage, issues in
+each four-cycle slot the X-output filter products, the Y-output filter
+products, and the X and Y gradient products of the symbol two slots earlier.
+With the read of symbol ``n`` in cycle 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - X output
+     - Y output
+   * - Buffer read, SRAM output register
+     - 0, 1
+     - 0, 1
+   * - Filter products issued, out
+     - 2, 3
+     - 3, 4
+   * - Sum
+     - 4
+     - 5
+   * - Modulus square
+     - 5
+     - 6
+   * - Error multiply (two cycles)
+     - 6 to 7
+     - 7 to 8
+   * - Gradient products issued, out
+     - 8, 9
+     - 9, 10
+   * - Tap write
+     - 10
+     - 11
+
+The loop is exactly 12 cycles from the read to the last tap write, the
+specification's limit, so no register can be added inside it. Symbol
+``n + 2`` is filtered in cycles 10 (X) and 11 (Y) with the old taps, so the
+update of symbol ``n`` is first used by symbol ``n + 3`` on both outputs.
+Timing fixes inside the loop come from narrower operands, never from extra
+stages.
+
+Tap store
+~~~~~~~~~
+
+Each lane's 64 x 256 tap store gives each of its eight hypotheses (slot
+``s = h / 4``) eight rows. Row ``8s + f`` holds the taps of filter ``f`` (0 XX,
+1 XY, 2 YX, 3 YY), tap ``t`` in bits ``32t + 31`` to ``32t`` as real part in
+the upper and imaginary part in the lower 16 bits, zero above ``TAPS``. Row
+``8s + 4`` holds the error power of pass ``p`` in bits ``32p + 31`` to ``32p``,
+zero above ``PASSES``. Rows ``8s + 5`` to ``8s + 7`` are never written. The
+lane keeps per-pass costs in flip-flops and writes all five rows when the
+hypothesis ends, because the macro has no write mask.
+
+Schedule
+--------
+
+The sequencer runs the inverse passes in hypothesis order, ``h = 0`` to 31.
+Hypothesis ``h`` goes to lane ``h % 4`` as slot ``s = h / 4``, into buffer half
+``s % 2``. Its inverse pass starts when that half is free, which for ``s >= 2``
+means the lane has finished slot ``s - 2``. A lane starts a hypothesis only on a
+full half: each half has a full flag that the fill's last write sets and the
+lane clears when it takes the half.
+
+A hypothesis takes ``256 * 4 * PASSES`` cycles of symbols, plus the loop drain
+at each pass boundary and the tap-store write. At ``PASSES`` = 7 the scan is
+about 1,300 (forward) + 300 (inverse latency) + 4 x 1,024 (staggered first
+fills) + 8 x 7,260 (eight rounds) + 100 (hand-off) = 63,900 cycles, within the
+70,000 limit. At ``PASSES`` of 4 or more the inverse passes keep ahead of the
+lanes after the first round. At 3 or less the inverse passes set the pace and
+the full flags make the lanes wait.
+
+Scoring and hand-off
+--------------------
+
+When a lane finishes a hypothesis, the scoring unit compares its cost with the
+running best. The new hypothesis wins if its cost is lower, or equal with a
+lower index. After the 32nd hypothesis the unit reads the winner's four tap
+rows from its lane's store and sends the header and ``4 * TAPS`` tap beats.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Reaches
+   * - ``clk``
+     - 0.943 ns (1.06 GHz)
+     - Datapath, lanes, register file
+   * - ``reg_clk``
+     - 10 ns, asynchronous
+     - Register port front end
+
+Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns,
+``scan_en`` and ``test_mode`` are 1, and every clock gate is open through its
+test enable.
+
+Each domain has its own reset synchronizer (``cde_sync``). In ``test_mode``
+the synchronizer is bypassed so that reset is controllable from the pin. All
+other flip-flops reset synchronously, since the ASAP7 scan flops have no
+asynchronous reset. ``cde_clock_gate`` is an ICG with a test enable, and it
+opens while its domain's synchronized reset is asserted, so that a
+synchronous reset reaches every flop behind a closed gate.
+
+Register crossing
+~~~~~~~~~~~~~~~~~
+
+The ``reg_clk`` front end registers ``reg_req`` (cleared by ``reg_rst_n``) and
+holds address, data and direction as the protocol keeps them stable. The
+request crosses to ``clk`` through ``cde_sync``. The ``clk`` side keeps an
+acknowledge level ``ack``. A request is new while the synchronized request is
+high and ``ack`` is low. The access is performed once, its read data is
+captured, and ``ack`` is set. ``ack`` clears when the synchronized request
+falls. ``ack`` crosses back through ``cde_sync``.
+
+- The ``clk`` side of the crossing (request synchronizer, ``ack`` and read
+  data) is reset by a ``clk``-domain copy of ``reg_rst_n``, never by
+  ``rst_n``.
+- While the ``clk`` domain is in reset, the ``clk`` side starts no access.
+- ``reg_ack`` rises only when the synchronized ``ack`` is high and a
+  synchronized copy of the ``clk`` domain's reset is inactive. Once high it
+  stays high until the synchronized ``ack`` falls. The reset copy can delay a
+  rise of ``reg_ack`` but never cut a high one short, so an access served
+  before ``rst_n`` asserts is acknowledged exactly once.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Wrapper
+     - Count
+     - Where
+     - Contents
+   * - ``fakeram_256x128``
+     - ``cde_sram_256x128``
+     - 1
+     - top
+     - Capture buffer, 256 beats
+   * - ``fakeram_256x128``
+     - ``cde_sram_256x128``
+     - 2
+     - top
+     - Snapshot spectra
+   * - ``fakeram_256x128``
+     - ``cde_sram_256x128``
+     - 4
+     - top
+     - Trial spectra
+   * - ``fakeregfile_128x64``
+     - ``cde_rf_128x64``
+     - 1
+     - top
+     - Stage 7 delay
+   * - ``fakeregfile_64x64``
+     - ``cde_rf_64x64``
+     - 1
+     - top
+     - Stage 6 delay
+   * - ``fakeram_256x64``
+     - ``cde_sram_256x64``
+     - 2 per lane
+     - lane
+     - Double-buffered symbols
+   * - ``fakeram7_64x256``
+     - ``cde_sram_64x256``
+     - 1 per lane
+     - lane
+     - Taps and per-pass costs
+
+That is 9 + 4 x 3 = 21 macros. Every one has only a typical timing view, so its
+timing carries a 10% derate and every figure that rests on it is an estimate.
+
+Snapshot spectrum. Bin ``k`` of block ``b`` is in macro ``b / 2``, row
+``128 * (b % 2) + k / 2``, bits 63:0 for even ``k`` and 127:64 for odd ``k``.
+A bin is X real (63:48), X imaginary (47:32), Y real (31:16), Y imaginary
+(15:0) within its half.
+
+Trial spectra. Bin ``k`` (0 to 127) of hypothesis ``h`` is in macro
+``h / 8``, row ``32 * (h % 8) + k / 4``, bits ``32w + 31`` to ``32w`` with
+``w = k % 4``.
+
+Lane partition
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - Main clock
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous reset from the top's synchronizer, active low
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     - Test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 6 each
+     - Scan chains
+   * - ``fill_valid``
+     - in
+     - 1
+     - Write one symbol into the buffer
+   * - ``fill_half``
+     - in
+     - 1
+     - Buffer half written
+   * - ``fill_addr``
+     - in
+     - 8
+     - Symbol index; the write of symbol 255 sets the half's full flag
+   * - ``fill_data``
+     - in
+     - 64
+     - Symbol
+   * - ``ctl_start``
+     - in
+     - 1
+     - Pulse: start the hypothesis of ``ctl_slot`` on half ``ctl_slot[0]``
+   * - ``ctl_slot``
+     - in
+     - 3
+     - Hypothesis slot (tap-store rows ``8 * ctl_slot`` up)
+   * - ``ctl_passes``
+     - in
+     - 3
+     - Passes, 1 to 7 (0 is taken as 1); static during a scan
+   * - ``ctl_step``
+     - in
+     - 4
+     - Step size exponent; static during a scan
+   * - ``ctl_radius``
+     - in
+     - 16
+     - CMA modulus target; static during a scan
+   * - ``res_busy``
+     - out
+     - 1
+     - A hypothesis is started and not yet written back
+   * - ``res_done``
+     - out
+     - 1
+     - Pulse: the hypothesis's rows are written
+   * - ``res_cost``
+     - out
+     - 32
+     - Cost of the finished hypothesis, valid with ``res_done``
+   * - ``res_rd_req``
+     - in
+     - 1
+     - Pulse: read one tap-store word
+   * - ``res_rd_addr``
+     - in
+     - 9
+     - Row (8:3) and word (2:0)
+   * - ``res_rd_valid``
+     - out
+     - 1
+     - Pulse: ``res_rd_data`` holds the word
+   * - ``res_rd_data``
+     - out
+     - 32
+     - Tap-store word
+
+The sequencer pulses ``ctl_start`` only while the lane is idle. The lane then
+waits for the full flag of half ``ctl_slot[0]``, clears it and runs. A read
+request that meets the lane's own write-back waits until the write-back ends.

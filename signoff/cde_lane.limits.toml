@@ -1,0 +1,37 @@
+kind = "block"
+kit = "asap7"
+cells = 52000                  # ceiling at twice a lane's estimate of 26,000
+
+[[corner]]
+name = "SS"                    # 0.63 V, 100 C
+role = "slow"
+
+[[corner]]
+name = "TT"
+role = "typical"
+
+[[corner]]
+name = "FF"                    # hold is also checked here
+role = "fast"
+
+[limits]
+ir_drop_pct = 1.0              # a lane's share of 3% per rail; the top keeps 2%
+
+[routing]
+top_layer = "M5"
+
+[power.macro_mw]               # 2 mW assumed for each SRAM macro
+fakeram_256x64 = 2.0
+fakeram7_64x256 = 2.0
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.943              # 1.06 GHz
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0               # scan shift
+uncertainty_ns = [0.008, 0.028]
