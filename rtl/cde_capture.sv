@@ -1,0 +1,117 @@
+// Capture port, capture buffer and window reads for the forward pass.
+module cde_capture (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // CAPTURE PORT
+  input  logic         cap_valid,
+  output logic         cap_ready,
+  input  logic [127:0] cap_data,
+
+  // CONTROL AND STATUS
+  input  logic         capture_arm,
+  input  logic         scan_busy,
+  output logic         snapshot_valid,
+  output logic         capture_armed,
+
+  // WINDOW READ
+  input  logic [1:0]   cfg_offset,
+  input  logic         window_request,
+  input  logic [9:0]   window_sample,   // window sample w, 0 to 639
+  output logic [63:0]  window_word      // three cycles after the request
+);
+
+  // CAPTURE STATE
+  logic       ready_q;
+  logic [8:0] beat_count;
+  logic       transfer;
+  logic [8:0] beat_count_next;
+  logic       armed_next;
+
+  assign transfer = cap_valid & ready_q;
+  assign beat_count_next = capture_arm ? 9'd0 : beat_count + {8'd0, transfer};
+  assign armed_next = capture_arm | (capture_armed & ~beat_count_next[8]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_count <= '0;
+      capture_armed <= 1'b0;
+      snapshot_valid <= 1'b0;
+      ready_q <= 1'b0;
+    end else begin
+      beat_count <= beat_count_next;
+      capture_armed <= armed_next;
+      ready_q <= armed_next & ~beat_count_next[8] & ~scan_busy;
+      if (capture_arm) begin
+        snapshot_valid <= 1'b0;
+      end else if (transfer && beat_count == 9'd255) begin
+        snapshot_valid <= 1'b1;
+      end
+    end
+  end
+
+  assign cap_ready = ready_q;
+
+  // WINDOW ADDRESS
+  logic [9:0] snapshot_sample;
+  logic       read_q;
+  logic [7:0] read_beat_q;
+  logic [1:0] read_position_q;
+
+  assign snapshot_sample = {cfg_offset, 7'd0} + window_sample;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_q <= 1'b0;
+    end else begin
+      read_q <= window_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_beat_q <= snapshot_sample[9:2];
+    read_position_q <= snapshot_sample[1:0];
+  end
+
+  // CAPTURE BUFFER
+  // Beat data goes from the pins into the macro with no register, so the write
+  // enable is the only gate between them and the address never depends on cap_valid.
+  logic [127:0] buffer_data;
+  logic [7:0]   buffer_address;
+
+  assign buffer_address = read_q ? read_beat_q : beat_count[7:0];
+
+  cde_sram_256x128 u_buffer (
+    .clk        (clk),
+    .enable     (transfer | read_q),
+    .write      (transfer),
+    .address    (buffer_address),
+    .write_data (cap_data),
+    .read_data  (buffer_data)
+  );
+
+  // SAMPLE SELECT
+  logic [1:0]  select_position;
+  logic [31:0] sample;
+
+  always_ff @(posedge clk) begin
+    select_position <= read_position_q;
+  end
+
+  always_comb begin
+    case (select_position)
+      2'd0: sample = buffer_data[31:0];
+      2'd1: sample = buffer_data[63:32];
+      2'd2: sample = buffer_data[95:64];
+      default: sample = buffer_data[127:96];
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    window_word <= {{8{sample[31]}}, sample[31:24],
+                    {8{sample[23]}}, sample[23:16],
+                    {8{sample[15]}}, sample[15:8],
+                    {8{sample[7]}},  sample[7:0]};
+  end
+
+endmodule
