@@ -39,9 +39,10 @@ module cde_lane_control #(
 );
 
   localparam int CENTER = (TAPS - 1) / 2;
-  localparam int LEAD = (TAPS - 1 - CENTER) / 2;
+  localparam int AFTER = TAPS - 1 - CENTER;
+  localparam int LEAD = AFTER / 2;
   localparam int FIRST_VALID = LEAD + (CENTER + 1) / 2;
-  localparam int LAST_VALID = LEAD + (511 - CENTER) / 2;
+  localparam int LAST_VALID = LEAD + (511 - AFTER) / 2;
   localparam int LAST_SLOT = LEAD + 257;
   localparam int LOOP = 12;
 
