@@ -1,0 +1,252 @@
+// Unit bench of the lane partition against expected tap-store contents.
+`timescale 1ns / 1ps
+
+module tb_cde_lane;
+
+  parameter int TAPS = 5;
+
+  localparam int MAXIMUM_CASES = 16;
+  localparam int RESULT_WORDS = 41;      // five rows of eight words, then the cost
+
+  // DEVICE
+  logic        clk = 1'b0;
+  logic        rst_n;
+  logic        fill_valid;
+  logic        fill_half;
+  logic [7:0]  fill_addr;
+  logic [63:0] fill_data;
+  logic        ctl_start;
+  logic [2:0]  ctl_slot;
+  logic [2:0]  ctl_passes;
+  logic [3:0]  ctl_step;
+  logic [15:0] ctl_radius;
+  logic        res_busy;
+  logic        res_done;
+  logic [31:0] res_cost;
+  logic        res_rd_req;
+  logic [8:0]  res_rd_addr;
+  logic        res_rd_valid;
+  logic [31:0] res_rd_data;
+  logic [5:0]  scan_out;
+
+  always #0.5 clk = ~clk;
+
+  cde_lane #(
+    .TAPS (TAPS)
+  ) dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (1'b0),
+    .scan_en      (1'b0),
+    .scan_in      (6'b0),
+    .scan_out     (scan_out),
+    .fill_valid   (fill_valid),
+    .fill_half    (fill_half),
+    .fill_addr    (fill_addr),
+    .fill_data    (fill_data),
+    .ctl_start    (ctl_start),
+    .ctl_slot     (ctl_slot),
+    .ctl_passes   (ctl_passes),
+    .ctl_step     (ctl_step),
+    .ctl_radius   (ctl_radius),
+    .res_busy     (res_busy),
+    .res_done     (res_done),
+    .res_cost     (res_cost),
+    .res_rd_req   (res_rd_req),
+    .res_rd_addr  (res_rd_addr),
+    .res_rd_valid (res_rd_valid),
+    .res_rd_data  (res_rd_data)
+  );
+
+  // VECTORS
+  logic [31:0] parameters [MAXIMUM_CASES];
+  logic [63:0] symbols [MAXIMUM_CASES * 256];
+  logic [31:0] expected [MAXIMUM_CASES * RESULT_WORDS];
+  string       folder;
+  int          cases;
+  int          checks;
+  int          errors;
+
+  function automatic logic [2:0] slot_of(int index);
+    return parameters[index][26:24];
+  endfunction
+
+  task automatic compare(string what, logic [31:0] seen, logic [31:0] wanted);
+    checks++;
+    if (seen !== wanted) begin
+      errors++;
+      if (errors <= 20) begin
+        $display("MISMATCH %s: got %08h, expected %08h", what, seen, wanted);
+      end
+    end
+  endtask
+
+  // PORT TASKS
+  task automatic fill(int index);
+    for (int j = 0; j < 256; j++) begin
+      @(posedge clk);
+      fill_valid <= 1'b1;
+      fill_half <= slot_of(index)[0];
+      fill_addr <= 8'(j);
+      fill_data <= symbols[index * 256 + j];
+    end
+    @(posedge clk);
+    fill_valid <= 1'b0;
+  endtask
+
+  task automatic start(int index);
+    @(posedge clk);
+    ctl_start <= 1'b1;
+    ctl_slot <= slot_of(index);
+    ctl_passes <= parameters[index][22:20];
+    ctl_step <= parameters[index][19:16];
+    ctl_radius <= parameters[index][15:0];
+    @(posedge clk);
+    ctl_start <= 1'b0;
+    @(negedge clk);
+    if (!res_busy) begin
+      errors++;
+      $display("MISMATCH res_busy low after the start of case %0d", index);
+    end
+  endtask
+
+  task automatic finish(int index);
+    do begin
+      @(negedge clk);
+    end while (!res_done);
+    if (res_busy) begin
+      errors++;
+      $display("MISMATCH res_busy still high with res_done of case %0d", index);
+    end
+    compare($sformatf("case %0d cost", index), res_cost, expected[index * RESULT_WORDS + 40]);
+  endtask
+
+  task automatic read_word(logic [8:0] address, output logic [31:0] data);
+    @(posedge clk);
+    res_rd_req <= 1'b1;
+    res_rd_addr <= address;
+    @(posedge clk);
+    res_rd_req <= 1'b0;
+    do begin
+      @(negedge clk);
+    end while (!res_rd_valid);
+    data = res_rd_data;
+  endtask
+
+  task automatic check_rows(int index);
+    logic [31:0] data;
+    for (int row = 0; row < 5; row++) begin
+      for (int word = 0; word < 8; word++) begin
+        read_word({slot_of(index), 3'(row), 3'(word)}, data);
+        compare($sformatf("case %0d row %0d word %0d", index, row, word), data,
+                expected[index * RESULT_WORDS + 8 * row + word]);
+      end
+    end
+  endtask
+
+  // RESULT READS DURING A RUN
+  // Reads of an earlier slot go on until the running case ends, so some of them meet its write-back.
+  logic reading;
+  int   busy_reads;
+
+  task automatic read_while_busy(int index);
+    logic [31:0] data;
+    int          word;
+    word = 0;
+    while (reading) begin
+      read_word({slot_of(index), 3'(word / 8), 3'(word % 8)}, data);
+      compare($sformatf("busy read case %0d word %0d", index, word), data,
+              expected[index * RESULT_WORDS + word]);
+      busy_reads++;
+      word = (word + 1) % 40;
+    end
+  endtask
+
+  // SEQUENCE
+  initial begin
+    rst_n = 1'b0;
+    fill_valid = 1'b0;
+    fill_half = 1'b0;
+    fill_addr = '0;
+    fill_data = '0;
+    ctl_start = 1'b0;
+    ctl_slot = '0;
+    ctl_passes = '0;
+    ctl_step = '0;
+    ctl_radius = '0;
+    res_rd_req = 1'b0;
+    res_rd_addr = '0;
+    checks = 0;
+    errors = 0;
+    busy_reads = 0;
+    reading = 1'b0;
+
+    for (int i = 0; i < MAXIMUM_CASES; i++) begin
+      parameters[i] = 32'hffff_ffff;
+    end
+    if (!$value$plusargs("vectors=%s", folder)) begin
+      folder = ".";
+    end
+    $readmemh({folder, "/parameters.hex"}, parameters);
+    $readmemh({folder, "/symbols.hex"}, symbols);
+    $readmemh({folder, "/expected.hex"}, expected);
+    cases = 0;
+    while (cases < MAXIMUM_CASES && parameters[cases] != 32'hffff_ffff) begin
+      cases++;
+    end
+    if (cases < 2) begin
+      $fatal(1, "no vectors");
+    end
+
+    repeat (8) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (4) @(posedge clk);
+
+    // The first start comes before its half is full, so the lane waits for the flag.
+    start(0);
+    repeat (20) @(posedge clk);
+    fill(0);
+
+    for (int index = 0; index < cases; index++) begin
+      fork
+        begin
+          if (index + 1 < cases) begin
+            fill(index + 1);
+          end
+        end
+        begin
+          if (index == cases - 1) begin
+            reading = 1'b1;
+            fork
+              read_while_busy(0);
+            join_none
+          end
+          finish(index);
+          reading = 1'b0;
+        end
+      join
+      wait (res_rd_req == 1'b0 && !reading);
+      repeat (8) @(posedge clk);
+      if (index + 1 < cases) begin
+        start(index + 1);
+      end
+    end
+
+    for (int index = 0; index < cases; index++) begin
+      check_rows(index);
+    end
+
+    $display("lane bench: %0d cases, %0d taps, %0d reads during the last run", cases, TAPS, busy_reads);
+    $display("%0d passed, %0d failed", checks - errors, errors);
+    if (errors != 0) begin
+      $fatal(1, "lane bench failed");
+    end
+    $finish;
+  end
+
+  initial begin
+    #500000;
+    $fatal(1, "lane bench timed out");
+  end
+
+endmodule
