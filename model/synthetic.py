@@ -1,0 +1,110 @@
+"""Synthetic 60 GBd DP-16QAM receiver snapshots and trial responses."""
+
+import math
+
+import numpy as np
+
+SYMBOL_RATE = 60e9
+SAMPLE_RATE = 120e9
+WAVELENGTH = 1550e-9
+DISPERSION = 17e-6
+LIGHT = 299792458.0
+ROLLOFF = 0.1
+KM_STEP = 4.2
+SNAPSHOT = 1024
+ADC_GAIN = 40.0
+FULL_SCALE_GAIN = 60.0
+FULL_SCALE_TONE = 160.0
+TONE_BIN = 3
+
+# group-velocity dispersion in s^2/m
+BETA2 = -DISPERSION * WAVELENGTH ** 2 / (2.0 * math.pi * LIGHT)
+
+
+def spread_samples(km):
+    """Delay spread across the 60 GHz symbol bandwidth, in T/2 samples."""
+    return abs(BETA2) * km * 1e3 * 2.0 * math.pi * SYMBOL_RATE * SAMPLE_RATE
+
+
+def hypothesis_km(h):
+    return KM_STEP * h
+
+
+def dispersion_phase(freq, km):
+    return 2.0 * math.pi ** 2 * abs(BETA2) * km * 1e3 * freq ** 2
+
+
+def qam16(rng, count):
+    levels = np.array([-3.0, -1.0, 1.0, 3.0])
+    return levels[rng.integers(0, 4, count)] + 1j * levels[rng.integers(0, 4, count)]
+
+
+def root_raised_cosine(freq):
+    f = np.abs(freq) / SYMBOL_RATE
+    low = 0.5 * (1.0 - ROLLOFF)
+    high = 0.5 * (1.0 + ROLLOFF)
+    response = np.zeros_like(f)
+    response[f <= low] = 1.0
+    edge = (f > low) & (f < high)
+    response[edge] = np.cos(0.5 * math.pi * (f[edge] - low) / ROLLOFF)
+    return response
+
+
+def jones_matrix(rng):
+    theta = rng.uniform(0.0, math.pi)
+    phi = rng.uniform(0.0, 2.0 * math.pi, 2)
+    return np.array([[math.cos(theta) * np.exp(1j * phi[0]), -math.sin(theta) * np.exp(-1j * phi[1])],
+                     [math.sin(theta) * np.exp(1j * phi[1]), math.cos(theta) * np.exp(-1j * phi[0])]])
+
+
+def quantize(signal, gain, tone=0.0):
+    """Scale to gain LSB RMS per quadrature, add a tone, round and clip to 8 bits."""
+    scale = gain / np.sqrt(np.mean(np.abs(signal) ** 2) / 2.0)
+    signal = signal * scale + tone * np.exp(2j * math.pi * TONE_BIN * np.arange(signal.shape[1]) / 256.0)
+    parts = [signal[0].real, signal[0].imag, signal[1].real, signal[1].imag]
+    return np.clip(np.round(np.stack(parts, axis=1)), -128, 127).astype(np.int64)
+
+
+def transmit(rng, symbols_count):
+    """Shaped dual-polarization 16QAM at two samples per symbol, and its symbols."""
+    tributaries = np.stack([qam16(rng, symbols_count), qam16(rng, symbols_count)])
+    upsampled = np.zeros((2, 2 * symbols_count), dtype=complex)
+    upsampled[:, 0::2] = tributaries
+    freq = np.fft.fftfreq(2 * symbols_count, 1.0 / SAMPLE_RATE)
+    # transmit and receive filters together form a raised cosine
+    shaped = np.fft.ifft(np.fft.fft(upsampled, axis=1) * root_raised_cosine(freq) ** 2, axis=1)
+    return shaped, tributaries, freq
+
+
+def snapshot(km, seed, snr_db=20.0, gain=ADC_GAIN, tone=0.0, details=False):
+    """1,024 captured samples (xi, xq, yi, yq) after km of fibre."""
+    rng = np.random.default_rng(seed)
+    symbols_count = 4096
+    shaped, tributaries, freq = transmit(rng, symbols_count)
+    jones = jones_matrix(rng)
+    rotated = jones @ shaped
+    fibre = np.exp(-1j * dispersion_phase(freq, km))
+    received = np.fft.ifft(np.fft.fft(rotated, axis=1) * fibre, axis=1)
+    power = np.mean(np.abs(received) ** 2)
+    noise = rng.normal(size=received.shape) + 1j * rng.normal(size=received.shape)
+    received = received + noise * math.sqrt(power / 2.0 * 10.0 ** (-snr_db / 10.0))
+
+    # circular dispersion wraps at the ends, so capture from the middle
+    start = symbols_count - SNAPSHOT // 2
+    samples = quantize(received[:, start:start + SNAPSHOT], gain, tone)
+    if details:
+        return samples, jones
+    return samples
+
+
+def trial_response(km, magnitude=16384):
+    """128 stored bins (re, im) of the compensating response, 14 fraction bits."""
+    freq = np.arange(128) * SAMPLE_RATE / 256.0
+    phase = dispersion_phase(freq, km)
+    re = np.clip(np.floor(magnitude * np.cos(phase) + 0.5), -32768, 32767)
+    im = np.clip(np.floor(magnitude * np.sin(phase) + 0.5), -32768, 32767)
+    return np.stack([re, im], axis=1).astype(np.int64)
+
+
+def trial_set(magnitude=16384):
+    return np.stack([trial_response(hypothesis_km(h), magnitude) for h in range(32)])
