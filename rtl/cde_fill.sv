@@ -54,21 +54,16 @@ module cde_fill (
   end
 
   // REQUANTIZATION
-  // Outputs 64 to 191 are kept. The imaginary parts are negated first, since the
-  // kept output is the conjugate of the engine output.
+  // Outputs 64 to 191 are kept.
   logic        keep;
-  logic [15:0] conj_x;
-  logic [15:0] conj_y;
   logic [31:0] sample;
 
   assign keep = take_valid & (take_index[7] ^ take_index[6]);
-  assign conj_x = (take_data[47:32] == 16'h8000) ? 16'h7fff : 16'd0 - take_data[47:32];
-  assign conj_y = (take_data[15:0] == 16'h8000) ? 16'h7fff : 16'd0 - take_data[15:0];
 
   cde_fill_requantize u_x_real (.shift(cfg_shift), .value(take_data[63:48]), .result(sample[31:24]));
-  cde_fill_requantize u_x_imag (.shift(cfg_shift), .value(conj_x),           .result(sample[23:16]));
+  cde_fill_requantize u_x_imag (.shift(cfg_shift), .value(take_data[47:32]), .result(sample[23:16]));
   cde_fill_requantize u_y_real (.shift(cfg_shift), .value(take_data[31:16]), .result(sample[15:8]));
-  cde_fill_requantize u_y_imag (.shift(cfg_shift), .value(conj_y),           .result(sample[7:0]));
+  cde_fill_requantize u_y_imag (.shift(cfg_shift), .value(take_data[15:0]),  .result(sample[7:0]));
 
   logic        sample_valid;
   logic        sample_odd;

@@ -303,12 +303,6 @@ module cde_spectrum (
   end
 
   // ENGINE INPUT
-  logic [15:0] conj_x;
-  logic [15:0] conj_y;
-
-  assign conj_x = (result[47:32] == 16'h8000) ? 16'h7fff : 16'd0 - result[47:32];
-  assign conj_y = (result[15:0] == 16'h8000) ? 16'h7fff : 16'd0 - result[15:0];
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       engine_valid <= 1'b0;
@@ -321,7 +315,7 @@ module cde_spectrum (
 
   always_ff @(posedge clk) begin
     if (result_valid) begin
-      engine_data <= {result[63:48], conj_x, result[31:16], conj_y};
+      engine_data <= result;
     end else if (forward_delay[4]) begin
       engine_data <= window_word;
     end else begin
