@@ -1,6 +1,6 @@
 {
   "top": "cde_lane",
-  "files": [],
+  "files": ["rtl/cde_clock_gate.sv", "rtl/cde_sram_256x64.sv", "rtl/cde_sram_64x256.sv", "rtl/cde_lane_multiplier.sv", "rtl/cde_lane_equalizer.sv", "rtl/cde_lane_control.sv", "rtl/cde_lane_store.sv", "rtl/cde_lane.sv"],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 0.943, "target_ns": 0.943}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
