@@ -108,3 +108,39 @@ def trial_response(km, magnitude=16384):
 
 def trial_set(magnitude=16384):
     return np.stack([trial_response(hypothesis_km(h), magnitude) for h in range(32)])
+
+
+def mixed_blocks(count, seed, gain=ADC_GAIN):
+    """Lane blocks of a fibre that mixes the tributaries at 45 degrees.
+
+    Returns samples (count, 512, 4) with X = (a + b) / sqrt2, Y = (a - b) / sqrt2,
+    and the symbols (count, 2, 256) of a and b, symbol j at sample 2j.
+    """
+    rng = np.random.default_rng(seed)
+    samples = []
+    symbols = []
+    for _ in range(count):
+        shaped, tributaries, _ = transmit(rng, 1024)
+        mixed = np.stack([shaped[0] + shaped[1], shaped[0] - shaped[1]]) / math.sqrt(2.0)
+        samples.append(quantize(mixed[:, 512:1024], gain))
+        symbols.append(tributaries[:, 256:512])
+    return np.array(samples), np.array(symbols)
+
+
+def carried_tributary(taps, samples, symbols):
+    """For each output, the tributary it carries (0 for a, 1 for b) and the
+    ratio of its correlation with that tributary to the other."""
+    h = np.asarray(taps)[..., 0] + 1j * np.asarray(taps)[..., 1]
+    count = h.shape[1]
+    centre = (count - 1) // 2
+    padded = np.zeros((len(samples) + count - 1, 2), dtype=complex)
+    padded[centre:centre + len(samples), 0] = samples[:, 0] + 1j * samples[:, 1]
+    padded[centre:centre + len(samples), 1] = samples[:, 2] + 1j * samples[:, 3]
+    windows = np.stack([padded[2 * n:2 * n + count] for n in range(1, 255)])
+    carried = []
+    for output in range(2):
+        y = (windows[:, :, 0] @ h[2 * output]) + (windows[:, :, 1] @ h[2 * output + 1])
+        match = [abs(np.vdot(symbols[k, 1:255], y)) for k in range(2)]
+        best = int(np.argmax(match))
+        carried.append((best, match[best] / max(match[1 - best], 1e-9)))
+    return carried
