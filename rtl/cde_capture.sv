@@ -22,15 +22,21 @@ module cde_capture (
 );
 
   // CAPTURE STATE
+  // cap_valid arrives late in the cycle, so every next state is prepared from
+  // registers alone and the transfer only selects between two of them.
   logic       ready_q;
-  logic [8:0] beat_count;
+  logic [7:0] beat_count;
   logic       transfer;
-  logic [8:0] beat_count_next;
-  logic       armed_next;
+  logic [7:0] count_taken;
+  logic       last_beat;
+  logic       ready_taken;
+  logic       ready_held;
 
   assign transfer = cap_valid & ready_q;
-  assign beat_count_next = capture_arm ? 9'd0 : beat_count + {8'd0, transfer};
-  assign armed_next = capture_arm | (capture_armed & ~beat_count_next[8]);
+  assign count_taken = beat_count + 8'd1;
+  assign last_beat = (beat_count == 8'd255);
+  assign ready_taken = ready_q & ~last_beat & ~scan_busy;
+  assign ready_held = ready_q & ~scan_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -38,15 +44,18 @@ module cde_capture (
       capture_armed <= 1'b0;
       snapshot_valid <= 1'b0;
       ready_q <= 1'b0;
+    end else if (capture_arm) begin
+      beat_count <= '0;
+      capture_armed <= 1'b1;
+      snapshot_valid <= 1'b0;
+      ready_q <= ~scan_busy;
+    end else if (transfer) begin
+      beat_count <= count_taken;
+      capture_armed <= ~last_beat;
+      snapshot_valid <= last_beat;
+      ready_q <= ready_taken;
     end else begin
-      beat_count <= beat_count_next;
-      capture_armed <= armed_next;
-      ready_q <= armed_next & ~beat_count_next[8] & ~scan_busy;
-      if (capture_arm) begin
-        snapshot_valid <= 1'b0;
-      end else if (transfer && beat_count == 9'd255) begin
-        snapshot_valid <= 1'b1;
-      end
+      ready_q <= ready_held;
     end
   end
 
@@ -79,7 +88,7 @@ module cde_capture (
   logic [127:0] buffer_data;
   logic [7:0]   buffer_address;
 
-  assign buffer_address = read_q ? read_beat_q : beat_count[7:0];
+  assign buffer_address = read_q ? read_beat_q : beat_count;
 
   cde_sram_256x128 u_buffer (
     .clk        (clk),

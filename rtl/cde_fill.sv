@@ -54,16 +54,22 @@ module cde_fill (
   end
 
   // REQUANTIZATION
-  // Outputs 64 to 191 are kept.
+  // Outputs 64 to 191 are kept. The shift is static during a scan, and a local
+  // copy keeps the register block out of the rounding path.
   logic        keep;
+  logic [3:0]  shift;
   logic [31:0] sample;
+
+  always_ff @(posedge clk) begin
+    shift <= cfg_shift;
+  end
 
   assign keep = take_valid & (take_index[7] ^ take_index[6]);
 
-  cde_fill_requantize u_x_real (.shift(cfg_shift), .value(take_data[63:48]), .result(sample[31:24]));
-  cde_fill_requantize u_x_imag (.shift(cfg_shift), .value(take_data[47:32]), .result(sample[23:16]));
-  cde_fill_requantize u_y_real (.shift(cfg_shift), .value(take_data[31:16]), .result(sample[15:8]));
-  cde_fill_requantize u_y_imag (.shift(cfg_shift), .value(take_data[15:0]),  .result(sample[7:0]));
+  cde_fill_requantize u_x_real (.shift(shift), .value(take_data[63:48]), .result(sample[31:24]));
+  cde_fill_requantize u_x_imag (.shift(shift), .value(take_data[47:32]), .result(sample[23:16]));
+  cde_fill_requantize u_y_real (.shift(shift), .value(take_data[31:16]), .result(sample[15:8]));
+  cde_fill_requantize u_y_imag (.shift(shift), .value(take_data[15:0]),  .result(sample[7:0]));
 
   logic        sample_valid;
   logic        sample_odd;

@@ -6,22 +6,24 @@ module cde_fill_requantize (
 );
 
   // ROUND
-  logic signed [16:0] half;
-  logic signed [16:0] biased;
+  // The value is doubled before the shift, so that adding one and dropping the
+  // last bit rounds half up for every shift, zero included.
+  logic signed [16:0] doubled;
   logic signed [16:0] shifted;
+  logic signed [16:0] rounded;
 
-  assign half = (shift == 4'd0) ? 17'sd0 : 17'sd1 <<< (shift - 4'd1);
-  assign biased = $signed({value[15], value}) + half;
-  assign shifted = biased >>> shift;
+  assign doubled = {value, 1'b0};
+  assign shifted = doubled >>> shift;
+  assign rounded = (shifted + 17'sd1) >>> 1;
 
   // SATURATE
   always_comb begin
-    if (shifted > 17'sd127) begin
+    if (rounded > 17'sd127) begin
       result = 8'h7f;
-    end else if (shifted < -17'sd128) begin
+    end else if (rounded < -17'sd128) begin
       result = 8'h80;
     end else begin
-      result = shifted[7:0];
+      result = rounded[7:0];
     end
   end
 

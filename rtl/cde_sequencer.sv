@@ -70,6 +70,8 @@ module cde_sequencer (
   logic [3:0] running;
 
   // PASS SELECTION
+  // Whether the next hypothesis's half is free is registered a cycle ahead of the
+  // frame end. A lane that finishes in that cycle only delays the pass by a frame.
   logic       forward_pending;
   logic       snapshot_ready;
   logic       issuing;
@@ -79,12 +81,16 @@ module cde_sequencer (
   logic [5:0] next_hypothesis;
   logic [2:0] next_slot;
   logic [3:0] next_done;
-  logic       half_free;
+  logic       next_free;
 
   assign next_hypothesis = hypothesis + {5'd0, issuing & issuing_inverse};
   assign next_slot = next_hypothesis[4:2];
   assign next_done = done_count[next_hypothesis[1:0]];
-  assign half_free = (next_slot < 3'd2) | (next_done + 4'd1 >= {1'b0, next_slot});
+
+  always_ff @(posedge clk) begin
+    next_free <= snapshot_ready & ~next_hypothesis[5]
+               & ((next_slot < 3'd2) | (next_done + 4'd1 >= {1'b0, next_slot}));
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || scan_start) begin
@@ -108,7 +114,7 @@ module cde_sequencer (
             forward_pending <= 1'b0;
             issuing <= 1'b1;
             issuing_inverse <= 1'b0;
-          end else if (snapshot_ready && !next_hypothesis[5] && half_free) begin
+          end else if (next_free) begin
             issuing <= 1'b1;
             issuing_inverse <= 1'b1;
           end else begin

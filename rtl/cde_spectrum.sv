@@ -222,16 +222,16 @@ module cde_spectrum (
   end
 
   // OPERAND SELECT
-  logic        select_valid;
-  logic        select_odd;
-  logic [1:0]  select_word;
-  logic [1:0]  select_trial_macro;
-  logic        select_snapshot_macro;
-  logic        select_zero;
-  logic [63:0] operand_bin;
-  logic [31:0] operand_response;
+  logic         select_valid;
+  logic         select_odd;
+  logic [1:0]   select_word;
+  logic [1:0]   select_trial_macro;
+  logic         select_snapshot_macro;
+  logic         select_zero;
   logic [127:0] snapshot_row;
   logic [127:0] trial_row;
+  logic [63:0]  operand_bin;
+  logic [31:0]  operand_response;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -251,11 +251,8 @@ module cde_spectrum (
 
   assign snapshot_row = snapshot_data[select_snapshot_macro];
   assign trial_row = trial_data[select_trial_macro];
-
-  always_ff @(posedge clk) begin
-    operand_bin <= select_odd ? snapshot_row[127:64] : snapshot_row[63:0];
-    operand_response <= select_zero ? 32'd0 : trial_row[32*select_word +: 32];
-  end
+  assign operand_bin = select_odd ? snapshot_row[127:64] : snapshot_row[63:0];
+  assign operand_response = select_zero ? 32'd0 : trial_row[32*select_word +: 32];
 
   // TRIAL PRODUCT
   logic        operand_valid;
