@@ -61,9 +61,9 @@ module cde_lane #(
   logic                       window_clear;
   logic                       window_shift;
   logic                       window_fill;
-  logic                       select_filter_x;
-  logic                       select_filter_y;
-  logic                       select_gradient;
+  logic                       load_filter_x;
+  logic                       load_filter_y;
+  logic                       load_gradient;
   logic                       taps_init;
   logic                       taps_mirror;
   logic                       update_x;
@@ -98,9 +98,9 @@ module cde_lane #(
     .window_clear    (window_clear),
     .window_shift    (window_shift),
     .window_fill     (window_fill),
-    .select_filter_x (select_filter_x),
-    .select_filter_y (select_filter_y),
-    .select_gradient (select_gradient),
+    .load_filter_x (load_filter_x),
+    .load_filter_y (load_filter_y),
+    .load_gradient (load_gradient),
     .taps_init       (taps_init),
     .taps_mirror     (taps_mirror),
     .update_x        (update_x),
@@ -173,9 +173,9 @@ module cde_lane #(
     .window_shift    (window_shift),
     .window_fill     (window_fill),
     .read_data       (buffer_data[slot[0]]),
-    .select_filter_x (select_filter_x),
-    .select_filter_y (select_filter_y),
-    .select_gradient (select_gradient),
+    .load_filter_x (load_filter_x),
+    .load_filter_y (load_filter_y),
+    .load_gradient (load_gradient),
     .taps_init       (taps_init),
     .taps_mirror     (taps_mirror),
     .update_x        (update_x),

@@ -21,9 +21,9 @@ module cde_lane_control #(
   output logic        window_clear,
   output logic        window_shift,
   output logic        window_fill,
-  output logic        select_filter_x,
-  output logic        select_filter_y,
-  output logic        select_gradient,
+  output logic        load_filter_x,
+  output logic        load_filter_y,
+  output logic        load_gradient,
   output logic        taps_init,
   output logic        taps_mirror,
   output logic        update_x,
@@ -153,14 +153,17 @@ module cde_lane_control #(
 
   // MULTIPLIER SCHEDULE
   // Slot cycle 2 issues the X filter, 3 the Y filter, 0 and 1 the X and Y gradients.
+  // The load selects lead the issue by one cycle.
   logic [1:0] next_cycle;
+  logic [1:0] issue_cycle;
 
   assign next_cycle = (state == RUN) ? cycle + 2'd1 : 2'd0;
+  assign issue_cycle = next_cycle + 2'd1;
 
   always_ff @(posedge clk) begin
-    select_filter_x <= (next_cycle == 2'd2);
-    select_filter_y <= (next_cycle == 2'd3);
-    select_gradient <= !next_cycle[1];
+    load_filter_x <= (issue_cycle == 2'd2);
+    load_filter_y <= (issue_cycle == 2'd3);
+    load_gradient <= !issue_cycle[1];
   end
 
   // UPDATE LOOP

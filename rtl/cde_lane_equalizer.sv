@@ -7,9 +7,9 @@ module cde_lane_equalizer #(
   input  logic                       window_shift,
   input  logic                       window_fill,
   input  logic [63:0]                read_data,
-  input  logic                       select_filter_x,
-  input  logic                       select_filter_y,
-  input  logic                       select_gradient,
+  input  logic                       load_filter_x,
+  input  logic                       load_filter_y,
+  input  logic                       load_gradient,
   input  logic                       taps_init,
   input  logic                       taps_mirror,
   input  logic                       update_x,
@@ -52,19 +52,25 @@ module cde_lane_equalizer #(
   // Sample j is lane sample 2 * (m - 1) - CENTER - OFFSET + j while symbol m is filtered,
   // so the same registers also hold the window of symbol m - 1 for its gradient.
   logic [31:0] window [SAMPLES];
+  logic [31:0] window_next [SAMPLES];
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    window_next = window;
     if (window_clear) begin
       for (int j = 0; j < SAMPLES; j++) begin
-        window[j] <= '0;
+        window_next[j] = '0;
       end
     end else if (window_shift) begin
       for (int j = 0; j < SAMPLES - 2; j++) begin
-        window[j] <= window[j + 2];
+        window_next[j] = window[j + 2];
       end
-      window[SAMPLES - 2] <= window_fill ? read_data[31:0] : '0;
-      window[SAMPLES - 1] <= window_fill ? read_data[63:32] : '0;
+      window_next[SAMPLES - 2] = window_fill ? read_data[31:0] : '0;
+      window_next[SAMPLES - 1] = window_fill ? read_data[63:32] : '0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    window <= window_next;
   end
 
   // TAPS AND ERROR
@@ -74,12 +80,19 @@ module cde_lane_equalizer #(
   logic signed [15:0] error_imag;
 
   // MULTIPLIER ARRAY
+  // Operands are chosen a cycle ahead of the issue, so that each multiplier starts from its own registers.
+  // Taps do not change between that choice and the issue, and the error is loaded as it is rounded.
+  logic               gradient_issue;
   logic               gradient_stage;
+  logic [4:0]         shift_amount;
   logic signed [24:0] product_real [MULTIPLIERS];
   logic signed [24:0] product_imag [MULTIPLIERS];
 
+  assign shift_amount = 5'd7 + 5'(step);
+
   always_ff @(posedge clk) begin
-    gradient_stage <= select_gradient;
+    gradient_issue <= load_gradient;
+    gradient_stage <= gradient_issue;
   end
 
   for (genvar i = 0; i < MULTIPLIERS; i++) begin : g_multiplier
@@ -87,25 +100,31 @@ module cde_lane_equalizer #(
     localparam int SIDE = i / TAPS;              // 0 for X input samples, 1 for Y
     localparam int FIELD = 31 - 16 * SIDE;
 
-    logic [31:0]        sample;
+    logic [31:0]        sample_next;
+    logic [15:0]        sample;
     logic signed [15:0] operand_real;
     logic signed [15:0] operand_imag;
 
-    assign sample = select_gradient ? window[T + OFFSET] : window[T + OFFSET + 2];
-    assign operand_real = ({16{select_filter_x}} & tap_real[SIDE][T])
-                        | ({16{select_filter_y}} & tap_real[2 + SIDE][T])
-                        | ({16{select_gradient}} & error_real);
-    assign operand_imag = ({16{select_filter_x}} & tap_imag[SIDE][T])
-                        | ({16{select_filter_y}} & tap_imag[2 + SIDE][T])
-                        | ({16{select_gradient}} & error_imag);
+    assign sample_next = load_gradient ? window_next[T + OFFSET] : window_next[T + OFFSET + 2];
+
+    always_ff @(posedge clk) begin
+      sample <= sample_next[FIELD -: 16];
+      operand_real <= ({16{load_filter_x}} & tap_real[SIDE][T])
+                    | ({16{load_filter_y}} & tap_real[2 + SIDE][T])
+                    | ({16{load_gradient}} & error_real);
+      operand_imag <= ({16{load_filter_x}} & tap_imag[SIDE][T])
+                    | ({16{load_filter_y}} & tap_imag[2 + SIDE][T])
+                    | ({16{load_gradient}} & error_imag);
+    end
 
     cde_lane_multiplier u_multiplier (
       .clk          (clk),
       .a_real       (operand_real),
       .a_imag       (operand_imag),
-      .b_real       (sample[FIELD -: 8]),
-      .b_imag       (sample[FIELD - 8 -: 8]),
-      .conjugate    (gradient_stage),
+      .b_real       (sample[15:8]),
+      .b_imag       (sample[7:0]),
+      .gradient     (gradient_stage),
+      .shift        (shift_amount),
       .product_real (product_real[i]),
       .product_imag (product_imag[i])
     );
@@ -148,44 +167,40 @@ module cde_lane_equalizer #(
   end
 
   // ERROR MULTIPLY
-  logic signed [25:0] scaled_real;
-  logic signed [25:0] scaled_imag;
+  // The product y * d is split at bit 8 of d across the two cycles of the error multiply.
+  logic signed [17:0] scaled_high_real;
+  logic signed [17:0] scaled_high_imag;
+  logic signed [18:0] scaled_low_real;
+  logic signed [18:0] scaled_low_imag;
 
   always_ff @(posedge clk) begin
-    scaled_real <= held_real * difference;
-    scaled_imag <= held_imag * difference;
+    scaled_high_real <= held_real * $signed(difference[15:8]);
+    scaled_high_imag <= held_imag * $signed(difference[15:8]);
+    scaled_low_real <= held_real * $signed({1'b0, difference[7:0]});
+    scaled_low_imag <= held_imag * $signed({1'b0, difference[7:0]});
   end
 
-  always_ff @(posedge clk) begin
-    error_real <= clamp16((32'(scaled_real) + 32'sd512) >>> 10);
-    error_imag <= clamp16((32'(scaled_imag) + 32'sd512) >>> 10);
-  end
+  assign error_real = clamp16((32'(scaled_high_real) * 256 + 32'(scaled_low_real) + 32'sd512) >>> 10);
+  assign error_imag = clamp16((32'(scaled_high_imag) * 256 + 32'(scaled_low_imag) + 32'sd512) >>> 10);
 
   // TAP UPDATE
-  // The rounding shift by 8 + step is split as a shift by 7 + step and a halving of 2h + u + 1.
-  logic [4:0]         shift_amount;
+  // The multiplier has shifted the gradient by 7 + step, so halving 2h + u + 1 completes the rounding.
   logic signed [15:0] next_real [MULTIPLIERS];
   logic signed [15:0] next_imag [MULTIPLIERS];
-
-  assign shift_amount = 5'd7 + 5'(step);
 
   for (genvar i = 0; i < MULTIPLIERS; i++) begin : g_update
     localparam int T = i % TAPS;
     localparam int SIDE = i / TAPS;
 
-    logic signed [24:0] increment_real;
-    logic signed [24:0] increment_imag;
     logic signed [15:0] current_real;
     logic signed [15:0] current_imag;
     logic signed [31:0] twice_real;
     logic signed [31:0] twice_imag;
 
-    assign increment_real = product_real[i] >>> shift_amount;
-    assign increment_imag = product_imag[i] >>> shift_amount;
     assign current_real = update_y ? tap_real[2 + SIDE][T] : tap_real[SIDE][T];
     assign current_imag = update_y ? tap_imag[2 + SIDE][T] : tap_imag[SIDE][T];
-    assign twice_real = 32'(current_real) * 2 + 32'(increment_real) + 32'sd1;
-    assign twice_imag = 32'(current_imag) * 2 + 32'(increment_imag) + 32'sd1;
+    assign twice_real = 32'(current_real) * 2 + 32'(product_real[i]) + 32'sd1;
+    assign twice_imag = 32'(current_imag) * 2 + 32'(product_imag[i]) + 32'sd1;
     assign next_real[i] = clamp16(twice_real >>> 1);
     assign next_imag[i] = clamp16(twice_imag >>> 1);
   end

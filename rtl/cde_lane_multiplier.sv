@@ -5,7 +5,8 @@ module cde_lane_multiplier (
   input  logic signed [15:0] a_imag,
   input  logic signed [7:0]  b_real,
   input  logic signed [7:0]  b_imag,
-  input  logic               conjugate,     // second stage forms a * conj(b)
+  input  logic               gradient,      // second stage forms (a * conj(b)) >>> shift
+  input  logic [4:0]         shift,
   output logic signed [24:0] product_real,
   output logic signed [24:0] product_imag
 );
@@ -24,13 +25,23 @@ module cde_lane_multiplier (
   end
 
   // COMBINE
+  logic signed [24:0] filter_real;
+  logic signed [24:0] filter_imag;
+  logic signed [24:0] gradient_real;
+  logic signed [24:0] gradient_imag;
+
+  assign filter_real = 25'(real_real) - 25'(imag_imag);
+  assign filter_imag = 25'(real_imag) + 25'(imag_real);
+  assign gradient_real = 25'(real_real) + 25'(imag_imag);
+  assign gradient_imag = 25'(imag_real) - 25'(real_imag);
+
   always_ff @(posedge clk) begin
-    if (conjugate) begin
-      product_real <= real_real + imag_imag;
-      product_imag <= imag_real - real_imag;
+    if (gradient) begin
+      product_real <= gradient_real >>> shift;
+      product_imag <= gradient_imag >>> shift;
     end else begin
-      product_real <= real_real - imag_imag;
-      product_imag <= real_imag + imag_real;
+      product_real <= filter_real;
+      product_imag <= filter_imag;
     end
   end
 
