@@ -162,6 +162,53 @@ module tb_cde_lane;
     end
   endtask
 
+  // DONE PULSES
+  int done_count;
+
+  always @(posedge clk) begin
+    if (rst_n && res_done) begin
+      done_count++;
+    end
+  end
+
+  task automatic check_known(string when);
+    checks++;
+    if ($isunknown({res_busy, res_done, res_cost, res_rd_valid, res_rd_data, scan_out})) begin
+      errors++;
+      $display("MISMATCH unknown output %s", when);
+    end
+  endtask
+
+  // RESET DURING A RUN
+  // The reset abandons the running case and clears the full flags, so a later start waits for a new fill.
+  task automatic reset_while_running();
+    int dones;
+    fill(0);
+    start(0);
+    repeat (3000) @(posedge clk);
+    fill(1);
+    dones = done_count;
+    @(posedge clk);
+    rst_n <= 1'b0;
+    repeat (4) @(posedge clk);
+    rst_n <= 1'b1;
+    @(negedge clk);
+    check_known("after a reset during a run");
+    compare("busy after reset", 32'(res_busy), 32'd0);
+    start(1);
+    repeat (1500) @(posedge clk);
+    @(negedge clk);
+    compare("busy while waiting for a fill", 32'(res_busy), 32'd1);
+    compare("done pulses across the reset", 32'(done_count - dones), 32'd0);
+    fill(1);
+    finish(1);
+    check_rows(1);
+    fill(0);
+    start(0);
+    finish(0);
+    check_rows(0);
+  endtask
+
   // SEQUENCE
   initial begin
     rst_n = 1'b0;
@@ -178,6 +225,7 @@ module tb_cde_lane;
     res_rd_addr = '0;
     checks = 0;
     errors = 0;
+    done_count = 0;
     busy_reads = 0;
     reading = 1'b0;
 
@@ -201,6 +249,8 @@ module tb_cde_lane;
     repeat (8) @(posedge clk);
     rst_n <= 1'b1;
     repeat (4) @(posedge clk);
+    @(negedge clk);
+    check_known("after reset");
 
     // The first start comes before its half is full, so the lane waits for the flag.
     start(0);
@@ -236,6 +286,8 @@ module tb_cde_lane;
       check_rows(index);
     end
 
+    reset_while_running();
+
     $display("lane bench: %0d cases, %0d taps, %0d reads during the last run", cases, TAPS, busy_reads);
     $display("%0d passed, %0d failed", checks - errors, errors);
     if (errors != 0) begin
@@ -245,7 +297,7 @@ module tb_cde_lane;
   end
 
   initial begin
-    #500000;
+    #1000000;
     $fatal(1, "lane bench timed out");
   end
 
