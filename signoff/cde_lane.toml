@@ -1,0 +1,61 @@
+include = "signoff/cde_lane.limits.toml"
+design = "designs/cde_lane.json"
+
+[files]
+synth = "build/cde_lane/synth/cde_lane.v"
+def = "build/cde_lane/6_final.def"
+gds = "build/cde_lane/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/cde_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cde_lane_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/models/fakeram7_64x256.sv"]
+
+# PORT BUDGETS
+# Inputs come from registers of the top's fill unit, sequencer and scoring unit. The result outputs
+# leave lane registers for the scoring unit's compare logic, which takes the larger share.
+[[timing.port]]
+name = ["clk", "fill_*", "ctl_*", "res_rd_req", "res_rd_addr*", "rst_n", "test_mode", "scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.472]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["res_busy", "res_done", "res_cost*", "res_rd_valid", "res_rd_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.566]
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.472]
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in the layout, and the RTL ties the chain outputs low"
