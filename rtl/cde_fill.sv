@@ -54,22 +54,25 @@ module cde_fill (
   end
 
   // REQUANTIZATION
-  // Outputs 64 to 191 are kept. The shift is static during a scan, and a local
-  // copy keeps the register block out of the rounding path.
+  // Outputs 64 to 191 are kept. The shift is static during a scan, so each part
+  // takes its own registered copy, which keeps the register block and a wide
+  // fan-out out of the rounding path.
   logic        keep;
-  logic [3:0]  shift;
+  logic [3:0]  shift [4];
   logic [31:0] sample;
 
   always_ff @(posedge clk) begin
-    shift <= cfg_shift;
+    for (int p = 0; p < 4; p++) begin
+      shift[p] <= cfg_shift;
+    end
   end
 
   assign keep = take_valid & (take_index[7] ^ take_index[6]);
 
-  cde_fill_requantize u_x_real (.shift(shift), .value(take_data[63:48]), .result(sample[31:24]));
-  cde_fill_requantize u_x_imag (.shift(shift), .value(take_data[47:32]), .result(sample[23:16]));
-  cde_fill_requantize u_y_real (.shift(shift), .value(take_data[31:16]), .result(sample[15:8]));
-  cde_fill_requantize u_y_imag (.shift(shift), .value(take_data[15:0]),  .result(sample[7:0]));
+  cde_fill_requantize u_x_real (.shift(shift[3]), .value(take_data[63:48]), .result(sample[31:24]));
+  cde_fill_requantize u_x_imag (.shift(shift[2]), .value(take_data[47:32]), .result(sample[23:16]));
+  cde_fill_requantize u_y_real (.shift(shift[1]), .value(take_data[31:16]), .result(sample[15:8]));
+  cde_fill_requantize u_y_imag (.shift(shift[0]), .value(take_data[15:0]),  .result(sample[7:0]));
 
   logic        sample_valid;
   logic        sample_odd;
