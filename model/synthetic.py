@@ -66,14 +66,19 @@ def quantize(signal, gain, tone=0.0):
 
 
 def transmit(rng, symbols_count):
-    """Shaped dual-polarization 16QAM at two samples per symbol, and its symbols."""
+    """Root-raised-cosine shaped dual-polarization 16QAM at two samples per
+    symbol, with its symbols and the frequency of each FFT bin."""
     tributaries = np.stack([qam16(rng, symbols_count), qam16(rng, symbols_count)])
     upsampled = np.zeros((2, 2 * symbols_count), dtype=complex)
     upsampled[:, 0::2] = tributaries
     freq = np.fft.fftfreq(2 * symbols_count, 1.0 / SAMPLE_RATE)
-    # transmit and receive filters together form a raised cosine
-    shaped = np.fft.ifft(np.fft.fft(upsampled, axis=1) * root_raised_cosine(freq) ** 2, axis=1)
+    shaped = np.fft.ifft(np.fft.fft(upsampled, axis=1) * root_raised_cosine(freq), axis=1)
     return shaped, tributaries, freq
+
+
+def receive(signal, freq):
+    """Front-end filter matched to the transmit shaping."""
+    return np.fft.ifft(np.fft.fft(signal, axis=1) * root_raised_cosine(freq), axis=1)
 
 
 def snapshot(km, seed, snr_db=20.0, gain=ADC_GAIN, tone=0.0, details=False):
@@ -87,7 +92,7 @@ def snapshot(km, seed, snr_db=20.0, gain=ADC_GAIN, tone=0.0, details=False):
     received = np.fft.ifft(np.fft.fft(rotated, axis=1) * fibre, axis=1)
     power = np.mean(np.abs(received) ** 2)
     noise = rng.normal(size=received.shape) + 1j * rng.normal(size=received.shape)
-    received = received + noise * math.sqrt(power / 2.0 * 10.0 ** (-snr_db / 10.0))
+    received = receive(received + noise * math.sqrt(power / 2.0 * 10.0 ** (-snr_db / 10.0)), freq)
 
     # circular dispersion wraps at the ends, so capture from the middle
     start = symbols_count - SNAPSHOT // 2
@@ -120,8 +125,8 @@ def mixed_blocks(count, seed, gain=ADC_GAIN):
     samples = []
     symbols = []
     for _ in range(count):
-        shaped, tributaries, _ = transmit(rng, 1024)
-        mixed = np.stack([shaped[0] + shaped[1], shaped[0] - shaped[1]]) / math.sqrt(2.0)
+        shaped, tributaries, freq = transmit(rng, 1024)
+        mixed = receive(np.stack([shaped[0] + shaped[1], shaped[0] - shaped[1]]) / math.sqrt(2.0), freq)
         samples.append(quantize(mixed[:, 512:1024], gain))
         symbols.append(tributaries[:, 256:512])
     return np.array(samples), np.array(symbols)
