@@ -34,10 +34,26 @@ module cde_fft_twiddle #(
   assign exponent = product << (6 - GROUP_BITS);
 
   // COEFFICIENT
-  logic signed [11:0] table_real;
-  logic signed [11:0] table_imaginary;
-  logic signed [11:0] coefficient_real;
-  logic signed [11:0] coefficient_imaginary;
+  // The coefficient is registered as radix-4 digits, which keeps the recoding out of the products.
+  function automatic logic [17:0] recode(input logic [11:0] coefficient);
+    logic [12:0] bits;
+    logic [2:0]  window;
+    logic [17:0] digits;
+
+    bits = {coefficient, 1'b0};
+    for (int digit = 0; digit < 6; digit++) begin
+      window = bits[2 * digit +: 3];
+      digits[3 * digit] = window[1] ^ window[0];
+      digits[3 * digit + 1] = (window == 3'b011) || (window == 3'b100);
+      digits[3 * digit + 2] = window[2] && !(window[1] && window[0]);
+    end
+    return digits;
+  endfunction
+
+  logic [11:0] table_real;
+  logic [11:0] table_imaginary;
+  logic [17:0] real_digits;
+  logic [17:0] imaginary_digits;
 
   cde_fft_twiddle_rom u_rom (
     .exponent       (exponent),
@@ -46,25 +62,25 @@ module cde_fft_twiddle #(
   );
 
   always_ff @(posedge clk) begin
-    coefficient_real <= table_real;
-    coefficient_imaginary <= table_imaginary;
+    real_digits <= recode(table_real);
+    imaginary_digits <= recode(table_imaginary);
   end
 
   // PRODUCTS
   cde_fft_multiplier u_multiplier_x (
-    .clk                   (clk),
-    .value                 (in_data[63:32]),
-    .coefficient_real      (coefficient_real),
-    .coefficient_imaginary (coefficient_imaginary),
-    .product               (out_data[63:32])
+    .clk              (clk),
+    .value            (in_data[63:32]),
+    .real_digits      (real_digits),
+    .imaginary_digits (imaginary_digits),
+    .product          (out_data[63:32])
   );
 
   cde_fft_multiplier u_multiplier_y (
-    .clk                   (clk),
-    .value                 (in_data[31:0]),
-    .coefficient_real      (coefficient_real),
-    .coefficient_imaginary (coefficient_imaginary),
-    .product               (out_data[31:0])
+    .clk              (clk),
+    .value            (in_data[31:0]),
+    .real_digits      (real_digits),
+    .imaginary_digits (imaginary_digits),
+    .product          (out_data[31:0])
   );
 
 endmodule
