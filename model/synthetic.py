@@ -111,8 +111,11 @@ def trial_response(km, magnitude=16384):
     return np.stack([re, im], axis=1).astype(np.int64)
 
 
-def trial_set(magnitude=16384):
-    return np.stack([trial_response(hypothesis_km(h), magnitude) for h in range(32)])
+def trial_set(magnitude=16384, edge=128):
+    """Trial responses of the 32 hypotheses, with bins from edge up set to zero."""
+    trial = np.stack([trial_response(hypothesis_km(h), magnitude) for h in range(32)])
+    trial[:, edge:] = 0
+    return trial
 
 
 def mixed_blocks(count, seed, gain=ADC_GAIN):

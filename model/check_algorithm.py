@@ -1,0 +1,177 @@
+"""Algorithm checks of the bit-exact model on synthetic DP-16QAM snapshots."""
+
+import argparse
+import sys
+import time
+
+import numpy as np
+
+import cde_model as model
+import synthetic
+
+LENGTHS = [0.0, 10.0, 30.0, 60.0, 90.0, 110.0, 128.0, 130.2]
+SEEDS = [1, 2, 3]
+SETTINGS = {
+    "proposed": dict(step=0, radius=0x3000),
+    "interface": dict(step=4, radius=0x0C00),
+}
+
+
+def separation_db(taps, jones):
+    """Power on the matched polarization paths over the crossed ones, in dB."""
+    h = np.asarray(taps)[..., 0] + 1j * np.asarray(taps)[..., 1]
+    gains = np.array([[h[0].sum(), h[1].sum()], [h[2].sum(), h[3].sum()]]) / 16384.0
+    power = np.abs(gains @ jones) ** 2
+    straight = power[0, 0] + power[1, 1]
+    crossed = power[0, 1] + power[1, 0]
+    return 10.0 * np.log10(max(straight, crossed) / min(straight, crossed))
+
+
+def run_scan(samples, passes, step, radius, offset=0, shift=7):
+    config = dict(offset=offset, passes=passes, shift=shift, step=step, radius=radius,
+                  trial=synthetic.trial_set())
+    return model.scan(model.beats_from_samples(samples), config)
+
+
+# HYPOTHESIS PICKS
+
+def check_picks(passes):
+    print(f"Hypothesis picks at PASSES = {passes}, grid {synthetic.KM_STEP:g} km")
+    print(f"{'setting':10} {'km':>6} {'seed':>4} {'true':>6} {'pick':>4} {'next':>4} "
+          f"{'margin':>7} {'spread':>7} {'conv':>6} {'sep dB':>6}")
+    failures = 0
+    summary = {}
+    for name, setting in SETTINGS.items():
+        for km in LENGTHS:
+            for seed in SEEDS:
+                samples, jones = synthetic.snapshot(km, seed, details=True)
+                result = run_scan(samples, passes, **setting)
+                costs = np.array(result["costs"], dtype=float)
+                order = np.argsort(costs, kind="stable")
+                truth = km / synthetic.KM_STEP
+                pick = result["best"]
+                nearest = int(np.floor(truth + 0.5))
+                margin = costs[order[1]] / costs[order[0]]
+                spread = np.median(costs) / costs[order[0]]
+                pass_costs = result["pass_costs"][nearest]
+                converge = pass_costs[0] / pass_costs[-1]
+                separation = separation_db(result["taps"][nearest], jones)
+                label = "true" if pick == nearest else ("neighbour" if abs(pick - truth) < 1.0 else "WRONG")
+                failures += label == "WRONG"
+                summary.setdefault(name, []).append((pick == nearest, margin, converge, separation))
+                print(f"{name:10} {km:6.1f} {seed:4d} {truth:6.2f} {pick:4d} {order[1]:4d} "
+                      f"{margin:7.3f} {spread:7.2f} {converge:6.2f} {separation:6.1f}  {label}")
+    print()
+    for name, rows in summary.items():
+        rows = np.array(rows)
+        print(f"{name}: nearest hypothesis picked in {int(rows[:, 0].sum())} of {len(rows)} scans, "
+              f"least margin {rows[:, 1].min():.3f}, median first-to-last pass cost "
+              f"{np.median(rows[:, 2]):.2f}, polarization separation median "
+              f"{np.median(rows[:, 3]):.1f} dB, least {rows[:, 3].min():.1f} dB")
+    print()
+    return failures
+
+
+# OVERLAP-SAVE AGAINST LINEAR CONVOLUTION
+
+def overlap_errors(km, seed, edge, offset=1):
+    """RMS errors of lane samples against a linear convolution of the snapshot
+    with the trial response, in LSB of a complex sample."""
+    h = round(km / synthetic.KM_STEP)
+    samples = synthetic.snapshot(km, seed)
+    trial = synthetic.trial_set(edge=edge)[h]
+    spectrum = model.forward_array(samples, offset)
+    lane = model.lane_samples_array(model.inverse_array(spectrum, trial)[0], 7)
+    lane_x = lane[:, 0] + 1j * lane[:, 1]
+
+    full = model.trial_bins(trial)[0]
+    response = (full[:, 0] + 1j * full[:, 1]) / 16384.0
+    impulse = np.fft.ifft(response)
+    lags = np.concatenate([impulse[128:], impulse[:128]])
+    x = samples[:, 0] + 1j * samples[:, 1]
+    first = 128 * offset + 64
+    linear = np.convolve(x, lags)[first + 128:first + 128 + 512]
+
+    def float_overlap(kept_first):
+        kept = []
+        for b in range(4):
+            start = first + 128 * b - kept_first
+            block = np.fft.ifft(np.fft.fft(x[start:start + 256]) * response)
+            kept.append(block[kept_first:kept_first + 128])
+        return np.concatenate(kept)
+
+    exact = float_overlap(64)
+    wrong = float_overlap(128)
+
+    def rms(values, reference):
+        return float(np.sqrt(np.mean(np.abs(values - reference) ** 2)))
+
+    return dict(signal=float(np.sqrt(np.mean(np.abs(linear) ** 2))),
+                model=rms(lane_x, linear), exact=rms(exact, linear),
+                wrong=rms(wrong, linear), arithmetic=rms(lane_x, exact))
+
+
+def check_overlap(seed=2):
+    print("Overlap-save against linear convolution, X samples, OFFSET 1, "
+          f"seed {seed}, RMS error in LSB")
+    print(f"{'km':>6} {'spread':>6} {'trial bins':>10} {'signal':>6} {'model':>6} "
+          f"{'64-191':>6} {'128-255':>7} {'model-float':>11}")
+    failures = 0
+    for km in (30.0, 60.0, 90.0, 130.2):
+        for edge, label in ((128, "0-127"), (71, "0-70")):
+            e = overlap_errors(km, seed, edge)
+            print(f"{km:6.1f} {synthetic.spread_samples(km):6.1f} {label:>10} {e['signal']:6.1f} "
+                  f"{e['model']:6.2f} {e['exact']:6.2f} {e['wrong']:7.2f} {e['arithmetic']:11.2f}")
+            if e["arithmetic"] > 0.6:
+                failures += 1
+                print("FAIL: the model departs from float overlap-save by more than 0.6 LSB RMS")
+            if km <= 60.0 and e["model"] > 1.0:
+                failures += 1
+                print("FAIL: lane samples depart from linear convolution by more than 1 LSB RMS")
+            if e["wrong"] < 3.0 * e["model"] and km > 30.0:
+                failures += 1
+                print("FAIL: keeping outputs 64 to 191 is not clearly better than 128 to 255")
+    print()
+    return failures
+
+
+# SECOND OUTPUT
+
+def check_second_output(blocks=60):
+    samples, symbols = synthetic.mixed_blocks(blocks, seed=7)
+    print(f"Tributaries at 45 degrees over {blocks} blocks, PASSES 7, STEP 0, RADIUS 0x3000")
+    for rule in (False, True):
+        taps, _, _ = model.lane_batch(samples, 7, 0, 0x3000, 5, second_output=rule)
+        same = 0
+        for k in range(blocks):
+            carried = synthetic.carried_tributary(taps[k], samples[k], symbols[k])
+            same += carried[0][0] == carried[1][0]
+        label = "with" if rule else "without"
+        print(f"{label} the second-output rule: both outputs on one tributary in {same} of {blocks}")
+    print()
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--passes", type=int, default=7)
+    args = parser.parse_args(argv)
+
+    samples = synthetic.snapshot(60.0, 1)
+    started = time.perf_counter()
+    run_scan(samples, args.passes, 0, 0x3000)
+    print(f"Full scan of 32 hypotheses at PASSES = {args.passes}: "
+          f"{time.perf_counter() - started:.2f} s\n")
+
+    failures = check_picks(args.passes)
+    failures += check_overlap()
+    check_second_output()
+
+    if failures:
+        print(f"FAIL: {failures} checks")
+        return 1
+    print("PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
