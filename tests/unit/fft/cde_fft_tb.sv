@@ -57,28 +57,48 @@ module cde_fft_tb;
 
   // STIMULUS
   // Inputs change on the falling edge, so the word that meets in_frame is the frame's position 0.
+  // With +reset_word=N the reset is asserted after N words, mid-frame and with blocks in flight,
+  // and the whole set is sent again from the first cycle after the reset.
   int cycle = 0;
   int first_cycle = -1;
   int sent = 0;
+  int reset_word = -1;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
   end
 
-  initial begin
-    repeat (5) @(negedge clk);
+  task automatic reset_engine();
+    {in_valid, in_inverse, in_data} = '0;
+    rst_n = 1'b0;
+    first_cycle = -1;
+    repeat (3) @(negedge clk);
     rst_n = 1'b1;
-    @(negedge clk);
+  endtask
+
+  task automatic send_frames(input int stop_after);
     while (!in_frame) begin
       @(negedge clk);
     end
     first_cycle = cycle;
-    while (sent < frames * POINTS) begin
+    sent = 0;
+    while (sent < frames * POINTS && sent != stop_after) begin
       {in_valid, in_inverse, in_data} = stimulus[sent];
       sent++;
       @(negedge clk);
     end
     {in_valid, in_inverse, in_data} = '0;
+  endtask
+
+  initial begin
+    void'($value$plusargs("reset_word=%d", reset_word));
+    repeat (2) @(negedge clk);
+    reset_engine();
+    if (reset_word > 0) begin
+      send_frames(reset_word);
+      reset_engine();
+    end
+    send_frames(-1);
   end
 
   // CHECKS
@@ -95,7 +115,10 @@ module cde_fft_tb;
   endtask
 
   always @(negedge clk) begin
-    if (rst_n && first_cycle >= 0 && cycle >= first_cycle + LATENCY && checked < frames * POINTS) begin
+    if (!rst_n) begin
+      checked = 0;
+      valid_words = 0;
+    end else if (first_cycle >= 0 && cycle >= first_cycle + LATENCY && checked < frames * POINTS) begin
       logic        valid;
       logic        inverse;
       logic [63:0] word;
@@ -117,19 +140,19 @@ module cde_fft_tb;
         valid_words++;
       end
       checked++;
-    end else if (rst_n && out_valid !== 1'b0 && checked == 0) begin
+    end else if (out_valid !== 1'b0 && checked == 0) begin
       mismatch("out_valid before the first block", 64'(out_valid), 64'(0));
     end
   end
 
   // END
   initial begin
-    #(1.0 * (MAX_FRAMES + 4) * POINTS + 1000.0);
+    #(2.0 * (MAX_FRAMES + 4) * POINTS + 1000.0);
     $fatal(1, "watchdog: %0d of %0d words checked", checked, frames * POINTS);
   end
 
   always @(negedge clk) begin
-    if (frames > 0 && checked == frames * POINTS) begin
+    if (rst_n && frames > 0 && checked == frames * POINTS) begin
       $display("%0d frames, %0d valid words compared, %0d mismatches", frames, valid_words, errors);
       if (errors == 0) begin
         $display("UNIT PASS");
