@@ -15,8 +15,10 @@ $(UNIT_FFT_DIR)/vectors/frames.txt: tests/unit/fft/make_vectors.py model/cde_mod
 	python3 tests/unit/fft/make_vectors.py --output $(UNIT_FFT_DIR)/vectors \
 	  --seed $(UNIT_FFT_SEED) --extra $(UNIT_FFT_EXTRA)
 
+# The second run resets the engine mid-frame with four blocks in flight, then sends the set again.
 unit-fft: $(UNIT_FFT_SIM) $(UNIT_FFT_DIR)/vectors/frames.txt
 	$(UNIT_FFT_SIM) +vectors=$(UNIT_FFT_DIR)/vectors +frames=$$(cat $(UNIT_FFT_DIR)/vectors/frames.txt)
+	$(UNIT_FFT_SIM) +vectors=$(UNIT_FFT_DIR)/vectors +frames=$$(cat $(UNIT_FFT_DIR)/vectors/frames.txt) +reset_word=1100
 
 # Same vectors in four states, so that an unknown output word fails too.
 unit-fft-four-state: $(UNIT_FFT_DIR)/vectors/frames.txt
