@@ -1,0 +1,93 @@
+include = "signoff/chub_cde.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/chub_cde/synth/chub_cde.v"
+def = "build/chub_cde/6_final.def"
+gds = "build/chub_cde/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/chub_cde_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/chub_cde_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "cde_lane"
+lef = "build/cde_lane/abstract/cde_lane.lef"
+gds = "build/cde_lane/6_final.gds"
+lib = { slow = "build/cde_lane/abstract/cde_lane_SS.lib", typical = "build/cde_lane/abstract/cde_lane_TT.lib", fast = "build/cde_lane/abstract/cde_lane_FF.lib" }
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each asynchronous reset enters its own domain through a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers so that the tester controls each reset directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_port.req_held*"]
+reason = "the register request crosses from reg_clk to clk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_file.access_ack*"]
+reason = "the acknowledge returns from clk to reg_clk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_reset.u_sync.q*", "u_clk_reset.u_sync.q*"]
+reason = "each synchronized reset is copied into the other domain for the crossing's own handshake rules"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_port.we_held*", "u_regs.u_port.addr_held*", "u_regs.u_port.wdata_held*"]
+reason = "direction, address and data are held by the protocol and loaded on the clk side only by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_file.access_rdata*"]
+reason = "read data is held while the acknowledge is high and loaded on the reg_clk side only by the synchronized acknowledge"
+
+# CAPTURE TIMING
+[[timing.offset]]
+name = ["u_capture.u_buffer.u_macro"]
+reason = "capture data enters the macro unregistered, so its clock is planned 30 to 45 ps ahead of the mean arrival to meet the macro's hold time after a zero minimum input delay"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in the layout, and the RTL ties the chain outputs low"
