@@ -177,7 +177,7 @@ module cde_lane_control #(
     end
   end
 
-  assign power_add = valid_pipe[9];
+  assign power_add = valid_pipe[8];
   assign update_x = valid_pipe[10];
   assign update_y = valid_pipe[11];
 

@@ -100,33 +100,29 @@ module cde_lane_equalizer #(
     localparam int SIDE = i / TAPS;              // 0 for X input samples, 1 for Y
     localparam int FIELD = 31 - 16 * SIDE;
 
-    logic [31:0]        sample_next;
-    logic [15:0]        sample;
+    logic [31:0]        sample;
     logic signed [15:0] operand_real;
     logic signed [15:0] operand_imag;
 
-    assign sample_next = load_gradient ? window_next[T + OFFSET] : window_next[T + OFFSET + 2];
-
-    always_ff @(posedge clk) begin
-      sample <= sample_next[FIELD -: 16];
-      operand_real <= ({16{load_filter_x}} & tap_real[SIDE][T])
-                    | ({16{load_filter_y}} & tap_real[2 + SIDE][T])
-                    | ({16{load_gradient}} & error_real);
-      operand_imag <= ({16{load_filter_x}} & tap_imag[SIDE][T])
-                    | ({16{load_filter_y}} & tap_imag[2 + SIDE][T])
-                    | ({16{load_gradient}} & error_imag);
-    end
+    assign sample = load_gradient ? window_next[T + OFFSET] : window_next[T + OFFSET + 2];
+    assign operand_real = ({16{load_filter_x}} & tap_real[SIDE][T])
+                        | ({16{load_filter_y}} & tap_real[2 + SIDE][T])
+                        | ({16{load_gradient}} & error_real);
+    assign operand_imag = ({16{load_filter_x}} & tap_imag[SIDE][T])
+                        | ({16{load_filter_y}} & tap_imag[2 + SIDE][T])
+                        | ({16{load_gradient}} & error_imag);
 
     cde_lane_multiplier u_multiplier (
-      .clk          (clk),
-      .a_real       (operand_real),
-      .a_imag       (operand_imag),
-      .b_real       (sample[15:8]),
-      .b_imag       (sample[7:0]),
-      .gradient     (gradient_stage),
-      .shift        (shift_amount),
-      .product_real (product_real[i]),
-      .product_imag (product_imag[i])
+      .clk           (clk),
+      .a_real_next   (operand_real),
+      .a_imag_next   (operand_imag),
+      .b_real_next   (sample[FIELD -: 8]),
+      .b_imag_next   (sample[FIELD - 8 -: 8]),
+      .gradient_next (load_gradient),
+      .gradient      (gradient_stage),
+      .shift         (shift_amount),
+      .product_real  (product_real[i]),
+      .product_imag  (product_imag[i])
     );
   end
 
@@ -242,19 +238,21 @@ module cde_lane_equalizer #(
   end
 
   // ERROR POWER
+  // The pair of squares is added inside the accumulation, since (a + b) >> 4 is (a >> 4) + (b >> 4)
+  // plus the carry out of their four low bits.
   logic [31:0] square;
   logic [31:0] square_previous;
-  logic [31:0] power;
   logic [31:0] accumulator;
+  logic        low_carry;
   logic [32:0] accumulator_sum;
-
-  assign accumulator_sum = {1'b0, accumulator} + {5'b0, power[31:4]};
 
   always_ff @(posedge clk) begin
     square <= 32'(difference * difference);
     square_previous <= square;
-    power <= square + square_previous;
   end
+
+  assign low_carry = (5'(square[3:0]) + 5'(square_previous[3:0])) >= 5'd16;
+  assign accumulator_sum = {1'b0, accumulator} + {5'b0, square[31:4]} + {5'b0, square_previous[31:4]} + 33'(low_carry);
 
   always_ff @(posedge clk) begin
     if (costs_clear || pass_end) begin

@@ -1,47 +1,146 @@
-// Complex 16 x 8 multiplier with one pipeline stage.
+// Complex 16 x 8 multiplier with operand registers and one pipeline stage.
 module cde_lane_multiplier (
   input  logic               clk,
-  input  logic signed [15:0] a_real,
-  input  logic signed [15:0] a_imag,
-  input  logic signed [7:0]  b_real,
-  input  logic signed [7:0]  b_imag,
-  input  logic               gradient,      // second stage forms (a * conj(b)) >>> shift
+  input  logic signed [15:0] a_real_next,
+  input  logic signed [15:0] a_imag_next,
+  input  logic signed [7:0]  b_real_next,
+  input  logic signed [7:0]  b_imag_next,
+  input  logic               gradient_next,   // the loaded operation is a * conj(b)
+  input  logic               gradient,        // the second stage holds a gradient
   input  logic [4:0]         shift,
   output logic signed [24:0] product_real,
   output logic signed [24:0] product_imag
 );
 
-  // PARTIAL PRODUCTS
-  logic signed [23:0] real_real;
-  logic signed [23:0] imag_imag;
-  logic signed [23:0] real_imag;
-  logic signed [23:0] imag_real;
+  typedef logic [24:0] row_t;
+
+  function automatic row_t booth_row(input logic signed [15:0] a, input logic one, input logic two,
+                                     input logic negative, input int position);
+    logic signed [16:0] magnitude;
+    magnitude = one ? 17'(a) : (two ? 17'(a) <<< 1 : 17'sd0);
+    if (negative) begin
+      magnitude = ~magnitude;
+    end
+    return row_t'(25'(magnitude) << (2 * position));
+  endfunction
+
+  function automatic row_t sum_bits(input row_t a, input row_t b, input row_t c);
+    return a ^ b ^ c;
+  endfunction
+
+  function automatic row_t carry_bits(input row_t a, input row_t b, input row_t c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  // OPERANDS
+  // The sample is Booth-recoded here, radix 4, and the sign of each imaginary-part product is folded
+  // into its digits, so the first stage starts from selects.
+  logic signed [15:0] a_real;
+  logic signed [15:0] a_imag;
+  logic [3:0]         real_one;
+  logic [3:0]         real_two;
+  logic [3:0]         real_negative;
+  logic [3:0]         imag_one;
+  logic [3:0]         imag_two;
+  logic [3:0]         imag_negative_real;        // sign of a_imag * b_imag in the real part
+  logic [3:0]         imag_negative_imag;        // sign of a_real * b_imag in the imaginary part
 
   always_ff @(posedge clk) begin
-    real_real <= a_real * b_real;
-    imag_imag <= a_imag * b_imag;
-    real_imag <= a_real * b_imag;
-    imag_real <= a_imag * b_real;
+    a_real <= a_real_next;
+    a_imag <= a_imag_next;
+    for (int k = 0; k < 4; k++) begin
+      real_one[k] <= b_real_next[2 * k] ^ (k > 0 ? b_real_next[2 * k - 1] : 1'b0);
+      real_two[k] <= (b_real_next[2 * k + 1] ^ b_real_next[2 * k])
+                   & ~(b_real_next[2 * k] ^ (k > 0 ? b_real_next[2 * k - 1] : 1'b0));
+      real_negative[k] <= b_real_next[2 * k + 1];
+      imag_one[k] <= b_imag_next[2 * k] ^ (k > 0 ? b_imag_next[2 * k - 1] : 1'b0);
+      imag_two[k] <= (b_imag_next[2 * k + 1] ^ b_imag_next[2 * k])
+                   & ~(b_imag_next[2 * k] ^ (k > 0 ? b_imag_next[2 * k - 1] : 1'b0));
+      imag_negative_real[k] <= b_imag_next[2 * k + 1] ^ !gradient_next;
+      imag_negative_imag[k] <= b_imag_next[2 * k + 1] ^ gradient_next;
+    end
+  end
+
+  // PARTIAL PRODUCTS
+  // Nine rows a part: four for each real product, the +1 of a negated row carried in the next row's
+  // free low bits, and the last two of those in a row of their own.
+  row_t real_rows [9];
+  row_t imag_rows [9];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      real_rows[k] = booth_row(a_real, real_one[k], real_two[k], real_negative[k], k);
+      real_rows[4 + k] = booth_row(a_imag, imag_one[k], imag_two[k], imag_negative_real[k], k);
+      imag_rows[k] = booth_row(a_imag, real_one[k], real_two[k], real_negative[k], k);
+      imag_rows[4 + k] = booth_row(a_real, imag_one[k], imag_two[k], imag_negative_imag[k], k);
+      if (k > 0) begin
+        real_rows[k][2 * k - 2] = real_negative[k - 1];
+        real_rows[4 + k][2 * k - 2] = imag_negative_real[k - 1];
+        imag_rows[k][2 * k - 2] = real_negative[k - 1];
+        imag_rows[4 + k][2 * k - 2] = imag_negative_imag[k - 1];
+      end
+    end
+    real_rows[8] = '0;
+    real_rows[8][7:6] = {real_negative[3] & imag_negative_real[3], real_negative[3] ^ imag_negative_real[3]};
+    imag_rows[8] = '0;
+    imag_rows[8][7:6] = {real_negative[3] & imag_negative_imag[3], real_negative[3] ^ imag_negative_imag[3]};
+  end
+
+  // CARRY-SAVE REDUCTION
+  row_t real_sum_next;
+  row_t real_carry_next;
+  row_t imag_sum_next;
+  row_t imag_carry_next;
+  row_t real_sum;
+  row_t real_carry;
+  row_t imag_sum;
+  row_t imag_carry;
+
+  function automatic void reduce(input row_t rows [9], output row_t sum, output row_t carry);
+    row_t level1 [6];
+    row_t level2 [4];
+    row_t level3 [3];
+    for (int g = 0; g < 3; g++) begin
+      level1[2 * g] = sum_bits(rows[3 * g], rows[3 * g + 1], rows[3 * g + 2]);
+      level1[2 * g + 1] = carry_bits(rows[3 * g], rows[3 * g + 1], rows[3 * g + 2]);
+    end
+    level2[0] = sum_bits(level1[0], level1[1], level1[2]);
+    level2[1] = carry_bits(level1[0], level1[1], level1[2]);
+    level2[2] = sum_bits(level1[3], level1[4], level1[5]);
+    level2[3] = carry_bits(level1[3], level1[4], level1[5]);
+    level3[0] = sum_bits(level2[0], level2[1], level2[2]);
+    level3[1] = carry_bits(level2[0], level2[1], level2[2]);
+    level3[2] = level2[3];
+    sum = sum_bits(level3[0], level3[1], level3[2]);
+    carry = carry_bits(level3[0], level3[1], level3[2]);
+  endfunction
+
+  always_comb begin
+    reduce(real_rows, real_sum_next, real_carry_next);
+    reduce(imag_rows, imag_sum_next, imag_carry_next);
+  end
+
+  always_ff @(posedge clk) begin
+    real_sum <= real_sum_next;
+    real_carry <= real_carry_next;
+    imag_sum <= imag_sum_next;
+    imag_carry <= imag_carry_next;
   end
 
   // COMBINE
-  logic signed [24:0] filter_real;
-  logic signed [24:0] filter_imag;
-  logic signed [24:0] gradient_real;
-  logic signed [24:0] gradient_imag;
+  logic signed [24:0] total_real;
+  logic signed [24:0] total_imag;
 
-  assign filter_real = 25'(real_real) - 25'(imag_imag);
-  assign filter_imag = 25'(real_imag) + 25'(imag_real);
-  assign gradient_real = 25'(real_real) + 25'(imag_imag);
-  assign gradient_imag = 25'(imag_real) - 25'(real_imag);
+  assign total_real = real_sum + real_carry;
+  assign total_imag = imag_sum + imag_carry;
 
   always_ff @(posedge clk) begin
     if (gradient) begin
-      product_real <= gradient_real >>> shift;
-      product_imag <= gradient_imag >>> shift;
+      product_real <= total_real >>> shift;
+      product_imag <= total_imag >>> shift;
     end else begin
-      product_real <= filter_real;
-      product_imag <= filter_imag;
+      product_real <= total_real;
+      product_imag <= total_imag;
     end
   end
 
