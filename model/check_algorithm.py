@@ -135,6 +135,47 @@ def check_overlap(seed=2):
     return failures
 
 
+# SATURATION IN THE FULL-SCALE CASE
+
+def check_saturation(km=60.0, seed=3, shift=8, radius=0x1000):
+    """Count the values that each stage clamps, for the fullscale case's settings."""
+    clamped = {}
+    plain = model.sat
+
+    def counting(value, bits):
+        out = plain(value, bits)
+        if isinstance(value, np.ndarray):
+            clamped[bits] = clamped.get(bits, 0) + int(np.count_nonzero(out != value))
+        return out
+
+    samples = synthetic.snapshot(km, seed, gain=synthetic.FULL_SCALE_GAIN, tone=synthetic.FULL_SCALE_TONE)
+    trial = synthetic.trial_set(magnitude=32767)
+    rows = []
+    model.sat = counting
+    try:
+        spectrum = model.forward_array(samples, 0)
+        rows.append(("forward pass", clamped.pop(16, 0)))
+        products = model.trial_array(spectrum, trial)
+        rows.append(("trial product", clamped.pop(16, 0)))
+        outputs = model.engine_array(products[..., model.BITREV, :], inverse=True)
+        rows.append(("inverse pass", clamped.pop(16, 0)))
+        lane = model.lane_samples_array(outputs, shift)
+        rows.append(("requantizer", clamped.pop(8, 0)))
+        _, costs, _ = model.lane_batch(lane, 7, 0, radius, 5)
+        rows.append(("lane output y", clamped.pop(10, 0)))
+        rows.append(("lane d, e and taps", clamped.pop(16, 0)))
+    finally:
+        model.sat = plain
+    rows.append(("pass costs at 2^32 - 1", int(np.count_nonzero(costs == model.UINT32_MAX))))
+
+    clipped = int(np.count_nonzero((samples == 127) | (samples == -128)))
+    print(f"Clamped values with the fullscale case's settings ({clipped} of {samples.size} "
+          f"ADC parts clipped)")
+    for name, count in rows:
+        print(f"{name:24} {count:8d}")
+    print()
+
+
 # SECOND OUTPUT
 
 def check_second_output(blocks=60):
@@ -164,6 +205,7 @@ def main(argv=None):
 
     failures = check_picks(args.passes)
     failures += check_overlap()
+    check_saturation()
     check_second_output()
 
     if failures:
