@@ -2,6 +2,7 @@
 module cde_fill (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        scan_start,
   input  logic [3:0]  cfg_shift,
 
@@ -23,6 +24,7 @@ module cde_fill (
   logic        take_valid;
   logic [7:0]  take_index;
   logic [63:0] take_data;
+  logic        data_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -32,7 +34,16 @@ module cde_fill (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The data stages only run while inverse-pass outputs arrive.
+  cde_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      ((out_valid & out_inverse) | take_valid),
+    .test_enable (test_mode),
+    .rst_n       (rst_n),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     take_index <= out_index;
     take_data <= out_data;
   end
@@ -89,7 +100,7 @@ module cde_fill (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     sample_odd <= take_index[0];
     sample_symbol <= {take_block, take_index[7], take_index[5:1]};
     sample_lane <= take_hypothesis[1:0];

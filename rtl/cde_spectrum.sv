@@ -2,6 +2,7 @@
 module cde_spectrum (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        scan_start,
 
   // ISSUE FROM THE SEQUENCER
@@ -272,15 +273,26 @@ module cde_spectrum (
     end
   end
 
+  // The product stages only run during inverse passes.
+  logic product_clk;
+
+  cde_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (select_valid | operand_valid | product_valid),
+    .test_enable (test_mode),
+    .rst_n       (rst_n),
+    .gated_clk   (product_clk)
+  );
+
   cde_spectrum_product u_product_x (
-    .clk      (clk),
+    .clk      (product_clk),
     .bin      (operand_bin[63:32]),
     .response (operand_response),
     .product  (result[63:32])
   );
 
   cde_spectrum_product u_product_y (
-    .clk      (clk),
+    .clk      (product_clk),
     .bin      (operand_bin[31:0]),
     .response (operand_response),
     .product  (result[31:0])

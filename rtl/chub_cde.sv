@@ -185,6 +185,7 @@ module chub_cde (
   cde_spectrum u_spectrum (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .test_mode        (test_mode),
     .scan_start       (scan_start),
     .forward_issue    (forward_issue),
     .inverse_issue    (inverse_issue),
@@ -227,6 +228,7 @@ module chub_cde (
   cde_fill u_fill (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .test_mode   (test_mode),
     .scan_start  (scan_start),
     .cfg_shift   (cfg_shift),
     .out_valid   (out_valid),

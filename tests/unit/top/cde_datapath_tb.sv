@@ -112,6 +112,7 @@ module cde_datapath_tb;
   cde_spectrum u_spectrum (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (1'b0),
     .scan_start       (scan_start),
     .forward_issue    (forward_issue),
     .inverse_issue    (inverse_issue),
@@ -152,6 +153,7 @@ module cde_datapath_tb;
   cde_fill u_fill (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (1'b0),
     .scan_start  (scan_start),
     .cfg_shift   (cfg_shift),
     .out_valid   (out_valid),
