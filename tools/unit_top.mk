@@ -2,7 +2,7 @@
 
 UNIT_TOP_OUT := build/top_rtl/unit
 UNIT_TOP_RTL := sim/models/fakeram_256x128.sv sim/models/fakeregfile_128x64.sv sim/models/fakeregfile_64x64.sv \
-	rtl/cde_sram_256x128.sv rtl/cde_rf_128x64.sv rtl/cde_rf_64x64.sv \
+	sim/cells/ICGx1_ASAP7_75t_R.sv rtl/cde_clock_gate.sv rtl/cde_sram_256x128.sv rtl/cde_rf_128x64.sv rtl/cde_rf_64x64.sv \
 	$(sort $(wildcard rtl/cde_fft_*.sv)) rtl/cde_fft.sv \
 	rtl/cde_capture.sv rtl/cde_sequencer.sv rtl/cde_spectrum_product.sv rtl/cde_spectrum.sv \
 	rtl/cde_fill_requantize.sv rtl/cde_fill.sv tests/unit/top/cde_datapath_tb.sv
