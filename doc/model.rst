@@ -1,0 +1,348 @@
+Reference model
+===============
+
+The reference model in ``model/cde_model.py`` computes everything that
+Chub-CDE shows at its ports, bit for bit, from the arithmetic in
+``doc/spec.rst``: the FFT engine, the forward and inverse passes, the trial
+product, overlap-save and requantization, the CMA lane with its tap-use delay
+and second-output rule, the pass costs, the scoring and the hand-off beats.
+It uses Python integers and NumPy ``int64`` arrays only. A full scan of 32
+hypotheses at ``PASSES`` = 7 takes about one second, because the lane runs all
+32 hypotheses side by side and the taps as vectors.
+
+The model does not cover timing: the schedule, the full flags, the register
+crossing and resets are left to the testbench.
+
+Interface
+---------
+
+The functions below are the ones the benches and vector scripts use. A word is
+``((xr, xi), (yr, yi))`` with 16-bit parts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Returns
+   * - ``twiddle_table()``
+     - 256 ``(re, im)`` twiddles, 10 fraction bits
+   * - ``fft_engine(words, inverse)``
+     - 256 engine outputs in natural order, from 256 inputs in frame
+       (bit-reversed) order. The inverse conjugates input and output and
+       skips the stage 7 halving.
+   * - ``forward_pass(samples, offset)``
+     - ``S[4][256]`` from the 1,024 captured samples ``(xi, xq, yi, yq)``
+   * - ``trial_product(S_block, trial_h)``
+     - ``T[256]`` for one block and 128 trial bins
+   * - ``inverse_block(S_block, trial_h)``
+     - 256 engine outputs of the inverse pass, after the output conjugate
+   * - ``fill_symbols(S, trial_h, shift)``
+     - 256 lane symbols as 64-bit integers
+   * - ``lane_hypothesis(symbols, passes, step, radius, taps=5)``
+     - ``taps[4][taps]``, ``pass_costs``, ``cost`` and an optional per-symbol
+       ``trace``. ``second_output=False`` skips the second-output rule.
+   * - ``scan(capture_beats, config)``
+     - ``best``, ``cost``, ``handoff`` (tag, payload) and ``results``
+       (``RESULT[h][r][w]``), with per-hypothesis costs, taps and symbols
+
+``config`` holds ``offset``, ``passes``, ``shift``, ``step``, ``radius`` and
+``trial`` (32 x 128 bins), and optionally ``taps``. Array versions of each
+step (``engine_array``, ``forward_array``, ``trial_array``,
+``inverse_array``, ``lane_samples_array``, ``lane_batch``) work on whole
+batches and are what the functions above call.
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves a choice, the model takes the following.
+
+- ``RADIUS`` is unsigned, so ``d = sat16(R2 - mod)`` with ``R2`` from 0 to
+  65,535.
+- A symbol is valid when its whole window ``2n - c`` to ``2n + TAPS - 1 - c``
+  lies in 0 to 511. For odd ``TAPS`` this is the specification's
+  ``2n - c >= 0`` and ``2n + c <= 511``.
+- The second-output rule acts on the taps after the drain of pass 0, and
+  ``hYX`` negates each part of the saturated conjugate with a second
+  saturation, so a part of -32,768 becomes 32,767 in the real part and
+  -32,767 in the imaginary part.
+- The running error power saturates after every valid symbol and stays at
+  ``2^32 - 1`` once it gets there.
+- ``PASSES`` = 0 is taken as 1, and with one pass the second-output rule is
+  not applied.
+- Bin 128 of the trial product is zero for X and Y alike, before the inverse
+  conjugate.
+
+Synthetic signal
+----------------
+
+``model/synthetic.py`` makes the snapshots that the cases and checks use. Two
+tributaries of 60 GBd 16QAM per polarization are shaped by a root-raised
+cosine (roll-off 0.1) at 120 GS/s, rotated by a random Jones matrix and
+dispersed by ``L`` km of fibre at 17 ps/nm/km and 1550 nm. White noise at
+20 dB SNR is added, a matched root-raised-cosine front-end filter follows,
+and the ADC scales the result to 40 LSB RMS per quadrature, rounds and clips
+to 8 bits. The delay spread over the 60 GHz symbol bandwidth is 0.981 samples
+per km.
+
+Hypothesis ``h`` compensates ``4.2 h`` km, so the 32 hypotheses span 0 to
+130.2 km and the last has a spread of 127.7 samples. Its response is
+``floor(16384 exp(j phi(k)) + 0.5)`` on each part, with ``phi`` the fibre's
+quadratic phase at ``k x 120 / 256`` GHz, which is even in frequency and has
+unit modulus.
+
+Test cases
+----------
+
+``model/make_cases.py`` writes one case folder under ``tests/cases/``. Its
+arguments are the case name, ``--passes``, ``--km``, ``--seed``,
+``--offset``, ``--shift``, ``--step``, ``--radius``, ``--taps`` and
+``--full-scale``. The full-scale option adds a tone at bin 3 and raises the
+ADC level to 60 LSB RMS, which clips 38% of the ADC parts, and sets every
+trial response to the largest magnitude (32,767 on the 14-bit scale, a gain
+of 2). Each folder's ``README.txt`` holds the command that made it, and
+``model/tests/test_cases.py`` fails when a committed case no longer matches
+the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Arguments
+     - Model result
+   * - ``workload``
+     - ``--passes 7 --km 60 --seed 1``
+     - hypothesis 14 (true 14.29)
+   * - ``maxdisp``
+     - ``--passes 7 --km 130.2 --seed 2``
+     - hypothesis 31 (true 31.00)
+   * - ``fullscale``
+     - ``--passes 7 --km 60 --seed 3 --shift 8 --step 0 --radius 0x1000 --full-scale``
+     - hypothesis 0, a saturation case
+   * - ``p1``
+     - ``--passes 1 --km 20 --seed 4 --offset 3``
+     - hypothesis 5 (true 4.76)
+   * - ``p3``
+     - ``--passes 3 --km 100 --seed 5 --offset 1``
+     - hypothesis 24 (true 23.81)
+
+Every file is read with ``$readmemh``: one hexadecimal value a line, without
+a prefix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Lines
+     - Digits
+     - Contents
+   * - ``capture.hex``
+     - 256
+     - 32
+     - Capture beats, beat 0 first
+   * - ``trial.hex``
+     - 4,096
+     - 8
+     - ``TRIAL[h][k]`` at line ``128h + k``
+   * - ``regs.hex``
+     - 2
+     - 8
+     - ``CONFIG`` and ``RADIUS`` as the bench writes them
+   * - ``handoff.hex``
+     - ``1 + 4 TAPS``
+     - 10
+     - Hand-off beats, tag in the top two digits
+   * - ``results.hex``
+     - 2,048
+     - 8
+     - ``RESULT[h][r][w]`` at line ``64h + 8r + w``
+   * - ``best.hex``
+     - 2
+     - 8
+     - ``BEST`` with ``VALID`` set, then ``BEST_COST``
+   * - ``symbols.hex``
+     - 8,192
+     - 16
+     - Lane symbol ``j`` of hypothesis ``h`` at line ``256h + j``
+   * - ``lane.hex``
+     - ``32 (4 TAPS + 7)``
+     - 8
+     - For each hypothesis the ``4 TAPS`` tap words (filter, then tap), then
+       7 pass costs, zero beyond ``PASSES``
+
+At ``TAPS`` = 5 a hypothesis takes 27 lines of ``lane.hex``.
+
+Algorithm results
+-----------------
+
+Every figure in this section comes from ``python3 model/check_algorithm.py``
+(about 40 seconds), which exits with 1 when a check fails. The checks were
+seen to fail on a model that keeps outputs 128 to 255, and on trial responses
+of the wrong sign.
+
+Hypothesis picks
+~~~~~~~~~~~~~~~~
+
+We scan eight lengths from 0 to 130.2 km with three seeds each, at
+``PASSES`` = 7. The nearest hypothesis counts as true, the other one within a
+grid step as a neighbour. Polarization separation is the power on the matched
+paths over the crossed ones, from the true hypothesis's taps and the Jones
+matrix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``STEP``, ``RADIUS``
+     - True
+     - Neighbour
+     - Wrong
+     - Separation, median
+     - Separation, least
+   * - 0, 0x3000 (proposed)
+     - 20
+     - 4
+     - 0
+     - 18.9 dB
+     - 16.8 dB
+   * - 4, 0x0C00 (``doc/interface.rst``)
+     - 23
+     - 1
+     - 0
+     - 13.2 dB
+     - 2.5 dB
+
+The four neighbour picks with the proposed values are at 10, 90 and 128 km,
+which lie 0.38 to 0.48 of a grid step from the nearest hypothesis, so the
+picked dispersion is at most 2.6 km off. The faster equalizer absorbs more of
+a neighbour's residual dispersion, which narrows the margin between the two
+(the least ratio of second-best to best cost is 1.001, against 1.005). At the largest supported dispersion
+(130.2 km, 127.7 samples) all six scans pick hypothesis 31.
+
+With ``--passes 1`` and ``--passes 3`` no scan picks a wrong hypothesis
+either. The proposed values pick the nearest one in 23 and 22 of 24 scans,
+and those of ``doc/interface.rst`` in 23 of 24 at both.
+
+Overlap-save
+~~~~~~~~~~~~
+
+The lane samples of the true hypothesis are compared with a linear
+convolution of the snapshot (``OFFSET`` = 1, so that samples exist on both
+sides of the window) with the trial response's 256-tap impulse response. The
+figures are RMS errors in LSB of a complex sample, against a signal of 58.5
+LSB RMS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - km
+     - Spread
+     - Model
+     - Float, outputs 64 to 191
+     - Float, outputs 128 to 255
+     - Model against float
+   * - 30
+     - 29.4
+     - 0.53
+     - 0.28
+     - 13.14
+     - 0.45
+   * - 60
+     - 58.9
+     - 0.56
+     - 0.33
+     - 18.18
+     - 0.46
+   * - 90
+     - 88.3
+     - 2.45
+     - 2.43
+     - 23.16
+     - 0.46
+   * - 130.2
+     - 127.7
+     - 5.59
+     - 5.60
+     - 28.66
+     - 0.44
+
+The model adds only the 8-bit output rounding (0.41 LSB RMS) to a float
+overlap-save. Above about 65 km the full-band impulse response passes 64
+samples, and its part beyond that wraps into the kept outputs. With the trial
+bins above 33 GHz (``k`` of 71 and up) set to zero, the error at 90 km falls
+to 0.81 LSB and at 130.2 km to 2.62 LSB, where the roll-off band itself has
+more than 64 samples of delay. Firmware can load such band-limited responses
+without any change to the hardware.
+
+Saturation
+~~~~~~~~~~
+
+With the ``fullscale`` settings the stages clamp the following numbers of
+values over a scan. The forward pass cannot overflow, because of its single
+halving.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Clamped
+   * - Forward pass
+     - 0
+   * - Trial product
+     - 32
+   * - Inverse pass
+     - 38,597
+   * - Requantizer
+     - 4,309
+   * - Lane output ``y``
+     - 673
+   * - Lane ``d``, ``e`` and taps
+     - 881
+   * - Pass costs at ``2^32 - 1``
+     - 3
+
+Second output
+~~~~~~~~~~~~~
+
+A fibre that rotates the polarization by 45 degrees gives inputs
+``(a + b) / sqrt2`` and ``(a - b) / sqrt2``. With centre taps of 1 at the
+start, both outputs lie at the saddle point between the tributaries. Over 60
+random 16QAM blocks at ``PASSES`` = 7, ``STEP`` = 0 and ``RADIUS`` = 0x3000:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Second-output rule
+     - Both outputs on one tributary
+   * - Skipped
+     - 36 of 60
+   * - Applied
+     - 2 of 60
+
+The two blocks that still collide are those where the X output had not left
+the saddle point by the end of pass 0. With ``RADIUS`` = 0x0C00 the X output
+leaves it more slowly, and 22 of 60 blocks collide even with the rule.
+``model/tests/test_singular.py`` checks both counts.
+
+Reset values
+~~~~~~~~~~~~
+
+We propose reset values of ``STEP`` = 0 and ``RADIUS`` = 0x3000, so that
+``CONFIG`` resets to 0x0000_0770. The tap update shifts by ``8 + STEP``,
+so ``STEP`` = 0 is the largest step the lane has. At ``STEP`` = 4 and
+``RADIUS`` = 0x0C00 the equalizer has not converged after seven passes for
+one of the three random rotations, whose polarizations stay mixed (2.5 dB). For 16QAM the converged output power is
+``R2 / 1.32``, so 0x3000 gives an output of 96 LSB RMS and, at an ADC level
+of 40 LSB RMS per quadrature, taps near 1.4. ``RADIUS`` also scales the
+effective step, since the error grows with ``R2`` times the input power. It
+must follow the square of the ADC level, and the taps saturate at 2.0.
+
+Tests
+-----
+
+``python3 -m pytest model/tests`` checks the model's arithmetic: the engine
+against NumPy's FFT within the rounding error, the trial product, the unit
+response through both passes, the lane against a plain per-tap loop written
+apart from the model for 3, 5 and 7 taps (including saturation), the tap-use
+delay, the edge symbols, the second-output rule, and the committed cases.
+One test corrupts a twiddle and expects the engine comparison to fail. The
+suite was seen to fail in 13 tests on a copy of the model with a tap-use delay
+of 2 and a wrong twiddle rounding.
