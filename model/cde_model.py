@@ -1,5 +1,3 @@
-"""Bit-exact reference model of the Chub-CDE dispersion estimator."""
-
 import math
 
 import numpy as np
@@ -337,14 +335,17 @@ def lane_batch(samples, passes, step, radius, taps=5, second_output=True, trace=
             history = [history[1], history[2], (new_r, new_i)]
 
             if trace:
-                records.append(dict(
-                    passes=p, symbol=n, valid=valid[n],
-                    y=[((int(y_r[k, 0]), int(y_i[k, 0])), (int(y_r[k, 1]), int(y_i[k, 1])))
-                       for k in range(count)],
-                    d=[(int(d[k, 0]), int(d[k, 1])) for k in range(count)],
-                    e=[((int(e_r[k, 0]), int(e_i[k, 0])), (int(e_r[k, 1]), int(e_i[k, 1])))
-                       for k in range(count)],
-                    power=[int(v) for v in power]))
+                records.append({
+                    "pass": p,
+                    "symbol": n,
+                    "valid": valid[n],
+                    "y": [((int(y_r[k, 0]), int(y_i[k, 0])), (int(y_r[k, 1]), int(y_i[k, 1])))
+                          for k in range(count)],
+                    "d": [(int(d[k, 0]), int(d[k, 1])) for k in range(count)],
+                    "e": [((int(e_r[k, 0]), int(e_i[k, 0])), (int(e_r[k, 1]), int(e_i[k, 1])))
+                          for k in range(count)],
+                    "power": [int(v) for v in power],
+                })
 
         # drain at the pass boundary
         hr, hi = history[2]

@@ -1,5 +1,3 @@
-"""Algorithm checks of the bit-exact model on synthetic DP-16QAM snapshots."""
-
 import argparse
 import sys
 import time
@@ -193,7 +191,7 @@ def check_second_output(blocks=60):
 
 
 def main(argv=None):
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Check the scan algorithm on synthetic snapshots.")
     parser.add_argument("--passes", type=int, default=7)
     args = parser.parse_args(argv)
 

@@ -1,5 +1,3 @@
-"""Write one test case of the Chub-CDE testbench from the reference model."""
-
 import argparse
 import shlex
 import sys
@@ -31,7 +29,7 @@ def write_hex(path, values, digits):
 
 
 def parse_args(argv):
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Write one test case of the testbench from the reference model.")
     parser.add_argument("name")
     parser.add_argument("--passes", type=int, default=7)
     parser.add_argument("--km", type=float, default=60.0)

@@ -1,5 +1,3 @@
-"""Synthetic 60 GBd DP-16QAM receiver snapshots and trial responses."""
-
 import math
 
 import numpy as np
