@@ -195,7 +195,11 @@ module cde_lane #(
     if (!rst_n) begin
       res_cost <= '0;
     end else if (write_enable && write_row == 3'd4) begin
-      res_cost <= costs[last_pass];
+      for (int p = 0; p < 7; p++) begin
+        if (last_pass == 3'(p)) begin
+          res_cost <= costs[p];
+        end
+      end
     end
   end
 
