@@ -76,6 +76,8 @@ def random_symbols(seed, scale=60):
     (3, 2, 1, 0x1000),
     (7, 2, 0, 0x5000),
     (5, 1, 4, 0x0C00),
+    (4, 2, 0, 0x3000),
+    (6, 2, 2, 0x2000),
 ])
 def test_lane_matches_scalar_loop(taps, passes, step, radius):
     samples, symbols = random_symbols(taps * 10 + passes)
