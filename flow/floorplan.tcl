@@ -1,0 +1,34 @@
+source flow/setup.tcl
+
+# NETLIST AND CONSTRAINTS
+read_verilog $::env(NETLIST)
+link_design $design
+read_sdc $::env(SDC)
+
+# OUTLINE
+set margin $::env(CORE_MARGIN)
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+initialize_floorplan \
+  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+  -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]] \
+  -site asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+
+# PINS AND MACROS
+source flow/pins.tcl
+source flow/macros.tcl
+
+# ROWS AND TAPS
+set halo $::env(MACRO_HALO)
+tapcell \
+  -distance $::env(TAP_DISTANCE) \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo \
+  -halo_width_y $halo
+
+# SCAN FLOPS
+source flow/scan_swap.tcl
+
+write_stage 1_floorplan
