@@ -7,23 +7,28 @@ module cde_fill_requantize (
 
   // ROUND
   // The value is doubled before the shift, so that adding one and dropping the
-  // last bit rounds half up for every shift, zero included.
+  // last bit rounds half up for every shift, zero included. Saturation is decided
+  // on the shifted value, beside the increment rather than after it.
   logic signed [16:0] doubled;
   logic signed [16:0] shifted;
-  logic signed [16:0] rounded;
+  logic [8:0]         rounded;
+  logic               above;
+  logic               below;
 
   assign doubled = {value, 1'b0};
   assign shifted = doubled >>> shift;
-  assign rounded = (shifted + 17'sd1) >>> 1;
+  assign rounded = shifted[8:0] + 9'd1;
+  assign above = (shifted >= 17'sd255);
+  assign below = (shifted < -17'sd257);
 
   // SATURATE
   always_comb begin
-    if (rounded > 17'sd127) begin
+    if (above) begin
       result = 8'h7f;
-    end else if (rounded < -17'sd128) begin
+    end else if (below) begin
       result = 8'h80;
     end else begin
-      result = rounded[7:0];
+      result = rounded[8:1];
     end
   end
 
