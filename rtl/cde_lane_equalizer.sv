@@ -84,11 +84,8 @@ module cde_lane_equalizer #(
   // Taps do not change between that choice and the issue, and the error is loaded as it is rounded.
   logic               gradient_issue;
   logic               gradient_stage;
-  logic [4:0]         shift_amount;
   logic signed [24:0] product_real [MULTIPLIERS];
   logic signed [24:0] product_imag [MULTIPLIERS];
-
-  assign shift_amount = 5'd7 + 5'(step);
 
   always_ff @(posedge clk) begin
     gradient_issue <= load_gradient;
@@ -120,7 +117,7 @@ module cde_lane_equalizer #(
       .b_imag_next   (sample[FIELD - 8 -: 8]),
       .gradient_next (load_gradient),
       .gradient      (gradient_stage),
-      .shift         (shift_amount),
+      .step          (step),
       .product_real  (product_real[i]),
       .product_imag  (product_imag[i])
     );

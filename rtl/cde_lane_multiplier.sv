@@ -7,7 +7,7 @@ module cde_lane_multiplier (
   input  logic signed [7:0]  b_imag_next,
   input  logic               gradient_next,   // the loaded operation is a * conj(b)
   input  logic               gradient,        // the second stage holds a gradient
-  input  logic [4:0]         shift,
+  input  logic [3:0]         step,
   output logic signed [24:0] product_real,
   output logic signed [24:0] product_imag
 );
@@ -128,16 +128,21 @@ module cde_lane_multiplier (
   end
 
   // COMBINE
+  // A gradient leaves shifted right by 7 + step, the first part of its rounding.
   logic signed [24:0] total_real;
   logic signed [24:0] total_imag;
+  logic signed [17:0] coarse_real;
+  logic signed [17:0] coarse_imag;
 
   assign total_real = real_sum + real_carry;
   assign total_imag = imag_sum + imag_carry;
+  assign coarse_real = 18'(total_real >>> 7);
+  assign coarse_imag = 18'(total_imag >>> 7);
 
   always_ff @(posedge clk) begin
     if (gradient) begin
-      product_real <= total_real >>> shift;
-      product_imag <= total_imag >>> shift;
+      product_real <= 25'(coarse_real >>> step);
+      product_imag <= 25'(coarse_imag >>> step);
     end else begin
       product_real <= total_real;
       product_imag <= total_imag;
