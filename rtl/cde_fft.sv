@@ -17,16 +17,16 @@ module cde_fft (
   localparam int LATENCY_STAGE0 = 1;
   localparam int LATENCY_STAGE1 = LATENCY_STAGE0 + 2;
   localparam int LATENCY_TWIDDLE1 = LATENCY_STAGE1 + 3;
-  localparam int LATENCY_STAGE2 = LATENCY_TWIDDLE1 + 1;
+  localparam int LATENCY_STAGE2 = LATENCY_TWIDDLE1 + 2;
   localparam int LATENCY_STAGE3 = LATENCY_STAGE2 + 5;
   localparam int LATENCY_TWIDDLE2 = LATENCY_STAGE3 + 9;
-  localparam int LATENCY_STAGE4 = LATENCY_TWIDDLE2 + 1;
+  localparam int LATENCY_STAGE4 = LATENCY_TWIDDLE2 + 2;
   localparam int LATENCY_STAGE5 = LATENCY_STAGE4 + 17;
   localparam int LATENCY_TWIDDLE3 = LATENCY_STAGE5 + 33;
-  localparam int LATENCY_STAGE6 = LATENCY_TWIDDLE3 + 1;
+  localparam int LATENCY_STAGE6 = LATENCY_TWIDDLE3 + 2;
   localparam int LATENCY_STAGE7 = LATENCY_STAGE6 + 65;
   localparam int LATENCY_CONJUGATE = LATENCY_STAGE7 + 129;
-  localparam int LATENCY = LATENCY_CONJUGATE + 1;   // 268, in_frame to out_index 0
+  localparam int LATENCY = LATENCY_CONJUGATE + 1;   // 271, in_frame to out_index 0
 
   // FRAME COUNTER
   logic [7:0] frame_position;

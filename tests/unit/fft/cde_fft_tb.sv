@@ -3,7 +3,7 @@
 
 module cde_fft_tb;
 
-  localparam int LATENCY = 268;
+  localparam int LATENCY = 271;
   localparam int POINTS = 256;
   localparam int MAX_FRAMES = 256;
 
