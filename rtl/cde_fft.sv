@@ -82,6 +82,22 @@ module cde_fft (
     end
   end
 
+  // DATAPATH CLOCK
+  // The datapath runs from the in_frame word of a valid block until its last output word is
+  // registered, and stops between blocks. The frame counter and the tags keep the free clock.
+  logic busy;
+  logic datapath_clk;
+
+  assign busy = in_valid || block_valid || stage7_valid || out_valid;
+
+  cde_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (busy),
+    .test_enable (test_mode),
+    .rst_n       (rst_n),
+    .gated_clk   (datapath_clk)
+  );
+
   // INPUT
   logic [63:0] conjugated_input;
   logic [63:0] stage0_in;
@@ -92,7 +108,7 @@ module cde_fft (
     .out_data (conjugated_input)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     stage0_in <= conjugated_input;
   end
 
@@ -100,18 +116,18 @@ module cde_fft (
   logic [63:0] stage1_in;
   logic [63:0] twiddle1_in;
 
-  cde_fft_stage #(.STAGE(0), .ROTATE(1'b1), .START(8'(-LATENCY_STAGE0))) u_stage0 (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .in_data  (stage0_in),
-    .out_data (stage1_in)
+  cde_fft_stage #(.STAGE(0), .ROTATE(1'b1), .LATENCY(LATENCY_STAGE0)) u_stage0 (
+    .clk            (datapath_clk),
+    .frame_position (frame_position),
+    .in_data        (stage0_in),
+    .out_data       (stage1_in)
   );
 
-  cde_fft_stage #(.STAGE(1), .ROTATE(1'b0), .START(8'(-LATENCY_STAGE1))) u_stage1 (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .in_data  (stage1_in),
-    .out_data (twiddle1_in)
+  cde_fft_stage #(.STAGE(1), .ROTATE(1'b0), .LATENCY(LATENCY_STAGE1)) u_stage1 (
+    .clk            (datapath_clk),
+    .frame_position (frame_position),
+    .in_data        (stage1_in),
+    .out_data       (twiddle1_in)
   );
 
   // STAGES 2 AND 3
@@ -119,25 +135,25 @@ module cde_fft (
   logic [63:0] stage3_in;
   logic [63:0] twiddle2_in;
 
-  cde_fft_twiddle #(.PAIR(1), .START(8'(-LATENCY_TWIDDLE1))) u_twiddle1 (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .in_data  (twiddle1_in),
-    .out_data (stage2_in)
+  cde_fft_twiddle #(.PAIR(1), .LATENCY(LATENCY_TWIDDLE1)) u_twiddle1 (
+    .clk            (datapath_clk),
+    .frame_position (frame_position),
+    .in_data        (twiddle1_in),
+    .out_data       (stage2_in)
   );
 
-  cde_fft_stage #(.STAGE(2), .ROTATE(1'b1), .START(8'(-LATENCY_STAGE2))) u_stage2 (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .in_data  (stage2_in),
-    .out_data (stage3_in)
+  cde_fft_stage #(.STAGE(2), .ROTATE(1'b1), .LATENCY(LATENCY_STAGE2)) u_stage2 (
+    .clk            (datapath_clk),
+    .frame_position (frame_position),
+    .in_data        (stage2_in),
+    .out_data       (stage3_in)
   );
 
-  cde_fft_stage #(.STAGE(3), .ROTATE(1'b0), .START(8'(-LATENCY_STAGE3))) u_stage3 (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .in_data  (stage3_in),
-    .out_data (twiddle2_in)
+  cde_fft_stage #(.STAGE(3), .ROTATE(1'b0), .LATENCY(LATENCY_STAGE3)) u_stage3 (
+    .clk            (datapath_clk),
+    .frame_position (frame_position),
+    .in_data        (stage3_in),
+    .out_data       (twiddle2_in)
   );
 
   // STAGES 4 AND 5
@@ -145,25 +161,25 @@ module cde_fft (
   logic [63:0] stage5_in;
   logic [63:0] twiddle3_in;
 
-  cde_fft_twiddle #(.PAIR(2), .START(8'(-LATENCY_TWIDDLE2))) u_twiddle2 (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .in_data  (twiddle2_in),
-    .out_data (stage4_in)
+  cde_fft_twiddle #(.PAIR(2), .LATENCY(LATENCY_TWIDDLE2)) u_twiddle2 (
+    .clk            (datapath_clk),
+    .frame_position (frame_position),
+    .in_data        (twiddle2_in),
+    .out_data       (stage4_in)
   );
 
-  cde_fft_stage #(.STAGE(4), .ROTATE(1'b1), .START(8'(-LATENCY_STAGE4))) u_stage4 (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .in_data  (stage4_in),
-    .out_data (stage5_in)
+  cde_fft_stage #(.STAGE(4), .ROTATE(1'b1), .LATENCY(LATENCY_STAGE4)) u_stage4 (
+    .clk            (datapath_clk),
+    .frame_position (frame_position),
+    .in_data        (stage4_in),
+    .out_data       (stage5_in)
   );
 
-  cde_fft_stage #(.STAGE(5), .ROTATE(1'b0), .START(8'(-LATENCY_STAGE5))) u_stage5 (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .in_data  (stage5_in),
-    .out_data (twiddle3_in)
+  cde_fft_stage #(.STAGE(5), .ROTATE(1'b0), .LATENCY(LATENCY_STAGE5)) u_stage5 (
+    .clk            (datapath_clk),
+    .frame_position (frame_position),
+    .in_data        (stage5_in),
+    .out_data       (twiddle3_in)
   );
 
   // STAGES 6 AND 7
@@ -171,28 +187,28 @@ module cde_fft (
   logic [63:0] stage7_in;
   logic [63:0] stage7_out;
 
-  cde_fft_twiddle #(.PAIR(3), .START(8'(-LATENCY_TWIDDLE3))) u_twiddle3 (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .in_data  (twiddle3_in),
-    .out_data (stage6_in)
+  cde_fft_twiddle #(.PAIR(3), .LATENCY(LATENCY_TWIDDLE3)) u_twiddle3 (
+    .clk            (datapath_clk),
+    .frame_position (frame_position),
+    .in_data        (twiddle3_in),
+    .out_data       (stage6_in)
   );
 
-  cde_fft_memory_stage #(.STAGE(6), .ROTATE(1'b1), .START(8'(-LATENCY_STAGE6))) u_stage6 (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .halve    (1'b0),
-    .in_data  (stage6_in),
-    .out_data (stage7_in)
+  cde_fft_memory_stage #(.STAGE(6), .ROTATE(1'b1), .LATENCY(LATENCY_STAGE6)) u_stage6 (
+    .clk            (datapath_clk),
+    .frame_position (frame_position),
+    .halve          (1'b0),
+    .in_data        (stage6_in),
+    .out_data       (stage7_in)
   );
 
   // Forward blocks halve at the last stage and inverse blocks do not.
-  cde_fft_memory_stage #(.STAGE(7), .ROTATE(1'b0), .START(8'(-LATENCY_STAGE7))) u_stage7 (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .halve    (!stage7_inverse),
-    .in_data  (stage7_in),
-    .out_data (stage7_out)
+  cde_fft_memory_stage #(.STAGE(7), .ROTATE(1'b0), .LATENCY(LATENCY_STAGE7)) u_stage7 (
+    .clk            (datapath_clk),
+    .frame_position (frame_position),
+    .halve          (!stage7_inverse),
+    .in_data        (stage7_in),
+    .out_data       (stage7_out)
   );
 
   // OUTPUT
@@ -212,7 +228,7 @@ module cde_fft (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     out_data <= conjugated_output;
   end
 

@@ -1,11 +1,11 @@
 // Radix-2 delay-feedback stage whose delay is a 1R1W register file.
 module cde_fft_memory_stage #(
-  parameter int         STAGE  = 6,     // span of 2^STAGE words, 6 or 7
-  parameter bit         ROTATE = 1'b0,  // -j where position bits STAGE and STAGE+1 are both set
-  parameter logic [7:0] START  = '0     // input position in the first cycle after reset
+  parameter int STAGE   = 6,     // span of 2^STAGE words, 6 or 7
+  parameter bit ROTATE  = 1'b0,  // -j where position bits STAGE and STAGE+1 are both set
+  parameter int LATENCY = 0      // cycles from the in_frame word to this stage's input
 ) (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic [7:0]  frame_position,
   input  logic        halve,
   input  logic [63:0] in_data,
   output logic [63:0] out_data
@@ -14,13 +14,7 @@ module cde_fft_memory_stage #(
   // FRAME POSITION
   logic [7:0] position;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      position <= START;
-    end else begin
-      position <= position + 8'd1;
-    end
-  end
+  assign position = frame_position - 8'(LATENCY);
 
   // DELAY MEMORY
   // The read leads the write by two words because the read data is one cycle late and then registered.
@@ -30,15 +24,8 @@ module cde_fft_memory_stage #(
   logic [63:0]      read_data;
   logic [63:0]      delayed;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_address <= '0;
-      read_address <= STAGE'(2);
-    end else begin
-      write_address <= write_address + 1'b1;
-      read_address <= read_address + 1'b1;
-    end
-  end
+  assign write_address = position[STAGE-1:0];
+  assign read_address = write_address + STAGE'(2);
 
   if (STAGE == 6) begin : g_rf64
     cde_rf_64x64 u_memory (

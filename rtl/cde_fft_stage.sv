@@ -1,11 +1,11 @@
 // Radix-2 delay-feedback stage with a flip-flop delay line.
 module cde_fft_stage #(
-  parameter int         STAGE  = 0,     // span of 2^STAGE words
-  parameter bit         ROTATE = 1'b0,  // -j where position bits STAGE and STAGE+1 are both set
-  parameter logic [7:0] START  = '0     // input position in the first cycle after reset
+  parameter int STAGE   = 0,     // span of 2^STAGE words
+  parameter bit ROTATE  = 1'b0,  // -j where position bits STAGE and STAGE+1 are both set
+  parameter int LATENCY = 0      // cycles from the in_frame word to this stage's input
 ) (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic [7:0]  frame_position,
   input  logic [63:0] in_data,
   output logic [63:0] out_data
 );
@@ -15,13 +15,7 @@ module cde_fft_stage #(
   // FRAME POSITION
   logic [7:0] position;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      position <= START;
-    end else begin
-      position <= position + 8'd1;
-    end
-  end
+  assign position = frame_position - 8'(LATENCY);
 
   // DELAY LINE
   logic [63:0] delay_line [SPAN];

@@ -1,10 +1,10 @@
 // Twiddle rotation ahead of an even stage, for both polarizations.
 module cde_fft_twiddle #(
-  parameter int         PAIR  = 1,   // rotates ahead of stage 2 * PAIR
-  parameter logic [7:0] START = '0   // input position in the first cycle after reset
+  parameter int PAIR    = 1,   // rotates ahead of stage 2 * PAIR
+  parameter int LATENCY = 0    // cycles from the in_frame word to this unit's input
 ) (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic [7:0]  frame_position,
   input  logic [63:0] in_data,
   output logic [63:0] out_data
 );
@@ -19,13 +19,7 @@ module cde_fft_twiddle #(
   logic [7:0] product;
   logic [7:0] exponent;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      next_position <= START + 8'd1;
-    end else begin
-      next_position <= next_position + 8'd1;
-    end
-  end
+  assign next_position = frame_position - 8'(LATENCY - 1);
 
   assign offset = 6'(next_position[GROUP_BITS-1:0]);
   assign quarter = next_position[GROUP_BITS +: 2];

@@ -120,7 +120,7 @@ def spectrum_like(rng):
 
 def schedule(rng, extra):
     """Frames as (valid, inverse, natural-order block); forward and inverse blocks alternate
-    back to back, with flush frames between some of them."""
+    back to back, with one or two flush frames between some of them."""
     frames = [
         (False, False, full_range(rng)),
         (True, False, samples_8bit(rng)),
@@ -140,6 +140,9 @@ def schedule(rng, extra):
         (True, True, clipped_tone(60000.0, FULL, 3)),
         (False, False, samples_8bit(rng)),
         (True, True, samples_8bit(rng)),
+        (False, False, full_range(rng)),
+        (False, True, full_range(rng)),
+        (True, False, full_range(rng)),
     ]
     makers = (samples_8bit, full_range, extremes, spectrum_like)
     for _ in range(extra):
