@@ -102,18 +102,17 @@ def _apply_twiddle(a, p, table):
 
 def _rotate_minus_j(a, p):
     mask = _ROTATE[p]
-    sel = a[..., mask, :]
-    rotated = np.empty_like(sel)
-    rotated[..., 0::2] = sel[..., 1::2]
-    rotated[..., 1::2] = sat(-sel[..., 0::2], 16)
+    selected = a[..., mask, :]
+    rotated = np.empty_like(selected)
+    rotated[..., 0::2] = selected[..., 1::2]
+    rotated[..., 1::2] = sat(-selected[..., 0::2], 16)
     a[..., mask, :] = rotated
     return a
 
 
 def engine_array(frames, inverse, table=None):
     """Engine on int64 arrays of shape (..., 256, 4) in frame order."""
-    if table is None:
-        table = _TABLE
+    table = _TABLE if table is None else np.asarray(table, dtype=np.int64)
     a = np.array(frames, dtype=np.int64)
     batch = a.shape[:-2]
     if inverse:
@@ -257,7 +256,7 @@ def fill_symbols(S, trial_h, shift):
 
 # CMA LANE
 
-def _second_output(hr, hi, taps):
+def _second_output(hr, hi):
     """Set the Y output's taps from the X output's, time-reversed and conjugated."""
     reverse = slice(None, None, -1)
     hr[:, 3] = hr[:, 0, reverse]
@@ -298,7 +297,7 @@ def lane_batch(samples, passes, step, radius, taps=5, second_output=True, trace=
 
     for p in range(passes):
         if p == 1 and second_output:
-            _second_output(hr, hi, taps)
+            _second_output(hr, hi)
 
         # The last three states are kept because symbol n is filtered with
         # the taps after the update of symbol n - 3.
@@ -415,8 +414,8 @@ def scan(capture_beats, config):
     samples = samples_from_beats(capture_beats)
     spectrum = forward_array(samples, config["offset"])
     outputs = inverse_array(spectrum, config["trial"])
-    lane_in = lane_samples_array(outputs, config["shift"])
-    tap_parts, costs, _ = lane_batch(lane_in, passes, config["step"], config["radius"], taps,
+    lane_input = lane_samples_array(outputs, config["shift"])
+    tap_parts, costs, _ = lane_batch(lane_input, passes, config["step"], config["radius"], taps,
                                      second_output=config.get("second_output", True))
 
     results = [[[0] * 8 for _ in range(8)] for _ in range(HYPOTHESES)]
@@ -444,6 +443,6 @@ def scan(capture_beats, config):
         costs=final,
         pass_costs=costs.tolist(),
         taps=tap_parts.tolist(),
-        symbols=[pack_symbols(lane_in[h]) for h in range(HYPOTHESES)],
-        lane_samples=lane_in,
+        symbols=[pack_symbols(lane_input[h]) for h in range(HYPOTHESES)],
+        lane_samples=lane_input,
         spectrum=spectrum)
