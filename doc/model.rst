@@ -96,10 +96,10 @@ Test cases
 ``model/make_cases.py`` writes one case folder under ``tests/cases/``. Its
 arguments are the case name, ``--passes``, ``--km``, ``--seed``,
 ``--offset``, ``--shift``, ``--step``, ``--radius``, ``--taps`` and
-``--full-scale``. The full-scale option adds a tone at bin 3 and raises the
-ADC level to 60 LSB RMS, which clips 38% of the ADC parts, and sets every
-trial response to the largest magnitude (32,767 on the 14-bit scale, a gain
-of 2). Each folder's ``README.txt`` holds the command that made it, and
+``--full-scale``. The full-scale option raises the signal to 60 LSB RMS per
+quadrature and adds a tone of 160 LSB at bin 3, which clips 38% of the ADC
+parts. It also sets every trial response to the largest magnitude (32,767 on
+the 14-bit scale, a gain of 2). Each folder's ``README.txt`` holds the command that made it, and
 ``model/tests/test_cases.py`` fails when a committed case no longer matches
 the model.
 
