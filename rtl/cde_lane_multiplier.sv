@@ -16,12 +16,11 @@ module cde_lane_multiplier (
 
   function automatic row_t booth_row(input logic signed [15:0] a, input logic one, input logic two,
                                      input logic negative, input int position);
-    logic signed [16:0] magnitude;
+    logic [16:0] magnitude;
+    logic [16:0] value;
     magnitude = one ? 17'(a) : (two ? 17'(a) <<< 1 : 17'sd0);
-    if (negative) begin
-      magnitude = ~magnitude;
-    end
-    return row_t'(25'(magnitude) << (2 * position));
+    value = negative ? ~magnitude : magnitude;
+    return row_t'({~value[16], value[15:0]}) << (2 * position);
   endfunction
 
   function automatic row_t sum_bits(input row_t a, input row_t b, input row_t c);
@@ -63,7 +62,8 @@ module cde_lane_multiplier (
 
   // PARTIAL PRODUCTS
   // Nine rows a part: four for each real product, the +1 of a negated row carried in the next row's
-  // free low bits, and the last two of those in a row of their own.
+  // free low bits, and the last two of those in a row of their own. Each row holds its sign inverted
+  // in bit 16 and no sign extension, and the constant 0x1560000 of the last row makes up for all eight.
   row_t real_rows [9];
   row_t imag_rows [9];
 
@@ -80,9 +80,9 @@ module cde_lane_multiplier (
         imag_rows[4 + k][2 * k - 2] = imag_negative_imag[k - 1];
       end
     end
-    real_rows[8] = '0;
+    real_rows[8] = 25'h1560000;
     real_rows[8][7:6] = {real_negative[3] & imag_negative_real[3], real_negative[3] ^ imag_negative_real[3]};
-    imag_rows[8] = '0;
+    imag_rows[8] = 25'h1560000;
     imag_rows[8][7:6] = {real_negative[3] & imag_negative_imag[3], real_negative[3] ^ imag_negative_imag[3]};
   end
 
