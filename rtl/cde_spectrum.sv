@@ -166,7 +166,8 @@ module cde_spectrum (
   // SPECTRUM STORES
   logic [127:0] snapshot_data [2];
   logic [127:0] trial_data [4];
-  logic [127:0] trial_merged [4];
+  logic [127:0] trial_row;
+  logic [127:0] trial_merged;
   logic         access_active;
 
   assign access_active = (access_state == ACCESS_READ) | (access_state == ACCESS_WRITE);
@@ -190,6 +191,10 @@ module cde_spectrum (
 
   // A register write merges its word into the row that the macro still presents
   // from the read one cycle earlier, because the macros have no write mask.
+  for (genvar w = 0; w < 4; w++) begin : g_merge
+    assign trial_merged[32*w +: 32] = (access_word == w[1:0]) ? access_data : trial_row[32*w +: 32];
+  end
+
   for (genvar m = 0; m < 4; m++) begin : g_trial
     logic access;
     logic read;
@@ -197,28 +202,31 @@ module cde_spectrum (
     assign access = access_active & (access_macro == m[1:0]);
     assign read = read_q & (read_trial_macro == m[1:0]);
 
-    for (genvar w = 0; w < 4; w++) begin : g_word
-      assign trial_merged[m][32*w +: 32] = (access_word == w[1:0]) ? access_data : trial_data[m][32*w +: 32];
-    end
-
     cde_sram_256x128 u_store (
       .clk        (clk),
       .enable     (access | read),
       .write      (access & (access_state == ACCESS_WRITE)),
       .address    (access ? access_row : read_trial_row),
-      .write_data (trial_merged[m]),
+      .write_data (trial_merged),
       .read_data  (trial_data[m])
     );
   end
 
-  // TRIAL READ REPLY
-  logic [127:0] access_row_data;
+  // TRIAL ROW SELECT
+  // Register accesses and inverse passes never overlap, so one row and word
+  // select serves the merge, the read reply and the trial product.
+  logic         access_busy;
+  logic [1:0]   row_macro;
+  logic [1:0]   row_word;
+  logic [31:0]  row_response;
 
-  assign access_row_data = trial_data[access_macro];
+  assign access_busy = (access_state != ACCESS_IDLE);
+  assign trial_row = trial_data[row_macro];
+  assign row_response = trial_row[32*row_word +: 32];
 
   always_ff @(posedge clk) begin
     if (access_state == ACCESS_REPLY) begin
-      trial_rdata <= access_row_data[32*access_word +: 32];
+      trial_rdata <= row_response;
     end
   end
 
@@ -230,7 +238,6 @@ module cde_spectrum (
   logic         select_snapshot_macro;
   logic         select_zero;
   logic [127:0] snapshot_row;
-  logic [127:0] trial_row;
   logic [63:0]  operand_bin;
   logic [31:0]  operand_response;
 
@@ -250,10 +257,11 @@ module cde_spectrum (
     select_zero <= read_zero;
   end
 
+  assign row_macro = access_busy ? access_macro : select_trial_macro;
+  assign row_word = access_busy ? access_word : select_word;
   assign snapshot_row = snapshot_data[select_snapshot_macro];
-  assign trial_row = trial_data[select_trial_macro];
   assign operand_bin = select_odd ? snapshot_row[127:64] : snapshot_row[63:0];
-  assign operand_response = select_zero ? 32'd0 : trial_row[32*select_word +: 32];
+  assign operand_response = select_zero ? 32'd0 : row_response;
 
   // TRIAL PRODUCT
   logic        operand_valid;

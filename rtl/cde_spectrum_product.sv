@@ -7,63 +7,77 @@ module cde_spectrum_product (
 );
 
   // OPERANDS
+  // Three products give the complex product exactly. The response real part times
+  // the bin sum is shared, the bin real part times the response difference adds to
+  // it for the imaginary part, and the bin imaginary part times the response sum
+  // is taken from it for the real part.
   logic signed [15:0] bin_real;
   logic signed [15:0] bin_imag;
   logic signed [15:0] response_real;
   logic signed [15:0] response_imag;
+  logic signed [16:0] bin_sum;
+  logic signed [16:0] response_difference;
+  logic signed [16:0] response_sum;
+
+  assign bin_real = bin[31:16];
+  assign bin_imag = bin[15:0];
+  assign response_real = response[31:16];
+  assign response_imag = response[15:0];
+
+  logic signed [15:0] response_real_q;
+  logic signed [15:0] bin_real_q;
+  logic signed [15:0] bin_imag_q;
 
   always_ff @(posedge clk) begin
-    bin_real <= bin[31:16];
-    bin_imag <= bin[15:0];
-    response_real <= response[31:16];
-    response_imag <= response[15:0];
+    response_real_q <= response_real;
+    bin_real_q <= bin_real;
+    bin_imag_q <= bin_imag;
+    bin_sum <= 17'(bin_real) + 17'(bin_imag);
+    response_difference <= 17'(response_imag) - 17'(response_real);
+    response_sum <= 17'(response_real) + 17'(response_imag);
   end
 
   // PARTIAL PRODUCTS
-  // Each 16 x 16 product is split at bit 8 of the response into a signed upper
-  // and an unsigned lower 16 x 8 product, which the next stage adds.
-  logic signed [23:0] real_real_high;
-  logic signed [23:0] imag_imag_high;
-  logic signed [23:0] real_imag_high;
-  logic signed [23:0] imag_real_high;
-  logic signed [24:0] real_real_low;
-  logic signed [24:0] imag_imag_low;
-  logic signed [24:0] real_imag_low;
-  logic signed [24:0] imag_real_low;
+  // Each product is split at bit 8 of its sum operand into a signed upper and an
+  // unsigned lower part, which the next stage adds.
+  logic signed [24:0] shared_high;
+  logic signed [24:0] shared_low;
+  logic signed [24:0] real_high;
+  logic signed [24:0] real_low;
+  logic signed [24:0] imag_high;
+  logic signed [24:0] imag_low;
 
   always_ff @(posedge clk) begin
-    real_real_high <= bin_real * $signed(response_real[15:8]);
-    imag_imag_high <= bin_imag * $signed(response_imag[15:8]);
-    real_imag_high <= bin_real * $signed(response_imag[15:8]);
-    imag_real_high <= bin_imag * $signed(response_real[15:8]);
-    real_real_low <= bin_real * $signed({1'b0, response_real[7:0]});
-    imag_imag_low <= bin_imag * $signed({1'b0, response_imag[7:0]});
-    real_imag_low <= bin_real * $signed({1'b0, response_imag[7:0]});
-    imag_real_low <= bin_imag * $signed({1'b0, response_real[7:0]});
+    shared_high <= response_real_q * $signed(bin_sum[16:8]);
+    shared_low <= response_real_q * $signed({1'b0, bin_sum[7:0]});
+    real_high <= bin_real_q * $signed(response_difference[16:8]);
+    real_low <= bin_real_q * $signed({1'b0, response_difference[7:0]});
+    imag_high <= bin_imag_q * $signed(response_sum[16:8]);
+    imag_low <= bin_imag_q * $signed({1'b0, response_sum[7:0]});
   end
 
   // SUM, ROUND AND SATURATE
-  logic signed [32:0] sum_real;   // bits 13:0 fall away in the rounding
-  logic signed [32:0] sum_imag;
-  logic signed [18:0] rounded_real;
-  logic signed [18:0] rounded_imag;
+  logic signed [33:0] sum_real;   // bits 13:0 fall away in the rounding
+  logic signed [33:0] sum_imag;
+  logic signed [19:0] rounded_real;
+  logic signed [19:0] rounded_imag;
 
-  assign sum_real = (33'(real_real_high) <<< 8) - (33'(imag_imag_high) <<< 8)
-                  + 33'(real_real_low) - 33'(imag_imag_low) + 33'sd8192;
-  assign sum_imag = (33'(real_imag_high) <<< 8) + (33'(imag_real_high) <<< 8)
-                  + 33'(real_imag_low) + 33'(imag_real_low) + 33'sd8192;
-  assign rounded_real = sum_real[32:14];
-  assign rounded_imag = sum_imag[32:14];
+  assign sum_real = (34'(shared_high) <<< 8) - (34'(imag_high) <<< 8)
+                  + 34'(shared_low) - 34'(imag_low) + 34'sd8192;
+  assign sum_imag = (34'(shared_high) <<< 8) + (34'(real_high) <<< 8)
+                  + 34'(shared_low) + 34'(real_low) + 34'sd8192;
+  assign rounded_real = sum_real[33:14];
+  assign rounded_imag = sum_imag[33:14];
 
   always_ff @(posedge clk) begin
     product[31:16] <= saturate(rounded_real);
     product[15:0] <= saturate(rounded_imag);
   end
 
-  function automatic logic [15:0] saturate(input logic signed [18:0] value);
-    if (value > 19'sd32767) begin
+  function automatic logic [15:0] saturate(input logic signed [19:0] value);
+    if (value > 20'sd32767) begin
       return 16'h7fff;
-    end else if (value < -19'sd32768) begin
+    end else if (value < -20'sd32768) begin
       return 16'h8000;
     end
     return value[15:0];
