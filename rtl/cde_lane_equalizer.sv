@@ -97,11 +97,12 @@ module cde_lane_equalizer #(
     localparam int SIDE = i / TAPS;              // 0 for X input samples, 1 for Y
     localparam int FIELD = 31 - 16 * SIDE;
 
-    logic [31:0]        sample;
+    logic [15:0]        sample;
     logic signed [15:0] operand_real;
     logic signed [15:0] operand_imag;
 
-    assign sample = load_gradient ? window_next[T + OFFSET] : window_next[T + OFFSET + 2];
+    assign sample = load_gradient ? window_next[T + OFFSET][FIELD -: 16]
+                                  : window_next[T + OFFSET + 2][FIELD -: 16];
     assign operand_real = ({16{load_filter_x}} & tap_real[SIDE][T])
                         | ({16{load_filter_y}} & tap_real[2 + SIDE][T])
                         | ({16{load_gradient}} & error_real);
@@ -113,8 +114,8 @@ module cde_lane_equalizer #(
       .clk           (clk),
       .a_real_next   (operand_real),
       .a_imag_next   (operand_imag),
-      .b_real_next   (sample[FIELD -: 8]),
-      .b_imag_next   (sample[FIELD - 8 -: 8]),
+      .b_real_next   (sample[15:8]),
+      .b_imag_next   (sample[7:0]),
       .gradient_next (load_gradient),
       .gradient      (gradient_stage),
       .step          (step),
