@@ -258,12 +258,12 @@ acknowledged as usual.
      - 1:0 ``OFFSET``, window start in units of 128 samples. 6:4 ``PASSES``,
        passes per hypothesis, 1 to 7 (0 is taken as 1). 11:8 ``SHIFT``,
        requantizer right shift. 15:12 ``STEP``, step size exponent.
-     - 0x0000_4770
+     - 0x0000_0770
    * - 0x0005
      - ``RADIUS``
      - RW
      - 15:0 ``R2``, CMA modulus target in units of the squared output.
-     - 0x0000_0C00
+     - 0x0000_3000
    * - 0x0006
      - ``BEST``
      - R
@@ -303,7 +303,7 @@ acknowledged as usual.
      - undefined
 
 The ``CONFIG`` reset value gives ``OFFSET`` 0, ``PASSES`` 7, ``SHIFT`` 7 and
-``STEP`` 4. Contents of ``TRIAL`` and ``RESULT`` are undefined after power-up
+``STEP`` 0. Contents of ``TRIAL`` and ``RESULT`` are undefined after power-up
 and are not cleared by a reset. ``RESULT`` of hypothesis ``h`` is defined once
 a scan has completed since the last reset of ``clk``.
 
