@@ -16,7 +16,7 @@ module cde_fft_twiddle #(
   logic [5:0] offset;
   logic [1:0] quarter;
   logic [1:0] swapped;
-  logic [7:0] product;
+  logic [7:0] steps;
   logic [7:0] exponent;
 
   assign next_position = frame_position - 8'(LATENCY - 1);
@@ -24,8 +24,8 @@ module cde_fft_twiddle #(
   assign offset = 6'(next_position[GROUP_BITS-1:0]);
   assign quarter = next_position[GROUP_BITS +: 2];
   assign swapped = {quarter[0], quarter[1]};
-  assign product = offset * swapped;
-  assign exponent = product << (6 - GROUP_BITS);
+  assign steps = offset * swapped;
+  assign exponent = steps << (6 - GROUP_BITS);
 
   // COEFFICIENT
   // The coefficient is passed on as radix-4 digits, which keeps the recoding out of the products.
