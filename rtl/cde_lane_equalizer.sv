@@ -74,7 +74,7 @@ module cde_lane_equalizer #(
   end
 
   // TAPS AND ERROR
-  logic signed [15:0] tap_real [4][TAPS];
+  logic signed [15:0] tap_real [4][TAPS];     // filters XX, XY, YX, YY
   logic signed [15:0] tap_imag [4][TAPS];
   logic signed [15:0] error_real;
   logic signed [15:0] error_imag;
@@ -212,7 +212,7 @@ module cde_lane_equalizer #(
         tap_real[3][t] <= tap_real[0][TAPS - 1 - t];
         tap_imag[3][t] <= negate16(tap_imag[0][TAPS - 1 - t]);
         tap_real[2][t] <= negate16(tap_real[1][TAPS - 1 - t]);
-        tap_imag[2][t] <= (tap_imag[1][TAPS - 1 - t] == 16'sh8000) ? -16'sd32767 : tap_imag[1][TAPS - 1 - t];
+        tap_imag[2][t] <= negate16(negate16(tap_imag[1][TAPS - 1 - t]));
       end
     end else if (update_x) begin
       for (int i = 0; i < MULTIPLIERS; i++) begin
@@ -250,7 +250,8 @@ module cde_lane_equalizer #(
   end
 
   assign low_carry = (5'(square[3:0]) + 5'(square_previous[3:0])) >= 5'd16;
-  assign accumulator_sum = {1'b0, accumulator} + {5'b0, square[31:4]} + {5'b0, square_previous[31:4]} + 33'(low_carry);
+  assign accumulator_sum = {1'b0, accumulator} + {5'b0, square[31:4]} + {5'b0, square_previous[31:4]}
+                         + 33'(low_carry);
 
   always_ff @(posedge clk) begin
     if (costs_clear || pass_end) begin
