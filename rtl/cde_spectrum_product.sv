@@ -15,45 +15,37 @@ module cde_spectrum_product (
   logic signed [15:0] bin_imag;
   logic signed [15:0] response_real;
   logic signed [15:0] response_imag;
-  logic signed [16:0] bin_sum;
-  logic signed [16:0] response_difference;
-  logic signed [16:0] response_sum;
 
   assign bin_real = bin[31:16];
   assign bin_imag = bin[15:0];
   assign response_real = response[31:16];
   assign response_imag = response[15:0];
 
-  logic signed [15:0] response_real_q;
-  logic signed [15:0] bin_real_q;
-  logic signed [15:0] bin_imag_q;
+  logic signed [15:0] shared_factor;
+  logic signed [16:0] bin_sum;
+  logic signed [15:0] real_factor;
+  logic signed [16:0] response_difference;
+  logic signed [15:0] imag_factor;
+  logic signed [16:0] response_sum;
 
   always_ff @(posedge clk) begin
-    response_real_q <= response_real;
-    bin_real_q <= bin_real;
-    bin_imag_q <= bin_imag;
+    shared_factor <= response_real;
     bin_sum <= 17'(bin_real) + 17'(bin_imag);
+    real_factor <= bin_real;
     response_difference <= 17'(response_imag) - 17'(response_real);
+    imag_factor <= bin_imag;
     response_sum <= 17'(response_real) + 17'(response_imag);
   end
 
-  // PARTIAL PRODUCTS
-  // Each product is split at bit 8 of its sum operand into a signed upper and an
-  // unsigned lower part, which the next stage adds.
-  logic signed [24:0] shared_high;
-  logic signed [24:0] shared_low;
-  logic signed [24:0] real_high;
-  logic signed [24:0] real_low;
-  logic signed [24:0] imag_high;
-  logic signed [24:0] imag_low;
+  // PRODUCTS
+  logic signed [32:0] shared_product;
+  logic signed [32:0] real_product;
+  logic signed [32:0] imag_product;
 
   always_ff @(posedge clk) begin
-    shared_high <= response_real_q * $signed(bin_sum[16:8]);
-    shared_low <= response_real_q * $signed({1'b0, bin_sum[7:0]});
-    real_high <= bin_real_q * $signed(response_difference[16:8]);
-    real_low <= bin_real_q * $signed({1'b0, response_difference[7:0]});
-    imag_high <= bin_imag_q * $signed(response_sum[16:8]);
-    imag_low <= bin_imag_q * $signed({1'b0, response_sum[7:0]});
+    shared_product <= shared_factor * bin_sum;
+    real_product <= real_factor * response_difference;
+    imag_product <= imag_factor * response_sum;
   end
 
   // SUM, ROUND AND SATURATE
@@ -62,10 +54,8 @@ module cde_spectrum_product (
   logic signed [19:0] rounded_real;
   logic signed [19:0] rounded_imag;
 
-  assign sum_real = (34'(shared_high) <<< 8) - (34'(imag_high) <<< 8)
-                  + 34'(shared_low) - 34'(imag_low) + 34'sd8192;
-  assign sum_imag = (34'(shared_high) <<< 8) + (34'(real_high) <<< 8)
-                  + 34'(shared_low) + 34'(real_low) + 34'sd8192;
+  assign sum_real = 34'(shared_product) - 34'(imag_product) + 34'sd8192;
+  assign sum_imag = 34'(shared_product) + 34'(real_product) + 34'sd8192;
   assign rounded_real = sum_real[33:14];
   assign rounded_imag = sum_imag[33:14];
 
