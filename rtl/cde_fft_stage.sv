@@ -18,6 +18,8 @@ module cde_fft_stage #(
   assign position = frame_position - 8'(LATENCY);
 
   // DELAY LINE
+  // Alternate words are held inverted, so that the inverting output of each flip-flop drives the
+  // next one directly and the line needs no inverters. The last word is held true.
   logic [63:0] delay_line [SPAN];
   logic [63:0] feed;
   logic [63:0] delayed;
@@ -25,9 +27,9 @@ module cde_fft_stage #(
   assign delayed = delay_line[SPAN - 1];
 
   always_ff @(posedge clk) begin
-    delay_line[0] <= feed;
+    delay_line[0] <= (SPAN % 2 == 0) ? ~feed : feed;
     for (int index = 1; index < SPAN; index++) begin
-      delay_line[index] <= delay_line[index - 1];
+      delay_line[index] <= ~delay_line[index - 1];
     end
   end
 
