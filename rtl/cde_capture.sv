@@ -23,43 +23,41 @@ module cde_capture (
 
   // CAPTURE STATE
   // cap_valid arrives late in the cycle, so every next state is prepared from
-  // registers alone and the transfer only selects between two of them.
-  logic       ready_q;
+  // registers alone and the transfer only selects between two of them. Ready is
+  // held inverted, so that the inverting output of the kit's flops drives
+  // cap_ready and the write enable with no gate in between.
+  logic       ready_n_q;
   logic [7:0] beat_count;
   logic       transfer;
   logic [7:0] count_taken;
   logic       last_beat;
-  logic       ready_taken;
-  logic       ready_held;
 
-  assign transfer = cap_valid & ready_q;
+  assign transfer = cap_valid & ~ready_n_q;
   assign count_taken = beat_count + 8'd1;
   assign last_beat = (beat_count == 8'd255);
-  assign ready_taken = ready_q & ~last_beat & ~scan_busy;
-  assign ready_held = ready_q & ~scan_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_count <= '0;
       capture_armed <= 1'b0;
       snapshot_valid <= 1'b0;
-      ready_q <= 1'b0;
+      ready_n_q <= 1'b1;
     end else if (capture_arm) begin
       beat_count <= '0;
       capture_armed <= 1'b1;
       snapshot_valid <= 1'b0;
-      ready_q <= ~scan_busy;
+      ready_n_q <= scan_busy;
     end else if (transfer) begin
       beat_count <= count_taken;
       capture_armed <= ~last_beat;
       snapshot_valid <= last_beat;
-      ready_q <= ready_taken;
+      ready_n_q <= last_beat | scan_busy;
     end else begin
-      ready_q <= ready_held;
+      ready_n_q <= ready_n_q | scan_busy;
     end
   end
 
-  assign cap_ready = ready_q;
+  assign cap_ready = ~ready_n_q;
 
   // WINDOW ADDRESS
   logic [9:0] snapshot_sample;
