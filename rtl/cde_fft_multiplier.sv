@@ -1,9 +1,9 @@
 // Complex product by a twiddle factor, rounded by 10 bits and saturated to 16.
 module cde_fft_multiplier (
   input  logic        clk,
-  input  logic [31:0] value,            // real 31:16, imaginary 15:0
-  input  logic [17:0] next_real,        // W.r of the next word as six radix-4 digits {negative, two, one}
-  input  logic [17:0] next_imaginary,   // W.i of the next word in the same form
+  input  logic [31:0] value,              // real 31:16, imaginary 15:0
+  input  logic [17:0] real_digits,        // W.r as six radix-4 digits {negative, two, one}
+  input  logic [17:0] imaginary_digits,   // W.i in the same form
   output logic [31:0] product
 );
 
@@ -25,16 +25,6 @@ module cde_fft_multiplier (
     end
     return rounded[15:0];
   endfunction
-
-  // COEFFICIENT
-  // Each multiplier keeps its own copy, which halves the load on every digit.
-  logic [17:0] real_digits;
-  logic [17:0] imaginary_digits;
-
-  always_ff @(posedge clk) begin
-    real_digits <= next_real;
-    imaginary_digits <= next_imaginary;
-  end
 
   logic signed [15:0] value_real;
   logic signed [15:0] value_imaginary;

@@ -28,7 +28,7 @@ module cde_fft_twiddle #(
   assign exponent = steps << (6 - GROUP_BITS);
 
   // COEFFICIENT
-  // The coefficient is passed on as radix-4 digits, which keeps the recoding out of the products.
+  // The coefficient is registered as radix-4 digits, which keeps the recoding out of the products.
   function automatic logic [17:0] recode(input logic [11:0] coefficient);
     logic [12:0] bits;
     logic [2:0]  window;
@@ -46,8 +46,8 @@ module cde_fft_twiddle #(
 
   logic [11:0] table_real;
   logic [11:0] table_imaginary;
-  logic [17:0] next_real;
-  logic [17:0] next_imaginary;
+  logic [17:0] real_digits;
+  logic [17:0] imaginary_digits;
 
   cde_fft_twiddle_rom u_rom (
     .exponent       (exponent),
@@ -55,23 +55,25 @@ module cde_fft_twiddle #(
     .imaginary_part (table_imaginary)
   );
 
-  assign next_real = recode(table_real);
-  assign next_imaginary = recode(table_imaginary);
+  always_ff @(posedge clk) begin
+    real_digits <= recode(table_real);
+    imaginary_digits <= recode(table_imaginary);
+  end
 
   // PRODUCTS
   cde_fft_multiplier u_multiplier_x (
     .clk              (clk),
     .value            (in_data[63:32]),
-    .next_real        (next_real),
-    .next_imaginary   (next_imaginary),
+    .real_digits      (real_digits),
+    .imaginary_digits (imaginary_digits),
     .product          (out_data[63:32])
   );
 
   cde_fft_multiplier u_multiplier_y (
     .clk              (clk),
     .value            (in_data[31:0]),
-    .next_real        (next_real),
-    .next_imaginary   (next_imaginary),
+    .real_digits      (real_digits),
+    .imaginary_digits (imaginary_digits),
     .product          (out_data[31:0])
   );
 
