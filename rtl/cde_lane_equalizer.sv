@@ -161,21 +161,27 @@ module cde_lane_equalizer #(
   end
 
   // ERROR MULTIPLY
-  // The product y * d is split at bit 8 of d across the two cycles of the error multiply.
+  // The product y * d is split at bit 8 of d across the two cycles of the error multiply. The low eight
+  // bits of the lower product never carry into the rounded error, so only its upper bits are kept.
   logic signed [17:0] scaled_high_real;
   logic signed [17:0] scaled_high_imag;
-  logic signed [18:0] scaled_low_real;
-  logic signed [18:0] scaled_low_imag;
+  logic signed [18:0] low_product_real;
+  logic signed [18:0] low_product_imag;
+  logic signed [9:0]  scaled_low_real;
+  logic signed [9:0]  scaled_low_imag;
+
+  assign low_product_real = held_real * $signed({1'b0, difference[7:0]});
+  assign low_product_imag = held_imag * $signed({1'b0, difference[7:0]});
 
   always_ff @(posedge clk) begin
     scaled_high_real <= held_real * $signed(difference[15:8]);
     scaled_high_imag <= held_imag * $signed(difference[15:8]);
-    scaled_low_real <= held_real * $signed({1'b0, difference[7:0]});
-    scaled_low_imag <= held_imag * $signed({1'b0, difference[7:0]});
+    scaled_low_real <= 10'(low_product_real >>> 8);
+    scaled_low_imag <= 10'(low_product_imag >>> 8);
   end
 
-  assign error_real = clamp16((32'(scaled_high_real) * 256 + 32'(scaled_low_real) + 32'sd512) >>> 10);
-  assign error_imag = clamp16((32'(scaled_high_imag) * 256 + 32'(scaled_low_imag) + 32'sd512) >>> 10);
+  assign error_real = clamp16((32'(scaled_high_real) + 32'(scaled_low_real) + 32'sd2) >>> 2);
+  assign error_imag = clamp16((32'(scaled_high_imag) + 32'(scaled_low_imag) + 32'sd2) >>> 2);
 
   // TAP UPDATE
   // The multiplier has shifted the gradient by 7 + step, so halving 2h + u + 1 completes the rounding.
@@ -237,20 +243,24 @@ module cde_lane_equalizer #(
 
   // ERROR POWER
   // The pair of squares is added inside the accumulation, since (a + b) >> 4 is (a >> 4) + (b >> 4)
-  // plus the carry out of their four low bits.
-  logic [31:0] square;
-  logic [31:0] square_previous;
+  // plus the carry out of their four low bits. Bit 1 of a square is always 0, so bit 0 cannot reach that
+  // carry, and bit 31 is never set.
+  logic [31:0] square_full;
+  logic [30:2] square;
+  logic [30:2] square_previous;
   logic [31:0] accumulator;
   logic        low_carry;
   logic [32:0] accumulator_sum;
 
+  assign square_full = 32'(difference * difference);
+
   always_ff @(posedge clk) begin
-    square <= 32'(difference * difference);
+    square <= square_full[30:2];
     square_previous <= square;
   end
 
-  assign low_carry = (5'(square[3:0]) + 5'(square_previous[3:0])) >= 5'd16;
-  assign accumulator_sum = {1'b0, accumulator} + {5'b0, square[31:4]} + {5'b0, square_previous[31:4]}
+  assign low_carry = ({1'b0, square[3:2]} + {1'b0, square_previous[3:2]}) >= 3'd4;
+  assign accumulator_sum = {1'b0, accumulator} + {6'b0, square[30:4]} + {6'b0, square_previous[30:4]}
                          + 33'(low_carry);
 
   always_ff @(posedge clk) begin

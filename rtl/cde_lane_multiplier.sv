@@ -41,8 +41,7 @@ module cde_lane_multiplier (
   logic [3:0]         real_negative;
   logic [3:0]         imag_one;
   logic [3:0]         imag_two;
-  logic [3:0]         imag_negative_real;        // sign of a_imag * b_imag in the real part
-  logic [3:0]         imag_negative_imag;        // sign of a_real * b_imag in the imaginary part
+  logic [3:0]         imag_negative;             // sign of a_real * b_imag, inverted for a_imag * b_imag
 
   always_ff @(posedge clk) begin
     a_real <= a_real_next;
@@ -55,8 +54,7 @@ module cde_lane_multiplier (
       imag_one[k] <= b_imag_next[2 * k] ^ (k > 0 ? b_imag_next[2 * k - 1] : 1'b0);
       imag_two[k] <= (b_imag_next[2 * k + 1] ^ b_imag_next[2 * k])
                    & ~(b_imag_next[2 * k] ^ (k > 0 ? b_imag_next[2 * k - 1] : 1'b0));
-      imag_negative_real[k] <= b_imag_next[2 * k + 1] ^ !gradient_next;
-      imag_negative_imag[k] <= b_imag_next[2 * k + 1] ^ gradient_next;
+      imag_negative[k] <= b_imag_next[2 * k + 1] ^ gradient_next;
     end
   end
 
@@ -70,31 +68,33 @@ module cde_lane_multiplier (
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       real_rows[k] = booth_row(a_real, real_one[k], real_two[k], real_negative[k], k);
-      real_rows[4 + k] = booth_row(a_imag, imag_one[k], imag_two[k], imag_negative_real[k], k);
+      real_rows[4 + k] = booth_row(a_imag, imag_one[k], imag_two[k], !imag_negative[k], k);
       imag_rows[k] = booth_row(a_imag, real_one[k], real_two[k], real_negative[k], k);
-      imag_rows[4 + k] = booth_row(a_real, imag_one[k], imag_two[k], imag_negative_imag[k], k);
+      imag_rows[4 + k] = booth_row(a_real, imag_one[k], imag_two[k], imag_negative[k], k);
       if (k > 0) begin
         real_rows[k][2 * k - 2] = real_negative[k - 1];
-        real_rows[4 + k][2 * k - 2] = imag_negative_real[k - 1];
+        real_rows[4 + k][2 * k - 2] = !imag_negative[k - 1];
         imag_rows[k][2 * k - 2] = real_negative[k - 1];
-        imag_rows[4 + k][2 * k - 2] = imag_negative_imag[k - 1];
+        imag_rows[4 + k][2 * k - 2] = imag_negative[k - 1];
       end
     end
     real_rows[8] = 25'h1560000;
-    real_rows[8][7:6] = {real_negative[3] & imag_negative_real[3], real_negative[3] ^ imag_negative_real[3]};
+    real_rows[8][7:6] = {real_negative[3] & !imag_negative[3], real_negative[3] ^ !imag_negative[3]};
     imag_rows[8] = 25'h1560000;
-    imag_rows[8][7:6] = {real_negative[3] & imag_negative_imag[3], real_negative[3] ^ imag_negative_imag[3]};
+    imag_rows[8][7:6] = {real_negative[3] & imag_negative[3], real_negative[3] ^ imag_negative[3]};
   end
 
   // CARRY-SAVE REDUCTION
-  row_t real_sum_next;
-  row_t real_carry_next;
-  row_t imag_sum_next;
-  row_t imag_carry_next;
-  row_t real_sum;
-  row_t real_carry;
-  row_t imag_sum;
-  row_t imag_carry;
+  // Of the reduced pair only the bits that vary are kept: the top sum bit is always 1, and carry bits
+  // 0 to 2 and 24 are always 0.
+  row_t        real_sum_next;
+  row_t        real_carry_next;
+  row_t        imag_sum_next;
+  row_t        imag_carry_next;
+  logic [23:0] real_sum;
+  logic [23:3] real_carry;
+  logic [23:0] imag_sum;
+  logic [23:3] imag_carry;
 
   function automatic void reduce(input row_t rows [9], output row_t sum, output row_t carry);
     row_t level1 [6];
@@ -121,10 +121,10 @@ module cde_lane_multiplier (
   end
 
   always_ff @(posedge clk) begin
-    real_sum <= real_sum_next;
-    real_carry <= real_carry_next;
-    imag_sum <= imag_sum_next;
-    imag_carry <= imag_carry_next;
+    real_sum <= real_sum_next[23:0];
+    real_carry <= real_carry_next[23:3];
+    imag_sum <= imag_sum_next[23:0];
+    imag_carry <= imag_carry_next[23:3];
   end
 
   // COMBINE
@@ -134,8 +134,8 @@ module cde_lane_multiplier (
   logic signed [17:0] coarse_real;
   logic signed [17:0] coarse_imag;
 
-  assign total_real = real_sum + real_carry;
-  assign total_imag = imag_sum + imag_carry;
+  assign total_real = {1'b1, real_sum} + {1'b0, real_carry, 3'b000};
+  assign total_imag = {1'b1, imag_sum} + {1'b0, imag_carry, 3'b000};
   assign coarse_real = 18'(total_real >>> 7);
   assign coarse_imag = 18'(total_imag >>> 7);
 
