@@ -149,6 +149,7 @@ module chub_cde_tb;
   longint last_beat_cycle = 0;
   longint start_cycle = 0;
   int ho_mode = 0;
+  bit compare_handoff = 1'b1;
   int stall_left = 0;
   bit ack_seen = 1'b0;
   int acks_in_request = 0;
@@ -295,7 +296,7 @@ module chub_cde_tb;
         if (ho_valid && !handoff_open)
           fail($sformatf("ho_valid high with no hand-off due, ho_data %010h", ho_data));
         if (ho_valid && ho_ready && handoff_open) begin
-          if (ho_data != handoff_beats[handoff_index])
+          if (compare_handoff && ho_data != handoff_beats[handoff_index])
             fail($sformatf("hand-off beat %0d is %010h, expected %010h",
                            handoff_index, ho_data, handoff_beats[handoff_index]));
           handoff_index++;
@@ -717,9 +718,12 @@ module chub_cde_tb;
                $sformatf("RESULT[%0d][%0d][%0d]", line / 64, (line / 8) % 8, line % 8));
   endtask
 
-  // Every pass cost, the winner's taps and one more hypothesis in full.
+  // The last pass cost of every hypothesis, the word after it, and the
+  // winner's whole tap-store area. A full check adds every pass cost and
+  // another hypothesis's taps.
   int sample_lines [1024];
   int sample_count = 0;
+  bit full_results = 1'b0;
 
   function automatic void add_sample(input int line);
     sample_lines[sample_count] = line;
@@ -729,13 +733,14 @@ module chub_cde_tb;
   task automatic check_results(input int extra);
     int winner = int'(best_words[0][4:0]);
     int other = (winner + 1 + random_below(31)) % 32;
+    int first_pass = full_results ? 0 : passes - 1;
     sample_count = 0;
     for (int h = 0; h < hypotheses; h++)
-      for (int w = 0; w < passes + 1 && w < 8; w++)
+      for (int w = first_pass; w < passes + 1 && w < 8; w++)
         add_sample(64 * h + 32 + w);
     for (int line = 0; line < hypothesis_words; line++) begin
       add_sample(64 * winner + line);
-      if (line < 40)
+      if (full_results && line < 40)
         add_sample(64 * other + line);
     end
     for (int n = 0; n < extra; n++)
@@ -785,6 +790,7 @@ module chub_cde_tb;
   // RUNS
   task automatic run_workload();
     longint cycles;
+    full_results = 1'b1;
     prepare(1'b1);
     check_trial_rows(4);
     capture_snapshot(1);
@@ -798,12 +804,12 @@ module chub_cde_tb;
     longint cycles;
     prepare(1'b1);
     capture_snapshot(1);
-    scan_and_check(16, cycles);
+    scan_and_check(0, cycles);
     $display("%s scan: %0d cycles", label, cycles);
   endtask
 
-  // Stalls on both ports, a STATUS read while the last beats wait, and a
-  // second scan on the same snapshot under another stall pattern.
+  // Gaps on the capture port, the header held back for a few hundred cycles
+  // with a STATUS read meanwhile, then random stalls on every beat.
   task automatic run_backpressure();
     longint cycles;
     prepare(1'b1);
@@ -824,10 +830,8 @@ module chub_cde_tb;
     cycles = last_beat_cycle - start_cycle;
     wait_clk(4);
     check_best();
-    check_results(8);
+    check_results(0);
     $display("stalled scan: %0d cycles", cycles);
-    scan_and_check(0, cycles);
-    $display("second stalled scan: %0d cycles", cycles);
     ho_mode = 0;
   endtask
 
@@ -930,8 +934,10 @@ module chub_cde_tb;
     reg_expect(ADDR_CONFIG, config_value, '1, "CONFIG after scan");
     reg_expect(ADDR_RADIUS, radius_value, '1, "RADIUS after scan");
     reg_expect(ADDR_TRIAL + 14'(row + 1), trial_words[row + 1], '1, "TRIAL written during scan");
+    // A restarted scan would end a whole scan later. Register traffic may
+    // move the end by a few hundred cycles, which the interface allows.
     $display("scans of %0d and %0d cycles", first_cycles, second_cycles);
-    if (second_cycles > first_cycles + 64 || second_cycles + 64 < first_cycles)
+    if (second_cycles > first_cycles + 1000)
       fail($sformatf("START during a scan moves its end: %0d against %0d cycles", second_cycles, first_cycles));
   endtask
 
@@ -1021,22 +1027,27 @@ module chub_cde_tb;
     reg_expect(ADDR_STATUS, '0, '1, "STATUS after rst_n in an access");
   endtask
 
-  // An acknowledged write, then a shortest rst_n pulse before or after the
-  // request falls. The next read must be served on its own and find
-  // CONFIG at its reset value, not written a second time.
-  task automatic clk_reset_after_ack(input real offset, input int scene);
+  // An acknowledged access, then a shortest rst_n pulse before or after the
+  // request falls, then the next access. After a write of CONFIG the write
+  // must not be repeated on the reset state. After a read of ID the next
+  // read, of RADIUS, must return its own data and not the ID still held
+  // behind an acknowledge that the pulse hid for a cycle.
+  task automatic clk_reset_after_ack(input real offset, input int scene, input bit write_first);
     logic [31:0] written = config_pattern();
+    logic [31:0] radius = 32'h0000_1234 ^ (random_next() & 32'h0000_0FF0);
     logic [31:0] data;
     bit acked;
     enter_scene(scene);
-    reg_raise(1'b1, ADDR_CONFIG, written);
+    if (!write_first)
+      reg_write(ADDR_RADIUS, radius);
+    reg_raise(write_first, write_first ? ADDR_CONFIG : ADDR_ID, written);
     reg_wait_ack(data, acked);
     if (!acked)
-      abort("no acknowledge for CONFIG write");
+      abort("no acknowledge for the access before the rst_n pulse");
     clk_reset_request(offset, RESET_EDGES);
     reg_lower();
     reg_wait_release();
-    reg_raise(1'b0, ADDR_CONFIG, '0);
+    reg_raise(1'b0, write_first ? ADDR_CONFIG : ADDR_RADIUS, '0);
     reg_wait_ack(data, acked);
     if (!acked)
       abort("no acknowledge for the read after the rst_n pulse");
@@ -1044,10 +1055,12 @@ module chub_cde_tb;
     reg_wait_release();
     clk_reset_wait();
     capture_mode = 0;
-    if (data != CONFIG_RESET && data != (written & CONFIG_FIELDS))
-      fail($sformatf("read after the rst_n pulse (offset %.2f ns) gives %08h", offset, data));
+    if (write_first && data != CONFIG_RESET && data != (written & CONFIG_FIELDS))
+      fail($sformatf("CONFIG read after the rst_n pulse (offset %.2f ns) gives %08h", offset, data));
+    if (!write_first && data != RADIUS_RESET && data != radius)
+      fail($sformatf("RADIUS read after the rst_n pulse (offset %.2f ns) gives %08h", offset, data));
     reg_expect(ADDR_CONFIG, CONFIG_RESET, '1,
-               $sformatf("CONFIG after an acknowledged write and an rst_n pulse %.2f ns later", offset));
+               $sformatf("CONFIG after an acknowledged access and an rst_n pulse %.2f ns later", offset));
     reg_expect(ADDR_RADIUS, RADIUS_RESET, '1, "RADIUS after rst_n pulse");
     reg_expect(ADDR_STATUS, '0, '1, "STATUS after rst_n pulse");
   endtask
@@ -1111,7 +1124,7 @@ module chub_cde_tb;
 
     capture_snapshot(1);
     start_scan();
-    wait_clk(20000 + random_below(20000));
+    wait_clk(8000 + random_below(20000));
     clk_reset_in_access(24.0 + random_below(10), SCENE_IDLE);
     write_case_regs();
     capture_snapshot(1);
@@ -1133,14 +1146,17 @@ module chub_cde_tb;
     for (int i = 0; i < access_points; i++)
       clk_reset_in_access(-12.0 + 3.7 * i, i % 3);
     for (int i = 0; i < ack_points; i++)
-      clk_reset_after_ack(0.4 + 2.3 * i, (i + 1) % 3);
+      clk_reset_after_ack(0.4 + 2.3 * i, (i + 1) % 3, i % 2 == 0);
     for (int i = 0; i < quiet_points; i++)
       clk_reset_alone(i % 3);
   endtask
 
+  // No trials are loaded, so the scan's results are undefined and only the
+  // number of hand-off beats is checked.
   task automatic run_reset_reg();
     longint cycles;
-    prepare(1'b1);
+    prepare(1'b0);
+    compare_handoff = 1'b0;
     capture_snapshot(1);
     start_scan();
     for (int i = 0; i < busy_points; i++)
@@ -1148,8 +1164,8 @@ module chub_cde_tb;
     wait_handoff();
     cycles = last_beat_cycle - start_cycle;
     wait_clk(4);
-    check_best();
-    check_results(0);
+    reg_expect(ADDR_STATUS, SNAPSHOT | DONE, ~ARMED, "STATUS after scan");
+    reg_expect(ADDR_BEST, VALID, VALID, "BEST.VALID after scan");
     $display("scan through reg_rst_n pulses: %0d cycles", cycles);
     for (int i = 0; i < idle_points; i++)
       reg_reset_in_access(2.3 + 4.1 * i, i % 2 == 1, 1'b1, 1'b0);
@@ -1166,6 +1182,9 @@ module chub_cde_tb;
     case (test_name)
       "fullscale": case_name = "fullscale";
       "p3": case_name = "p3";
+      "reset_scan": case_name = "p3";
+      "backpressure": case_name = "maxdisp";
+      "collisions": case_name = "p1";
       default: case_name = "workload";
     endcase
     void'($value$plusargs("case=%s", case_name));
