@@ -41,7 +41,14 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
   "bench": {"top": "chub_cde_tb", "files": ["tb/chub_cde_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40,
-            "plusargs": ["+test=workload"]},
+            "plusargs": ["+test=workload",
+                         "+test=fullscale",
+                         "+test=p3",
+                         "+test=backpressure",
+                         "+test=collisions",
+                         "+test=reset_scan",
+                         "+test=reset_access",
+                         "+test=reset_reg"]},
   "spec": "doc/spec.rst",
   "model": "model/cde_model.py",
   "macros": ["fakeram_256x128", "fakeregfile_128x64", "fakeregfile_64x64", "fakeram_256x64", "fakeram7_64x256"],
