@@ -185,8 +185,15 @@ module cde_lane_equalizer #(
 
   // TAP UPDATE
   // The multiplier has shifted the gradient by 7 + step, so halving 2h + u + 1 completes the rounding.
+  // The Y side is chosen by slot phase alone, the cycle after the X gradient leaves the multipliers, so
+  // that the select does not wait on the update enables.
+  logic               side_y;
   logic signed [15:0] next_real [MULTIPLIERS];
   logic signed [15:0] next_imag [MULTIPLIERS];
+
+  always_ff @(posedge clk) begin
+    side_y <= gradient_stage && !gradient_issue;
+  end
 
   for (genvar i = 0; i < MULTIPLIERS; i++) begin : g_update
     localparam int T = i % TAPS;
@@ -197,8 +204,8 @@ module cde_lane_equalizer #(
     logic signed [31:0] twice_real;
     logic signed [31:0] twice_imag;
 
-    assign current_real = update_y ? tap_real[2 + SIDE][T] : tap_real[SIDE][T];
-    assign current_imag = update_y ? tap_imag[2 + SIDE][T] : tap_imag[SIDE][T];
+    assign current_real = side_y ? tap_real[2 + SIDE][T] : tap_real[SIDE][T];
+    assign current_imag = side_y ? tap_imag[2 + SIDE][T] : tap_imag[SIDE][T];
     assign twice_real = 32'(current_real) * 2 + 32'(product_real[i]) + 32'sd1;
     assign twice_imag = 32'(current_imag) * 2 + 32'(product_imag[i]) + 32'sd1;
     assign next_real[i] = clamp16(twice_real >>> 1);
