@@ -27,12 +27,14 @@ module cde_fft_butterfly (
 
     assign u = upper[16 * part +: 16];
     assign v = lower[16 * part +: 16];
-    assign total = 18'(u) + 18'(v);
-    assign delta = 18'(u) - 18'(v);
+
+    // The rounding one of the halving enters the adders as a carry.
+    assign total = 18'(u) + 18'(v) + 18'(halve);
+    assign delta = 18'(u) - 18'(v) + 18'(halve);
 
     // HALVING
-    assign total_scaled = halve ? (total + 18'sd1) >>> 1 : total;
-    assign delta_scaled = halve ? (delta + 18'sd1) >>> 1 : delta;
+    assign total_scaled = halve ? total >>> 1 : total;
+    assign delta_scaled = halve ? delta >>> 1 : delta;
 
     assign sum[16 * part +: 16] = saturate(total_scaled);
     assign difference[16 * part +: 16] = saturate(delta_scaled);
