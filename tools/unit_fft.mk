@@ -5,7 +5,7 @@ UNIT_FFT_EXTRA ?= 12
 UNIT_FFT_SIM   := $(UNIT_FFT_DIR)/obj/sim_fft
 UNIT_FFT_SRC   := $(shell cat tests/unit/fft/files.f) tests/unit/fft/files.f
 
-.PHONY: unit-fft unit-fft-four-state unit-fft-negative
+.PHONY: unit-fft unit-fft-four-state unit-fft-negative unit-fft-rom
 
 $(UNIT_FFT_SIM): $(UNIT_FFT_SRC)
 	poppy verilate --binary --timing -j 2 --timescale 1ns/1ps --top-module cde_fft_tb \
@@ -29,3 +29,9 @@ unit-fft-four-state: $(UNIT_FFT_DIR)/vectors/frames.txt
 unit-fft-negative: $(UNIT_FFT_SIM)
 	python3 tests/unit/fft/make_vectors.py --output $(UNIT_FFT_DIR)/corrupt --corrupt
 	! $(UNIT_FFT_SIM) +vectors=$(UNIT_FFT_DIR)/corrupt +frames=$$(cat $(UNIT_FFT_DIR)/corrupt/frames.txt)
+
+# The committed twiddle table must match its generator.
+unit-fft-rom:
+	mkdir -p $(UNIT_FFT_DIR)
+	python3 scripts/gen_twiddle_rom.py --output $(UNIT_FFT_DIR)/cde_fft_twiddle_rom.sv
+	cmp $(UNIT_FFT_DIR)/cde_fft_twiddle_rom.sv rtl/cde_fft_twiddle_rom.sv
