@@ -1,0 +1,174 @@
+Constraints
+===========
+
+Each level has one constraint file for each mode, in ``constraints/``. The
+files are written in the units of the ASAP7 libraries (ps and fF) and take
+their port budgets from the mean clock arrival at the registers through
+``at_mean_arrival`` of the sign-off helper, which gives the plain clock
+before the tree is built and a reference pin after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Level
+     - Mode
+     - Clocks
+   * - ``cde_lane_func.sdc``
+     - ``cde_lane``
+     - ``func``
+     - ``clk`` 943 ps
+   * - ``cde_lane_shift.sdc``
+     - ``cde_lane``
+     - ``shift``
+     - ``clk`` 10 ns
+   * - ``chub_cde_func.sdc``
+     - ``chub_cde``
+     - ``func``
+     - ``clk`` 943 ps, ``reg_clk`` 10 ns
+   * - ``chub_cde_shift.sdc``
+     - ``chub_cde``
+     - ``shift``
+     - ``clk`` and ``reg_clk`` 10 ns
+
+Common settings
+---------------
+
+Every clock carries 28 ps of setup and 8 ps of hold uncertainty. Cells and
+nets are derated by 5% early and late for on-chip variation. The SRAM and
+register file macros have only a typical timing view, so their arcs are
+derated by 10% and their setup and hold checks are raised by 10%. Every input
+is driven by ``BUFx4_ASAP7_75t_R`` and every output carries 10 fF.
+
+In ``func`` the test controls ``test_mode`` and ``scan_en`` are held at 0 by
+case analysis. In ``shift`` both are held at 1, which opens every clock gate
+through its test enable and, at the top, bypasses both reset synchronizers.
+
+Top-level port budgets
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input (ps)
+     - Output (ps)
+   * - ``cap_valid``, ``cap_data``, ``cap_ready``
+     - ``clk``
+     - 615
+     - 615
+   * - ``ho_ready``, ``ho_valid``, ``ho_data``
+     - ``clk``
+     - 380
+     - 380
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - 5000
+     - 5000
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk``
+     - 472
+     - 472
+   * - ``rst_n``, ``reg_rst_n``
+     - none
+     - bounded to 943
+     -
+
+Every minimum delay is 0. In ``shift`` every port has 5000 ps in both
+directions, on ``reg_clk`` for the register port and ``reg_rst_n`` and on
+``clk`` for the rest.
+
+Capture port
+~~~~~~~~~~~~
+
+The front end drives ``cap_data`` unregistered, and the capture buffer takes
+it straight into the macro's write data. Of the 943 ps period, 615 ps are
+spent outside, 28 ps on uncertainty and 55 ps on the macro's setup time with
+its derate, which leaves 245 ps from the pin to the macro. Hold at FF needs
+55 + 8 ps after a minimum input delay of 0. We therefore clock the capture
+macro 30 to 45 ps ahead of the mean arrival and pad the rest of the hold
+with delay cells. About 150 ps then remain for the input buffer and at most
+40 um of wire. The early clock is listed as a ``[[timing.offset]]`` in
+``signoff/chub_cde.toml`` with this reason.
+
+Lane port budgets
+-----------------
+
+The lane's budgets follow from the top's floorplan. A lane is about 140 by
+117 um. The fill unit and the sequencer sit in the west region, and the
+scoring unit in the east strip. The far lane column is reached through the
+horizontal channel, so the longest top-side route to a lane pin is about
+150 um. At SS a ``DFFHQNx2`` takes about 110 ps from clock to output with its
+derate, a ``BUFx4`` driving 150 um (26 fF of wire and two lane pins) about
+75 ps, and the wire itself about 60 ps. With 30 ps for the difference between
+the top's leaves and the lane's insertion delay, a registered top output
+reaches the farthest lane pin after about 280 ps.
+
+- Fill bus. It is registered in the fill unit and again at the lane port. We
+  give the outside 472 ps (half the period), which leaves the top 190 ps for
+  detours, so the optional channel register is not needed. Inside the lane
+  443 ps remain for an input buffer, a short wire and the port flop's setup,
+  about 80 ps.
+- Control. ``ctl_*`` comes from sequencer registers over the same distance,
+  and the lane takes the static values into its own registers at the start
+  of a hypothesis. It has the same 472 ps.
+- Tap-store read request and reset. ``res_rd_req`` and ``res_rd_addr`` come
+  from scoring-unit registers on the east side, and ``rst_n`` from the top's
+  reset synchronizer. Both have 472 ps, which leaves the lane 443 ps for its
+  own reset tree (about 250 ps for 3,500 flops).
+- Results. ``res_*`` outputs leave lane registers, which need about 180 ps to
+  the pin (clock to output, an output buffer and 20 um of wire). The scoring
+  unit compares the 32-bit cost before its register, about 260 ps with the
+  wire, so the outside gets the larger share, 566 ps (60% of the period),
+  and the lane keeps 349 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane ports
+     - Input (ps)
+     - Output (ps)
+   * - ``fill_*``, ``ctl_*``, ``res_rd_req``, ``res_rd_addr``, ``rst_n``
+     - 472
+     -
+   * - ``res_busy``, ``res_done``, ``res_cost``, ``res_rd_valid``, ``res_rd_data``
+     -
+     - 566
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 472
+     - 472
+
+The same figures stand as ``[[timing.port]]`` entries in
+``signoff/cde_lane.toml``.
+
+Exceptions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Modes
+     - Reason
+   * - ``set_max_delay 943 -ignore_clock_latency`` between ``reg_clk`` and
+       ``clk``, both ways, with ``set_false_path -hold``
+     - ``func``
+     - Request, acknowledge, reset copies and held fields cross through
+       two-flop synchronizers. One clk period keeps the held fields settled
+       before the synchronized request is seen.
+   * - The same pair at 10000 ps
+     - ``shift``
+     - The tester drives the clocks apart. With the reset synchronizers
+       bypassed, each reset also reaches the other domain, and one shift
+       period is enough.
+   * - ``set_max_delay 943 -ignore_clock_latency`` from ``rst_n`` and
+       ``reg_rst_n``, with ``set_false_path -hold``
+     - ``func``
+     - Both resets are asynchronous and reach only the first stage of their
+       reset synchronizer.
+   * - Case analysis of ``test_mode`` and ``scan_en``
+     - both
+     - 0 in ``func``, 1 in ``shift``.
+
+No multicycle path is used.
