@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Write rtl/cde_fft_twiddle_rom.sv, the twiddle table of the FFT engine."""
-
 import argparse
 import math
 import pathlib
@@ -56,7 +54,7 @@ def render():
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Write the twiddle table of the FFT engine.")
     root = pathlib.Path(__file__).resolve().parent.parent
     parser.add_argument("--output", type=pathlib.Path,
                         default=root / "rtl" / "cde_fft_twiddle_rom.sv")

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Write stimulus and expected output of the FFT engine unit testbench."""
-
 import argparse
 import math
 import pathlib
@@ -161,7 +159,7 @@ def pack(valid, inverse, word):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Write stimulus and expected output of the FFT engine testbench.")
     parser.add_argument("--output", type=pathlib.Path, required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--extra", type=int, default=12, help="random frames after the fixed ones")
