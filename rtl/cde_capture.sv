@@ -2,6 +2,7 @@
 module cde_capture (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   // CAPTURE PORT
   input  logic         cap_valid,
@@ -22,35 +23,50 @@ module cde_capture (
 );
 
   // CAPTURE STATE
-  // cap_valid arrives late in the cycle, so every next state is prepared from
-  // registers alone and the transfer only selects between two of them. Ready is
-  // held inverted, so that the inverting output of the kit's flops drives
-  // cap_ready and the write enable with no gate in between.
+  // cap_valid arrives late in the cycle. The beat counter and the capture flags
+  // are clocked only on a transfer or an arm, so that cap_valid reaches the gate's
+  // enable and the ready select and never the counter's logic. Ready is held
+  // inverted, so that the inverting output of the kit's flops drives cap_ready
+  // and the write enable with no gate in between.
   logic       ready_n_q;
   logic [7:0] beat_count;
   logic       transfer;
-  logic [7:0] count_taken;
   logic       last_beat;
+  logic       count_clk;
 
   assign transfer = cap_valid & ~ready_n_q;
-  assign count_taken = beat_count + 8'd1;
   assign last_beat = (beat_count == 8'd255);
 
-  always_ff @(posedge clk) begin
+  cde_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (transfer | capture_arm),
+    .test_enable (test_mode),
+    .rst_n       (rst_n),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       beat_count <= '0;
       capture_armed <= 1'b0;
       snapshot_valid <= 1'b0;
-      ready_n_q <= 1'b1;
     end else if (capture_arm) begin
       beat_count <= '0;
       capture_armed <= 1'b1;
       snapshot_valid <= 1'b0;
-      ready_n_q <= scan_busy;
-    end else if (transfer) begin
-      beat_count <= count_taken;
+    end else begin
+      beat_count <= beat_count + 8'd1;
       capture_armed <= ~last_beat;
       snapshot_valid <= last_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_n_q <= 1'b1;
+    end else if (capture_arm) begin
+      ready_n_q <= scan_busy;
+    end else if (transfer) begin
       ready_n_q <= last_beat | scan_busy;
     end else begin
       ready_n_q <= ready_n_q | scan_busy;

@@ -118,6 +118,7 @@ module chub_cde (
 
   cde_capture u_capture (
     .clk            (clk),
+    .test_mode      (test_mode),
     .rst_n          (core_rst_n),
     .cap_valid      (cap_valid),
     .cap_ready      (cap_ready),

@@ -72,6 +72,7 @@ module cde_datapath_tb;
 
   cde_capture u_capture (
     .clk            (clk),
+    .test_mode      (1'b0),
     .rst_n          (rst_n),
     .cap_valid      (cap_valid),
     .cap_ready      (cap_ready),
