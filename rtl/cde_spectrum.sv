@@ -41,6 +41,7 @@ module cde_spectrum (
   logic [63:0] store_even;
   logic [1:0]  store_block;
   logic        store_row;
+  logic        store_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -50,7 +51,16 @@ module cde_spectrum (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The engine output is taken only during the forward pass.
+  cde_clock_gate u_store_gate (
+    .clk         (clk),
+    .enable      (out_valid & ~out_inverse),
+    .test_enable (test_mode),
+    .rst_n       (rst_n),
+    .gated_clk   (store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
     store_index <= out_index;
     store_data <= out_data;
   end
