@@ -101,7 +101,7 @@ def clipped_tone(amplitude, clip, bin_index):
         angle = 2.0 * math.pi * bin_index * t / POINTS
         real = max(-clip, min(clip, round(amplitude * math.cos(angle))))
         imaginary = max(-clip, min(clip, round(amplitude * math.sin(angle))))
-        block.append((real, imaginary, imaginary, -real if real > -32768 else FULL))
+        block.append((real, imaginary, imaginary, saturate(-real)))
     return block
 
 
@@ -159,7 +159,8 @@ def pack(valid, inverse, word):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write stimulus and expected output of the FFT engine testbench.")
+    parser = argparse.ArgumentParser(
+        description="Write stimulus and expected output of the FFT engine testbench.")
     parser.add_argument("--output", type=pathlib.Path, required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--extra", type=int, default=12, help="random frames after the fixed ones")
