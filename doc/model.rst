@@ -40,7 +40,8 @@ The functions below are the ones the benches and vector scripts use. A word is
      - 256 lane symbols as 64-bit integers
    * - ``lane_hypothesis(symbols, passes, step, radius, taps=5)``
      - ``taps[4][taps]``, ``pass_costs``, ``cost`` and an optional per-symbol
-       ``trace``. ``second_output=False`` skips the second-output rule.
+       ``trace``. ``second_output=False`` skips the second-output rule, and
+       a name from ``SECOND_OUTPUT_RULES`` selects another rule for study.
    * - ``scan(capture_beats, config)``
      - ``best``, ``cost``, ``handoff`` (tag, payload) and ``results``
        (``RESULT[h][r][w]``), with per-hypothesis costs, taps and symbols
@@ -61,8 +62,8 @@ Where the specification leaves a choice, the model takes the following.
 - A symbol is valid when its whole window ``2n - c`` to ``2n + TAPS - 1 - c``
   lies in 0 to 511. For odd ``TAPS`` this is the specification's
   ``2n - c >= 0`` and ``2n + c <= 511``.
-- The second-output rule acts on the taps after the drain of pass 0, and
-  ``hYX`` negates each part of the saturated conjugate with a second
+- The second-output rule acts on the taps after the drain of every pass but
+  the last, and ``hYX`` negates each part of the saturated conjugate with a second
   saturation, so a part of -32,768 becomes 32,767 in the real part and
   -32,767 in the imaginary part.
 - The running error power saturates after every valid symbol and stays at
@@ -88,7 +89,10 @@ Hypothesis ``h`` compensates ``4.2 h`` km, so the 32 hypotheses span 0 to
 130.2 km and the last has a spread of 127.7 samples. Its response is
 ``floor(16384 exp(j phi(k)) + 0.5)`` on each part, with ``phi`` the fibre's
 quadratic phase at ``k x 120 / 256`` GHz, which is even in frequency and has
-unit modulus.
+unit modulus. Bins 71 to 127 are zero. The signal and its roll-off end at
+30 GHz x 1.1 = 33 GHz, which is bin 70.4, so bin 70 is the last one that
+carries signal. Outside the band the response only lengthens the impulse
+response, which overlap-save must then wrap (see Overlap-save below).
 
 Test cases
 ----------
@@ -99,7 +103,7 @@ arguments are the case name, ``--passes``, ``--km``, ``--seed``,
 ``--full-scale``. The full-scale option raises the signal to 60 LSB RMS per
 quadrature and adds a tone of 160 LSB at bin 3, which clips 38% of the ADC
 parts. It also sets every trial response to the largest magnitude (32,767 on
-the 14-bit scale, a gain of 2). Each folder's ``README.txt`` holds the command that made it, and
+the 14-bit scale, a gain of 2) within the band. Each folder's ``README.txt`` holds the command that made it, and
 ``model/tests/test_cases.py`` fails when a committed case no longer matches
 the model.
 
@@ -175,9 +179,11 @@ Algorithm results
 -----------------
 
 Every figure in this section comes from ``python3 model/check_algorithm.py``
-(about 40 seconds), which exits with 1 when a check fails. The checks were
-seen to fail on a model that keeps outputs 128 to 255, and on trial responses
-of the wrong sign.
+(about 70 seconds), with the ``--passes`` and ``--rule`` options where a table
+gives them. It exits with 1 when a check fails. The checks were seen to fail
+on a model that keeps outputs 128 to 255, on trial responses of the wrong
+sign, on full-band trial responses, and with the second-output rule after
+pass 0 only.
 
 Hypothesis picks
 ~~~~~~~~~~~~~~~~
@@ -192,34 +198,35 @@ matrix.
    :header-rows: 1
 
    * - ``STEP``, ``RADIUS``
+     - Command options
      - True
      - Neighbour
      - Wrong
      - Separation, median
      - Separation, least
-   * - 0, 0x3000 (proposed)
-     - 20
-     - 4
+   * - 0, 0x3000 (reset values)
+     - none
+     - 22
+     - 2
      - 0
-     - 18.9 dB
-     - 16.8 dB
-   * - 4, 0x0C00 (``doc/interface.rst``)
-     - 23
-     - 1
+     - 18.5 dB
+     - 15.0 dB
+   * - 4, 0x0C00
+     - none
+     - 22
+     - 2
      - 0
-     - 13.2 dB
-     - 2.5 dB
+     - 13.4 dB
+     - 2.4 dB
 
-The four neighbour picks with the proposed values are at 10, 90 and 128 km,
-which lie 0.38 to 0.48 of a grid step from the nearest hypothesis, so the
-picked dispersion is at most 2.6 km off. The faster equalizer absorbs more of
-a neighbour's residual dispersion, which narrows the margin between the two
-(the least ratio of second-best to best cost is 1.001, against 1.005). At the largest supported dispersion
-(130.2 km, 127.7 samples) all six scans pick hypothesis 31.
+The two neighbour picks at the reset values are at 90 and 128 km, which lie
+0.43 and 0.48 of a grid step from the nearest hypothesis, so the picked
+dispersion is at most 2.2 km off. The least ratio of second-best to best cost
+is 1.008. At the largest supported dispersion (130.2 km, 127.7 samples) all
+six scans pick hypothesis 31.
 
 With ``--passes 1`` and ``--passes 3`` no scan picks a wrong hypothesis
-either. The proposed values pick the nearest one in 23 and 22 of 24 scans,
-and those of ``doc/interface.rst`` in 23 of 24 at both.
+either. The reset values pick the nearest one in 23 and 22 of 24 scans.
 
 Overlap-save
 ~~~~~~~~~~~~
@@ -228,49 +235,55 @@ The lane samples of the true hypothesis are compared with a linear
 convolution of the snapshot (``OFFSET`` = 1, so that samples exist on both
 sides of the window) with the trial response's 256-tap impulse response. The
 figures are RMS errors in LSB of a complex sample, against a signal of 58.5
-LSB RMS.
+LSB RMS. The float overlap-save keeps outputs 64 to 191, as the lane does.
 
 .. list-table::
    :header-rows: 1
 
    * - km
      - Spread
-     - Model
-     - Float, outputs 64 to 191
-     - Float, outputs 128 to 255
-     - Model against float
+     - Full band, model
+     - Full band, float
+     - Bins 0 to 70, model
+     - Bins 0 to 70, float
+     - Outputs 128 to 255, float
    * - 30
      - 29.4
      - 0.53
      - 0.28
+     - 0.65
+     - 0.47
      - 13.14
-     - 0.45
    * - 60
      - 58.9
      - 0.56
      - 0.33
-     - 18.18
+     - 0.63
      - 0.46
+     - 18.18
    * - 90
      - 88.3
      - 2.45
      - 2.43
+     - 0.81
+     - 0.68
      - 23.16
-     - 0.46
    * - 130.2
      - 127.7
      - 5.59
      - 5.60
+     - 2.62
+     - 2.57
      - 28.66
-     - 0.44
 
 The model adds only the 8-bit output rounding (0.41 LSB RMS) to a float
-overlap-save. Above about 65 km the full-band impulse response passes 64
-samples, and its part beyond that wraps into the kept outputs. With the trial
-bins above 33 GHz (``k`` of 71 and up) set to zero, the error at 90 km falls
-to 0.81 LSB and at 130.2 km to 2.62 LSB, where the roll-off band itself has
-more than 64 samples of delay. Firmware can load such band-limited responses
-without any change to the hardware.
+overlap-save, at most 0.46 LSB RMS in every row. Above about 65 km the
+full-band impulse response passes 64 samples, and its part beyond that wraps
+into the kept outputs. The trial responses of the cases and checks therefore
+stop at bin 70. At 130.2 km the band-limited error is still 2.62 LSB, because
+the roll-off band itself has more than 64 samples of delay. The check fails
+when a band-limited error passes 3 LSB RMS. Band-limiting costs nothing in
+hardware, because firmware loads the trial bins.
 
 Saturation
 ~~~~~~~~~~
@@ -289,38 +302,117 @@ halving.
    * - Trial product
      - 32
    * - Inverse pass
-     - 38,597
+     - 38,547
    * - Requantizer
-     - 4,309
+     - 4,321
    * - Lane output ``y``
-     - 673
+     - 452
    * - Lane ``d``, ``e`` and taps
-     - 881
+     - 578
    * - Pass costs at ``2^32 - 1``
-     - 3
+     - 2
 
 Second output
 ~~~~~~~~~~~~~
 
 A fibre that rotates the polarization by 45 degrees gives inputs
 ``(a + b) / sqrt2`` and ``(a - b) / sqrt2``. With centre taps of 1 at the
-start, both outputs lie at the saddle point between the tributaries. Over 60
-random 16QAM blocks at ``PASSES`` = 7, ``STEP`` = 0 and ``RADIUS`` = 0x3000:
+start, both outputs lie at the saddle point between the tributaries. The
+second-output rule sets the Y taps from the X taps at a pass boundary, a copy
+of one cycle while the lane is drained. We compared the boundaries at which
+the copy is made. Boundary ``p`` comes before pass ``p``, and boundary
+``PASSES`` after the last pass.
 
 .. list-table::
    :header-rows: 1
 
-   * - Second-output rule
-     - Both outputs on one tributary
+   * - Rule (``--rule``)
+     - Boundaries
+     - Collisions, 60 blocks
+     - Collisions, 200 blocks
+     - Collisions at 0x0C00, 60 and 200 blocks
+     - Nearest picked
+     - Separation, least
+     - Y over X error
    * - Skipped
-     - 36 of 60
-   * - Applied
-     - 2 of 60
+     - none
+     - 36
+     - 128
+     - 33, 110
+     -
+     -
+     -
+   * - ``first``
+     - 1
+     - 2
+     - 12
+     - 22, 76
+     - 19 of 24
+     - 17.4 dB
+     - 0.23 dB
+   * - ``inner`` (model)
+     - 1 to ``PASSES - 1``
+     - 0
+     - 0
+     - 2, 12
+     - 22 of 24
+     - 15.0 dB
+     - 0.33 dB
+   * - ``every``
+     - 1 to ``PASSES``
+     - 0
+     - 0
+     - 1, 10
+     - 22 of 24
+     - 14.2 dB
+     - 1.21 dB
+   * - ``last``
+     - ``PASSES - 1``
+     - 0
+     - 0
+     - 2, 12
+     - 22 of 24
+     - 15.0 dB
+     - 0.33 dB
+   * - ``final``
+     - ``PASSES``
+     - 0
+     - 0
+     - 1, 10
+     - 19 of 24
+     - 14.2 dB
+     - 1.21 dB
 
-The two blocks that still collide are those where the X output had not left
-the saddle point by the end of pass 0. With ``RADIUS`` = 0x0C00 the X output
-leaves it more slowly, and 22 of 60 blocks collide even with the rule.
-``model/tests/test_singular.py`` checks both counts.
+Every figure is at ``PASSES`` = 7 and ``STEP`` = 0, from
+``python3 model/check_algorithm.py --rule RULE``. A collision is a block in
+which both outputs carry one tributary. The 60 blocks are those of seed 7 and
+the 200 blocks those of seed 8, at ``RADIUS`` = 0x3000 unless the column says
+0x0C00. Picks and separation are from the 24 scans above, and no rule picks a
+wrong hypothesis. The last column is the median CMA error power of the Y
+output over that of the X output, with the final taps of the true
+hypothesis. The check fails when the chosen rule lets any of the 260 blocks
+collide.
+
+The rule after pass 0 alone fails in blocks where the X output has not left
+the saddle point by then. A copy at a later boundary starts the Y output from
+an X output that has converged, and no block collides. A copy after the last
+pass also removes every collision, but the mirrored taps have the conjugate
+frequency response, so they undo the residual dispersion of the hypothesis
+with the wrong sign. The Y taps that are handed off then show 1.21 dB more
+error than the X taps (2.71 dB in the worst scan), against 0.33 dB when the Y
+taps have adapted through the last pass.
+
+The model therefore copies at every boundary but the last. It gives the same
+figures as a single copy before the last pass, and it needs no comparison
+with ``PASSES`` at the boundary. The picks improve from 19 to 22 of 24 and
+the least cost margin from 1.002 to 1.008. The least separation falls from
+17.4 to 15.0 dB, because the Y taps adapt for one pass only. At
+``--passes 3`` the rule gives 1 and 3 collisions (against 3 and 11 with the
+rule after pass 0), and picks the nearest hypothesis in 22 of 24 scans
+(against 23). ``RADIUS`` = 0x0C00 slows the X output enough that some blocks
+still collide with every rule. ``model/tests/test_singular.py`` requires no
+collision over both sets at the reset values, and fails with the rule after
+pass 0 alone.
 
 Reset values
 ~~~~~~~~~~~~
@@ -329,7 +421,7 @@ We propose reset values of ``STEP`` = 0 and ``RADIUS`` = 0x3000, so that
 ``CONFIG`` resets to 0x0000_0770. The tap update shifts by ``8 + STEP``,
 so ``STEP`` = 0 is the largest step the lane has. At ``STEP`` = 4 and
 ``RADIUS`` = 0x0C00 the equalizer has not converged after seven passes for
-one of the three random rotations, whose polarizations stay mixed (2.5 dB). For 16QAM the converged output power is
+one of the three random rotations, whose polarizations stay mixed (2.4 dB). For 16QAM the converged output power is
 ``R2 / 1.32``, so 0x3000 gives an output of 96 LSB RMS and, at an ADC level
 of 40 LSB RMS per quadrature, taps near 1.4. ``RADIUS`` also scales the
 effective step, since the error grows with ``R2`` times the input power. It
@@ -342,7 +434,8 @@ Tests
 against NumPy's FFT within the rounding error, the trial product, the unit
 response through both passes, the lane against a plain per-tap loop written
 apart from the model for 3, 5 and 7 taps (including saturation), the tap-use
-delay, the edge symbols, the second-output rule, and the committed cases.
+delay, the edge symbols, the second-output rule at each boundary, the
+collisions at 45 degrees, and the committed cases.
 One test corrupts a twiddle and expects the engine comparison to fail. The
 suite was seen to fail in 13 tests on a copy of the model with a tap-use delay
 of 2 and a wrong twiddle rounding.

@@ -256,6 +256,26 @@ def fill_symbols(S, trial_h, shift):
 
 # CMA LANE
 
+# Pass boundaries at which the Y taps are set from the X taps. Boundary p comes
+# before pass p, and boundary PASSES after the last pass.
+SECOND_OUTPUT_RULES = {
+    "first": lambda passes: {1},
+    "inner": lambda passes: set(range(1, passes)),
+    "every": lambda passes: set(range(1, passes + 1)),
+    "last": lambda passes: {passes - 1},
+    "final": lambda passes: {passes},
+}
+SECOND_OUTPUT_DEFAULT = "inner"
+
+
+def second_output_boundaries(rule, passes):
+    if rule is True:
+        rule = SECOND_OUTPUT_DEFAULT
+    if not rule or passes < 2:
+        return set()
+    return SECOND_OUTPUT_RULES[rule](passes)
+
+
 def _second_output(hr, hi):
     """Set the Y output's taps from the X output's, time-reversed and conjugated."""
     reverse = slice(None, None, -1)
@@ -294,9 +314,10 @@ def lane_batch(samples, passes, step, radius, taps=5, second_output=True, trace=
     costs = np.zeros((count, passes), dtype=np.int64)
     shift = 8 + step
     records = []
+    boundaries = second_output_boundaries(second_output, passes)
 
     for p in range(passes):
-        if p == 1 and second_output:
+        if p in boundaries:
             _second_output(hr, hi)
 
         # The last three states are kept because symbol n is filtered with
@@ -351,6 +372,9 @@ def lane_batch(samples, passes, step, radius, taps=5, second_output=True, trace=
         hr = hr.copy()
         hi = hi.copy()
         costs[:, p] = power
+
+    if passes in boundaries:
+        _second_output(hr, hi)
 
     return np.stack([hr, hi], axis=-1), costs, records
 

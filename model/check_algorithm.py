@@ -25,16 +25,33 @@ def separation_db(taps, jones):
     return 10.0 * np.log10(max(straight, crossed) / min(straight, crossed))
 
 
-def run_scan(samples, passes, step, radius, offset=0, shift=7):
+def output_errors(taps, samples, radius):
+    """CMA error power of the X and Y outputs over a block, with fixed taps."""
+    h = np.asarray(taps)[..., 0] + 1j * np.asarray(taps)[..., 1]
+    count = h.shape[1]
+    centre = (count - 1) // 2
+    padded = np.zeros((len(samples) + count - 1, 2), dtype=complex)
+    padded[centre:centre + len(samples), 0] = samples[:, 0] + 1j * samples[:, 1]
+    padded[centre:centre + len(samples), 1] = samples[:, 2] + 1j * samples[:, 3]
+    windows = np.stack([padded[2 * n:2 * n + count] for n in range(1, 255)])
+    errors = []
+    for output in range(2):
+        y = ((windows[:, :, 0] @ h[2 * output]) + (windows[:, :, 1] @ h[2 * output + 1])) / 16384.0
+        errors.append(float(np.mean((radius - np.abs(y) ** 2) ** 2)))
+    return errors
+
+
+def run_scan(samples, passes, step, radius, offset=0, shift=7, rule=True):
     config = dict(offset=offset, passes=passes, shift=shift, step=step, radius=radius,
-                  trial=synthetic.trial_set())
+                  trial=synthetic.trial_set(), second_output=rule)
     return model.scan(model.beats_from_samples(samples), config)
 
 
 # HYPOTHESIS PICKS
 
-def check_picks(passes):
-    print(f"Hypothesis picks at PASSES = {passes}, grid {synthetic.KM_STEP:g} km")
+def check_picks(passes, rule):
+    print(f"Hypothesis picks at PASSES = {passes}, grid {synthetic.KM_STEP:g} km, "
+          f"second-output rule {rule}")
     print(f"{'setting':10} {'km':>6} {'seed':>4} {'true':>6} {'pick':>4} {'next':>4} "
           f"{'margin':>7} {'spread':>7} {'conv':>6} {'sep dB':>6}")
     failures = 0
@@ -43,7 +60,7 @@ def check_picks(passes):
         for km in LENGTHS:
             for seed in SEEDS:
                 samples, jones = synthetic.snapshot(km, seed, details=True)
-                result = run_scan(samples, passes, **setting)
+                result = run_scan(samples, passes, rule=rule, **setting)
                 costs = np.array(result["costs"], dtype=float)
                 order = np.argsort(costs, kind="stable")
                 truth = km / synthetic.KM_STEP
@@ -54,9 +71,12 @@ def check_picks(passes):
                 pass_costs = result["pass_costs"][nearest]
                 converge = pass_costs[0] / pass_costs[-1]
                 separation = separation_db(result["taps"][nearest], jones)
+                x_error, y_error = output_errors(result["taps"][nearest],
+                                                 result["lane_samples"][nearest], setting["radius"])
                 label = "true" if pick == nearest else ("neighbour" if abs(pick - truth) < 1.0 else "WRONG")
                 failures += label == "WRONG"
-                summary.setdefault(name, []).append((pick == nearest, margin, converge, separation))
+                summary.setdefault(name, []).append((pick == nearest, margin, converge, separation,
+                                                     10.0 * np.log10(y_error / x_error)))
                 print(f"{name:10} {km:6.1f} {seed:4d} {truth:6.2f} {pick:4d} {order[1]:4d} "
                       f"{margin:7.3f} {spread:7.2f} {converge:6.2f} {separation:6.1f}  {label}")
     print()
@@ -65,7 +85,9 @@ def check_picks(passes):
         print(f"{name}: nearest hypothesis picked in {int(rows[:, 0].sum())} of {len(rows)} scans, "
               f"least margin {rows[:, 1].min():.3f}, median first-to-last pass cost "
               f"{np.median(rows[:, 2]):.2f}, polarization separation median "
-              f"{np.median(rows[:, 3]):.1f} dB, least {rows[:, 3].min():.1f} dB")
+              f"{np.median(rows[:, 3]):.1f} dB, least {rows[:, 3].min():.1f} dB, "
+              f"Y over X output error median {np.median(rows[:, 4]):.2f} dB, "
+              f"worst {rows[:, 4].max():.2f} dB")
     print()
     return failures
 
@@ -116,7 +138,8 @@ def check_overlap(seed=2):
           f"{'64-191':>6} {'128-255':>7} {'model-float':>11}")
     failures = 0
     for km in (30.0, 60.0, 90.0, 130.2):
-        for edge, label in ((128, "0-127"), (71, "0-70")):
+        for edge in (model.TRIAL_BINS, synthetic.BAND_EDGE):
+            label = f"0-{edge - 1}"
             e = overlap_errors(km, seed, edge)
             print(f"{km:6.1f} {synthetic.spread_samples(km):6.1f} {label:>10} {e['signal']:6.1f} "
                   f"{e['model']:6.2f} {e['exact']:6.2f} {e['wrong']:7.2f} {e['arithmetic']:11.2f}")
@@ -126,6 +149,9 @@ def check_overlap(seed=2):
             if km <= 60.0 and e["model"] > 1.0:
                 failures += 1
                 print("FAIL: lane samples depart from linear convolution by more than 1 LSB RMS")
+            if edge == synthetic.BAND_EDGE and e["model"] > 3.0:
+                failures += 1
+                print("FAIL: band-limited lane samples depart from linear convolution by more than 3 LSB RMS")
             if e["wrong"] < 3.0 * e["model"] and km > 30.0:
                 failures += 1
                 print("FAIL: keeping outputs 64 to 191 is not clearly better than 128 to 255")
@@ -176,23 +202,30 @@ def check_saturation(km=60.0, seed=3, shift=8, radius=0x1000):
 
 # SECOND OUTPUT
 
-def check_second_output(blocks=60):
-    samples, symbols = synthetic.mixed_blocks(blocks, seed=7)
-    print(f"Tributaries at 45 degrees over {blocks} blocks, PASSES 7, STEP 0, RADIUS 0x3000")
-    for rule in (False, True):
-        taps, _, _ = model.lane_batch(samples, 7, 0, 0x3000, 5, second_output=rule)
-        same = 0
-        for k in range(blocks):
-            carried = synthetic.carried_tributary(taps[k], samples[k], symbols[k])
-            same += carried[0][0] == carried[1][0]
-        label = "with" if rule else "without"
-        print(f"{label} the second-output rule: both outputs on one tributary in {same} of {blocks}")
+def check_second_output(passes=7, radius=0x3000):
+    print(f"Both outputs on one tributary at 45 degrees, PASSES {passes}, STEP 0, RADIUS {radius:#06x}")
+    print(f"{'rule':8} {'60 blocks':>10} {'200 blocks':>11}")
+    counts = {}
+    for blocks, seed in ((60, 7), (200, 8)):
+        samples, symbols = synthetic.mixed_blocks(blocks, seed=seed)
+        for rule in [None] + list(model.SECOND_OUTPUT_RULES):
+            taps, _, _ = model.lane_batch(samples, passes, 0, radius, 5, second_output=rule)
+            same = 0
+            for k in range(blocks):
+                carried = synthetic.carried_tributary(taps[k], samples[k], symbols[k])
+                same += carried[0][0] == carried[1][0]
+            counts.setdefault(rule or "skipped", []).append(same)
+    for rule, same in counts.items():
+        print(f"{rule:8} {same[0]:10d} {same[1]:11d}")
     print()
+    return counts
 
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Check the scan algorithm on synthetic snapshots.")
     parser.add_argument("--passes", type=int, default=7)
+    parser.add_argument("--rule", choices=list(model.SECOND_OUTPUT_RULES),
+                        default=model.SECOND_OUTPUT_DEFAULT)
     args = parser.parse_args(argv)
 
     samples = synthetic.snapshot(60.0, 1)
@@ -201,10 +234,14 @@ def main(argv=None):
     print(f"Full scan of 32 hypotheses at PASSES = {args.passes}: "
           f"{time.perf_counter() - started:.2f} s\n")
 
-    failures = check_picks(args.passes)
+    failures = check_picks(args.passes, args.rule)
     failures += check_overlap()
     check_saturation()
-    check_second_output()
+    counts = check_second_output(args.passes)
+    if args.passes == 7 and any(counts[args.rule]):
+        failures += 1
+        print(f"FAIL: rule {args.rule} lets both outputs reach one tributary at 45 degrees")
+    check_second_output(args.passes, radius=0x0C00)
 
     if failures:
         print(f"FAIL: {failures} checks")

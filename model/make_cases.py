@@ -49,10 +49,10 @@ def make_case(args, argv):
     if args.full_scale:
         samples = synthetic.snapshot(args.km, args.seed, gain=synthetic.FULL_SCALE_GAIN,
                                      tone=synthetic.FULL_SCALE_TONE)
-        trial = synthetic.trial_set(magnitude=32767)
+        trial = synthetic.trial_set(magnitude=32767, edge=synthetic.BAND_EDGE)
     else:
         samples = synthetic.snapshot(args.km, args.seed)
-        trial = synthetic.trial_set()
+        trial = synthetic.trial_set(edge=synthetic.BAND_EDGE)
 
     beats = cde_model.beats_from_samples(samples)
     config = cde_model.config_word(args.offset, args.passes, args.shift, args.step)

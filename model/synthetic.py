@@ -15,6 +15,10 @@ FULL_SCALE_GAIN = 60.0
 FULL_SCALE_TONE = 160.0
 TONE_BIN = 3
 
+# The signal with its roll-off ends at 30 GHz x 1.1 = 33 GHz, which is bin 70.4
+# at 120 / 256 GHz a bin, so trial bins from 71 up are zero.
+BAND_EDGE = 71
+
 # group-velocity dispersion in s^2/m
 BETA2 = -DISPERSION * WAVELENGTH ** 2 / (2.0 * math.pi * LIGHT)
 
@@ -109,7 +113,7 @@ def trial_response(km, magnitude=16384):
     return np.stack([re, im], axis=1).astype(np.int64)
 
 
-def trial_set(magnitude=16384, edge=128):
+def trial_set(magnitude=16384, edge=BAND_EDGE):
     """Trial responses of the 32 hypotheses, with bins from edge up set to zero."""
     trial = np.stack([trial_response(hypothesis_km(h), magnitude) for h in range(32)])
     trial[:, edge:] = 0

@@ -23,7 +23,7 @@ def scalar_lane(samples, passes, step, radius, taps, second_output=True, delay=3
     costs = []
 
     for p in range(passes):
-        if p == 1 and second_output:
+        if p >= 1 and second_output:
             for t in range(taps):
                 xx = h[0][taps - 1 - t]
                 xy = h[1][taps - 1 - t]
@@ -129,3 +129,12 @@ def test_second_output_rule_sets_y_taps():
     expected_taps, expected_costs = scalar_lane(samples, 2, 0, 0x3000, 5)
     assert costs[0].tolist() == expected_costs
     assert pass_zero[0, 3, 0].tolist() != rule[0, 3, 0].tolist()
+
+
+def test_second_output_rule_acts_before_every_later_pass():
+    samples, _ = random_symbols(9)
+    expected_taps, expected_costs = scalar_lane(samples, 3, 0, 0x3000, 5)
+    taps, costs, _ = model.lane_batch(samples[None], 3, 0, 0x3000, 5)
+    first_only, _, _ = model.lane_batch(samples[None], 3, 0, 0x3000, 5, second_output="first")
+    assert costs[0].tolist() == expected_costs
+    assert first_only[0].tolist() != taps[0].tolist()

@@ -1,28 +1,33 @@
 import cde_model as model
 import synthetic
 
-BLOCKS = 60
+PASSES = 7
 STEP = 0
 RADIUS = 0x3000
 
 
-def same_tributary_count(second_output):
-    samples, symbols = synthetic.mixed_blocks(BLOCKS, seed=7)
-    taps, _, _ = model.lane_batch(samples, 7, STEP, RADIUS, 5, second_output=second_output)
+def same_tributary_count(blocks, seed, second_output):
+    samples, symbols = synthetic.mixed_blocks(blocks, seed=seed)
+    taps, _, _ = model.lane_batch(samples, PASSES, STEP, RADIUS, 5, second_output=second_output)
     same = 0
-    for k in range(BLOCKS):
+    for k in range(blocks):
         x_output, y_output = synthetic.carried_tributary(taps[k], samples[k], symbols[k])
         same += x_output[0] == y_output[0]
+    print(f"rule {second_output}: {same} of {blocks} blocks carry one tributary twice")
     return same
 
 
 def test_outputs_collide_without_second_output_rule():
-    same = same_tributary_count(second_output=False)
-    print(f"without the rule {same} of {BLOCKS} blocks carry one tributary twice")
-    assert same >= BLOCKS // 3
+    assert same_tributary_count(60, 7, second_output=False) >= 20
+
+
+def test_rule_after_pass_zero_only_leaves_collisions():
+    assert same_tributary_count(60, 7, second_output="first") > 0
 
 
 def test_second_output_rule_separates_tributaries():
-    same = same_tributary_count(second_output=True)
-    print(f"with the rule {same} of {BLOCKS} blocks carry one tributary twice")
-    assert same <= BLOCKS // 20
+    assert same_tributary_count(60, 7, second_output=True) == 0
+
+
+def test_second_output_rule_separates_tributaries_in_larger_set():
+    assert same_tributary_count(200, 8, second_output=True) == 0
