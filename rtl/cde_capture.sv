@@ -97,8 +97,8 @@ module cde_capture (
   end
 
   // CAPTURE BUFFER
-  // Beat data goes from the pins into the macro with no register, so the write
-  // enable is the only gate between them and the address never depends on cap_valid.
+  // Beat data goes from the pins into the macro with no register. Only the write
+  // enable depends on cap_valid, and the address comes from registers.
   logic [127:0] buffer_data;
   logic [7:0]   buffer_address;
 

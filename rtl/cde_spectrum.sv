@@ -87,7 +87,6 @@ module cde_spectrum (
 
   // READ ADDRESSES
   logic [7:0] bin;
-  logic [7:0] bin_mirror;
   logic [6:0] trial_bin;
 
   always_comb begin
@@ -95,8 +94,9 @@ module cde_spectrum (
       bin[i] = issue_position[7 - i];
     end
   end
-  assign bin_mirror = 8'd0 - bin;
-  assign trial_bin = bin[7] ? bin_mirror[6:0] : bin[6:0];
+
+  // Bins above 128 read the stored bin 256 - k.
+  assign trial_bin = bin[7] ? 7'd0 - bin[6:0] : bin[6:0];
 
   logic       read_q;
   logic       read_snapshot_macro;
