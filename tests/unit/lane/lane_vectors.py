@@ -26,6 +26,13 @@ def make_symbols(generator, kind):
             my = tuple(sat(y[k] - (x[k] >> 3) + (py[k] >> 2), 8) for k in range(2))
             mixed.append((mx, my))
         samples = mixed
+    elif kind in ("rotated", "negated"):
+        # Y is j times X or minus X, which drives the cross taps to saturation with a large target.
+        levels = (-45, -15, 15, 45)
+        for _ in range(512):
+            x = (generator.choice(levels), generator.choice(levels))
+            y = (-x[1], x[0]) if kind == "rotated" else (-x[0], -x[1])
+            samples.append((x, y))
     elif kind == "full":
         for _ in range(512):
             samples.append(tuple(tuple(generator.randint(-128, 127) for _ in range(2)) for _ in range(2)))
@@ -48,6 +55,8 @@ CASES = (
     (7, 0, 2, 0x0C00, "small"),
     (2, 3, 6, 0x4000, "qam"),
     (1, 7, 1, 0x0800, "full"),
+    (4, 2, 1, 0xFFFF, "rotated"),
+    (5, 2, 1, 0xFFFF, "negated"),
 )
 
 

@@ -121,23 +121,26 @@ module tb_cde_lane;
     compare($sformatf("case %0d cost", index), res_cost, expected[index * RESULT_WORDS + 40]);
   endtask
 
-  task automatic read_word(logic [8:0] address, output logic [31:0] data);
+  task automatic read_word(logic [8:0] address, output logic [31:0] data, output int latency);
     @(posedge clk);
     res_rd_req <= 1'b1;
     res_rd_addr <= address;
     @(posedge clk);
     res_rd_req <= 1'b0;
+    latency = 0;
     do begin
       @(negedge clk);
+      latency++;
     end while (!res_rd_valid);
     data = res_rd_data;
   endtask
 
   task automatic check_rows(int index);
     logic [31:0] data;
+    int          latency;
     for (int row = 0; row < 5; row++) begin
       for (int word = 0; word < 8; word++) begin
-        read_word({slot_of(index), 3'(row), 3'(word)}, data);
+        read_word({slot_of(index), 3'(row), 3'(word)}, data, latency);
         compare($sformatf("case %0d row %0d word %0d", index, row, word), data,
                 expected[index * RESULT_WORDS + 8 * row + word]);
       end
@@ -145,18 +148,29 @@ module tb_cde_lane;
   endtask
 
   // RESULT READS DURING A RUN
-  // Reads of an earlier slot go on until the running case ends, so some of them meet its write-back.
+  // Reads of an earlier slot go on until the running case ends, so some of them meet its write-back
+  // and take longer than the rest.
   logic reading;
   int   busy_reads;
+  int   fastest_read;
+  int   fastest_reads;
 
   task automatic read_while_busy(int index);
     logic [31:0] data;
     int          word;
+    int          latency;
     word = 0;
     while (reading) begin
-      read_word({slot_of(index), 3'(word / 8), 3'(word % 8)}, data);
+      read_word({slot_of(index), 3'(word / 8), 3'(word % 8)}, data, latency);
       compare($sformatf("busy read case %0d word %0d", index, word), data,
               expected[index * RESULT_WORDS + word]);
+      if (busy_reads == 0 || latency < fastest_read) begin
+        fastest_read = latency;
+        fastest_reads = 0;
+      end
+      if (latency == fastest_read) begin
+        fastest_reads++;
+      end
       busy_reads++;
       word = (word + 1) % 40;
     end
@@ -227,6 +241,8 @@ module tb_cde_lane;
     errors = 0;
     done_count = 0;
     busy_reads = 0;
+    fastest_read = 0;
+    fastest_reads = 0;
     reading = 1'b0;
 
     for (int i = 0; i < MAXIMUM_CASES; i++) begin
@@ -288,7 +304,10 @@ module tb_cde_lane;
 
     reset_while_running();
 
-    $display("lane bench: %0d cases, %0d taps, %0d reads during the last run", cases, TAPS, busy_reads);
+    compare("reads delayed by the write-back", 32'(busy_reads - fastest_reads > 0), 32'd1);
+
+    $display("lane bench: %0d cases, %0d taps, %0d reads during the last run, %0d of them delayed",
+             cases, TAPS, busy_reads, busy_reads - fastest_reads);
     $display("%0d passed, %0d failed", checks - errors, errors);
     if (errors != 0) begin
       $fatal(1, "lane bench failed");
