@@ -27,7 +27,9 @@ First review
        own dispersion, which biases the scan toward low values.
      - serious
      - Keep outputs 64 to 191 of each block (window samples 64 to 575),
-       exact for a spread of up to 129 samples.
+       exact for a spread of up to 129 samples. Trial responses are loaded
+       band-limited (bins 71 to 127 zero), since a full-band response wraps
+       beyond about 65 km (5.6 LSB RMS at 130 km, 2.6 band-limited).
      - ``model/check_algorithm.py`` compares lane samples with linear
        convolution at the largest supported dispersion and checks that the
        true hypothesis wins. Bench run ``maxdisp``.
@@ -139,12 +141,16 @@ Second review
        move to the same tributary, both costs are low, and the main
        equalizer receives a nearly singular tap matrix.
      - serious
-     - After pass 0 the Y output's taps are set from the X output's
-       (``hYY[t] = conj(hXX[TAPS-1-t])``,
-       ``hYX[t] = -conj(hXY[TAPS-1-t])``), so the two outputs stay on
-       different tributaries.
-     - Model test of the 45-degree case with and without the rule. Bench
-       runs compare taps bit for bit, which includes the rule.
+     - At the start of every pass after the first the Y output's taps are
+       set from the X output's (``hYY[t] = conj(hXX[TAPS-1-t])``,
+       ``hYX[t] = -conj(hXY[TAPS-1-t])``). A copy after pass 0 alone left 2
+       of 60 blocks collided, because the X output had not yet moved. With
+       the copy at every boundary, none of 260 blocks collides at the reset
+       values. At ``RADIUS`` = 0x0C00, 12 of 200 still do, and the least
+       polarization separation falls from 17.4 to 15.0 dB.
+     - ``model/tests/test_singular.py`` (zero collisions over 60 and 200
+       blocks, seen to fail with the pass-0 rule). Lane unit bench and every
+       bench run compare taps bit for bit, which includes the rule.
    * - S2
      - Masking ``reg_ack`` with a synchronized copy of ``rst_n``: access A
        is acknowledged, a short ``rst_n`` pulse masks ``reg_ack`` for one

@@ -291,7 +291,8 @@ acknowledged as usual.
      - RW
      - Trial response of hypothesis ``h`` (0 to 31) at bin ``k`` (0 to 127):
        real part in 31:16, imaginary part in 15:0, signed with 14 fraction
-       bits.
+       bits. Bins 71 to 127 lie outside the signal band and are loaded as
+       zero.
      - undefined
    * - 0x2000 + 64h + 8r + w
      - ``RESULT[h][r][w]``

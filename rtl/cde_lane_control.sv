@@ -185,7 +185,7 @@ module cde_lane_control #(
   assign taps_init = (state == START);
   assign costs_clear = (state == START);
   assign pass_end = (state == TURN);
-  assign taps_mirror = (state == TURN) && (pass == 3'd0) && (last_pass != 3'd0);
+  assign taps_mirror = (state == TURN) && (pass != last_pass);
   assign write_enable = (state == WRITE);
 
 endmodule
