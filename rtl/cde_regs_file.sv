@@ -154,11 +154,11 @@ module cde_regs_file (
 
   assign local_done = (phase == PHASE_DECODE) & ~forward;
   assign forward_done = (phase == PHASE_FORWARD) & (trial_ack | result_ack);
-  assign access_done = rst_n & (local_done | forward_done);
-
-  // A reset of clk abandons a forwarded access. It is performed again once
-  // the reset ends, which repeats nothing visible, since a trial write only
-  // merges the same word again.
+  // A forwarded acknowledge counts even in the first cycle of a clk reset,
+  // because the store has already performed the access then. A reset that
+  // comes earlier abandons the access, which is performed again once the
+  // reset ends.
+  assign access_done = (local_done & rst_n) | forward_done;
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= PHASE_IDLE;
