@@ -29,7 +29,16 @@ module tb_cde_lane;
   logic [31:0] res_rd_data;
   logic [5:0]  scan_out;
 
-  always #0.5 clk = ~clk;
+  real half_period = 0.5;
+
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period)) begin
+      half_period = period / 2.0;
+    end
+  end
+
+  always #(half_period) clk = ~clk;
 
   cde_lane #(
     .TAPS (TAPS)
@@ -310,13 +319,16 @@ module tb_cde_lane;
              cases, TAPS, busy_reads, busy_reads - fastest_reads);
     $display("%0d passed, %0d failed", checks - errors, errors);
     if (errors != 0) begin
+      $display("BENCH FAIL lane: %0d mismatches", errors);
       $fatal(1, "lane bench failed");
     end
+    $display("BENCH PASS");
     $finish;
   end
 
   initial begin
     #1000000;
+    $display("BENCH FAIL lane: timed out");
     $fatal(1, "lane bench timed out");
   end
 
