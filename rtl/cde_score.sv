@@ -151,9 +151,11 @@ module cde_score #(
   // TAP-STORE READS
 
   // One read is outstanding at a time. Tap reads for the hand-off take the
-  // port during the scan and result reads take it between scans.
+  // port during the scan and result reads take it between scans. The next
+  // tap read waits for the word buffer to empty, which keeps ho_ready off
+  // the read request path.
   assign read_return = read_busy & res_rd_valid[read_lane];
-  assign issue_tap = sending & read_more & ~read_busy & (~word_valid | move);
+  assign issue_tap = sending & read_more & ~read_busy & ~word_valid;
   assign result_spare_row = (result_address[5:3] > 3'd4);
   assign issue_result = result_pending & ~sending & ~read_busy & ~result_spare_row;
   assign result_spare_done = result_pending & ~sending & ~read_busy & result_spare_row;
