@@ -688,9 +688,10 @@ module cde_regs_tb;
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;
+    end else begin
+      $display("BENCH FAIL");
+      $fatal(1, "register bench failed");
     end
-    $display("BENCH FAIL");
-    $fatal(1, "register bench failed");
   end
 
   initial begin

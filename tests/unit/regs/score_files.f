@@ -1,0 +1,2 @@
+rtl/cde_score.sv
+tests/unit/regs/cde_score_tb.sv
