@@ -34,3 +34,33 @@ unit-regs-negative: $(UNIT_REGS_SRC)
 	! $(UNIT_REGS_MASK)/obj/sim_regs +verilator+error+limit+100000 > $(UNIT_REGS_MASK)/sim.log 2>&1
 	grep -q 'second read' $(UNIT_REGS_MASK)/sim.log
 	grep -c 'Assertion failed' $(UNIT_REGS_MASK)/sim.log
+
+# SCORING UNIT TESTBENCH
+UNIT_SCORE_SRC  := $(shell cat tests/unit/regs/score_files.f) tests/unit/regs/score_files.f
+UNIT_SCORE_SIM  := $(UNIT_REGS_DIR)/score_obj/sim_score
+UNIT_SCORE_TIES := $(UNIT_REGS_DIR)/ties
+
+.PHONY: unit-score unit-score-four-state unit-score-negative
+
+$(UNIT_SCORE_SIM): $(UNIT_SCORE_SRC)
+	poppy verilate --binary --timing -j 1 --timescale 1ns/1ps --top-module cde_score_tb \
+	  -Mdir $(UNIT_REGS_DIR)/score_obj -o sim_score -f tests/unit/regs/score_files.f
+
+unit-score: $(UNIT_SCORE_SIM)
+	$(UNIT_SCORE_SIM)
+
+unit-score-four-state:
+	poppy sim --timescale 1ns/1ps -f tests/unit/regs/score_files.f --top cde_score_tb --seed $(UNIT_REGS_SEED)
+
+# A copy of the unit that breaks ties toward the higher hypothesis. The testbench must fail on it.
+unit-score-negative: $(UNIT_SCORE_SRC)
+	mkdir -p $(UNIT_SCORE_TIES)
+	sed 's/(candidate_hypothesis < best_hypothesis)/(candidate_hypothesis > best_hypothesis)/' \
+	  rtl/cde_score.sv > $(UNIT_SCORE_TIES)/cde_score.sv
+	grep -q 'candidate_hypothesis > best_hypothesis' $(UNIT_SCORE_TIES)/cde_score.sv
+	sed 's#rtl/cde_score.sv#$(UNIT_SCORE_TIES)/cde_score.sv#' tests/unit/regs/score_files.f \
+	  > $(UNIT_SCORE_TIES)/files.f
+	poppy verilate --binary --timing -j 1 --timescale 1ns/1ps --top-module cde_score_tb \
+	  -Mdir $(UNIT_SCORE_TIES)/obj -o sim_score -f $(UNIT_SCORE_TIES)/files.f
+	! $(UNIT_SCORE_TIES)/obj/sim_score +verilator+error+limit+1000 > $(UNIT_SCORE_TIES)/sim.log 2>&1
+	grep -c 'Assertion failed' $(UNIT_SCORE_TIES)/sim.log
