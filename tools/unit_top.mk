@@ -18,3 +18,10 @@ unit-top: $(UNIT_TOP_OUT)/fibre/symbols.hex $(UNIT_TOP_OUT)/saturate/symbols.hex
 	poppy sim $(UNIT_TOP_RTL) --top cde_datapath_tb --seed 1 +vectors=$(UNIT_TOP_OUT)/fibre +offset=1 +shift=7 +passes=7 +seed=1
 	poppy sim $(UNIT_TOP_RTL) --top cde_datapath_tb --seed 2 +vectors=$(UNIT_TOP_OUT)/fibre +offset=1 +shift=7 +passes=1 +seed=2
 	poppy sim $(UNIT_TOP_RTL) --top cde_datapath_tb --seed 3 +vectors=$(UNIT_TOP_OUT)/saturate +offset=3 +shift=3 +passes=3 +seed=3
+
+.PHONY: unit-top-product
+unit-top-product:
+	poppy sim rtl/cde_spectrum_product.sv tests/unit/top/cde_spectrum_product_tb.sv --top cde_spectrum_product_tb --seed 1 +seed=1
+	! poppy sim rtl/cde_spectrum_product.sv tests/unit/top/cde_spectrum_product_tb.sv --top cde_spectrum_product_tb --seed 1 +seed=1 +bias=16384
+
+unit-top: unit-top-product
