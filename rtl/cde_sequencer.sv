@@ -43,25 +43,24 @@ module cde_sequencer (
 
   // FRAME POSITION
   // The issue position runs six cycles ahead of the engine's frame, the latency
-  // from an issue to the engine input register.
+  // from an issue to the engine input register. It starts from 0 at reset and
+  // takes the engine's frame at the first in_frame, long before it first ends a
+  // frame.
   localparam logic [7:0] ISSUE_LEAD = 8'd6;
 
-  logic frame_locked;
   logic frame_end;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      frame_locked <= 1'b0;
       issue_position <= '0;
     end else if (in_frame) begin
-      frame_locked <= 1'b1;
       issue_position <= ISSUE_LEAD + 8'd1;
     end else begin
       issue_position <= issue_position + 8'd1;
     end
   end
 
-  assign frame_end = frame_locked & (issue_position == 8'd255);
+  assign frame_end = (issue_position == 8'd255);
 
   // LANE PROGRESS
   logic [3:0] filled_count [4];
