@@ -37,8 +37,8 @@ module cde_regs_file (
 
   // RESET VALUES
   localparam logic [31:0] ID_BASE      = 32'h4344_4501;
-  localparam logic [15:0] CONFIG_RESET = 16'h4770;   // OFFSET 0, PASSES 7, SHIFT 7, STEP 4
-  localparam logic [15:0] RADIUS_RESET = 16'h0C00;
+  localparam logic [15:0] CONFIG_RESET = 16'h0770;   // OFFSET 0, PASSES 7, SHIFT 7, STEP 0
+  localparam logic [15:0] RADIUS_RESET = 16'h3000;
 
   // ADDRESSES
   localparam logic [13:0] ADDR_ID        = 14'h0000;
