@@ -102,9 +102,9 @@ final revision's test set.
        fields, two writes into one trial row with its neighbours read back,
        a re-arm during a capture of junk beats, then two scans on one
        snapshot. During the second every write of the table is made, reads
-       of ``TRIAL`` and ``RESULT`` must return 0, ``START`` and
-       ``CAPTURE.ARM`` are written and capture beats are offered. Both scans
-       are exact, and the second must not end a scan later than the first.
+       of ``TRIAL`` and ``RESULT`` must return 0, ``CAPTURE.ARM`` is written
+       and capture beats are offered. ``START`` is written halfway through,
+       and the scan must not end half a scan late. Both scans are exact.
      - Accesses that meet, R9
    * - ``reset_scan``
      - ``p3``
@@ -177,7 +177,10 @@ Limits
 - ``STATUS.ARMED`` is not checked after a capture completes, because the
   interface does not say whether it falls then.
 - Register traffic during a scan may move its end. The ``collisions`` run
-  allows 1,000 cycles, far less than the whole scan that a restart would add.
+  allows 1,000 cycles, far less than the half scan that a restart would add.
+  On the RTL the second scan ended 166 cycles after the first.
 - The bench was seen to fail on a case with one hand-off bit flipped, and on
   interface stand-ins that reset the crossing's ``clk`` side with ``rst_n``,
+  hid a high ``reg_ack`` during ``rst_n``, acknowledged twice, kept
+  ``cap_ready`` high after the 256th beat, restarted a scan on ``START``,
   answered ``RESULT`` reads during a scan or dropped a hand-off beat.

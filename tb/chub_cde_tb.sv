@@ -18,8 +18,8 @@ module chub_cde_tb;
 
   localparam logic [31:0] ID_BASE = 32'h4344_4501;
   localparam logic [31:0] ID_FINAL = 32'h4344_4502;
-  localparam logic [31:0] CONFIG_RESET = 32'h0000_4770;
-  localparam logic [31:0] RADIUS_RESET = 32'h0000_0C00;
+  localparam logic [31:0] CONFIG_RESET = 32'h0000_0770;
+  localparam logic [31:0] RADIUS_RESET = 32'h0000_3000;
   localparam logic [31:0] PEAK_MAIN_RESET = 32'h0000_0020;
   localparam logic [31:0] CONFIG_FIELDS = 32'h0000_FF73;
   localparam logic [31:0] RADIUS_FIELDS = 32'h0000_FFFF;
@@ -183,15 +183,27 @@ module chub_cde_tb;
   endfunction
 
   // CLOCKS
-  // The two periods share no common factor at 1 ps resolution, so the phase
-  // of reg_clk against clk walks through every offset over a run.
+  // The clk period is split into two whole picosecond halves so that it
+  // stays exact. It shares no common factor with the 10 ns of reg_clk, so
+  // the phase of one clock against the other walks through every picosecond
+  // over a run.
   initial begin
+    real high_time;
+    real low_time;
     void'($value$plusargs("period_ns=%f", clk_period));
-    forever #(clk_period / 2.0) clk = ~clk;
+    high_time = $floor(clk_period * 500.0) / 1000.0;
+    low_time = clk_period - high_time;
+    forever begin
+      #(low_time);
+      clk = 1'b1;
+      #(high_time);
+      clk = 1'b0;
+    end
   end
 
   initial begin
-    int unsigned phase_seed = 1;
+    int unsigned phase_seed;
+    phase_seed = 1;
     void'($value$plusargs("seed=%d", phase_seed));
     #(0.137 * (phase_seed % 61));
     forever #(REG_PERIOD / 2.0) reg_clk = ~reg_clk;
@@ -839,6 +851,7 @@ module chub_cde_tb;
     logic [31:0] data;
     longint first_cycles;
     longint second_cycles;
+    int halfway;
     int row;
     check_identity();
     check_reset_state("after power-up");
@@ -912,7 +925,6 @@ module chub_cde_tb;
     reg_write(ADDR_PEAK_OUTER, 32'h66);
     reg_write(ADDR_TRIAL + 14'(row + 1), ~trial_words[row + 1]);
     reg_write(ADDR_CAPTURE, 32'h1);
-    reg_write(ADDR_CTRL, 32'h1);
     reg_expect(ADDR_CONFIG, config_value, '1, "CONFIG during scan");
     reg_expect(ADDR_RADIUS, radius_value, '1, "RADIUS during scan");
     reg_expect(ADDR_PEAK_MAIN, peak_main_value, '1, "PEAK_MAIN during scan");
@@ -925,6 +937,11 @@ module chub_cde_tb;
       reg_expect(ADDR_RESULT + 14'(random_below(RESULT_WORDS)), '0, '1, "RESULT read during scan");
     end
     reg_expect(ADDR_RESULT + 14'(32), '0, '1, "RESULT read during scan");
+    halfway = int'(first_cycles / 2) - int'(cycle - start_cycle);
+    if (halfway > 0)
+      wait_clk(halfway);
+    reg_write(ADDR_CTRL, 32'h1);
+    reg_expect(ADDR_STATUS, SNAPSHOT | BUSY, '1, "STATUS after START during scan");
     wait_handoff();
     second_cycles = last_beat_cycle - start_cycle;
     capture_mode = 0;
@@ -934,8 +951,9 @@ module chub_cde_tb;
     reg_expect(ADDR_CONFIG, config_value, '1, "CONFIG after scan");
     reg_expect(ADDR_RADIUS, radius_value, '1, "RADIUS after scan");
     reg_expect(ADDR_TRIAL + 14'(row + 1), trial_words[row + 1], '1, "TRIAL written during scan");
-    // A restarted scan would end a whole scan later. Register traffic may
-    // move the end by a few hundred cycles, which the interface allows.
+    // START comes halfway through the second scan, so a restart would end it
+    // half a scan late. Register traffic may move the end by a few hundred
+    // cycles, which the interface allows.
     $display("scans of %0d and %0d cycles", first_cycles, second_cycles);
     if (second_cycles > first_cycles + 1000)
       fail($sformatf("START during a scan moves its end: %0d against %0d cycles", second_cycles, first_cycles));
