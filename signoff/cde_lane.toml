@@ -24,6 +24,19 @@ model = ["sim/models/fakeram_256x64.sv"]
 name = "fakeram7_64x256"
 model = ["sim/models/fakeram7_64x256.sv"]
 
+# The lane's bench runs inside the top, so the top's own macros need their models here.
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/models/fakeregfile_64x64.sv"]
+
 # PORT BUDGETS
 # Inputs come from registers of the top's fill unit, sequencer and scoring unit. The result outputs
 # leave lane registers for the scoring unit's compare logic, which takes the larger share.
