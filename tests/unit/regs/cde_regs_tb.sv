@@ -17,8 +17,8 @@ module cde_regs_tb;
   localparam logic [13:0] ADDR_RESULT     = 14'h2000;
 
   localparam logic [31:0] ID_BASE      = 32'h4344_4501;
-  localparam logic [31:0] CONFIG_RESET = 32'h0000_4770;
-  localparam logic [31:0] RADIUS_RESET = 32'h0000_0C00;
+  localparam logic [31:0] CONFIG_RESET = 32'h0000_0770;
+  localparam logic [31:0] RADIUS_RESET = 32'h0000_3000;
 
   localparam real SHORT_PULSE_NS = 4.0;  // 4 rising edges of clk
   localparam real LONG_PULSE_NS  = 45.0; // 4 rising edges of reg_clk
