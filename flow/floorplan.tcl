@@ -15,18 +15,19 @@ initialize_floorplan \
   -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
 
-# PINS AND MACROS
-source flow/pins.tcl
+# MACROS AND PINS
+# Pins come second because some follow the macros they feed.
 source flow/macros.tcl
+source flow/pins.tcl
 
 # ROWS AND TAPS
-set halo $::env(MACRO_HALO)
+# Each macro carries its own halo, so the tap step cuts rows by those alone.
 tapcell \
   -distance $::env(TAP_DISTANCE) \
   -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x $halo \
-  -halo_width_y $halo
+  -halo_width_x 0 \
+  -halo_width_y 0
 
 # SCAN FLOPS
 source flow/scan_swap.tcl

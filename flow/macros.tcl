@@ -1,3 +1,5 @@
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 set core_lx [expr {[$core xMin] / double($dbu)}]
 set core_ly [expr {[$core yMin] / double($dbu)}]
@@ -48,10 +50,14 @@ proc snap_y {y {direction down}} {
   expr {$core_ly + $rows * $row_height}
 }
 
-proc put_macro {inst x y orientation} {
+# The halo is a keep-out for rows and cells on every side of the macro.
+proc put_macro {inst x y orientation halo} {
+  global dbu
   place_macro -macro_name [$inst getName] -location [list $x $y] \
     -orientation $orientation -exact
   $inst setPlacementStatus FIRM
+  set margin [expr {round($halo * $dbu)}]
+  odb::dbBox_create $inst $margin $margin $margin $margin
 }
 
 source flow/$design/macros.tcl

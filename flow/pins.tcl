@@ -3,17 +3,17 @@ set tech [ord::get_db_tech]
 set die [$block getDieArea]
 set dbu [$block getDefUnits]
 
-# Spreads ports evenly over a stretch of one edge, in bus order, on the
-# preferred tracks of the edge's layer. The stretch is given as fractions of
-# the edge so that the plan follows a change of outline.
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+
+# Spreads ports evenly from one point of an edge to another, in bus order, on
+# the preferred tracks of the edge's layer.
 proc spread_pins {edge ports from to} {
   global block tech die dbu
   if {$edge eq "north" || $edge eq "south"} {
     set layer [$tech findLayer $::env(PIN_LAYER_VERTICAL)]
-    set span [expr {[$die dx] / double($dbu)}]
   } else {
     set layer [$tech findLayer $::env(PIN_LAYER_HORIZONTAL)]
-    set span [expr {[$die dy] / double($dbu)}]
   }
   set grid [$block findTrackGrid $layer]
   if {$edge eq "north" || $edge eq "south"} {
@@ -24,10 +24,10 @@ proc spread_pins {edge ports from to} {
   set width [expr {[$layer getWidth] / double($dbu)}]
   set depth [expr {8 * $width}]
   set names [lsort -dictionary $ports]
-  set pitch [expr {($to - $from) * $span / [llength $names]}]
+  set pitch [expr {($to - $from) / [llength $names]}]
   set index 0
   foreach name $names {
-    set along [expr {($from * $span + ($index + 0.5) * $pitch) * $dbu}]
+    set along [expr {($from + ($index + 0.5) * $pitch) * $dbu}]
     set along [expr {($origin + round(($along - $origin) / $step) * $step) / double($dbu)}]
     switch $edge {
       south { set location [list $along [expr {$depth / 2}]] }
@@ -52,7 +52,7 @@ proc port_names {args} {
       lappend names [get_name $port]
     }
   }
-  return $names
+  return [lsort -unique $names]
 }
 
 source flow/$design/pins.tcl

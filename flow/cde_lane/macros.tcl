@@ -3,7 +3,7 @@
 # with their pins turned east to the equalizer.
 set y $core_ly
 foreach buffer [insts_of_master fakeram_256x64] {
-  put_macro $buffer $core_lx $y MY
+  put_macro $buffer $core_lx $y MY $::env(MACRO_HALO)
   set y [snap_y [expr {$y + [macro_height $buffer]}] up]
 }
 
@@ -12,5 +12,5 @@ foreach buffer [insts_of_master fakeram_256x64] {
 # port is close to the result pins below it.
 foreach store [insts_of_master fakeram7_64x256] {
   put_macro $store [snap_x [expr {$core_ux - [macro_width $store]}]] \
-    [snap_y [expr {$core_uy - [macro_height $store]}]] R0
+    [snap_y [expr {$core_uy - [macro_height $store]}]] R0 $::env(MACRO_HALO)
 }

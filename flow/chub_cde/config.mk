@@ -1,0 +1,62 @@
+export DESIGN_NAME = chub_cde
+export MEMORIES = fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64
+export BLOCKS = cde_lane
+export BLOCK_LEFS = build/cde_lane/abstract/cde_lane.lef
+export BLOCK_LIBS = build/cde_lane/abstract/cde_lane_CORNER.lib
+
+# FLOORPLAN
+# The core is exactly two lanes and one channel tall. The width gives the
+# top's own logic 46% of the area left beside the lane array and the macros.
+export CORE_WIDTH = 350.082
+export CORE_HEIGHT = 214.92
+export CORE_MARGIN = 2.16
+export MACRO_HALO = 1.62
+export LANE_CHANNEL = 5.0
+export LANE_HALO = 0.27
+export EAST_STRIP = 8.64
+export TAP_DISTANCE = 25
+# The register block's fence is sized for its cells at about half density.
+export REGISTER_SPAN = 0.58
+export REGISTER_DEPTH = 13.5
+export TARGET_UTILIZATION = 46
+export FINAL_UTILIZATION = 56
+export FINAL_EXTRA_CELLS = 3500
+
+# PINS
+export PIN_LAYER_HORIZONTAL = M4
+export PIN_LAYER_VERTICAL = M5
+
+# POWER GRID
+export PDN_PIN_LAYER = M9
+export PDN_M5_WIDTH = 0.216
+export PDN_M5_SPACING = 0.096
+export PDN_M5_PITCH = 10.8
+export PDN_M5_OFFSET = 2.7
+export PDN_M6_WIDTH = 0.288
+export PDN_M6_SPACING = 0.096
+export PDN_M6_PITCH = 10.8
+export PDN_M6_OFFSET = 5.4
+export PDN_M7_WIDTH = 0.544
+export PDN_M7_SPACING = 0.096
+export PDN_M7_PITCH = 21.6
+export PDN_M7_OFFSET = 5.4
+export PDN_M8_WIDTH = 1.6
+export PDN_M8_SPACING = 0.4
+export PDN_M8_PITCH = 43.2
+export PDN_M8_OFFSET = 10.8
+export PDN_M9_WIDTH = 1.6
+export PDN_M9_SPACING = 0.4
+export PDN_M9_PITCH = 43.2
+export PDN_M9_OFFSET = 10.8
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# SCAN
+export SCAN_CHAINS = 12
+export SCAN_CHAIN_LIMIT = 800
+export SCAN_NOT_LAST = *.meta*
+export SCAN_LANE_FIRST = 12
+export SCAN_LANE_CHAINS = 6
