@@ -61,5 +61,8 @@ layout-pictures: build/cde_lane/3_place.png build/chub_cde/3_place.png
 	cp build/cde_lane/3_place.png doc/img/cde_lane_place.png
 	cp build/chub_cde/3_place.png doc/img/chub_cde_place.png
 
+build/%/3_place.def: build/%/3_place.odb ;
+
 check-floorplan: build/cde_lane/3_place.def build/chub_cde/3_place.def
-	$(VIEWER) -no_init -no_splash -exit -python scripts/check_floorplan.py
+	LEVEL=cde_lane FLOW_HOME=$(FLOW_HOME) $(VIEWER) -no_init -no_splash -exit scripts/check_floorplan.tcl
+	LEVEL=chub_cde FLOW_HOME=$(FLOW_HOME) $(VIEWER) -no_init -no_splash -exit scripts/check_floorplan.tcl
