@@ -43,7 +43,7 @@ set_dont_use {
     DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*
 }
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_port
-set_wire_rc -signal -layer M3
+flow_source $platform/setRC.tcl
 set_thread_count 4
 
 # SOURCES
@@ -76,7 +76,7 @@ read_sdc -read_dir /opt/signoff $option(sdc)
 set_dont_touch [get_cells -hierarchical *u_icg*]
 
 # BUILD
-synthesize -effort medium -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cells.txt
