@@ -101,7 +101,8 @@ final revision's test set.
      - ``START`` without a snapshot, unlisted addresses and read-only
        fields, two writes into one trial row with its neighbours read back,
        a re-arm during a capture of junk beats, then two scans on one
-       snapshot. During the second every write of the table is made, reads
+       snapshot, the second with ``PASSES`` written as 0, which is taken as
+       1. During the second every write of the table is made, reads
        of ``TRIAL`` and ``RESULT`` must return 0, ``CAPTURE.ARM`` is written
        and capture beats are offered. ``START`` is written halfway through,
        and the scan must not end half a scan late. Both scans are exact.

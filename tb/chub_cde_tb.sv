@@ -915,6 +915,13 @@ module chub_cde_tb;
     reg_write(ADDR_RESULT + 14'(32), ~result_words[32]);
     check_result_word(32);
 
+    // PASSES of 0 is taken as 1, so a one-pass case gives the same results
+    if (passes == 1) begin
+      config_value = case_regs[0] & CONFIG_FIELDS & ~32'h0000_0070;
+      reg_write(ADDR_CONFIG, config_value);
+      reg_expect(ADDR_CONFIG, config_value, '1, "CONFIG with PASSES 0");
+    end
+
     // Second scan with every collision while busy
     capture_mode = 3;
     start_scan();
