@@ -37,15 +37,23 @@ module cde_spectrum_product (
     response_sum <= 17'(response_real) + 17'(response_imag);
   end
 
-  // PRODUCTS
-  logic signed [32:0] shared_product;
-  logic signed [32:0] real_product;
-  logic signed [32:0] imag_product;
+  // PARTIAL PRODUCTS
+  // Each product is split at bit 8 of its sum operand into a signed upper and an
+  // unsigned lower part, which the next stage adds.
+  logic signed [24:0] shared_high;
+  logic signed [24:0] shared_low;
+  logic signed [24:0] real_high;
+  logic signed [24:0] real_low;
+  logic signed [24:0] imag_high;
+  logic signed [24:0] imag_low;
 
   always_ff @(posedge clk) begin
-    shared_product <= shared_factor * bin_sum;
-    real_product <= real_factor * response_difference;
-    imag_product <= imag_factor * response_sum;
+    shared_high <= shared_factor * $signed(bin_sum[16:8]);
+    shared_low <= shared_factor * $signed({1'b0, bin_sum[7:0]});
+    real_high <= real_factor * $signed(response_difference[16:8]);
+    real_low <= real_factor * $signed({1'b0, response_difference[7:0]});
+    imag_high <= imag_factor * $signed(response_sum[16:8]);
+    imag_low <= imag_factor * $signed({1'b0, response_sum[7:0]});
   end
 
   // SUM, ROUND AND SATURATE
@@ -54,8 +62,10 @@ module cde_spectrum_product (
   logic signed [19:0] rounded_real;
   logic signed [19:0] rounded_imag;
 
-  assign sum_real = 34'(shared_product) - 34'(imag_product) + 34'sd8192;
-  assign sum_imag = 34'(shared_product) + 34'(real_product) + 34'sd8192;
+  assign sum_real = (34'(shared_high) <<< 8) - (34'(imag_high) <<< 8)
+                  + 34'(shared_low) - 34'(imag_low) + 34'sd8192;
+  assign sum_imag = (34'(shared_high) <<< 8) + (34'(real_high) <<< 8)
+                  + 34'(shared_low) + 34'(real_low) + 34'sd8192;
   assign rounded_real = sum_real[33:14];
   assign rounded_imag = sum_imag[33:14];
 
