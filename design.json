@@ -48,6 +48,7 @@
                          "+test=collisions",
                          "+test=reset_scan",
                          "+test=reset_access",
+                         "+test=reset_access +seed=2",
                          "+test=reset_reg"]},
   "spec": "doc/spec.rst",
   "model": "model/cde_model.py",
