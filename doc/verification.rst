@@ -60,9 +60,9 @@ Runs
 Sign-off allows twelve runs that together take under 40 seconds. A scan's
 trial spectra are 4,096 register writes of about 95 ns each, which is about
 390 us of simulated time and about 3 s of simulator time, so every case is
-used in one run only and two reset runs load no trials. The eight runs take
-26 s in sign-off on the RTL, and one slot of the twelve is kept for the
-final revision's test set.
+used in one run only and the register reset runs load no trials. The nine
+runs take 21 s in sign-off on the RTL, and one slot of the twelve is kept for
+the final revision's test set.
 
 .. list-table::
    :header-rows: 1
@@ -123,7 +123,8 @@ final revision's test set.
        acknowledged access followed by a 4-edge pulse at twelve offsets: a
        write of ``CONFIG`` must not be repeated, and a read of ``ID`` must
        not lend its acknowledge or data to the next read of ``RADIUS``.
-       Finally resets with an access in the first cycle after each.
+       Finally resets with an access in the first cycle after each. A second
+       run with ``+seed=2`` starts ``reg_clk`` at another phase.
      - R3, S2, resets table
    * - ``reset_reg``
      - none
@@ -152,13 +153,13 @@ the two or three cycles of the request synchronizer.
    * - Run
      - Cycles
    * - ``workload`` (``PASSES`` = 7)
-     - 64,234
+     - 64,301
    * - ``backpressure`` (``PASSES`` = 7, stalled hand-off)
-     - 65,643
-   * - ``reset_scan`` (``PASSES`` = 3)
-     - 37,831
+     - 65,703
+   * - ``p3`` (``PASSES`` = 3)
+     - 37,847
    * - ``collisions`` (``PASSES`` = 1)
-     - 35,751
+     - 35,824
 
 Running
 -------
@@ -179,7 +180,7 @@ Limits
   interface does not say whether it falls then.
 - Register traffic during a scan may move its end. The ``collisions`` run
   allows 1,000 cycles, far less than the half scan that a restart would add.
-  On the RTL the second scan ended 166 cycles after the first.
+  On the RTL the two scans differ by 121 cycles.
 - The bench was seen to fail on a case with one hand-off bit flipped, and on
   interface stand-ins that reset the crossing's ``clk`` side with ``rst_n``,
   hid a high ``reg_ack`` during ``rst_n``, acknowledged twice, kept
