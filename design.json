@@ -52,7 +52,7 @@
                          "+test=reset_reg"]},
   "spec": "doc/spec.rst",
   "model": "model/cde_model.py",
-  "macros": ["fakeram_256x128", "fakeregfile_128x64", "fakeregfile_64x64", "fakeram_256x64", "fakeram7_64x256"],
+  "macros": ["fakeram_256x128", "fakeregfile_128x64", "fakeregfile_64x64", "fakeram_256x64", "fakeram7_64x256", "cde_lane"],
   "platform": "asap7",
   "flow": {"config": "flow/chub_cde/config.mk", "sdc": ["constraints/chub_cde_func.sdc"]},
   "goal": {"figure": "bench_scan_cycles", "claimed": null},
