@@ -27,11 +27,12 @@ eq_quoted = $(subst $(space),$(comma)$(space),$(foreach word,$(1),'$(word)'))
 # the link's real folder with its inputs one folder below.
 eq_dir = $(realpath build)/$(1)/eqcheck/$(2)
 
-# One proof: level, name, netlist, ports that the layout added and the RTL ties off.
+# One proof: level, name, netlist, ports that the layout added and the RTL ties off. The synthesis stages
+# name black boxes without defining them, so each stage gets the boxes' ports appended.
 define eq_job
 build/$(1)/eqcheck/$(2)/inputs.sum: $(3) build/$(1)/synth/synth.done $$(RTL_$(1)) tools/eqcheck.yaml FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(3) $$(RTL_$(1)) tools/eqcheck.yaml tools/strip_ports.py > $$@.new
+	@sha256sum $(3) $$(RTL_$(1)) tools/eqcheck.mk tools/eqcheck.yaml tools/strip_ports.py > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 build/$(1)/eqcheck/$(2)/verdict.txt: build/$(1)/eqcheck/$(2)/inputs.sum
@@ -42,9 +43,11 @@ build/$(1)/eqcheck/$(2)/verdict.txt: build/$(1)/eqcheck/$(2)/inputs.sum
 	  -o $$(call eq_dir,$(1),$(2))/in/ref.v $$(RTL_$(1)) > build/$(1)/eqcheck/$(2)/ref.log 2>&1 \
 	  || { tail -20 build/$(1)/eqcheck/$(2)/ref.log; exit 1; }
 	python3 tools/strip_ports.py $(3) $$(call eq_dir,$(1),$(2))/in/net.v $(4)
-	cp -r build/$(1)/synth/stages $$(call eq_dir,$(1),$(2))/in/stages
+	cp -r build/$(1)/synth/hints $$(call eq_dir,$(1),$(2))/in/hints
+	for stage in $$(call eq_dir,$(1),$(2))/in/hints/*.v; do \
+	  grep -q '(\* blackbox \*)' $$$$stage || cat $$(call eq_dir,$(1),$(2))/in/ref.v.boxes >> $$$$stage; done
 	sed -e "s|@TOP@|$(1)|" -e "s|@CLOCKS@|$$(EQ_CLOCKS_$(1))|" -e "s|@IGNORED@|$$(EQ_IGNORED)|" -e "s|@CONTROL@|$$(EQ_CONTROL_$(1))|" \
-	  -e "s|@HINTS@|'in/stages'|" -e "s|@LIBERTY@|$$(call eq_quoted,$$(EQ_LIBS_$(1)))|" \
+	  -e "s|@HINTS@|'in/hints'|" -e "s|@LIBERTY@|$$(call eq_quoted,$$(EQ_LIBS_$(1)))|" \
 	  tools/eqcheck.yaml > $$(call eq_dir,$(1),$(2))/job.yaml
 	cd $$(call eq_dir,$(1),$(2)) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
 	  status=$$$$?; grep -h "Verdict" run.log > verdict.new; tail -3 run.log; \

@@ -24,7 +24,7 @@ SYNTH_BOX_chub_cde = box=cde_lane $(if $(wildcard $(LANE_SLOW_LIB)),box_lib=$(LA
 define synth_level
 build/$(1)/synth/inputs.sum: FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(SYNTH_SCRIPT) tools/synth_counts.py $$(SYNTH_SDC_$(1)) $$(RTL_$(1)) \
+	@sha256sum $(SYNTH_SCRIPT) tools/synth.mk tools/synth_counts.py $$(SYNTH_SDC_$(1)) $$(RTL_$(1)) \
 	  $$(filter %.lib,$$(subst box_lib=,,$$(SYNTH_BOX_$(1)))) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
@@ -40,8 +40,8 @@ build/$(1)/synth/synth.done: build/$(1)/synth/inputs.sum
 	  --ceiling $$(CEILING_$(1)) --estimate $$(ESTIMATE_$(1)) | tee build/$(1)/synth/run/counts.txt
 	cmp -s build/$(1)/synth/run/$(1).v build/$(1)/synth/$(1).v \
 	  || cp build/$(1)/synth/run/$(1).v build/$(1)/synth/$(1).v
-	rm -rf build/$(1)/synth/stages
-	cp -r build/$(1)/synth/run/stages build/$(1)/synth/stages
+	rm -rf build/$(1)/synth/hints
+	cp -r build/$(1)/synth/run/hints build/$(1)/synth/hints
 	cp build/$(1)/synth/run/counts.txt build/$(1)/synth/run/cells.txt build/$(1)/synth/
 	touch $$@
 

@@ -76,7 +76,8 @@ read_sdc -read_dir /opt/signoff $option(sdc)
 set_dont_touch [get_cells -hierarchical *u_icg*]
 
 # BUILD
-synthesize -effort high -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages -removed $out_dir/removed.txt
+write_hints $out_dir/hints
 
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cells.txt
