@@ -20,9 +20,11 @@ sees every phase of one clock against the other.
 
 Inputs on ``clk`` change at the falling edge, where the outputs are also
 sampled. The register requester is one process that follows the four-phase
-protocol on ``reg_clk``: it drives the access, raises ``reg_req``, waits for
-``reg_ack``, lowers the request and waits for the acknowledge to fall before
-the next access. The scan ports are held at 0.
+protocol on ``reg_clk``. It drives the access, raises ``reg_req``, waits for
+``reg_ack``, then lowers the request and waits for the acknowledge to fall
+before the next access. As the request falls, ``reg_we``, ``reg_addr`` and
+``reg_wdata`` take random values, since the protocol holds them only until
+the acknowledge is seen. The scan ports are held at 0.
 
 Monitors apply the port rules below in every run. A mismatch is printed with
 the run, the ``clk`` cycle and the values, and the run ends with
@@ -39,6 +41,9 @@ by the watchdog.
      - ``reg_ack`` never rises without a request or twice for one request,
        and never falls while the request is still high, except under
        ``reg_rst_n``.
+   * - Read data held
+     - After a read, ``reg_rdata`` keeps its value while ``reg_ack`` is
+       high.
    * - No transfer while the logic behind a port is in reset
      - From the third edge of a reset, ``cap_ready``, ``ho_valid`` and
        ``reg_ack`` are low. ``reg_ack`` does not rise for a request raised
@@ -143,6 +148,10 @@ there (R10). A ``regs.hex`` of four lines also writes both peaking registers.
 Scan length
 -----------
 
+The ``workload`` run also prints ``FIGURE scan_start_ns`` and
+``FIGURE scan_end_ns``, which bound the scan for a power window that leaves
+out the trial load.
+
 The figure is counted from the ``reg_clk`` edge that registers the ``START``
 request to the edge on which the last hand-off beat transfers, so it includes
 the two or three cycles of the request synchronizer.
@@ -183,6 +192,8 @@ Limits
   On the RTL the two scans differ by 121 cycles.
 - The bench was seen to fail on a case with one hand-off bit flipped, and on
   interface stand-ins that reset the crossing's ``clk`` side with ``rst_n``,
+  wrote a trial word after the acknowledge, let ``reg_rdata`` change under
+  ``reg_ack``,
   hid a high ``reg_ack`` during ``rst_n``, acknowledged twice, kept
   ``cap_ready`` high after the 256th beat, restarted a scan on ``START``,
   answered ``RESULT`` reads during a scan or dropped a hand-off beat.

@@ -147,15 +147,20 @@ module chub_cde_tb;
   bit beat_held = 1'b0;
   logic [39:0] held_data = '0;
   longint last_beat_cycle = 0;
+  realtime last_beat_time = 0;
+  realtime start_time = 0;
   longint start_cycle = 0;
   int ho_mode = 0;
   bit compare_handoff = 1'b1;
   int stall_left = 0;
   bit ack_seen = 1'b0;
+  bit ack_read = 1'b0;
+  logic [31:0] ack_data = '0;
   int acks_in_request = 0;
   realtime request_time = 0;
   bit request_seen = 1'b0;
   longint request_cycle = 0;
+  realtime request_registered = 0;
   realtime clk_reset_time = 0;
   bit pulse_running = 1'b0;
 
@@ -313,6 +318,7 @@ module chub_cde_tb;
                            handoff_index, ho_data, handoff_beats[handoff_index]));
           handoff_index++;
           last_beat_cycle = cycle + 1;
+          last_beat_time = $realtime + clk_period / 2.0;
           if (handoff_index == handoff_count)
             handoff_open = 1'b0;
           beat_held = 1'b0;
@@ -359,6 +365,11 @@ module chub_cde_tb;
           else if (!rst_n && request_time >= clk_reset_time + REG_PERIOD)
             fail("reg_ack rose for a request raised during rst_n");
           acks_in_request++;
+          ack_read = !reg_we;
+          ack_data = reg_rdata;
+        end else if (reg_ack && ack_seen && ack_read && reg_rdata != ack_data) begin
+          fail($sformatf("reg_rdata changes from %08h to %08h while reg_ack is high", ack_data, reg_rdata));
+          ack_data = reg_rdata;
         end
         if (!reg_ack && ack_seen && reg_req)
           fail($sformatf("reg_ack fell while the request to %04h is still high", reg_addr));
@@ -370,8 +381,10 @@ module chub_cde_tb;
   always @(posedge reg_rst_n) acks_in_request = 0;
 
   always @(posedge reg_clk) begin
-    if (reg_req && !request_seen)
+    if (reg_req && !request_seen) begin
       request_cycle = cycle;
+      request_registered = $realtime;
+    end
     request_seen = reg_req;
   end
 
@@ -426,10 +439,15 @@ module chub_cde_tb;
           fail($sformatf("%s: read %04h gives %08h, expected %08h (mask %08h)",
                          step_what, reg_addr, step_read, step_expected, step_field));
       end
+      // The protocol holds the access only until reg_ack is seen, so the
+      // other request lines take random values as the request falls.
       if ((step_mask & STEP_LOWER) != 0) begin
         @(posedge reg_clk);
         #(REG_DRIVE);
         reg_req = 1'b0;
+        reg_we = random_next() % 2 == 1;
+        reg_addr = 14'(random_next());
+        reg_wdata = random_next();
       end
       if ((step_mask & STEP_RELEASE) != 0) begin
         waited = 0;
@@ -437,7 +455,7 @@ module chub_cde_tb;
           @(negedge reg_clk);
           waited++;
           if (waited > ACK_LIMIT)
-            abort($sformatf("reg_ack stays high after the request to %04h fell", reg_addr));
+            abort($sformatf("reg_ack stays high after the request to %04h fell", step_address));
         end while (reg_ack);
       end
       step_busy = 1'b0;
@@ -709,6 +727,7 @@ module chub_cde_tb;
     handoff_open = 1'b1;
     reg_write(ADDR_CTRL, 32'h1);
     start_cycle = request_cycle;
+    start_time = request_registered;
   endtask
 
   task automatic wait_handoff();
@@ -808,6 +827,8 @@ module chub_cde_tb;
     capture_snapshot(1);
     scan_and_check(64, cycles);
     $display("FIGURE scan_cycles %0d", cycles);
+    $display("FIGURE scan_start_ns %0d", longint'(start_time));
+    $display("FIGURE scan_end_ns %0d", longint'(last_beat_time));
     if (cycles > SCAN_LIMIT)
       fail($sformatf("scan takes %0d cycles, limit %0d", cycles, SCAN_LIMIT));
   endtask
