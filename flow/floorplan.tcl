@@ -15,6 +15,11 @@ initialize_floorplan \
   -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
 
+# SCAN FLOPS
+# Flops are rebuilt as scan flops before the fences are drawn, so that the
+# rebuilt instances are the ones that join them.
+source flow/scan_swap.tcl
+
 # MACROS AND PINS
 # Pins come second because some follow the macros they feed.
 source flow/macros.tcl
@@ -28,8 +33,5 @@ tapcell \
   -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x 0 \
   -halo_width_y 0
-
-# SCAN FLOPS
-source flow/scan_swap.tcl
 
 write_stage 1_floorplan

@@ -11,4 +11,5 @@ save_image -width 1600 \
   -display_option {Layers/M1 false} \
   -display_option {Layers/M2 false} \
   -display_option {Instances/Physical/* false} \
+  -display_option {Misc/Regions false} \
   $::env(BUILD_DIR)/$stage.png

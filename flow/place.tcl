@@ -101,7 +101,7 @@ clear_channels
 # SETUP REPAIR
 # Wires across the west region already miss the clock before the tree is
 # built, so setup is repaired here on the legal placement and legalized again.
-repair_timing -setup
+repair_timing -setup -repair_tns 100
 detailed_placement
 clear_channels
 optimize_mirroring

@@ -39,24 +39,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# CHAINS PER CLOCK
-# The level's chains are shared out between clocks by their flop counts, at
-# least one each.
-set chain_count $::env(SCAN_CHAINS)
-set total 0
-dict for {clock flops} $flops_by_clock {
-  incr total [llength $flops]
-}
-set shares [dict create]
-set given 0
-dict for {clock flops} $flops_by_clock {
-  set share [expr {max(1, int(round($chain_count * [llength $flops] / double($total))))}]
-  dict set shares $clock $share
-  incr given $share
-}
-set largest [lindex [lsort -stride 2 -index 1 -integer -decreasing $shares] 0]
-dict set shares $largest [expr {[dict get $shares $largest] + $chain_count - $given}]
-
 proc x_of {inst} {
   lindex [$inst getLocation] 0
 }
@@ -65,8 +47,44 @@ proc y_of {inst} {
   lindex [$inst getLocation] 1
 }
 
+# GROUPS
+# A clock's flops are parted wherever a gap wider than SCAN_CLUSTER_GAP runs
+# between them from north to south, such as the lane array at the top, so that
+# no chain has to cross it to reach its scan ports.
+set gap [expr {round($::env(SCAN_CLUSTER_GAP) * $dbu)}]
+set flops_by_group [dict create]
+dict for {clock flops} $flops_by_clock {
+  set cluster 0
+  set previous {}
+  foreach inst [lsort -command {apply {{a b} {expr {[x_of $a] - [x_of $b]}}}} $flops] {
+    if {$previous ne {} && [x_of $inst] - $previous > $gap} {
+      incr cluster
+    }
+    dict lappend flops_by_group "$clock $cluster" $inst
+    set previous [x_of $inst]
+  }
+}
+
+# CHAINS PER GROUP
+# The level's chains are shared out between groups by their flop counts, at
+# least one each.
+set chain_count $::env(SCAN_CHAINS)
+set total 0
+dict for {group flops} $flops_by_group {
+  incr total [llength $flops]
+}
+set shares [dict create]
+set given 0
+dict for {group flops} $flops_by_group {
+  set share [expr {max(1, int(round($chain_count * [llength $flops] / double($total))))}]
+  dict set shares $group $share
+  incr given $share
+}
+set largest [lindex [lsort -stride 2 -index 1 -integer -decreasing $shares] 0]
+dict set shares $largest [expr {[dict get $shares $largest] + $chain_count - $given}]
+
 # ORDER BY LOCATION
-# A domain's flops are cut into vertical strips of equal count, one a chain.
+# A group's flops are cut into vertical strips of equal count, one a chain.
 # Each chain runs away from the scan pins in the west half of its strip and
 # back in the east half, in bands of alternating direction.
 set band [expr {int(8.0 * $dbu)}]
@@ -93,16 +111,15 @@ proc serpentine {flops outward} {
 }
 
 set chains {}
-dict for {clock flops} $flops_by_clock {
-  set share [dict get $shares $clock]
-  set flops [lsort -command {apply {{a b} {expr {[x_of $a] - [x_of $b]}}}} $flops]
+dict for {group flops} $flops_by_group {
+  set share [dict get $shares $group]
   set size [expr {int(ceil([llength $flops] / double($share)))}]
   for {set index 0} {$index < [llength $flops]} {incr index $size} {
     set strip [lrange $flops $index [expr {$index + $size - 1}]]
     set half [expr {[llength $strip] / 2}]
     set chain [concat [serpentine [lrange $strip 0 [expr {$half - 1}]] 1] \
                       [serpentine [lrange $strip $half end] 0]]
-    lappend chains [list [expr {[x_of [lindex $strip $half]]}] $clock $chain]
+    lappend chains [list [expr {[x_of [lindex $strip $half]]}] $group $chain]
   }
 }
 
@@ -112,7 +129,7 @@ dict for {clock flops} $flops_by_clock {
 set chains [lsort -integer -index 0 $chains]
 set fixed {}
 foreach entry $chains {
-  lassign $entry middle clock chain
+  lassign $entry middle group chain
   set rising {}
   set falling {}
   foreach inst $chain {

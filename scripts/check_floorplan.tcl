@@ -84,7 +84,15 @@ set utilization [expr {100.0 * $cell_area / $free_area}]
 verdict utilization [expr {abs($utilization - [dict get $target utilization]) <= $tolerance}] \
   [format "%.1f%% of %.0f um2 free (target %d%%)" $utilization [um2 $free_area] [dict get $target utilization]]
 if {[dict exists $target final]} {
-  set mean_cell [expr {$cell_area / [llength $cells]}]
+  set logic_area 0.0
+  set logic_cells 0
+  foreach inst $cells {
+    if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+      set logic_area [expr {$logic_area + [box_area [$inst getBBox]]}]
+      incr logic_cells
+    }
+  }
+  set mean_cell [expr {$logic_area / $logic_cells}]
   set reserved [expr {100.0 * ($cell_area + $::env(FINAL_EXTRA_CELLS) * $mean_cell) / $free_area}]
   verdict final_reserve [expr {$reserved <= [dict get $target final]}] \
     [format "%.1f%% with %d more cells of the mean size (at most %d%%)" \

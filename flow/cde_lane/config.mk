@@ -33,6 +33,7 @@ export MAX_ROUTING_LAYER = M5
 # SCAN
 export SCAN_CHAINS = 6
 export SCAN_CHAIN_LIMIT = 800
+export SCAN_CLUSTER_GAP = 40
 export SCAN_NOT_LAST = *.meta*
 export SCAN_LANE_FIRST = 0
 export SCAN_LANE_CHAINS = 0

@@ -51,9 +51,11 @@ soft_blockage [expr {$array_west + $lane_width}] $array_south \
 
 # MEMORY COLUMNS
 # Four columns of two stand west of the lanes. The first column holds the
-# capture buffer at the west edge, the second the engine's register files,
-# and both turn their pins to the engine channel between them. The last two
-# hold the trial stores and face the channel of the trial multiply.
+# capture buffer at the west edge and the second the engine's register files
+# in its north tier, where the engine's last stages meet the fill bus at the
+# horizontal channel. Both turn their pins to the engine channel between
+# them. The last two hold the trial stores and face the channel of the trial
+# multiply.
 proc memories {master pattern} {
   set found {}
   foreach inst [insts_of_master $master] {
@@ -80,12 +82,12 @@ lappend column_x [snap_x [expr {[lindex $column_x 2] + $column_width + 2 * $halo
 put_macro [lindex $capture 0] [lindex $column_x 0] $core_ly MY $halo
 put_macro [lindex $snapshots 0] [lindex $column_x 0] $tier_height MY $halo
 
-set y $core_ly
+put_macro [lindex $snapshots 1] [lindex $column_x 1] $core_ly R0 $halo
+set y $tier_height
 foreach register_file $register_files {
   put_macro $register_file [lindex $column_x 1] $y R0 $halo
   set y [snap_y [expr {$y + [macro_height $register_file]}] up]
 }
-put_macro [lindex $snapshots 1] [lindex $column_x 1] $tier_height R0 $halo
 
 put_macro [lindex $trials 0] [lindex $column_x 2] $core_ly MY $halo
 put_macro [lindex $trials 1] [lindex $column_x 2] $tier_height MY $halo
@@ -95,7 +97,58 @@ put_macro [lindex $trials 3] [lindex $column_x 3] $tier_height R0 $halo
 # FENCES
 # The register block keeps to a band along the north edge under the register
 # pins, and the scoring unit to the east strip behind the hand-off pins. Both
-# regions are inclusive, so other logic may share them.
+# regions are inclusive, so other logic may share them. Synthesis names only
+# the flops of a unit, so each fence also takes the logic that feeds nothing
+# but its members, found backwards from the flops.
+proc unit_cells {pattern} {
+  global block
+  set members [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      dict set members $inst 1
+    }
+  }
+  set frontier [dict keys $members]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} {
+          continue
+        }
+        foreach source [$net getITerms] {
+          set driver [$source getInst]
+          if {![$source isOutputSignal] || [dict exists $members $driver]
+              || [[$driver getMaster] isBlock] || [[$driver getMaster] isSequential]} {
+            continue
+          }
+          set private 1
+          foreach output [$driver getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+              continue
+            }
+            if {[llength [[$output getNet] getBTerms]] > 0} {
+              set private 0
+            }
+            foreach load [[$output getNet] getITerms] {
+              if {[$load isInputSignal] && ![dict exists $members [$load getInst]]} {
+                set private 0
+              }
+            }
+          }
+          if {$private} {
+            dict set members $driver 1
+            lappend next $driver
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [dict keys $members]
+}
+
 proc fence {name pattern lx ly ux uy} {
   global block dbu
   set region [odb::dbRegion_create $block $name]
@@ -103,14 +156,11 @@ proc fence {name pattern lx ly ux uy} {
   odb::dbBox_create $region [expr {round($lx * $dbu)}] [expr {round($ly * $dbu)}] \
     [expr {round($ux * $dbu)}] [expr {round($uy * $dbu)}]
   set group [odb::dbGroup_create $region $name]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[string match $pattern [$inst getName]]} {
-      $group addInst $inst
-      incr members
-    }
+  set members [unit_cells $pattern]
+  foreach inst $members {
+    $group addInst $inst
   }
-  puts "fence $name: $members instances"
+  puts "fence $name: [llength $members] instances"
 }
 
 set register_east [expr {$core_lx + $::env(REGISTER_SPAN) * ($array_west - $core_lx)}]

@@ -1,0 +1,341 @@
+Floorplan
+=========
+
+Chub-CDE is laid out in two levels. The lane, ``cde_lane``, is hardened once
+and placed four times in the top, ``chub_cde``, as a 2 x 2 array. Data flows
+from west to east: the capture port on the west edge, the engine and its
+memories in the west region, the lanes in the middle, and the scoring unit
+with the hand-off port on the east edge.
+
+.. image:: img/chub_cde_place.png
+   :width: 100%
+
+The layout scripts are in ``flow/``. Every stage reads its level's settings
+from ``flow/LEVEL/config.mk`` and finds ports, macros and instances by name
+pattern or master, so no instance has coordinates of its own.
+``scripts/check_floorplan.tcl`` holds each placed level to the targets below.
+
+Areas and outline
+-----------------
+
+Utilization is read as the specification states it: standard-cell area with
+taps and without fill, over the core left after the macros. At the top the
+lane array's bounding box, channels included, is also taken out of the core,
+while every top cell stays in the numerator. Cell areas are the cells'
+footprints in the placed layout, with scan flops, taps and placement repair
+in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane
+     - Top
+   * - Cell area, placed (um2)
+     - 4,166
+     - 7,058
+   * - Macro area (um2)
+     - 2,960
+     - 10,346
+   * - Lane array with channels (um2)
+     -
+     - 49,208
+   * - Core (um)
+     - 109.728 x 102.6
+     - 350.082 x 214.92
+   * - Die (um)
+     - 111.888 x 104.76
+     - 354.402 x 219.24
+   * - Free area (um2)
+     - 8,298
+     - 15,685
+   * - Utilization
+     - 50.2%
+     - 45.0%
+   * - Target
+     - 54%
+     - 46%, 56% with the final drop
+
+The lane's core is the cell area at 54% plus the macros. Its height is then
+chosen so that the top comes out near 1.6:1. The top's core is exactly two
+lanes and one channel tall, and its width gives the top's own cells 46% of
+the free area. The die is 1.62:1.
+
+The final revision adds about 3,500 cells to the top. At the mean size of
+the placed top's cells (0.148 um2) they raise the utilization to 48.2%, well
+under 56%, so the base outline holds the drop with room to spare. The 3,500
+cells were estimated against 16,000 top cells, while synthesis gives the top
+about 38,500, so the drop is a smaller share than first thought.
+
+The lane's core is 380 rows tall. Its die height is then an odd multiple of
+half the M4 pitch, so the east pins of the mirrored copies land on the top's
+M4 tracks as well as those of the plain copies. Lanes are placed on a grid of
+0.432 um by 2.16 um, which is a multiple of the site, the row and the M4 and
+M5 pitches.
+
+Lane
+----
+
+.. image:: img/cde_lane_place.png
+   :width: 60%
+
+The double buffer stands in one column on the west edge, from the channel
+edge up, with its pins turned east to the equalizer. The fill bus comes in
+on the south edge right in front of it. The tap store takes the north-east
+corner with its pins turned west, and the result pins sit on the east edge
+below it, so the store's read port is close to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+   * - South, facing the horizontal channel
+     - M5
+     - ``fill_*``, ``clk``, ``rst_n``, ``test_mode``, ``scan_*``, ``ctl_*``
+   * - East
+     - M4
+     - ``res_*``
+
+Every memory has a halo of 1.62 um, which keeps rows and cells clear of its
+pins. The lane routes on M2 to M5.
+
+Top
+---
+
+West region
+~~~~~~~~~~~
+
+The seven 256x128 memories and the two register files stand in four
+columns of two, with the register block above them along the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Pins face
+     - South tier
+     - North tier
+   * - 1, on the west edge
+     - east
+     - capture buffer
+     - snapshot store 0
+   * - 2
+     - west
+     - snapshot store 1
+     - both register files
+   * - 3
+     - east
+     - trial store 0
+     - trial store 1
+   * - 4
+     - west
+     - trial store 2
+     - trial store 3
+
+Columns 1 and 2 face the engine channel between them, so the capture buffer,
+both long delays and both snapshot stores are one channel width (about
+22 um) from the engine logic. The register files stand in the north tier,
+where the engine's last stages lie close to the horizontal lane channel that
+the fill bus takes. Columns 3 and 4 face the channel of the trial
+multiply. The capture pins land on the west edge level with the capture
+buffer, so each bit need only cross the macro's width (16.7 um) on M6 to its
+pin, within the capture path's 40 um of wire.
+
+The register block is fenced into a band 13.5 um deep along the north edge,
+under the register pins. The fence is inclusive, so engine logic may share
+the band. Synthesis keeps unit names on flops only, so each fence also takes
+the logic that feeds nothing but the unit's own cells, found backwards from
+its flops.
+
+Lane array and channels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The north lanes stand plain and the south lanes are mirrored, so every lane
+turns its fill and control pins to the horizontal channel, and its result
+pins face east. Lane ``l`` takes column ``l / 2`` and row ``l % 2``, counted
+from the west and the north. The vertical channel is 5.18 um wide and the
+horizontal one 5.4 um, the smallest widths on the lane grid of at least
+5 um. The top routes on M2 to M7 and crosses
+the lanes on M6 and M7.
+
+The channels carry repeaters only. Soft blockages keep the placer's logic out
+of them while repair may still put buffers there. Legalization can push a
+few cells in, so after each legalization such cells are moved to the nearest
+row outside the channels and legalized again.
+
+East strip
+~~~~~~~~~~
+
+The scoring unit is fenced into the 8.8 um strip between the lane array and
+the east edge, behind the hand-off pins, which sit level with the
+horizontal channel.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+   * - West
+     - M4
+     - ``cap_*``, over the capture buffer
+   * - East
+     - M4
+     - ``ho_*``
+   * - North, over the west region
+     - M5
+     - ``reg_*``, ``reg_clk``, ``reg_rst_n``, ``scan_en``, ``test_mode``,
+       scan chains 0 to 10, ``rst_n``
+   * - North, over the vertical channel
+     - M5
+     - ``clk``, scan chains 12 to 35
+   * - North, over the east strip
+     - M5
+     - scan chain 11
+
+The lanes' scan pins face the horizontal channel, and their chains are timed
+in the functional mode with half a period outside the lane. Their ports sit
+over the vertical channel, whose rows reach the north edge, so the repeaters
+of these nets can follow the channels. Ports over a lane would leave 105 um
+of wire with nowhere to put a repeater, and the repair then scattered
+buffers across the west region and the east strip. The clock enters over
+the same channel, where the trunk runs down to the four lane clock pins at
+the array's centre.
+
+Power grid
+----------
+
+Both levels have rails on M1 and M2 and straps on M5. The lane's M5 straps
+are its supply pins. The top adds M6 and M7 straps over everything,
+including the lanes, which it joins from M6 to their M5 pins, and a mesh on
+M8 and M9, whose straps are the top's supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Levels
+   * - M1, M2
+     - 0.018
+     - 0.54 (rails)
+     - both
+   * - M5
+     - 0.216
+     - 10.8
+     - both
+   * - M6
+     - 0.288
+     - 10.8
+     - top
+   * - M7
+     - 0.544
+     - 21.6
+     - top
+   * - M8, M9
+     - 1.6
+     - 43.2
+     - top
+
+The memories' M4 supply bars are joined by the M5 straps that cross them.
+The vias from M6 to M7 and from M8 to M9 are laid with a cut pitch of
+0.078 um and 0.114 um, since the default arrays break the cut spacing rules.
+The static drop has not been analysed yet. It needs the workload's power on
+the final netlist, and its budget is 1% in a lane and 2% at the top.
+
+Taps are placed every 25 um in each row, with a tap at both ends of every row
+piece.
+
+Scan
+----
+
+Flops are swapped for the scan flop of the same edge, drive and threshold
+right after the outline is made. After a first placement for wire length,
+each clock domain's flops are parted at any gap of more than 40 um that runs
+from north to south, which at the top separates the east strip from the west
+region. Each group's flops are cut into vertical strips of equal count, one
+a chain, and each chain runs away from the scan pins in the west half of its
+strip and back in the east half. Chains are matched to the scan ports in the
+order of the ports along their edge. No chain ends on the first stage of a
+synchronizer, and falling-edge flops go last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Scan flops
+     - Longest
+   * - Lane
+     - 6
+     - 3,504
+     - 584
+   * - Top, own
+     - 12 (10 in the west region and 1 in the east strip on ``clk``, 1 on
+       ``reg_clk``)
+     - 7,401
+     - 697
+   * - Top, lanes
+     - 24, ports 12 to 35 to the lanes' chains
+     -
+     -
+
+Floorplan study
+---------------
+
+The seven 84 um memories could stand in columns in the west region or in
+rows along the north and south edges of the lane array. We keep the
+columns. In rows, a memory must be turned on its side to fit, which puts its
+M4 pins on a horizontal edge, and the array's 229 um width holds only two
+turned memories in a row. Four rows would add about 80 um to the height,
+and the stores would sit 100 to 230 um from the engine instead of one
+channel width. The columns keep every memory within about 22 um of the logic
+that reads it and hold the outline at 1.62:1.
+
+Placed results
+--------------
+
+Timing is at the slow corner with 5% variation and 28 ps of uncertainty,
+with ideal clocks, after setup repair at placement. It rests on the memories'
+typical-only views and is an estimate. Overflow is from a global route of
+the placed design. The top's 25 failing endpoints all lie inside the twiddle
+multipliers, whose paths are logic with little wire, and are within the
+47 ps that placed timing may miss by.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Utilization
+     - WNS (ps)
+     - TNS (ps)
+     - SLVT
+     - Overflow
+   * - Lane
+     - 27,319
+     - 50.2%
+     - +51.6
+     - 0
+     - 8.9%
+     - none
+   * - Top
+     - 46,470
+     - 44.9%
+     - -39.6
+     - -320
+     - 9.3%
+     - none
+
+The top's figures were taken with the resets given an input delay, because
+the functional constraints leave the first stages of both reset
+synchronizers without a timed path, and the placement stage stops on
+unconstrained endpoints. The lane's views used by the top are written from
+the placed lane, before its clock tree, so its clock latency is not in them
+yet.

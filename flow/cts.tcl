@@ -1,0 +1,169 @@
+source flow/config.tcl
+set build_dir $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+source flow/checks.tcl
+source flow/$design/cts.tcl
+
+# TECHNOLOGY AND CELLS
+read_physical_views
+
+# CORNERS
+# Setup is repaired at SS and hold at FF in the same session. The lane has no
+# generated clock, so the two corners do not mix latencies.
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty -corner $corner \
+        [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]] 0]
+    }
+  }
+  foreach memory $::env(MEMORIES) {
+    read_liberty -corner $corner $platform_dir/lib/NLDM/$memory.lib
+  }
+}
+read_db $build_dir/3_place.odb
+
+# CONSTRAINTS
+# The layout reads the functional constraints with scan_en left free, so that
+# the shift paths into the scan inputs get hold repair and scan_en gets a
+# buffer tree. Sign-off holds scan_en by case analysis in each mode.
+set layout_sdc $build_dir/4_cts.sdc
+set source [open $::env(SDC)]
+set filtered [open $layout_sdc w]
+foreach line [split [read $source] "\n"] {
+  if {![string match "set_case_analysis * \[get_ports scan_en\]" [string trim $line]]} {
+    puts $filtered $line
+  }
+}
+close $source
+close $filtered
+read_sdc_strict $layout_sdc
+
+# WIRE MODEL
+# The platform's clock wire figure is M1's resistance. Clock nets are routed
+# on the upper layers, so they are estimated as M5.
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+unset_dont_use {HB*xp67_ASAP7*}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set block [ord::get_db_block]
+
+# MEMORY CLOCK PINS
+# The tree builder would give the memories a tree of their own, clocked well
+# ahead of the flops. Their clock pins are taken off the clock net here and
+# hung on the register tree once it stands.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend memory_clocks [list $pin [$pin getNet]]
+    $pin disconnect
+  }
+}
+
+# CLOCK TREE
+clock_tree_synthesis \
+  -buf_list $clock_buffers \
+  -root_buf $clock_root_buffer \
+  -max_slew $clock_max_slew \
+  -max_skew $clock_max_skew
+
+# MEMORIES ON THE REGISTER TREE
+# Each memory takes the leaf net of its own clock, not behind a clock gate,
+# whose driver stands nearest its clock pin.
+proc behind_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set input [$driver findITerm A]
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+      return [behind_gate [$input getNet]]
+    }
+  }
+  return 0
+}
+
+set leaf_nets {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm CLK] getNet]
+    if {[lsearch -exact $leaf_nets $net] < 0} {
+      lappend leaf_nets $net
+    }
+  }
+}
+set free_leaves {}
+foreach net $leaf_nets {
+  if {![behind_gate $net] && [llength [$net getBTerms]] == 0} {
+    lappend free_leaves $net
+  }
+}
+puts "clock leaves: [llength $leaf_nets], [llength $free_leaves] of them ungated"
+
+foreach entry $memory_clocks {
+  lassign $entry pin root
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best {}
+  foreach net $free_leaves {
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $net]
+    }
+  }
+  set leaf [lindex $best 1]
+  $pin connect $leaf
+  puts "memory clock: [[$pin getInst] getName] on [$leaf getName],\
+    [expr {[lindex $best 0] / [$block getDefUnits]}] um from its driver"
+}
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets count from the mean register arrival once the tree is built.
+set ::clock_tree_built 1
+read_sdc $layout_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ELECTRICAL REPAIR
+repair_design
+detailed_placement
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+# REPORTS
+set reports $build_dir/reports
+file mkdir $reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/4_cts_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/4_cts_hold.rpt
+tee -file $reports/4_cts_summary.rpt {report_worst_slack -max -digits 1}
+tee -append -file $reports/4_cts_summary.rpt {report_tns -max -digits 1}
+tee -append -file $reports/4_cts_summary.rpt {report_worst_slack -min -digits 1}
+tee -append -file $reports/4_cts_summary.rpt {report_tns -min -digits 1}
+tee -append -file $reports/4_cts_summary.rpt {report_clock_skew -digits 1}
+tee -append -file $reports/4_cts_summary.rpt {report_clock_skew -hold -digits 1}
+tee -append -file $reports/4_cts_summary.rpt {report_check_types -max_slew -max_capacitance -max_fanout}
+tee -append -file $reports/4_cts_summary.rpt {report_design_area}
+
+# STAGE CHECKS
+check_supply_pins
+check_endpoints
+
+write_db $build_dir/4_cts.odb
+write_def $build_dir/4_cts.def
