@@ -57,9 +57,10 @@ build/cde_lane/abstract/cde_lane_%.lib: build/cde_lane/3_place.odb flow/abstract
 .PHONY: abstract-cde_lane layout-pictures check-floorplan
 abstract-cde_lane: $(LANE_VIEWS)
 
+# The committed pictures are cut to 32 colours to keep them small.
 layout-pictures: build/cde_lane/3_place.png build/chub_cde/3_place.png
-	cp build/cde_lane/3_place.png doc/img/cde_lane_place.png
-	cp build/chub_cde/3_place.png doc/img/chub_cde_place.png
+	convert build/cde_lane/3_place.png -colors 32 doc/img/cde_lane_place.png
+	convert build/chub_cde/3_place.png -colors 32 doc/img/chub_cde_place.png
 
 build/%/3_place.def: build/%/3_place.odb ;
 
