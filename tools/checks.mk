@@ -1,0 +1,71 @@
+# PROJECT CHECKS
+# Targets that sign-off does not measure. Each script judges its own log, and a
+# run that ends without the script's verdict fails.
+CHECKS_DIR := build/checks
+CHECK_SIM ?= poppy sim --threads 2 --build-threads 2
+KIT_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_CELL_MODELS = $(sort $(wildcard $(KIT_CELLS)/asap7sc7p5t_*.v))
+CELL_LIBRARY = $(addprefix -v ,$(KIT_CELL_MODELS) $(KIT_CELLS)/empty.v)
+OWN_CELLS = sim/cells/ICGx1_ASAP7_75t_R.sv
+
+.PHONY: checks check-scan-shift check-four-state check-slvt check-update-loop check-flat-timing \
+  check-negative
+
+checks: check-scan-shift check-four-state check-slvt check-update-loop check-flat-timing
+
+# PLACED NETLISTS
+# Each level's netlist is written from its placed database whenever that is newer. The checks only read
+# the layout and never start one of its stages.
+PLACED_cde_lane = $(CHECKS_DIR)/netlists/cde_lane_place.v
+PLACED_chub_cde = $(CHECKS_DIR)/netlists/chub_cde_place.v
+
+.PHONY: placed-netlist-cde_lane placed-netlist-chub_cde
+placed-netlist-cde_lane placed-netlist-chub_cde: placed-netlist-%:
+	@test -f build/$*/3_place.odb || { echo "FAIL: build/$*/3_place.odb is missing"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/netlists
+	@if [ ! -f $(PLACED_$*) ] || [ build/$*/3_place.odb -nt $(PLACED_$*) ]; then \
+	  echo "writing $(PLACED_$*)"; \
+	  DB=build/$*/3_place.odb NETLIST=$(PLACED_$*) $(PNR) -no_init -no_splash -exit -threads 1 tools/write_netlist.tcl \
+	    > $(CHECKS_DIR)/netlists/$*_place.log 2>&1 || { tail -20 $(CHECKS_DIR)/netlists/$*_place.log; exit 1; }; \
+	fi
+
+# SCAN SHIFT
+# The top's lanes come in as the lane's own netlist.
+SCAN_SOURCES_cde_lane = $(PLACED_cde_lane) sim/models/fakeram_256x64.sv sim/models/fakeram7_64x256.sv
+SCAN_SOURCES_chub_cde = $(PLACED_chub_cde) $(PLACED_cde_lane) $(sort $(wildcard sim/models/*.sv))
+SCAN_DEFINES_chub_cde = -DSCAN_TOP
+SCAN_ARGS_cde_lane = --netlist $(PLACED_cde_lane) --chains 6
+SCAN_ARGS_chub_cde = --netlist $(PLACED_chub_cde) --chains 12 \
+  --lane-netlist $(PLACED_cde_lane) --lanes 4 --lane-chains 6
+SCAN_CHAIN_LIMIT = 800
+
+# One shift run: name, level, sources.
+define scan_run
+	@mkdir -p $(CHECKS_DIR)/scan
+	@test -f $(KIT_CELLS)/empty.v || { echo "FAIL: no cell models in $(KIT_CELLS)"; exit 1; }
+	python3 scripts/cell_variants.py --models $(KIT_CELL_MODELS) $(OWN_CELLS) \
+	  --netlists $(filter %.v,$(3)) --out $(CHECKS_DIR)/scan/$(1)_cells.v
+	$(CHECK_SIM) --top scan_shift_tb -nospecify --seed 1 $(SCAN_DEFINES_$(2)) tests/checks/scan_shift_tb.sv \
+	  $(3) $(CHECKS_DIR)/scan/$(1)_cells.v $(OWN_CELLS) $(CELL_LIBRARY) \
+	  > $(CHECKS_DIR)/scan/$(1).log 2>&1 || { tail -20 $(CHECKS_DIR)/scan/$(1).log; exit 1; }
+endef
+
+.PHONY: check-scan-shift-cde_lane check-scan-shift-chub_cde
+check-scan-shift: check-scan-shift-cde_lane check-scan-shift-chub_cde
+
+check-scan-shift-cde_lane: placed-netlist-cde_lane
+check-scan-shift-chub_cde: placed-netlist-chub_cde placed-netlist-cde_lane
+check-scan-shift-cde_lane check-scan-shift-chub_cde: check-scan-shift-%:
+	$(call scan_run,$*,$*,$(SCAN_SOURCES_$*))
+	python3 scripts/scan_shift.py --log $(CHECKS_DIR)/scan/$*.log $(SCAN_ARGS_$*) --limit $(SCAN_CHAIN_LIMIT) \
+	  | tee $(CHECKS_DIR)/scan/$*.txt
+
+# One SI pin of the lane is tied low, and the chain through it must show as broken.
+.PHONY: check-scan-shift-negative
+check-scan-shift-negative: placed-netlist-cde_lane
+	@mkdir -p $(CHECKS_DIR)/scan
+	sed "0,/\.SI(/s/\.SI([^)]*)/.SI(1'b0)/" $(PLACED_cde_lane) > $(CHECKS_DIR)/scan/broken_lane.v
+	$(call scan_run,broken,cde_lane,$(CHECKS_DIR)/scan/broken_lane.v $(filter %.sv,$(SCAN_SOURCES_cde_lane)))
+	! python3 scripts/scan_shift.py --log $(CHECKS_DIR)/scan/broken.log --netlist $(CHECKS_DIR)/scan/broken_lane.v \
+	  --chains 6 --limit $(SCAN_CHAIN_LIMIT) > $(CHECKS_DIR)/scan/broken.txt
+	grep "does not give back" $(CHECKS_DIR)/scan/broken.txt
