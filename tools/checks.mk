@@ -69,3 +69,28 @@ check-scan-shift-negative: placed-netlist-cde_lane
 	! python3 scripts/scan_shift.py --log $(CHECKS_DIR)/scan/broken.log --netlist $(CHECKS_DIR)/scan/broken_lane.v \
 	  --chains 6 --limit $(SCAN_CHAIN_LIMIT) > $(CHECKS_DIR)/scan/broken.txt
 	grep "does not give back" $(CHECKS_DIR)/scan/broken.txt
+
+# FOUR-STATE RESET
+# The RTL top from an unknown start, memories included.
+FOUR_STATE_DIR = $(CHECKS_DIR)/four_state
+TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIM_MODELS = $(sort $(wildcard sim/models/*.sv)) $(OWN_CELLS)
+
+check-four-state:
+	@mkdir -p $(FOUR_STATE_DIR)
+	$(CHECK_SIM) --top four_state_tb --seed 1 $(SIM_MODELS) $(TOP_RTL) tests/checks/four_state_tb.sv \
+	  > $(FOUR_STATE_DIR)/top.log 2>&1 || { tail -20 $(FOUR_STATE_DIR)/top.log; exit 1; }
+	python3 scripts/four_state.py --log $(FOUR_STATE_DIR)/top.log | tee $(FOUR_STATE_DIR)/top.txt
+
+# The scoring unit's copy loses the reset of ho_valid, which must show as unknown.
+.PHONY: check-four-state-negative
+check-four-state-negative:
+	@mkdir -p $(FOUR_STATE_DIR)/broken
+	sed -z "s/if (!rst_n) begin\n      ho_valid <= 1'b0;/if (!rst_n) begin\n      ho_valid <= ho_valid;/" \
+	  rtl/cde_score.sv > $(FOUR_STATE_DIR)/broken/cde_score.sv
+	! cmp -s rtl/cde_score.sv $(FOUR_STATE_DIR)/broken/cde_score.sv
+	$(CHECK_SIM) --top four_state_tb --seed 1 $(SIM_MODELS) \
+	  $(subst rtl/cde_score.sv,$(FOUR_STATE_DIR)/broken/cde_score.sv,$(TOP_RTL)) tests/checks/four_state_tb.sv \
+	  > $(FOUR_STATE_DIR)/broken.log 2>&1 || true
+	! python3 scripts/four_state.py --log $(FOUR_STATE_DIR)/broken.log > $(FOUR_STATE_DIR)/broken.txt
+	grep "UNKNOWN ho_valid" $(FOUR_STATE_DIR)/broken.txt
