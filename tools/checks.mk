@@ -94,3 +94,24 @@ check-four-state-negative:
 	  > $(FOUR_STATE_DIR)/broken.log 2>&1 || true
 	! python3 scripts/four_state.py --log $(FOUR_STATE_DIR)/broken.log > $(FOUR_STATE_DIR)/broken.txt
 	grep "UNKNOWN ho_valid" $(FOUR_STATE_DIR)/broken.txt
+
+# SLVT SHARE
+# Synthesized and placed netlists of both levels, and the whole design with four lanes.
+SLVT_LIMIT = 35
+SLVT_NETLISTS = --netlist lane_synth=build/cde_lane/synth/cde_lane.v \
+  --netlist top_synth=build/chub_cde/synth/chub_cde.v \
+  --netlist lane_place=$(PLACED_cde_lane) --netlist top_place=$(PLACED_chub_cde)
+
+check-slvt: placed-netlist-cde_lane placed-netlist-chub_cde
+	@mkdir -p $(CHECKS_DIR)/slvt
+	python3 scripts/slvt_share.py $(SLVT_NETLISTS) --whole top_place+lane_place*4 --limit $(SLVT_LIMIT) \
+	  | tee $(CHECKS_DIR)/slvt/share.txt
+
+# A lane netlist with every regular cell turned SLVT must fail.
+.PHONY: check-slvt-negative
+check-slvt-negative: placed-netlist-cde_lane
+	@mkdir -p $(CHECKS_DIR)/slvt
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(PLACED_cde_lane) > $(CHECKS_DIR)/slvt/all_slvt.v
+	! python3 scripts/slvt_share.py --netlist all_slvt=$(CHECKS_DIR)/slvt/all_slvt.v --limit $(SLVT_LIMIT) \
+	  > $(CHECKS_DIR)/slvt/negative.txt
+	grep "SLVT share" $(CHECKS_DIR)/slvt/negative.txt
