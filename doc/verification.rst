@@ -118,7 +118,7 @@ the final revision's test set.
        mid-scan, each followed by an access in the first ``reg_clk`` cycle.
        The next scan must be exact. Then ``rst_n`` is pulsed for 4 edges
        between scans, and the scan after it must be exact too.
-     - R6, rst_n in mid-capture and mid-scan
+     - R6, ``rst_n`` in mid-capture and mid-scan
    * - ``reset_access``
      - none
      - ``rst_n`` swept across a ``CONFIG`` write from 12 ns before the
@@ -148,13 +148,11 @@ there (R10). A ``regs.hex`` of four lines also writes both peaking registers.
 Scan length
 -----------
 
-The ``workload`` run also prints ``FIGURE scan_start_ns`` and
-``FIGURE scan_end_ns``, which bound the scan for a power window that leaves
-out the trial load.
-
 The figure is counted from the ``reg_clk`` edge that registers the ``START``
 request to the edge on which the last hand-off beat transfers, so it includes
-the two or three cycles of the request synchronizer.
+the two or three cycles of the request synchronizer. The ``workload`` run
+also prints ``FIGURE scan_start_ns`` and ``FIGURE scan_end_ns``, which bound
+the scan for a power window that leaves out the trial load.
 
 .. list-table::
    :header-rows: 1
@@ -192,8 +190,8 @@ Limits
   On the RTL the two scans differ by 121 cycles.
 - The bench was seen to fail on a case with one hand-off bit flipped, and on
   interface stand-ins that reset the crossing's ``clk`` side with ``rst_n``,
-  wrote a trial word after the acknowledge, let ``reg_rdata`` change under
-  ``reg_ack``,
-  hid a high ``reg_ack`` during ``rst_n``, acknowledged twice, kept
-  ``cap_ready`` high after the 256th beat, restarted a scan on ``START``,
-  answered ``RESULT`` reads during a scan or dropped a hand-off beat.
+  hid a high ``reg_ack`` during ``rst_n``, acknowledged twice, let
+  ``reg_rdata`` change under ``reg_ack``, wrote a trial word after the
+  acknowledge, kept ``cap_ready`` high after the 256th beat, restarted a scan
+  on ``START``, answered ``RESULT`` reads during a scan or dropped a hand-off
+  beat.
