@@ -115,3 +115,38 @@ check-slvt-negative: placed-netlist-cde_lane
 	! python3 scripts/slvt_share.py --netlist all_slvt=$(CHECKS_DIR)/slvt/all_slvt.v --limit $(SLVT_LIMIT) \
 	  > $(CHECKS_DIR)/slvt/negative.txt
 	grep "SLVT share" $(CHECKS_DIR)/slvt/negative.txt
+
+# UPDATE LOOP
+# The lane's RTL at the specification's tap count and at both ends of its range.
+UPDATE_LOOP_DIR = $(CHECKS_DIR)/update_loop
+UPDATE_LOOP_TAPS = 3 5 7
+UPDATE_LOOP_LIMIT = 12
+LANE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/cde_lane.json"))["files"]))')
+LANE_MODELS = sim/models/fakeram_256x64.sv sim/models/fakeram7_64x256.sv $(OWN_CELLS)
+
+# One run a tap count: sources, log folder.
+define update_loop_runs
+	@mkdir -p $(2)
+	for taps in $(UPDATE_LOOP_TAPS); do \
+	  $(CHECK_SIM) --top update_loop_tb --seed 1 -GTAPS=$$taps $(LANE_MODELS) $(1) tests/checks/update_loop_tb.sv \
+	    > $(2)/taps$$taps.log 2>&1 || { tail -20 $(2)/taps$$taps.log; exit 1; }; \
+	done
+endef
+
+check-update-loop:
+	$(call update_loop_runs,$(LANE_RTL),$(UPDATE_LOOP_DIR))
+	python3 scripts/update_loop.py $(foreach taps,$(UPDATE_LOOP_TAPS),--log $(UPDATE_LOOP_DIR)/taps$(taps).log) \
+	  --spec doc/spec.rst --limit $(UPDATE_LOOP_LIMIT) | tee $(UPDATE_LOOP_DIR)/loop.txt
+
+# A control copy that writes the Y taps one cycle late must fail.
+.PHONY: check-update-loop-negative
+check-update-loop-negative:
+	@mkdir -p $(UPDATE_LOOP_DIR)/broken
+	sed -e 's/localparam int LOOP = 12;/localparam int LOOP = 13;/' \
+	  -e 's/assign update_y = valid_pipe\[11\];/assign update_y = valid_pipe[12];/' \
+	  rtl/cde_lane_control.sv > $(UPDATE_LOOP_DIR)/broken/cde_lane_control.sv
+	test $$(diff rtl/cde_lane_control.sv $(UPDATE_LOOP_DIR)/broken/cde_lane_control.sv | grep -c '^>') -eq 2
+	$(call update_loop_runs,$(subst rtl/cde_lane_control.sv,$(UPDATE_LOOP_DIR)/broken/cde_lane_control.sv,$(LANE_RTL)),$(UPDATE_LOOP_DIR)/broken)
+	! python3 scripts/update_loop.py $(foreach taps,$(UPDATE_LOOP_TAPS),--log $(UPDATE_LOOP_DIR)/broken/taps$(taps).log) \
+	  --spec doc/spec.rst --limit $(UPDATE_LOOP_LIMIT) > $(UPDATE_LOOP_DIR)/broken/loop.txt
+	grep "the specification gives" $(UPDATE_LOOP_DIR)/broken/loop.txt
