@@ -66,7 +66,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # RESETS
 # Both resets are asynchronous and reach only the first stage of their reset synchronizer in this mode.
-# They are bounded to one clk period and have no hold check.
+# Each is given a zero input delay on its own clock so that the path has a start, is bounded to one clk
+# period and has no hold check.
+set_input_delay {*}$outside 0 [get_ports rst_n]
+set_input_delay {*}$register_side 0 [get_ports reg_rst_n]
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
