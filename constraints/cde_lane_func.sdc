@@ -47,9 +47,12 @@ set_output_delay {*}$outside -max 566 $result_outputs
 set_output_delay {*}$outside -min 0 $result_outputs
 
 # RESET AND TEST PORTS
-set test_inputs [get_ports {rst_n test_mode scan_en scan_in[*]}]
+set test_inputs [get_ports {rst_n test_mode scan_en}]
 set_input_delay {*}$outside -max 472 $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
 
-set_output_delay {*}$outside -max 472 [get_ports {scan_out[*]}]
+# SCAN PORTS
+set_input_delay {*}$outside -max 660 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 660 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -117,6 +117,11 @@ reaches the farthest lane pin after about 280 ps.
   from scoring-unit registers on the east side, and ``rst_n`` from the top's
   reset synchronizer. Both have 472 ps, which leaves the lane 443 ps for its
   own reset tree (about 250 ps for 3,500 flops).
+- Scan chains. The top's north-edge scan pins already hold 472 ps outside in
+  ``func``, and a chain runs over up to 200 um of the top's wire (about
+  150 ps with one repeater) between those pins and a lane. The lane's
+  ``scan_in`` and ``scan_out`` therefore have 660 ps outside, and 255 ps
+  inside for the last flop's clock to output and its buffer.
 - Results. ``res_*`` outputs leave lane registers, which need about 180 ps to
   the pin (clock to output, an output buffer and 20 um of wire). The scoring
   unit compares the 32-bit cost before its register, about 260 ps with the
@@ -135,9 +140,12 @@ reaches the farthest lane pin after about 280 ps.
    * - ``res_busy``, ``res_done``, ``res_cost``, ``res_rd_valid``, ``res_rd_data``
      -
      - 566
-   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``test_mode``, ``scan_en``
      - 472
-     - 472
+     -
+   * - ``scan_in``, ``scan_out``
+     - 660
+     - 660
 
 The same figures stand as ``[[timing.port]]`` entries in
 ``signoff/cde_lane.toml``.

@@ -41,7 +41,7 @@ model = ["sim/models/fakeregfile_64x64.sv"]
 # Inputs come from registers of the top's fill unit, sequencer and scoring unit. The result outputs
 # leave lane registers for the scoring unit's compare logic, which takes the larger share.
 [[timing.port]]
-name = ["clk", "fill_*", "ctl_*", "res_rd_req", "res_rd_addr*", "rst_n", "test_mode", "scan_en", "scan_in*"]
+name = ["clk", "fill_*", "ctl_*", "res_rd_req", "res_rd_addr*", "rst_n", "test_mode", "scan_en"]
 modes = ["func"]
 input_ns = [0.0, 0.472]
 driver = "BUFx4_ASAP7_75t_R"
@@ -52,10 +52,18 @@ modes = ["func"]
 output_ns = [0.0, 0.566]
 load_ff = 10
 
+# The chains reach the top's north-edge scan pins, which already hold half the period, over up to
+# 200 um of the top's wire.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.660]
+driver = "BUFx4_ASAP7_75t_R"
+
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.472]
+output_ns = [0.0, 0.660]
 load_ff = 10
 
 [[timing.port]]
