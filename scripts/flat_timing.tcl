@@ -1,0 +1,107 @@
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+
+# INPUTS
+# Every netlist and parasitics file must exist. A level timed without its
+# parasitics would give slack that no layout has.
+set inputs [list $::env(TOP_NETLIST) $::env(LANE_NETLIST) $::env(TOP_SPEF) $::env(LANE_SPEF) \
+  constraints/chub_cde_$mode.sdc]
+set missing {}
+foreach file $inputs {
+  if {![file exists $file]} {
+    lappend missing $file
+  }
+}
+if {[llength $missing] > 0} {
+  puts "FAIL: flat timing needs [join $missing {, }]"
+  exit 1
+}
+
+# LIBRARIES
+# The memories have a typical view only, which serves both corners.
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]] 0]
+  }
+}
+foreach memory {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64 fakeram7_64x256} {
+  read_liberty $platform_dir/lib/NLDM/$memory.lib
+}
+
+# BOTH LEVELS
+read_verilog $::env(LANE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design chub_cde
+
+set lanes [get_cells -filter "ref_name == cde_lane" *]
+if {[llength $lanes] != 4} {
+  puts "FAIL: [llength $lanes] lane instances linked, 4 expected"
+  exit 1
+}
+
+# CONSTRAINTS
+# The top's constraints reach into the lanes through their clock pins. The
+# lane's memories get the same 10% as the top's, since their views are
+# typical only as well.
+read_sdc constraints/chub_cde_$mode.sdc
+set lane_memories [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+set_timing_derate -cell_delay -early 0.90 $lane_memories
+set_timing_derate -cell_delay -late 1.10 $lane_memories
+set_timing_derate -cell_check -early 1.10 $lane_memories
+set_timing_derate -cell_check -late 1.10 $lane_memories
+
+# Placed netlists have no clock tree yet and are timed with ideal clocks.
+if {$::env(CLOCKS) eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
+
+# PARASITICS
+read_spef $::env(TOP_SPEF)
+foreach lane $lanes {
+  read_spef -path [get_full_name $lane] $::env(LANE_SPEF)
+}
+
+# Every copy reads the same file, so each must leave the same few drivers
+# without parasitics, such as unloaded adder outputs.
+tee -file $report_dir/${mode}_${corner}_annotation.rpt {report_parasitic_annotation -report_unannotated}
+set annotation [open $report_dir/${mode}_${corner}_annotation.rpt]
+set unannotated [split [read $annotation] "\n"]
+close $annotation
+set counts {}
+foreach lane $lanes {
+  set name [get_full_name $lane]
+  set count [llength [lsearch -all -glob $unannotated " $name/*"]]
+  set cells [llength [get_cells $name/*]]
+  puts "unannotated drivers in $name: $count of $cells cells"
+  if {$count * 100 > $cells} {
+    puts "FAIL: $name has $count drivers without parasitics"
+    exit 1
+  }
+  lappend counts $count
+}
+if {[llength [lsort -unique $counts]] != 1} {
+  puts "FAIL: the lane copies differ in their unannotated drivers: $counts"
+  exit 1
+}
+
+# SLACK
+# Setup is judged at the slow corner and hold at the fast one.
+set check [expr {$corner eq "FF" ? "min" : "max"}]
+set name [expr {$check eq "min" ? "hold" : "setup"}]
+report_checks -path_delay $check -group_path_count 20 -fields {slew cap fanout} -digits 1 \
+  > $report_dir/${mode}_${corner}_$name.rpt
+tee -variable worst [list report_worst_slack -$check -digits 1]
+tee -variable total [list report_tns -$check -digits 1]
+if {![regexp "worst slack $check (-?\[0-9.\]+)" $worst -> slack] || ![regexp "tns $check (-?\[0-9.\]+)" $total -> tns]} {
+  puts "FAIL: cannot read the slack report: $worst $total"
+  exit 1
+}
+
+set verdict [expr {$slack >= 0 ? "PASS" : "FAIL"}]
+puts "FLAT $mode $corner $name worst $slack ps total $tns ps $verdict"
+if {$verdict ne "PASS"} {
+  exit 1
+}
