@@ -150,3 +150,53 @@ check-update-loop-negative:
 	! python3 scripts/update_loop.py $(foreach taps,$(UPDATE_LOOP_TAPS),--log $(UPDATE_LOOP_DIR)/broken/taps$(taps).log) \
 	  --spec doc/spec.rst --limit $(UPDATE_LOOP_LIMIT) > $(UPDATE_LOOP_DIR)/broken/loop.txt
 	grep "the specification gives" $(UPDATE_LOOP_DIR)/broken/loop.txt
+
+# FLAT TIMING
+# Both levels' final netlists with each lane copy's parasitics, setup at SS and hold at FF in each mode.
+FLAT_DIR = $(CHECKS_DIR)/flat
+FLAT_TOP_NETLIST ?= build/chub_cde/6_final.v
+FLAT_LANE_NETLIST ?= build/cde_lane/6_final.v
+FLAT_TOP_SPEF ?= build/chub_cde/6_final.spef
+FLAT_LANE_SPEF ?= build/cde_lane/6_final.spef
+FLAT_CLOCKS ?= propagated
+FLAT_RUNS = func_SS func_FF shift_SS shift_FF
+
+# Every mode and corner runs, and the check fails afterwards if one did: folder, netlists, parasitics, clocks.
+define flat_runs
+	@mkdir -p $(1)
+	@failed=0; \
+	for run in $(FLAT_RUNS); do \
+	  MODE=$${run%_*} CORNER=$${run#*_} REPORT_DIR=$(1) FLOW_HOME=$(FLOW_HOME) CLOCKS=$(6) \
+	    TOP_NETLIST=$(2) LANE_NETLIST=$(3) TOP_SPEF=$(4) LANE_SPEF=$(5) \
+	    $(PNR) -no_init -no_splash -exit -threads 2 scripts/flat_timing.tcl > $(1)/$$run.log 2>&1 || failed=1; \
+	  grep -h -e '^FLAT ' -e '^FAIL' $(1)/$$run.log || { echo "FAIL: $$run ended without a result"; tail -5 $(1)/$$run.log; failed=1; }; \
+	done; \
+	exit $$failed
+endef
+
+check-flat-timing:
+	$(call flat_runs,$(FLAT_DIR)/final,$(FLAT_TOP_NETLIST),$(FLAT_LANE_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_LANE_SPEF),$(FLAT_CLOCKS))
+
+# DRY RUN
+# The placed netlists with parasitics estimated from the placement and ideal clocks, until both levels are
+# routed. Its slack says nothing about sign-off.
+.PHONY: check-flat-timing-dry-run estimate-spef-cde_lane estimate-spef-chub_cde
+estimate-spef-cde_lane estimate-spef-chub_cde: estimate-spef-%:
+	@mkdir -p $(FLAT_DIR)/estimate
+	LEVEL=$* FLOW_HOME=$(FLOW_HOME) DB=build/$*/3_place.odb SPEF=$(FLAT_DIR)/estimate/$*.spef \
+	  $(PNR) -no_init -no_splash -exit -threads 2 scripts/estimate_spef.tcl > $(FLAT_DIR)/estimate/$*.log 2>&1 \
+	  || { tail -20 $(FLAT_DIR)/estimate/$*.log; exit 1; }
+
+check-flat-timing-dry-run: placed-netlist-cde_lane placed-netlist-chub_cde estimate-spef-cde_lane estimate-spef-chub_cde
+	$(call flat_runs,$(FLAT_DIR)/dry_run,$(PLACED_chub_cde),$(PLACED_cde_lane),$(FLAT_DIR)/estimate/chub_cde.spef,$(FLAT_DIR)/estimate/cde_lane.spef,ideal)
+
+# A lane SPEF cut off after its first net leaves the lane copies unannotated, which must fail.
+.PHONY: check-flat-timing-negative
+check-flat-timing-negative: placed-netlist-cde_lane placed-netlist-chub_cde estimate-spef-cde_lane estimate-spef-chub_cde
+	@mkdir -p $(FLAT_DIR)/negative
+	awk '/^\*D_NET/ { nets++ } nets < 2' $(FLAT_DIR)/estimate/cde_lane.spef > $(FLAT_DIR)/negative/cde_lane.spef
+	! MODE=func CORNER=SS REPORT_DIR=$(FLAT_DIR)/negative FLOW_HOME=$(FLOW_HOME) CLOCKS=ideal \
+	  TOP_NETLIST=$(PLACED_chub_cde) LANE_NETLIST=$(PLACED_cde_lane) \
+	  TOP_SPEF=$(FLAT_DIR)/estimate/chub_cde.spef LANE_SPEF=$(FLAT_DIR)/negative/cde_lane.spef \
+	  $(PNR) -no_init -no_splash -exit -threads 2 scripts/flat_timing.tcl > $(FLAT_DIR)/negative/func_SS.log 2>&1
+	grep "drivers without parasitics" $(FLAT_DIR)/negative/func_SS.log
