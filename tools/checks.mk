@@ -13,6 +13,10 @@ OWN_CELLS = sim/cells/ICGx1_ASAP7_75t_R.sv
 
 checks: check-scan-shift check-four-state check-slvt check-update-loop check-flat-timing
 
+# Each script on a bad input, which it must reject.
+check-negative: check-scan-shift-negative check-four-state-negative check-slvt-negative \
+  check-update-loop-negative check-flat-timing-negative
+
 # PLACED NETLISTS
 # Each level's netlist is written from its placed database whenever that is newer. The checks only read
 # the layout and never start one of its stages.
@@ -30,13 +34,16 @@ placed-netlist-cde_lane placed-netlist-chub_cde: placed-netlist-%:
 	fi
 
 # SCAN SHIFT
-# The top's lanes come in as the lane's own netlist.
-SCAN_SOURCES_cde_lane = $(PLACED_cde_lane) sim/models/fakeram_256x64.sv sim/models/fakeram7_64x256.sv
-SCAN_SOURCES_chub_cde = $(PLACED_chub_cde) $(PLACED_cde_lane) $(sort $(wildcard sim/models/*.sv))
+# The placed netlists unless others are given, such as the final ones. The top's lanes come in as the
+# lane's own netlist.
+SCAN_NETLIST_cde_lane ?= $(PLACED_cde_lane)
+SCAN_NETLIST_chub_cde ?= $(PLACED_chub_cde)
+SCAN_SOURCES_cde_lane = $(SCAN_NETLIST_cde_lane) sim/models/fakeram_256x64.sv sim/models/fakeram7_64x256.sv
+SCAN_SOURCES_chub_cde = $(SCAN_NETLIST_chub_cde) $(SCAN_NETLIST_cde_lane) $(sort $(wildcard sim/models/*.sv))
 SCAN_DEFINES_chub_cde = -DSCAN_TOP
-SCAN_ARGS_cde_lane = --netlist $(PLACED_cde_lane) --chains 6
-SCAN_ARGS_chub_cde = --netlist $(PLACED_chub_cde) --chains 12 \
-  --lane-netlist $(PLACED_cde_lane) --lanes 4 --lane-chains 6
+SCAN_ARGS_cde_lane = --netlist $(SCAN_NETLIST_cde_lane) --chains 6
+SCAN_ARGS_chub_cde = --netlist $(SCAN_NETLIST_chub_cde) --chains 12 \
+  --lane-netlist $(SCAN_NETLIST_cde_lane) --lanes 4 --lane-chains 6
 SCAN_CHAIN_LIMIT = 800
 
 # One shift run: name, level, sources.
@@ -64,7 +71,7 @@ check-scan-shift-cde_lane check-scan-shift-chub_cde: check-scan-shift-%:
 .PHONY: check-scan-shift-negative
 check-scan-shift-negative: placed-netlist-cde_lane
 	@mkdir -p $(CHECKS_DIR)/scan
-	sed "0,/\.SI(/s/\.SI([^)]*)/.SI(1'b0)/" $(PLACED_cde_lane) > $(CHECKS_DIR)/scan/broken_lane.v
+	sed "0,/\.SI(/s/\.SI([^)]*)/.SI(1'b0)/" $(SCAN_NETLIST_cde_lane) > $(CHECKS_DIR)/scan/broken_lane.v
 	$(call scan_run,broken,cde_lane,$(CHECKS_DIR)/scan/broken_lane.v $(filter %.sv,$(SCAN_SOURCES_cde_lane)))
 	! python3 scripts/scan_shift.py --log $(CHECKS_DIR)/scan/broken.log --netlist $(CHECKS_DIR)/scan/broken_lane.v \
 	  --chains 6 --limit $(SCAN_CHAIN_LIMIT) > $(CHECKS_DIR)/scan/broken.txt
