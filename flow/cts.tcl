@@ -2,6 +2,7 @@ source flow/config.tcl
 set build_dir $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 source flow/checks.tcl
+source flow/corners.tcl
 source flow/$design/cts.tcl
 
 # TECHNOLOGY AND CELLS
@@ -10,18 +11,7 @@ read_physical_views
 # CORNERS
 # Setup is repaired at SS and hold at FF in the same session. The lane has no
 # generated clock, so the two corners do not mix latencies.
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach vt {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      read_liberty -corner $corner \
-        [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]] 0]
-    }
-  }
-  foreach memory $::env(MEMORIES) {
-    read_liberty -corner $corner $platform_dir/lib/NLDM/$memory.lib
-  }
-}
+read_corner_libraries {SS FF}
 read_db $build_dir/3_place.odb
 
 # CONSTRAINTS
@@ -46,7 +36,9 @@ read_sdc_strict $layout_sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
-unset_dont_use {HB*xp67_ASAP7*}
+# The two smaller delay cells are freed for hold repair. The larger two give
+# edges of over 400 ps at SS, past the library's 320 ps limit.
+unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7*}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 
@@ -71,8 +63,10 @@ clock_tree_synthesis \
   -max_skew $clock_max_skew
 
 # MEMORIES ON THE REGISTER TREE
-# Each memory takes the leaf net of its own clock, not behind a clock gate,
-# whose driver stands nearest its clock pin.
+# Each memory gets a leaf buffer of its own beside its clock pin. The buffer
+# hangs on the parent of the ungated leaf nearest the pin, so the memory is
+# clocked at the level of the flops around it. A shared leaf would carry the
+# memory's pin load over 50 um of wire and reach it with a slow edge.
 proc behind_gate {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
@@ -107,6 +101,9 @@ foreach net $leaf_nets {
 }
 puts "clock leaves: [llength $leaf_nets], [llength $free_leaves] of them ungated"
 
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+set count 0
 foreach entry $memory_clocks {
   lassign $entry pin root
   lassign [$pin getAvgXY] found pin_x pin_y
@@ -116,14 +113,23 @@ foreach entry $memory_clocks {
     lassign [$driver getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq {} || $distance < [lindex $best 0]} {
-      set best [list $distance $net]
+      set best [list $distance $driver]
     }
   }
-  set leaf [lindex $best 1]
-  $pin connect $leaf
-  puts "memory clock: [[$pin getInst] getName] on [$leaf getName],\
-    [expr {[lindex $best 0] / [$block getDefUnits]}] um from its driver"
+  set leaf_driver [lindex $best 1]
+  set parent [[$leaf_driver findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] clkbuf_memory_$count]
+  set net [odb::dbNet_create $block clknet_memory_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  puts "memory clock: [[$pin getInst] getName] on clkbuf_memory_$count from [$parent getName]"
+  incr count
 }
+detailed_placement
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean register arrival once the tree is built.
@@ -139,6 +145,11 @@ detailed_placement
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Some hold cells break slew limits on long nets, and their resizing takes
+# back part of the padding, so hold is repaired once more.
+repair_design
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

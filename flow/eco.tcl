@@ -1,0 +1,123 @@
+source flow/config.tcl
+set build_dir $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+source flow/checks.tcl
+source flow/corners.tcl
+source flow/$design/cts.tcl
+source flow/$design/route.tcl
+
+# TECHNOLOGY, CELLS AND CORNERS
+read_physical_views
+read_corner_libraries {SS FF}
+read_db $build_dir/5_route.odb
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc_strict $build_dir/4_cts.sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7*}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set reports $build_dir/reports
+file mkdir $reports
+
+# EXTRACTED TIMING
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_eco_before.spef
+read_spef $build_dir/5_eco_before.spef
+tee -file $reports/5_eco_before.rpt {report_worst_slack -max -digits 1}
+tee -append -file $reports/5_eco_before.rpt {report_worst_slack -min -digits 1}
+tee -append -file $reports/5_eco_before.rpt {report_check_types -max_slew -max_capacitance -violators}
+set before [read [open $reports/5_eco_before.rpt]]
+regexp {worst slack max (\S+)} $before -> setup_slack
+regexp {worst slack min (\S+)} $before -> hold_slack
+set limit_faults [regexp -all {VIOLATED} $before]
+puts "eco: setup $setup_slack, hold $hold_slack, $limit_faults slew and load faults"
+
+if {$setup_slack < 0 || $hold_slack < 0 || $limit_faults > 0} {
+  # CELLS AND NETS BEFORE
+  set placed {}
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  set wiring {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set wiring [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+  }
+
+  # REPAIR
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_connect
+
+  # NETS TO ROUTE AGAIN
+  # A net whose pins changed or moved keeps its old wires unless they are
+  # removed here. The router then routes it anew within the new guides.
+  set touched {}
+  foreach inst [$block getInsts] {
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {![dict exists $placed [$inst getName]] || [dict get $placed [$inst getName]] ne $now} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+    if {![dict exists $wiring [$net getName]] || [dict get $wiring [$net getName]] ne $pins} {
+      dict set touched [$net getName] $net
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [dict size $touched] nets routed again"
+  global_route -end_incremental
+
+  # DETAILED ROUTE
+  set router_options [expr {[info exists ::env(ROUTER_OPTIONS)] ? $::env(ROUTER_OPTIONS) : ""}]
+  detailed_route \
+    -bottom_routing_layer $route_bottom_layer \
+    -top_routing_layer $route_top_layer \
+    -or_seed $route_seed \
+    -output_drc $reports/5_eco_drc.rpt \
+    {*}$router_options
+}
+
+# STAGE CHECKS
+check_supply_pins
+check_endpoints
+
+write_db $build_dir/5_eco.odb
+write_def $build_dir/5_eco.def
+
+# REPORTS
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_eco.spef
+read_spef $build_dir/5_eco.spef
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/5_eco_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/5_eco_hold.rpt
+tee -file $reports/5_eco_summary.rpt {report_worst_slack -max -digits 1}
+tee -append -file $reports/5_eco_summary.rpt {report_tns -max -digits 1}
+tee -append -file $reports/5_eco_summary.rpt {report_worst_slack -min -digits 1}
+tee -append -file $reports/5_eco_summary.rpt {report_tns -min -digits 1}
+tee -append -file $reports/5_eco_summary.rpt {report_check_types -max_slew -max_capacitance -max_fanout}
+tee -append -file $reports/5_eco_summary.rpt {report_design_area}
