@@ -1,0 +1,246 @@
+Project checks
+==============
+
+Sign-off measures timing, electrical rules, crossings, the layout and the
+testbench, but not every target of the specification. Five checks of our own
+cover the rest: a scan shift through every chain, a four-state simulation of
+the reset, the SLVT share, the update loop and flat timing across the
+hierarchy. Each has a script in ``scripts/``, a small testbench in
+``tests/checks/`` where it simulates, and a make target in
+``tools/checks.mk``. A script fails when its input is missing, when a log ends
+without the verdict it looks for, or when a line it expects cannot be read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Checks
+   * - ``make checks``
+     - All five, on the placed levels and, for flat timing, the final ones
+   * - ``make check-scan-shift``
+     - Scan shift of the placed lane and top
+   * - ``make check-four-state``
+     - Four-state reset run of the RTL top
+   * - ``make check-slvt``
+     - SLVT share of both levels, synthesized and placed
+   * - ``make check-update-loop``
+     - Update loop of the lane at 3, 5 and 7 taps
+   * - ``make check-flat-timing``
+     - Flat timing on ``6_final.v`` and ``6_final.spef`` of both levels
+   * - ``make check-flat-timing-dry-run``
+     - Flat timing on the placed levels with estimated parasitics
+   * - ``make check-negative``
+     - Every script on a bad input, which it must reject
+
+The checks read the layout but never start one of its stages. Each level's
+netlist is written from its ``3_place.odb`` into ``build/checks/netlists``
+whenever the database is newer, and a missing database fails the check.
+
+Results
+-------
+
+These results were taken at commit ``16f77a5`` on the placed databases that
+the build folder held then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Limit
+     - Result
+     - Verdict
+   * - Scan shift, lane
+     - 800 flops a chain
+     - 6 chains of 584, 3,504 scan flops
+     - pass
+   * - Scan shift, top
+     - 800 flops a chain
+     - 12 own chains, longest 729, 7,714 scan flops, and 24 lane chains of 584
+     - pass
+   * - Four-state reset
+     - no unknown one-bit output
+     - 0 unknown in 39,697 checked cycles
+     - pass
+   * - SLVT share
+     - 35% of cells
+     - 7.3% placed lane, 12.4% placed top, 8.7% in all
+     - pass
+   * - Update loop
+     - 12 cycles, and the specification's table
+     - tap writes in cycles 10 (X) and 11 (Y), 12 cycles
+     - pass
+   * - Flat timing
+     - setup at SS and hold at FF met
+     - not run, since neither level is routed yet
+     - fail
+   * - Flat timing, dry run
+     - none
+     - func setup +45.3 ps, func hold -54.3 ps
+     - for information
+
+Scan shift
+----------
+
+``scripts/scan_shift.py`` judges a simulation of ``tests/checks/scan_shift_tb.sv``
+on a level's placed netlist. The kit's behavioural cell models are read where
+they lie in the platform, with our clock gate model from ``sim/cells`` and the
+memory models from ``sim/models``. The kit models only the regular-threshold
+cells, so ``scripts/cell_variants.py`` writes a wrapper around the regular twin
+of each LVT and SLVT cell that the netlist uses. At the top, the four lanes
+come in as the lane's own netlist.
+
+With ``scan_en`` and ``test_mode`` high and both clocks at the 10 ns shift
+period, the bench shifts 1,256 random bits into every chain at once and
+records what comes out. A chain of ``n`` flops must give back the bit sent
+``n`` cycles earlier, inverted when ``n`` is odd, because every scan flop
+drives the next one from its inverting output. The bench reports the
+smallest ``n`` that matches all bits, or a broken chain. The script then
+requires every chain to be reported, every chain to be at most 800 flops
+long, the level's own chains to hold every scan flop of its netlist, and each
+lane's six chains at the top to hold every scan flop of the lane.
+
+It was seen to fail on a copy of the lane netlist with the first scan input
+tied low (``make check-scan-shift-negative``), which it reports as a broken
+chain 0. The lane's clock tree netlist (``4_cts.odb``) also passed, so clock
+buffers do not upset the zero-delay simulation.
+
+Four-state reset
+----------------
+
+``tests/checks/four_state_tb.sv`` runs the RTL top in four states. Every
+flop and memory starts unknown. Both resets are low from time zero, and from
+the fourth edge of ``reg_clk`` in reset on, ``cap_ready``, ``ho_valid``,
+``reg_ack`` and each ``scan_out`` bit are checked on every ``clk`` cycle. The
+run reads ``ID``, writes ``CONFIG`` for one pass, captures a snapshot and
+runs a full scan with no trial loaded, so that the lanes are fed from
+unwritten memories. A second scan is cut by ``rst_n`` after 2,000 cycles, and
+``reg_rst_n`` is then pulsed in the middle of a read. ``ho_ready`` is held low
+during the first reset, so that no flop can leave its unknown state through
+the hand-off. ``scripts/four_state.py`` requires the bench's verdict, at least
+30,000 checked cycles and one scan that sent all 21 hand-off beats.
+
+It was seen to fail on a copy of the scoring unit whose ``ho_valid`` keeps
+its value under reset (``make check-four-state-negative``). That copy showed
+``ho_valid`` unknown from cycle 41 on.
+
+SLVT share
+----------
+
+``scripts/slvt_share.py`` counts the kit's cells of each threshold in the
+synthesized and placed netlists of both levels, leaving out taps, fill and
+decaps, and in the whole design as the top plus four lanes. Each share must be
+at most 35% of cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Cells
+     - SLVT
+     - Share
+   * - Lane, synthesized
+     - 25,762
+     - 1,610
+     - 6.2%
+   * - Top, synthesized
+     - 34,268
+     - 4,233
+     - 12.4%
+   * - Lane, placed
+     - 27,358
+     - 1,998
+     - 7.3%
+   * - Top, placed
+     - 40,088
+     - 4,976
+     - 12.4%
+   * - Whole design, placed
+     - 149,520
+     - 12,968
+     - 8.7%
+
+It was seen to fail at 81% on a copy of the placed lane with every regular
+cell turned SLVT (``make check-slvt-negative``).
+
+Update loop
+-----------
+
+``tests/checks/update_loop_tb.sv`` runs the lane's RTL with one hypothesis of
+one pass. Every symbol of the buffer half is zero except symbol 100. Since
+the taps start at the centre alone, symbol 100 is the first whose filter
+output is not zero, and its update is the first tap change of the pass. The
+bench watches the buffer macro's pins and the tap registers through
+hierarchical names. It takes cycle 0 as the read of the last word in the
+symbol's window, which the specification's window gives as word 101 at five
+taps, and it records the cycles in which the X and Y taps are written.
+``scripts/update_loop.py`` reads the buffer read and tap write rows of the
+specification's update loop table and requires the measured cycles to match
+them, with the loop, one cycle past the Y write, at most 12 cycles long.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Taps
+     - X tap write
+     - Y tap write
+     - Loop (cycles)
+   * - 3
+     - 10
+     - 11
+     - 12
+   * - 5
+     - 10
+     - 11
+     - 12
+   * - 7
+     - 10
+     - 11
+     - 12
+
+It was seen to fail on a copy of the lane control that writes the Y taps a
+cycle late (``make check-update-loop-negative``).
+
+Flat timing
+-----------
+
+The lane is timed alone at sign-off, and the top with the lane's Liberty
+view, so neither sees a path that crosses the lane boundary with both sides'
+real wires. ``scripts/flat_timing.tcl`` links the top's netlist with the four
+lanes as the lane's netlist, reads the top's constraints for the mode, and
+reads the top's SPEF and the lane's SPEF once for each lane copy by its
+instance path. The lane's memories get the same 10% derate as the top's,
+since their views are typical only as well. Each mode and corner runs in a
+session of its own: setup at SS and hold at FF, in func and shift. Clocks are
+propagated. The script fails when a netlist, SPEF or constraint file is
+missing, when a lane copy is left without parasitics, and when the slack it
+judges is negative. Reports of the worst paths and of unannotated drivers go
+to ``build/checks/flat``.
+
+Neither level has a routed SPEF yet, so ``make check-flat-timing`` fails and
+names the four missing files. We tried the script as a dry run on the placed
+netlists instead (``make check-flat-timing-dry-run``). Its parasitics are
+estimated from the placement with the platform's wire figures by
+``scripts/estimate_spef.tcl``, and its clocks are ideal, since no clock tree is
+built at placement. The figures below therefore say nothing about sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - func
+     - +45.3
+     - -54.3
+   * - shift
+     - +4,256.7
+     - -54.3
+
+The hold misses are about 210 endpoints, led by the capture data at the
+capture macro. That macro's clock is planned to run ahead of the mean arrival
+once the tree is built, and hold is repaired after the tree, so neither
+exists in a placed netlist.
+
+It was seen to fail on a lane SPEF cut off after its first net
+(``make check-flat-timing-negative``), which left about 31,000 drivers of
+``u_lane0`` without parasitics.
