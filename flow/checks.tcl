@@ -75,7 +75,7 @@ proc check_supply_pins {} {
 # captured and any warning fails the stage.
 proc read_sdc_strict {file} {
   tee -variable text [list read_sdc $file]
-  set warnings [regexp -all -inline -line {^.*Warning.*$} $text]
+  set warnings [regexp -all -inline -nocase -line {^.*warning.*$} $text]
   if {[llength $warnings] > 0} {
     error "the constraints match nothing in places:\n  [join $warnings "\n  "]"
   }

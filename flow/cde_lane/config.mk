@@ -5,10 +5,10 @@ export BLOCK_LIBS =
 export BLOCKS =
 
 # FLOORPLAN
-# The core is 380 rows tall, so that the die height is an odd multiple of half
+# The core is 372 rows tall, so that the die height is an odd multiple of half
 # the M4 pitch and the east pins of a mirrored copy stay on the top's tracks.
-export CORE_WIDTH = 109.728
-export CORE_HEIGHT = 102.6
+export CORE_WIDTH = 106.326
+export CORE_HEIGHT = 100.44
 export CORE_MARGIN = 1.08
 export MACRO_HALO = 1.62
 export TAP_DISTANCE = 25

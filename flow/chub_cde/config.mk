@@ -7,8 +7,8 @@ export BLOCK_LIBS = build/cde_lane/abstract/cde_lane_CORNER.lib
 # FLOORPLAN
 # The core is exactly two lanes and one channel tall. The width gives the
 # top's own logic 46% of the area left beside the lane array and the macros.
-export CORE_WIDTH = 350.082
-export CORE_HEIGHT = 214.92
+export CORE_WIDTH = 340.362
+export CORE_HEIGHT = 210.6
 export CORE_MARGIN = 2.16
 export MACRO_HALO = 1.62
 export LANE_CHANNEL = 5.0
