@@ -40,6 +40,8 @@ def main():
 
     wanted = set()
     for path in arguments.netlists:
+        if not Path(path).is_file():
+            sys.exit(f"FAIL: netlist {path} is missing")
         for match in CELL.finditer(Path(path).read_text()):
             wanted.add((match.group(1), match.group(2)))
 
@@ -60,7 +62,7 @@ def main():
         lines.append("")
 
     if missing:
-        sys.exit("no regular-threshold model for " + ", ".join(missing))
+        sys.exit("FAIL: no regular-threshold model for " + ", ".join(missing))
     Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
     Path(arguments.out).write_text("\n".join(lines))
     print(f"{len(wanted)} threshold variants written to {arguments.out}")
