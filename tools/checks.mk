@@ -67,10 +67,14 @@ check-scan-shift-cde_lane check-scan-shift-chub_cde: check-scan-shift-%:
 	python3 scripts/scan_shift.py --log $(CHECKS_DIR)/scan/$*.log $(SCAN_ARGS_$*) --limit $(SCAN_CHAIN_LIMIT) \
 	  | tee $(CHECKS_DIR)/scan/$*.txt
 
-# One SI pin of the lane is tied low, and the chain through it must show as broken.
+# One SI pin of the lane is tied low, and the chain through it must show as broken. A cell with no
+# regular-threshold model must stop the wrappers.
 .PHONY: check-scan-shift-negative
 check-scan-shift-negative: placed-netlist-cde_lane
 	@mkdir -p $(CHECKS_DIR)/scan
+	printf 'module odd;\n  FOOx1_ASAP7_75t_SL u_odd (.A(a));\nendmodule\n' > $(CHECKS_DIR)/scan/odd.v
+	! python3 scripts/cell_variants.py --models $(KIT_CELL_MODELS) --netlists $(CHECKS_DIR)/scan/odd.v \
+	  --out $(CHECKS_DIR)/scan/odd_cells.v
 	sed "0,/\.SI(/s/\.SI([^)]*)/.SI(1'b0)/" $(SCAN_NETLIST_cde_lane) > $(CHECKS_DIR)/scan/broken_lane.v
 	$(call scan_run,broken,cde_lane,$(CHECKS_DIR)/scan/broken_lane.v $(filter %.sv,$(SCAN_SOURCES_cde_lane)))
 	! python3 scripts/scan_shift.py --log $(CHECKS_DIR)/scan/broken.log --netlist $(CHECKS_DIR)/scan/broken_lane.v \
@@ -197,10 +201,14 @@ estimate-spef-cde_lane estimate-spef-chub_cde: estimate-spef-%:
 check-flat-timing-dry-run: placed-netlist-cde_lane placed-netlist-chub_cde estimate-spef-cde_lane estimate-spef-chub_cde
 	$(call flat_runs,$(FLAT_DIR)/dry_run,$(PLACED_chub_cde),$(PLACED_cde_lane),$(FLAT_DIR)/estimate/chub_cde.spef,$(FLAT_DIR)/estimate/cde_lane.spef,ideal)
 
-# A lane SPEF cut off after its first net leaves the lane copies unannotated, which must fail.
+# A lane SPEF cut off after its first net leaves the lane copies unannotated, which must fail, and so
+# must an estimate from a missing database.
 .PHONY: check-flat-timing-negative
 check-flat-timing-negative: placed-netlist-cde_lane placed-netlist-chub_cde estimate-spef-cde_lane estimate-spef-chub_cde
 	@mkdir -p $(FLAT_DIR)/negative
+	! LEVEL=cde_lane FLOW_HOME=$(FLOW_HOME) DB=$(FLAT_DIR)/negative/missing.odb SPEF=$(FLAT_DIR)/negative/missing.spef \
+	  $(PNR) -no_init -no_splash -exit -threads 1 scripts/estimate_spef.tcl > $(FLAT_DIR)/negative/estimate.log 2>&1
+	grep "missing.odb is missing" $(FLAT_DIR)/negative/estimate.log
 	awk '/^\*D_NET/ { nets++ } nets < 2' $(FLAT_DIR)/estimate/cde_lane.spef > $(FLAT_DIR)/negative/cde_lane.spef
 	! MODE=func CORNER=SS REPORT_DIR=$(FLAT_DIR)/negative FLOW_HOME=$(FLOW_HOME) CLOCKS=ideal \
 	  TOP_NETLIST=$(PLACED_chub_cde) LANE_NETLIST=$(PLACED_cde_lane) \
