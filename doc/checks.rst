@@ -101,7 +101,8 @@ lane's six chains at the top to hold every scan flop of the lane.
 
 It was seen to fail on a copy of the lane netlist with the first scan input
 tied low (``make check-scan-shift-negative``), which it reports as a broken
-chain 0. The lane's clock tree netlist (``4_cts.odb``) also passed, so clock
+chain 0. The same target gives ``scripts/cell_variants.py`` a netlist with a
+made-up LVT cell, and it stops because the kit has no regular twin to wrap. The lane's clock tree netlist (``4_cts.odb``) also passed, so clock
 buffers do not upset the zero-delay simulation.
 
 Four-state reset
@@ -243,4 +244,6 @@ exists in a placed netlist.
 
 It was seen to fail on a lane SPEF cut off after its first net
 (``make check-flat-timing-negative``), which left about 31,000 drivers of
-``u_lane0`` without parasitics.
+``u_lane0`` without parasitics, and with the final files missing, as above.
+The same target runs ``scripts/estimate_spef.tcl`` on a database that does not
+exist, and it stops.
