@@ -42,27 +42,37 @@ if {[llength $lanes] != 4} {
   exit 1
 }
 
-# CONSTRAINTS
+proc read_parasitics {} {
+  global lanes
+  read_spef $::env(TOP_SPEF)
+  foreach lane $lanes {
+    read_spef -path [get_full_name $lane] $::env(LANE_SPEF)
+  }
+}
+
+# CONSTRAINTS AND PARASITICS
+# With a clock tree the port budgets count from the registers' mean clock
+# arrival, so the wires are read before the constraints that measure it and
+# again after their loads. Placed netlists have no tree and are timed with
+# ideal clocks.
+if {$::env(CLOCKS) eq "propagated"} {
+  read_parasitics
+  set ::clock_tree_built 1
+}
+read_sdc constraints/chub_cde_$mode.sdc
+if {$::env(CLOCKS) eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
+read_parasitics
+
 # The top's constraints reach into the lanes through their clock pins. The
 # lane's memories get the same 10% as the top's, since their views are
 # typical only as well.
-read_sdc constraints/chub_cde_$mode.sdc
 set lane_memories [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
 set_timing_derate -cell_delay -early 0.90 $lane_memories
 set_timing_derate -cell_delay -late 1.10 $lane_memories
 set_timing_derate -cell_check -early 1.10 $lane_memories
 set_timing_derate -cell_check -late 1.10 $lane_memories
-
-# Placed netlists have no clock tree yet and are timed with ideal clocks.
-if {$::env(CLOCKS) eq "propagated"} {
-  set_propagated_clock [all_clocks]
-}
-
-# PARASITICS
-read_spef $::env(TOP_SPEF)
-foreach lane $lanes {
-  read_spef -path [get_full_name $lane] $::env(LANE_SPEF)
-}
 
 # Every copy reads the same file, so each must leave the same few drivers
 # without parasitics, such as unloaded adder outputs.
