@@ -11,7 +11,8 @@ OWN_CELLS = sim/cells/ICGx1_ASAP7_75t_R.sv
 .PHONY: checks check-scan-shift check-four-state check-slvt check-update-loop check-flat-timing \
   check-negative
 
-checks: check-scan-shift check-four-state check-slvt check-update-loop check-flat-timing
+checks: check-scan-shift check-four-state check-slvt check-update-loop check-scan-shift-final check-slvt-final \
+  check-flat-timing
 
 # Each script on a bad input, which it must reject.
 check-negative: check-scan-shift-negative check-four-state-negative check-slvt-negative \
@@ -45,16 +46,17 @@ SCAN_ARGS_cde_lane = --netlist $(SCAN_NETLIST_cde_lane) --chains 6
 SCAN_ARGS_chub_cde = --netlist $(SCAN_NETLIST_chub_cde) --chains 12 \
   --lane-netlist $(SCAN_NETLIST_cde_lane) --lanes 4 --lane-chains 6
 SCAN_CHAIN_LIMIT = 800
+SCAN_DIR ?= $(CHECKS_DIR)/scan
 
 # One shift run: name, level, sources.
 define scan_run
-	@mkdir -p $(CHECKS_DIR)/scan
+	@mkdir -p $(SCAN_DIR)
 	@test -f $(KIT_CELLS)/empty.v || { echo "FAIL: no cell models in $(KIT_CELLS)"; exit 1; }
 	python3 scripts/cell_variants.py --models $(KIT_CELL_MODELS) $(OWN_CELLS) \
-	  --netlists $(filter %.v,$(3)) --out $(CHECKS_DIR)/scan/$(1)_cells.v
+	  --netlists $(filter %.v,$(3)) --out $(SCAN_DIR)/$(1)_cells.v
 	$(CHECK_SIM) --top scan_shift_tb -nospecify --seed 1 $(SCAN_DEFINES_$(2)) tests/checks/scan_shift_tb.sv \
-	  $(3) $(CHECKS_DIR)/scan/$(1)_cells.v $(OWN_CELLS) $(CELL_LIBRARY) \
-	  > $(CHECKS_DIR)/scan/$(1).log 2>&1 || { tail -20 $(CHECKS_DIR)/scan/$(1).log; exit 1; }
+	  $(3) $(SCAN_DIR)/$(1)_cells.v $(OWN_CELLS) $(CELL_LIBRARY) \
+	  > $(SCAN_DIR)/$(1).log 2>&1 || { tail -20 $(SCAN_DIR)/$(1).log; exit 1; }
 endef
 
 .PHONY: check-scan-shift-cde_lane check-scan-shift-chub_cde
@@ -64,22 +66,31 @@ check-scan-shift-cde_lane: placed-netlist-cde_lane
 check-scan-shift-chub_cde: placed-netlist-chub_cde placed-netlist-cde_lane
 check-scan-shift-cde_lane check-scan-shift-chub_cde: check-scan-shift-%:
 	$(call scan_run,$*,$*,$(SCAN_SOURCES_$*))
-	python3 scripts/scan_shift.py --log $(CHECKS_DIR)/scan/$*.log $(SCAN_ARGS_$*) --limit $(SCAN_CHAIN_LIMIT) \
-	  | tee $(CHECKS_DIR)/scan/$*.txt
+	python3 scripts/scan_shift.py --log $(SCAN_DIR)/$*.log $(SCAN_ARGS_$*) --limit $(SCAN_CHAIN_LIMIT) \
+	  | tee $(SCAN_DIR)/$*.txt
+
+# The final netlists, once both levels are routed.
+FINAL_cde_lane = build/cde_lane/6_final.v
+FINAL_chub_cde = build/chub_cde/6_final.v
+
+.PHONY: check-scan-shift-final
+check-scan-shift-final:
+	$(MAKE) --no-print-directory check-scan-shift-cde_lane check-scan-shift-chub_cde \
+	  SCAN_NETLIST_cde_lane=$(FINAL_cde_lane) SCAN_NETLIST_chub_cde=$(FINAL_chub_cde) SCAN_DIR=$(CHECKS_DIR)/scan_final
 
 # One SI pin of the lane is tied low, and the chain through it must show as broken. A cell with no
 # regular-threshold model must stop the wrappers.
 .PHONY: check-scan-shift-negative
 check-scan-shift-negative: placed-netlist-cde_lane
-	@mkdir -p $(CHECKS_DIR)/scan
-	printf 'module odd;\n  FOOx1_ASAP7_75t_SL u_odd (.A(a));\nendmodule\n' > $(CHECKS_DIR)/scan/odd.v
-	! python3 scripts/cell_variants.py --models $(KIT_CELL_MODELS) --netlists $(CHECKS_DIR)/scan/odd.v \
-	  --out $(CHECKS_DIR)/scan/odd_cells.v
-	sed "0,/\.SI(/s/\.SI([^)]*)/.SI(1'b0)/" $(SCAN_NETLIST_cde_lane) > $(CHECKS_DIR)/scan/broken_lane.v
-	$(call scan_run,broken,cde_lane,$(CHECKS_DIR)/scan/broken_lane.v $(filter %.sv,$(SCAN_SOURCES_cde_lane)))
-	! python3 scripts/scan_shift.py --log $(CHECKS_DIR)/scan/broken.log --netlist $(CHECKS_DIR)/scan/broken_lane.v \
-	  --chains 6 --limit $(SCAN_CHAIN_LIMIT) > $(CHECKS_DIR)/scan/broken.txt
-	grep "does not give back" $(CHECKS_DIR)/scan/broken.txt
+	@mkdir -p $(SCAN_DIR)
+	printf 'module odd;\n  FOOx1_ASAP7_75t_SL u_odd (.A(a));\nendmodule\n' > $(SCAN_DIR)/odd.v
+	! python3 scripts/cell_variants.py --models $(KIT_CELL_MODELS) --netlists $(SCAN_DIR)/odd.v \
+	  --out $(SCAN_DIR)/odd_cells.v
+	sed "0,/\.SI(/s/\.SI([^)]*)/.SI(1'b0)/" $(SCAN_NETLIST_cde_lane) > $(SCAN_DIR)/broken_lane.v
+	$(call scan_run,broken,cde_lane,$(SCAN_DIR)/broken_lane.v $(filter %.sv,$(SCAN_SOURCES_cde_lane)))
+	! python3 scripts/scan_shift.py --log $(SCAN_DIR)/broken.log --netlist $(SCAN_DIR)/broken_lane.v \
+	  --chains 6 --limit $(SCAN_CHAIN_LIMIT) > $(SCAN_DIR)/broken.txt
+	grep "does not give back" $(SCAN_DIR)/broken.txt
 
 # FOUR-STATE RESET
 # The RTL top from an unknown start, memories included.
@@ -117,6 +128,12 @@ check-slvt: placed-netlist-cde_lane placed-netlist-chub_cde
 	@mkdir -p $(CHECKS_DIR)/slvt
 	python3 scripts/slvt_share.py $(SLVT_NETLISTS) --whole top_place+lane_place*4 --limit $(SLVT_LIMIT) \
 	  | tee $(CHECKS_DIR)/slvt/share.txt
+
+.PHONY: check-slvt-final
+check-slvt-final:
+	@mkdir -p $(CHECKS_DIR)/slvt
+	python3 scripts/slvt_share.py --netlist lane_final=$(FINAL_cde_lane) --netlist top_final=$(FINAL_chub_cde) \
+	  --whole top_final+lane_final*4 --limit $(SLVT_LIMIT) | tee $(CHECKS_DIR)/slvt/final.txt
 
 # A lane netlist with every regular cell turned SLVT must fail.
 .PHONY: check-slvt-negative
