@@ -16,7 +16,7 @@ without the verdict it looks for, or when a line it expects cannot be read.
    * - Target
      - Checks
    * - ``make checks``
-     - All five, on the placed levels and, for flat timing, the final ones
+     - All five, on the placed levels and again on the final ones
    * - ``make check-scan-shift``
      - Scan shift of the placed lane and top
    * - ``make check-four-state``
@@ -25,6 +25,10 @@ without the verdict it looks for, or when a line it expects cannot be read.
      - SLVT share of both levels, synthesized and placed
    * - ``make check-update-loop``
      - Update loop of the lane at 3, 5 and 7 taps
+   * - ``make check-scan-shift-final``
+     - Scan shift of both levels' ``6_final.v``
+   * - ``make check-slvt-final``
+     - SLVT share of both levels' ``6_final.v``
    * - ``make check-flat-timing``
      - Flat timing on ``6_final.v`` and ``6_final.spef`` of both levels
    * - ``make check-flat-timing-dry-run``
@@ -40,7 +44,8 @@ Results
 -------
 
 These results were taken at commit ``16f77a5`` on the placed databases that
-the build folder held then.
+the build folder held then. The lane's final netlist came a little later,
+and the checks on final netlists fail until the top's exists too.
 
 .. list-table::
    :header-rows: 1
@@ -56,6 +61,10 @@ the build folder held then.
    * - Scan shift, top
      - 800 flops a chain
      - 12 own chains, longest 729, 7,714 scan flops, and 24 lane chains of 584
+     - pass
+   * - Scan shift, final lane
+     - 800 flops a chain
+     - 6 chains of 584, 3,504 scan flops
      - pass
    * - Four-state reset
      - no unknown one-bit output
@@ -102,7 +111,8 @@ lane's six chains at the top to hold every scan flop of the lane.
 It was seen to fail on a copy of the lane netlist with the first scan input
 tied low (``make check-scan-shift-negative``), which it reports as a broken
 chain 0. The same target gives ``scripts/cell_variants.py`` a netlist with a
-made-up LVT cell, and it stops because the kit has no regular twin to wrap. The lane's clock tree netlist (``4_cts.odb``) also passed, so clock
+made-up LVT cell, and it stops because the kit has no regular twin to wrap.
+The lane's clock tree and final netlists also passed, so clock and hold
 buffers do not upset the zero-delay simulation.
 
 Four-state reset
@@ -159,6 +169,10 @@ at most 35% of cells.
      - 149,520
      - 12,968
      - 8.7%
+   * - Lane, final
+     - 28,620
+     - 1,735
+     - 6.1%
 
 It was seen to fail at 81% on a copy of the placed lane with every regular
 cell turned SLVT (``make check-slvt-negative``).
