@@ -32,26 +32,26 @@ in.
      - Lane
      - Top
    * - Cell area, placed (um2)
-     - 4,166
-     - 7,058
+     - 4,161
+     - 6,712
    * - Macro area (um2)
      - 2,960
      - 10,346
    * - Lane array with channels (um2)
      -
-     - 49,208
+     - 46,775
    * - Core (um)
-     - 109.728 x 102.6
-     - 350.082 x 214.92
+     - 106.326 x 100.44
+     - 340.362 x 210.6
    * - Die (um)
-     - 111.888 x 104.76
-     - 354.402 x 219.24
+     - 108.486 x 102.6
+     - 344.682 x 214.92
    * - Free area (um2)
-     - 8,298
-     - 15,685
+     - 7,719
+     - 14,559
    * - Utilization
-     - 50.2%
-     - 45.0%
+     - 53.9%
+     - 46.1%
    * - Target
      - 54%
      - 46%, 56% with the final drop
@@ -59,15 +59,17 @@ in.
 The lane's core is the cell area at 54% plus the macros. Its height is then
 chosen so that the top comes out near 1.6:1. The top's core is exactly two
 lanes and one channel tall, and its width gives the top's own cells 46% of
-the free area. The die is 1.62:1.
+the free area. The die is 1.60:1. Both outlines were sized from placed runs
+of the current synthesis, with scan flops, taps and placement repair in.
+Hold padding and the clock tree come later and will add a few points.
 
 The final revision adds about 3,500 cells to the top. At the mean size of
-the placed top's cells (0.148 um2) they raise the utilization to 48.2%, well
-under 56%, so the base outline holds the drop with room to spare. The 3,500
-cells were estimated against 16,000 top cells, while synthesis gives the top
-about 38,500, so the drop is a smaller share than first thought.
+the placed top's cells (0.16 um2) they raise the utilization to 50.0%, under
+56%, so the base outline holds the drop with room to spare. The 3,500 cells
+were estimated against 16,000 top cells, while the placed top has about
+40,000, so the drop is a smaller share than first thought.
 
-The lane's core is 380 rows tall. Its die height is then an odd multiple of
+The lane's core is 372 rows tall. Its die height is then an odd multiple of
 half the M4 pitch, so the east pins of the mirrored copies land on the top's
 M4 tracks as well as those of the plain copies. Lanes are placed on a grid of
 0.432 um by 2.16 um, which is a multiple of the site, the row and the M4 and
@@ -136,7 +138,7 @@ columns of two, with the register block above them along the north edge.
 
 Columns 1 and 2 face the engine channel between them, so the capture buffer,
 both long delays and both snapshot stores are one channel width (about
-22 um) from the engine logic. The register files stand in the north tier,
+20 um) from the engine logic. The register files stand in the north tier,
 where the engine's last stages lie close to the horizontal lane channel that
 the fill bus takes. Columns 3 and 4 face the channel of the trial
 multiply. The capture pins land on the west edge level with the capture
@@ -155,7 +157,7 @@ Lane array and channels
 The north lanes stand plain and the south lanes are mirrored, so every lane
 turns its fill and control pins to the horizontal channel, and its result
 pins face east. Lane ``l`` takes column ``l / 2`` and row ``l % 2``, counted
-from the west and the north. The vertical channel is 5.18 um wide and the
+from the west and the north. The vertical channel is 5.13 um wide and the
 horizontal one 5.4 um, the smallest widths on the lane grid of at least
 5 um. The top routes on M2 to M7 and crosses
 the lanes on M6 and M7.
@@ -168,7 +170,7 @@ row outside the channels and legalized again.
 East strip
 ~~~~~~~~~~
 
-The scoring unit is fenced into the 8.8 um strip between the lane array and
+The scoring unit is fenced into the 9 um strip between the lane array and
 the east edge, behind the hand-off pins, which sit level with the
 horizontal channel.
 
@@ -201,7 +203,7 @@ Pins
 The lanes' scan pins face the horizontal channel, and their chains are timed
 in the functional mode with half a period outside the lane. Their ports sit
 over the vertical channel, whose rows reach the north edge, so the repeaters
-of these nets can follow the channels. Ports over a lane would leave 105 um
+of these nets can follow the channels. Ports over a lane would leave 100 um
 of wire with nowhere to put a repeater, and the repair then scattered
 buffers across the west region and the east strip. The clock enters over
 the same channel, where the trunk runs down to the four lane clock pins at
@@ -246,8 +248,15 @@ M8 and M9, whose straps are the top's supply pins.
 The memories' M4 supply bars are joined by the M5 straps that cross them.
 The vias from M6 to M7 and from M8 to M9 are laid with a cut pitch of
 0.078 um and 0.114 um, since the default arrays break the cut spacing rules.
-The static drop has not been analysed yet. It needs the workload's power on
-the final netlist, and its budget is 1% in a lane and 2% at the top.
+The static drop is judged at sign-off, on the routed design with the
+workload's power, against 1% in a lane and 2% at the top. A first estimate
+on the placed designs, at default switching activity and with each grid fed
+along its top layer, reads 0.48% in the lane and 26% at the top, where
+about 160 mW fall in the west region. That estimate takes the layers'
+resistances from the wire values of the platform, which we have not checked
+against the kit's, so it only ranks the two. The straps over the engine (M5
+to M7 in the west region) carried most of the estimated drop in equal parts,
+and they are where the grid is to be strengthened if sign-off agrees.
 
 Taps are placed every 25 um in each row, with a tap at both ends of every row
 piece.
@@ -279,8 +288,8 @@ synchronizer, and falling-edge flops go last.
    * - Top, own
      - 12 (10 in the west region and 1 in the east strip on ``clk``, 1 on
        ``reg_clk``)
-     - 7,401
-     - 697
+     - 7,714
+     - 729
    * - Top, lanes
      - 24, ports 12 to 35 to the lanes' chains
      -
@@ -292,11 +301,11 @@ Floorplan study
 The seven 84 um memories could stand in columns in the west region or in
 rows along the north and south edges of the lane array. We keep the
 columns. In rows, a memory must be turned on its side to fit, which puts its
-M4 pins on a horizontal edge, and the array's 229 um width holds only two
+M4 pins on a horizontal edge, and the array's 222 um width holds only two
 turned memories in a row. Four rows would add about 80 um to the height,
-and the stores would sit 100 to 230 um from the engine instead of one
-channel width. The columns keep every memory within about 22 um of the logic
-that reads it and hold the outline at 1.62:1.
+and the stores would sit 100 to 220 um from the engine instead of one
+channel width. The columns keep every memory within about 20 um of the logic
+that reads it and hold the outline at 1.60:1.
 
 Placed results
 --------------
@@ -304,9 +313,9 @@ Placed results
 Timing is at the slow corner with 5% variation and 28 ps of uncertainty,
 with ideal clocks, after setup repair at placement. It rests on the memories'
 typical-only views and is an estimate. Overflow is from a global route of
-the placed design. The top's 25 failing endpoints all lie inside the twiddle
-multipliers, whose paths are logic with little wire, and are within the
-47 ps that placed timing may miss by.
+the placed design. Cell counts leave out taps, and the SLVT share is of
+those cells. An earlier top netlist missed by 40 ps, all inside the twiddle
+multipliers, whose paths are logic with little wire.
 
 .. list-table::
    :header-rows: 1
@@ -319,18 +328,18 @@ multipliers, whose paths are logic with little wire, and are within the
      - SLVT
      - Overflow
    * - Lane
-     - 27,319
-     - 50.2%
-     - +51.6
+     - 27,358
+     - 53.9%
+     - +45.3
      - 0
-     - 8.9%
+     - 7.3%
      - none
    * - Top
-     - 46,470
-     - 44.9%
-     - -39.6
-     - -320
-     - 9.3%
+     - 40,088
+     - 46.1%
+     - +59.1
+     - 0
+     - 12.4%
      - none
 
 The top's figures were taken with the resets given an input delay, because
