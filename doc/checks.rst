@@ -80,7 +80,7 @@ and the checks on final netlists fail until the top's exists too.
      - pass
    * - Flat timing
      - setup at SS and hold at FF met
-     - not run, since neither level is routed yet
+     - not run, since the top is not routed yet
      - fail
    * - Flat timing, dry run
      - none
@@ -231,8 +231,8 @@ missing, when a lane copy is left without parasitics, and when the slack it
 judges is negative. Reports of the worst paths and of unannotated drivers go
 to ``build/checks/flat``.
 
-Neither level has a routed SPEF yet, so ``make check-flat-timing`` fails and
-names the four missing files. We tried the script as a dry run on the placed
+The top has no routed SPEF yet, so ``make check-flat-timing`` fails and names
+the missing files. We tried the script as a dry run on the placed
 netlists instead (``make check-flat-timing-dry-run``). Its parasitics are
 estimated from the placement with the platform's wire figures by
 ``scripts/estimate_spef.tcl``, and its clocks are ideal, since no clock tree is
