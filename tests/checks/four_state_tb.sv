@@ -61,6 +61,7 @@ module four_state_tb;
   int  cycle = 0;
   int  checked = 0;
   int  unknown = 0;
+  int  timeouts = 0;
 
   always @(negedge clk) begin
     cycle++;
@@ -147,7 +148,7 @@ module four_state_tb;
     $display("SCAN %0d hand-off beats after %0d cycles", beats, waited);
     if (beats < HANDOFF_BEATS) begin
       $display("TIMEOUT the scan sent %0d of %0d hand-off beats", beats, HANDOFF_BEATS);
-      unknown++;
+      timeouts++;
     end
   endtask
 
@@ -191,7 +192,7 @@ module four_state_tb;
     repeat (100) @(posedge clk);
 
     $display("CHECKED %0d cycles, %0d unknown", checked, unknown);
-    if (unknown == 0) begin
+    if (unknown == 0 && timeouts == 0) begin
       $display("FOUR STATE PASS");
     end else begin
       $display("FOUR STATE FAIL");
