@@ -60,5 +60,6 @@ build/cde_lane/views/cde_lane_%.lib: build/cde_lane/6_final.odb flow/views.tcl
 .PHONY: views-cde_lane route-picture-cde_lane
 views-cde_lane: $(LANE_FINAL_VIEWS)
 
+# The document takes a smaller copy with fewer colours.
 route-picture-cde_lane: build/cde_lane/6_final.png
-	cp build/cde_lane/6_final.png doc/img/cde_lane_route.png
+	convert build/cde_lane/6_final.png -resize 800x -colors 64 doc/img/cde_lane_route.png
