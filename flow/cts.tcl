@@ -31,8 +31,8 @@ close $filtered
 read_sdc_strict $layout_sdc
 
 # WIRE MODEL
-# The platform's clock wire figure is M1's resistance. Clock nets are routed
-# on the upper layers, so they are estimated as M5.
+# The platform estimates clock wires at 51 ohm/um. Their trunks are routed on
+# M4 and M5, so they are estimated as M5, which has 19 ohm/um.
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
