@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 LEVELS := cde_lane chub_cde
 SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
 PNR ?= laypnr
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -18,7 +19,7 @@ place: $(addprefix place-,$(LEVELS))
 cts: $(addprefix cts-,$(LEVELS))
 route: $(addprefix route-,$(LEVELS))
 final: $(addprefix final-,$(LEVELS))
-views: abstract-cde_lane
+views: views-cde_lane
 
 # EARLY SIGN-OFF
 # The lane is judged on its placed layout, the top on its synthesized netlist until CI places it.
@@ -26,12 +27,13 @@ EARLY_cde_lane = build/cde_lane/3_place.def
 EARLY_chub_cde = build/chub_cde/synth/chub_cde.v
 EARLY_FROM_cde_lane = build/cde_lane/3_place.odb
 EARLY_FROM_chub_cde = build/chub_cde/synth/chub_cde.v
+EARLY_FLAGS_chub_cde = -D lane_views=build/cde_lane/abstract
 
 .PHONY: early $(addprefix early-,$(LEVELS))
 early: $(addprefix early-,$(LEVELS))
 $(foreach level,$(LEVELS),$(eval early-$(level): $(EARLY_FROM_$(level))))
 $(addprefix early-,$(LEVELS)): early-%:
-	$(SIGNOFF) run signoff/$*.toml --early $(EARLY_$*) > build/$*/early.log 2>&1; \
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(EARLY_FLAGS_$*) --early $(EARLY_$*) > build/$*/early.log 2>&1; \
 	  status=$$?; tail -4 build/$*/early.log; exit $$status
 
 # DESIGN AND BENCH
@@ -39,7 +41,7 @@ $(addprefix early-,$(LEVELS)): early-%:
 check-design: $(addprefix check-design-,$(LEVELS))
 $(addprefix check-design-,$(LEVELS)): check-design-%:
 	mkdir -p build/signoff_ci
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out build/signoff_ci/$* \
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff_ci/$* \
 	  > build/signoff_ci/$*.log 2>&1; status=$$?; tail -6 build/signoff_ci/$*.log; exit $$status
 
 # MODEL
@@ -49,23 +51,29 @@ model-tests:
 
 # CI
 # The lane goes through global placement with its checks, and its placed netlist is proved equal to the RTL.
+# The floorplan check places the top on the lane's views, so the top's early run that follows reads the
+# netlist synthesized against them.
 .PHONY: ci
 ci:
 	$(MAKE) check-design
 	$(MAKE) model-tests
 	$(MAKE) place-cde_lane
 	$(MAKE) eqcheck-place-cde_lane
-	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) early
 
 # SIGN-OFF
-# Every level is rebuilt to its final layout and the whole sign-off runs, one level at a time.
+# Every level is built to its final layout and the whole sign-off runs, one level at a time, the lane
+# first. The project's own checks follow, and every part runs even where an earlier one failed.
 .PHONY: signoff
 signoff:
 	$(MAKE) final-cde_lane views
-	$(SIGNOFF) run signoff/cde_lane.toml
-	$(MAKE) final-chub_cde
-	$(SIGNOFF) run signoff/chub_cde.toml
+	status=0; \
+	$(SIGNOFF) run signoff/cde_lane.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) final-chub_cde || status=1; \
+	$(SIGNOFF) run signoff/chub_cde.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 .PHONY: clean
 clean:

@@ -1,6 +1,10 @@
 include = "signoff/chub_cde.limits.toml"
 design = "design.json"
 
+# The lane's hand-off views; an early run before routing reads the placed lane's views instead.
+[vars]
+lane_views = "build/cde_lane/views"
+
 [files]
 synth = "build/chub_cde/synth/chub_cde.v"
 def = "build/chub_cde/6_final.def"
@@ -38,9 +42,9 @@ model = ["sim/models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "cde_lane"
-lef = "build/cde_lane/abstract/cde_lane.lef"
+lef = "$lane_views/cde_lane.lef"
 gds = "build/cde_lane/6_final.gds"
-lib = { slow = "build/cde_lane/abstract/cde_lane_SS.lib", typical = "build/cde_lane/abstract/cde_lane_TT.lib", fast = "build/cde_lane/abstract/cde_lane_FF.lib" }
+lib = { slow = "$lane_views/cde_lane_SS.lib", typical = "$lane_views/cde_lane_TT.lib", fast = "$lane_views/cde_lane_FF.lib" }
 
 # CROSSINGS
 [[crossing]]
