@@ -15,6 +15,32 @@ from ``flow/LEVEL/config.mk`` and finds ports, macros and instances by name
 pattern or master, so no instance has coordinates of its own.
 ``scripts/check_floorplan.tcl`` holds each placed level to the targets below.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make floorplan-LEVEL``
+     - outline, macros, pins, fences, taps and scan flops in
+       ``build/LEVEL/1_floorplan.odb`` and ``.def``
+   * - ``make pdn-LEVEL``
+     - power grid in ``build/LEVEL/2_pdn.odb`` and ``.def``
+   * - ``make place-LEVEL``
+     - placement, scan chains, repair and the stage's checks in
+       ``build/LEVEL/3_place.odb`` and ``.def``, reports in
+       ``build/LEVEL/reports/``
+   * - ``make abstract-cde_lane``
+     - the lane's LEF and its timing views at SS, TT and FF, which the top
+       reads
+   * - ``make check-floorplan``
+     - the floorplan and scan check on both placed levels
+   * - ``make layout-pictures``
+     - the pictures in ``doc/img/``
+
+The placement stage fails on an endpoint without a constraint, a constraint
+that matches nothing, an illegal or overlapping macro, or a supply pin
+without a net, and then writes no database.
+
 Areas and outline
 -----------------
 

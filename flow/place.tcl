@@ -1,5 +1,7 @@
 source flow/setup.tcl
 source flow/checks.tcl
+
+# DESIGN AND CONSTRAINTS
 read_db $build_dir/2_pdn.odb
 read_sdc_strict $::env(SDC)
 source $platform_dir/setRC.tcl
