@@ -32,7 +32,8 @@ First review
        beyond about 65 km (5.6 LSB RMS at 130 km, 2.6 band-limited).
      - ``model/check_algorithm.py`` compares lane samples with linear
        convolution at the largest supported dispersion and checks that the
-       true hypothesis wins. Bench run ``maxdisp``.
+       true hypothesis wins. Bench run ``backpressure``, which scans the
+       ``maxdisp`` case (130.2 km, hypothesis 31 wins).
    * - R2
      - Samples enter as 8 bits in a 16-bit word and the transform adds
        8 bits. A full-scale clipped tone at bin 1 gives a real part of
@@ -56,9 +57,10 @@ First review
        ``reg_rst_n``. A request is new only while the synchronized request
        is high and the acknowledge is low. ``reg_ack`` cannot rise while the
        clk domain is in reset.
-     - Bench reset runs: ``rst_n`` alone during an access at its worst
-       points, ``reg_rst_n`` alone during an access, an access in the first
-       cycle after each reset. Unit bench of the crossing.
+     - Bench runs ``reset_access`` (``rst_n`` swept across an access),
+       ``reset_reg`` (``reg_rst_n`` alone) and ``reset_scan``, each with an
+       access in the first cycle after the reset. Unit bench of the
+       crossing.
    * - R4
      - Four lanes of about 10,200 um2 in a 2 x 2 array with 5 um channels
        take 2,055 um2 out of the top's 5,217 um2 of placeable area. The top's
@@ -87,8 +89,8 @@ First review
      - moderate
      - ``cde_clock_gate`` opens while its domain's synchronized reset is
        asserted. A reset must be held for at least 4 edges.
-     - Bench run ``reset_between_scans``: the scan after the reset must be
-       exact.
+     - Bench run ``reset_scan``: a 4-edge ``rst_n`` pulse between scans, and
+       the scan after it must be exact.
    * - R7
      - At ``PASSES`` = 3 a hypothesis takes about 3,150 cycles, less than
        the 4,096 needed to fill four lanes, so a fixed stagger switches a
@@ -160,8 +162,9 @@ Second review
      - serious
      - The reset copy only delays a rise of ``reg_ack``. Once high,
        ``reg_ack`` stays high until the synchronized acknowledge falls.
-     - Bench reset run with a short ``rst_n`` pulse after an acknowledge.
-       Unit bench of the crossing, seen to fail on the masking rule.
+     - Bench run ``reset_access`` (a 4-edge pulse after an acknowledge at
+       twelve offsets). Unit bench of the crossing, seen to fail on the
+       masking rule.
    * - S3
      - Eight complex 16 x 16 products at about 500 to 1,000 cells per real
        multiplier are 16,000 to 32,000 cells, the whole top estimate, before
