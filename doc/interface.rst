@@ -245,7 +245,8 @@ acknowledged as usual.
      - R
      - 0: ``BUSY``, a scan is running. 1: ``DONE``, the last scan sent its
        last hand-off beat. 2: ``SNAPSHOT``, the capture buffer holds 256 beats.
-       3: ``ARMED``, a capture is armed.
+       3: ``ARMED``, a capture is armed and not complete. It clears when
+       the 256th beat is taken.
      - 0
    * - 0x0003
      - ``CAPTURE``
@@ -314,13 +315,15 @@ Scan
 A write of 1 to ``CTRL.START`` starts a scan if ``STATUS.BUSY`` is 0 and
 ``STATUS.SNAPSHOT`` is 1, and is ignored otherwise. Starting a scan sets
 ``BUSY``, clears ``DONE`` and ``BEST.VALID``. The scan uses the values of
-``CONFIG``, ``RADIUS`` and ``TRIAL`` at its start. When the last hand-off beat
-transfers, ``BUSY`` falls and ``DONE`` and ``BEST.VALID`` are set, with
-``BEST`` and ``BEST_COST`` holding the winner.
+``CONFIG``, ``RADIUS`` and ``TRIAL`` at its start. During the scan ``BEST``
+and ``BEST_COST`` show the running minimum, cleared to 0 at the start. When
+the last hand-off beat transfers, ``BUSY`` falls and ``DONE`` and
+``BEST.VALID`` are set, with ``BEST`` and ``BEST_COST`` holding the winner.
 
 A full scan of 32 hypotheses at ``PASSES`` = 7 takes under 70,000 cycles of
 ``clk`` from the cycle after the start takes effect to the last hand-off beat,
-when ``ho_ready`` stays high.
+when ``ho_ready`` stays high. Register accesses during a scan may delay its
+end by a few cycles each.
 
 Accesses that meet
 ------------------
