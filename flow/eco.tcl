@@ -36,7 +36,27 @@ regexp {worst slack min (\S+)} $before -> hold_slack
 set limit_faults [regexp -all {VIOLATED} $before]
 puts "eco: setup $setup_slack, hold $hold_slack, $limit_faults slew and load faults"
 
-if {$setup_slack < 0 || $hold_slack < 0 || $limit_faults > 0} {
+# INPUTS WITHOUT A BUFFER
+# Sign-off wants a buffer at each input that switches. Repair at earlier
+# stages removes port buffers where the timing gains, so they are put back
+# here, after the last repair, and kept.
+set bare_inputs {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend bare_inputs $bterm
+      break
+    }
+  }
+}
+puts "eco: [llength $bare_inputs] inputs without a buffer"
+
+set timing_faults [expr {$setup_slack < 0 || $hold_slack < 0 || $limit_faults > 0}]
+if {$timing_faults || [llength $bare_inputs] > 0} {
   # CELLS AND NETS BEFORE
   set placed {}
   foreach inst [$block getInsts] {
@@ -52,9 +72,21 @@ if {$setup_slack < 0 || $hold_slack < 0 || $limit_faults > 0} {
 
   # REPAIR
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  if {$timing_faults} {
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+  }
+
+  # PORT BUFFERS
+  set dbu [$block getDefUnits]
+  foreach bterm $bare_inputs {
+    set name [$bterm getName]
+    lassign [$bterm getFirstPinLocation] found x y
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects [get_ports $name]] \
+      -buffer_name input_buffer -net_name input_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+    set_dont_touch $buffer
+  }
   detailed_placement
   global_connect
 
