@@ -333,6 +333,11 @@ and the stores would sit 100 to 220 um from the engine instead of one
 channel width. The columns keep every memory within about 20 um of the logic
 that reads it and hold the outline at 1.60:1.
 
+Within the columns, the register files stand in the north tier of column 2.
+With them in the south tier and the snapshot store above, the same netlist
+placed with 42.7 ps of slack against 59.1 ps, since the engine's last stages
+then sit far from its middle stages and from the fill bus.
+
 Placed results
 --------------
 

@@ -50,18 +50,39 @@ proc y_of {inst} {
 # GROUPS
 # A clock's flops are parted wherever a gap wider than SCAN_CLUSTER_GAP runs
 # between them from north to south, such as the lane array at the top, so that
-# no chain has to cross it to reach its scan ports.
+# no chain has to cross it to reach its scan ports. A group of fewer than a
+# quarter of the chain limit joins its neighbour, so that a few stray flops
+# never take a chain of their own.
 set gap [expr {round($::env(SCAN_CLUSTER_GAP) * $dbu)}]
+set smallest [expr {$::env(SCAN_CHAIN_LIMIT) / 4}]
 set flops_by_group [dict create]
 dict for {clock flops} $flops_by_clock {
-  set cluster 0
+  set clusters {}
+  set current {}
   set previous {}
   foreach inst [lsort -command {apply {{a b} {expr {[x_of $a] - [x_of $b]}}}} $flops] {
     if {$previous ne {} && [x_of $inst] - $previous > $gap} {
-      incr cluster
+      lappend clusters $current
+      set current {}
     }
-    dict lappend flops_by_group "$clock $cluster" $inst
+    lappend current $inst
     set previous [x_of $inst]
+  }
+  lappend clusters $current
+  set merged {}
+  foreach cluster $clusters {
+    if {[llength $merged] > 0 && [llength $cluster] < $smallest} {
+      lset merged end [concat [lindex $merged end] $cluster]
+    } elseif {[llength $merged] > 0 && [llength [lindex $merged end]] < $smallest} {
+      lset merged end [concat [lindex $merged end] $cluster]
+    } else {
+      lappend merged $cluster
+    }
+  }
+  set index 0
+  foreach cluster $merged {
+    dict set flops_by_group "$clock $index" $cluster
+    incr index
   }
 }
 
