@@ -16,6 +16,18 @@ def twiddle(exponent):
     return real, imaginary
 
 
+def selected_exponents():
+    exponents = set()
+    for pair in (1, 2, 3):
+        span = 4 ** pair
+        for position in range(ENTRIES):
+            offset = position % span
+            quarter = (position // span) % 4
+            swapped = ((quarter & 1) << 1) | (quarter >> 1)
+            exponents.add(offset * swapped * ENTRIES // (4 * span))
+    return sorted(exponents)
+
+
 def field(value):
     return f"{value & ((1 << WIDTH) - 1):03x}"
 
@@ -32,15 +44,19 @@ def render():
         "",
         f"  logic [{2 * WIDTH - 1}:0] entry;",
         "",
+        "  // Only the exponents that the engine forms are listed. Exponent 0 (W = 1) shares",
+        "  // the default with the exponents that are never formed, so every entry is reachable.",
         "  always_comb begin",
         "    case (exponent)",
     ]
-    for exponent in range(ENTRIES):
+    for exponent in selected_exponents()[1:]:
         real, imaginary = twiddle(exponent)
         lines.append(
             f"      8'd{exponent:<3}: entry = {2 * WIDTH}'h{field(real)}_{field(imaginary)};"
         )
+    real, imaginary = twiddle(0)
     lines += [
+        f"      default: entry = {2 * WIDTH}'h{field(real)}_{field(imaginary)};",
         "    endcase",
         "  end",
         "",
