@@ -841,6 +841,18 @@ module chub_cde_tb;
     $display("%s scan: %0d cycles", label, cycles);
   endtask
 
+  // Every pass cost saturates, so hypothesis 0 wins on the tie rule and its
+  // taps say little. Every pass cost and a second hypothesis's taps are
+  // compared as well, since most hypotheses have taps on the rails.
+  task automatic run_saturation();
+    longint cycles;
+    full_results = 1'b1;
+    prepare(1'b1);
+    capture_snapshot(1);
+    scan_and_check(0, cycles);
+    $display("saturated scan: %0d cycles", cycles);
+  endtask
+
   // Gaps on the capture port, the header held back for a few hundred cycles
   // with a STATUS read meanwhile, then random stalls on every beat.
   task automatic run_backpressure();
@@ -1218,6 +1230,86 @@ module chub_cde_tb;
     reg_expect(ADDR_RADIUS, radius_value, '1, "RADIUS after reg_rst_n pulses");
   endtask
 
+  // TEST MODE
+  // The gates behind test_mode are open, so the capture counter and the
+  // other gated flops run on every edge and STATUS, captures and scans are
+  // not checked here. What test_mode does promise is that each reset acts
+  // straight from its pin, at the first edge of its own clock.
+  task automatic check_test_mode_registers(input string when);
+    reg_expect(ADDR_CONFIG, config_value, '1, {"CONFIG ", when});
+    reg_expect(ADDR_RADIUS, radius_value, '1, {"RADIUS ", when});
+    reg_expect(ADDR_BEST, '0, '1, {"BEST ", when});
+    reg_expect(ADDR_BEST_COST, '0, '1, {"BEST_COST ", when});
+    reg_expect(ADDR_PEAK_MAIN, peak_main_value, '1, {"PEAK_MAIN ", when});
+    reg_expect(ADDR_PEAK_OUTER, peak_outer_value, '1, {"PEAK_OUTER ", when});
+  endtask
+
+  // An armed capture holds cap_ready high while no beat is offered, and
+  // rst_n falls in mid-cycle. The access after the release is raised at the
+  // first reg_clk edge.
+  task automatic clk_reset_direct();
+    logic [31:0] value = config_pattern();
+    int waited = 0;
+    reg_write(ADDR_CONFIG, value);
+    config_value = value & CONFIG_FIELDS;
+    arm_capture();
+    while (!cap_ready && waited < ACK_LIMIT) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!cap_ready)
+      fail("cap_ready stays low after CAPTURE.ARM in test mode");
+    @(negedge clk);
+    clk_reset_request(clk_period * 0.1 * (1 + random_below(3)), RESET_EDGES + random_below(3));
+    @(negedge rst_n);
+    @(posedge clk);
+    @(negedge clk);
+    if (cap_ready)
+      fail("cap_ready still high one edge after rst_n in test mode");
+    clk_reset_wait();
+    check_test_mode_registers("after rst_n in test mode");
+  endtask
+
+  // A read is held with reg_ack high, and reg_rst_n falls just after a
+  // reg_clk edge. reg_ack must be low at the next edge, and the request that
+  // is still high is served again once the reset ends.
+  task automatic reg_reset_direct();
+    logic [31:0] data;
+    bit acked;
+    reg_raise(1'b0, ADDR_RADIUS, '0);
+    reg_wait_ack(data, acked);
+    if (!acked)
+      abort("no acknowledge for the read before reg_rst_n in test mode");
+    @(posedge reg_clk);
+    #(REG_DRIVE);
+    reg_rst_n = 1'b0;
+    @(posedge reg_clk);
+    @(negedge reg_clk);
+    if (reg_ack)
+      fail("reg_ack still high one edge after reg_rst_n in test mode");
+    repeat (reset_edges) @(posedge reg_clk);
+    #(REG_DRIVE + random_below(8));
+    reg_rst_n = 1'b1;
+    reg_wait_ack(data, acked);
+    if (!acked)
+      abort("request held through reg_rst_n in test mode is never served");
+    if (data != radius_value)
+      fail($sformatf("RADIUS read held through reg_rst_n in test mode gives %08h", data));
+    reg_lower();
+    reg_wait_release();
+  endtask
+
+  task automatic run_test_mode();
+    check_identity();
+    check_test_mode_registers("after power-up in test mode");
+    for (int i = 0; i < quiet_points; i++) begin
+      radius_value = 32'h0000_2000 ^ (random_next() & 32'h0000_0FF0);
+      reg_write(ADDR_RADIUS, radius_value);
+      reg_reset_direct();
+      clk_reset_direct();
+    end
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1231,16 +1323,20 @@ module chub_cde_tb;
       "reset_scan": case_name = "p3";
       "backpressure": case_name = "maxdisp";
       "collisions": case_name = "p1";
+      "saturation": case_name = "saturation";
       default: case_name = "workload";
     endcase
     void'($value$plusargs("case=%s", case_name));
     load_case();
+    test_mode = test_name == "test_mode";
     power_up();
 
     case (test_name)
       "workload": run_workload();
       "fullscale": run_single("full-scale");
       "p3": run_single("three-pass");
+      "saturation": run_saturation();
+      "test_mode": run_test_mode();
       "backpressure": run_backpressure();
       "collisions": run_collisions();
       "reset_scan": run_reset_scan();
