@@ -43,13 +43,15 @@
   "bench": {"top": "chub_cde_tb", "files": ["tb/chub_cde_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40,
             "plusargs": ["+test=workload",
                          "+test=fullscale",
+                         "+test=saturation",
                          "+test=p3",
                          "+test=backpressure",
                          "+test=collisions",
                          "+test=reset_scan",
                          "+test=reset_access",
                          "+test=reset_access +seed=2",
-                         "+test=reset_reg"]},
+                         "+test=reset_reg",
+                         "+test=test_mode"]},
   "spec": "doc/spec.rst",
   "model": "model/cde_model.py",
   "macros": ["fakeram_256x128", "fakeregfile_128x64", "fakeregfile_64x64", "fakeram_256x64", "fakeram7_64x256", "cde_lane"],

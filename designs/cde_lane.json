@@ -34,13 +34,15 @@
             "inc": [], "data": ["tests/cases"], "seconds": 40, "instance": "dut.u_lane0",
             "plusargs": ["+test=workload",
                          "+test=fullscale",
+                         "+test=saturation",
                          "+test=p3",
                          "+test=backpressure",
                          "+test=collisions",
                          "+test=reset_scan",
                          "+test=reset_access",
                          "+test=reset_access +seed=2",
-                         "+test=reset_reg"]},
+                         "+test=reset_reg",
+                         "+test=test_mode"]},
   "spec": "doc/spec.rst",
   "model": "model/cde_model.py",
   "macros": ["fakeram_256x64", "fakeram7_64x256"],
