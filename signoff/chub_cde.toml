@@ -95,3 +95,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in the layout, and the RTL ties the chain outputs low"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "cde_lane_control"
+text = ["if (full[slot[0]]) begin"]
+reason = "the sequencer starts a lane only after the fill's last write to its half, and the half's full flag is set on the edge that raises ctl_start, so the flag is always set when the lane enters WAIT"
+
+[[coverage.exclude]]
+module = "cde_lane_control"
+text = ["default: begin"]
+reason = "the state register only ever takes the six named codes, so the two spare codes of its three bits are never reached"
