@@ -73,6 +73,7 @@ signoff:
 	$(MAKE) final-chub_cde || status=1; \
 	$(SIGNOFF) run signoff/chub_cde.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) eqcheck-synth-cde_lane eqcheck-synth-chub_cde || status=1; \
 	exit $$status
 
 .PHONY: clean
