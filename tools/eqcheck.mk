@@ -16,6 +16,8 @@ EQ_CLOCKS_chub_cde = 'clk', 'reg_clk'
 # With two clocks the checker cannot judge glitches on clocks and resets, which the crossing check covers.
 EQ_CONTROL_cde_lane = on
 EQ_CONTROL_chub_cde = off
+EQ_BUDGET_cde_lane = 1500
+EQ_BUDGET_chub_cde = 3600
 EQ_IGNORED = 'TAPCELL_ASAP7_75t_R', 'TAPCELL_ASAP7_75t_L', 'TAPCELL_ASAP7_75t_SL'
 
 comma := ,
@@ -46,7 +48,7 @@ build/$(1)/eqcheck/$(2)/verdict.txt: build/$(1)/eqcheck/$(2)/inputs.sum
 	cp -r build/$(1)/synth/hints $$(call eq_dir,$(1),$(2))/in/hints
 	for stage in $$(call eq_dir,$(1),$(2))/in/hints/*.v; do \
 	  grep -q '(\* blackbox \*)' $$$$stage || cat $$(call eq_dir,$(1),$(2))/in/ref.v.boxes >> $$$$stage; done
-	sed -e "s|@TOP@|$(1)|" -e "s|@CLOCKS@|$$(EQ_CLOCKS_$(1))|" -e "s|@IGNORED@|$$(EQ_IGNORED)|" -e "s|@CONTROL@|$$(EQ_CONTROL_$(1))|" \
+	sed -e "s|@TOP@|$(1)|" -e "s|@CLOCKS@|$$(EQ_CLOCKS_$(1))|" -e "s|@IGNORED@|$$(EQ_IGNORED)|" -e "s|@CONTROL@|$$(EQ_CONTROL_$(1))|" -e "s|@BUDGET@|$$(EQ_BUDGET_$(1))|" \
 	  -e "s|@HINTS@|'in/hints'|" -e "s|@LIBERTY@|$$(call eq_quoted,$$(EQ_LIBS_$(1)))|" \
 	  tools/eqcheck.yaml > $$(call eq_dir,$(1),$(2))/job.yaml
 	cd $$(call eq_dir,$(1),$(2)) && $(EQCHECK) --config job.yaml > run.log 2>&1; \

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Copies a flat netlist for the equivalence checker, turning the named output ports into inner wires."""
 
 import re
 import sys

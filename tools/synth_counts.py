@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Cell counts and threshold mix of a synthesized level, from the flat cell usage report of synthesis."""
 
 import argparse
 import re
