@@ -51,14 +51,16 @@ model-tests:
 
 # CI
 # The lane goes through global placement with its checks, and its placed netlist is proved equal to the RTL.
-# The floorplan check places the top on the lane's views, so the top's early run that follows reads the
-# netlist synthesized against them.
+# The placed lane's views are made in a call of their own, because the top's synthesis looks for them
+# when make reads the rules. The top is then synthesized and placed against them once, for the floorplan
+# check and the early run.
 .PHONY: ci
 ci:
 	$(MAKE) check-design
 	$(MAKE) model-tests
 	$(MAKE) place-cde_lane
 	$(MAKE) eqcheck-place-cde_lane
+	$(MAKE) abstract-cde_lane
 	$(MAKE) check-floorplan
 	$(MAKE) early
 
