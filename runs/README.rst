@@ -1,0 +1,85 @@
+Runs
+====
+
+Each row is one run of the lane's back end or of its sign-off. Setup slack is
+at SS and hold slack at FF, in ps, from the flow's own extracted timing for
+layout runs and from sign-off for sign-off runs. Overflow counts gcell edges
+over their real capacity after global routing. Area is the cell area before
+fill, from the stage's report. Every slack rests on the memories'
+typical-only timing views and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Record
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - Clock tree, all delay cells, memories on shared leaves
+     - ``lane_clock_tree.rst``
+     - 4_cts
+     - +27.5
+     - 0
+     - +10.0
+     -
+     -
+     - 7,192
+   * - Clock tree, two delay cells, memories on shared leaves
+     - ``lane_clock_tree.rst``
+     - 4_cts
+     - +24.0
+     - 0
+     - -31.0
+     -
+     -
+     - 7,215
+   * - Clock tree, own memory leaves
+     - ``lane_clock_tree.rst``
+     - 4_cts
+     - +30.1
+     - 0
+     - +10.0
+     -
+     -
+     - 7,209
+   * - Route on the committed floorplan
+     - ``lane_route_committed_floorplan.rst``
+     - global route; detailed route refused
+     - +21.1
+     - 0
+     - +10.3
+     - 0
+     - not run
+     -
+   * - Route with the macros on M4 tracks
+     - ``lane_route_tracks.rst``
+     - 6_final
+     - +25.3
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 7,235
+   * - First whole sign-off
+     - ``lane_signoff_1.rst``
+     - SIGNOFF FAIL (electrical, record)
+     - +29.8
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 7,235
+   * - ECO with input buffers
+     - ``lane_signoff_1.rst``
+     - 6_final
+     - +10.7
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 7,236
