@@ -1171,20 +1171,29 @@ module chub_cde_tb;
   endtask
 
   // rst_n in mid-capture and in mid-scan, each during a write, then a scan
-  // that must be exact, a reset after it and another exact scan.
+  // that must be exact, a reset after it and another exact scan. Each lane
+  // takes a new hypothesis every 4,096 cycles at PASSES = 3 and works on
+  // buffer halves in turn, so two resets in mid-scan that far apart stop
+  // every lane once in each half.
+  localparam int LANE_PERIOD = 4096;
+
   task automatic run_reset_scan();
     longint cycles;
+    int stop_cycle;
     prepare(1'b1);
 
     enter_scene(SCENE_CAPTURE);
     clk_reset_in_access(14.0 + random_below(10), SCENE_IDLE);
     write_case_regs();
 
-    capture_snapshot(1);
-    start_scan();
-    wait_clk(8000 + random_below(20000));
-    clk_reset_in_access(24.0 + random_below(10), SCENE_IDLE);
-    write_case_regs();
+    stop_cycle = 8000 + random_below(16000);
+    for (int n = 0; n < 2; n++) begin
+      capture_snapshot(1);
+      start_scan();
+      wait_clk(stop_cycle + n * LANE_PERIOD);
+      clk_reset_in_access(24.0 + random_below(10), SCENE_IDLE);
+      write_case_regs();
+    end
     capture_snapshot(1);
     scan_and_check(0, cycles);
     $display("scan after rst_n in mid-scan: %0d cycles", cycles);
