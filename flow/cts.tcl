@@ -50,7 +50,7 @@ set memory_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set pin [$inst findITerm clk]
-    lappend memory_clocks [list $pin [$pin getNet]]
+    lappend memory_clocks $pin
     $pin disconnect
   }
 }
@@ -101,11 +101,8 @@ foreach net $leaf_nets {
 }
 puts "clock leaves: [llength $leaf_nets], [llength $free_leaves] of them ungated"
 
-set db [ord::get_db]
-set dbu [$block getDefUnits]
 set count 0
-foreach entry $memory_clocks {
-  lassign $entry pin root
+foreach pin $memory_clocks {
   lassign [$pin getAvgXY] found pin_x pin_y
   set best {}
   foreach net $free_leaves {
