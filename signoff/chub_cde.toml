@@ -62,12 +62,14 @@ reason = "test mode bypasses the reset synchronizers so that the tester controls
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.u_port.req_held*"]
-reason = "the register request crosses from reg_clk to clk through a two-flop synchronizer"
+gated_by = ["u_regs.u_file.u_reg_reset_sync.q*"]
+reason = "the register request crosses from reg_clk to clk through a two-flop synchronizer, cleared by the clk copy of the register reset"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.u_file.access_ack*"]
-reason = "the acknowledge returns from clk to reg_clk through a two-flop synchronizer"
+gated_by = ["u_reg_reset.u_sync.q*"]
+reason = "the acknowledge returns from clk to reg_clk through a two-flop synchronizer, cleared by the register reset"
 
 [[crossing]]
 scheme = "synchroniser"
