@@ -59,7 +59,7 @@ in.
      - Top
    * - Cell area, placed (um2)
      - 4,161
-     - 6,712
+     - 6,653
    * - Macro area (um2)
      - 2,960
      - 10,346
@@ -77,7 +77,7 @@ in.
      - 14,559
    * - Utilization
      - 53.9%
-     - 46.1%
+     - 45.7%
    * - Target
      - 54%
      - 46%, 56% with the final drop
@@ -90,7 +90,7 @@ of the current synthesis, with scan flops, taps and placement repair in.
 Hold padding and the clock tree come later and will add a few points.
 
 The final revision adds about 3,500 cells to the top. At the mean size of
-the placed top's cells (0.16 um2) they raise the utilization to 50.0%, under
+the placed top's cells (0.16 um2) they raise the utilization to 49.6%, under
 56%, so the base outline holds the drop with room to spare. The 3,500 cells
 were estimated against 16,000 top cells, while the placed top has about
 40,000, so the drop is a smaller share than first thought.
@@ -335,7 +335,8 @@ that reads it and hold the outline at 1.60:1.
 
 Within the columns, the register files stand in the north tier of column 2.
 With them in the south tier and the snapshot store above, the same netlist
-placed with 42.7 ps of slack against 59.1 ps, since the engine's last stages
+placed with 16 ps less slack (42.7 against 59.1 ps, both with an earlier
+reading of the reset constraints), since the engine's last stages
 then sit far from its middle stages and from the fill bus.
 
 Placed results
@@ -366,16 +367,13 @@ multipliers, whose paths are logic with little wire.
      - 7.3%
      - none
    * - Top
-     - 40,088
-     - 46.1%
-     - +59.1
+     - 39,750
+     - 45.7%
+     - +50.0
      - 0
-     - 12.4%
+     - 13.9%
      - none
 
-The top's figures were taken with the resets given an input delay, because
-the functional constraints leave the first stages of both reset
-synchronizers without a timed path, and the placement stage stops on
-unconstrained endpoints. The lane's views used by the top are written from
+The lane's views used by the top are written from
 the placed lane, before its clock tree, so its clock latency is not in them
 yet.

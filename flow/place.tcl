@@ -26,7 +26,9 @@ global_connect
 # LEGALIZATION
 # Legalization can push logic into the soft blockages over the lane channels,
 # which are kept for repeaters. Each such cell is moved to the nearest point
-# of a row outside the channels and legalized again.
+# of a row outside the channels and legalized again. A cell that lands in a
+# fence joins it, or legalizing would push it back into the channel, and the
+# pass is repeated while any cell is left.
 proc clear_channels {} {
   set block [ord::get_db_block]
   set channels {}
@@ -88,24 +90,34 @@ proc clear_channels {} {
         set best [list $distance $target_x $row_y]
       }
     }
-    $inst setLocation [lindex $best 1] [lindex $best 2]
+    lassign $best distance target_x target_y
+    $inst setLocation $target_x $target_y
+    foreach region [$block getRegions] {
+      foreach box [$region getBoundaries] {
+        if {$target_x >= [$box xMin] && $target_x < [$box xMax]
+            && $target_y >= [$box yMin] && $target_y < [$box yMax] && [$inst getGroup] eq "NULL"} {
+          [lindex [$region getGroups] 0] addInst $inst
+        }
+      }
+    }
     incr moved
   }
   puts "channels: $moved cells moved out"
   if {$moved > 0} {
     detailed_placement
   }
+  return $moved
 }
 
 detailed_placement
-clear_channels
+for {set pass 0} {$pass < 5 && [clear_channels] > 0} {incr pass} {}
 
 # SETUP REPAIR
 # Wires across the west region already miss the clock before the tree is
 # built, so setup is repaired here on the legal placement and legalized again.
 repair_timing -setup -repair_tns 100
 detailed_placement
-clear_channels
+for {set pass 0} {$pass < 5 && [clear_channels] > 0} {incr pass} {}
 optimize_mirroring
 check_placement -verbose
 
