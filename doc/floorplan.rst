@@ -172,8 +172,9 @@ buffer, so each bit need only cross the macro's width (16.7 um) on M6 to its
 pin, within the capture path's 40 um of wire.
 
 The register block is fenced into a band 13.5 um deep along the north edge,
-under the register pins. The fence is inclusive, so engine logic may share
-the band. Synthesis keeps unit names on flops only, so each fence also takes
+under the register pins. The fence is marked inclusive, but placement and
+legalization keep other cells out of it, so each fence is sized for its own
+unit. Synthesis keeps unit names on flops only, so each fence also takes
 the logic that feeds nothing but the unit's own cells, found backwards from
 its flops.
 

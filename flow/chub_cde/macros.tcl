@@ -96,10 +96,11 @@ put_macro [lindex $trials 3] [lindex $column_x 3] $tier_height R0 $halo
 
 # FENCES
 # The register block keeps to a band along the north edge under the register
-# pins, and the scoring unit to the east strip behind the hand-off pins. Both
-# regions are inclusive, so other logic may share them. Synthesis names only
-# the flops of a unit, so each fence also takes the logic that feeds nothing
-# but its members, found backwards from the flops.
+# pins, and the scoring unit to the east strip behind the hand-off pins. The
+# regions are marked inclusive, but placement keeps other cells out of them,
+# so each is sized for its unit alone. Synthesis names only the flops of a
+# unit, so each fence also takes the logic that feeds nothing but its
+# members, found backwards from the flops.
 proc unit_cells {pattern} {
   global block
   set members [dict create]
