@@ -24,7 +24,8 @@ protocol on ``reg_clk``. It drives the access, raises ``reg_req``, waits for
 ``reg_ack``, then lowers the request and waits for the acknowledge to fall
 before the next access. As the request falls, ``reg_we``, ``reg_addr`` and
 ``reg_wdata`` take random values, since the protocol holds them only until
-the acknowledge is seen. The scan ports are held at 0.
+the acknowledge is seen. The scan ports are held at 0, and so is
+``test_mode`` in every run but ``test_mode``.
 
 Monitors apply the port rules below in every run. A mismatch is printed with
 the run, the ``clk`` cycle and the values, and the run ends with
@@ -65,9 +66,9 @@ Runs
 Sign-off allows twelve runs that together take under 40 seconds. A scan's
 trial spectra are 4,096 register writes of about 95 ns each, which is about
 390 us of simulated time and about 3 s of simulator time, so every case is
-used in one run only and the register reset runs load no trials. The nine
-runs take 21 s in sign-off on the RTL, and one slot of the twelve is kept for
-the final revision's test set.
+used in one run only, and the register reset and test-mode runs load no
+trials. The eleven runs take about 28 s in sign-off on the RTL, and one slot
+of the twelve is kept for the final revision's test set.
 
 .. list-table::
    :header-rows: 1
@@ -89,10 +90,19 @@ the final revision's test set.
      - Clipped full-scale capture with the largest trial gain, ``SHIFT`` 8,
        ``STEP`` 0. Results bit-exact.
      - R2
+   * - ``saturation``
+     - ``saturation``
+     - Full-scale capture at ``PASSES`` = 2 with ``SHIFT`` 5, ``STEP`` 0 and
+       ``R2`` = 0x2000. Trial products saturate high and low, the taps of 29
+       hypotheses reach the rails, so the second-output rule negates parts
+       of -32,768, and every pass cost saturates, so hypothesis 0 wins on
+       the tie rule. Every pass cost and a second hypothesis's taps are
+       compared.
+     - R2 (taps and costs), S1, ties
    * - ``p3``
      - ``p3``
-     - Scan at ``PASSES`` = 3, where the inverse passes set the pace and the
-       lanes wait on the full flags.
+     - Scan at ``PASSES`` = 3, where the inverse passes set the pace and
+       each lane start waits for the fill of its half.
      - R7
    * - ``backpressure``
      - ``maxdisp``
@@ -114,10 +124,12 @@ the final revision's test set.
      - Accesses that meet, R9
    * - ``reset_scan``
      - ``p3``
-     - ``rst_n`` falls during a ``CONFIG`` write in mid-capture and again in
-       mid-scan, each followed by an access in the first ``reg_clk`` cycle.
-       The next scan must be exact. Then ``rst_n`` is pulsed for 4 edges
-       between scans, and the scan after it must be exact too.
+     - ``rst_n`` falls during a ``CONFIG`` write in mid-capture and in two
+       scans, 4,096 cycles later in the second, each followed by an access in
+       the first ``reg_clk`` cycle. A lane takes a new hypothesis every 4,096
+       cycles at ``PASSES`` = 3, so every lane is stopped once in each buffer
+       half. The next scan must be exact. Then ``rst_n`` is pulsed for 4
+       edges between scans, and the scan after it must be exact too.
      - R6, ``rst_n`` in mid-capture and mid-scan
    * - ``reset_access``
      - none
@@ -139,6 +151,16 @@ the final revision's test set.
        must go on to its last beat and ``CONFIG`` and ``RADIUS`` keep their
        values. Results are not compared, since no trials are loaded.
      - ``reg_rst_n`` rows of the resets table
+   * - ``test_mode``
+     - none
+     - ``test_mode`` is high from power-up, with ``scan_en`` at 0. With an
+       armed capture holding ``cap_ready`` high, ``rst_n`` falls in
+       mid-cycle and ``cap_ready`` must be low after the next edge. A read
+       is held with ``reg_ack`` high, ``reg_rst_n`` falls and ``reg_ack``
+       must be low after the next ``reg_clk`` edge, then the held read is
+       served again. The two resets are repeated six times, and each is
+       followed by an access in the first ``reg_clk`` cycle.
+     - Reset synchronizer bypass
 
 The bench reads ``ID`` and accepts either revision. In the final revision it
 expects ``PEAK_MAIN`` to reset to 0x20 and ``PEAK_OUTER`` to 0, and both
@@ -165,6 +187,8 @@ the scan for a power window that leaves out the trial load.
      - 65,703
    * - ``p3`` (``PASSES`` = 3)
      - 37,847
+   * - ``saturation`` (``PASSES`` = 2)
+     - 36,810
    * - ``collisions`` (``PASSES`` = 1)
      - 35,824
 
@@ -177,6 +201,89 @@ or another case). Sign-off runs the same list in two states with
 ``signoff run signoff/chub_cde.toml --only design,bench``. A case is written
 by ``model/make_cases.py`` with the arguments given in its ``README.txt``.
 
+Coverage and mutants
+--------------------
+
+Sign-off measures coverage and draws mutants over the same runs, with
+``signoff run signoff/chub_cde.toml --only coverage,mutants``. The table
+gives the figures with the nine runs and the full twiddle table, and with
+the eleven runs and the table as it is now.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Nine runs
+     - Eleven runs
+   * - Lines
+     - 90%
+     - 89.2% (1,080 of 1,211)
+     - 100% (1,077 of 1,077)
+   * - Branches
+     - 90%
+     - 79.8% (525 of 658)
+     - 100% (526 of 526)
+   * - Mutants caught, all logic
+     - 26 of 30
+     - 26 of 30
+     - 28 of 30
+   * - Mutants caught, control logic
+     - 14 of 20
+     - 17 of 20
+     - 17 of 20
+
+The twiddle table held all 256 exponents, but the engine forms only 127 of
+them. It now lists those, and exponent 0 shares the default with the rest.
+The ``saturation`` run reaches the negation of -32,768 in the second-output
+rule, and the ``test_mode`` run reaches the bypass of the reset
+synchronizers. Three points of ``cde_lane_control`` are left out in the
+sign-off configurations, each with its reason. Two are the lane's wait in
+its ``WAIT`` state, which never happens because the sequencer starts a lane
+only after the fill's last write to the half, and the full flag is set on
+the edge that raises ``ctl_start``. The third is the default of the state
+case, which no state code reaches.
+
+The ``test_mode`` run catches the reset bypass stuck in reset (mutant 29),
+and the second stop of ``reset_scan`` catches a lane that clears its full
+flag outside ``WAIT`` (mutant 11), which the single stop caught only on some
+seeds. These mutants survive, and no input at the ports shows them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Change
+     - Why no port shows it
+   * - 8
+     - Lane 0 or 2 takes its slot from the start count of the next lane.
+       With lane 1 or 3 the count is one too high and every scan fails.
+     - The fills run in hypothesis order and every hypothesis of a scan
+       takes the same time, so when lane 0 starts slot ``s`` lane 1 has
+       started slot ``s - 1``, and both counts are ``s``.
+   * - 23
+     - The -j rotation after stage 4 saturates the negation of an X real
+       part of -32,766 instead of -32,768.
+     - It needs a stage 4 value of exactly -32,766 in an inverse pass. Stage
+       4 sums 32 trial products, and over 40 full-scale captures of the kind
+       that ``model/make_cases.py`` writes, at random lengths, seeds and
+       offsets, its values stayed within 18,400 of zero. No case that the
+       script can write reaches it.
+   * - 90
+     - The clk side of the crossing takes address, data and direction on
+       every cycle except the start of an access.
+     - The port holds them from the request until the acknowledge, and the
+       access ends on the clk side before it is acknowledged, so the value
+       taken is the same.
+   * - 95
+     - Trial macro 1 is read outside inverse passes.
+     - Its read data is used only by an inverse pass and by a register
+       reply, which takes the row read one cycle earlier.
+   * - 107
+     - A lane takes its pass count on any start, not only when idle.
+     - The sequencer starts a lane only while it is idle.
+
 Limits
 ------
 
@@ -185,6 +292,9 @@ Limits
   acknowledges.
 - ``STATUS.ARMED`` is not checked after a capture completes, because the
   interface does not say whether it falls then.
+- In the ``test_mode`` run the clock gates are open, so the capture counter
+  and the other gated flops change on every edge. Captures, ``STATUS`` and
+  scans are not checked there.
 - Register traffic during a scan may move its end. The ``collisions`` run
   allows 1,000 cycles, far less than the half scan that a restart would add.
   On the RTL the two scans differ by 121 cycles.
