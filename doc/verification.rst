@@ -284,6 +284,35 @@ seeds. These mutants survive, and no input at the ports shows them:
      - A lane takes its pass count on any start, not only when idle.
      - The sequencer starts a lane only while it is idle.
 
+The lane's own sign-off, ``signoff run signoff/cde_lane.toml``, measures
+the lane's modules over the same runs. It reaches 100% of 270 lines and 101
+branches, with the same three points left out, and catches 29 of 30 mutants
+and 18 of 20 in control logic. Its survivors change no output either:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Change
+     - Why no port shows it
+   * - 21
+     - The slot counter advances in slot cycle 1 instead of 3, so each pass
+       ends two cycles early.
+     - The last tap write of a pass comes before either cycle, so only the
+       scan length moves, by two cycles a pass. The interface bounds the
+       length but does not fix it.
+   * - 100
+     - The pass cost register follows the error power on every cycle but
+       the pass end.
+     - The error power does not change in the cycles before the pass end,
+       and the lane's datapath clock stops after the last pass, so every
+       stored cost is the same.
+   * - 106
+     - The lane's datapath clock stays on after the last pass.
+     - Nothing in the equalizer changes while the lane is idle, so only the
+       power moves.
+
 Limits
 ------
 
