@@ -44,7 +44,8 @@ First review
        which bounds bins at 23,170. Every butterfly, twiddle product and
        trial product saturates, the requantizer takes a register-set shift,
        and tap updates and costs saturate.
-     - Bench run ``fullscale`` (clipped full-scale capture, largest gains),
+     - Bench runs ``fullscale`` (clipped full-scale capture, largest gains)
+       and ``saturation`` (trial products, taps and costs on their rails),
        bit-equal to the model. Model tests of the saturating helpers.
    * - R3
      - The clk side of the register handshake was reset by ``rst_n``. With

@@ -103,7 +103,8 @@ arguments are the case name, ``--passes``, ``--km``, ``--seed``,
 ``--full-scale``. The full-scale option raises the signal to 60 LSB RMS per
 quadrature and adds a tone of 160 LSB at bin 3, which clips 38% of the ADC
 parts. It also sets every trial response to the largest magnitude (32,767 on
-the 14-bit scale, a gain of 2) within the band. Each folder's ``README.txt`` holds the command that made it, and
+the 14-bit scale, a gain of 2) within the band. Each folder's ``README.txt`` holds the command that made
+it, and
 ``model/tests/test_cases.py`` fails when a committed case no longer matches
 the model.
 
@@ -128,6 +129,9 @@ the model.
    * - ``p3``
      - ``--passes 3 --km 100 --seed 5 --offset 1``
      - hypothesis 24 (true 23.81)
+   * - ``saturation``
+     - ``--passes 2 --km 7.4 --seed 47 --offset 1 --shift 5 --step 0 --radius 0x2000 --full-scale``
+     - hypothesis 0, every cost saturated, taps on the rails
 
 Every file is read with ``$readmemh``: one hexadecimal value a line, without
 a prefix.
