@@ -83,3 +83,12 @@ typical-only timing views and is an estimate.
      - 0
      - 0
      - 7,236
+   * - Second whole sign-off
+     - ``lane_signoff_2.rst``
+     - SIGNOFF PASS
+     - +13.2
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 7,236
