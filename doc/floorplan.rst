@@ -59,7 +59,7 @@ in.
      - Top
    * - Cell area, placed (um2)
      - 4,161
-     - 6,653
+     - 6,668
    * - Macro area (um2)
      - 2,960
      - 10,346
@@ -77,7 +77,7 @@ in.
      - 14,559
    * - Utilization
      - 53.9%
-     - 45.7%
+     - 45.8%
    * - Target
      - 54%
      - 46%, 56% with the final drop
@@ -90,7 +90,7 @@ of the current synthesis, with scan flops, taps and placement repair in.
 Hold padding and the clock tree come later and will add a few points.
 
 The final revision adds about 3,500 cells to the top. At the mean size of
-the placed top's cells (0.16 um2) they raise the utilization to 49.6%, under
+the placed top's cells (0.16 um2) they raise the utilization to 49.7%, under
 56%, so the base outline holds the drop with room to spare. The 3,500 cells
 were estimated against 16,000 top cells, while the placed top has about
 40,000, so the drop is a smaller share than first thought.
@@ -257,7 +257,7 @@ M8 and M9, whose straps are the top's supply pins.
      - both
    * - M5
      - 0.216
-     - 10.8
+     - 10.8 in the lane, 5.4 at the top
      - both
    * - M6
      - 0.288
@@ -265,25 +265,56 @@ M8 and M9, whose straps are the top's supply pins.
      - top
    * - M7
      - 0.544
-     - 21.6
+     - 10.8
      - top
    * - M8, M9
      - 1.6
-     - 43.2
+     - 10.8
      - top
 
 The memories' M4 supply bars are joined by the M5 straps that cross them.
 The vias from M6 to M7 and from M8 to M9 are laid with a cut pitch of
 0.078 um and 0.114 um, since the default arrays break the cut spacing rules.
 The static drop is judged at sign-off, on the routed design with the
-workload's power, against 1% in a lane and 2% at the top. A first estimate
-on the placed designs, at default switching activity and with each grid fed
-along its top layer, reads 0.48% in the lane and 26% at the top, where
-about 160 mW fall in the west region. That estimate takes the layers'
-resistances from the wire values of the platform, which we have not checked
-against the kit's, so it only ranks the two. The straps over the engine (M5
-to M7 in the west region) carried most of the estimated drop in equal parts,
-and they are where the grid is to be strengthened if sign-off agrees.
+workload's power, against 1% in a lane and 2% at the top. The pitches above
+come from an estimate on the placed designs, at default switching activity,
+with each grid fed along its top layer and the platform's layer
+resistances. The first top grid had M5 at 10.8 um, M7 at 21.6 um and the
+mesh at 43.2 um, and its drop was spread evenly over M5, M6 and M7 in the
+west region, where the engine draws most of the top's current. A hand
+reckoning of one M7 strap fed from both ends (drop = J P_strap P_feed^2 R_sq
+/ 8w) matched the tool's share for that layer within 10%. The mesh was then
+made as dense as M6, which costs no signal tracks, M7 halved, and the top's
+M5 halved, since rails in the 14 um channels beside the memory columns lay
+up to 10 um from a strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power (mW)
+     - VDD drop
+     - VSS rise
+     - Budget
+   * - Lane
+     - 14.6
+     - 0.56%
+     -
+     - 1%
+   * - Top, first grid
+     - 38.9
+     - 3.27%
+     - 1.71%
+     - 2%
+   * - Top, present grid
+     - 37.7
+     - 1.31%
+     - 1.03%
+     - 2%
+
+The top's power leaves out the lanes, whose views carry none, and the
+memories count by their views rather than at 2 mW each. All four figures
+are estimates.
 
 Taps are placed every 25 um in each row, with a tap at both ends of every row
 piece.
@@ -368,11 +399,11 @@ multipliers, whose paths are logic with little wire.
      - 7.3%
      - none
    * - Top
-     - 39,750
-     - 45.7%
-     - +50.0
+     - 39,705
+     - 45.8%
+     - +12.4
      - 0
-     - 13.9%
+     - 9.8%
      - none
 
 The lane's views used by the top are written from

@@ -14,7 +14,6 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_connect -grid core -layers {M1 M2}
 
 # M5 STRAPS
-# They cross the memories' M4 supply bars as well as the rows.
 add_pdn_stripe -grid core -layer M5 -width $::env(PDN_M5_WIDTH) \
   -spacing $::env(PDN_M5_SPACING) -pitch $::env(PDN_M5_PITCH) -offset $::env(PDN_M5_OFFSET)
 add_pdn_connect -grid core -layers {M2 M5}
@@ -44,6 +43,7 @@ if {$::env(PDN_PIN_LAYER) eq "M9"} {
 }
 
 # MEMORIES
+# The M5 straps that cross a memory join its M4 supply bars.
 set halo $::env(MACRO_HALO)
 define_pdn_grid -name memories -macro -cells $::env(MEMORIES) \
   -halo [list $halo $halo $halo $halo]

@@ -27,10 +27,13 @@ export PIN_LAYER_HORIZONTAL = M4
 export PIN_LAYER_VERTICAL = M5
 
 # POWER GRID
+# The top's cells sit in channels 14 um wide between the memory columns, so
+# its M5 straps are twice as dense as the lane's, which keeps every rail
+# within 2.7 um of a strap.
 export PDN_PIN_LAYER = M9
 export PDN_M5_WIDTH = 0.216
 export PDN_M5_SPACING = 0.096
-export PDN_M5_PITCH = 10.8
+export PDN_M5_PITCH = 5.4
 export PDN_M5_OFFSET = 2.7
 export PDN_M6_WIDTH = 0.288
 export PDN_M6_SPACING = 0.096
@@ -38,16 +41,16 @@ export PDN_M6_PITCH = 10.8
 export PDN_M6_OFFSET = 5.4
 export PDN_M7_WIDTH = 0.544
 export PDN_M7_SPACING = 0.096
-export PDN_M7_PITCH = 21.6
+export PDN_M7_PITCH = 10.8
 export PDN_M7_OFFSET = 5.4
 export PDN_M8_WIDTH = 1.6
 export PDN_M8_SPACING = 0.4
-export PDN_M8_PITCH = 43.2
-export PDN_M8_OFFSET = 10.8
+export PDN_M8_PITCH = 10.8
+export PDN_M8_OFFSET = 2.7
 export PDN_M9_WIDTH = 1.6
 export PDN_M9_SPACING = 0.4
-export PDN_M9_PITCH = 43.2
-export PDN_M9_OFFSET = 10.8
+export PDN_M9_PITCH = 10.8
+export PDN_M9_OFFSET = 2.7
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
