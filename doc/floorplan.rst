@@ -291,30 +291,35 @@ up to 10 um from a strap.
 .. list-table::
    :header-rows: 1
 
-   * - Level
+   * - Grid
      - Power (mW)
      - VDD drop
      - VSS rise
      - Budget
-   * - Lane
+   * - Lane, M5 at 10.8 um
      - 14.6
      - 0.56%
      -
      - 1%
-   * - Top, first grid
-     - 38.9
-     - 3.27%
-     - 1.71%
+   * - Top, M5 10.8, M7 21.6, mesh 43.2 um
+     - 162, earlier netlist and constraints
+     - 26%
+     -
      - 2%
-   * - Top, present grid
+   * - Top, M5 10.8, M7 and mesh 10.8 um
+     - 38.5
+     - 3.05%
+     - 1.84%
+     - 2%
+   * - Top, M5 5.4, M7 and mesh 10.8 um
      - 37.7
      - 1.31%
      - 1.03%
      - 2%
 
 The top's power leaves out the lanes, whose views carry none, and the
-memories count by their views rather than at 2 mW each. All four figures
-are estimates.
+memories count by their views rather than at 2 mW each. All these figures
+are estimates, and the VSS side of the first top grid was not run.
 
 Taps are placed every 25 um in each row, with a tap at both ends of every row
 piece.
