@@ -186,13 +186,14 @@ turns its fill and control pins to the horizontal channel, and its result
 pins face east. Lane ``l`` takes column ``l / 2`` and row ``l % 2``, counted
 from the west and the north. The vertical channel is 5.13 um wide and the
 horizontal one 5.4 um, the smallest widths on the lane grid of at least
-5 um. The top routes on M2 to M7 and crosses
-the lanes on M6 and M7.
+5 um. The top routes on M2 to M7 and crosses the lanes on M6 and M7.
 
 The channels carry repeaters only. Soft blockages keep the placer's logic out
 of them while repair may still put buffers there. Legalization can push a
 few cells in, so after each legalization such cells are moved to the nearest
-row outside the channels and legalized again.
+row outside the channels and legalized again, until none is left. A cell
+that lands in a fence joins it, since legalization would otherwise push it
+back into the channel.
 
 East strip
 ~~~~~~~~~~
