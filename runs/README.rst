@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the lane's back end or of its sign-off. Setup slack is
+Each row is one run of a layout stage or of a sign-off. Setup slack is
 at SS and hold slack at FF, in ps, from the flow's own extracted timing for
 layout runs and from sign-off for sign-off runs. Overflow counts gcell edges
 over their real capacity after global routing. Area is the cell area before
@@ -20,6 +20,33 @@ typical-only timing views and is an estimate.
      - Overflow
      - DRC
      - Area (um2)
+   * - Lane placement
+     - ``placement.rst``
+     - 3_place
+     - +45.3
+     - 0
+     -
+     - 0
+     -
+     - 4,166
+   * - Top placement, first grid
+     - ``placement.rst``
+     - 3_place
+     - +50.0
+     - 0
+     -
+     - 0
+     -
+     - 7,058
+   * - Top placement, final grid
+     - ``placement.rst``
+     - 3_place
+     - +12.4
+     - 0
+     -
+     - 0
+     -
+     - 7,058
    * - Clock tree, all delay cells, memories on shared leaves
      - ``lane_clock_tree.rst``
      - 4_cts
