@@ -1,4 +1,5 @@
-# Liberty of each named corner, every threshold flavour and the memories.
+# Liberty of each named corner, every threshold flavour, the memories and the
+# hardened blocks.
 # A session that names several corners must call this before any other read.
 proc read_corner_libraries {corners} {
   global platform_dir
@@ -12,6 +13,9 @@ proc read_corner_libraries {corners} {
     }
     foreach memory $::env(MEMORIES) {
       read_liberty -corner $corner $platform_dir/lib/NLDM/$memory.lib
+    }
+    foreach block_lib $::env(BLOCK_LIBS) {
+      read_liberty -corner $corner [string map [list CORNER $corner] $block_lib]
     }
   }
 }
