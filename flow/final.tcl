@@ -53,6 +53,7 @@ foreach vt {R L SL} {
 foreach memory $::env(MEMORIES) {
   lappend lefs $platform_dir/lef/$memory.lef
 }
+lappend lefs {*}[glob -nocomplain {*}$::env(BLOCK_LEFS)]
 set arguments [list --def $build_dir/6_final.def --top $design \
   --tech $platform_dir/KLayout/asap7.lyt --output $build_dir/6_final.gds]
 foreach lef $lefs {
@@ -60,5 +61,8 @@ foreach lef $lefs {
 }
 foreach vt {R L SL} {
   lappend arguments --gds $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+foreach block $::env(BLOCKS) {
+  lappend arguments --block-gds [file normalize build/$block/6_final.gds]
 }
 puts [exec $::env(PYTHON_EXE) flow/merge_gds.py {*}$arguments 2>@1]

@@ -8,6 +8,7 @@ parser.add_argument("--top", required=True)
 parser.add_argument("--tech", required=True, help="KLayout technology file with the layer map")
 parser.add_argument("--lef", action="append", default=[])
 parser.add_argument("--gds", action="append", default=[])
+parser.add_argument("--block-gds", action="append", default=[])
 parser.add_argument("--output", required=True)
 args = parser.parse_args()
 
@@ -30,6 +31,14 @@ used = {layout.cell(index).name for index in top.called_cells()}
 # CELL DRAWINGS
 for path in args.gds:
     layout.read(path)
+
+# HARDENED BLOCKS
+# A block's GDS also holds the kit's cells that it uses. Those already drawn
+# are kept, and only the block and the cells new to the layout are taken.
+block_options = db.LoadLayoutOptions()
+block_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+for path in args.block_gds:
+    layout.read(path, block_options)
 
 # A memory without a GDS stays an empty cell, which sign-off takes as a black
 # box with its LEF pins.
