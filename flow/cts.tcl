@@ -45,13 +45,20 @@ set block [ord::get_db_block]
 # MEMORY CLOCK PINS
 # The tree builder would give the memories a tree of their own, clocked well
 # ahead of the flops. Their clock pins are taken off the clock net here and
-# hung on the register tree once it stands.
+# hung on the register tree once it stands. Hardened blocks stay on the net,
+# so that the tree is balanced to the insertion delay of their views. A
+# register file has a read and a write clock pin, and each pin keeps the net
+# it came from, which may be a clock gate's output.
 set memory_clocks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm clk]
-    lappend memory_clocks $pin
-    $pin disconnect
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $::env(BLOCKS)} {
+    foreach name {clk rclk wclk} {
+      set pin [$inst findITerm $name]
+      if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+        lappend memory_clocks [list $pin [[$pin getNet] getName]]
+        $pin disconnect
+      }
+    }
   }
 }
 
@@ -63,55 +70,56 @@ clock_tree_synthesis \
   -max_skew $clock_max_skew
 
 # MEMORIES ON THE REGISTER TREE
-# Each memory gets a leaf buffer of its own beside its clock pin. The buffer
-# hangs on the parent of the ungated leaf nearest the pin, so the memory is
-# clocked at the level of the flops around it. A shared leaf would carry the
-# memory's pin load over 50 um of wire and reach it with a slow edge.
-proc behind_gate {net} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set driver [$iterm getInst]
-    if {[string match ICG* [[$driver getMaster] getName]]} {
-      return 1
-    }
-    set input [$driver findITerm A]
-    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-      return [behind_gate [$input getNet]]
-    }
+# Each memory clock pin gets a leaf buffer of its own beside it. The buffer
+# hangs on the parent of the nearest leaf that grows from the pin's own net,
+# so the memory is clocked at the level of the flops around it and stays
+# behind its clock gate. A shared leaf would carry the memory's pin load over
+# 50 um of wire and reach it with a slow edge.
+proc grows_from {net root} {
+  if {$net eq $root} {
+    return 1
   }
-  return 0
+  set output [$net getFirstOutput]
+  if {$output eq "NULL"} {
+    return 0
+  }
+  set input [[$output getInst] findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    return 0
+  }
+  return [grows_from [$input getNet] $root]
 }
 
 set leaf_nets {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
     set net [[$inst findITerm CLK] getNet]
-    if {[lsearch -exact $leaf_nets $net] < 0} {
+    if {[llength [$net getBTerms]] == 0 && [lsearch -exact $leaf_nets $net] < 0} {
       lappend leaf_nets $net
     }
   }
 }
-set free_leaves {}
-foreach net $leaf_nets {
-  if {![behind_gate $net] && [llength [$net getBTerms]] == 0} {
-    lappend free_leaves $net
-  }
-}
-puts "clock leaves: [llength $leaf_nets], [llength $free_leaves] of them ungated"
+puts "clock leaves: [llength $leaf_nets]"
 
 set count 0
-foreach pin $memory_clocks {
+foreach memory_clock $memory_clocks {
+  lassign $memory_clock pin root_name
+  set root [$block findNet $root_name]
   lassign [$pin getAvgXY] found pin_x pin_y
   set best {}
-  foreach net $free_leaves {
+  foreach net $leaf_nets {
+    if {$net eq $root || ![grows_from $net $root]} {
+      continue
+    }
     set driver [[$net getFirstOutput] getInst]
     lassign [$driver getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq {} || $distance < [lindex $best 0]} {
       set best [list $distance $driver]
     }
+  }
+  if {$best eq {}} {
+    error "no clock leaf grows from $root_name for [[$pin getInst] getName]/[[$pin getMTerm] getName]"
   }
   set leaf_driver [lindex $best 1]
   set parent [[$leaf_driver findITerm A] getNet]
@@ -123,8 +131,15 @@ foreach pin $memory_clocks {
   $pin connect $net
   $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
   $buffer setPlacementStatus PLACED
-  puts "memory clock: [[$pin getInst] getName] on clkbuf_memory_$count from [$parent getName]"
+  puts "memory clock: [[$pin getInst] getName]/[[$pin getMTerm] getName] on clkbuf_memory_$count from [$parent getName]"
   incr count
+}
+
+# LEVEL'S OWN CLOCK PINS
+# A level with hardened blocks balances their clock pins against its own
+# registers here, once the memories hang on the tree.
+if {[file exists flow/$design/clock_balance.tcl]} {
+  source flow/$design/clock_balance.tcl
 }
 detailed_placement
 
