@@ -1,0 +1,95 @@
+# TIMED TREE
+set ::clock_tree_built 1
+read_sdc $layout_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set register_mean [dict create SS [mean_clock_arrival clk SS] FF [mean_clock_arrival clk FF]]
+
+# Arrival of the rising clock edge at a pin, midway between early and late,
+# as the port budgets count it.
+proc clock_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+  expr {($early + $late) / 2}
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# LANE INSERTION DELAY
+# A lane's registers are clocked the insertion delay of its view after its
+# clock pin, which the view gives for the pin's edge rate. The midway of the
+# shortest and longest path at a 20 ps edge is taken.
+proc lane_insertion {corner} {
+  set view [open [string map [list CORNER $corner] [lindex $::env(BLOCK_LIBS) 0]]]
+  set text [read $view]
+  close $view
+  set values {}
+  foreach kind {min max} {
+    set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([^"]+)"\)}]
+    regexp $pattern $text -> row
+    lappend values [lindex [split $row ,] 3]
+  }
+  expr {([lindex $values 0] + [lindex $values 1]) / 2}
+}
+set insertion [lane_insertion SS]
+
+# LANE CLOCK PINS
+# The tree reaches the lanes' clock pins, in the horizontal channel, through a
+# short trunk, so their registers come early against the top's. Each pin gets
+# buffers beside it, one at a time, until its registers are within half a
+# buffer of the top's mean arrival at SS.
+set lane_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach lane [$block getInsts] {
+  if {[[$lane getMaster] getName] ni $::env(BLOCKS)} {
+    continue
+  }
+  set pin [$lane findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  for {set stage 0} {$stage < 4} {incr stage} {
+    set gap [expr {[dict get $register_mean SS] - [clock_arrival [pin_name $pin] SS] - $insertion}]
+    if {$gap < 12} {
+      break
+    }
+    set name [$lane getName]_clock_$stage
+    set buffer [odb::dbInst_create $block $lane_buffer clkbuf_$name]
+    set net [odb::dbNet_create $block clknet_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$pin getNet]
+    $pin disconnect
+    $pin connect $net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+  }
+  puts [format "lane clock: %s with %d buffers, registers %.1f ps from the top's mean at SS" \
+    [$lane getName] $stage [expr {[clock_arrival [pin_name $pin] SS] + $insertion - [dict get $register_mean SS]}]]
+}
+
+# CAPTURE MEMORY CLOCK
+# The capture buffer takes data straight from the port with a zero minimum
+# input delay, so its clock is moved up the tree, one net at a time, to the
+# place nearest 37 ps ahead of the mean register arrival at FF. A later clock
+# would take about 100 ps of hold padding, which costs twice that at SS.
+set capture_clock [[$block findInst u_capture.u_buffer.u_macro] findITerm clk]
+set capture_buffer [[[$capture_clock getNet] getFirstOutput] getInst]
+set candidates {}
+set net [[$capture_buffer findITerm A] getNet]
+while {$net ne "NULL"} {
+  [$capture_buffer findITerm A] disconnect
+  [$capture_buffer findITerm A] connect $net
+  estimate_parasitics -placement
+  set lead [expr {[dict get $register_mean FF] - [clock_arrival [pin_name $capture_clock] FF]}]
+  lappend candidates [list [expr {abs($lead - 37)}] $net $lead]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+    break
+  }
+  set net [[[$driver getInst] findITerm A] getNet]
+}
+lassign [lindex [lsort -real -index 0 $candidates] 0] miss net lead
+[$capture_buffer findITerm A] disconnect
+[$capture_buffer findITerm A] connect $net
+puts [format "capture clock: from %s, %.1f ps ahead of the mean at FF" [$net getName] $lead]

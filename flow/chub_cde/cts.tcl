@@ -1,0 +1,19 @@
+# LANE VIEWS
+# The top is placed against the placed lane's views, which CI can make, and
+# finished against the routed lane's. Both have the same LEF.
+set ::env(BLOCK_LEFS) build/cde_lane/views/cde_lane.lef
+set ::env(BLOCK_LIBS) build/cde_lane/views/cde_lane_CORNER.lib
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_slew 45
+# Port registers must stay within 30 ps of the mean arrival, and the lanes'
+# own registers are balanced against the top's through their views.
+set clock_max_skew 30
+
+# REPAIR
+# The lanes' hold paths read 4 to 6 ps worse in flat timing than alone, and
+# the top's paths into the lanes end on those registers.
+set hold_margin 10
+set setup_margin 10

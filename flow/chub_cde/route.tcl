@@ -1,0 +1,13 @@
+# LAYERS
+# The top's signals run on M2 to M7 and cross the lanes on M6 and M7. M8 and
+# M9 carry only the supply mesh.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set route_bottom_layer M2
+set route_top_layer M7
+
+# GLOBAL ROUTE
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+
+# DETAILED ROUTE
+set route_seed 1
