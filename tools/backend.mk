@@ -63,3 +63,14 @@ views-cde_lane: $(LANE_FINAL_VIEWS)
 # The document takes a smaller copy with fewer colours.
 route-picture-cde_lane: build/cde_lane/6_final.png
 	convert build/cde_lane/6_final.png -resize 800x -colors 64 doc/img/cde_lane_route.png
+
+# TOP BACK END
+# The top's stages read the routed lane's views from the clock tree on, and
+# its GDS takes in the lane's.
+build/chub_cde/4_cts.odb: flow/chub_cde/clock_balance.tcl $(LANE_FINAL_VIEWS)
+build/chub_cde/5_route.odb build/chub_cde/5_eco.odb: $(LANE_FINAL_VIEWS)
+build/chub_cde/6_final.odb: build/cde_lane/6_final.gds
+
+.PHONY: route-picture-chub_cde
+route-picture-chub_cde: build/chub_cde/6_final.png
+	convert build/chub_cde/6_final.png -resize 800x -colors 64 doc/img/chub_cde_route.png
