@@ -119,3 +119,21 @@ typical-only timing views and is an estimate.
      - 0
      - 0
      - 7,236
+   * - Route on the 106.3 x 100.4 um outline
+     - ``lane_signoff_3.rst``
+     - 6_final
+     - +14.0
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 7,245
+   * - Third whole sign-off, 106.3 x 100.4 um outline
+     - ``lane_signoff_3.rst``
+     - SIGNOFF PASS
+     - +18.2
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 7,245
