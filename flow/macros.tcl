@@ -51,8 +51,38 @@ proc snap_y {y {direction down}} {
 }
 
 # The halo is a keep-out for rows and cells on every side of the macro.
+# The macro moves by the fewest rows that put its M4 pins on M4 tracks, or the
+# router finds no access to them.
 proc put_macro {inst x y orientation halo} {
-  global dbu
+  global dbu block row_height
+  set tech [[ord::get_db] getTech]
+  set grid [$block findTrackGrid [$tech findLayer M4]]
+  lassign [$grid getGridPatternY 0] origin count step
+  set pin_y {}
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M4" && $pin_y eq {}} {
+          set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+    }
+  }
+  set height [[$inst getMaster] getHeight]
+  if {$orientation in {MX R180}} {
+    set pin_y [expr {$height - $pin_y}]
+  }
+  global core_ly core_uy
+  set top [expr {$core_uy - $height / double($dbu)}]
+  foreach rows {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8} {
+    set moved [expr {$y + $rows * $row_height}]
+    if {$moved >= $core_ly - 1e-6 && $moved <= $top + 1e-6
+        && (round($moved * $dbu) + $pin_y - $origin) % $step == 0} {
+      set y $moved
+      break
+    }
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] \
     -orientation $orientation -exact
   $inst setPlacementStatus FIRM

@@ -4,7 +4,7 @@
 set y $core_ly
 foreach buffer [insts_of_master fakeram_256x64] {
   put_macro $buffer $core_lx $y MY $::env(MACRO_HALO)
-  set y [snap_y [expr {$y + [macro_height $buffer]}] up]
+  set y [snap_y [expr {[[$buffer getBBox] yMax] / double($dbu)}] up]
 }
 
 # TAP STORE
