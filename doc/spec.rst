@@ -481,3 +481,51 @@ Lane partition
 The sequencer pulses ``ctl_start`` only while the lane is idle. The lane then
 waits for the full flag of half ``ctl_slot[0]``, clears it and runs. A read
 request that meets the lane's own write-back waits until the write-back ends.
+
+Timing budgets
+--------------
+
+The derivations are in ``doc/constraints.rst``, and the figures below are
+what the constraints hold.
+
+- Capture. Of the 943 ps period, 615 ps are outside, 28 ps uncertainty and
+  55 ps the capture macro's setup with its derate, which leaves 245 ps from
+  the pin to the macro. The capture macro is clocked 30 to 45 ps ahead of the
+  mean arrival for hold at FF, and delay cells pad the rest.
+- Hand-off. 380 ps outside in each direction. Every hand-off output leaves a
+  register and ``ho_ready`` enters one.
+- Register port and scan. 5 ns of ``reg_clk`` outside. The request and
+  acknowledge crossings are bounded to one ``clk`` period.
+- Lane ports. The fill bus, control, read request and reset have 472 ps
+  outside, the result outputs 566 ps, and the lane's scan ports 660 ps,
+  from the top's floorplan.
+- The update loop and the engine's twiddle multipliers are pipelined for the
+  full period, and no multicycle path is used.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.60:1, 344.7 x 214.9 um, with data flowing
+from west to east. The capture macro stands on the west edge behind the
+``cap_`` pins, the engine with its two register files and the six spectrum
+stores in four macro columns in the west region, the register block under the
+``reg_`` pins on the north edge, the lanes in a mirrored 2 x 2 array with
+channels of 5.13 and 5.4 um, and the scoring unit along the east edge behind
+the ``ho_`` pins. A lane is 106.3 x 100.4 um with its double buffer by the
+fill pins and its tap store by the result pins.
+
+Utilization is standard-cell area with taps and without fill, over the core
+left after the macros. At the top the lane array's bounding box, channels
+included, also leaves the denominator. The lanes are placed at 53.9%
+against 54%, and the top's own logic at 45.8% against 46%, or 49.7% with the
+final revision's 3,500 cells reserved against 56%. ``doc/floorplan.rst``
+gives the derivation, the power grid and the pin sides.
+
+Scan
+----
+
+The lane has 3,504 flops and the top 7,714. With at most about 800 flops a
+chain, the lane has 6 chains of 584 and the top 12 of its own, one of them
+for the 87 flops on ``reg_clk``. The top brings the lanes' 24 chains to its
+pins, so ``scan_in`` and ``scan_out`` are 36 bits wide. The ASAP7 scan flop
+has only an inverting output, so a chain may invert its data.
