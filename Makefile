@@ -37,11 +37,16 @@ $(addprefix early-,$(LEVELS)): early-%:
 	  status=$$?; tail -4 build/$*/early.log; exit $$status
 
 # DESIGN AND BENCH
+# The lane is tested where it stands, by the top's bench, and the top's mutants are drawn over
+# every module, the lane's included. CI draws them once, at the top, to stay within its time.
+CHECKS_cde_lane = lock,design,bench
+CHECKS_chub_cde = lock,design,bench,mutants
+
 .PHONY: check-design $(addprefix check-design-,$(LEVELS))
 check-design: $(addprefix check-design-,$(LEVELS))
 $(addprefix check-design-,$(LEVELS)): check-design-%:
 	mkdir -p build/signoff_ci
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff_ci/$* \
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only $(CHECKS_$*) --out build/signoff_ci/$* \
 	  > build/signoff_ci/$*.log 2>&1; status=$$?; tail -6 build/signoff_ci/$*.log; exit $$status
 
 # MODEL

@@ -54,7 +54,8 @@ so each slack through one and every power figure is an estimate.
 ## Using it
 
 The test command is `make ci`, which `.ci/run` calls after installing its
-packages. It runs the lock, design, bench and mutant checks of both levels,
+packages. It runs the lock, design and bench checks of both levels and the
+mutants of the top, which are drawn over every module, the lane's included,
 the model's tests, the lane through placement with the layout's checks, the
 proof of the placed lane against the RTL, the floorplan check of both placed
 levels and the early sign-off of both levels.
