@@ -70,12 +70,13 @@ detailed_route \
   {*}$router_options
 
 # SUPPLY PINS
-# The top joins the lane's grid on its M5 pins, so every supply pin must be there.
+# The top joins the lane's grid on its M5 pins, so every supply pin must be
+# there. The top's own pins stand on its grid's pin layer.
 foreach net {VDD VSS} {
   foreach bterm [[$block findNet $net] getBTerms] {
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
-        if {[[$box getTechLayer] getName] ne "M5"} {
+        if {[[$box getTechLayer] getName] ne $::env(PDN_PIN_LAYER)} {
           error "supply pin [$bterm getName] has a shape on [[$box getTechLayer] getName]"
         }
       }
