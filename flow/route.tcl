@@ -25,6 +25,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7*}
 set block [ord::get_db_block]
 
+# LEVEL'S OWN BLOCKAGES
+if {[file exists flow/$design/route_blockages.tcl]} {
+  source flow/$design/route_blockages.tcl
+}
+
 # GLOBAL ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer share} $layer_adjustments {
