@@ -43,14 +43,14 @@ export PDN_M7_WIDTH = 0.544
 export PDN_M7_SPACING = 0.096
 export PDN_M7_PITCH = 10.8
 export PDN_M7_OFFSET = 5.4
-# The kit asks 0.5 um between M8 or M9 wires of 0.5 um and wider that run
-# side by side, so each mesh pair stands that far apart.
+# The kit asks 1 um between M8 or M9 wires of 0.5 um and wider that run side
+# by side over the whole die, so each mesh pair stands that far apart.
 export PDN_M8_WIDTH = 1.6
-export PDN_M8_SPACING = 0.5
+export PDN_M8_SPACING = 1.0
 export PDN_M8_PITCH = 10.8
 export PDN_M8_OFFSET = 2.7
 export PDN_M9_WIDTH = 1.6
-export PDN_M9_SPACING = 0.5
+export PDN_M9_SPACING = 1.0
 export PDN_M9_PITCH = 10.8
 export PDN_M9_OFFSET = 2.7
 

@@ -76,7 +76,9 @@ set tier_height [snap_y [expr {$core_ly + [macro_height [lindex $capture 0]]}] u
 set channel [expr {($array_west - $core_lx - 4 * $column_width - 5 * $halo) / 2}]
 set column_x [list $core_lx]
 lappend column_x [snap_x [expr {[lindex $column_x 0] + $column_width + 2 * $halo + $channel}] up]
-lappend column_x [snap_x [expr {[lindex $column_x 1] + $column_width}] up]
+# The middle two columns stand back to back. The kit's 0.04 um of M4 spacing
+# between their edge shapes puts the third a site further east.
+lappend column_x [snap_x [expr {[lindex $column_x 1] + $column_width + 0.04}] up]
 lappend column_x [snap_x [expr {[lindex $column_x 2] + $column_width + 2 * $halo + $channel}] up]
 
 put_macro [lindex $capture 0] [lindex $column_x 0] $core_ly MY $halo
