@@ -2,14 +2,15 @@
 # A via onto a memory's M4 pin needs M4 beyond the pin's 24 nm. Where the
 # memory's own supply stripes start closer to its pins than one M4 pitch, as
 # in fakeregfile_128x64, the router's vias there short to the stripes. M5 is
-# blocked over such a pin column, and the pins are reached on M4 from outside
-# the memory.
+# blocked over such a pin column and 0.3 um either side, so that no via lands
+# on or just inside the pins, and the pins are reached on M4 from outside the
+# memory.
 set dbu [$block getDefUnits]
 set m4 [[ord::get_db] getTech]
 set m5 [$m4 findLayer M5]
 set m4 [$m4 findLayer M4]
 set pitch [expr {round(0.048 * $dbu)}]
-set margin [expr {round(0.06 * $dbu)}]
+set margin [expr {round(0.3 * $dbu)}]
 
 proc m4_boxes {master kinds} {
   set boxes {}
