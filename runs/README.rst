@@ -137,3 +137,66 @@ typical-only timing views and is an estimate.
      - 0
      - 0
      - 7,245
+   * - Top clock tree, builder's tree, capture memory at leaf level
+     - ``top_clock_tree.rst``
+     - 4_cts
+     - -20.7
+     - -984
+     - -27.2
+     -
+     -
+     - 61,597
+   * - Top clock tree, capture memory moved up the tree
+     - ``top_clock_tree.rst``
+     - 4_cts
+     - -80.3
+     - -5,640
+     - +1.0
+     -
+     -
+     - 61,564
+   * - Top route, electrical repair on global routes
+     - ``top_route.rst``
+     - global route; stopped in setup repair
+     - -659
+     -
+     -
+     - 0
+     - not run
+     -
+   * - Top route, register files off M4 tracks
+     - ``top_route.rst``
+     - global route; detailed route refused
+     - -38.1
+     - -1,017
+     - +1.0
+     - 0
+     - not run
+     -
+   * - Top route, memories on M4 tracks
+     - ``top_route.rst``
+     - detailed route; extraction refused on 78 shorts
+     - -38.1
+     - -1,147
+     - +0.8
+     - 0
+     - 386
+     -
+   * - Top route, M5 blocked over memory pin columns
+     - ``top_route.rst``
+     - 5_route
+     - -32.5
+     - -2,206
+     - +0.1
+     - 0
+     - 2
+     - 61,905
+   * - Top ECO with input buffers
+     - ``top_route.rst``
+     - 6_final
+     - -64.1
+     - -2,315
+     - +1.2
+     - 0
+     - 2
+     - 61,942

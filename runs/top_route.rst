@@ -1,0 +1,83 @@
+Top route
+=========
+
+The top was routed on M2 to M7 with the lanes as hardened blocks. Four faults
+stopped the first routes, and each led to a change in the layout scripts.
+
+Electrical repair on the global routes
+--------------------------------------
+
+Right after global routing, setup read -54 ps. The route stage then ran
+electrical repair, which found one net over its slew limit and still buffered
+a fifth of the design::
+
+   [INFO RSZ-0034] Found 1 slew violations.
+   [INFO RSZ-9972] Found 10044 net(s) into or over blocks that need sharper edges.
+   [INFO RSZ-0038] Inserted 22360 buffers in 18645 nets.
+
+Setup repair then started from -1,277 ps. With the timer set to read as
+sign-off does, the same repair still added 11,538 buffers and left -396 ps.
+The nets it picks run into the lanes or over the memories, which the lane
+never has. The top now leaves electrical repair out on routed nets, both at
+global route and in the ECO stage, and repairs slew and load after the tree.
+Global route then reads -38 ps with hold met.
+
+Register file pins off the M4 tracks
+------------------------------------
+
+Detailed routing stopped with ``DRT-0073``: 208 pins of ``fakeregfile_64x64``
+had no access point. The top had been placed before the floorplan moved
+memories onto M4 tracks. Placed again with that change, every memory's M4
+pins lie on tracks.
+
+Register file pins beside supply stripes
+----------------------------------------
+
+The next route ended with 382 violations after four rounds. 330 lay in the
+pin column of ``fakeregfile_128x64``, whose M4 supply stripes start 24 nm
+from its pins. The router reached those pins with vias from M5, and the M4
+around each via overlapped a stripe::
+
+   Short net:_08494_ net:VSS  bbox = (39.3600, 86.4480) - (39.3850, 86.4720) on Layer M4
+
+A trial route with M5 blocked over that pin column left none there. The level
+now blocks M5 over every memory pin column whose stripes start within one M4
+pitch of the pins (the register file and the seven 256x128 memories), so the
+pins are reached on M4 from outside the memory.
+
+Mesh and memory spacing
+-----------------------
+
+The other 52 violations were the M8 and M9 mesh pairs, 0.4 um apart where the
+kit asks 1 um for wide wires that run the length of the die. Two more were the
+edges of the two middle memory columns, which stood 20 nm apart. The mesh
+pairs now stand 1 um apart and the third column one site further east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route
+     - Setup WNS SS (ps)
+     - Setup TNS (ps)
+     - Hold WNS FF (ps)
+     - Router violations
+   * - Electrical repair on global routes, killed in setup repair
+     - -659 (repair running)
+     -
+     -
+     - not run
+   * - No electrical repair, memories off tracks
+     - -38.1
+     - -1,017
+     - +1.0
+     - refused, 208 pins without access
+   * - Memories on M4 tracks
+     - -38.1
+     - -1,147
+     - +0.8
+     - 386
+   * - Trial route with M5 blocked over the register file pins
+     -
+     -
+     -
+     - 53, of which 52 on the mesh
