@@ -44,9 +44,11 @@ the top's mean register arrival at both corners:
      - 134
      - -23
 
-One BUFx4 beside each lane's clock pin, added by the level's balance script
-until the gap is under half a buffer, brings the lanes' registers within
-8 ps of the mean at SS.
+The level's balance script adds a BUFx4 beside each lane's clock pin until
+the gap is under half a buffer. On the first placement one buffer a lane
+brought the lanes' registers within 8 ps of the mean at SS. On the final
+placement the builder's own trunk left them 3.5 to 4.6 ps early, and no
+buffer was added.
 
 Capture memory clock
 --------------------
@@ -63,9 +65,11 @@ the 129 inputs, and hold repair stopped short::
 
 The balance script now moves the memory's own leaf buffer up the tree, one
 net at a time, and keeps the net nearest 37 ps ahead of the mean arrival at
-FF. On the final placement that is ``clknet_6_0_0_clk``, 31 ps ahead at FF
-and 50 ps ahead at SS, which ``[[timing.offset]]`` in the sign-off
-configuration already lists.
+FF. On the final placement that is ``clknet_leaf_4_clk``, 29 ps ahead at FF,
+which ``[[timing.offset]]`` in the sign-off configuration already lists. The
+lead is about 1.6 times larger at SS, because the reference registers sit
+behind the FFT's clock gate and a deeper branch of cells, which slow down
+more at SS than the wires of the memory's branch.
 
 .. list-table::
    :header-rows: 1
@@ -90,6 +94,11 @@ configuration already lists.
      - -6,771
      - +1.1
      - 0
+   * - Final placement, mesh pairs and memory columns apart
+     - -54.0
+     - -4,339
+     - +1.0
+     - 0
 
 What is left
 ------------
@@ -109,7 +118,7 @@ bypass::
 The capture inputs are the other group. With the memory clocked 50 ps ahead
 at SS, hold padding of about 40 ps at FF costs up to 180 ps at SS, because
 the last delay cell drives the memory pin with a 135 ps edge. Both groups are
-left to the repair after routing. The tree holds 404 buffers on ``clk`` and
-11 on ``reg_clk`` with latencies of 130 to 413 ps at SS, and the timer puts
-the registers of ``clk`` 118 ps apart over all paths and derates, most of it
-between the FFT's gated branch and the rest.
+left to the repair after routing. On the final placement the tree's
+latencies run from 162 to 419 ps at SS on ``clk`` and 89 to 91 ps on
+``reg_clk``, and the timer puts the registers of ``clk`` 94 ps apart over all
+paths and derates, most of it between the FFT's gated branch and the rest.

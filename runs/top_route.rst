@@ -81,3 +81,72 @@ pairs now stand 1 um apart and the third column one site further east.
      -
      -
      - 53, of which 52 on the mesh
+   * - M5 blocked over all eight pin columns, mesh pairs 1 um apart
+     - -32.5
+     - -2,206
+     - +0.1
+     - 2
+   * - ECO with input buffers
+     - -64.1
+     - -2,315
+     - +1.2
+     - 2
+
+The two violations left are on one net, the leaf of the register file's read
+clock, whose wire ends 24 nm under the supply stripe beside ``rclk``::
+
+   Metal Spacing  bbox = (39.3850, 118.2240) - (39.4120, 118.2480) on Layer M4
+                  srcs: net:clknet_memory_3 inst:u_fft.u_stage7.g_rf128.u_memory.u_macro
+
+ECO and final stage
+-------------------
+
+The ECO stage read the extracted wires at -32.5 ps and 20 slew and load
+faults, put a kept buffer on 49 inputs that met logic directly, and repaired
+timing alone. The input buffers moved the worst path to ``cap_valid``, whose
+buffer and AND gate now stand ahead of the capture memory's hold padding
+(-64.1 ps). The final stage filled every row, and the GDS holds the four
+lanes from the lane's own GDS, 252 cells under ``chub_cde``. The memories
+have no drawing and stand as empty cells.
+
+Flat timing of both levels' final netlists and parasitics
+(``make check-flat-timing``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Worst slack (ps)
+     - Total (ps)
+     - Worst path
+   * - func, SS setup
+     - -150.8
+     - -30,079
+     - ``rst_n`` to ``u_lane3/res_cost[13]``
+   * - func, FF hold
+     - -1.0
+     - -2.7
+     - ``cap_data[18]`` to the capture memory
+   * - shift, SS setup
+     - +4,243
+     - 0
+     -
+   * - shift, FF hold
+     - -24.2
+     - -26.9
+     - ``rst_n`` to ``u_clk_reset.u_sync.meta``
+
+What is open
+------------
+
+Setup fails in two groups. The ``rst_n`` paths have about 500 ps from the pin,
+because the reset's input delay counts from the reference register's arrival
+while ``set_max_delay`` ignores the capture side's latency, and the reset
+reaches every register through the bypass gate that synthesis merged with
+the synchronizer output. The capture inputs need about 40 ps of hold padding
+at FF, which costs up to 180 ps at SS. Moving the capture memory's leaf one
+net higher (61 ps ahead at FF) would trade about 50 ps of setup for about
+100 ps less padding at SS, but takes it past the 30 to 45 ps that the sign-off
+configuration gives as the offset's reason, so it was not tried. The layout
+reads only the functional constraints, so the hold miss of ``rst_n`` at the
+reset synchronizer in shift mode is not repaired by the flow.
