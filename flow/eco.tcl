@@ -77,9 +77,7 @@ if {$timing_faults || [llength $bare_inputs] > 0} {
   # REPAIR
   global_route -start_incremental
   if {$timing_faults} {
-    if {![info exists repair_design_on_routes] || $repair_design_on_routes} {
-      repair_design
-    }
+    repair_design
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
   }
