@@ -71,8 +71,9 @@ foreach lane [$block getInsts] {
 # CAPTURE MEMORY CLOCK
 # The capture buffer takes data straight from the port with a zero minimum
 # input delay, so its clock is moved up the tree, one net at a time, to the
-# place nearest 37 ps ahead of the mean register arrival at FF. A later clock
-# would take about 100 ps of hold padding, which costs twice that at SS.
+# place nearest 61 ps ahead of the mean register arrival at FF. Every
+# picosecond of lead at FF saves one of hold padding there, which costs about
+# three and a half at SS, while the lead itself grows only 1.6 times at SS.
 set capture_clock [[$block findInst u_capture.u_buffer.u_macro] findITerm clk]
 set capture_buffer [[[$capture_clock getNet] getFirstOutput] getInst]
 set candidates {}
@@ -82,7 +83,7 @@ while {$net ne "NULL"} {
   [$capture_buffer findITerm A] connect $net
   estimate_parasitics -placement
   set lead [expr {[dict get $register_mean FF] - [clock_arrival [pin_name $capture_clock] FF]}]
-  lappend candidates [list [expr {abs($lead - 37)}] $net $lead]
+  lappend candidates [list [expr {abs($lead - 61)}] $net $lead]
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
     break

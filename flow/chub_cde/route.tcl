@@ -9,12 +9,12 @@ set route_top_layer M7
 # GLOBAL ROUTE
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 
-# Electrical repair on routed nets buffers every net that runs into or over
-# the lanes and memories for sharper edges. On the global routes that was
-# 11,500 buffers for one net over its limit, and setup fell from -54 to
-# -396 ps, so the top repairs slew and load only after the tree, and the ECO
-# stage repairs timing alone.
-set repair_design_on_routes 0
+# Electrical repair on the global routes buffers every net that runs into or
+# over the lanes and memories for sharper edges. That was 11,500 buffers for
+# one net over its limit, and setup fell from -54 to -396 ps, so the top
+# repairs slew and load after the tree and on the extracted wires of the ECO
+# stage, where the same repair takes about 500 buffers.
+set repair_design_on_global_routes 0
 
 # DETAILED ROUTE
 set route_seed 1
