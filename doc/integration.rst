@@ -1,0 +1,94 @@
+Integration notes
+=================
+
+Chub-CDE is delivered as one hard block, ``chub_cde``, with its four lanes
+inside it. Chip integration sees only the top's pins, views and supply
+connections described here. The register map and port protocols are in
+``interface.rst``, and the arithmetic and schedule in ``spec.rst``.
+
+Views
+-----
+
+The final stage of each level (``make final-LEVEL``) writes its GDS, DEF,
+netlist and SPEF under ``build/LEVEL/6_final.*``, and ``make views`` writes
+the lane's LEF and one Liberty view per corner (SS, TT, FF), each in a
+session of its own from constraints without driving cells. The constraints
+of both modes are the files in ``constraints/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Lane
+     - Top
+   * - GDS, merged with the kit's cells
+     - built
+     - built, with the lanes' GDS inside
+   * - Netlist and SPEF
+     - built
+     - built
+   * - LEF and Liberty
+     - built
+     - not built yet
+
+The SRAM macros have no drawing in the kit and stand as empty cells in the
+GDS. Every timing figure that passes through an SRAM rests on its
+typical-only model with a 10% derate, and is an estimate.
+
+Outline and pins
+----------------
+
+The outline and pin placement are frozen, and the final revision keeps them.
+The die is 344.7 x 214.9 um (1.60:1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - West
+     - Capture port ``cap_*``
+   * - East
+     - Hand-off port ``ho_*``
+   * - North
+     - Register port ``reg_*``, clocks, resets, ``test_mode``, ``scan_*``
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 1.06 GHz and ``reg_clk`` at 100 MHz with no phase relation.
+Both resets are asynchronous inputs with a synchronizer inside, and each must
+be held low for at least 4 edges of its own clock. Either may be asserted
+alone. The outcome of each reset for the ports is in ``interface.rst``.
+
+The capture port's timing is set by the front end: its snapshot memory drives
+``cap_data`` unregistered, so 615 ps of the 943 ps period are taken outside
+the block. The hand-off port allows 380 ps outside in each direction.
+
+Power
+-----
+
+The top's grid ends in an M8 and M9 mesh, which the chip grid feeds from
+above. Static IR drop is budgeted at 2% inside the top's own grid and 1%
+inside each lane, against the 3% allowed per rail, with 2 mW assumed for each
+SRAM.
+
+Test
+----
+
+``test_mode`` bypasses both reset synchronizers and opens every clock gate.
+With ``scan_en`` and ``test_mode`` high and both clocks at 10 ns, the 36 scan
+chains shift from ``scan_in`` to ``scan_out``. Chains 0 to 11 hold the top's
+own flops, and chains ``12 + 6l`` to ``17 + 6l`` those of lane ``l``. The
+ASAP7 scan flop has only an inverting output, so a chain may invert the data.
+``scripts/`` has the project's scan shift simulation, which gives each chain's
+length and polarity.
+
+Firmware
+--------
+
+- Arm a capture, wait for ``STATUS.SNAPSHOT``, then write ``CTRL.START``.
+- Load trial responses only while no scan runs. Bins 71 to 127 lie outside
+  the signal band and are loaded as zero, which keeps overlap-save exact.
+- ``BEST`` and ``BEST_COST`` are valid once ``STATUS.DONE`` is set, and the
+  winner's taps have then been sent over the hand-off port.
