@@ -200,3 +200,21 @@ typical-only timing views and is an estimate.
      - 0
      - 2
      - 61,942
+   * - Top route, capture memory 61 ps ahead at FF
+     - ``top_route.rst``
+     - 5_route
+     - -4.9
+     - -55
+     - -1.8
+     - 0
+     - 2
+     - 61,724
+   * - Top ECO with electrical repair
+     - ``top_route.rst``
+     - 6_final
+     - -18.8
+     - -122
+     - -1.3
+     - 0
+     - 2
+     - 61,809

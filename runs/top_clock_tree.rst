@@ -64,9 +64,13 @@ the 129 inputs, and hold repair stopped short::
                                                          -27.2   slack (VIOLATED)
 
 The balance script now moves the memory's own leaf buffer up the tree, one
-net at a time, and keeps the net nearest 37 ps ahead of the mean arrival at
-FF. On the final placement that is ``clknet_leaf_4_clk``, 29 ps ahead at FF,
-which ``[[timing.offset]]`` in the sign-off configuration already lists. The
+net at a time, and keeps the net nearest a set lead ahead of the mean arrival
+at FF. It was first set to 37 ps, the middle of the plan's 30 to 45 ps, and
+on the final placement gave ``clknet_leaf_4_clk``, 29 ps ahead at FF. The
+route then missed setup on the capture inputs by up to 34 ps (``top_route.rst``),
+and the lead is now 61 ps, ``clknet_6_0__f_clk`` at 60.4 ps. The capture
+memory is listed under ``[[timing.offset]]``, whose reason still gives the
+plan's 30 to 45 ps. The
 lead is about 1.6 times larger at SS, because the reference registers sit
 behind the FFT's clock gate and a deeper branch of cells, which slow down
 more at SS than the wires of the memory's branch.
@@ -97,6 +101,11 @@ more at SS than the wires of the memory's branch.
    * - Final placement, mesh pairs and memory columns apart
      - -54.0
      - -4,339
+     - +1.0
+     - 0
+   * - Same, capture memory 61 ps ahead at FF
+     - -57.5
+     - -1,501
      - +1.0
      - 0
 
