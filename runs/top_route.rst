@@ -18,9 +18,9 @@ a fifth of the design::
 Setup repair then started from -1,277 ps. With the timer set to read as
 sign-off does, the same repair still added 11,538 buffers and left -396 ps.
 The nets it picks run into the lanes or over the memories, which the lane
-never has. The top now leaves electrical repair out on routed nets, both at
-global route and in the ECO stage, and repairs slew and load after the tree.
-Global route then reads -38 ps with hold met.
+never has. The top now leaves electrical repair out at global route and
+repairs slew and load after the tree and in the ECO stage. Global route then
+reads -38 ps with hold met.
 
 Register file pins off the M4 tracks
 ------------------------------------
@@ -101,7 +101,7 @@ clock, whose wire ends 24 nm under the supply stripe beside ``rclk``::
 ECO and final stage
 -------------------
 
-The ECO stage read the extracted wires at -32.5 ps and 20 slew and load
+The first ECO ran without electrical repair. It read the extracted wires at -32.5 ps and 20 slew and load
 faults, put a kept buffer on 49 inputs that met logic directly, and repaired
 timing alone. The input buffers moved the worst path to ``cap_valid``, whose
 buffer and AND gate now stand ahead of the capture memory's hold padding
