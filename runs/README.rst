@@ -218,3 +218,21 @@ typical-only timing views and is an estimate.
      - 0
      - 2
      - 61,809
+   * - Top timing sign-off, capture memory 29 ps ahead
+     - ``top_signoff_timing.rst``
+     - SIGNOFF FAIL (slack, electrical); clocks stopped
+     - -64.0
+     - -2,322
+     - -26.7
+     - 0
+     - not run
+     - 61,942
+   * - Top timing sign-off, capture memory 60 ps ahead
+     - ``top_signoff_timing.rst``
+     - SIGNOFF FAIL (slack, electrical)
+     - -24.0
+     - -334
+     - -25.8
+     - 0
+     - not run
+     - 61,809
