@@ -220,7 +220,7 @@ typical-only timing views and is an estimate.
      - 61,809
    * - Top timing sign-off, capture memory 29 ps ahead
      - ``top_signoff_timing.rst``
-     - SIGNOFF FAIL (slack, electrical); clocks stopped
+     - partial sign-off; slack and electrical fail, clocks stopped
      - -64.0
      - -2,322
      - -26.7
@@ -229,7 +229,7 @@ typical-only timing views and is an estimate.
      - 61,942
    * - Top timing sign-off, capture memory 60 ps ahead
      - ``top_signoff_timing.rst``
-     - SIGNOFF FAIL (slack, electrical)
+     - partial sign-off; slack and electrical fail
      - -24.0
      - -334
      - -25.8
