@@ -9,10 +9,10 @@ Electrical repair on the global routes
 
 Right after global routing, setup read -54 ps. The route stage then ran
 electrical repair, which found one net over its slew limit and still buffered
-a fifth of the design::
+a fifth of the design, 22,360 buffers in 18,645 nets, for sharper edges on
+the 10,044 nets that run into or over the lanes and memories::
 
    [INFO RSZ-0034] Found 1 slew violations.
-   [INFO RSZ-9972] Found 10044 net(s) into or over blocks that need sharper edges.
    [INFO RSZ-0038] Inserted 22360 buffers in 18645 nets.
 
 Setup repair then started from -1,277 ps. With the timer set to read as
