@@ -46,8 +46,11 @@ The setup misses are the capture port's inputs. The first run's slew faults
 were the scoring unit's scan enable pins, which the ECO stage had found
 (20 faults) but not repaired. In the second run the ECO stage's own
 extraction left no pin over its limit, while sign-off reads 114 at SS, most
-of them on nets that cross the lanes on M6 and M7. The cause of that
-difference was not found.
+of them on nets that cross the lanes on M6 and M7. The worst, ``net501``, is
+driven by a HB1xp67 delay cell in the lanes' vertical channel and runs over
+lane 2 to the scoring unit's scan enable pins, about 100 um east. Sign-off
+extracts with the kit's own via resistances, which the flow's extraction
+does not use, but the difference was not traced further.
 
 Flat timing
 -----------
