@@ -229,7 +229,7 @@ typical-only timing views and is an estimate.
      - 61,942
    * - Top timing sign-off, capture memory 60 ps ahead
      - ``top_signoff_timing.rst``
-     - partial sign-off; slack and electrical fail
+     - partial sign-off; slack, clocks and electrical fail
      - -24.0
      - -334
      - -25.8

@@ -7,7 +7,9 @@ the lanes timed by their routed views. The first layout clocked the capture
 memory 29 ps ahead at FF and had no electrical repair in the ECO stage. The
 second clocked it 60 ps ahead and repaired slew and load in the ECO stage
 (``top_route.rst``). The first run was stopped during its clock check, once
-the second layout was on its way.
+the second layout was on its way. The second ended in::
+
+   SIGNOFF FAIL chub_cde (not signed off): 0 passed; failed: slack, clocks, electrical
 
 Second run::
 
@@ -19,6 +21,8 @@ Second run::
               48 of 17017 endpoints miss, by 0.3338 ns in all
          fail hold/shift/SS: -0.025823 ns (at least 0), rst_n to u_clk_reset.u_sync.meta$_DFF_P_/D;
               1 of 17012 endpoints miss, by 0.02582 ns in all
+   FAIL  clocks       14 of 16 items passed, 754 s
+         fail slew/func/TT: 100.62 ps (at most 60), u_score.best_cost[7]$_DFFE_PP_/CLK; 126 of 7714 pins over
 
 .. list-table::
    :header-rows: 1
@@ -41,6 +45,9 @@ Second run::
    * - Worst slew at SS
      - 463 ps
      - 842 ps
+   * - Clock pins over 60 ps at TT
+     - not reached
+     - 126, worst 100.6 ps
 
 The setup misses are the capture port's inputs. The first run's slew faults
 were the scoring unit's scan enable pins, which the ECO stage had found
@@ -82,11 +89,15 @@ into ``u_lane3`` and ends on its cost register, 342 ps after the pin at the
 lane's input buffer. The top's own run, which times the lanes by their views,
 does not show it as its worst path.
 
+The clock check passed the port skews, with the capture memory as its one
+listed offset, and failed the edge at 126 register clock pins of the scoring
+unit, whose leaves lie in the east strip behind the lane array. The tree
+aimed at 45 ps at SS with the flow's own wire estimates.
+
 What was not run
 ----------------
 
-The clock check had not finished when the records were written, and the
-whole sign-off (bench, equivalence, placement, routing, power grid, IR drop,
+The whole sign-off (bench, equivalence, placement, routing, power grid, IR drop,
 DRC and LVS) was not run on the top, because the lane's whole run held the
 machine and the top's layout is not closed. The router's own count leaves two
 violations on one clock net at the register file's ``rclk`` pin.
