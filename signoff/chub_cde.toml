@@ -89,7 +89,7 @@ reason = "read data is held while the acknowledge is high and loaded on the reg_
 # CAPTURE TIMING
 [[timing.offset]]
 name = ["u_capture.u_buffer.u_macro"]
-reason = "capture data enters the macro unregistered, so its clock is planned 30 to 45 ps ahead of the mean arrival to meet the macro's hold time after a zero minimum input delay"
+reason = "capture data enters the macro unregistered after a zero minimum input delay, so the macro is clocked ahead of the mean arrival (about 61 ps at FF in the routed top, against 30 to 45 ps planned) to meet its hold time with less delay padding on the 128 data inputs"
 
 # SCAN
 [[inserted]]
