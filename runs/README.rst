@@ -137,6 +137,15 @@ typical-only timing views and is an estimate.
      - 0
      - 0
      - 7,245
+   * - Whole sign-off from a clean clone of the committed scripts
+     - ``lane_signoff_4.rst``
+     - SIGNOFF PASS
+     - +18.2
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 7,245
    * - Top clock tree, builder's tree, capture memory at leaf level
      - ``top_clock_tree.rst``
      - 4_cts
