@@ -13,39 +13,47 @@ one top level, `chub_cde`, with four copies of the hardened partition
 
 ## Status
 
-Figures below come from commit `62aa4ba` and the runs recorded in `runs/`.
+Figures below come from commit `aed1bee` and the runs recorded in `runs/`.
 
 - Closed: specification, reference model, RTL of every unit, the top-level
   testbench (11 runs, 100% line and branch coverage, 28 of 30 and 17 of 20
   mutants caught), constraints for both modes, synthesis, placement of both
-  levels, and the lane's back end. The lane passed a whole sign-off
-  (`SIGNOFF PASS`, `runs/lane_signoff_2.rst`).
-- Open: the top's clock tree, routing and sign-off, so the design as a whole
-  is not signed off. The lane's passing layout took a macro shift that the
-  committed floorplan scripts had not yet taken when it ran
-  (`runs/lane_signoff_2.rst`). The final revision (peaking filter) is not
-  built.
+  levels, and the lane. The lane passed a whole sign-off from a clean clone
+  of the committed scripts (`SIGNOFF PASS cde_lane: 28 passed`,
+  `runs/lane_signoff_4.rst`).
+- Open: the top is routed to GDS but not closed, so the design is not signed
+  off. Its timing sign-off (`--only slack,electrical,clocks`) fails on the
+  capture inputs (-24.0 ps at SS), on the reset synchronizer's hold in shift
+  mode (-25.8 ps), on 114 slew faults over the lanes and on 126 slow clock
+  pins in the scoring unit, and flat timing across both levels reads
+  -178.4 ps on the reset paths into the lanes (`runs/top_signoff_timing.rst`,
+  `runs/top_route.rst`). The top's whole sign-off, its LEF and Liberty views
+  and the final revision (peaking filter) are not built. `signoff/pending`
+  lists each miss.
 
 ## Targets
 
 | Target | Limit | Measured | Where |
 | --- | --- | --- | --- |
 | Scan length, 32 hypotheses at 7 passes | under 70,000 cycles | 64,301 | bench `workload` |
-| Lane setup at SS, func | 0.943 ns, 28 ps uncertainty, 5% OCV | +13.2 ps | lane sign-off |
-| Lane hold at FF | 8 ps uncertainty | +9.8 ps | lane sign-off |
+| Lane setup at SS, func | 0.943 ns, 28 ps uncertainty, 5% OCV | +18.2 ps | lane sign-off |
+| Lane hold at FF | 8 ps uncertainty | +9.3 ps | lane sign-off |
 | Top setup at SS, placed, ideal clocks | within 47 ps of the period | +12.4 ps | top placement |
-| Capture and hand-off port budgets | 615 ps and 380 ps | not yet judged | needs the routed top |
+| Top setup at SS, routed | met | -24.0 ps, capture inputs | top timing sign-off |
+| Top hold, routed | met | -25.8 ps, shift mode reset synchronizer | top timing sign-off |
+| Capture port, 615 ps in and out | met | setup missed by 24.0 ps | top timing sign-off |
+| Hand-off port, 380 ps in and out | met | met | top timing sign-off |
 | Outline | about 1.6:1 | 344.7 x 214.9 um, 1.60:1 | `doc/floorplan.rst` |
 | Lane utilization | 54% | 53.9% | placed lane |
 | Top's own utilization | 46%, 56% with the drop | 45.8%, 49.7% with the drop reserved | placed top |
 | Channels between lanes | under 12 um | 5.13 and 5.4 um | placed top |
-| Routing layers | lane M1-M5, top M1-M7 | lane M5 top layer | lane sign-off |
-| Static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.71%; top 1.31% (estimate at placement) | lane sign-off, top placement |
+| Routing layers | lane M1-M5, top M1-M7 | lane M5, top M7 | lane sign-off, top route |
+| Static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.47%; top 1.31% (estimate at placement) | lane sign-off, top placement |
 | SLVT cells | at most 35% | lane 6.1% (routed), top 9.8% (placed) | `scripts/slvt_share.py` |
 | Update loop | at most 12 cycles | 12 | `scripts/update_loop.py` |
 | Scan chains | about 800 flops | lane 6 x 584, top's own longest 729 | `scripts/scan_shift.py` |
 | Cells, lane | estimate 26,000, ceiling 78,000 | 25,755 logic cells | synthesis |
-| Cells, top's own | estimate 16,000, ceiling 48,000 | 33,891 logic cells | synthesis |
+| Cells, top's own | estimate 16,000, ceiling 32,000 in the limits | 33,891 logic cells | synthesis |
 
 The top is twice its cell estimate, mostly in the FFT engine's six twiddle
 multipliers and 4,032 delay flops. Every SRAM has only a typical timing view,
