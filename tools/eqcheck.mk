@@ -55,8 +55,9 @@ build/$(1)/eqcheck/$(2)/verdict.txt: build/$(1)/eqcheck/$(2)/inputs.sum
 	  status=$$$$?; grep -h "Verdict" run.log > verdict.new; tail -3 run.log; \
 	  test $$$$status -eq 0 && mv verdict.new verdict.txt
 
-.PHONY: eqcheck-$(2)-$(1)
+.PHONY: eqcheck-$(2)-$(1) equivalence-$(2)-$(1)
 eqcheck-$(2)-$(1): build/$(1)/eqcheck/$(2)/verdict.txt
+equivalence-$(2)-$(1): eqcheck-$(2)-$(1)
 endef
 
 $(eval $(call eq_job,cde_lane,synth,build/cde_lane/synth/cde_lane.v,))
