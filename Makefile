@@ -6,7 +6,6 @@ SHELL := /bin/bash
 LEVELS := cde_lane chub_cde
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
-PNR ?= laypnr
 FLOW_HOME ?= /opt/orfs/flow
 
 include $(sort $(wildcard tools/*.mk))
@@ -64,7 +63,7 @@ ci:
 	$(MAKE) check-design
 	$(MAKE) model-tests
 	$(MAKE) place-cde_lane
-	$(MAKE) eqcheck-place-cde_lane
+	$(MAKE) equivalence-place-cde_lane
 	$(MAKE) abstract-cde_lane
 	$(MAKE) check-floorplan
 	$(MAKE) early
@@ -80,7 +79,7 @@ signoff:
 	$(MAKE) final-chub_cde || status=1; \
 	$(SIGNOFF) run signoff/chub_cde.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) eqcheck-synth-cde_lane eqcheck-synth-chub_cde || status=1; \
+	$(MAKE) equivalence-synth-cde_lane equivalence-synth-chub_cde || status=1; \
 	exit $$status
 
 .PHONY: clean
