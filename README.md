@@ -27,9 +27,9 @@ Figures below come from commit `aed1bee` and the runs recorded in `runs/`.
   mode (-25.8 ps), on 114 slew faults over the lanes and on 126 slow clock
   pins in the scoring unit, and flat timing across both levels reads
   -178.4 ps on the reset paths into the lanes (`runs/top_signoff_timing.rst`,
-  `runs/top_route.rst`). The top's whole sign-off, its LEF and Liberty views
-  and the final revision (peaking filter) are not built. `signoff/pending`
-  lists each miss.
+  `runs/top_route.rst`). The top's whole sign-off has not run, and its LEF
+  and Liberty views and the final revision (peaking filter) are not built.
+  `signoff/pending` lists each miss.
 
 ## Targets
 
