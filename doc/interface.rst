@@ -164,8 +164,8 @@ of ``clk`` at which both ``cap_valid`` and ``cap_ready`` are high.
   have been taken. It falls in the cycle after the 256th transfer.
 - A capture is armed by a write of 1 to ``CAPTURE.ARM``. Arming clears
   ``STATUS.SNAPSHOT``, which is set when the 256th beat is taken.
-- ``cap_ready`` is low while ``rst_n`` is asserted, during the reset
-  synchronizer's delay after it, and during a scan. A reset discards an armed
+- ``cap_ready`` is low from the fourth edge after ``rst_n`` falls until the
+  reset ends (see Resets), and during a scan. A reset discards an armed
   capture, and a new ``CAPTURE.ARM`` is needed.
 - ``cap_data`` is written unregistered into the capture buffer. ``cap_ready``
   does not depend on ``cap_valid`` in the same cycle.
@@ -362,8 +362,14 @@ Resets
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous inputs, each taken through a
 two-stage synchronizer into its own domain. A reset must be held low for at
-least 4 rising edges of its own clock. Its effect starts within 3 edges of the
-assertion and ends within 3 edges of the release.
+least 4 rising edges of its own clock. The ``clk`` domain's reset then passes
+a distribution register, so the effect of ``rst_n`` starts within 4 edges of
+the assertion and ends within 4 edges of the release. The effect of
+``reg_rst_n`` starts within 3 edges and ends within 3 edges.
+
+In test mode the synchronizers are bypassed. ``rst_n`` then takes effect at
+the second rising edge of ``clk`` after it falls (through the distribution
+register), and ``reg_rst_n`` at the first rising edge of ``reg_clk``.
 
 .. list-table::
    :header-rows: 1

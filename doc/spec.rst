@@ -301,7 +301,12 @@ Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns,
 test enable.
 
 Each domain has its own reset synchronizer (``cde_sync``). In ``test_mode``
-the synchronizer is bypassed so that reset is controllable from the pin. All
+the synchronizer is bypassed so that reset is controllable from the pin. The
+``clk`` domain's reset, which reaches every flop of the top and the lanes,
+then leaves a distribution register (``cde_reset_sync`` with ``DISTRIBUTE``
+set), so that ``rst_n`` reaches only that register and the synchronizer's
+first stage, and the wide reset net starts at a clock edge. This adds one
+edge to the reset's effect (doc/interface.rst, Resets). All
 other flip-flops reset synchronously, since the ASAP7 scan flops have no
 asynchronous reset. ``cde_clock_gate`` is an ICG with a test enable, and it
 opens while its domain's synchronized reset is asserted, so that a

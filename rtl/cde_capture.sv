@@ -97,17 +97,25 @@ module cde_capture (
   end
 
   // CAPTURE BUFFER
-  // Beat data goes from the pins into the macro with no register. Only the write
-  // enable depends on cap_valid, and the address comes from registers.
+  // Beat data goes from the pins into the macro with no register. The macro
+  // writes in every cycle in which the port is ready, at the count of beats
+  // taken so far. A cycle without cap_valid writes an entry that is not yet
+  // part of the snapshot, and the next transfer writes the same entry again,
+  // since the count moves only on a transfer. Enable, write and address all
+  // come from registers, so cap_valid reaches no macro pin and only the data
+  // pins carry the port's third of a cycle. A window read takes the macro
+  // whenever it asks.
   logic [127:0] buffer_data;
   logic [7:0]   buffer_address;
+  logic         buffer_write;
 
+  assign buffer_write = ~ready_n_q & ~read_q;
   assign buffer_address = read_q ? read_beat_q : beat_count;
 
   cde_sram_256x128 u_buffer (
     .clk        (clk),
-    .enable     (transfer | read_q),
-    .write      (transfer),
+    .enable     (buffer_write | read_q),
+    .write      (buffer_write),
     .address    (buffer_address),
     .write_data (cap_data),
     .read_data  (buffer_data)

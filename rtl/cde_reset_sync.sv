@@ -1,5 +1,8 @@
-// Reset synchronizer of one clock domain, bypassed in test mode.
-module cde_reset_sync (
+// Reset synchronizer of one clock domain, bypassed in test mode, with an
+// optional register that distributes the domain's reset.
+module cde_reset_sync #(
+  parameter bit DISTRIBUTE = 1'b0
+) (
   input  logic clk,
   input  logic test_mode,
   input  logic rst_n_in,
@@ -7,6 +10,7 @@ module cde_reset_sync (
 );
 
   logic rst_n_synced;
+  logic rst_n_selected;
 
   cde_sync #(
     .WIDTH (1)
@@ -17,6 +21,25 @@ module cde_reset_sync (
     .q     (rst_n_synced)
   );
 
-  assign rst_n_out = test_mode ? rst_n_in : rst_n_synced;
+  assign rst_n_selected = test_mode ? rst_n_in : rst_n_synced;
+
+  // DISTRIBUTION REGISTER
+  // With DISTRIBUTE set, the domain's reset leaves a register rather than the
+  // bypass gate. The reset pin then reaches only this register and the
+  // synchronizer's first stage, and the wide reset net has a whole cycle from
+  // a clock edge. Synthesis may merge the bypass select with the synchronizer
+  // output into one gate in which the pin stays sensitized for timing with
+  // test_mode held low. The register adds one edge to the reset's effect.
+  if (DISTRIBUTE) begin : g_distribute
+    logic rst_n_q;
+
+    always_ff @(posedge clk) begin
+      rst_n_q <= rst_n_selected;
+    end
+
+    assign rst_n_out = rst_n_q;
+  end else begin : g_direct
+    assign rst_n_out = rst_n_selected;
+  end
 
 endmodule

@@ -34,7 +34,11 @@ module chub_cde (
   logic core_rst_n;
   logic reg_core_rst_n;
 
-  cde_reset_sync u_clk_reset (
+  // The clk domain's reset reaches every flop of the top and the lanes, so it
+  // leaves a distribution register.
+  cde_reset_sync #(
+    .DISTRIBUTE (1'b1)
+  ) u_clk_reset (
     .clk       (clk),
     .test_mode (test_mode),
     .rst_n_in  (rst_n),

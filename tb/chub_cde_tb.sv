@@ -38,7 +38,9 @@ module chub_cde_tb;
   localparam int MAX_HANDOFF = 29;
   localparam int SCAN_LIMIT = 70000;
   localparam int RESET_EDGES = 4;
-  localparam int EFFECT_EDGES = 3;
+  localparam int CLK_EFFECT_EDGES = 4;
+  localparam int REG_EFFECT_EDGES = 3;
+  localparam int CLK_TEST_EDGE = 2;
   localparam int ACK_LIMIT = 100;
   localparam int SCAN_WAIT_LIMIT = 400000;
   localparam int REPORT_LIMIT = 40;
@@ -290,7 +292,7 @@ module chub_cde_tb;
     endcase
 
     if (monitors_on) begin
-      if (clk_reset_edges >= EFFECT_EDGES) begin
+      if (clk_reset_edges >= CLK_EFFECT_EDGES) begin
         if (cap_ready)
           fail("cap_ready high while rst_n is asserted");
         if (ho_valid)
@@ -349,9 +351,12 @@ module chub_cde_tb;
   end
 
   // REGISTER PORT
+  // reg_ack is held back by a reg_clk copy of the clk domain's reset, so the
+  // bound on a late rise counts reg_clk edges. The clk domain takes less than
+  // one reg_clk period to act, which adds one edge.
   always @(negedge reg_clk) begin
     if (monitors_on) begin
-      if (reg_reset_edges >= EFFECT_EDGES) begin
+      if (reg_reset_edges >= REG_EFFECT_EDGES) begin
         if (reg_ack)
           fail("reg_ack high while reg_rst_n is asserted");
       end else if (reg_rst_n && reg_reset_edges == 0) begin
@@ -360,7 +365,7 @@ module chub_cde_tb;
             fail("reg_ack rose with no request");
           else if (acks_in_request != 0)
             fail($sformatf("second acknowledge of one access to %04h", reg_addr));
-          else if (!rst_n && reg_edges_in_clk_reset > EFFECT_EDGES + 1)
+          else if (!rst_n && reg_edges_in_clk_reset > REG_EFFECT_EDGES + 1)
             fail("reg_ack rose while the clk domain is in reset");
           else if (!rst_n && request_time >= clk_reset_time + REG_PERIOD)
             fail("reg_ack rose for a request raised during rst_n");
@@ -1040,7 +1045,7 @@ module chub_cde_tb;
   endfunction
 
   // The first access is raised at the first reg_clk edge after the release,
-  // while the clk domain may still be held by its synchronizer.
+  // while the clk domain may still be in reset.
   task automatic check_after_clk_reset();
     logic [31:0] value = config_pattern();
     clk_reset_wait();
@@ -1242,8 +1247,9 @@ module chub_cde_tb;
   // TEST MODE
   // The gates behind test_mode are open, so the capture counter and the
   // other gated flops run on every edge and STATUS, captures and scans are
-  // not checked here. What test_mode does promise is that each reset acts
-  // straight from its pin, at the first edge of its own clock.
+  // not checked here. What test_mode does promise is that rst_n acts at the
+  // second edge of clk, through the distribution register, and reg_rst_n at
+  // the first edge of reg_clk.
   task automatic check_test_mode_registers(input string when);
     reg_expect(ADDR_CONFIG, config_value, '1, {"CONFIG ", when});
     reg_expect(ADDR_RADIUS, radius_value, '1, {"RADIUS ", when});
@@ -1254,8 +1260,9 @@ module chub_cde_tb;
   endtask
 
   // An armed capture holds cap_ready high while no beat is offered, and
-  // rst_n falls in mid-cycle. The access after the release is raised at the
-  // first reg_clk edge.
+  // rst_n falls in mid-cycle. cap_ready must stay high until the edge at which
+  // the reset acts and be low after it. The access after the release is
+  // raised at the first reg_clk edge.
   task automatic clk_reset_direct();
     logic [31:0] value = config_pattern();
     int waited = 0;
@@ -1271,10 +1278,14 @@ module chub_cde_tb;
     @(negedge clk);
     clk_reset_request(clk_period * 0.1 * (1 + random_below(3)), RESET_EDGES + random_below(3));
     @(negedge rst_n);
-    @(posedge clk);
-    @(negedge clk);
-    if (cap_ready)
-      fail("cap_ready still high one edge after rst_n in test mode");
+    for (int edge_count = 1; edge_count <= CLK_TEST_EDGE; edge_count++) begin
+      @(posedge clk);
+      @(negedge clk);
+      if (edge_count < CLK_TEST_EDGE && !cap_ready)
+        fail($sformatf("cap_ready low at edge %0d after rst_n in test mode, before the reset acts", edge_count));
+      else if (edge_count == CLK_TEST_EDGE && cap_ready)
+        fail($sformatf("cap_ready still high at edge %0d after rst_n in test mode", edge_count));
+    end
     clk_reset_wait();
     check_test_mode_registers("after rst_n in test mode");
   endtask
