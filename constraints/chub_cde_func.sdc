@@ -65,13 +65,13 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # RESETS
-# Both resets are asynchronous and reach only the first stage of their reset synchronizer in this mode.
-# Each is given a zero input delay on its own clock so that the path has a start, is bounded to one clk
-# period and has no hold check.
+# Both resets are asynchronous and reach only the first stage of their reset synchronizer in this mode,
+# and rst_n also the distribution register's bypass select. Each is given a zero input delay on its own
+# clock so that the path has a start and is bounded to one clk period. Hold stays checked, as in shift
+# mode where the tester drives the resets, so that the layout pads these paths for both modes.
 set_input_delay {*}$outside 0 [get_ports rst_n]
 set_input_delay {*}$register_side 0 [get_ports reg_rst_n]
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
-set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # TEST PORTS
 set test_inputs [get_ports {test_mode scan_en scan_in[*]}]

@@ -173,10 +173,13 @@ Exceptions
        bypassed, each reset also reaches the other domain, and one shift
        period is enough.
    * - ``set_max_delay 943 -ignore_clock_latency`` from ``rst_n`` and
-       ``reg_rst_n``, with ``set_false_path -hold``
+       ``reg_rst_n``
      - ``func``
      - Both resets are asynchronous and reach only the first stage of their
-       reset synchronizer.
+       reset synchronizer, and ``rst_n`` also the bypass select ahead of the
+       ``clk`` domain's distribution register. Hold from both pins is
+       checked in both modes, so that the layout, which reads the functional
+       constraints, pads them for the tester in ``shift``.
    * - Case analysis of ``test_mode`` and ``scan_en``
      - both
      - 0 in ``func``, 1 in ``shift``.

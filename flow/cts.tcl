@@ -63,11 +63,13 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREE
+set clock_tree_options [expr {[info exists clock_tree_options] ? $clock_tree_options : {}}]
 clock_tree_synthesis \
   -buf_list $clock_buffers \
   -root_buf $clock_root_buffer \
   -max_slew $clock_max_slew \
-  -max_skew $clock_max_skew
+  -max_skew $clock_max_skew \
+  {*}$clock_tree_options
 
 # MEMORIES ON THE REGISTER TREE
 # Each memory clock pin gets a leaf buffer of its own beside it. The buffer

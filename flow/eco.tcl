@@ -11,6 +11,15 @@ read_physical_views
 read_corner_libraries {SS FF}
 read_db $build_dir/5_route.odb
 
+# CUT RESISTANCE
+# A level that names cut resistances extracts with them here and at the final
+# stage, which reads this stage's database.
+if {[info exists cut_resistances]} {
+  dict for {layer ohms} $cut_resistances {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+}
+
 # CONSTRAINTS
 # Names are checked on a first read, before the tree's reference pin is
 # taken. The second read times the design and brings the kit's own library

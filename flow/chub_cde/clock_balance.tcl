@@ -69,11 +69,25 @@ foreach lane [$block getInsts] {
 }
 
 # CAPTURE MEMORY CLOCK
-# The capture buffer takes data straight from the port with a zero minimum
-# input delay, so its clock is moved up the tree, one net at a time, to the
-# place nearest 61 ps ahead of the mean register arrival at FF. Every
-# picosecond of lead at FF saves one of hold padding there, which costs about
-# three and a half at SS, while the lead itself grows only 1.6 times at SS.
+# The capture buffer takes cap_data straight from the port with a zero
+# minimum input delay, so its clock is moved up the tree, one net at a time,
+# and each net is scored by the capture paths' margins as sign-off counts
+# them: the port's delay from the reference register's late edge against the
+# memory's early edge at SS, and its early edge against the memory's late edge
+# at FF. A hold shortfall is padded with delay cells, which cost about 2.5
+# times their FF delay at SS, so it is charged that much against setup. Hold
+# keeps 15 ps in hand, because the placement's wire estimate put the memory's
+# lead 12 ps higher than sign-off read on the routed layout.
+proc clock_edges {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+  list $early $late
+}
+
+set capture_setup 55.0
+set capture_hold 55.0
+set capture_input [expr {943.0 - 615.0 - 28.0 - $capture_setup - 20.0}]
+set hold_guard 15.0
 set capture_clock [[$block findInst u_capture.u_buffer.u_macro] findITerm clk]
 set capture_buffer [[[$capture_clock getNet] getFirstOutput] getInst]
 set candidates {}
@@ -82,15 +96,24 @@ while {$net ne "NULL"} {
   [$capture_buffer findITerm A] disconnect
   [$capture_buffer findITerm A] connect $net
   estimate_parasitics -placement
-  set lead [expr {[dict get $register_mean FF] - [clock_arrival [pin_name $capture_clock] FF]}]
-  lappend candidates [list [expr {abs($lead - 61)}] $net $lead]
+  lassign [clock_edges [pin_name $capture_clock] SS] slow_early slow_late
+  lassign [clock_edges [pin_name $capture_clock] FF] fast_early fast_late
+  set setup_margin [expr {$capture_input - 1.05 * [dict get $register_mean SS] + $slow_early}]
+  set hold_margin [expr {0.95 * [dict get $register_mean FF] - $fast_late - 8.0 - $capture_hold}]
+  set padding [expr {max(0.0, $hold_guard - $hold_margin)}]
+  set score [expr {$setup_margin - 2.5 * $padding}]
+  lappend candidates [list $score $net $setup_margin $hold_margin]
+  puts [format "capture clock candidate: %s, setup margin %.1f ps at SS, hold margin %.1f ps at FF" \
+    [$net getName] $setup_margin $hold_margin]
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
     break
   }
   set net [[[$driver getInst] findITerm A] getNet]
 }
-lassign [lindex [lsort -real -index 0 $candidates] 0] miss net lead
+lassign [lindex [lsort -real -decreasing -index 0 $candidates] 0] score net setup_margin hold_margin
 [$capture_buffer findITerm A] disconnect
 [$capture_buffer findITerm A] connect $net
-puts [format "capture clock: from %s, %.1f ps ahead of the mean at FF" [$net getName] $lead]
+estimate_parasitics -placement
+puts [format "capture clock: from %s, setup margin %.1f ps at SS, hold margin %.1f ps at FF" \
+  [$net getName] $setup_margin $hold_margin]

@@ -11,6 +11,11 @@ set clock_max_slew 45
 # Port registers must stay within 30 ps of the mean arrival, and the lanes'
 # own registers are balanced against the top's through their views.
 set clock_max_skew 30
+# The scoring unit's registers stand in the east strip, 8.6 um wide and the
+# die's height. Leaf clusters there spanned up to 81 um, and their wires on M4
+# gave edges of 100 ps at TT at sign-off against 45 ps estimated, so the
+# clusters are held to 30 um and the register pins to 50 ps.
+set clock_tree_options {-sink_clustering_max_diameter 30 -max_sink_slew 50}
 
 # REPAIR
 # The lanes' hold paths read 4 to 6 ps worse in flat timing than alone, and

@@ -18,3 +18,18 @@ set repair_design_on_global_routes 0
 
 # DETAILED ROUTE
 set route_seed 1
+
+# EXTRACTION
+# Sign-off extracts with the kit's via resistances, which the technology
+# views leave at zero. The top's nets that cross the lanes climb to M6 and M7
+# through many cuts. Without them the ECO stage found no slew fault where
+# sign-off found 114, so the ECO and final stages extract with the same cut
+# resistances, taken from the platform's wire settings in kilohms.
+set cut_resistances {}
+set settings [open $platform_dir/setRC.tcl]
+foreach line [split [read $settings] "\n"] {
+  if {[regexp {^set_layer_rc -via (V[0-9]) -resistance (\S+)} $line -> layer resistance]} {
+    dict set cut_resistances $layer [expr {$resistance * 1000.0}]
+  }
+}
+close $settings
