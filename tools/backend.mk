@@ -72,6 +72,20 @@ build/chub_cde/4_cts.odb: flow/chub_cde/clock_balance.tcl $(LANE_FINAL_VIEWS)
 build/chub_cde/5_route.odb build/chub_cde/5_eco.odb: $(LANE_FINAL_VIEWS)
 build/chub_cde/6_final.odb: build/cde_lane/6_final.gds
 
-.PHONY: route-picture-chub_cde
+# TOP HAND-OFF VIEWS
+# The top's timing views take the lanes' routed views, one corner a session.
+TOP_FINAL_VIEWS = build/chub_cde/views/chub_cde.lef \
+  $(foreach corner,SS TT FF,build/chub_cde/views/chub_cde_$(corner).lib)
+TOP_VIEW_BLOCKS = BLOCK_LEFS=build/cde_lane/views/cde_lane.lef BLOCK_LIBS=build/cde_lane/views/cde_lane_CORNER.lib
+
+build/chub_cde/views/chub_cde.lef: build/chub_cde/6_final.odb flow/views.tcl
+	$(call backend_run,chub_cde,flow/views.tcl,views_lef,VIEW=lef $(TOP_VIEW_BLOCKS))
+
+build/chub_cde/views/chub_cde_%.lib: build/chub_cde/6_final.odb flow/views.tcl $(LANE_FINAL_VIEWS)
+	$(call backend_run,chub_cde,flow/views.tcl,views_$*,VIEW=lib CORNER=$* $(TOP_VIEW_BLOCKS))
+
+.PHONY: views-chub_cde route-picture-chub_cde
+views-chub_cde: $(TOP_FINAL_VIEWS)
+
 route-picture-chub_cde: build/chub_cde/6_final.png
 	convert build/chub_cde/6_final.png -resize 800x -colors 64 doc/img/chub_cde_route.png

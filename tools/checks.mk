@@ -219,7 +219,8 @@ check-flat-timing-dry-run: placed-netlist-cde_lane placed-netlist-chub_cde estim
 	$(call flat_runs,$(FLAT_DIR)/dry_run,$(PLACED_chub_cde),$(PLACED_cde_lane),$(FLAT_DIR)/estimate/chub_cde.spef,$(FLAT_DIR)/estimate/cde_lane.spef,ideal)
 
 # A lane SPEF cut off after its first net leaves the lane copies unannotated, which must fail, and so
-# must an estimate from a missing database.
+# must an estimate from a missing database. The placed lane, which has no clock tree, beside the final
+# top must fail the clock balance.
 .PHONY: check-flat-timing-negative
 check-flat-timing-negative: placed-netlist-cde_lane placed-netlist-chub_cde estimate-spef-cde_lane estimate-spef-chub_cde
 	@mkdir -p $(FLAT_DIR)/negative
@@ -232,3 +233,8 @@ check-flat-timing-negative: placed-netlist-cde_lane placed-netlist-chub_cde esti
 	  TOP_SPEF=$(FLAT_DIR)/estimate/chub_cde.spef LANE_SPEF=$(FLAT_DIR)/negative/cde_lane.spef \
 	  $(PNR) -no_init -no_splash -exit -threads 2 scripts/flat_timing.tcl > $(FLAT_DIR)/negative/func_SS.log 2>&1
 	grep "drivers without parasitics" $(FLAT_DIR)/negative/func_SS.log
+	! MODE=func CORNER=SS REPORT_DIR=$(FLAT_DIR)/negative FLOW_HOME=$(FLOW_HOME) CLOCKS=propagated \
+	  TOP_NETLIST=$(FLAT_TOP_NETLIST) LANE_NETLIST=$(PLACED_cde_lane) \
+	  TOP_SPEF=$(FLAT_TOP_SPEF) LANE_SPEF=$(FLAT_DIR)/estimate/cde_lane.spef \
+	  $(PNR) -no_init -no_splash -exit -threads 2 scripts/flat_timing.tcl > $(FLAT_DIR)/negative/balance.log 2>&1
+	grep "balance u_lane0 .* FAIL" $(FLAT_DIR)/negative/balance.log
