@@ -18,7 +18,7 @@ place: $(addprefix place-,$(LEVELS))
 cts: $(addprefix cts-,$(LEVELS))
 route: $(addprefix route-,$(LEVELS))
 final: $(addprefix final-,$(LEVELS))
-views: views-cde_lane
+views: views-cde_lane views-chub_cde
 
 # EARLY SIGN-OFF
 # The lane is judged on its placed layout, the top on its synthesized netlist until CI places it.
@@ -73,10 +73,10 @@ ci:
 # first. The project's own checks follow, and every part runs even where an earlier one failed.
 .PHONY: signoff
 signoff:
-	$(MAKE) final-cde_lane views
+	$(MAKE) final-cde_lane views-cde_lane
 	status=0; \
 	$(SIGNOFF) run signoff/cde_lane.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) final-chub_cde || status=1; \
+	$(MAKE) final-chub_cde views-chub_cde || status=1; \
 	$(SIGNOFF) run signoff/chub_cde.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) equivalence-synth-cde_lane equivalence-synth-chub_cde || status=1; \

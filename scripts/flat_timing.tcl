@@ -97,6 +97,51 @@ if {[llength [lsort -unique $counts]] != 1} {
   exit 1
 }
 
+# CLOCK BALANCE
+# Each lane's registers must be clocked within 30 ps of the top's own, the
+# share that the lane's port budgets leave for it. Arrivals are midway between
+# early and late, and the memories and clock gates are left out.
+set balance_faults 0
+if {$::env(CLOCKS) eq "propagated" && $mode eq "func"} {
+  set arrivals {}
+  foreach pin [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match "fakeram*" [get_property $cell ref_name]] || [string match "ICG*" [get_property $cell ref_name]]} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set group [expr {[regexp {^(u_lane[0-9])/} $name -> lane] ? $lane : "top"}]
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      puts "FAIL: cannot read the clock arrival at $name"
+      exit 1
+    }
+    dict lappend arrivals $group [expr {($early + $late) / 2.0}]
+  }
+  if {![dict exists $arrivals top] || [dict size $arrivals] != 5} {
+    puts "FAIL: clock arrivals found for [dict keys $arrivals], expected the top and four lanes"
+    exit 1
+  }
+  proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+  }
+  set top_mean [mean [dict get $arrivals top]]
+  puts [format "FLAT %s %s insertion top %.1f ps over %d registers" $mode $corner $top_mean \
+    [llength [dict get $arrivals top]]]
+  foreach lane [lsort [dict keys $arrivals]] {
+    if {$lane eq "top"} {
+      continue
+    }
+    set offset [expr {[mean [dict get $arrivals $lane]] - $top_mean}]
+    set verdict [expr {abs($offset) <= 30.0 ? "PASS" : "FAIL"}]
+    puts [format "FLAT %s %s balance %s %+.1f ps against the top over %d registers %s" $mode $corner $lane \
+      $offset [llength [dict get $arrivals $lane]] $verdict]
+    if {$verdict ne "PASS"} {
+      incr balance_faults
+    }
+  }
+}
+
 # SLACK
 # Setup is judged at the slow corner and hold at the fast one.
 set check [expr {$corner eq "FF" ? "min" : "max"}]
@@ -112,6 +157,6 @@ if {![regexp "worst slack $check (-?\[0-9.\]+)" $worst -> slack] || ![regexp "tn
 
 set verdict [expr {$slack >= 0 ? "PASS" : "FAIL"}]
 puts "FLAT $mode $corner $name worst $slack ps total $tns ps $verdict"
-if {$verdict ne "PASS"} {
+if {$verdict ne "PASS" || $balance_faults > 0} {
   exit 1
 }

@@ -73,8 +73,8 @@ reason = "the acknowledge returns from clk to reg_clk through a two-flop synchro
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_reset.u_sync.q*", "u_clk_reset.u_sync.q*"]
-reason = "each synchronized reset is copied into the other domain for the crossing's own handshake rules"
+from = ["u_reg_reset.u_sync.q*", "u_clk_reset.g_distribute.rst_n_q*"]
+reason = "each domain's reset, the register reset from its synchronizer and the clk reset from its distribution register, is copied into the other domain for the crossing's own handshake rules"
 
 [[crossing]]
 scheme = "qualified"
