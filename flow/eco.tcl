@@ -84,7 +84,12 @@ if {$timing_faults || [llength $bare_inputs] > 0} {
   }
 
   # REPAIR
+  # A level may change its own cells first, in a procedure of its stage
+  # settings that can also take ports off the list of bare inputs.
   global_route -start_incremental
+  if {[info procs level_eco] ne ""} {
+    level_eco
+  }
   if {$timing_faults} {
     repair_design
     repair_timing -setup -setup_margin $setup_margin

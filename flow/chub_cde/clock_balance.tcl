@@ -71,49 +71,52 @@ foreach lane [$block getInsts] {
 # CAPTURE MEMORY CLOCK
 # The capture buffer takes cap_data straight from the port with a zero
 # minimum input delay, so its clock is moved up the tree, one net at a time,
-# and each net is scored by the capture paths' margins as sign-off counts
-# them: the port's delay from the reference register's late edge against the
-# memory's early edge at SS, and its early edge against the memory's late edge
-# at FF. A hold shortfall is padded with delay cells, which cost about 2.5
-# times their FF delay at SS, so it is charged that much against setup. Hold
-# keeps 15 ps in hand, because the placement's wire estimate put the memory's
-# lead 12 ps higher than sign-off read on the routed layout.
-proc clock_edges {pin corner} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-  regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
-  list $early $late
-}
-
-set capture_setup 55.0
-set capture_hold 55.0
-set capture_input [expr {943.0 - 615.0 - 28.0 - $capture_setup - 20.0}]
+# and each net is tried with each size of the memory's own buffer, in both
+# flavours. Each is scored by the capture paths' worst setup slack at SS and
+# hold slack at FF, with the port buffers that the ECO stage adds counted in
+# (about 25 ps at SS and 10 ps at FF). A hold shortfall is padded with delay
+# cells, which cost about 2.5 times their FF delay at SS, so it is charged
+# that much against setup. Hold keeps 15 ps in hand for the routed wires and
+# for the constraints' reference register, which can change as the repairs
+# resize the tree. The ECO stage sizes the buffer again on extracted wires.
+set port_buffer_slow 25.0
+set port_buffer_fast 10.0
 set hold_guard 15.0
 set capture_clock [[$block findInst u_capture.u_buffer.u_macro] findITerm clk]
 set capture_buffer [[[$capture_clock getNet] getFirstOutput] getInst]
+set capture_masters {}
+foreach size {x4 x6f x8 x12f} {
+  foreach flavour {L R} {
+    lappend capture_masters [[ord::get_db] findMaster BUF${size}_ASAP7_75t_$flavour]
+  }
+}
 set candidates {}
 set net [[$capture_buffer findITerm A] getNet]
 while {$net ne "NULL"} {
   [$capture_buffer findITerm A] disconnect
   [$capture_buffer findITerm A] connect $net
-  estimate_parasitics -placement
-  lassign [clock_edges [pin_name $capture_clock] SS] slow_early slow_late
-  lassign [clock_edges [pin_name $capture_clock] FF] fast_early fast_late
-  set setup_margin [expr {$capture_input - 1.05 * [dict get $register_mean SS] + $slow_early}]
-  set hold_margin [expr {0.95 * [dict get $register_mean FF] - $fast_late - 8.0 - $capture_hold}]
-  set padding [expr {max(0.0, $hold_guard - $hold_margin)}]
-  set score [expr {$setup_margin - 2.5 * $padding}]
-  lappend candidates [list $score $net $setup_margin $hold_margin]
-  puts [format "capture clock candidate: %s, setup margin %.1f ps at SS, hold margin %.1f ps at FF" \
-    [$net getName] $setup_margin $hold_margin]
+  foreach master $capture_masters {
+    $capture_buffer swapMaster $master
+    estimate_parasitics -placement
+    set setup [get_property [lindex [find_timing_paths -from [get_ports {cap_data[*]}] -path_delay max] 0] slack]
+    set hold [get_property [lindex [find_timing_paths -from [get_ports {cap_data[*]}] -path_delay min] 0] slack]
+    set setup [expr {$setup - $port_buffer_slow}]
+    set hold [expr {$hold + $port_buffer_fast}]
+    set score [expr {$setup - 2.5 * max(0.0, $hold_guard - $hold)}]
+    lappend candidates [list $score $net $master $setup $hold]
+    puts [format "capture clock candidate: %s with %s, setup %.1f ps at SS, hold %.1f ps at FF" \
+      [$net getName] [$master getName] $setup $hold]
+  }
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
     break
   }
   set net [[[$driver getInst] findITerm A] getNet]
 }
-lassign [lindex [lsort -real -decreasing -index 0 $candidates] 0] score net setup_margin hold_margin
+lassign [lindex [lsort -real -decreasing -index 0 $candidates] 0] score net master setup hold
 [$capture_buffer findITerm A] disconnect
 [$capture_buffer findITerm A] connect $net
+$capture_buffer swapMaster $master
 estimate_parasitics -placement
-puts [format "capture clock: from %s, setup margin %.1f ps at SS, hold margin %.1f ps at FF" \
-  [$net getName] $setup_margin $hold_margin]
+puts [format "capture clock: from %s with %s, setup %.1f ps at SS, hold %.1f ps at FF" \
+  [$net getName] [$master getName] $setup $hold]

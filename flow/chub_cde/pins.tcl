@@ -11,10 +11,31 @@ proc bbox_of {insts} {
 }
 
 # CAPTURE PORT
-# The capture bus lands on the west edge right behind the capture buffer, so
-# that each bit crosses only the macro's width to its pin.
-lassign [bbox_of $capture] capture_lx capture_ly capture_ux capture_uy
-spread_pins west [port_names cap_*] [expr {$capture_ly + 1}] [expr {$capture_uy - 1}]
+# The capture bus lands on the west edge right behind the capture buffer. Each
+# data pin stands level with its write data pin, which faces east, so that
+# its wire only crosses the macro. Spread in bus order over the macro's
+# height, the low bits ran 38 um down to their pins, about 15 ps at SS on a
+# path with a third of a cycle. cap_valid and cap_ready sit just above.
+set capture_macro [lindex $capture 0]
+set capture_layer [$tech findLayer $::env(PIN_LAYER_HORIZONTAL)]
+set capture_width [expr {[$capture_layer getWidth] / double($dbu)}]
+set capture_step [lindex [[$block findTrackGrid $capture_layer] getGridPatternY 0] 2]
+set data_top 0
+foreach port [port_names cap_data*] {
+  regexp {\[([0-9]+)\]} $port -> bit
+  lassign [[$capture_macro findITerm "wd_in\[$bit\]"] getAvgXY] found x y
+  set data_top [expr {max($data_top, $y)}]
+  place_pin -pin_name $port -layer [$capture_layer getName] \
+    -location [list [expr {4 * $capture_width}] [expr {$y / double($dbu)}]] \
+    -pin_size [list [expr {8 * $capture_width}] $capture_width]
+}
+set control_y [expr {$data_top + 4 * $capture_step}]
+foreach port [port_names cap_valid cap_ready] {
+  place_pin -pin_name $port -layer [$capture_layer getName] \
+    -location [list [expr {4 * $capture_width}] [expr {$control_y / double($dbu)}]] \
+    -pin_size [list [expr {8 * $capture_width}] $capture_width]
+  set control_y [expr {$control_y + 4 * $capture_step}]
+}
 
 # HAND-OFF PORT
 # The hand-off pins face the scoring unit in the east strip, level with the

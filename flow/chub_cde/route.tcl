@@ -33,3 +33,49 @@ foreach line [split [read $settings] "\n"] {
   }
 }
 close $settings
+
+# CAPTURE PORT AT THE ECO
+# The capture data pins get their port buffers here, ahead of the repairs,
+# and the capture memory's clock buffer is then sized on the extracted wires.
+# Its size moves the memory's clock by about 35 ps at SS and 18 ps at FF,
+# which trades setup on the capture inputs at SS against their hold at FF. The
+# size taken gives the best setup once hold is held to the repair's margin,
+# each picosecond of hold short of it counting two and a half of setup, the
+# cost of padding.
+proc level_eco {} {
+  global bare_inputs hold_margin
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set kept {}
+  foreach bterm $bare_inputs {
+    set name [$bterm getName]
+    if {![string match "cap_data*" $name]} {
+      lappend kept $bterm
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects [get_ports $name]] \
+      -buffer_name capture_buffer -net_name capture_net \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+    set_dont_touch $buffer
+  }
+  set bare_inputs $kept
+
+  set capture_clock [[$block findInst u_capture.u_buffer.u_macro] findITerm clk]
+  set capture_buffer [[[$capture_clock getNet] getFirstOutput] getInst]
+  set candidates {}
+  foreach size {x4 x6f x8 x12f} {
+    foreach flavour {L R} {
+      set master [[ord::get_db] findMaster BUF${size}_ASAP7_75t_$flavour]
+      $capture_buffer swapMaster $master
+      set setup [get_property [lindex [find_timing_paths -from [get_ports {cap_data[*]}] -path_delay max] 0] slack]
+      set hold [get_property [lindex [find_timing_paths -from [get_ports {cap_data[*]}] -path_delay min] 0] slack]
+      set score [expr {$setup - 2.5 * max(0.0, $hold_margin - $hold)}]
+      lappend candidates [list $score $master $setup $hold]
+      puts [format "eco: capture clock with %s, setup %.1f ps, hold %.1f ps" [$master getName] $setup $hold]
+    }
+  }
+  lassign [lindex [lsort -real -decreasing -index 0 $candidates] 0] score master setup hold
+  $capture_buffer swapMaster $master
+  puts [format "eco: capture clock buffer %s, setup %.1f ps, hold %.1f ps" [$master getName] $setup $hold]
+}
