@@ -362,14 +362,13 @@ Resets
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous inputs, each taken through a
 two-stage synchronizer into its own domain. A reset must be held low for at
-least 4 rising edges of its own clock. The ``clk`` domain's reset then passes
-a distribution register, so the effect of ``rst_n`` starts within 4 edges of
-the assertion and ends within 4 edges of the release. The effect of
-``reg_rst_n`` starts within 3 edges and ends within 3 edges.
+least 4 rising edges of its own clock. Each domain's reset then passes a
+distribution register, so its effect starts within 4 edges of the assertion
+and ends within 4 edges of the release.
 
-In test mode the synchronizers are bypassed. ``rst_n`` then takes effect at
-the second rising edge of ``clk`` after it falls (through the distribution
-register), and ``reg_rst_n`` at the first rising edge of ``reg_clk``.
+In test mode the synchronizers are bypassed. Each reset then takes effect at
+the second rising edge of its own clock after it falls, through the
+distribution register.
 
 .. list-table::
    :header-rows: 1

@@ -301,12 +301,11 @@ Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns,
 test enable.
 
 Each domain has its own reset synchronizer (``cde_sync``). In ``test_mode``
-the synchronizer is bypassed so that reset is controllable from the pin. The
-``clk`` domain's reset, which reaches every flop of the top and the lanes,
-then leaves a distribution register (``cde_reset_sync`` with ``DISTRIBUTE``
-set), so that ``rst_n`` reaches only that register and the synchronizer's
-first stage, and the wide reset net starts at a clock edge. This adds one
-edge to the reset's effect (doc/interface.rst, Resets). All
+the synchronizer is bypassed so that reset is controllable from the pin.
+Each domain's reset then leaves a distribution register (``cde_reset_sync``
+with ``DISTRIBUTE`` set), so that the reset pin reaches only that register
+and the synchronizer's first stage, and the wide reset net starts at a clock
+edge. This adds one edge to the reset's effect (doc/interface.rst, Resets). All
 other flip-flops reset synchronously, since the ASAP7 scan flops have no
 asynchronous reset. ``cde_clock_gate`` is an ICG with a test enable, and it
 opens while its domain's synchronized reset is asserted, so that a
@@ -495,8 +494,10 @@ what the constraints hold.
 
 - Capture. Of the 943 ps period, 615 ps are outside, 28 ps uncertainty and
   55 ps the capture macro's setup with its derate, which leaves 245 ps from
-  the pin to the macro. The capture macro is clocked 30 to 45 ps ahead of the
-  mean arrival for hold at FF, and delay cells pad the rest.
+  the pin to the macro's write data. Hold at FF needs 63 ps after a zero
+  minimum input delay. The macro is clocked ahead of the mean arrival, by as
+  much as leaves the hold with no delay cells, and only its data pins see the
+  port, since its enable, write and address come from registers.
 - Hand-off. 380 ps outside in each direction. Every hand-off output leaves a
   register and ``ho_ready`` enters one.
 - Register port and scan. 5 ns of ``reg_clk`` outside. The request and
@@ -525,6 +526,47 @@ included, also leaves the denominator. The lanes are placed at 53.9%
 against 54%, and the top's own logic at 45.8% against 46%, or 49.7% with the
 final revision's 3,500 cells reserved against 56%. ``doc/floorplan.rst``
 gives the derivation, the power grid and the pin sides.
+
+RTL freeze
+----------
+
+The RTL is frozen with the outline below, taken from the placed runs of the
+frozen RTL with scan flops, taps and placement repair in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane
+     - Top
+   * - Die (um)
+     - 108.486 x 102.6
+     - 344.682 x 214.92 (1.60:1)
+   * - Core (um)
+     - 106.326 x 100.44
+     - 340.362 x 210.6
+   * - Placed utilization
+     - 54.0% (target 54%)
+     - 45.9% (target 46%)
+   * - With the final drop's 3,500 cells
+     -
+     - 49.8% (at most 56%)
+   * - Channels between lanes
+     -
+     - 5.13 and 5.4 um (under 12 um)
+
+Two changes came from the first full pass, each from a sign-off or flat
+timing report (``runs/top_signoff_timing.rst``):
+
+- Each domain's reset leaves a distribution register. Flat timing had
+  found ``rst_n`` sensitized into every lane register through the gate that
+  synthesis made of the test-mode bypass and the synchronizer output
+  (-178.4 ps at SS), and the crossing check found ``reg_rst_n`` reaching
+  ``reg_ack`` and the request flops the same way. Each reset now acts one
+  edge later.
+- The capture memory writes in every cycle in which ``cap_ready`` is high,
+  at the count of beats taken, from registers alone. Sign-off had read
+  -24.0 ps of setup from ``cap_valid`` through the write-enable gate.
 
 Scan
 ----

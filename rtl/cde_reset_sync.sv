@@ -27,9 +27,10 @@ module cde_reset_sync #(
   // With DISTRIBUTE set, the domain's reset leaves a register rather than the
   // bypass gate. The reset pin then reaches only this register and the
   // synchronizer's first stage, and the wide reset net has a whole cycle from
-  // a clock edge. Synthesis may merge the bypass select with the synchronizer
-  // output into one gate in which the pin stays sensitized for timing with
-  // test_mode held low. The register adds one edge to the reset's effect.
+  // a clock edge. Without it, synthesis merges the bypass select into the
+  // reset logic of each flop, where the pin stays sensitized with test_mode
+  // held low, for timing and for the crossing check alike. The register adds
+  // one edge to the reset's effect.
   if (DISTRIBUTE) begin : g_distribute
     logic rst_n_q;
 

@@ -34,8 +34,8 @@ module chub_cde (
   logic core_rst_n;
   logic reg_core_rst_n;
 
-  // The clk domain's reset reaches every flop of the top and the lanes, so it
-  // leaves a distribution register.
+  // Each domain's reset leaves a distribution register, so that its pin
+  // reaches no flop but the synchronizer's first stage and that register.
   cde_reset_sync #(
     .DISTRIBUTE (1'b1)
   ) u_clk_reset (
@@ -45,7 +45,9 @@ module chub_cde (
     .rst_n_out (core_rst_n)
   );
 
-  cde_reset_sync u_reg_reset (
+  cde_reset_sync #(
+    .DISTRIBUTE (1'b1)
+  ) u_reg_reset (
     .clk       (reg_clk),
     .test_mode (test_mode),
     .rst_n_in  (reg_rst_n),
