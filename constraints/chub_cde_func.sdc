@@ -65,18 +65,30 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # RESETS
-# Both resets are asynchronous and reach only the first stage of their reset synchronizer in this mode,
-# and rst_n also the distribution register's bypass select. Each is given a zero input delay on its own
-# clock so that the path has a start and is bounded to one clk period. Hold stays checked, as in shift
-# mode where the tester drives the resets, so that the layout pads these paths for both modes.
+# Both resets are asynchronous and reach only the first stage of their reset synchronizer and the bypass
+# select of their distribution register in this mode. Each is given a zero input delay on its own clock so
+# that the path has a start, is bounded to one clk period and has no hold check.
 set_input_delay {*}$outside 0 [get_ports rst_n]
 set_input_delay {*}$register_side 0 [get_ports reg_rst_n]
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # TEST PORTS
-set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
+# Scan chain 0 holds the reg_clk flops, so its ports are timed on reg_clk.
+set clk_scan_inputs {}
+set clk_scan_outputs {}
+for {set chain 1} {$chain < 36} {incr chain} {
+  lappend clk_scan_inputs "scan_in\[$chain\]"
+  lappend clk_scan_outputs "scan_out\[$chain\]"
+}
+set test_inputs [get_ports [concat test_mode scan_en $clk_scan_inputs]]
 set_input_delay {*}$outside -max 472 $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
 
-set_output_delay {*}$outside -max 472 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 472 [get_ports $clk_scan_outputs]
+set_output_delay {*}$outside -min 0 [get_ports $clk_scan_outputs]
+
+set_input_delay {*}$register_side -max 5000 [get_ports {scan_in[0]}]
+set_input_delay {*}$register_side -min 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$register_side -max 5000 [get_ports {scan_out[0]}]
+set_output_delay {*}$register_side -min 0 [get_ports {scan_out[0]}]

@@ -83,14 +83,25 @@ Capture port
 ~~~~~~~~~~~~
 
 The front end drives ``cap_data`` unregistered, and the capture buffer takes
-it straight into the macro's write data. Of the 943 ps period, 615 ps are
-spent outside, 28 ps on uncertainty and 55 ps on the macro's setup time with
-its derate, which leaves 245 ps from the pin to the macro. Hold at FF needs
-55 + 8 ps after a minimum input delay of 0. We therefore clock the capture
-macro 30 to 45 ps ahead of the mean arrival and pad the rest of the hold
-with delay cells. About 150 ps then remain for the input buffer and at most
-40 um of wire. The early clock is listed as a ``[[timing.offset]]`` in
-``signoff/chub_cde.toml`` with this reason.
+it through one port buffer straight into the macro's write data. Of the
+943 ps period, 615 ps are spent outside, 28 ps on uncertainty and 55 ps on
+the macro's setup time, which leaves 245 ps from the pin to the macro. Hold
+at FF needs 55 + 8 ps after a minimum input delay of 0. Both are counted from
+the register that the constraints take as the mean arrival's reference, late
+at SS (about 420 ps) and early at FF (about 225 ps), so the 5% OCV alone
+takes about 30 ps of the window. The macro's enable, write and address come
+from registers, so only the data pins see the port.
+
+We clock the capture macro ahead of the mean arrival. The clock tree stage
+hangs the macro's own clock buffer on the tree net and gives it the size
+that score best on the capture paths, and the ECO stage sizes it again on
+the extracted wires. The score is the worst setup slack at SS, less 2.5 ps
+for each ps that hold at FF falls short of the repair margin, since that is
+what delay cells cost. In the routed top the buffer hangs on the second
+level of the tree, a BUFx4 of the regular threshold, and no capture input
+needs delay cells (``runs/top_closure.rst``). Each data pin stands level with its write-data pin, so its wire
+only crosses the macro. The early clock is listed as a ``[[timing.offset]]``
+in ``signoff/chub_cde.toml`` with this reason.
 
 Lane port budgets
 -----------------

@@ -146,8 +146,22 @@ dict for {group flops} $flops_by_group {
 
 # CHAIN ENDS
 # A chain must not end on the first stage of a synchronizer, whose output is
-# not safe to capture, and falling-edge flops go last.
+# not safe to capture, and falling-edge flops go last. A level may name a
+# clock whose chains take the first scan ports, so that its constraints can
+# time those ports on that clock.
 set chains [lsort -integer -index 0 $chains]
+if {[info exists ::env(SCAN_FIRST_CLOCK)]} {
+  set first {}
+  set rest {}
+  foreach entry $chains {
+    if {[lindex $entry 1 0] eq $::env(SCAN_FIRST_CLOCK)} {
+      lappend first $entry
+    } else {
+      lappend rest $entry
+    }
+  }
+  set chains [concat $first $rest]
+}
 set fixed {}
 foreach entry $chains {
   lassign $entry middle group chain

@@ -68,13 +68,13 @@ reason = "the register request crosses from reg_clk to clk through a two-flop sy
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.u_file.access_ack*"]
-gated_by = ["u_reg_reset.u_sync.q*"]
+gated_by = ["u_reg_reset.g_distribute.rst_n_q*"]
 reason = "the acknowledge returns from clk to reg_clk through a two-flop synchronizer, cleared by the register reset"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_reset.u_sync.q*", "u_clk_reset.g_distribute.rst_n_q*"]
-reason = "each domain's reset, the register reset from its synchronizer and the clk reset from its distribution register, is copied into the other domain for the crossing's own handshake rules"
+from = ["u_reg_reset.g_distribute.rst_n_q*", "u_clk_reset.g_distribute.rst_n_q*"]
+reason = "each domain's reset, from its distribution register, is copied into the other domain for the crossing's own handshake rules"
 
 [[crossing]]
 scheme = "qualified"

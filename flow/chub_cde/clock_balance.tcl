@@ -1,3 +1,91 @@
+# LONG LEAVES
+# The tree builder puts the scoring unit's leaf buffers in the horizontal
+# channel, where its trunk arrives, up to 90 um from their registers in the
+# east strip. Those leaves gave register clock edges of 87 ps at TT at
+# sign-off, against 60 allowed. A leaf buffer more than 20 um from its
+# registers' centre is moved there, so that its parent net, which drives a
+# few buffer inputs, carries the distance. A leaf whose registers span more
+# than 40 um is also cut by height into parts of at most 30 um, each with a
+# copy of the leaf buffer at its centre on the same parent net.
+set leaf_span [expr {40 * [$block getDefUnits]}]
+set part_span [expr {30 * [$block getDefUnits]}]
+set leaf_reach [expr {20 * [$block getDefUnits]}]
+set split_count 0
+set moved_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [string match "SDF*" [[[$iterm getInst] getMaster] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $y $x $iterm]
+    }
+  }
+  if {[llength $sinks] < 2} {
+    continue
+  }
+  set sinks [lsort -integer -index 0 $sinks]
+  set ys [lmap sink $sinks {lindex $sink 0}]
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set span [expr {max([lindex $ys end] - [lindex $ys 0], [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+  if {$span <= $leaf_span} {
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) > $leaf_reach} {
+      [$driver getInst] setLocation $x $y
+      incr moved_count
+    }
+    continue
+  }
+  set parts {}
+  set part {}
+  foreach sink $sinks {
+    if {[llength $part] > 0 && [lindex $sink 0] - [lindex $part 0 0] > $part_span} {
+      lappend parts $part
+      set part {}
+    }
+    lappend part $sink
+  }
+  lappend parts $part
+  set leaf_buffer [$driver getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set index 0
+  foreach part $parts {
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / double([llength $part]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $part {lindex $sink 0}]] / double([llength $part]))}]
+    if {$index == 0} {
+      $leaf_buffer setLocation $x $y
+    } else {
+      set name [$leaf_buffer getName]_part$index
+      set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+      set part_net [odb::dbNet_create $block [$net getName]_part$index]
+      $part_net setSigType CLOCK
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm Y] connect $part_net
+      foreach sink $part {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $part_net
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+    incr index
+  }
+  incr split_count
+  puts [format "long leaf: %s over %.1f um cut into %d parts" [$net getName] \
+    [expr {$span / double([$block getDefUnits])}] [llength $parts]]
+}
+puts "long leaves: $split_count cut, $moved_count leaf buffers moved to their registers"
+detailed_placement
+
 # TIMED TREE
 set ::clock_tree_built 1
 read_sdc $layout_sdc

@@ -66,3 +66,5 @@ export SCAN_CLUSTER_GAP = 40
 export SCAN_NOT_LAST = *.meta*
 export SCAN_LANE_FIRST = 12
 export SCAN_LANE_CHAINS = 6
+# The reg_clk flops form chain 0, whose ports the constraints time on reg_clk.
+export SCAN_FIRST_CLOCK = reg_clk

@@ -46,6 +46,22 @@ proc level_eco {} {
   global bare_inputs hold_margin
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
+
+  # RESET HOLD IN SHIFT
+  # The functional constraints check no hold from rst_n, which is
+  # asynchronous there, but in shift mode the tester drives it and it reaches
+  # the synchronizer's first stage and, through the test-mode bypass, the
+  # distribution register. Sign-off read -22.6 and -5.4 ps of hold there at
+  # FF. Two delay cells at the pin give both about 40 ps, against 943 ps of
+  # setup bound. The port buffer goes in ahead of them below.
+  set reset_port [$block findBTerm rst_n]
+  lassign [$reset_port getFirstPinLocation] found x y
+  foreach stage {0 1} {
+    set delay [insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -net [get_nets -of_objects [get_ports rst_n]] \
+      -buffer_name reset_delay_$stage -net_name reset_delay_net_$stage \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+    set_dont_touch $delay
+  }
   set kept {}
   foreach bterm $bare_inputs {
     set name [$bterm getName]
