@@ -39,8 +39,10 @@ module chub_cde_tb;
   localparam int SCAN_LIMIT = 70000;
   localparam int RESET_EDGES = 4;
   localparam int CLK_EFFECT_EDGES = 4;
-  localparam int REG_EFFECT_EDGES = 3;
+  localparam int REG_EFFECT_EDGES = 4;
   localparam int CLK_TEST_EDGE = 2;
+  localparam int REG_TEST_EDGE = 2;
+  localparam int CLK_COPY_EDGES = 3;
   localparam int ACK_LIMIT = 100;
   localparam int SCAN_WAIT_LIMIT = 400000;
   localparam int REPORT_LIMIT = 40;
@@ -351,9 +353,9 @@ module chub_cde_tb;
   end
 
   // REGISTER PORT
-  // reg_ack is held back by a reg_clk copy of the clk domain's reset, so the
-  // bound on a late rise counts reg_clk edges. The clk domain takes less than
-  // one reg_clk period to act, which adds one edge.
+  // reg_ack is held back by a reg_clk copy of the clk domain's reset, which
+  // leaves the distribution register within one reg_clk period and crosses
+  // two synchronizer stages. A late rise can come up to the third edge.
   always @(negedge reg_clk) begin
     if (monitors_on) begin
       if (reg_reset_edges >= REG_EFFECT_EDGES) begin
@@ -365,7 +367,7 @@ module chub_cde_tb;
             fail("reg_ack rose with no request");
           else if (acks_in_request != 0)
             fail($sformatf("second acknowledge of one access to %04h", reg_addr));
-          else if (!rst_n && reg_edges_in_clk_reset > REG_EFFECT_EDGES + 1)
+          else if (!rst_n && reg_edges_in_clk_reset > CLK_COPY_EDGES)
             fail("reg_ack rose while the clk domain is in reset");
           else if (!rst_n && request_time >= clk_reset_time + REG_PERIOD)
             fail("reg_ack rose for a request raised during rst_n");
@@ -1247,9 +1249,8 @@ module chub_cde_tb;
   // TEST MODE
   // The gates behind test_mode are open, so the capture counter and the
   // other gated flops run on every edge and STATUS, captures and scans are
-  // not checked here. What test_mode does promise is that rst_n acts at the
-  // second edge of clk, through the distribution register, and reg_rst_n at
-  // the first edge of reg_clk.
+  // not checked here. What test_mode does promise is that each reset acts at
+  // the second edge of its own clock, through the distribution register.
   task automatic check_test_mode_registers(input string when);
     reg_expect(ADDR_CONFIG, config_value, '1, {"CONFIG ", when});
     reg_expect(ADDR_RADIUS, radius_value, '1, {"RADIUS ", when});
@@ -1291,8 +1292,9 @@ module chub_cde_tb;
   endtask
 
   // A read is held with reg_ack high, and reg_rst_n falls just after a
-  // reg_clk edge. reg_ack must be low at the next edge, and the request that
-  // is still high is served again once the reset ends.
+  // reg_clk edge. reg_ack must stay high until the edge at which the reset
+  // acts and be low after it. The request that is still high is served again
+  // once the reset ends.
   task automatic reg_reset_direct();
     logic [31:0] data;
     bit acked;
@@ -1303,10 +1305,14 @@ module chub_cde_tb;
     @(posedge reg_clk);
     #(REG_DRIVE);
     reg_rst_n = 1'b0;
-    @(posedge reg_clk);
-    @(negedge reg_clk);
-    if (reg_ack)
-      fail("reg_ack still high one edge after reg_rst_n in test mode");
+    for (int edge_count = 1; edge_count <= REG_TEST_EDGE; edge_count++) begin
+      @(posedge reg_clk);
+      @(negedge reg_clk);
+      if (edge_count < REG_TEST_EDGE && !reg_ack)
+        fail($sformatf("reg_ack low at edge %0d after reg_rst_n in test mode, before the reset acts", edge_count));
+      else if (edge_count == REG_TEST_EDGE && reg_ack)
+        fail($sformatf("reg_ack still high at edge %0d after reg_rst_n in test mode", edge_count));
+    end
     repeat (reset_edges) @(posedge reg_clk);
     #(REG_DRIVE + random_below(8));
     reg_rst_n = 1'b1;
