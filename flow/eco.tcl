@@ -9,7 +9,10 @@ source flow/$design/route.tcl
 # TECHNOLOGY, CELLS AND CORNERS
 read_physical_views
 read_corner_libraries {SS FF}
-read_db $build_dir/5_route.odb
+# A second round reads the first round's database and writes its own.
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_route"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_eco"}]
+read_db $build_dir/$eco_input.odb
 
 # CUT RESISTANCE
 # A level that names cut resistances extracts with them here and at the final
@@ -38,12 +41,12 @@ file mkdir $reports
 
 # EXTRACTED TIMING
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_eco_before.spef
-read_spef $build_dir/5_eco_before.spef
-tee -file $reports/5_eco_before.rpt {report_worst_slack -max -digits 1}
-tee -append -file $reports/5_eco_before.rpt {report_worst_slack -min -digits 1}
-tee -append -file $reports/5_eco_before.rpt {report_check_types -max_slew -max_capacitance -violators}
-set before [read [open $reports/5_eco_before.rpt]]
+write_spef $build_dir/${eco_output}_before.spef
+read_spef $build_dir/${eco_output}_before.spef
+tee -file $reports/${eco_output}_before.rpt {report_worst_slack -max -digits 1}
+tee -append -file $reports/${eco_output}_before.rpt {report_worst_slack -min -digits 1}
+tee -append -file $reports/${eco_output}_before.rpt {report_check_types -max_slew -max_capacitance -violators}
+set before [read [open $reports/${eco_output}_before.rpt]]
 regexp {worst slack max (\S+)} $before -> setup_slack
 regexp {worst slack min (\S+)} $before -> hold_slack
 set limit_faults [regexp -all {VIOLATED} $before]
@@ -146,7 +149,7 @@ if {$timing_faults || [llength $bare_inputs] > 0} {
     -bottom_routing_layer $route_bottom_layer \
     -top_routing_layer $route_top_layer \
     -or_seed $route_seed \
-    -output_drc $reports/5_eco_drc.rpt \
+    -output_drc $reports/${eco_output}_drc.rpt \
     {*}$router_options
 }
 
@@ -154,20 +157,20 @@ if {$timing_faults || [llength $bare_inputs] > 0} {
 check_supply_pins
 check_endpoints
 
-write_db $build_dir/5_eco.odb
-write_def $build_dir/5_eco.def
+write_db $build_dir/$eco_output.odb
+write_def $build_dir/$eco_output.def
 
 # REPORTS
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_eco.spef
-read_spef $build_dir/5_eco.spef
+write_spef $build_dir/$eco_output.spef
+read_spef $build_dir/$eco_output.spef
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $reports/5_eco_setup.rpt
+  -fields {slew cap fanout} -digits 1 > $reports/${eco_output}_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $reports/5_eco_hold.rpt
-tee -file $reports/5_eco_summary.rpt {report_worst_slack -max -digits 1}
-tee -append -file $reports/5_eco_summary.rpt {report_tns -max -digits 1}
-tee -append -file $reports/5_eco_summary.rpt {report_worst_slack -min -digits 1}
-tee -append -file $reports/5_eco_summary.rpt {report_tns -min -digits 1}
-tee -append -file $reports/5_eco_summary.rpt {report_check_types -max_slew -max_capacitance -max_fanout}
-tee -append -file $reports/5_eco_summary.rpt {report_design_area}
+  -fields {slew cap fanout} -digits 1 > $reports/${eco_output}_hold.rpt
+tee -file $reports/${eco_output}_summary.rpt {report_worst_slack -max -digits 1}
+tee -append -file $reports/${eco_output}_summary.rpt {report_tns -max -digits 1}
+tee -append -file $reports/${eco_output}_summary.rpt {report_worst_slack -min -digits 1}
+tee -append -file $reports/${eco_output}_summary.rpt {report_tns -min -digits 1}
+tee -append -file $reports/${eco_output}_summary.rpt {report_check_types -max_slew -max_capacitance -max_fanout}
+tee -append -file $reports/${eco_output}_summary.rpt {report_design_area}

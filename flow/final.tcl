@@ -5,7 +5,7 @@ source flow/checks.tcl
 
 # TECHNOLOGY AND CELLS
 read_physical_views
-read_db $build_dir/5_eco.odb
+read_db $build_dir/[expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_eco"}].odb
 set block [ord::get_db_block]
 
 # FILL

@@ -54,13 +54,19 @@ proc level_eco {} {
   # distribution register. Sign-off read -22.6 and -5.4 ps of hold there at
   # FF. Two delay cells at the pin give both about 40 ps, against 943 ps of
   # setup bound. The port buffer goes in ahead of them below.
-  set reset_port [$block findBTerm rst_n]
-  lassign [$reset_port getFirstPinLocation] found x y
-  foreach stage {0 1} {
-    set delay [insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -net [get_nets -of_objects [get_ports rst_n]] \
-      -buffer_name reset_delay_$stage -net_name reset_delay_net_$stage \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
-    set_dont_touch $delay
+  # reg_rst_n read -2.0 ps at its synchronizer once its own register was in,
+  # and takes one cell. A second ECO round finds the cells in place.
+  foreach {port stages} {rst_n 2 reg_rst_n 1} {
+    if {[llength [get_cells -quiet ${port}_delay_*]] > 0} {
+      continue
+    }
+    lassign [[$block findBTerm $port] getFirstPinLocation] found x y
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set delay [insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -net [get_nets -of_objects [get_ports $port]] \
+        -buffer_name ${port}_delay_$stage -net_name ${port}_delay_net_$stage \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+      set_dont_touch $delay
+    }
   }
   set kept {}
   foreach bterm $bare_inputs {
