@@ -29,7 +29,7 @@ build/$(1)/5_eco.odb: build/$(1)/5_route.odb flow/eco.tcl flow/$(1)/cts.tcl flow
 	$$(call backend_run,$(1),flow/eco.tcl,5_eco)
 
 build/$(1)/6_final.odb: build/$(1)/5_eco.odb flow/final.tcl flow/merge_gds.py
-	$$(call backend_run,$(1),flow/final.tcl,6_final)
+	$$(call backend_run,$(1),flow/final.tcl,6_final,$$(FINAL_ENV_$(1)))
 
 build/$(1)/6_final.def build/$(1)/6_final.gds build/$(1)/6_final.v build/$(1)/6_final.spef: build/$(1)/6_final.odb ;
 
@@ -71,6 +71,14 @@ route-picture-cde_lane: build/cde_lane/6_final.png
 build/chub_cde/4_cts.odb: flow/chub_cde/clock_balance.tcl $(LANE_FINAL_VIEWS)
 build/chub_cde/5_route.odb build/chub_cde/5_eco.odb: $(LANE_FINAL_VIEWS)
 build/chub_cde/6_final.odb: build/cde_lane/6_final.gds
+
+# The top's ECO runs a second round on the first round's extracted wires,
+# since the first round's repairs and routes leave a few paths short.
+build/chub_cde/5_eco_round.odb: build/chub_cde/5_eco.odb flow/eco.tcl flow/chub_cde/cts.tcl flow/chub_cde/route.tcl
+	$(call backend_run,chub_cde,flow/eco.tcl,5_eco_round,ECO_INPUT=5_eco ECO_OUTPUT=5_eco_round)
+
+build/chub_cde/6_final.odb: build/chub_cde/5_eco_round.odb
+FINAL_ENV_chub_cde = ECO_OUTPUT=5_eco_round
 
 # TOP HAND-OFF VIEWS
 # The top's timing views take the lanes' routed views, one corner a session.
