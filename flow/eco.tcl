@@ -12,6 +12,7 @@ read_corner_libraries {SS FF}
 # A second round reads the first round's database and writes its own.
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_route"}]
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_eco"}]
+set repair_options [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : ""}]
 read_db $build_dir/$eco_input.odb
 
 # CUT RESISTANCE
@@ -95,7 +96,7 @@ if {$timing_faults || [llength $bare_inputs] > 0} {
   }
   if {$timing_faults} {
     repair_design
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $setup_margin {*}$repair_options
     repair_timing -hold -hold_margin $hold_margin
   }
 
