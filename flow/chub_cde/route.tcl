@@ -35,8 +35,8 @@ foreach line [split [read $settings] "\n"] {
 close $settings
 
 # CAPTURE PORT AT THE ECO
-# The capture data pins get their port buffers here, ahead of the repairs,
-# and the capture memory's clock buffer is then sized on the extracted wires.
+# The port buffers go in here, ahead of the repairs, and the capture memory's
+# clock buffer is then sized on the extracted wires.
 # Its size moves the memory's clock by about 35 ps at SS and 18 ps at FF,
 # which trades setup on the capture inputs at SS against their hold at FF. The
 # size taken gives the best setup once hold is held to the repair's margin,
@@ -68,20 +68,37 @@ proc level_eco {} {
       set_dont_touch $delay
     }
   }
-  set kept {}
+  # PORT BUFFERS AHEAD OF THE REPAIRS
+  # Put in after hold repair, a port buffer adds its delay to padding that
+  # was sized without it. cap_valid came out with four delay cells ahead of
+  # ready_n_q, 117 ps at SS, and missed setup by 21 ps. So the padding on
+  # the capture port's paths is taken out here, every port buffer goes in,
+  # and the hold repair below pads them again.
+  set padding {}
+  foreach path [find_timing_paths -from [get_ports {cap_valid cap_data[*]}] -path_delay max \
+                  -group_path_count 400 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell ne "" && [string match "hold*" [get_full_name $cell]] && [get_full_name $cell] ni $padding} {
+        lappend padding [get_full_name $cell]
+      }
+    }
+  }
+  if {[llength $padding] > 0} {
+    remove_buffers {*}$padding
+  }
+  puts "eco: [llength $padding] delay cells taken off the capture port's paths"
   foreach bterm $bare_inputs {
     set name [$bterm getName]
-    if {![string match "cap_data*" $name]} {
-      lappend kept $bterm
-      continue
-    }
+    set cell [expr {[string match "cap_*" $name] ? "BUFx2_ASAP7_75t_L" : "BUFx2_ASAP7_75t_R"}]
     lassign [$bterm getFirstPinLocation] found x y
-    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects [get_ports $name]] \
-      -buffer_name capture_buffer -net_name capture_net \
+    set buffer [insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_ports $name]] \
+      -buffer_name input_buffer -net_name input_net \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
     set_dont_touch $buffer
   }
-  set bare_inputs $kept
+  set bare_inputs {}
 
   set capture_clock [[$block findInst u_capture.u_buffer.u_macro] findITerm clk]
   set capture_buffer [[[$capture_clock getNet] getFirstOutput] getInst]
