@@ -72,14 +72,6 @@ build/chub_cde/4_cts.odb: flow/chub_cde/clock_balance.tcl $(LANE_FINAL_VIEWS)
 build/chub_cde/5_route.odb build/chub_cde/5_eco.odb: $(LANE_FINAL_VIEWS)
 build/chub_cde/6_final.odb: build/cde_lane/6_final.gds
 
-# The top's ECO runs a second round on the first round's extracted wires,
-# since the first round's repairs and routes leave a few paths short. It
-# resizes only the cells of failing paths, so that few nets are routed again.
-build/chub_cde/5_eco_round.odb: build/chub_cde/5_eco.odb flow/eco.tcl flow/chub_cde/cts.tcl flow/chub_cde/route.tcl
-	$(call backend_run,chub_cde,flow/eco.tcl,5_eco_round,ECO_INPUT=5_eco ECO_OUTPUT=5_eco_round ECO_REPAIR=-few_cells)
-
-build/chub_cde/6_final.odb: build/chub_cde/5_eco_round.odb
-FINAL_ENV_chub_cde = ECO_OUTPUT=5_eco_round
 
 # TOP HAND-OFF VIEWS
 # The top's timing views take the lanes' routed views, one corner a session.
