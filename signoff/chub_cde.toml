@@ -54,12 +54,6 @@ modes = ["func"]
 reason = "each asynchronous reset enters its own domain through a two-flop reset synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "test mode bypasses the reset synchronizers so that the tester controls each reset directly"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.u_port.req_held*"]
 gated_by = ["u_regs.u_file.u_reg_reset_sync.q*"]
@@ -89,7 +83,7 @@ reason = "read data is held while the acknowledge is high and loaded on the reg_
 # CAPTURE TIMING
 [[timing.offset]]
 name = ["u_capture.u_buffer.u_macro"]
-reason = "capture data enters the macro unregistered after a zero minimum input delay, so the macro is clocked ahead of the mean arrival (about 61 ps at FF in the routed top, against 30 to 45 ps planned) to meet its hold time with less delay padding on the 128 data inputs"
+reason = "capture data enters the macro unregistered after a zero minimum input delay, so the macro's clock buffer hangs high in the tree and is sized on the capture paths' own slack, which clocks the macro ahead of the mean arrival and meets its hold time with no delay cells on the 128 data inputs"
 
 # SCAN
 [[inserted]]
