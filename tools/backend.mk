@@ -35,7 +35,7 @@ build/$(1)/6_final.def build/$(1)/6_final.gds build/$(1)/6_final.v build/$(1)/6_
 
 build/$(1)/6_final.png: build/$(1)/6_final.def flow/picture.tcl
 	LEVEL=$(1) BUILD_DIR=build/$(1) STAGE=6_final FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
-	  $(VIEWER) -no_init -no_splash -exit flow/picture.tcl > build/$(1)/logs/picture_final.log 2>&1 \
+	  $$(VIEWER) -no_init -no_splash -exit flow/picture.tcl > build/$(1)/logs/picture_final.log 2>&1 \
 	  || { tail -20 build/$(1)/logs/picture_final.log; exit 1; }
 
 .PHONY: cts-$(1) route-$(1) eco-$(1) final-$(1)
