@@ -43,9 +43,10 @@ whenever the database is newer, and a missing database fails the check.
 Results
 -------
 
-These results were taken at commit ``16f77a5`` on the placed databases that
-the build folder held then. The lane's final netlist came a little later,
-and the checks on final netlists fail until the top's exists too.
+These results come from ``make checks`` at commit ``9a8942b``, on the
+databases that its layout stages built from that commit's scripts (the
+top from synthesis on, the lane from its routed stages of commit
+``5786ecd``, which are unchanged since).
 
 .. list-table::
    :header-rows: 1
@@ -54,17 +55,13 @@ and the checks on final netlists fail until the top's exists too.
      - Limit
      - Result
      - Verdict
-   * - Scan shift, lane
+   * - Scan shift, placed lane and final lane
      - 800 flops a chain
      - 6 chains of 584, 3,504 scan flops
      - pass
-   * - Scan shift, top
+   * - Scan shift, placed top and final top
      - 800 flops a chain
-     - 12 own chains, longest 729, 7,714 scan flops, and 24 lane chains of 584
-     - pass
-   * - Scan shift, final lane
-     - 800 flops a chain
-     - 6 chains of 584, 3,504 scan flops
+     - 12 own chains, longest 729, 7,716 scan flops, and 24 lane chains of 584
      - pass
    * - Four-state reset
      - no unknown one-bit output
@@ -72,7 +69,8 @@ and the checks on final netlists fail until the top's exists too.
      - pass
    * - SLVT share
      - 35% of cells
-     - 7.3% placed lane, 12.4% placed top, 8.7% in all
+     - 7.9% placed lane, 10.0% placed top; 5.8% final lane, 18.8% final top,
+       9.5% in all
      - pass
    * - Update loop
      - 12 cycles, and the specification's table
@@ -80,12 +78,14 @@ and the checks on final netlists fail until the top's exists too.
      - pass
    * - Flat timing
      - setup at SS and hold at FF met
-     - not run, since the top is not routed yet
-     - fail
-   * - Flat timing, dry run
-     - none
-     - func setup +45.3 ps, func hold -54.3 ps
-     - for information
+     - func setup +8.7 ps, func hold +9.3 ps, shift setup +4,480.8 ps,
+       shift hold +9.3 ps
+     - pass
+   * - Clock balance, in flat timing
+     - each lane's registers within 30 ps of the top's
+     - -2.6 to -9.5 ps at SS, -7.5 to -11.4 ps at FF; the top's registers at
+       371.1 ps at SS and 227.7 ps at FF
+     - pass
 
 Scan shift
 ----------
@@ -231,30 +231,23 @@ missing, when a lane copy is left without parasitics, and when the slack it
 judges is negative. Reports of the worst paths and of unannotated drivers go
 to ``build/checks/flat``.
 
-The top has no routed SPEF yet, so ``make check-flat-timing`` fails and names
-the missing files. We tried the script as a dry run on the placed
-netlists instead (``make check-flat-timing-dry-run``). Its parasitics are
-estimated from the placement with the platform's wire figures by
-``scripts/estimate_spef.tcl``, and its clocks are ideal, since no clock tree is
-built at placement. The figures below therefore say nothing about sign-off.
+The func run also measures the clock balance across the boundary. It takes
+the mean clock arrival, midway between early and late, of the top's own
+registers and of each lane's registers (memories and clock gates left out),
+and fails when a lane is more than 30 ps from the top, the share that the
+lane's port budgets leave for it. It was seen to fail on the placed lane,
+which has no clock tree, beside the final top (``make
+check-flat-timing-negative``): +11,567.8 ps for ``u_lane0``.
 
-.. list-table::
-   :header-rows: 1
+On the routed layouts flat timing first failed at -178.4 ps, on ``rst_n``
+through the reset bypass into the lanes. That led to the reset distribution
+registers (``runs/top_closure.rst``). The worst hold in flat timing is a
+path inside a lane, at +9.3 ps as in the lane's own sign-off.
 
-   * - Mode
-     - Setup at SS (ps)
-     - Hold at FF (ps)
-   * - func
-     - +45.3
-     - -54.3
-   * - shift
-     - +4,256.7
-     - -54.3
-
-The hold misses are about 210 endpoints, led by the capture data at the
-capture macro. That macro's clock is planned to run ahead of the mean arrival
-once the tree is built, and hold is repaired after the tree, so neither
-exists in a placed netlist.
+Before the top was routed, the script was tried as a dry run on the placed
+netlists (``make check-flat-timing-dry-run``), with parasitics estimated by
+``scripts/estimate_spef.tcl`` and ideal clocks. Its slack says nothing about
+sign-off and was last taken before the clock tree existed.
 
 It was seen to fail on a lane SPEF cut off after its first net
 (``make check-flat-timing-negative``), which left about 31,000 drivers of

@@ -58,8 +58,8 @@ in.
      - Lane
      - Top
    * - Cell area, placed (um2)
-     - 4,161
-     - 6,668
+     - 4,166
+     - 6,639
    * - Macro area (um2)
      - 2,960
      - 10,346
@@ -76,8 +76,8 @@ in.
      - 7,719
      - 14,559
    * - Utilization
-     - 53.9%
-     - 45.8%
+     - 54.0%
+     - 45.6%
    * - Target
      - 54%
      - 46%, 56% with the final drop
@@ -86,11 +86,13 @@ The lane's core is the cell area at 54% plus the macros. Its height is then
 chosen so that the top comes out near 1.6:1. The top's core is exactly two
 lanes and one channel tall, and its width gives the top's own cells 46% of
 the free area. The die is 1.60:1. Both outlines were sized from placed runs
-of the current synthesis, with scan flops, taps and placement repair in.
-Hold padding and the clock tree come later and will add a few points.
+of the synthesis then current, with scan flops, taps and placement repair
+in. The figures above are from the placed runs of the frozen RTL
+(``make check-floorplan`` at commit ``9a8942b``). Hold padding and the clock
+tree come later and add a few points.
 
 The final revision adds about 3,500 cells to the top. At the mean size of
-the placed top's cells (0.16 um2) they raise the utilization to 49.7%, under
+the placed top's cells (0.16 um2) they raise the utilization to 49.5%, under
 56%, so the base outline holds the drop with room to spare. The 3,500 cells
 were estimated against 16,000 top cells, while the placed top has about
 40,000, so the drop is a smaller share than first thought.
@@ -167,9 +169,10 @@ both long delays and both snapshot stores are one channel width (about
 20 um) from the engine logic. The register files stand in the north tier,
 where the engine's last stages lie close to the horizontal lane channel that
 the fill bus takes. Columns 3 and 4 face the channel of the trial
-multiply. The capture pins land on the west edge level with the capture
-buffer, so each bit need only cross the macro's width (16.7 um) on M6 to its
-pin, within the capture path's 40 um of wire.
+multiply. The capture pins land on the west edge behind the capture
+buffer, each data pin level with its write-data pin, so each bit need only
+cross the macro's width (16.7 um) on M6 to its pin. ``cap_valid`` and
+``cap_ready`` sit just above the data pins.
 
 The register block is fenced into a band 13.5 um deep along the north edge,
 under the register pins. The fence is marked inclusive, but placement and
@@ -213,7 +216,7 @@ Pins
      - Ports
    * - West
      - M4
-     - ``cap_*``, over the capture buffer
+     - ``cap_*``, each data pin level with its write-data pin
    * - East
      - M4
      - ``ho_*``
@@ -350,9 +353,9 @@ synchronizer, and falling-edge flops go last.
      - 3,504
      - 584
    * - Top, own
-     - 12 (10 in the west region and 1 in the east strip on ``clk``, 1 on
-       ``reg_clk``)
-     - 7,714
+     - 12 (chain 0 on ``reg_clk``, 10 in the west region and 1 in the east
+       strip on ``clk``)
+     - 7,716
      - 729
    * - Top, lanes
      - 24, ports 12 to 35 to the lanes' chains

@@ -522,8 +522,8 @@ fill pins and its tap store by the result pins.
 
 Utilization is standard-cell area with taps and without fill, over the core
 left after the macros. At the top the lane array's bounding box, channels
-included, also leaves the denominator. The lanes are placed at 53.9%
-against 54%, and the top's own logic at 45.8% against 46%, or 49.7% with the
+included, also leaves the denominator. The lanes are placed at 54.0%
+against 54%, and the top's own logic at 45.6% against 46%, or 49.5% with the
 final revision's 3,500 cells reserved against 56%. ``doc/floorplan.rst``
 gives the derivation, the power grid and the pin sides.
 
@@ -547,10 +547,10 @@ frozen RTL with scan flops, taps and placement repair in.
      - 340.362 x 210.6
    * - Placed utilization
      - 54.0% (target 54%)
-     - 45.9% (target 46%)
+     - 45.6% (target 46%)
    * - With the final drop's 3,500 cells
      -
-     - 49.8% (at most 56%)
+     - 49.5% (at most 56%)
    * - Channels between lanes
      -
      - 5.13 and 5.4 um (under 12 um)
@@ -571,8 +571,8 @@ timing report (``runs/top_signoff_timing.rst``):
 Scan
 ----
 
-The lane has 3,504 flops and the top 7,714. With at most about 800 flops a
-chain, the lane has 6 chains of 584 and the top 12 of its own, one of them
-for the 87 flops on ``reg_clk``. The top brings the lanes' 24 chains to its
+The lane has 3,504 flops and the top 7,716. With at most about 800 flops a
+chain, the lane has 6 chains of 584 and the top 12 of its own. Chain 0
+holds the 88 flops on ``reg_clk``, and its ports are timed on that clock. The top brings the lanes' 24 chains to its
 pins, so ``scan_in`` and ``scan_out`` are 36 bits wide. The ASAP7 scan flop
 has only an inverting output, so a chain may invert its data.

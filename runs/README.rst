@@ -245,3 +245,48 @@ typical-only timing views and is an estimate.
      - 0
      - not run
      - 61,809
+   * - Top timing sign-off, pins level with the memory, tap by capture slack, cut resistances
+     - ``top_closure.rst``
+     - partial sign-off; shift hold, clocks fail
+     - +14.2
+     - 0
+     - -5.4
+     - 0
+     - 2
+     - 61,732
+   * - Top whole sign-off, one delay cell on rst_n, stopped in DRC
+     - ``top_closure.rst``
+     - whole sign-off; crossings fail, clocks and routing open
+     - met
+     - 0
+     - met
+     - 0
+     - 2
+     - 61,732
+   * - Top timing sign-off, register reset's own register, leaf buffers moved
+     - ``top_closure.rst``
+     - partial sign-off; setup and shift hold fail
+     - -16.3
+     - -157
+     - -2.0
+     - 0
+     - 2
+     -
+   * - Top timing sign-off, second ECO round
+     - ``top_closure.rst``
+     - partial sign-off; setup and crossings fail, clocks, slew, routing open
+     - -6.2
+     - -28
+     - +11.3
+     - 0
+     - 2
+     -
+   * - Top ECO, port buffers ahead of the repairs, one round
+     - ``top_closure.rst``
+     - 6_final; flat timing met
+     - +6.7
+     - 0
+     - +12.9
+     - 0
+     - 2
+     - 62,005
