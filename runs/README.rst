@@ -290,3 +290,12 @@ typical-only timing views and is an estimate.
      - 0
      - 2
      - 62,005
+   * - Top whole sign-off on the final layout
+     - ``top_signoff.rst``
+     - whole sign-off; electrical, drc, levels fail, power and ir stop, clocks and routing open
+     - +11.9
+     - 0
+     - +12.6
+     - 0
+     - 2
+     - 62,005

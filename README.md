@@ -9,51 +9,64 @@ its taps to the main adaptive equalizer. It is built in ASAP7 at 1.06 GHz as
 one top level, `chub_cde`, with four copies of the hardened partition
 `cde_lane` and 21 SRAM macros.
 
-<img src="doc/img/chub_cde_place.png" width="480" alt="Placed top: memory columns in the west region, the 2 x 2 lane array, the scoring strip on the east edge">
+<img src="doc/img/chub_cde_route.png" width="480" alt="Routed top: memory columns in the west region, the 2 x 2 lane array under the supply mesh, the scoring strip on the east edge">
 
 ## Status
 
-Figures below come from commit `aed1bee` and the runs recorded in `runs/`.
+Figures below come from commit `9a8942b` (layout scripts and RTL as frozen,
+sign-off configuration) and the runs recorded in `runs/`.
 
-- Closed: specification, reference model, RTL of every unit, the top-level
-  testbench (11 runs, 100% line and branch coverage, 28 of 30 and 17 of 20
-  mutants caught), constraints for both modes, synthesis, placement of both
-  levels, and the lane. The lane passed a whole sign-off from a clean clone
-  of the committed scripts (`SIGNOFF PASS cde_lane: 28 passed`,
-  `runs/lane_signoff_4.rst`).
-- Open: the top is routed to GDS but not closed, so the design is not signed
-  off. Its timing sign-off (`--only slack,electrical,clocks`) fails on the
-  capture inputs (-24.0 ps at SS), on the reset synchronizer's hold in shift
-  mode (-25.8 ps), on 114 slew faults over the lanes and on 126 slow clock
-  pins in the scoring unit, and flat timing across both levels reads
-  -178.4 ps on the reset paths into the lanes (`runs/top_signoff_timing.rst`,
-  `runs/top_route.rst`). The top's whole sign-off has not run, and its LEF
-  and Liberty views and the final revision (peaking filter) are not built.
-  `signoff/pending` lists each miss.
+- Closed: specification, reference model, RTL of every unit (frozen, with
+  the outline in `doc/spec.rst`), the top-level testbench (11 runs, 100%
+  line and branch coverage, mutants over the bars), constraints for both
+  modes, synthesis, both levels' layouts to GDS, hand-off views of both
+  levels (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC), and the lane,
+  which passed a whole sign-off from a clean clone of commit `5786ecd`
+  (`SIGNOFF PASS cde_lane: 28 passed`, `runs/lane_signoff_4.rst`). The
+  shared stage scripts have changed since only where a level asks for it,
+  and the lane's final DEF came out byte for byte the same from its routed
+  database with them; its earlier stages were not built again.
+- The top passes setup and hold in both modes at every corner, the
+  crossings, equivalence, LVS, coverage and the bench on RTL and netlists in
+  its whole sign-off (`runs/top_signoff.rst`, `runs/top_closure.rst`), and
+  flat timing across both levels meets setup and hold in both modes.
+- Open: the top is not signed off. Its whole sign-off (22 checks passed)
+  fails on 63 slew faults at SS on the scan enable tree in the scoring
+  unit's strip, which the layout's timer does not see while the enable is
+  held by case analysis, on 556 DRC markers at the M4 enclosures of the
+  supply grid's M4-M5 vias, and on the lane GDS not yet judged by a lane run
+  of its own. Its power and IR drop checks stop on the limits' macro list,
+  which names the lane's memories, and the run was made without
+  `--record`. It leaves open 54 slow register clock pins in the scoring
+  unit and two router violations at a register file's clock pin.
+  `signoff/pending` lists each open item. The final revision (peaking
+  filter) is not built.
 
 ## Targets
 
 | Target | Limit | Measured | Where |
 | --- | --- | --- | --- |
-| Scan length, 32 hypotheses at 7 passes | under 70,000 cycles | 64,301 | bench `workload` |
+| Scan length, 32 hypotheses at 7 passes | under 70,000 cycles | 64,302 | bench `workload` |
 | Lane setup at SS, func | 0.943 ns, 28 ps uncertainty, 5% OCV | +18.2 ps | lane sign-off |
 | Lane hold at FF | 8 ps uncertainty | +9.3 ps | lane sign-off |
-| Top setup at SS, placed, ideal clocks | within 47 ps of the period | +12.4 ps | top placement |
-| Top setup at SS, routed | met | -24.0 ps, capture inputs | top timing sign-off |
-| Top hold, routed | met | -25.8 ps, shift mode reset synchronizer | top timing sign-off |
-| Capture port, 615 ps in and out | met | setup missed by 24.0 ps | top timing sign-off |
-| Hand-off port, 380 ps in and out | met | met | top timing sign-off |
-| Outline | about 1.6:1 | 344.7 x 214.9 um, 1.60:1 | `doc/floorplan.rst` |
-| Lane utilization | 54% | 53.9% | placed lane |
-| Top's own utilization | 46%, 56% with the drop | 45.8%, 49.7% with the drop reserved | placed top |
+| Top setup and hold, both modes, every corner | met | setup +11.9 ps, hold +12.6 ps | top whole sign-off |
+| Flat timing, both levels | met | func setup +8.7 ps, hold +9.3 ps; shift hold +9.3 ps | `make check-flat-timing` |
+| Lane clock against the top's registers | within 30 ps | -2.6 to -11.4 ps | `make check-flat-timing` |
+| Capture port, 615 ps in and out | met | met, no delay cells on the data inputs | top whole sign-off |
+| Hand-off port, 380 ps in and out | met | met | top whole sign-off |
+| Slew at SS | 320 ps | 63 pins over on the scan enable tree, worst 816 ps | top whole sign-off |
+| Register clock edges at TT | 60 ps | 54 pins over, worst 74.7 ps | top whole sign-off |
+| Outline | about 1.6:1 | 344.7 x 214.9 um, 1.60:1 | `doc/spec.rst` |
+| Lane utilization | 54% | 54.0% | placed lane |
+| Top's own utilization | 46%, 56% with the drop | 45.6%, 49.5% with the drop reserved | placed top |
 | Channels between lanes | under 12 um | 5.13 and 5.4 um | placed top |
-| Routing layers | lane M1-M5, top M1-M7 | lane M5, top M7 | lane sign-off, top route |
-| Static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.47%; top 1.31% (estimate at placement) | lane sign-off, top placement |
-| SLVT cells | at most 35% | lane 6.1% (routed), top 9.8% (placed) | `scripts/slvt_share.py` |
+| Routing layers | lane M1-M5, top M1-M7 | lane M5, top M7 | sign-off |
+| Static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.47%; top not measured, the check stops on the limits' macro list (1.31% estimated at placement on an earlier grid) | sign-off |
+| SLVT cells | at most 35% | lane 5.8%, top 18.8% (final), 9.5% in all | `scripts/slvt_share.py` |
 | Update loop | at most 12 cycles | 12 | `scripts/update_loop.py` |
 | Scan chains | about 800 flops | lane 6 x 584, top's own longest 729 | `scripts/scan_shift.py` |
 | Cells, lane | estimate 26,000, ceiling 78,000 | 25,755 logic cells | synthesis |
-| Cells, top's own | estimate 16,000, ceiling 32,000 in the limits | 33,891 logic cells | synthesis |
+| Cells, top's own | estimate 16,000, ceiling 32,000 in the limits | 33,447 logic cells | synthesis |
 
 The top is twice its cell estimate, mostly in the FFT engine's six twiddle
 multipliers and 4,032 delay flops. Every SRAM has only a typical timing view,
