@@ -81,9 +81,10 @@ the model's tests, the lane through placement with the layout's checks, the
 proof of the placed lane against the RTL, the floorplan check of both placed
 levels and the early sign-off of both levels.
 
-`make signoff` rebuilds every level from RTL to GDS and runs the whole
-sign-off and the project's own checks. Other targets run single stages
-(`make synth-cde_lane`, `make place-chub_cde`, `make bench`, `make checks`).
+`make signoff` rebuilds every level from RTL to GDS with its hand-off
+views and runs the whole sign-off and the project's own checks. Other
+targets run single stages (`make synth-cde_lane`, `make place-chub_cde`,
+`make views`, `make bench`, `make checks`).
 
 The project needs the installed `signoff` command (the project's sign-off:
 only `SIGNOFF PASS` is signed off), the synthesis, layout, simulation and
