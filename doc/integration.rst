@@ -11,9 +11,11 @@ Views
 
 The final stage of each level (``make final-LEVEL``) writes its GDS, DEF,
 netlist and SPEF under ``build/LEVEL/6_final.*``, and ``make views`` writes
-the lane's LEF and one Liberty view per corner (SS, TT, FF), each in a
-session of its own from constraints without driving cells. The constraints
-of both modes are the files in ``constraints/``.
+each level's LEF and one Liberty view per corner (SS, TT, FF) under
+``build/LEVEL/views``, each in a session of its own from constraints without
+driving cells, beside the SDC it read. The top's Liberty views time the
+lanes by the lane's routed views. The constraints of both modes are the
+files in ``constraints/``.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +31,7 @@ of both modes are the files in ``constraints/``.
      - built
    * - LEF and Liberty
      - built
-     - not built yet
+     - built
 
 The SRAM macros have no drawing in the kit and stand as empty cells in the
 GDS. Every timing figure that passes through an SRAM rests on its
