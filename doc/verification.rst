@@ -46,7 +46,7 @@ by the watchdog.
      - After a read, ``reg_rdata`` keeps its value while ``reg_ack`` is
        high.
    * - No transfer while the logic behind a port is in reset
-     - From the third edge of a reset, ``cap_ready``, ``ho_valid`` and
+     - From the fourth edge of a reset, ``cap_ready``, ``ho_valid`` and
        ``reg_ack`` are low. ``reg_ack`` does not rise for a request raised
        while ``rst_n`` is low.
    * - Capture only while armed
@@ -155,9 +155,10 @@ of the twelve is kept for the final revision's test set.
      - none
      - ``test_mode`` is high from power-up, with ``scan_en`` at 0. With an
        armed capture holding ``cap_ready`` high, ``rst_n`` falls in
-       mid-cycle and ``cap_ready`` must be low after the next edge. A read
-       is held with ``reg_ack`` high, ``reg_rst_n`` falls and ``reg_ack``
-       must be low after the next ``reg_clk`` edge, then the held read is
+       mid-cycle, and ``cap_ready`` must stay high after the first edge and
+       be low after the second. A read is held with ``reg_ack`` high,
+       ``reg_rst_n`` falls, and ``reg_ack`` must stay high after the first
+       ``reg_clk`` edge and be low after the second, then the held read is
        served again. The two resets are repeated six times, and each is
        followed by an access in the first ``reg_clk`` cycle.
      - Reset synchronizer bypass
