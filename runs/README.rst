@@ -299,3 +299,12 @@ typical-only timing views and is an estimate.
      - 0
      - 2
      - 62,005
+   * - Lane whole sign-off on the rebuilt lane GDS
+     - ``lane_signoff_5.rst``
+     - SIGNOFF PASS, 27 passed
+     - +18.2
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 4,249

@@ -1,5 +1,5 @@
 name,figure,value
-cde_lane,bench_scan_cycles,64301
+cde_lane,bench_scan_cycles,64302
 cde_lane,bench_scan_end_ns,473601
 cde_lane,bench_scan_start_ns,412965
 cde_lane,cell_area_um2,4248.7
@@ -9,7 +9,7 @@ cde_lane,excepted_endpoints,0
 cde_lane,exceptions,4
 cde_lane,hold_slack_ns,0.009286
 cde_lane,period_ns,0.943
-cde_lane,power_mw,17.4937
+cde_lane,power_mw,17.4938
 cde_lane,setup_slack_ns,0.018246
 cde_lane,synth_cells,25762
 cde_lane,timed_endpoints,14924
