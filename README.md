@@ -22,7 +22,9 @@ sign-off configuration) and the runs recorded in `runs/`.
   modes, synthesis, both levels' layouts to GDS, hand-off views of both
   levels (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC), and the lane,
   which passed a whole sign-off from a clean clone of commit `5786ecd`
-  (`SIGNOFF PASS cde_lane: 28 passed`, `runs/lane_signoff_4.rst`). The
+  (`SIGNOFF PASS cde_lane: 28 passed`, `runs/lane_signoff_4.rst`), and
+  again on the lane GDS of the top's build at commit `cded0c3`
+  (`SIGNOFF PASS cde_lane: 27 passed`, `runs/lane_signoff_5.rst`). The
   shared stage scripts have changed since only where a level asks for it,
   and the lane's final DEF came out byte for byte the same from its routed
   database with them; its earlier stages were not built again.
@@ -34,8 +36,9 @@ sign-off configuration) and the runs recorded in `runs/`.
   fails on 63 slew faults at SS on the scan enable tree in the scoring
   unit's strip, which the layout's timer does not see while the enable is
   held by case analysis, on 556 DRC markers at the M4 enclosures of the
-  supply grid's M4-M5 vias, and on the lane GDS not yet judged by a lane run
-  of its own. Its power and IR drop checks stop on the limits' macro list,
+  supply grid's M4-M5 vias, and on finding no lane run under
+  `build/signoff` for its build's lane GDS (the lane passed on it in a run
+  of its own, kept elsewhere). Its power and IR drop checks stop on the limits' macro list,
   which names the lane's memories, and the run was made without
   `--record`. It leaves open 54 slow register clock pins in the scoring
   unit and two router violations at a register file's clock pin.
