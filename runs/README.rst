@@ -308,3 +308,12 @@ typical-only timing views and is an estimate.
      - 0
      - 0
      - 4,249
+   * - Top whole sign-off again, lane run in place, recorded
+     - ``top_signoff.rst``
+     - whole sign-off; levels fails on its own pending row, the rest pending
+     - +11.9
+     - 0
+     - +12.6
+     - 0
+     - 2
+     - 62,005

@@ -86,3 +86,17 @@ which stand only inside the lanes. The top's power check requires each named
 macro to be a macro of its layout and stops before measuring, and the IR drop
 check with it. The limits are locked, so the item is listed in
 ``signoff/pending``.
+
+Second run
+----------
+
+With the lane's run of ``lane_signoff_5.rst`` under ``build/signoff``, the
+same layout was judged again at commit ``4af64df``, with ``--record``::
+
+   SIGNOFF FAIL chub_cde (not signed off): 22 passed; failed: levels; open:
+   routing, power, ir, drc, clocks, electrical
+
+``levels`` now passes on the lane's run, and fails only because its pending
+row no longer matches a failure. That row is removed, so every failure left
+stands on the pending list. The figures, setup +11.9 ps and hold +12.6 ps
+among them, are in ``runs/signoff.csv``.

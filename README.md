@@ -32,18 +32,16 @@ sign-off configuration) and the runs recorded in `runs/`.
   crossings, equivalence, LVS, coverage and the bench on RTL and netlists in
   its whole sign-off (`runs/top_signoff.rst`, `runs/top_closure.rst`), and
   flat timing across both levels meets setup and hold in both modes.
-- Open: the top is not signed off. Its whole sign-off (22 checks passed)
-  fails on 63 slew faults at SS on the scan enable tree in the scoring
-  unit's strip, which the layout's timer does not see while the enable is
-  held by case analysis, on 556 DRC markers at the M4 enclosures of the
-  supply grid's M4-M5 vias, and on finding no lane run under
-  `build/signoff` for its build's lane GDS (the lane passed on it in a run
-  of its own, kept elsewhere). Its power and IR drop checks stop on the limits' macro list,
-  which names the lane's memories, and the run was made without
-  `--record`. It leaves open 54 slow register clock pins in the scoring
-  unit and two router violations at a register file's clock pin.
-  `signoff/pending` lists each open item. The final revision (peaking
-  filter) is not built.
+- Open: the top is not signed off. Its second whole sign-off (22 checks
+  passed, `runs/top_signoff.rst`) failed only on a pending row that no longer
+  matched a failure, now removed, and leaves open: 63 slew faults at SS on the
+  scan enable tree in the scoring unit's strip, which the layout's timer does
+  not see while the enable is held by case analysis; 556 DRC markers at the
+  M4 enclosures of the supply grid's M4-M5 vias; 54 slow register clock pins
+  in the scoring unit; two router violations at a register file's clock
+  pin; and the power and IR drop checks, which stop on the limits' macro
+  list because it names the lane's memories. `signoff/pending` lists each
+  item. The final revision (peaking filter) is not built.
 
 ## Targets
 
