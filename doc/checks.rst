@@ -5,7 +5,8 @@ Sign-off measures timing, electrical rules, crossings, the layout and the
 testbench, but not every target of the specification. Five checks of our own
 cover the rest: a scan shift through every chain, a four-state simulation of
 the reset, the SLVT share, the update loop and flat timing across the
-hierarchy. Each has a script in ``scripts/``, a small testbench in
+hierarchy. A sixth stands in for one part of sign-off's layout rule deck that
+the top's run cannot judge (memory supply vias, below). Each has a script in ``scripts/``, a small testbench in
 ``tests/checks/`` where it simulates, and a make target in
 ``tools/checks.mk``. A script fails when its input is missing, when a log ends
 without the verdict it looks for, or when a line it expects cannot be read.
@@ -33,6 +34,8 @@ without the verdict it looks for, or when a line it expects cannot be read.
      - Flat timing on ``6_final.v`` and ``6_final.spef`` of both levels
    * - ``make check-flat-timing-dry-run``
      - Flat timing on the placed levels with estimated parasitics
+   * - ``make check-memory-vias``
+     - The supply vias onto the lane's memories, on the lane's ``6_final.def``
    * - ``make check-negative``
      - Every script on a bad input, which it must reject
 
@@ -254,3 +257,24 @@ It was seen to fail on a lane SPEF cut off after its first net
 ``u_lane0`` without parasitics, and with the final files missing, as above.
 The same target runs ``scripts/estimate_spef.tcl`` on a database that does not
 exist, and it stops.
+
+Memory supply vias
+------------------
+
+The memories have no drawing. Sign-off takes a memory that stands in the
+layout it reads as its LEF pins, and then judges the supply grid's via arrays
+onto the memory's M4 supply bars together with the bars. Inside a lane's GDS
+at the top it does not: there the arrays' M4 enclosures, 0.216 by 0.096 um,
+are read on their own and break the rule that an M4 piece's height is not an
+even multiple of the minimum width (M4.W.3). The top's ``drc`` item is pending
+on this, with a reason that starts with ``tool:``.
+
+``scripts/memory_pin_vias.tcl`` stands in for that part of the deck. It reads
+the lane's final DEF and each memory's LEF, and requires every M4 enclosure
+of a supply via over a memory to lie wholly on one of that memory's M4 supply
+pins, so that it merges into the pin once the memory's drawing is there. It
+fails when no memory pin or no such via is found, and on any enclosure off
+the pins. It was seen to fail on a copy of the lane's DEF with the store
+memory moved up by one M4 pitch (``make check-memory-vias-negative``): 366 of
+806 enclosures off the pins. It does not judge any other rule, nor the
+top's own memories, which sign-off takes as their LEF pins.
