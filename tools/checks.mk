@@ -9,14 +9,14 @@ CELL_LIBRARY = $(addprefix -v ,$(KIT_CELL_MODELS) $(KIT_CELLS)/empty.v)
 OWN_CELLS = sim/cells/ICGx1_ASAP7_75t_R.sv
 
 .PHONY: checks check-scan-shift check-four-state check-slvt check-update-loop check-flat-timing \
-  check-negative
+  check-memory-vias check-negative
 
 checks: check-scan-shift check-four-state check-slvt check-update-loop check-scan-shift-final check-slvt-final \
-  check-flat-timing
+  check-flat-timing check-memory-vias
 
 # Each script on a bad input, which it must reject.
 check-negative: check-scan-shift-negative check-four-state-negative check-slvt-negative \
-  check-update-loop-negative check-flat-timing-negative
+  check-update-loop-negative check-flat-timing-negative check-memory-vias-negative
 
 # PLACED NETLISTS
 # Each level's netlist is written from its placed database whenever that is newer. The checks only read
@@ -238,3 +238,30 @@ check-flat-timing-negative: placed-netlist-cde_lane placed-netlist-chub_cde esti
 	  TOP_SPEF=$(FLAT_TOP_SPEF) LANE_SPEF=$(FLAT_DIR)/estimate/cde_lane.spef \
 	  $(PNR) -no_init -no_splash -exit -threads 2 scripts/flat_timing.tcl > $(FLAT_DIR)/negative/balance.log 2>&1
 	grep "balance u_lane0 .* FAIL" $(FLAT_DIR)/negative/balance.log
+
+# MEMORY SUPPLY VIAS
+# Stands in for the deck's M4 width rules at the supply vias onto the lane's memories, which sign-off
+# reads at the top without the memories' pins (the top's drc row in signoff/pending). The lane's final
+# DEF is read, since its copies at the top carry the same vias.
+MEMORY_VIA_DIR = $(CHECKS_DIR)/memory_vias
+MEMORY_VIA_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeram_256x64.lef fakeram7_64x256.lef)
+memory_vias = LEFS="$(MEMORY_VIA_LEFS)" DEF=$(1) MEMORIES="fakeram_256x64 fakeram7_64x256" \
+  $(PNR) -no_init -no_splash -exit -threads 1 scripts/memory_pin_vias.tcl > $(2) 2>&1
+
+.PHONY: check-memory-vias check-memory-vias-negative
+check-memory-vias:
+	@mkdir -p $(MEMORY_VIA_DIR)
+	@test -f build/cde_lane/6_final.def || { echo "FAIL: build/cde_lane/6_final.def is missing"; exit 1; }
+	$(call memory_vias,build/cde_lane/6_final.def,$(MEMORY_VIA_DIR)/lane.log) || { tail -5 $(MEMORY_VIA_DIR)/lane.log; exit 1; }
+	grep "^PASS memory supply vias" $(MEMORY_VIA_DIR)/lane.log
+
+# The lane's store memory moved up by one M4 pitch, off its vias, must fail.
+check-memory-vias-negative:
+	@mkdir -p $(MEMORY_VIA_DIR)
+	@test -f build/cde_lane/6_final.def || { echo "FAIL: build/cde_lane/6_final.def is missing"; exit 1; }
+	awk '/ u_store\.u_store\.u_macro fakeram7_64x256 / { for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 2) += 48; break } } 1' \
+	  build/cde_lane/6_final.def > $(MEMORY_VIA_DIR)/moved.def
+	! $(call memory_vias,$(MEMORY_VIA_DIR)/moved.def,$(MEMORY_VIA_DIR)/negative.log)
+	grep "^FAIL memory supply vias: .* off the memories' supply pins" $(MEMORY_VIA_DIR)/negative.log

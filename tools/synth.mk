@@ -15,9 +15,9 @@ CEILING_chub_cde = 48000
 ESTIMATE_cde_lane = 26000
 ESTIMATE_chub_cde = 16000
 
-# The top takes the lane as a black box, timed by the lane's slow view once the layout has written it.
+# The top takes the lane as a black box, timed by the placed lane's slow view, which is made first.
 LANE_SLOW_LIB = build/cde_lane/abstract/cde_lane_SS.lib
-SYNTH_BOX_chub_cde = box=cde_lane $(if $(wildcard $(LANE_SLOW_LIB)),box_lib=$(LANE_SLOW_LIB))
+SYNTH_BOX_chub_cde = box=cde_lane box_lib=$(LANE_SLOW_LIB)
 
 # Each level resynthesizes when the content of its sources, constraints or script changes. The netlist is
 # replaced only when it differs, so that the layout stages behind it keep their results otherwise.
@@ -54,6 +54,7 @@ endef
 
 $(eval $(call synth_level,cde_lane))
 $(eval $(call synth_level,chub_cde))
+build/chub_cde/synth/inputs.sum: $(LANE_SLOW_LIB)
 
 .PHONY: FORCE
 FORCE:
