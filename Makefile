@@ -55,9 +55,8 @@ model-tests:
 
 # CI
 # The lane goes through global placement with its checks, and its placed netlist is proved equal to the RTL.
-# The placed lane's views are made in a call of their own, because the top's synthesis looks for them
-# when make reads the rules. The top is then synthesized and placed against them once, for the floorplan
-# check and the early run.
+# The placed lane's views are made next, since the top's synthesis is timed against them. The top is then
+# synthesized and placed against them once, for the floorplan check and the early run.
 .PHONY: ci
 ci:
 	$(MAKE) check-design

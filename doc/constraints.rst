@@ -196,3 +196,27 @@ Exceptions
      - 0 in ``func``, 1 in ``shift``.
 
 No multicycle path is used.
+
+Layout copy
+-----------
+
+The layout stages from placement on read a copy of the functional
+constraints that the stage writes itself (``write_layout_sdc`` in
+``flow/config.tcl``, as ``3_place.sdc`` and ``4_cts.sdc``). It differs from
+``func`` in two lines:
+
+* the case analysis of ``scan_en`` is left out, so that the shift paths into
+  the scan inputs are timed for hold repair and the ``scan_en`` nets are
+  seen, and buffered, for slew and load;
+* ``set_false_path -from [get_ports scan_en]`` is added, so that no repair
+  pads or speeds up a path from ``scan_en``.
+
+The false path removes nothing that sign-off times: both sign-off modes hold
+``scan_en`` by case analysis (0 in ``func``, 1 in ``shift``), so no path from
+it is timed in either. The stages' endpoint check accepts as unconstrained
+only the pins that ``scan_en`` reaches through its buffers and inverters, and
+fails on any other. The copy is written by matching the case-analysis line
+whole, and a source without that line stops the stage. An earlier filter
+matched the line by a pattern that never matched, so that ``scan_en`` stayed
+constant in every layout stage; the scan enable tree then had no electrical
+repair, and sign-off read slews of up to 816 ps on it (``runs/top_signoff.rst``).

@@ -205,6 +205,16 @@ The scoring unit is fenced into the 9 um strip between the lane array and
 the east edge, behind the hand-off pins, which sit level with the
 horizontal channel.
 
+Legalization keeps a cell that belongs to no fence out of every fence. The
+clock tree's leaf buffers and the repairs' buffers belong to none, so those
+put in the strip beside the scoring unit's registers were pushed out into the
+horizontal channel, up to 100 um from the registers they drive. Sign-off then
+read scoring-unit clock edges of up to 74.7 ps at TT, and in that layout
+about 630 repair buffers without a fence stood in the channel east of
+x = 300 um. Before each
+legalization the layout now adds any cell that stands inside a fence to that
+fence (``join_fences`` in ``flow/config.tcl``).
+
 Pins
 ~~~~
 

@@ -81,13 +81,42 @@ proc read_sdc_strict {file} {
   }
 }
 
+# The layout's constraints take scan_en's paths out of timing
+# (write_layout_sdc), so the endpoints that it reaches are the only ones that
+# may stand unconstrained. Any other fails the stage.
 proc check_endpoints {} {
   tee -variable text -quiet {check_setup -unconstrained_endpoints -verbose}
-  if {[regexp -line {(\d+)\s+unconstrained endpoints?} $text -> count] && $count > 0} {
-    error "$count unconstrained endpoints:\n$text"
+  set listed [regexp -all -inline -line {^\s+\S+$} $text]
+  set count 0
+  if {[regexp -line {(\d+)\s+unconstrained endpoints?} $text -> count] && [llength $listed] != $count} {
+    error "$count unconstrained endpoints, of which [llength $listed] are named:\n$text"
   }
-  if {[string trim $text] ne ""} {
-    puts $text
+  # The pins that scan_en reaches through its buffers and inverters.
+  set behind_scan_enable {}
+  set block [ord::get_db_block]
+  set port [$block findBTerm scan_en]
+  set nets [expr {$port eq "NULL" || [$port getNet] eq "NULL" ? {} : [list [$port getNet]]}]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        dict set behind_scan_enable [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"] 1
+      }
+    }
   }
-  puts "endpoints: all constrained"
+  set others [lmap pin $listed {
+    set pin [string trim $pin]
+    if {[dict exists $behind_scan_enable $pin]} continue
+    set pin
+  }]
+  if {[llength $others] > 0} {
+    error "[llength $others] unconstrained endpoints not behind scan_en, such as [lrange $others 0 9]"
+  }
+  puts "endpoints: all constrained, but for [expr {$count - [llength $others]}] behind scan_en"
 }

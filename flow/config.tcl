@@ -24,3 +24,72 @@ proc read_physical_views {} {
     read_lef $block_lef
   }
 }
+
+# LAYOUT CONSTRAINTS
+# Sign-off holds scan_en by case analysis in each mode, so that no path from
+# it is timed there. The layout's copy of the functional constraints leaves
+# it free instead: the shift paths into the scan inputs are then timed for
+# hold repair, and its nets are seen and buffered for slew and load. Its own
+# paths are taken out of timing in the copy, so that no repair pads or
+# speeds up a path that no mode times. The line is matched whole, and a
+# source without it stops the stage.
+proc write_layout_sdc {source target} {
+  set held "set_case_analysis 0 \[get_ports scan_en\]"
+  set input [open $source]
+  set lines [split [read $input] "\n"]
+  close $input
+  set kept {}
+  foreach line $lines {
+    if {[string trim $line] ne $held} {
+      lappend kept $line
+    }
+  }
+  if {[llength $kept] != [llength $lines] - 1} {
+    error "$source: no single line '$held' to take out for the layout"
+  }
+  set output [open $target w]
+  puts $output [join $kept "\n"]
+  puts $output "# Layout only: scan_en is free here, and sign-off times no path from it in any mode."
+  puts $output "set_false_path -from \[get_ports scan_en\]"
+  close $output
+}
+
+# FENCES
+# The legalizer keeps a cell that belongs to no fence out of every fence. A
+# cell that the tree builder or a repair puts inside a fence, beside the
+# cells it serves, joins that fence before each legalization, so that it
+# stays there rather than being pushed out into the channels around it.
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set fences {}
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex [$region getGroups] 0]]
+    }
+  }
+  if {[llength $fences] == 0} {
+    return 0
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach fence $fences {
+      lassign $fence x_min y_min x_max y_max group
+      if {$x >= $x_min && $x < $x_max && $y >= $y_min && $y < $y_max} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "fences: $joined cells joined"
+  return $joined
+}
+
+proc legalize {} {
+  join_fences
+  detailed_placement
+}

@@ -15,19 +15,10 @@ read_corner_libraries {SS FF}
 read_db $build_dir/3_place.odb
 
 # CONSTRAINTS
-# The layout reads the functional constraints with scan_en left free, so that
-# the shift paths into the scan inputs get hold repair and scan_en gets a
-# buffer tree. Sign-off holds scan_en by case analysis in each mode.
+# The layout's copy of the functional constraints leaves scan_en free
+# (write_layout_sdc in config.tcl).
 set layout_sdc $build_dir/4_cts.sdc
-set source [open $::env(SDC)]
-set filtered [open $layout_sdc w]
-foreach line [split [read $source] "\n"] {
-  if {![string match "set_case_analysis * \[get_ports scan_en\]" [string trim $line]]} {
-    puts $filtered $line
-  }
-}
-close $source
-close $filtered
+write_layout_sdc $::env(SDC) $layout_sdc
 read_sdc_strict $layout_sdc
 
 # WIRE MODEL
@@ -143,7 +134,7 @@ foreach memory_clock $memory_clocks {
 if {[file exists flow/$design/clock_balance.tcl]} {
   source flow/$design/clock_balance.tcl
 }
-detailed_placement
+legalize
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean register arrival once the tree is built.
@@ -154,7 +145,7 @@ estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
 repair_design
-detailed_placement
+legalize
 
 # TIMING REPAIR
 estimate_parasitics -placement
@@ -165,7 +156,7 @@ repair_timing -hold -hold_margin $hold_margin
 # back part of the padding, so hold is repaired once more.
 repair_design
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+legalize
 check_placement -verbose
 global_connect
 

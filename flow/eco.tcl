@@ -57,24 +57,32 @@ puts "eco: setup $setup_slack, hold $hold_slack, $limit_faults slew and load fau
 # Sign-off wants a buffer at each input that switches. Repair at earlier
 # stages removes port buffers where the timing gains, so they are put back
 # here, after the last repair, and kept.
-set bare_inputs {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND CLOCK}} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-      lappend bare_inputs $bterm
-      break
+proc find_bare_inputs {} {
+  set bare {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend bare $bterm
+        break
+      }
     }
   }
+  return $bare
 }
+set bare_inputs [find_bare_inputs]
 puts "eco: [llength $bare_inputs] inputs without a buffer"
 
-set timing_faults [expr {$setup_slack < 0 || $hold_slack < 0 || $limit_faults > 0}]
-if {$timing_faults || [llength $bare_inputs] > 0} {
-  # CELLS AND NETS BEFORE
+# CHANGED NETS
+# A net whose pins changed or moved keeps its old wires unless they are
+# removed. The cells and nets are noted before a repair, and afterwards each
+# changed net loses its wires and is routed anew within the new guides.
+proc note_layout {} {
+  global placed wiring
+  set block [ord::get_db_block]
   set placed {}
   foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -86,35 +94,11 @@ if {$timing_faults || [llength $bare_inputs] > 0} {
     }
     dict set wiring [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
   }
+}
 
-  # REPAIR
-  # A level may change its own cells first, in a procedure of its stage
-  # settings that can also take ports off the list of bare inputs.
-  global_route -start_incremental
-  if {[info procs level_eco] ne ""} {
-    level_eco
-  }
-  if {$timing_faults} {
-    repair_design
-    repair_timing -setup -setup_margin $setup_margin {*}$repair_options
-    repair_timing -hold -hold_margin $hold_margin
-  }
-
-  # PORT BUFFERS
-  set dbu [$block getDefUnits]
-  foreach bterm $bare_inputs {
-    set name [$bterm getName]
-    lassign [$bterm getFirstPinLocation] found x y
-    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects [get_ports $name]] \
-      -buffer_name input_buffer -net_name input_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
-    set_dont_touch $buffer
-  }
-  detailed_placement
-  global_connect
-
-  # NETS TO ROUTE AGAIN
-  # A net whose pins changed or moved keeps its old wires unless they are
-  # removed here. The router then routes it anew within the new guides.
+proc route_changed_nets {} {
+  global placed wiring route_bottom_layer route_top_layer route_seed reports eco_output
+  set block [ord::get_db_block]
   set touched {}
   foreach inst [$block getInsts] {
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -144,7 +128,8 @@ if {$timing_faults || [llength $bare_inputs] > 0} {
   puts "eco: [dict size $touched] nets routed again"
   global_route -end_incremental
 
-  # DETAILED ROUTE
+  # Options that only the router of the tools folder knows come in through
+  # ROUTER_OPTIONS.
   set router_options [expr {[info exists ::env(ROUTER_OPTIONS)] ? $::env(ROUTER_OPTIONS) : ""}]
   detailed_route \
     -bottom_routing_layer $route_bottom_layer \
@@ -152,6 +137,63 @@ if {$timing_faults || [llength $bare_inputs] > 0} {
     -or_seed $route_seed \
     -output_drc $reports/${eco_output}_drc.rpt \
     {*}$router_options
+}
+
+# Slew and load faults on the extracted wires of the database as it stands.
+proc count_limit_faults {name} {
+  global reports
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::build_dir/$name.spef
+  read_spef $::build_dir/$name.spef
+  tee -file $reports/$name.rpt {report_check_types -max_slew -max_capacitance -violators}
+  return [regexp -all {VIOLATED} [read [open $reports/$name.rpt]]]
+}
+
+set timing_faults [expr {$setup_slack < 0 || $hold_slack < 0 || $limit_faults > 0}]
+if {$timing_faults || [llength $bare_inputs] > 0} {
+  note_layout
+
+  # REPAIR
+  # A level may change its own cells first, in a procedure of its stage
+  # settings that can also take ports off the list of bare inputs.
+  global_route -start_incremental
+  if {[info procs level_eco] ne ""} {
+    level_eco
+  }
+  if {$timing_faults} {
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin {*}$repair_options
+    repair_timing -hold -hold_margin $hold_margin
+  }
+
+  # PORT BUFFERS
+  set dbu [$block getDefUnits]
+  foreach bterm $bare_inputs {
+    set name [$bterm getName]
+    lassign [$bterm getFirstPinLocation] found x y
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects [get_ports $name]] \
+      -buffer_name input_buffer -net_name input_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+    set_dont_touch $buffer
+  }
+  legalize
+  global_connect
+  route_changed_nets
+
+  # ELECTRICAL REPAIR ON THE NEW WIRES
+  # Nets that the repair or the port buffers made have no extracted wires
+  # while they are repaired, so a port buffer can be left driving a long net.
+  # Once they are routed, slew and load are read again, and any fault gets
+  # one electrical repair alone, whose nets are routed in turn.
+  set faults [count_limit_faults ${eco_output}_routed]
+  puts "eco: $faults slew and load faults once routed"
+  if {$faults > 0} {
+    note_layout
+    global_route -start_incremental
+    repair_design
+    legalize
+    global_connect
+    route_changed_nets
+  }
 }
 
 # STAGE CHECKS

@@ -3,7 +3,10 @@ source flow/checks.tcl
 
 # DESIGN AND CONSTRAINTS
 read_db $build_dir/2_pdn.odb
-read_sdc_strict $::env(SDC)
+# The layout's copy of the functional constraints leaves scan_en free
+# (write_layout_sdc in config.tcl).
+write_layout_sdc $::env(SDC) $build_dir/3_place.sdc
+read_sdc_strict $build_dir/3_place.sdc
 source $platform_dir/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -104,19 +107,19 @@ proc clear_channels {} {
   }
   puts "channels: $moved cells moved out"
   if {$moved > 0} {
-    detailed_placement
+    legalize
   }
   return $moved
 }
 
-detailed_placement
+legalize
 for {set pass 0} {$pass < 5 && [clear_channels] > 0} {incr pass} {}
 
 # SETUP REPAIR
 # Wires across the west region already miss the clock before the tree is
 # built, so setup is repaired here on the legal placement and legalized again.
 repair_timing -setup -repair_tns 100
-detailed_placement
+legalize
 for {set pass 0} {$pass < 5 && [clear_channels] > 0} {incr pass} {}
 optimize_mirroring
 check_placement -verbose

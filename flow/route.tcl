@@ -30,6 +30,15 @@ if {[file exists flow/$design/route_blockages.tcl]} {
   source flow/$design/route_blockages.tcl
 }
 
+# LEVEL'S OWN CELLS
+# A level may add cells before the nets are routed, in a procedure of its
+# stage settings.
+if {[info procs level_route] ne ""} {
+  level_route
+  legalize
+  global_connect
+}
+
 # GLOBAL ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer share} $layer_adjustments {
@@ -54,7 +63,7 @@ if {![info exists repair_design_on_global_routes] || $repair_design_on_global_ro
 }
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+legalize
 global_connect
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion.rpt
 estimate_parasitics -global_routing

@@ -84,7 +84,7 @@ foreach net [$block getNets] {
     [expr {$span / double([$block getDefUnits])}] [llength $parts]]
 }
 puts "long leaves: $split_count cut, $moved_count leaf buffers moved to their registers"
-detailed_placement
+legalize
 
 # TIMED TREE
 set ::clock_tree_built 1

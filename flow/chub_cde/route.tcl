@@ -34,6 +34,63 @@ foreach line [split [read $settings] "\n"] {
 }
 close $settings
 
+# TEST MODE FANOUT
+# test_mode is held by case analysis in both modes, so no repair buffers its
+# net, which runs from the north edge to 12 pins in the lanes' channels and
+# the west region. Buffered at the ECO stage, its port buffer drove all of
+# them, and the ECO's repair, which has no wires for a net made in the same
+# stage, let 485 ps stand at the lanes' pins (flow timer at SS). Before
+# routing, the loads are gathered into groups that lie within 60 um of the
+# group's first load, each group gets a BUFx4 at its centre, and the port
+# gets its buffer here, so that the ECO stage reads the routed net and can
+# repair it.
+proc buffer_static_fanout {port} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set reach [expr {60 * $dbu}]
+  set net [[$block findBTerm $port] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $x $y [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+  }
+  set groups {}
+  foreach load [lsort -integer -index 0 $loads] {
+    lassign $load x y
+    set joined 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index 0] first_x first_y
+      if {abs($x - $first_x) + abs($y - $first_y) <= $reach} {
+        lset groups $index [concat [lindex $groups $index] [list $load]]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list $load]
+    }
+  }
+  set index 0
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]) / $dbu}]
+    set pins [get_pins [lmap load $group {lindex $load 2}]]
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins \
+      -buffer_name ${port}_fanout_$index -net_name ${port}_fanout_net_$index -location [list $x $y]]
+    set_dont_touch $buffer
+    incr index
+  }
+  lassign [[$block findBTerm $port] getFirstPinLocation] found x y
+  set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net [get_nets -of_objects [get_ports $port]] \
+    -buffer_name input_buffer -net_name input_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+  set_dont_touch $buffer
+  puts "fanout: $port drives [llength $loads] loads through [llength $groups] buffers"
+}
+
+proc level_route {} {
+  buffer_static_fanout test_mode
+}
+
 # CAPTURE PORT AT THE ECO
 # The port buffers go in here, ahead of the repairs, and the capture memory's
 # clock buffer is then sized on the extracted wires.
@@ -89,6 +146,10 @@ proc level_eco {} {
     remove_buffers {*}$padding
   }
   puts "eco: [llength $padding] delay cells taken off the capture port's paths"
+  # A delay cell next to a port counted as its buffer, so the bare inputs
+  # are found again once the padding is out.
+  set bare_inputs [find_bare_inputs]
+  puts "eco: [llength $bare_inputs] inputs without a buffer once the padding is out"
   foreach bterm $bare_inputs {
     set name [$bterm getName]
     set cell [expr {[string match "cap_*" $name] ? "BUFx2_ASAP7_75t_L" : "BUFx2_ASAP7_75t_R"}]

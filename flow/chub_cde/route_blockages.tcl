@@ -68,6 +68,7 @@ foreach inst [$block getInsts] {
     }
   }
   lassign $column lx ly ux uy
-  odb::dbObstruction_create $block $m5 [expr {$lx - $margin}] $ly [expr {$ux + $margin}] $uy
+  odb::dbObstruction_create $block $m5 [expr {$lx - $margin}] [expr {$ly - $margin}] \
+    [expr {$ux + $margin}] [expr {$uy + $margin}]
   puts "pin column: M5 blocked over [$inst getName], supplies [expr {double($gap) / $dbu}] um from its pins"
 }
