@@ -6,6 +6,8 @@ SHELL := /bin/bash
 LEVELS := cde_lane chub_cde
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
+# --record renews the levels' rows of runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 FLOW_HOME ?= /opt/orfs/flow
 
 include $(sort $(wildcard tools/*.mk))
@@ -74,9 +76,9 @@ ci:
 signoff:
 	$(MAKE) final-cde_lane views-cde_lane
 	status=0; \
-	$(SIGNOFF) run signoff/cde_lane.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/cde_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) final-chub_cde views-chub_cde || status=1; \
-	$(SIGNOFF) run signoff/chub_cde.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/chub_cde.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) equivalence-synth-cde_lane equivalence-synth-chub_cde || status=1; \
 	exit $$status

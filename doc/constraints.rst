@@ -220,3 +220,11 @@ whole, and a source without that line stops the stage. An earlier filter
 matched the line by a pattern that never matched, so that ``scan_en`` stayed
 constant in every layout stage; the scan enable tree then had no electrical
 repair, and sign-off read slews of up to 816 ps on it (``runs/top_signoff.rst``).
+
+``test_mode`` stays held by case analysis in the layout copy, since freeing it
+would time the reset bypass paths that ``func`` holds off. Its net is
+therefore buffered by construction: before routing, the top's route stage
+gathers its 12 loads into groups that lie within 60 um of each group's first
+load, gives each group a BUFx4 at its centre and the port a BUFx6f
+(``buffer_static_fanout`` in ``flow/chub_cde/route.tcl``). The lane's own
+``test_mode`` net gets no such tree; the lane's sign-off reads no slew fault on it.

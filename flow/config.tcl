@@ -93,3 +93,15 @@ proc legalize {} {
   join_fences
   detailed_placement
 }
+
+# ELECTRICAL REPAIR
+# The two small delay cells are freed after placement for hold repair, and
+# the electrical repair would also take them as buffers: at the top one of
+# them drove 92 um of the test_mode net, and sign-off read 355 ps on it at SS
+# against 320 allowed. They are barred while slew and load are repaired.
+proc repair_electrical {} {
+  set delay_cells {HB1xp67_ASAP7* HB2xp67_ASAP7*}
+  set_dont_use $delay_cells
+  repair_design
+  unset_dont_use $delay_cells
+}

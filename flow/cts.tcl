@@ -144,7 +144,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
-repair_design
+repair_electrical
 legalize
 
 # TIMING REPAIR
@@ -154,7 +154,7 @@ repair_timing -hold -hold_margin $hold_margin
 
 # Some hold cells break slew limits on long nets, and their resizing takes
 # back part of the padding, so hold is repaired once more.
-repair_design
+repair_electrical
 repair_timing -hold -hold_margin $hold_margin
 legalize
 check_placement -verbose

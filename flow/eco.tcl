@@ -161,7 +161,7 @@ if {$timing_faults || [llength $bare_inputs] > 0} {
     level_eco
   }
   if {$timing_faults} {
-    repair_design
+    repair_electrical
     repair_timing -setup -setup_margin $setup_margin {*}$repair_options
     repair_timing -hold -hold_margin $hold_margin
   }
@@ -189,7 +189,7 @@ if {$timing_faults || [llength $bare_inputs] > 0} {
   if {$faults > 0} {
     note_layout
     global_route -start_incremental
-    repair_design
+    repair_electrical
     legalize
     global_connect
     route_changed_nets

@@ -59,7 +59,7 @@ if {[check_antennas -report_file $reports/5_route_antennas.rpt] > 0} {
 global_route -start_incremental
 estimate_parasitics -global_routing
 if {![info exists repair_design_on_global_routes] || $repair_design_on_global_routes} {
-  repair_design
+  repair_electrical
 }
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
