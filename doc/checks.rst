@@ -46,10 +46,9 @@ whenever the database is newer, and a missing database fails the check.
 Results
 -------
 
-These results come from ``make checks`` at commit ``9a8942b``, on the
-databases that its layout stages built from that commit's scripts (the
-top from synthesis on, the lane from its routed stages of commit
-``5786ecd``, which are unchanged since).
+These results come from ``make checks`` in the release run of commit
+``00a4bdb`` (``runs/release_1.rst``), on the layouts that its stages built
+from that commit's scripts in a clean clone.
 
 .. list-table::
    :header-rows: 1
@@ -72,8 +71,8 @@ top from synthesis on, the lane from its routed stages of commit
      - pass
    * - SLVT share
      - 35% of cells
-     - 7.9% placed lane, 10.0% placed top; 5.8% final lane, 18.8% final top,
-       9.5% in all
+     - 7.8% placed lane, 10.3% placed top; 4.2% final lane, 27.9% final top,
+       10.6% in all
      - pass
    * - Update loop
      - 12 cycles, and the specification's table
@@ -81,13 +80,17 @@ top from synthesis on, the lane from its routed stages of commit
      - pass
    * - Flat timing
      - setup at SS and hold at FF met
-     - func setup +8.7 ps, func hold +9.3 ps, shift setup +4,480.8 ps,
-       shift hold +9.3 ps
+     - func setup +20.4 ps, func hold +10.1 ps, shift setup +4,466.5 ps,
+       shift hold +10.1 ps
      - pass
    * - Clock balance, in flat timing
      - each lane's registers within 30 ps of the top's
-     - -2.6 to -9.5 ps at SS, -7.5 to -11.4 ps at FF; the top's registers at
-       371.1 ps at SS and 227.7 ps at FF
+     - -5.3 to -1.7 ps at SS, +0.6 to +2.6 ps at FF; the top's registers at
+       390.7 ps at SS and 229.3 ps at FF
+     - pass
+   * - Memory supply vias
+     - every enclosure on a memory supply pin
+     - 806 of 806 in the lane
      - pass
 
 Scan shift
@@ -245,7 +248,7 @@ check-flat-timing-negative``): +11,567.8 ps for ``u_lane0``.
 On the routed layouts flat timing first failed at -178.4 ps, on ``rst_n``
 through the reset bypass into the lanes. That led to the reset distribution
 registers (``runs/top_closure.rst``). The worst hold in flat timing is a
-path inside a lane, at +9.3 ps as in the lane's own sign-off.
+path inside a lane, at +10.1 ps against +10.0 ps in the lane's own sign-off.
 
 Before the top was routed, the script was tried as a dry run on the placed
 netlists (``make check-flat-timing-dry-run``), with parasitics estimated by

@@ -77,7 +77,7 @@ in.
      - 14,559
    * - Utilization
      - 54.0%
-     - 45.6%
+     - 45.3%
    * - Target
      - 54%
      - 46%, 56% with the final drop
@@ -88,11 +88,12 @@ lanes and one channel tall, and its width gives the top's own cells 46% of
 the free area. The die is 1.60:1. Both outlines were sized from placed runs
 of the synthesis then current, with scan flops, taps and placement repair
 in. The figures above are from the placed runs of the frozen RTL
-(``make check-floorplan`` at commit ``9a8942b``). Hold padding and the clock
-tree come later and add a few points.
+(``make check-floorplan`` in CI at commit ``00a4bdb``; the top read 45.6% at
+commit ``9a8942b``, with the placement stage of that commit). Hold padding
+and the clock tree come later and add a few points.
 
 The final revision adds about 3,500 cells to the top. At the mean size of
-the placed top's cells (0.16 um2) they raise the utilization to 49.5%, under
+the placed top's cells (0.16 um2) they raise the utilization to 49.3%, under
 56%, so the base outline holds the drop with room to spare. The 3,500 cells
 were estimated against 16,000 top cells, while the placed top has about
 40,000, so the drop is a smaller share than first thought.

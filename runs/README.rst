@@ -317,3 +317,57 @@ typical-only timing views and is an estimate.
      - 0
      - 2
      - 62,005
+   * - Release run of ``ab9eaa6``, lane
+     - ``top_closure_2.rst``
+     - SIGNOFF PASS, 28 passed; the top synthesized without the lane's view, stopped
+     - +18.2
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 4,249
+   * - Top layout A, scan enable free, fences joined, pin columns blocked
+     - ``top_closure_2.rst``
+     - partial sign-off; electrical fails on test_mode and bare capture ports
+     - +13.9
+     - 0
+     - +10.5
+     - 0
+     - 0
+     -
+   * - Top layout B, test_mode groups, bare inputs found again
+     - ``top_closure_2.rst``
+     - partial sign-off; electrical fails on 3 pins
+     - +13.9
+     - 0
+     - +12.2
+     - 0
+     - 0
+     -
+   * - Top layout C, delay cells barred from electrical repair
+     - ``top_closure_2.rst``
+     - partial sign-off; slack, electrical, clocks, routing pass
+     - +20.0
+     - 0
+     - +10.9
+     - 0
+     - 0
+     -
+   * - Release run of ``00a4bdb``, lane
+     - ``release_1.rst``
+     - SIGNOFF PASS, 27 passed
+     - +4.6
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 4,263
+   * - Release run of ``00a4bdb``, top
+     - ``release_1.rst``
+     - SIGNOFF OPEN, 26 passed; power, ir and drc pending
+     - +20.0
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 6,701

@@ -13,61 +13,56 @@ one top level, `chub_cde`, with four copies of the hardened partition
 
 ## Status
 
-Figures below come from commit `9a8942b` (layout scripts and RTL as frozen,
-sign-off configuration) and the runs recorded in `runs/`.
+Figures below come from the release run of commit `00a4bdb`: `make signoff
+SIGNOFF_FLAGS=--record` in a clean clone, which built both levels from RTL
+to GDS with their hand-off views and ran both whole sign-offs, the project's
+own checks and the equivalence proofs (`runs/release_1.rst`).
 
 - Closed: specification, reference model, RTL of every unit (frozen, with
   the outline in `doc/spec.rst`), the top-level testbench (11 runs, 100%
   line and branch coverage, mutants over the bars), constraints for both
   modes, synthesis, both levels' layouts to GDS, hand-off views of both
-  levels (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC), and the lane,
-  which passed a whole sign-off from a clean clone of commit `5786ecd`
-  (`SIGNOFF PASS cde_lane: 28 passed`, `runs/lane_signoff_4.rst`), and
-  again on the lane GDS of the top's build at commit `cded0c3`
-  (`SIGNOFF PASS cde_lane: 27 passed`, `runs/lane_signoff_5.rst`). The
-  shared stage scripts have changed since only where a level asks for it,
-  and the lane's final DEF came out byte for byte the same from its routed
-  database with them; its earlier stages were not built again.
-- The top passes setup and hold in both modes at every corner, the
-  crossings, equivalence, LVS, coverage and the bench on RTL and netlists in
-  its whole sign-off (`runs/top_signoff.rst`, `runs/top_closure.rst`), and
-  flat timing across both levels meets setup and hold in both modes.
-- Open: the top is not signed off. Its second whole sign-off (22 checks
-  passed, `runs/top_signoff.rst`) failed only on a pending row that no longer
-  matched a failure, now removed, and leaves open: 63 slew faults at SS on the
-  scan enable tree in the scoring unit's strip, which the layout's timer does
-  not see while the enable is held by case analysis; 556 DRC markers at the
-  M4 enclosures of the supply grid's M4-M5 vias; 54 slow register clock pins
-  in the scoring unit; two router violations at a register file's clock
-  pin; and the power and IR drop checks, which stop on the limits' macro
-  list because it names the lane's memories. `signoff/pending` lists each
-  item. The final revision (peaking filter) is not built.
+  levels (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC), and the lane:
+  `SIGNOFF PASS cde_lane: 27 passed` in the release run.
+- The top: `SIGNOFF OPEN chub_cde: 26 passed; open: power, ir, drc` in the
+  release run, every open item on the pending list: setup +20.0 ps and hold
+  +10.9 ps over both modes and every corner, no slew, load or clock edge
+  fault, no router violation, and LVS, crossings, equivalence, coverage,
+  mutants and the bench on RTL and netlists passed. Flat timing across both
+  levels meets setup and hold in both modes. The top is not signed off.
+- Open, each a row of `signoff/pending`: the top's DRC markers at the supply
+  vias onto the lanes' memories, which sign-off reads without the memories'
+  pins inside a hardened block (a `tool:` row; `make check-memory-vias`
+  stands in and passes); the top's power and IR drop checks, which stop on
+  the limits' macro list because it names the lanes' memories; and the
+  top's 33,339 logic cells against the 32,000 that the limits' comment names
+  as its ceiling. The final revision (peaking filter) is not built.
 
 ## Targets
 
 | Target | Limit | Measured | Where |
 | --- | --- | --- | --- |
 | Scan length, 32 hypotheses at 7 passes | under 70,000 cycles | 64,302 | bench `workload` |
-| Lane setup at SS, func | 0.943 ns, 28 ps uncertainty, 5% OCV | +18.2 ps | lane sign-off |
-| Lane hold at FF | 8 ps uncertainty | +9.3 ps | lane sign-off |
-| Top setup and hold, both modes, every corner | met | setup +11.9 ps, hold +12.6 ps | top whole sign-off |
-| Flat timing, both levels | met | func setup +8.7 ps, hold +9.3 ps; shift hold +9.3 ps | `make check-flat-timing` |
-| Lane clock against the top's registers | within 30 ps | -2.6 to -11.4 ps | `make check-flat-timing` |
-| Capture port, 615 ps in and out | met | met, no delay cells on the data inputs | top whole sign-off |
-| Hand-off port, 380 ps in and out | met | met | top whole sign-off |
-| Slew at SS | 320 ps | 63 pins over on the scan enable tree, worst 816 ps | top whole sign-off |
-| Register clock edges at TT | 60 ps | 54 pins over, worst 74.7 ps | top whole sign-off |
+| Lane setup at SS, func | 0.943 ns, 28 ps uncertainty, 5% OCV | +4.6 ps (thin: `rst_n` at its half-period port budget) | lane sign-off |
+| Lane hold at FF | 8 ps uncertainty | +10.0 ps | lane sign-off |
+| Top setup and hold, both modes, every corner | met | setup +20.0 ps, hold +10.9 ps | top sign-off |
+| Flat timing, both levels | met | func setup +20.4 ps, hold +10.1 ps; shift hold +10.1 ps | `make check-flat-timing` |
+| Lane clock against the top's registers | within 30 ps | -5.3 to +2.6 ps | `make check-flat-timing` |
+| Capture port, 615 ps in and out | met | met | top sign-off |
+| Hand-off port, 380 ps in and out | met | met | top sign-off |
+| Slew at SS | 320 ps | met at both levels | sign-off `electrical` |
+| Register clock edges at TT | 60 ps | met at both levels | sign-off `clocks` |
 | Outline | about 1.6:1 | 344.7 x 214.9 um, 1.60:1 | `doc/spec.rst` |
 | Lane utilization | 54% | 54.0% | placed lane |
-| Top's own utilization | 46%, 56% with the drop | 45.6%, 49.5% with the drop reserved | placed top |
+| Top's own utilization | 46%, 56% with the drop | 45.3%, 49.3% with the drop reserved | placed top |
 | Channels between lanes | under 12 um | 5.13 and 5.4 um | placed top |
 | Routing layers | lane M1-M5, top M1-M7 | lane M5, top M7 | sign-off |
-| Static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.47%; top not measured, the check stops on the limits' macro list (1.31% estimated at placement on an earlier grid) | sign-off |
-| SLVT cells | at most 35% | lane 5.8%, top 18.8% (final), 9.5% in all | `scripts/slvt_share.py` |
+| Static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.45%; top not measured, the check stops on the limits' macro list (1.31% estimated at placement on an earlier grid) | sign-off |
+| SLVT cells | at most 35% | lane 4.2%, top 27.9% (final), 10.6% in all | `scripts/slvt_share.py` |
 | Update loop | at most 12 cycles | 12 | `scripts/update_loop.py` |
 | Scan chains | about 800 flops | lane 6 x 584, top's own longest 729 | `scripts/scan_shift.py` |
 | Cells, lane | estimate 26,000, ceiling 78,000 | 25,755 logic cells | synthesis |
-| Cells, top's own | estimate 16,000, ceiling 32,000 in the limits | 33,447 logic cells | synthesis |
+| Cells, top's own | estimate 16,000, ceiling 32,000 in the limits | 33,339 logic cells | synthesis |
 
 The top is twice its cell estimate, mostly in the FFT engine's six twiddle
 multipliers and 4,032 delay flops. Every SRAM has only a typical timing view,
@@ -83,7 +78,9 @@ proof of the placed lane against the RTL, the floorplan check of both placed
 levels and the early sign-off of both levels.
 
 `make signoff` rebuilds every level from RTL to GDS with its hand-off
-views and runs the whole sign-off and the project's own checks. Other
+views and runs the whole sign-off and the project's own checks; with
+`SIGNOFF_FLAGS=--record` it also renews `runs/signoff.csv`. The release run
+took 142 minutes. Other
 targets run single stages (`make synth-cde_lane`, `make place-chub_cde`,
 `make views`, `make bench`, `make checks`).
 
