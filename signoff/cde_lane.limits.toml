@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 52000                  # ceiling at twice a lane's estimate of 26,000
+cells = 52000                  # twice a lane's estimate of 26,000; synthesis is held within 1.5 times this
 
 [[corner]]
 name = "SS"                    # 0.63 V, 100 C
@@ -35,3 +35,7 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0               # scan shift
 uncertainty_ns = [0.008, 0.028]
+
+[[goal]]
+figure = "die_area_um2"        # outline at RTL freeze, 108.486 x 102.6 um
+max = 11131

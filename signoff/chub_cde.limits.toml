@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 32000                  # ceiling at twice the top's own estimate of 16,000
+cells = 32000                  # twice the top's own estimate of 16,000; synthesis is held within 1.5 times this
 
 [[corner]]
 name = "SS"                    # 0.63 V, 100 C
@@ -20,12 +20,10 @@ ir_drop_pct = 2.0              # the top's share of 3% per rail; a lane keeps 1%
 [routing]
 top_layer = "M7"
 
-[power.macro_mw]               # 2 mW assumed for each SRAM macro
+[power.macro_mw]               # 2 mW assumed for each SRAM macro of the top; each lane counts with its own run
 fakeram_256x128 = 2.0
 fakeregfile_128x64 = 2.0
 fakeregfile_64x64 = 2.0
-fakeram_256x64 = 2.0
-fakeram7_64x256 = 2.0
 
 [[timing.clock]]
 name = ["clk"]
@@ -87,3 +85,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_scan_cycles"   # from the workload's 'FIGURE scan_cycles N'
 max = 70000
+
+[[goal]]
+figure = "die_area_um2"        # outline at RTL freeze, 344.682 x 214.92 um (1.60:1), for both revisions
+max = 74080
