@@ -105,3 +105,52 @@ proc repair_electrical {} {
   repair_design
   unset_dont_use $delay_cells
 }
+
+# PORT BUFFERS
+# Sign-off wants a buffer at each input that switches. An input whose net
+# reaches anything but a buffer or a delay cell has none.
+proc find_bare_inputs {} {
+  set bare {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend bare $bterm
+        break
+      }
+    }
+  }
+  return $bare
+}
+
+# Each bare input gets a buffer at its pin, kept from every later repair, so
+# that each repair times its paths through it. The capture inputs have a
+# third of a cycle to the capture memory and take the LVT buffer. Clock
+# inputs and the inputs that the level buffers itself are skipped.
+proc buffer_inputs {skipped} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend skipped [get_full_name $source]
+    }
+  }
+  set count 0
+  foreach bterm [find_bare_inputs] {
+    set name [$bterm getName]
+    if {$name in $skipped} {
+      continue
+    }
+    set cell [expr {[string match "cap_*" $name] ? "BUFx2_ASAP7_75t_L" : "BUFx2_ASAP7_75t_R"}]
+    lassign [$bterm getFirstPinLocation] found x y
+    set buffer [insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_ports $name]] \
+      -buffer_name input_buffer -net_name input_net \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+    set_dont_touch $buffer
+    incr count
+  }
+  puts "ports: $count input buffers"
+}

@@ -1,19 +1,12 @@
-source flow/config.tcl
-set build_dir $::env(BUILD_DIR)
-set_thread_count $::env(THREADS)
-source flow/checks.tcl
-source flow/corners.tcl
-source flow/$design/cts.tcl
-source flow/$design/route.tcl
-
-# TECHNOLOGY, CELLS AND CORNERS
-read_physical_views
-read_corner_libraries {SS FF}
 # A second round reads the first round's database and writes its own.
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_route"}]
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_eco"}]
 set repair_options [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : ""}]
-read_db $build_dir/$eco_input.odb
+set stage_input $eco_input
+source flow/routed_setup.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set reports $build_dir/reports
+file mkdir $reports
 
 # CUT RESISTANCE
 # A level that names cut resistances extracts with them here and at the final
@@ -23,22 +16,6 @@ if {[info exists cut_resistances]} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
   }
 }
-
-# CONSTRAINTS
-# Names are checked on a first read, before the tree's reference pin is
-# taken. The second read times the design and brings the kit's own library
-# warnings, which are no constraint faults.
-read_sdc_strict $build_dir/4_cts.sdc
-set ::clock_tree_built 1
-read_sdc $build_dir/4_cts.sdc
-set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
-unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7*}
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set block [ord::get_db_block]
-set reports $build_dir/reports
-file mkdir $reports
 
 # EXTRACTED TIMING
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -54,25 +31,7 @@ set limit_faults [regexp -all {VIOLATED} $before]
 puts "eco: setup $setup_slack, hold $hold_slack, $limit_faults slew and load faults"
 
 # INPUTS WITHOUT A BUFFER
-# Sign-off wants a buffer at each input that switches. Repair at earlier
-# stages removes port buffers where the timing gains, so they are put back
-# here, after the last repair, and kept.
-proc find_bare_inputs {} {
-  set bare {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND CLOCK}} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-        lappend bare $bterm
-        break
-      }
-    }
-  }
-  return $bare
-}
+# Placement buffers every input but test_mode, and a repair keeps them.
 set bare_inputs [find_bare_inputs]
 puts "eco: [llength $bare_inputs] inputs without a buffer"
 
@@ -150,7 +109,8 @@ proc count_limit_faults {name} {
 }
 
 set timing_faults [expr {$setup_slack < 0 || $hold_slack < 0 || $limit_faults > 0}]
-if {$timing_faults || [llength $bare_inputs] > 0} {
+# The top's own ECO steps (reset delay cells, capture port) run in every build.
+if {$timing_faults || [llength $bare_inputs] > 0 || [info procs level_eco] ne ""} {
   note_layout
 
   # REPAIR
@@ -160,20 +120,15 @@ if {$timing_faults || [llength $bare_inputs] > 0} {
   if {[info procs level_eco] ne ""} {
     level_eco
   }
+
+  # PORT BUFFERS
+  # Inputs still bare here (the lane's test_mode, which placement leaves)
+  # get their buffers ahead of the repair, so that it times them.
+  buffer_inputs {}
   if {$timing_faults} {
     repair_electrical
     repair_timing -setup -setup_margin $setup_margin {*}$repair_options
     repair_timing -hold -hold_margin $hold_margin
-  }
-
-  # PORT BUFFERS
-  set dbu [$block getDefUnits]
-  foreach bterm $bare_inputs {
-    set name [$bterm getName]
-    lassign [$bterm getFirstPinLocation] found x y
-    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects [get_ports $name]] \
-      -buffer_name input_buffer -net_name input_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
-    set_dont_touch $buffer
   }
   legalize
   global_connect

@@ -21,6 +21,12 @@ source flow/scan_stitch.tcl
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY)
 
+# PORT BUFFERS
+# test_mode is held by case analysis in every mode, so no timing sees its
+# buffers. The top buffers it in groups before routing, and the lane's ECO
+# stage gives it a port buffer.
+buffer_inputs {test_mode}
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
