@@ -55,5 +55,8 @@ for cell in list(layout.top_cells()):
 save = db.SaveLayoutOptions()
 save.format = "GDS2"
 save.write_context_info = False
+# The library and cell records carry no write time, so that two builds of
+# the same database give the same file.
+save.gds2_write_timestamps = False
 layout.write(args.output, save)
 print(f"wrote {args.output}: {len(used)} cells under {args.top}")
