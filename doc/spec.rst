@@ -576,3 +576,190 @@ chain, the lane has 6 chains of 584 and the top 12 of its own. Chain 0
 holds the 88 flops on ``reg_clk``, and its ports are timed on that clock. The top brings the lanes' 24 chains to its
 pins, so ``scan_in`` and ``scan_out`` are 36 bits wide. The ASAP7 scan flop
 has only an inverting output, so a chain may invert its data.
+
+Final revision
+--------------
+
+The final revision adds a symmetric three-tap real peaking filter for links
+that a cascade of ROADMs has narrowed. Its taps are ``m`` (``PEAK_MAIN``) and
+``o`` (``PEAK_OUTER``), signed 8 bits with 5 fraction bits, and one pair
+serves all four tributaries. On T/2 samples the filter has the response
+``P(k) = m / 32 + 2 (o / 32) cos(2 pi k / 256)`` at bin ``k``. We fold it into
+the trial response once per bin, ahead of the trial product, so that X and Y
+share one scaling. The lanes and every other step are those of the base
+revision, and ``ID`` reads 0x43444502.
+
+Gain and trial product
+~~~~~~~~~~~~~~~~~~~~~~
+
+The cosine table holds ``C(k') = W(k').r`` of the twiddle table,
+``floor(1024 * cos(2 pi k' / 256) + 0.5)`` in double precision, for
+k' = 0 to 127. Its values are 12-bit signed with 10 fraction bits, from 1024 at
+k' = 0 to -1024 at k' = 127. The table has quarter-wave symmetry,
+``C(128 - k') = -C(k')`` for k' = 0 to 64, so the hardware may hold 65 entries
+and a sign.
+
+With ``k'`` as in the inverse pass, bin ``k`` of hypothesis ``h`` is formed as
+follows.
+
+- ``G(k') = 512 m + o * C(k')``, exact. This is ``P(k)`` with 14 fraction
+  bits, because ``1024 m + 2 o C(k')`` has 15. Its magnitude is at most
+  512 x 128 + 128 x 1024 = 196,608, so it fits 19 bits signed without
+  rounding or saturation.
+- ``H'_h(k') = sat16(rnd(H_h(k') * G(k'), 14))`` on each part (real times
+  complex).
+- ``T[k] = sat16(rnd(S_b[k] * H'_h(k'), 14))`` on each part, for X and Y
+  alike, and ``T[128] = 0``, as in the base revision with ``H'`` in place of
+  ``H``.
+
+A read of ``TRIAL`` returns the stored ``H``, never ``H'``.
+
+At the reset values ``m`` = 0x20 and ``o`` = 0, ``G(k')`` is 16384 on every
+bin. Then ``H * G`` is ``H * 2^14`` on each part, and
+``rnd(H * 2^14, 14) = (H * 2^14 + 2^13) >> 14 = H``, which ``sat16`` leaves
+unchanged because ``H`` is a 16-bit value. ``H'`` equals ``H`` on every bin,
+so the trial products and every result after them are those of the base
+revision bit for bit. Firmware written for the base revision never writes
+``PEAK_*`` and gets the base results.
+
+Largest gain
+~~~~~~~~~~~~
+
+We let ``|P(k)|`` stand for ``|G(k')| / 16384``. The forward pass bounds a bin
+at 23,170, and a unit-modulus trial response (parts of
+``floor(16384 e^(j phi) + 0.5)``) has a magnitude of at most 16,385. The
+datapath carries ``|P(k)|`` up to 1.40625 (45/32) without saturation for any
+snapshot and any unit-modulus trial response. ``H'`` then stays under 23,042
+in magnitude and ``T`` under 32,587 on each part. Above about 1.414 a bin at
+the forward bound can clamp in the trial product, and from 2.0 up ``H'``
+itself clamps. Results in
+saturation are still those of the formulae above, and the model gives them
+bit for bit.
+
+Because ``G`` is linear in ``C``, its extremes over a range of bins lie at the
+range's ends. Firmware keeps ``|G(k')|`` at or below 23,040 on every bin with a
+nonzero trial response:
+
+- With trial bins 71 to 127 at zero, as firmware loads them, the ends are
+  k' = 0 (``C`` = 1024) and k' = 70 (``C`` = -150), so
+  ``|512 m + 1024 o|`` and ``|512 m - 150 o|`` must each be at most 23,040.
+- For any trial set, ``|m| + 2 |o| <= 45`` (0x2D) is enough, since
+  ``|C| <= 1024``.
+
+For more gain, firmware divides both taps by ``2^n``, rounded to 5 fraction
+bits, until the rule above holds, and lowers ``SHIFT`` by ``n``. The inverse
+pass is linear up to its roundings, so each step of ``SHIFT`` gives back a
+factor of 2 at the requantizer, and ``SHIFT`` = 7 leaves room for ``n`` up to 7.
+``RADIUS`` follows the square of the lane sample level, as in the base
+revision.
+
+Peaking registers
+~~~~~~~~~~~~~~~~~
+
+``PEAK_MAIN`` (0x0008) and ``PEAK_OUTER`` (0x0009) are ``clk``-domain
+registers in the register block, with the field and reset values of
+``doc/interface.rst``.
+
+- Bits 7:0 hold the tap. Bits 31:8 read 0 and ignore writes, so a read does
+  not sign-extend.
+- The gain is formed from the registers themselves. A write while ``BUSY`` is
+  acknowledged and ignored, so the taps that a scan uses are those at its
+  start, and they hold until it ends.
+- ``rst_n`` sets ``PEAK_MAIN`` to 0x20 and ``PEAK_OUTER`` to 0, at the edge at
+  which ``CONFIG`` and ``RADIUS`` take their reset values.
+- ``reg_rst_n`` alone leaves both registers, and a running scan keeps its
+  taps.
+- In the base revision both addresses read 0 and ignore writes, and the
+  datapath has no gain step.
+
+Pipeline
+~~~~~~~~
+
+The gain is computed from the bin while the macros are read, and the scaling
+of ``H`` adds two register stages ahead of the trial product. Cycles count
+from the issue of a bin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Base
+     - Final
+   * - Issue, ``k'`` from the issue position
+     - 0
+     - 0
+   * - Macro addresses and ``C(k')`` registered
+     - 1
+     - 1
+   * - Macro outputs and operand select, ``G(k')`` registered
+     - 2
+     - 2
+   * - Scaling partial products registered
+     -
+     - 3
+   * - ``H'`` rounded, saturated and registered
+     -
+     - 4
+   * - Trial product (three stages)
+     - 3 to 5
+     - 5 to 7
+   * - Engine input register
+     - 6
+     - 8
+
+The snapshot word, its valid bit and the bin-128 zero are delayed by two
+cycles to meet ``H'``. The ``8 x 12`` multiply and the add of ``G`` take one
+period, and each ``16 x 19`` scaling multiply is split at bit 9 of ``G`` into
+a signed upper and an unsigned lower part, which the next stage adds, as the
+trial product splits its own. Every new path is register to register in one
+period, and no multicycle path is used.
+
+Both passes must reach the engine on the same frame position. The sequencer's
+issue lead therefore grows from 6 to 8 cycles, and the forward pass requests
+its capture read 4 cycles after the issue instead of 2. The passes keep
+their engine frames, so only the wait for the first frame changes. A start in
+2 of the 256 frame phases misses the frame that the base revision would have
+caught and waits one frame more, and the longest wait over all phases grows
+by 2 cycles. The scan estimate at ``PASSES`` = 7 becomes 63,902 cycles, under
+the 70,000 limit.
+
+Area
+~~~~
+
+The estimate comes from the operand widths above and is replaced by the
+synthesized figure. Every part lies in the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Flops
+     - Cells
+   * - ``PEAK_*`` registers, decode and read-back
+     - 16
+     - 80
+   * - Cosine table, 65 entries and sign
+     - 12
+     - 300
+   * - Gain ``G``, ``8 x 12`` multiply and add
+     - 19
+     - 400
+   * - Scaling ``H'``, two ``16 x 19`` multiplies, rounding, saturation
+     - 136
+     - 1,800
+   * - Snapshot word and control, two-cycle delay
+     - 132
+     - 150
+   * - Sequencer lead and capture request delay
+     - 24
+     - 40
+   * - Clock gating, buffers, hold and placement repair
+     -
+     - 730
+   * - Total
+     - 339
+     - 3,500
+
+The top's flops grow from 7,716 to about 8,060. Its 12 chains stay under 800
+flops each, at about 725 outside chain 0, and the reserved 3,500 cells keep
+the top at 49.5% against 56% (Floorplan).
