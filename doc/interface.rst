@@ -315,7 +315,8 @@ Scan
 A write of 1 to ``CTRL.START`` starts a scan if ``STATUS.BUSY`` is 0 and
 ``STATUS.SNAPSHOT`` is 1, and is ignored otherwise. Starting a scan sets
 ``BUSY``, clears ``DONE`` and ``BEST.VALID``. The scan uses the values of
-``CONFIG``, ``RADIUS`` and ``TRIAL`` at its start. During the scan ``BEST``
+``CONFIG``, ``RADIUS`` and ``TRIAL`` at its start, and in the final revision
+those of ``PEAK_MAIN`` and ``PEAK_OUTER``. During the scan ``BEST``
 and ``BEST_COST`` show the running minimum, cleared to 0 at the start. When
 the last hand-off beat transfers, ``BUSY`` falls and ``DONE`` and
 ``BEST.VALID`` are set, with ``BEST`` and ``BEST_COST`` holding the winner.
@@ -378,7 +379,8 @@ distribution register.
    * - ``rst_n`` asserted
      - The ``clk`` domain returns to its reset state: any scan is abandoned,
        ``BUSY``, ``DONE``, ``SNAPSHOT``, ``ARMED`` and ``BEST.VALID`` clear,
-       ``CONFIG`` and ``RADIUS`` take their reset values, ``cap_ready`` and
+       ``CONFIG`` and ``RADIUS`` take their reset values, and in the final
+       revision ``PEAK_MAIN`` and ``PEAK_OUTER`` too, ``cap_ready`` and
        ``ho_valid`` fall. The memories keep their contents. The
        ``reg_clk`` domain keeps running.
    * - Register access in flight when ``rst_n`` asserts

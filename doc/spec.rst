@@ -632,9 +632,8 @@ datapath carries ``|P(k)|`` up to 1.40625 (45/32) without saturation for any
 snapshot and any unit-modulus trial response. ``H'`` then stays under 23,042
 in magnitude and ``T`` under 32,587 on each part. Above about 1.414 a bin at
 the forward bound can clamp in the trial product, and from 2.0 up ``H'``
-itself clamps. Results in
-saturation are still those of the formulae above, and the model gives them
-bit for bit.
+itself clamps. Results in saturation are still those of the formulae
+above, and the model gives them bit for bit.
 
 Because ``G`` is linear in ``C``, its extremes over a range of bins lie at the
 range's ends. Firmware keeps ``|G(k')|`` at or below 23,040 on every bin with a
