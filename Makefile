@@ -83,6 +83,14 @@ signoff:
 	$(MAKE) equivalence-synth-cde_lane equivalence-synth-chub_cde || status=1; \
 	exit $$status
 
+# DROP MAP
+# The static drop of the top's last whole sign-off, both rails side by side, for doc/img.
+.PHONY: drop-map
+drop-map:
+	python3 scripts/drop_map.py --rail VDD=build/signoff/chub_cde/ir/VDD.voltage.csv=0.7 \
+	  --rail VSS=build/signoff/chub_cde/ir/VSS.voltage.csv=0 --supply 0.7 --width 344.682 --height 214.92 \
+	  --output doc/img/chub_cde_drop.png
+
 .PHONY: clean
 clean:
 	rm -rf build/*
