@@ -9,14 +9,14 @@ CELL_LIBRARY = $(addprefix -v ,$(KIT_CELL_MODELS) $(KIT_CELLS)/empty.v)
 OWN_CELLS = sim/cells/ICGx1_ASAP7_75t_R.sv
 
 .PHONY: checks check-scan-shift check-four-state check-slvt check-update-loop check-flat-timing \
-  check-memory-vias check-negative
+  check-memory-vias check-drc-markers check-negative
 
 checks: check-scan-shift check-four-state check-slvt check-update-loop check-scan-shift-final check-slvt-final \
-  check-flat-timing check-memory-vias
+  check-flat-timing check-memory-vias check-drc-markers
 
 # Each script on a bad input, which it must reject.
 check-negative: check-scan-shift-negative check-four-state-negative check-slvt-negative \
-  check-update-loop-negative check-flat-timing-negative check-memory-vias-negative
+  check-update-loop-negative check-flat-timing-negative check-memory-vias-negative check-drc-markers-negative
 
 # PLACED NETLISTS
 # Each level's netlist is written from its placed database whenever that is newer. The checks only read
@@ -265,3 +265,30 @@ check-memory-vias-negative:
 	  build/cde_lane/6_final.def > $(MEMORY_VIA_DIR)/moved.def
 	! $(call memory_vias,$(MEMORY_VIA_DIR)/moved.def,$(MEMORY_VIA_DIR)/negative.log)
 	grep "^FAIL memory supply vias: .* off the memories' supply pins" $(MEMORY_VIA_DIR)/negative.log
+
+# DRC MARKERS ON THE MEMORY PINS
+# The top's drc row is a tool row only while every marker of a rule that sign-off judges lies on a supply
+# pin of a lane memory. Reads the top's last whole sign-off, so it runs after it.
+DRC_MARKER_DIR = $(CHECKS_DIR)/drc_markers
+DRC_MARKER_RUN ?= build/signoff/chub_cde
+drc_markers = $(PYTHON_EXE) scripts/drc_markers.py --report $(DRC_MARKER_RUN)/report.json --markers $(1) \
+  --gds build/chub_cde/6_final.gds $(addprefix --lef $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef fakeram7_64x256.lef) \
+  > $(2) 2>&1
+
+.PHONY: check-drc-markers-negative
+check-drc-markers:
+	@mkdir -p $(DRC_MARKER_DIR)
+	$(call drc_markers,$(DRC_MARKER_RUN)/drc/violations.txt,$(DRC_MARKER_DIR)/top.log) || { tail -12 $(DRC_MARKER_DIR)/top.log; exit 1; }
+	grep "^PASS drc markers" $(DRC_MARKER_DIR)/top.log
+
+# The first judged marker moved 0.4 um up, between two of the memories' supply bars, must fail.
+check-drc-markers-negative:
+	@mkdir -p $(DRC_MARKER_DIR)
+	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); \
+	  print("\n".join(i["name"][5:] for i in r["checks"]["drc"]["items"] if i["name"].startswith("rule/") and i["status"] != "pass"))' \
+	  $(DRC_MARKER_RUN)/report.json > $(DRC_MARKER_DIR)/judged.txt
+	test -s $(DRC_MARKER_DIR)/judged.txt || { echo "FAIL: no judged rule to move a marker of"; exit 1; }
+	awk 'NR == FNR { judged[$$1] = 1; next } !moved && ($$1 in judged) { $$3 += 0.4; $$5 += 0.4; moved = 1 } 1' \
+	  $(DRC_MARKER_DIR)/judged.txt $(DRC_MARKER_RUN)/drc/violations.txt > $(DRC_MARKER_DIR)/moved.txt
+	! $(call drc_markers,$(DRC_MARKER_DIR)/moved.txt,$(DRC_MARKER_DIR)/negative.log)
+	grep "^FAIL drc markers: 1 of .* judged markers lie off" $(DRC_MARKER_DIR)/negative.log
