@@ -6,7 +6,8 @@ import pytest
 import make_cases
 
 CASES = Path(__file__).resolve().parents[2] / "tests" / "cases"
-FOLDERS = sorted(path for path in CASES.iterdir() if (path / "README.txt").exists())
+FOLDERS = sorted(path for path in CASES.iterdir()
+                 if (path / "README.txt").exists() and "model/make_cases.py" in (path / "README.txt").read_text())
 
 
 def arguments(folder):
