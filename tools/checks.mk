@@ -9,14 +9,15 @@ CELL_LIBRARY = $(addprefix -v ,$(KIT_CELL_MODELS) $(KIT_CELLS)/empty.v)
 OWN_CELLS = sim/cells/ICGx1_ASAP7_75t_R.sv
 
 .PHONY: checks check-scan-shift check-four-state check-slvt check-update-loop check-flat-timing \
-  check-memory-vias check-drc-markers check-negative
+  check-memory-vias check-drc-markers check-capture-window check-negative
 
 checks: check-scan-shift check-four-state check-slvt check-update-loop check-scan-shift-final check-slvt-final \
-  check-flat-timing check-memory-vias check-drc-markers
+  check-flat-timing check-memory-vias check-drc-markers check-capture-window
 
 # Each script on a bad input, which it must reject.
 check-negative: check-scan-shift-negative check-four-state-negative check-slvt-negative \
-  check-update-loop-negative check-flat-timing-negative check-memory-vias-negative check-drc-markers-negative
+  check-update-loop-negative check-flat-timing-negative check-memory-vias-negative check-drc-markers-negative \
+  check-capture-window-negative
 
 # PLACED NETLISTS
 # Each level's netlist is written from its placed database whenever that is newer. The checks only read
@@ -292,3 +293,30 @@ check-drc-markers-negative:
 	  $(DRC_MARKER_DIR)/judged.txt $(DRC_MARKER_RUN)/drc/violations.txt > $(DRC_MARKER_DIR)/moved.txt
 	! $(call drc_markers,$(DRC_MARKER_DIR)/moved.txt,$(DRC_MARKER_DIR)/negative.log)
 	grep "^FAIL drc markers: 1 of .* judged markers lie off" $(DRC_MARKER_DIR)/negative.log
+
+# CAPTURE WINDOW
+# Setup at SS and hold at FF from the capture port to the capture memory, and the memory's clock lead, on
+# the top's final netlist with the parasitics of its last whole sign-off.
+CAPTURE_DIR = $(CHECKS_DIR)/capture
+CAPTURE_SPEF_DIR ?= build/signoff/chub_cde/parasitics
+capture_window = CORNER=$(1) FLOW_HOME=$(FLOW_HOME) TOP_NETLIST=build/chub_cde/6_final.v \
+  TOP_SPEF=$(CAPTURE_SPEF_DIR)/$(1).spef LANE_LIB=build/cde_lane/views/cde_lane_$(1).lib $(3) \
+  $(PNR) -no_init -no_splash -exit -threads 2 scripts/capture_window.tcl > $(2) 2>&1
+
+.PHONY: check-capture-window-negative
+check-capture-window:
+	@mkdir -p $(CAPTURE_DIR)
+	@failed=0; \
+	for corner in SS FF; do \
+	  $(call capture_window,$$corner,$(CAPTURE_DIR)/$$corner.log) || failed=1; \
+	  grep -h -e '^CAPTURE' -e '^FAIL' $(CAPTURE_DIR)/$$corner.log || { echo "FAIL: $$corner ended without a result"; failed=1; }; \
+	done; \
+	exit $$failed
+
+# The capture inputs given 100 ps more outside must miss setup at SS.
+check-capture-window-negative:
+	@mkdir -p $(CAPTURE_DIR)
+	sed 's/-max 615 $$capture_inputs/-max 715 $$capture_inputs/' constraints/chub_cde_func.sdc > $(CAPTURE_DIR)/late.sdc
+	! cmp -s constraints/chub_cde_func.sdc $(CAPTURE_DIR)/late.sdc
+	! $(call capture_window,SS,$(CAPTURE_DIR)/negative.log,SDC=$(CAPTURE_DIR)/late.sdc)
+	grep "^CAPTURE FAIL SS setup -" $(CAPTURE_DIR)/negative.log
