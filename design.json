@@ -44,6 +44,7 @@
             "plusargs": ["+test=workload",
                          "+test=fullscale",
                          "+test=saturation",
+                         "+test=rotation",
                          "+test=p3",
                          "+test=backpressure",
                          "+test=collisions",

@@ -1006,6 +1006,49 @@ module chub_cde_tb;
       fail($sformatf("START during a scan moves its end: %0d against %0d cycles", second_cycles, first_cycles));
   endtask
 
+  // The case's own scan is checked in full, then the snapshot is scanned again
+  // with one pass less. Neither scan has register traffic. At PASSES of 3 or
+  // less the last hypothesis starts a fixed time after an engine frame
+  // boundary, so the two last beats lie one pass apart modulo the frame.
+  localparam int FRAME_CYCLES = 256;
+  localparam int PASS_CYCLES = 1037;
+
+  task automatic run_rotation();
+    longint longer_end;
+    longint shorter_end;
+    longint apart;
+    full_results = 1'b1;
+    if (passes < 2 || passes > 3)
+      abort($sformatf("case %s runs %0d passes, where the inverse passes do not set the pace", case_name, passes));
+    prepare(1'b1);
+    capture_snapshot(1);
+
+    start_scan();
+    wait_handoff();
+    longer_end = last_beat_cycle;
+    $display("%0d-pass scan: %0d cycles", passes, last_beat_cycle - start_cycle);
+    wait_clk(4);
+    check_best();
+    check_results(0);
+
+    config_value = (config_value & ~32'h0000_0070) | 32'((passes - 1) << 4);
+    reg_write(ADDR_CONFIG, config_value);
+    compare_handoff = 1'b0;
+    start_scan();
+    wait_handoff();
+    shorter_end = last_beat_cycle;
+    $display("%0d-pass scan: %0d cycles", passes - 1, last_beat_cycle - start_cycle);
+    wait_clk(4);
+    reg_expect(ADDR_STATUS, SNAPSHOT | DONE, ~ARMED, "STATUS after the shorter scan");
+
+    apart = (longer_end - shorter_end) % FRAME_CYCLES;
+    if (apart < 0)
+      apart += FRAME_CYCLES;
+    if (apart != PASS_CYCLES % FRAME_CYCLES)
+      fail($sformatf("last beats %0d apart modulo %0d, expected %0d for a pass of %0d cycles",
+                     apart, FRAME_CYCLES, PASS_CYCLES % FRAME_CYCLES, PASS_CYCLES));
+  endtask
+
   // RESET SCENES
   localparam int SCENE_IDLE = 0;
   localparam int SCENE_CAPTURE = 1;
@@ -1350,6 +1393,7 @@ module chub_cde_tb;
       "backpressure": case_name = "maxdisp";
       "collisions": case_name = "p1";
       "saturation": case_name = "saturation";
+      "rotation": case_name = "rotation";
       default: case_name = "workload";
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -1362,6 +1406,7 @@ module chub_cde_tb;
       "fullscale": run_single("full-scale");
       "p3": run_single("three-pass");
       "saturation": run_saturation();
+      "rotation": run_rotation();
       "test_mode": run_test_mode();
       "backpressure": run_backpressure();
       "collisions": run_collisions();
