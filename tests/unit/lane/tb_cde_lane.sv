@@ -7,6 +7,10 @@ module tb_cde_lane;
 
   localparam int MAXIMUM_CASES = 16;
   localparam int RESULT_WORDS = 41;      // five rows of eight words, then the cost
+  localparam int LEAD = (TAPS - 1 - (TAPS - 1) / 2) / 2;     // slots by which the filter trails the read
+  localparam int PASS_CYCLES = 4 * (256 + LEAD + 2) + 1;    // 1,037 at five taps
+  localparam int START_CYCLES = 7;       // take the half, set up, write five rows
+  localparam int FILL_CYCLES = 8;        // set the flag, take the half, set up, write five rows
 
   // DEVICE
   logic        clk = 1'b0;
@@ -91,6 +95,11 @@ module tb_cde_lane;
   endtask
 
   // PORT TASKS
+  realtime fill_end_time;
+  realtime start_time;
+  realtime done_time;
+  realtime waited_fill_time;
+
   task automatic fill(int index);
     for (int j = 0; j < 256; j++) begin
       @(posedge clk);
@@ -100,6 +109,7 @@ module tb_cde_lane;
       fill_data <= symbols[index * 256 + j];
     end
     @(posedge clk);
+    fill_end_time = $realtime;
     fill_valid <= 1'b0;
   endtask
 
@@ -111,6 +121,7 @@ module tb_cde_lane;
     ctl_step <= parameters[index][19:16];
     ctl_radius <= parameters[index][15:0];
     @(posedge clk);
+    start_time = $realtime;
     ctl_start <= 1'b0;
     @(negedge clk);
     if (!res_busy) begin
@@ -123,6 +134,7 @@ module tb_cde_lane;
     do begin
       @(negedge clk);
     end while (!res_done);
+    done_time = $realtime - half_period;
     if (res_busy) begin
       errors++;
       $display("MISMATCH res_busy still high with res_done of case %0d", index);
@@ -154,6 +166,71 @@ module tb_cde_lane;
                 expected[index * RESULT_WORDS + 8 * row + word]);
       end
     end
+  endtask
+
+  // HYPOTHESIS LENGTH
+  function automatic int passes_of(int index);
+    return parameters[index][22:20] == 3'd0 ? 1 : int'(parameters[index][22:20]);
+  endfunction
+
+  function automatic int cycles_between(realtime from, realtime to);
+    return int'((to - from) / (2.0 * half_period));
+  endfunction
+
+  task automatic check_length(int index, bit waited);
+    int seen;
+    int wanted;
+    if (waited) begin
+      seen = cycles_between(waited_fill_time, done_time);
+      wanted = PASS_CYCLES * passes_of(index) + FILL_CYCLES;
+      compare($sformatf("case %0d cycles from its last fill write to res_done", index), 32'(seen), 32'(wanted));
+    end else begin
+      seen = cycles_between(start_time, done_time);
+      wanted = PASS_CYCLES * passes_of(index) + START_CYCLES;
+      compare($sformatf("case %0d cycles from ctl_start to res_done", index), 32'(seen), 32'(wanted));
+    end
+  endtask
+
+  // DATAPATH CLOCK
+  // No port of the lane shows its datapath clock, so this check reads the
+  // output of the gate. The gate opens during reset, so edges count only with
+  // rst_n high at the falling edge before them.
+  logic lane_idle;
+  logic out_of_reset;
+  int   datapath_edges;
+
+  always @(negedge clk) begin
+    lane_idle = !res_busy;
+    out_of_reset = rst_n;
+  end
+
+  always @(posedge dut.u_clock_gate.gated_clk) begin
+    if (out_of_reset) begin
+      datapath_edges++;
+      if (lane_idle) begin
+        errors++;
+        if (errors <= 20) begin
+          $display("MISMATCH datapath clock runs while the lane is idle (%0t)", $realtime);
+        end
+      end
+    end
+  end
+
+  // A start on a half that is not full must wait with its datapath clock
+  // stopped and raise no res_done until the fill ends.
+  task automatic wait_then_fill(int index, int cycles);
+    int edges;
+    int dones;
+    start(index);
+    edges = datapath_edges;
+    dones = done_count;
+    repeat (cycles) @(posedge clk);
+    @(negedge clk);
+    compare($sformatf("case %0d busy while waiting for its fill", index), 32'(res_busy), 32'd1);
+    fill(index);
+    waited_fill_time = fill_end_time;
+    compare($sformatf("case %0d datapath clock edges while waiting", index), 32'(datapath_edges - edges), 32'd0);
+    compare($sformatf("case %0d done pulses while waiting", index), 32'(done_count - dones), 32'd0);
   endtask
 
   // RESULT READS DURING A RUN
@@ -218,17 +295,15 @@ module tb_cde_lane;
     @(negedge clk);
     check_known("after a reset during a run");
     compare("busy after reset", 32'(res_busy), 32'd0);
-    start(1);
-    repeat (1500) @(posedge clk);
-    @(negedge clk);
-    compare("busy while waiting for a fill", 32'(res_busy), 32'd1);
+    wait_then_fill(1, 1500);
     compare("done pulses across the reset", 32'(done_count - dones), 32'd0);
-    fill(1);
     finish(1);
+    check_length(1, 1'b1);
     check_rows(1);
     fill(0);
     start(0);
     finish(0);
+    check_length(0, 1'b0);
     check_rows(0);
   endtask
 
@@ -249,6 +324,7 @@ module tb_cde_lane;
     checks = 0;
     errors = 0;
     done_count = 0;
+    datapath_edges = 0;
     busy_reads = 0;
     fastest_read = 0;
     fastest_reads = 0;
@@ -278,9 +354,7 @@ module tb_cde_lane;
     check_known("after reset");
 
     // The first start comes before its half is full, so the lane waits for the flag.
-    start(0);
-    repeat (20) @(posedge clk);
-    fill(0);
+    wait_then_fill(0, 20);
 
     for (int index = 0; index < cases; index++) begin
       fork
@@ -297,6 +371,7 @@ module tb_cde_lane;
             join_none
           end
           finish(index);
+          check_length(index, index == 0);
           reading = 1'b0;
         end
       join
