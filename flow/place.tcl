@@ -21,16 +21,19 @@ source flow/scan_stitch.tcl
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY)
 
-# PORT BUFFERS
-# test_mode is held by case analysis in every mode, so no timing sees its
-# buffers. The top buffers it in groups before routing, and the lane's ECO
-# stage gives it a port buffer.
-buffer_inputs {test_mode}
-
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
 global_connect
+
+# PORT BUFFERS
+# They go in after the electrical repair, so that each drives the first
+# repair buffer of a long net rather than the whole net: a BUFx2 put in
+# before it drove the top's scan inputs over 250 um to the far lanes and
+# missed setup by 40 ps. test_mode is held by case analysis in every mode,
+# so no timing sees its buffers. The top buffers it in groups before
+# routing, and the lane's ECO stage gives it a port buffer.
+buffer_inputs {test_mode}
 
 # LEGALIZATION
 # Legalization can push logic into the soft blockages over the lane channels,
