@@ -264,13 +264,30 @@ means the lane has finished slot ``s - 2``. A lane starts a hypothesis only on a
 full half: each half has a full flag that the fill's last write sets and the
 lane clears when it takes the half.
 
-A hypothesis takes ``256 * 4 * PASSES`` cycles of symbols, plus the loop drain
-at each pass boundary and the tap-store write. At ``PASSES`` = 7 the scan is
+A pass takes exactly 1,037 cycles at ``TAPS`` = 5, which is 259 slots of four
+cycles and one cycle at the boundary. The slots are the 256 symbol reads, one
+more because symbol ``n`` is filtered in the slot of read ``n + 1``, whose
+first sample its window needs, and two for the update loop to drain. A
+hypothesis adds one cycle to take its half, one to set up and five to write
+the tap store. On a half that is already full, ``res_done`` therefore comes
+``1,037 * PASSES + 7`` cycles after the edge that takes ``ctl_start``. A lane
+that waits for its half ends ``1,037 * PASSES + 8`` cycles after the edge that
+takes the fill's last write, since that write sets the flag one edge later.
+
+At ``PASSES`` = 7 the scan is
 about 1,300 (forward) + 300 (inverse latency) + 4 x 1,024 (staggered first
 fills) + 8 x 7,260 (eight rounds) + 100 (hand-off) = 63,900 cycles, within the
 70,000 limit. At ``PASSES`` of 4 or more the inverse passes keep ahead of the
 lanes after the first round. At 3 or less the inverse passes set the pace and
 the full flags make the lanes wait.
+
+The engine runs in frames of 256 cycles on a grid that is fixed from the end
+of the ``clk`` reset, and every pass of a block is issued at a frame boundary.
+A scan therefore waits up to 255 cycles for its forward pass. At ``PASSES`` of
+3 or less each lane starts a fixed number of cycles after the fill of its
+half, so with ``ho_ready`` high and no register access during the scan the
+last hand-off beat falls at a fixed point of the frame grid, which moves by
+1,037 cycles for each pass added.
 
 Scoring and hand-off
 --------------------
@@ -485,6 +502,12 @@ Lane partition
 The sequencer pulses ``ctl_start`` only while the lane is idle. The lane then
 waits for the full flag of half ``ctl_slot[0]``, clears it and runs. A read
 request that meets the lane's own write-back waits until the write-back ends.
+
+The equalizer runs on a datapath clock from the lane's own gate
+(``u_clock_gate``, a ``cde_clock_gate``). The gate is enabled from the edge at
+which the lane takes a full half to the end of its last pass. Outside reset
+and test mode the datapath clock is therefore stopped while the lane is idle,
+while it waits for a fill and while it writes the tap store.
 
 Timing budgets
 --------------
