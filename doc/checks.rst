@@ -124,21 +124,51 @@ buffers do not upset the zero-delay simulation.
 Four-state reset
 ----------------
 
-``tests/checks/four_state_tb.sv`` runs the RTL top in four states. Every
-flop and memory starts unknown. Both resets are low from time zero, and from
-the fourth edge of ``reg_clk`` in reset on, ``cap_ready``, ``ho_valid``,
-``reg_ack`` and each ``scan_out`` bit are checked on every ``clk`` cycle. The
-run reads ``ID``, writes ``CONFIG`` for one pass, captures a snapshot and
-runs a full scan with no trial loaded, so that the lanes are fed from
-unwritten memories. A second scan is cut by ``rst_n`` after 2,000 cycles, and
-``reg_rst_n`` is then pulsed in the middle of a read. ``ho_ready`` is held low
-during the first reset, so that no flop can leave its unknown state through
-the hand-off. ``scripts/four_state.py`` requires the bench's verdict, at least
-30,000 checked cycles and one scan that sent all 21 hand-off beats.
+``tests/checks/four_state_tb.sv`` runs the top in four states, from its RTL
+(``make check-four-state``) and from both levels' final netlists
+(``make check-four-state-final``). Every flop and memory starts unknown. Both
+resets are low from time zero, and from the fourth edge of ``reg_clk`` in
+reset on, ``cap_ready``, ``ho_valid`` and ``reg_ack`` are checked on every
+``clk`` cycle. The run reads ``ID``, writes ``CONFIG`` for one pass, captures a
+snapshot and runs a full scan. A second scan is cut by ``rst_n`` after 2,000
+cycles, and ``reg_rst_n`` is then pulsed in the middle of a read. ``ho_ready``
+is held low during the first reset, so that no flop can leave its unknown
+state through the hand-off. The bench also reports the edge of its own clock
+from which each output stays known in the first reset, and it stops a run
+that has not ended after 100 us.
 
-It was seen to fail on a copy of the scoring unit whose ``ho_valid`` keeps
-its value under reset (``make check-four-state-negative``). That copy showed
-``ho_valid`` unknown from cycle 41 on.
+The RTL run loads no trial, so that the lanes are fed from unwritten
+memories, and it checks each ``scan_out`` bit as well. The netlist run
+differs as follows:
+
+- The trial stores are loaded with a unit response through the memory
+  models. Gates cannot pass unknown costs through the winner's choice as the
+  RTL does, so unwritten stores would stall the hand-off.
+- ``scan_out`` is not checked, since each bit is the last flop of a scan
+  chain, which may have no reset.
+- ``ho_data`` must be known in every cycle with ``ho_valid`` high, and
+  ``reg_rdata`` in every cycle with ``reg_ack`` high after a read.
+- A census, which ``scripts/flop_census.py`` writes for the netlists under
+  test, lists every flop whose output is unknown at the end of the first reset
+  and again at the end of the run.
+
+``scripts/four_state.py`` requires the bench's verdict, at least 30,000
+checked cycles and one scan that sent all 21 hand-off beats. For the netlist
+run it also requires known data in every transfer, and it matches each flop
+of the census at the end of the reset against the table in ``doc/spec.rst``
+(Registers without reset). A flop that falls in no "unknown" row of the table,
+or in a "known" row, fails, and so does an "unknown" row that holds no flop
+of the census. The netlist run took 20 s on the release layouts of
+``00a4bdb`` with two threads, and its results are given with the table.
+
+The RTL run was seen to fail on a copy of the scoring unit whose ``ho_valid``
+keeps its value under reset (``make check-four-state-negative``). That copy
+showed ``ho_valid`` unknown from cycle 41 on. The netlist run was seen to
+fail with the trial stores unloaded (``make check-four-state-final-negative``),
+which showed ``ho_valid`` unknown from cycle 36,659 on, after the header. The
+same target judges the passing netlist run against a copy of the
+specification in which ``u_score.ho_data`` is renamed, and the census reports
+the 40 flops of that register as not listed.
 
 SLVT share
 ----------

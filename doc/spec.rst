@@ -349,6 +349,220 @@ falls. ``ack`` crosses back through ``cde_sync``.
   rise of ``reg_ack`` but never cut a high one short, so an access served
   before ``rst_n`` asserts is acknowledged exactly once.
 
+Registers without reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Only control state is reset. Datapath registers, the fields that travel with
+a valid flag or a state, and the reset synchronizers themselves have no
+reset. Each of them is in one of two groups:
+
+- Known after reset. It is loaded on every edge of its clock from reset
+  registers, configuration registers or a pin, so its value is known by the
+  end of any reset of its domain.
+- Unknown after reset. It is loaded in the same edge that sets a reset valid
+  flag or state, or it carries data from a memory. Nothing reads it for a
+  control decision or at a port before that edge.
+
+A later reset of either domain, or of ``rst_n`` alone, leaves these registers
+at their last values. The reset clears the flags and states that qualify
+them, so a stale value is never taken as new.
+
+The clock gate's latch in ``cde_clock_gate`` has no reset either. It is
+transparent while ``clk`` is low and follows an enable that is held high
+during reset.
+
+At power-up no output is known until the asserted reset has passed the
+domain's synchronizer and distribution register. Synthesis warns that the
+netlist then leaves ``cap_ready`` and 14 more outputs unknown where the RTL
+has a value, and it names ``u_clk_reset.g_distribute.rst_n_q`` first among the
+sources. The RTL has a value there because a simulator gives a choice with an
+unknown select the value on which its arms agree, where gates give an unknown.
+With the resets held as
+doc/interface.rst (Resets) requires, the RTL and the final netlists both have
+``cap_ready`` and ``ho_valid`` known from the fourth edge of ``clk`` and
+``reg_ack`` from the fourth edge of ``reg_clk``, which is when the interface
+requires them low. No reset can remove the warning, since the register it
+names carries the reset.
+
+Registers are named below by their path in the top, as the netlists name
+their flops, and ``*`` stands for any part of a name. The RTL column gives
+the line of each ``always_ff`` block. ``make check-four-state-final`` reads
+the "After reset" column. Every flop that is unknown at the end of the first
+reset in the final netlists must belong to an "unknown" row and to no "known"
+row, and every "unknown" row must hold such a flop.
+
+That check, on the final netlists of the release run of commit ``00a4bdb``
+(``runs/release_1.rst``), found 20,613 of the 21,732 flops of the top and its
+four lanes unknown at the end of the first reset, all in "unknown" rows. It
+then checked 39,697 cycles with no unknown ``cap_ready``, ``ho_valid`` or
+``reg_ack``. These cycles hold a scan of 35,833 cycles that sent all 21
+hand-off beats, a scan cut by ``rst_n`` and a ``reg_rst_n`` pulse in the middle
+of a read. All 244 cycles with ``ho_valid`` high, or with ``reg_ack`` high
+after a read, carried known data. At the end 124 flops were still unknown, all
+on the ``TRIAL`` and ``RESULT`` access paths that the run does not use. On the
+RTL, ``make check-four-state`` checked the same 39,697 cycles with the trial
+stores unwritten, with no unknown output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - RTL
+     - After reset
+     - Why no reset is needed
+   * - ``u_clk_reset.u_sync.*``, ``u_clk_reset.g_distribute.rst_n_q``,
+       ``u_reg_reset.u_sync.*``, ``u_reg_reset.g_distribute.rst_n_q``,
+       ``u_regs.u_file.u_reg_reset_sync.*``,
+       ``u_regs.u_port.u_clk_reset_sync.*``
+     - ``cde_sync`` 13, ``cde_reset_sync`` 37
+     - known
+     - These carry a reset. Each holds the asserted level two or three edges
+       after its input asserts.
+   * - ``u_capture.read_beat_q``, ``u_capture.read_position_q``,
+       ``u_capture.select_position``
+     - ``cde_capture`` 94, 128
+     - known
+     - Loaded every cycle from ``OFFSET`` and the sequencer's window sample.
+       The buffer address takes them only while ``read_q`` is set.
+   * - ``u_capture.window_word``
+     - ``cde_capture`` 141
+     - unknown
+     - Capture buffer data. The forward pass reads the buffer only once
+       ``SNAPSHOT`` is set, after all 256 beats are written.
+   * - ``u_sequencer.next_free``, ``u_sequencer.sample_delay``,
+       ``u_sequencer.window_sample``
+     - ``cde_sequencer`` 89, 154
+     - known
+     - Loaded every cycle from reset registers.
+   * - ``u_sequencer.ctl_slot``
+     - ``cde_sequencer`` 201
+     - unknown
+     - Loaded in the edge that sets ``ctl_start``, and read by the lane only
+       with it.
+   * - ``u_spectrum.store_index``, ``u_spectrum.read_snapshot_*``,
+       ``u_spectrum.read_trial_*``, ``u_spectrum.read_odd``,
+       ``u_spectrum.read_word``, ``u_spectrum.read_zero``,
+       ``u_spectrum.select_odd``, ``u_spectrum.select_word``,
+       ``u_spectrum.select_*_macro``, ``u_spectrum.select_zero``,
+       ``u_spectrum.engine_data``
+     - ``cde_spectrum`` 63, 118, 262, 343
+     - known
+     - Loaded every cycle from reset registers, or behind a gate that is open
+       during reset. ``engine_data`` is 0 whenever neither valid flag is set.
+   * - ``u_spectrum.store_data``, ``u_spectrum.store_even``
+     - ``cde_spectrum`` 63, 68
+     - unknown
+     - Engine output, written to the snapshot stores only with
+       ``store_valid``.
+   * - ``u_spectrum.access_we``, ``u_spectrum.access_macro``,
+       ``u_spectrum.access_row``, ``u_spectrum.access_word``,
+       ``u_spectrum.access_data``, ``u_spectrum.trial_rdata``
+     - ``cde_spectrum`` 166, 237
+     - unknown
+     - Loaded as a trial access leaves ``ACCESS_IDLE`` or enters
+       ``ACCESS_REPLY``, and read only in the access states or with
+       ``trial_ack``.
+   * - ``u_spectrum.u_product_*.*``
+     - ``cde_spectrum_product`` 31, 50, 72
+     - unknown
+     - Trial product pipeline. ``engine_data`` takes it only with
+       ``result_valid``.
+   * - ``u_fft.stage0_in``, ``u_fft.u_twiddle*.real_digits``,
+       ``u_fft.u_twiddle*.imaginary_digits``
+     - ``cde_fft`` 111, ``cde_fft_twiddle`` 58
+     - known
+     - Loaded every cycle of the datapath clock, which runs during reset,
+       from ``engine_data`` and the frame position.
+   * - ``u_fft.out_data``, ``u_fft.u_stage*.delay_line``,
+       ``u_fft.u_stage*.delayed``, ``u_fft.u_stage*.out_data``,
+       ``u_fft.u_twiddle*.u_multiplier_*.*``
+     - ``cde_fft`` 231, ``cde_fft_stage`` 29, 68, ``cde_fft_memory_stage``
+       52, 87, ``cde_fft_multiplier`` 100, 116
+     - unknown
+     - Engine datapath. Each unit takes frame position 0 at its own latency,
+       so a block's outputs depend on that block's inputs alone. The block
+       tags and ``out_valid`` are reset.
+   * - ``u_fill.take_index``, ``u_fill.shift``, ``u_fill.sample_odd``,
+       ``u_fill.sample_symbol``, ``u_fill.sample_lane``,
+       ``u_fill.sample_half``
+     - ``cde_fill`` 46, 75, 103
+     - known
+     - Loaded from ``out_index``, ``SHIFT`` and the reset block count, behind
+       a gate that is open during reset. The fill reads them only with
+       ``take_valid`` or ``sample_valid``, which are set in the same edge.
+   * - ``u_fill.take_data``, ``u_fill.sample_data``, ``u_fill.even_sample``,
+       ``u_fill.fill_half``, ``u_fill.fill_addr``, ``u_fill.fill_data``
+     - ``cde_fill`` 46, 103, 114, 137
+     - unknown
+     - Requantized samples and the fill bus, which is loaded in the edge that
+       sets a ``fill_valid`` bit.
+   * - ``u_lane*.fill_half_q``, ``u_lane*.fill_addr_q``,
+       ``u_lane*.fill_data_q``
+     - ``cde_lane`` 46
+     - unknown
+     - The fill bus one cycle later. Buffer writes and full flags take it
+       only with ``fill_valid_q``.
+   * - ``u_lane*.u_control.window_fill``, ``u_lane*.u_control.load_*``,
+       ``u_lane*.u_equalizer.gradient_issue``,
+       ``u_lane*.u_equalizer.gradient_stage``, ``u_lane*.u_equalizer.side_y``
+     - ``cde_lane_control`` 150, 163, ``cde_lane_equalizer`` 90, 194
+     - known
+     - Loaded every cycle from the lane's state and slot cycle. The
+       equalizer's copies are behind a gate that is open during reset. They
+       steer the datapath only.
+   * - ``u_lane*.u_control.slot``, ``u_lane*.u_control.last_pass``,
+       ``u_lane*.u_control.step``, ``u_lane*.u_control.radius``
+     - ``cde_lane_control`` 133
+     - unknown
+     - Loaded as the lane leaves ``IDLE``, and read only in later states.
+   * - ``u_lane*.u_equalizer.*``
+     - ``cde_lane_equalizer`` 72, 142, 157, 176, 215, 264, 273, 281,
+       ``cde_lane_multiplier`` 46, 123, 142
+     - unknown
+     - Window, taps, error power and costs are set in ``START`` of every
+       hypothesis. The pipelines between them hold values of the running
+       hypothesis by the first tap update and error sum, which the reset
+       ``valid_pipe`` enables.
+   * - ``u_lane*.u_store.pending_address``, ``u_lane*.u_store.issued_word``
+     - ``cde_lane_store`` 58
+     - unknown
+     - Loaded with ``pending`` and ``issued``.
+   * - ``u_regs.u_port.we_held``, ``u_regs.u_port.addr_held``,
+       ``u_regs.u_port.wdata_held``, ``u_regs.u_port.reg_rdata``
+     - ``cde_regs_port`` 39, 84
+     - unknown
+     - Loaded as a request rises or as ``reg_ack`` rises. The ``clk`` side
+       reads the held fields only once ``req_held`` has crossed.
+   * - ``u_regs.u_file.access_we``, ``u_regs.u_file.access_addr``,
+       ``u_regs.u_file.access_wdata``
+     - ``cde_regs_file`` 105
+     - unknown
+     - Loaded at ``access_start`` and read only in the access phases.
+   * - ``u_score.pending_cost``, ``u_score.candidate_cost``,
+       ``u_score.candidate_hypothesis``, ``u_score.read_for_result``,
+       ``u_score.read_lane``, ``u_score.res_rd_addr``, ``u_score.word``,
+       ``u_score.result_address``
+     - ``cde_score`` 96, 114, 185, 213, 239
+     - unknown
+     - Loaded in the edge that sets ``pending``, ``candidate_valid``,
+       ``read_busy``, ``word_valid``, ``result_ack`` or ``result_pending``.
+   * - ``u_score.ho_data``
+     - ``cde_score`` 269
+     - unknown
+     - Loaded in the edge that sets ``ho_valid``.
+
+Two ports carry unknown data outside a transfer, which doc/interface.rst
+allows: ``ho_data`` before the first header, and ``reg_rdata`` before the
+first read. The acknowledge of a ``TRIAL`` write also shows ``trial_rdata``,
+which is unknown if no ``TRIAL`` read has been made since power-up.
+
+The trial stores are the one source of unknown values that reaches control.
+With ``TRIAL`` never written, the netlist takes unknown costs into the
+winner's choice and ``ho_valid`` becomes unknown after the header. In the RTL
+the same costs pass, since a simulator takes an unknown ``if`` as false. On
+silicon such a scan ends with a meaningless result, but a netlist simulation
+stalls, so every netlist test loads the trial stores before its first scan.
+
 Memories
 --------
 
