@@ -118,6 +118,52 @@ check-four-state-negative:
 	! python3 scripts/four_state.py --log $(FOUR_STATE_DIR)/broken.log > $(FOUR_STATE_DIR)/broken.txt
 	grep "UNKNOWN ho_valid" $(FOUR_STATE_DIR)/broken.txt
 
+# FOUR-STATE NETLISTS
+# Both levels' final netlists from an unknown start, with the trial stores loaded. Each flop that is still
+# unknown at the end of the first reset must belong to a register that the specification lists as unknown.
+FOUR_STATE_FINAL_DIR = $(CHECKS_DIR)/four_state_final
+FOUR_STATE_NETLIST_chub_cde ?= $(FINAL_chub_cde)
+FOUR_STATE_NETLIST_cde_lane ?= $(FINAL_cde_lane)
+FOUR_STATE_NETLISTS = $(FOUR_STATE_NETLIST_chub_cde) $(FOUR_STATE_NETLIST_cde_lane)
+
+.PHONY: check-four-state-final check-four-state-final-negative four-state-final-inputs
+checks: check-four-state-final
+check-negative: check-four-state-final-negative
+
+# One netlist run: log name, defines.
+define four_state_netlist_run
+	$(CHECK_SIM) --top four_state_tb -nospecify --seed 1 -DNETLIST $(2) -I$(FOUR_STATE_FINAL_DIR) \
+	  tests/checks/four_state_tb.sv $(FOUR_STATE_NETLISTS) $(sort $(wildcard sim/models/*.sv)) \
+	  $(FOUR_STATE_FINAL_DIR)/cells.v $(OWN_CELLS) $(CELL_LIBRARY) > $(FOUR_STATE_FINAL_DIR)/$(1).log 2>&1
+endef
+
+four-state-final-inputs:
+	@mkdir -p $(FOUR_STATE_FINAL_DIR)
+	@test -f $(KIT_CELLS)/empty.v || { echo "FAIL: no cell models in $(KIT_CELLS)"; exit 1; }
+	python3 scripts/cell_variants.py --models $(KIT_CELL_MODELS) $(OWN_CELLS) --netlists $(FOUR_STATE_NETLISTS) \
+	  --out $(FOUR_STATE_FINAL_DIR)/cells.v
+	python3 scripts/flop_census.py --netlist $(FOUR_STATE_NETLIST_chub_cde) \
+	  --lane-netlist $(FOUR_STATE_NETLIST_cde_lane) --out $(FOUR_STATE_FINAL_DIR)/flop_census.svh
+
+check-four-state-final: four-state-final-inputs
+	$(call four_state_netlist_run,top,) || { tail -20 $(FOUR_STATE_FINAL_DIR)/top.log; exit 1; }
+	python3 scripts/four_state.py --log $(FOUR_STATE_FINAL_DIR)/top.log --spec doc/spec.rst \
+	  | tee $(FOUR_STATE_FINAL_DIR)/top.txt
+
+# With the trial stores left unloaded, the unknown costs must reach ho_valid. A copy of the specification
+# that no longer lists the hand-off data register must fail the census of the passing run.
+check-four-state-final-negative: four-state-final-inputs
+	$(call four_state_netlist_run,unloaded,-DTRIAL_UNLOADED) || true
+	! python3 scripts/four_state.py --log $(FOUR_STATE_FINAL_DIR)/unloaded.log --spec doc/spec.rst \
+	  > $(FOUR_STATE_FINAL_DIR)/unloaded.txt
+	grep "UNKNOWN ho_valid" $(FOUR_STATE_FINAL_DIR)/unloaded.txt
+	@test -f $(FOUR_STATE_FINAL_DIR)/top.log || { echo "FAIL: run make check-four-state-final first"; exit 1; }
+	sed 's/``u_score.ho_data``/``u_score.ho_data_unlisted``/' doc/spec.rst > $(FOUR_STATE_FINAL_DIR)/spec_unlisted.rst
+	! cmp -s doc/spec.rst $(FOUR_STATE_FINAL_DIR)/spec_unlisted.rst
+	! python3 scripts/four_state.py --log $(FOUR_STATE_FINAL_DIR)/top.log \
+	  --spec $(FOUR_STATE_FINAL_DIR)/spec_unlisted.rst > $(FOUR_STATE_FINAL_DIR)/unlisted.txt
+	grep "u_score.ho_data (40 bits) is unknown after reset but not listed" $(FOUR_STATE_FINAL_DIR)/unlisted.txt
+
 # SLVT SHARE
 # Synthesized and placed netlists of both levels, and the whole design with four lanes.
 SLVT_LIMIT = 35
