@@ -38,10 +38,10 @@ $(addprefix early-,$(LEVELS)): early-%:
 	  status=$$?; tail -4 build/$*/early.log; exit $$status
 
 # DESIGN AND BENCH
-# The lane is tested where it stands, by the top's bench, and the top's mutants are drawn over
-# every module, the lane's included. CI draws them once, at the top, to stay within its time.
+# The lane is tested where it stands, by the top's bench. The top's coverage and mutants take in
+# every module, the lane's included, so CI measures both once, at the top, to stay within its time.
 CHECKS_cde_lane = lock,design,bench
-CHECKS_chub_cde = lock,design,bench,mutants
+CHECKS_chub_cde = lock,design,bench,coverage,mutants
 
 .PHONY: check-design $(addprefix check-design-,$(LEVELS))
 check-design: $(addprefix check-design-,$(LEVELS))
