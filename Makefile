@@ -83,6 +83,27 @@ signoff:
 	$(MAKE) equivalence-synth-cde_lane equivalence-synth-chub_cde || status=1; \
 	exit $$status
 
+# FINAL REVISION SOURCES
+# The final revision's RTL, bench and cases are the base's with the patches of eco/ applied, in a copy,
+# so that the base's own files stay as they are. Its design file names the copy's files.
+FINAL_DIR = build/final
+FINAL_SRC = $(FINAL_DIR)/src
+FINAL_INPUTS = $(sort $(shell git ls-files rtl tb tests sim design.json designs 2>/dev/null) $(wildcard eco/*.patch))
+
+.PHONY: final-source
+final-source: $(FINAL_DIR)/design.json
+$(FINAL_DIR)/design.json: $(FINAL_INPUTS)
+	rm -rf $(FINAL_SRC)
+	mkdir -p $(FINAL_SRC)
+	cp -r rtl tb tests sim designs design.json $(FINAL_SRC)/
+	for patch in $(sort $(wildcard eco/*.patch)); do \
+	  patch -d $(FINAL_SRC) -p1 --no-backup-if-mismatch --forward < $$patch || exit 1; \
+	done
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + "/"; \
+	  d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
+	  d["bench"]["data"] = [p + f for f in d["bench"]["data"]]; \
+	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(FINAL_SRC)/design.json $(FINAL_SRC) $@
+
 # DROP MAP
 # The static drop of the top's last whole sign-off, both rails side by side, for doc/img.
 .PHONY: drop-map
