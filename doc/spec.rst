@@ -487,9 +487,9 @@ stores unwritten, with no unknown output.
        ``u_fill.sample_half``
      - ``cde_fill`` 46, 75, 103
      - known
-     - Loaded from ``out_index``, ``SHIFT`` and the reset block count, behind
-       a gate that is open during reset. The fill reads them only with
-       ``take_valid`` or ``sample_valid``, which are set in the same edge.
+     - Loaded from ``out_index``, ``SHIFT`` and the reset block and hypothesis
+       counts, on ``clk`` or behind a gate that is open during reset. The
+       fill's flags take them only with ``take_valid`` or ``sample_valid``.
    * - ``u_fill.take_data``, ``u_fill.sample_data``, ``u_fill.even_sample``,
        ``u_fill.fill_half``, ``u_fill.fill_addr``, ``u_fill.fill_data``
      - ``cde_fill`` 46, 103, 114, 137
@@ -551,10 +551,10 @@ stores unwritten, with no unknown output.
      - unknown
      - Loaded in the edge that sets ``ho_valid``.
 
-Two ports carry unknown data outside a transfer, which doc/interface.rst
-allows: ``ho_data`` before the first header, and ``reg_rdata`` before the
-first read. The acknowledge of a ``TRIAL`` write also shows ``trial_rdata``,
-which is unknown if no ``TRIAL`` read has been made since power-up.
+Two ports carry unknown data where doc/interface.rst defines none:
+``ho_data`` before the first header, and ``reg_rdata`` before the first read.
+On the acknowledge of a ``TRIAL`` write, ``reg_rdata`` holds the data of the
+last ``TRIAL`` read, which is unknown if none has been made since power-up.
 
 The trial stores are the one source of unknown values that reaches control.
 With ``TRIAL`` never written, the netlist takes unknown costs into the
