@@ -99,7 +99,10 @@ First review
      - minor
      - A full flag for each half, set by the fill's last write and required
        by the lane's start.
-     - Bench run ``p3``.
+     - Bench run ``p3`` at the top, where the flag is already set whenever
+       a lane is started. The lane unit bench starts a lane on a half that
+       is not full, checks that it waits with its datapath clock stopped,
+       then fills the half and compares the result with the model.
    * - R8
      - In passes 2 to ``PASSES`` the tap window of symbols 0 and 255 splices
        samples that were never adjacent.
