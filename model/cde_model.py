@@ -173,6 +173,24 @@ def forward_pass(samples, offset):
     return [_to_words(block) for block in forward_array(samples, offset)]
 
 
+# PEAKING GAIN
+
+# Final revision taps (PEAK_MAIN, PEAK_OUTER) at reset, where the gain is exactly 1.
+PEAK_RESET = (0x20, 0x00)
+
+
+def peaking_gain(peaking=PEAK_RESET):
+    """G(k') = 512 m + o C(k') for k' = 0 to 127, P(k) with 14 fraction bits."""
+    main, outer = (signed(int(tap), 8) for tap in peaking)
+    return 512 * main + outer * _TABLE[:TRIAL_BINS, 0]
+
+
+def scaled_response(trial_h, peaking=PEAK_RESET):
+    """Stored bins (H, 128, 2) scaled by the peaking gain, H' of the final revision."""
+    h = np.asarray(trial_h, dtype=np.int64).reshape(-1, TRIAL_BINS, 2)
+    return sat(rnd(h * peaking_gain(peaking)[:, None], 14), 16)
+
+
 # TRIAL PRODUCT AND INVERSE PASS
 
 def trial_bins(trial_h):
@@ -184,9 +202,9 @@ def trial_bins(trial_h):
     return full
 
 
-def trial_array(spectrum, trial_h):
+def trial_array(spectrum, trial_h, peaking=PEAK_RESET):
     """Trial product of blocks (..., 256, 4) with responses (H, 128, 2)."""
-    h = trial_bins(trial_h)
+    h = trial_bins(scaled_response(trial_h, peaking))
     s = np.asarray(spectrum, dtype=np.int64)
     hr = h[..., 0][..., None]
     hi = h[..., 1][..., None]
@@ -203,17 +221,17 @@ def trial_array(spectrum, trial_h):
     return out
 
 
-def trial_product(S_block, trial_h):
-    return _to_words(trial_array(_from_words(S_block)[None], trial_h)[0, 0])
+def trial_product(S_block, trial_h, peaking=PEAK_RESET):
+    return _to_words(trial_array(_from_words(S_block)[None], trial_h, peaking)[0, 0])
 
 
-def inverse_array(spectrum, trial_h):
-    products = trial_array(spectrum, trial_h)
+def inverse_array(spectrum, trial_h, peaking=PEAK_RESET):
+    products = trial_array(spectrum, trial_h, peaking)
     return engine_array(products[..., BITREV, :], inverse=True)
 
 
-def inverse_block(S_block, trial_h):
-    return _to_words(inverse_array(_from_words(S_block)[None], trial_h)[0, 0])
+def inverse_block(S_block, trial_h, peaking=PEAK_RESET):
+    return _to_words(inverse_array(_from_words(S_block)[None], trial_h, peaking)[0, 0])
 
 
 # OVERLAP-SAVE AND REQUANTIZATION
@@ -248,9 +266,9 @@ def unpack_symbols(symbols):
     return out
 
 
-def fill_symbols(S, trial_h, shift):
+def fill_symbols(S, trial_h, shift, peaking=PEAK_RESET):
     spectrum = np.array([_from_words(block) for block in S])
-    outputs = inverse_array(spectrum, trial_h)[0]
+    outputs = inverse_array(spectrum, trial_h, peaking)[0]
     return pack_symbols(lane_samples_array(outputs, shift))
 
 
@@ -431,13 +449,14 @@ def tap_word(tap):
 def scan(capture_beats, config):
     """Full scan. config holds offset, passes, shift, step, radius and trial.
 
-    trial is 32 x 128 (re, im) bins. taps and second_output are optional.
+    trial is 32 x 128 (re, im) bins. taps, second_output and peaking are
+    optional, and peaking (PEAK_MAIN, PEAK_OUTER) defaults to the reset values.
     """
     taps = config.get("taps", 5)
     passes = max(1, config["passes"])
     samples = samples_from_beats(capture_beats)
     spectrum = forward_array(samples, config["offset"])
-    outputs = inverse_array(spectrum, config["trial"])
+    outputs = inverse_array(spectrum, config["trial"], config.get("peaking", PEAK_RESET))
     lane_input = lane_samples_array(outputs, config["shift"])
     tap_parts, costs, _ = lane_batch(lane_input, passes, config["step"], config["radius"], taps,
                                      second_output=config.get("second_output", True))
