@@ -83,8 +83,16 @@ def receive(signal, freq):
     return np.fft.ifft(np.fft.fft(signal, axis=1) * root_raised_cosine(freq), axis=1)
 
 
-def snapshot(km, seed, snr_db=20.0, gain=ADC_GAIN, tone=0.0, details=False):
-    """1,024 captured samples (xi, xq, yi, yq) after km of fibre."""
+def narrowing(freq, bandwidth, order=2):
+    """Super-Gaussian amplitude response of a ROADM cascade, 3 dB down at
+    bandwidth / 2. A cascade of such filters keeps the shape with a smaller
+    bandwidth."""
+    return np.exp(-0.5 * math.log(2.0) * np.abs(2.0 * freq / bandwidth) ** (2 * order))
+
+
+def snapshot(km, seed, snr_db=20.0, gain=ADC_GAIN, tone=0.0, details=False, narrow=None):
+    """1,024 captured samples (xi, xq, yi, yq) after km of fibre, narrowed to
+    narrow Hz of bandwidth when it is given."""
     rng = np.random.default_rng(seed)
     symbols_count = 4096
     shaped, tributaries, freq = transmit(rng, symbols_count)
@@ -94,7 +102,13 @@ def snapshot(km, seed, snr_db=20.0, gain=ADC_GAIN, tone=0.0, details=False):
     received = np.fft.ifft(np.fft.fft(rotated, axis=1) * fibre, axis=1)
     power = np.mean(np.abs(received) ** 2)
     noise = rng.normal(size=received.shape) + 1j * rng.normal(size=received.shape)
-    received = receive(received + noise * math.sqrt(power / 2.0 * 10.0 ** (-snr_db / 10.0)), freq)
+    noisy = received + noise * math.sqrt(power / 2.0 * 10.0 ** (-snr_db / 10.0))
+
+    # The optical noise passes the narrowing filter, which stands last in the
+    # line ahead of the receiver.
+    if narrow is not None:
+        noisy = np.fft.ifft(np.fft.fft(noisy, axis=1) * narrowing(freq, narrow), axis=1)
+    received = receive(noisy, freq)
 
     # circular dispersion wraps at the ends, so capture from the middle
     start = symbols_count - SNAPSHOT // 2
