@@ -29,7 +29,7 @@ build/$(1)/1_floorplan.odb: $$(NETLIST_$(1)) $$(SDC_$(1)) $(LAYOUT_SCRIPTS) $(FL
 build/$(1)/2_pdn.odb: build/$(1)/1_floorplan.odb flow/pdn.tcl
 	$$(call layout_run,$(1),flow/pdn.tcl,,2_pdn)
 
-build/$(1)/3_place.odb: build/$(1)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl
+build/$(1)/3_place.odb: build/$(1)/2_pdn.odb flow/place.tcl flow/place_repair.tcl flow/scan_stitch.tcl
 	$$(call layout_run,$(1),flow/place.tcl,,3_place)
 
 build/$(1)/3_place.png: build/$(1)/3_place.odb flow/picture.tcl
