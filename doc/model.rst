@@ -133,6 +133,18 @@ the model.
      - ``--passes 2 --km 7.4 --seed 47 --offset 1 --shift 5 --step 0 --radius 0x2000 --full-scale``
      - hypothesis 0, every cost saturated, taps on the rails
 
+``model/make_corner_case.py`` writes the ``rotation`` case in the same
+format, for a corner that no channel of the synthetic model reaches. It adds
+a tone of 100 LSB at bin 117 to X of the 60 km channel at 25 LSB RMS, outside
+the signal band, and gives hypothesis 19 a response that passes that bin
+alone, at (32767, 32767). Bin 117 is engine input 174, the lower input of its
+stage 4 butterfly, so the inverse passes of hypothesis 19 bring eight X real
+parts of exactly -32,768 to the -j rotation after stage 4. The script fails
+when the case reaches no such value, and ``model/tests/test_corner_case.py``
+checks that the committed case is current and that the usual responses reach
+none. The tone has a constant modulus, so hypothesis 19 has the lowest cost
+and wins.
+
 Every file is read with ``$readmemh``: one hexadecimal value a line, without
 a prefix.
 
