@@ -151,13 +151,13 @@ check-four-state-final: four-state-final-inputs
 	  | tee $(FOUR_STATE_FINAL_DIR)/top.txt
 
 # With the trial stores left unloaded, the unknown costs must reach ho_valid. A copy of the specification
-# that no longer lists the hand-off data register must fail the census of the passing run.
-check-four-state-final-negative: four-state-final-inputs
+# that no longer lists the hand-off data register must fail the census of the passing run, which is made
+# first.
+check-four-state-final-negative: check-four-state-final
 	$(call four_state_netlist_run,unloaded,-DTRIAL_UNLOADED) || true
 	! python3 scripts/four_state.py --log $(FOUR_STATE_FINAL_DIR)/unloaded.log --spec doc/spec.rst \
 	  > $(FOUR_STATE_FINAL_DIR)/unloaded.txt
 	grep "UNKNOWN ho_valid" $(FOUR_STATE_FINAL_DIR)/unloaded.txt
-	@test -f $(FOUR_STATE_FINAL_DIR)/top.log || { echo "FAIL: run make check-four-state-final first"; exit 1; }
 	sed 's/``u_score.ho_data``/``u_score.ho_data_unlisted``/' doc/spec.rst > $(FOUR_STATE_FINAL_DIR)/spec_unlisted.rst
 	! cmp -s doc/spec.rst $(FOUR_STATE_FINAL_DIR)/spec_unlisted.rst
 	! python3 scripts/four_state.py --log $(FOUR_STATE_FINAL_DIR)/top.log \
