@@ -150,7 +150,10 @@ differs as follows:
   ``reg_rdata`` in every cycle with ``reg_ack`` high after a read.
 - A census, which ``scripts/flop_census.py`` writes for the netlists under
   test, lists every flop whose output is unknown at the end of the first reset
-  and again at the end of the run.
+  and again at the end of the run. The script stops if it cannot read the
+  name of every flop cell. A copy of it whose name pattern misses names that
+  hold a ``$`` was seen to stop on the synthesized lane netlist, where two
+  flops are named so.
 
 ``scripts/four_state.py`` requires the bench's verdict, at least 30,000
 checked cycles and one scan that sent all 21 hand-off beats. For the netlist
@@ -158,7 +161,7 @@ run it also requires known data in every transfer, and it matches each flop
 of the census at the end of the reset against the table in ``doc/spec.rst``
 (Registers without reset). A flop that falls in no "unknown" row of the table,
 or in a "known" row, fails, and so does an "unknown" row that holds no flop
-of the census. The netlist run took 20 s on the release layouts of
+of the census. The netlist run took about 20 s on the release layouts of
 ``00a4bdb`` with two threads, and its results are given with the table.
 
 The RTL run was seen to fail on a copy of the scoring unit whose ``ho_valid``

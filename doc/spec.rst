@@ -399,9 +399,10 @@ then checked 39,697 cycles with no unknown ``cap_ready``, ``ho_valid`` or
 hand-off beats, a scan cut by ``rst_n`` and a ``reg_rst_n`` pulse in the middle
 of a read. All 244 cycles with ``ho_valid`` high, or with ``reg_ack`` high
 after a read, carried known data. At the end 124 flops were still unknown, all
-on the ``TRIAL`` and ``RESULT`` access paths that the run does not use. On the
-RTL, ``make check-four-state`` checked the same 39,697 cycles with the trial
-stores unwritten, with no unknown output.
+on the ``TRIAL`` and ``RESULT`` access paths that the run does not use. The
+synthesized netlists of the same run, which the synthesis warning is about,
+gave the same figures. On the RTL, ``make check-four-state`` checked the same
+39,697 cycles with the trial stores unwritten, with no unknown output.
 
 .. list-table::
    :header-rows: 1

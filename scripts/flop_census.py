@@ -6,15 +6,20 @@ from pathlib import Path
 # A flop of the kit is a scan cell with a QN output. The census reads that pin
 # of every flop through the bench's instance of the top, so the lane's flops
 # are listed once for each lane instance.
-FLOP = re.compile(r"^\s*(?:S?DFF\w*|SDF\w+)_ASAP7_75t_\w+\s+(\\\S+|\w+)\s", re.MULTILINE)
+FLOP = re.compile(r"^\s*(?:S?DFF\w*|SDF\w+)_ASAP7_75t_\w+\s+(\\\S+|[A-Za-z_][\w$]*)\s", re.MULTILINE)
+FLOP_CELL = re.compile(r"^\s*(?:S?DFF\w*|SDF\w+)_ASAP7_75t_\w+\s", re.MULTILINE)
 
 
 def flops(path):
     if not path.is_file():
         sys.exit(f"FAIL: netlist {path} is missing")
-    names = FLOP.findall(path.read_text())
+    text = path.read_text()
+    names = FLOP.findall(text)
     if not names:
         sys.exit(f"FAIL: no flops found in {path}")
+    cells = len(FLOP_CELL.findall(text))
+    if cells != len(names):
+        sys.exit(f"FAIL: {cells} flops in {path}, but the names of only {len(names)} could be read")
     return names
 
 
