@@ -1,4 +1,5 @@
 import argparse
+import math
 import sys
 import time
 
@@ -221,12 +222,122 @@ def check_second_output(passes=7, radius=0x3000):
     return counts
 
 
+# PEAKING ON A NARROWED CHANNEL
+
+# Figures from "Adaptive Compensation of Bandwidth Narrowing Effect for Coherent
+# In-Phase Quadrature Transponder through Finite Impulse Response Filter",
+# Section 3 and Table 2, for a 30.1 GBd signal. The mild setting peaks by 2 dB
+# at 13 GHz and the strong one by 4 dB at 19 GHz, each with a main tap of one,
+# and at a signal bandwidth of 20 GHz only the strong one recovers the signal.
+# We scale every frequency by 60 / 30.1 and read a peaking as the gain at that
+# frequency over the gain at DC.
+REFERENCE_RATE = 30.1e9
+REFERENCE_NARROWING = 20e9
+REFERENCE_FILTERS = {"mild": (2.0, 13e9), "strong": (4.0, 19e9)}
+
+# The taps are raised by 1.25, so that the lane's converged taps stay near the
+# base's and clear of their 2.0 rail.
+PEAKING_DC_GAIN = 1.25
+PEAKING_LENGTHS = [(20.0, 1), (20.0, 2), (20.0, 3), (60.0, 1), (60.0, 2), (60.0, 3),
+                   (100.0, 1), (100.0, 2), (100.0, 3)]
+
+
+def scaled(frequency):
+    return frequency * synthetic.SYMBOL_RATE / REFERENCE_RATE
+
+
+def peaking_taps(peak_db, peak_frequency, dc_gain=PEAKING_DC_GAIN):
+    """PEAK_MAIN and PEAK_OUTER of a filter with main tap one, whose gain at the
+    scaled peak frequency is peak_db over its gain at DC, times dc_gain."""
+    cosine = math.cos(2.0 * math.pi * scaled(peak_frequency) / synthetic.SAMPLE_RATE)
+    ratio = 10.0 ** (peak_db / 20.0)
+    outer = -(ratio - 1.0) / (2.0 * (ratio - cosine))
+    return (math.floor(32.0 * dc_gain + 0.5) & 0xFF,
+            math.floor(32.0 * dc_gain * outer + 0.5) & 0xFF)
+
+
+def peaking_settings():
+    settings = {"base": model.PEAK_RESET}
+    for name, (peak_db, frequency) in REFERENCE_FILTERS.items():
+        settings[name] = peaking_taps(peak_db, frequency)
+    settings["strong x1"] = peaking_taps(*REFERENCE_FILTERS["strong"], dc_gain=1.0)
+    return settings
+
+
+def peaking_scans(snapshots, narrow, settings, passes=7, step=0, radius=0x3000):
+    """Final pass costs (snapshot, setting, hypothesis) and the largest tap part
+    of each scan, with every scan's lane run side by side."""
+    trial = synthetic.trial_set()
+    lanes = []
+    for km, seed in snapshots:
+        spectrum = model.forward_array(synthetic.snapshot(km, seed, narrow=narrow), 0)
+        for peaking in settings:
+            lanes.append(model.lane_samples_array(model.inverse_array(spectrum, trial, peaking), 7))
+    taps, costs, _ = model.lane_batch(np.concatenate(lanes), passes, step, radius)
+    shape = (len(snapshots), len(settings), model.HYPOTHESES)
+    largest = np.abs(taps).reshape(shape + (-1,)).max(axis=-1)
+    return costs[:, -1].reshape(shape), largest
+
+
+def pick_margins(costs, snapshots):
+    """Pick, label and second-best over best cost of each scan."""
+    rows = []
+    for index, (km, _) in enumerate(snapshots):
+        order = np.argsort(costs[index], kind="stable")
+        truth = km / synthetic.KM_STEP
+        nearest = int(np.floor(truth + 0.5))
+        pick = int(order[0])
+        label = "true" if pick == nearest else ("neighbour" if abs(pick - truth) < 1.0 else "WRONG")
+        rows.append((pick, label, float(costs[index, order[1]] / costs[index, order[0]])))
+    return rows
+
+
+def check_peaking():
+    settings = peaking_settings()
+    names = list(settings)
+    bandwidths = [None, scaled(25e9), scaled(REFERENCE_NARROWING), 35e9]
+    print("Peaking on a narrowed channel, PASSES 7, STEP 0, RADIUS 0x3000, taps (main, outer): "
+          + ", ".join(f"{name} ({main:#04x}, {outer:#04x})" for name, (main, outer) in settings.items()))
+    print(f"{'bandwidth':>9} {'setting':10} {'true':>4} {'neigh':>5} {'wrong':>5} "
+          f"{'least':>6} {'median':>6} {'largest tap':>11}")
+    failures = 0
+    for narrow in bandwidths:
+        chosen = names[:1] if narrow is None else names
+        costs, largest = peaking_scans(PEAKING_LENGTHS, narrow, [settings[n] for n in chosen])
+        summary = {}
+        for column, name in enumerate(chosen):
+            rows = pick_margins(costs[:, column], PEAKING_LENGTHS)
+            labels = [label for _, label, _ in rows]
+            margins = [margin for _, _, margin in rows]
+            summary[name] = (labels.count("WRONG"), min(margins), float(np.median(margins)))
+            width = "none" if narrow is None else f"{narrow / 1e9:.1f} GHz"
+            print(f"{width:>9} {name:10} {labels.count('true'):4d} {labels.count('neighbour'):5d} "
+                  f"{labels.count('WRONG'):5d} {min(margins):6.3f} {np.median(margins):6.3f} "
+                  f"{int(largest[:, column].max()):11d}")
+        if narrow == scaled(REFERENCE_NARROWING):
+            wrong, least, median = summary["strong"]
+            if wrong or least <= summary["base"][1] or median <= summary["base"][2]:
+                failures += 1
+                print("FAIL: the strong setting picks a wrong hypothesis or does not raise the least and median margins")
+    print()
+    return failures
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Check the scan algorithm on synthetic snapshots.")
     parser.add_argument("--passes", type=int, default=7)
     parser.add_argument("--rule", choices=list(model.SECOND_OUTPUT_RULES),
                         default=model.SECOND_OUTPUT_DEFAULT)
+    parser.add_argument("--peaking", action="store_true",
+                        help="run only the peaking check of the final revision")
     args = parser.parse_args(argv)
+
+    if args.peaking:
+        started = time.perf_counter()
+        failures = check_peaking()
+        print(f"Peaking check: {time.perf_counter() - started:.1f} s")
+        print(f"FAIL: {failures} checks" if failures else "PASS")
+        return 1 if failures else 0
 
     samples = synthetic.snapshot(60.0, 1)
     started = time.perf_counter()
