@@ -45,9 +45,18 @@ The functions below are the ones the benches and vector scripts use. A word is
    * - ``scan(capture_beats, config)``
      - ``best``, ``cost``, ``handoff`` (tag, payload) and ``results``
        (``RESULT[h][r][w]``), with per-hypothesis costs, taps and symbols
+   * - ``peaking_gain(peaking)``
+     - ``G(k')`` for k' = 0 to 127, the final revision's gain with 14
+       fraction bits
+   * - ``scaled_response(trial_h, peaking)``
+     - ``H'``, the stored bins scaled by the gain
 
 ``config`` holds ``offset``, ``passes``, ``shift``, ``step``, ``radius`` and
-``trial`` (32 x 128 bins), and optionally ``taps``. Array versions of each
+``trial`` (32 x 128 bins), and optionally ``taps`` and ``peaking``. The
+``peaking`` argument of ``scan``, ``trial_product``, ``inverse_block`` and
+``fill_symbols`` is the pair (``PEAK_MAIN``, ``PEAK_OUTER``) as register
+values. It defaults to ``PEAK_RESET`` (0x20, 0), where the model gives the
+base revision's results bit for bit. Array versions of each
 step (``engine_array``, ``forward_array``, ``trial_array``,
 ``inverse_array``, ``lane_samples_array``, ``lane_batch``) work on whole
 batches and are what the functions above call.
@@ -94,17 +103,25 @@ unit modulus. Bins 71 to 127 are zero. The signal and its roll-off end at
 carries signal. Outside the band the response only lengthens the impulse
 response, which overlap-save must then wrap (see Overlap-save below).
 
+A snapshot can also be narrowed, as by a cascade of ROADMs. The signal and
+its noise then pass a second-order super-Gaussian filter,
+``exp(-ln2 / 2 (2f / B)^4)`` in amplitude, 3 dB down at ``B / 2``, ahead of the
+receive filter. A cascade of such filters has the same shape with a smaller
+``B``. The order is our choice of model and is not taken from a measurement.
+
 Test cases
 ----------
 
 ``model/make_cases.py`` writes one case folder under ``tests/cases/``. Its
 arguments are the case name, ``--passes``, ``--km``, ``--seed``,
-``--offset``, ``--shift``, ``--step``, ``--radius``, ``--taps`` and
-``--full-scale``. The full-scale option raises the signal to 60 LSB RMS per
+``--offset``, ``--shift``, ``--step``, ``--radius``, ``--taps``,
+``--full-scale``, ``--magnitude``, ``--narrow`` and ``--peak``. The full-scale option raises the signal to 60 LSB RMS per
 quadrature and adds a tone of 160 LSB at bin 3, which clips 38% of the ADC
 parts. It also sets every trial response to the largest magnitude (32,767 on
-the 14-bit scale, a gain of 2) within the band. Each folder's ``README.txt`` holds the command that made
-it, and
+the 14-bit scale, a gain of 2) within the band, unless ``--magnitude``
+gives another. ``--narrow`` narrows the channel to ``B`` GHz, and ``--peak``
+gives the final revision's taps, which go into ``peak.hex``. Each folder's
+``README.txt`` holds the command that made it, and
 ``model/tests/test_cases.py`` fails when a committed case no longer matches
 the model.
 
@@ -132,6 +149,23 @@ the model.
    * - ``saturation``
      - ``--passes 2 --km 7.4 --seed 47 --offset 1 --shift 5 --step 0 --radius 0x2000 --full-scale``
      - hypothesis 0, every cost saturated, taps on the rails
+   * - ``peak_reset``
+     - ``--passes 7 --km 60 --seed 1 --peak 0x20 0x00``
+     - every file as in ``workload``
+   * - ``peak_narrow``
+     - ``--passes 7 --km 60 --seed 2 --narrow 40 --peak 0x28 0xfa``
+     - hypothesis 14 (true 14.29), margin 1.079 against 1.061 at the reset
+       taps
+   * - ``peak_limit``
+     - ``--passes 7 --km 60 --seed 3 --shift 8 --step 0 --radius 0x1000 --full-scale --magnitude 16384 --peak 0x21 0xd9``
+     - hypothesis 0, ``G`` from -23,040 at bin 0 to 22,746 at bin 70, no
+       value clamped in ``H'`` or the trial product
+   * - ``peak_extreme``
+     - ``--passes 7 --km 60 --seed 3 --shift 8 --step 0 --radius 0x1000 --full-scale --peak 0x7f 0x80``
+     - hypothesis 0, 2,637 parts of ``H'`` and 32 trial products clamped
+
+The four ``peak_`` cases are for the final revision. The base revision ignores
+the ``PEAK_*`` writes, so only ``peak_reset`` also holds for it.
 
 ``model/make_corner_case.py`` writes the ``rotation`` case in the same
 format, for a corner that no channel of the synthetic model reaches. It adds
@@ -188,6 +222,11 @@ a prefix.
      - 8
      - For each hypothesis the ``4 TAPS`` tap words (filter, then tap), then
        7 pass costs, zero beyond ``PASSES``
+   * - ``peak.hex``
+     - 2
+     - 8
+     - ``PEAK_MAIN`` and ``PEAK_OUTER`` as the bench writes them, in the
+       ``peak_`` cases only
 
 At ``TAPS`` = 5 a hypothesis takes 27 lines of ``lane.hex``.
 
@@ -443,6 +482,127 @@ of 40 LSB RMS per quadrature, taps near 1.4. ``RADIUS`` also scales the
 effective step, since the error grows with ``R2`` times the input power. It
 must follow the square of the ADC level, and the taps saturate at 2.0.
 
+Peaking filter
+--------------
+
+The final revision scales each trial response by the gain
+``G(k') = 512 m + o C(k')`` before the trial product, as ``doc/spec.rst``
+(Final revision) gives it, and the model does the same in
+``scaled_response``. At the reset taps ``G`` is 16384 on every bin and
+``H'`` equals ``H``, so the base cases regenerate byte for byte, and
+``peak_reset`` gives the ``workload`` files.
+
+The check runs with ``python3 model/check_algorithm.py --peaking`` (31
+seconds) and exits with 1 when it fails. Its figures come from "Adaptive
+Compensation of Bandwidth Narrowing Effect for Coherent In-Phase Quadrature
+Transponder through Finite Impulse Response Filter", Section 3 and Table 2.
+That work uses a three-tap T/2 filter with taps of the same format at
+30.1 GBd. A mild setting peaks by 2 dB at 13 GHz and a strong one by 4 dB at
+19 GHz, and at a signal bandwidth of 20 GHz only the strong setting recovers
+the signal. We scale every frequency by 60 / 30.1, so the narrowing becomes
+39.9 GHz, and we read a peaking as the gain at the scaled frequency over the
+gain at DC. With a main tap of one the taps are then (0x20, 0xfc) for the
+mild and (0x20, 0xfb) for the strong setting. We also raise both by 1.25,
+which gives (0x28, 0xfb) and (0x28, 0xfa).
+
+Each row below is nine scans (20, 60 and 100 km, seeds 1 to 3) at
+``PASSES`` = 7, ``STEP`` = 0 and ``RADIUS`` = 0x3000. The margin is the
+second-best cost over the best, and the last column is the largest tap part
+of any hypothesis (the rail is 32,767).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bandwidth
+     - Taps
+     - True
+     - Neighbour
+     - Least margin
+     - Median margin
+     - Largest tap
+   * - none
+     - reset
+     - 9
+     - 0
+     - 1.160
+     - 1.300
+     - 23,079
+   * - 49.8 GHz
+     - reset
+     - 9
+     - 0
+     - 1.127
+     - 1.224
+     - 24,638
+   * - 49.8 GHz
+     - strong, 1.25
+     - 9
+     - 0
+     - 1.142
+     - 1.245
+     - 24,099
+   * - 39.9 GHz
+     - reset
+     - 9
+     - 0
+     - 1.046
+     - 1.119
+     - 26,236
+   * - 39.9 GHz
+     - mild, 1.25
+     - 9
+     - 0
+     - 1.064
+     - 1.137
+     - 25,528
+   * - 39.9 GHz
+     - strong, 1.25
+     - 9
+     - 0
+     - 1.068
+     - 1.141
+     - 26,190
+   * - 39.9 GHz
+     - strong, 1.0
+     - 9
+     - 0
+     - 1.033
+     - 1.140
+     - 29,824
+   * - 35.0 GHz
+     - reset
+     - 7
+     - 2
+     - 1.004
+     - 1.071
+     - 25,778
+   * - 35.0 GHz
+     - strong, 1.25
+     - 7
+     - 2
+     - 1.012
+     - 1.076
+     - 26,369
+
+No scan picks a wrong hypothesis. Narrowing to 39.9 GHz lowers the least
+margin of the reset taps from 1.160 to 1.046. The strong setting at 1.25
+brings it back to 1.068 and the median from 1.119 to 1.141, which is about a
+fifth of the least margin and an eighth of the median margin lost. The check
+fails when the strong setting at 1.25 picks a wrong hypothesis at 39.9 GHz or
+does not raise both margins over the reset taps'. At 35 GHz the two
+neighbour picks (20 and 100 km, seed 3) stay with every setting, so in these
+scans peaking keeps margin but does not turn a miss into a pick.
+
+The DC gain matters. With a main tap of one the strong setting has a gain of
+0.69 at DC, the lane's taps grow to within 10% of their rail, and the least
+margin falls below that of the reset taps (1.033). Raised by 1.25, the
+lane's largest tap stays where it is with the reset taps. An earlier channel
+model, in which the noise did not pass the narrowing filter, showed no gain
+in margin for the settings at a DC gain of one, and it was not kept. These
+are nine snapshots a bandwidth on one channel model. Neither the shape of a
+real ROADM cascade nor ``STEP`` and ``PASSES`` other than the reset values
+have been tried.
+
 Tests
 -----
 
@@ -455,3 +615,11 @@ collisions at 45 degrees, and the committed cases.
 One test corrupts a twiddle and expects the engine comparison to fail. The
 suite was seen to fail in 13 tests on a copy of the model with a tap-use delay
 of 2 and a wrong twiddle rounding.
+
+``model/tests/test_peaking.py`` covers the final revision: the cosine table
+and its symmetry, the 19-bit width of ``G``, the exact reset, ``H'`` against
+a plain per-bin loop, the carried limit at the forward bound, the rule on
+bins 0 and 70, the ``peak_`` case files, and the 39.9 GHz margins of the check
+(about 6 seconds). Copies of the model failed it as follows: with the gain
+ignored in 10 tests, with ties rounded down in ``H'`` in 6, with the sine in
+place of the cosine in 13, and with ``511 m`` in place of ``512 m`` in 20.
