@@ -963,8 +963,8 @@ from the issue of a bin.
 The snapshot word, its valid bit and the bin-128 zero are delayed by two
 cycles to meet ``H'``. The two added valid bits are reset like the product's
 own. The cosine, gain, partial product, ``H'`` and delayed operand registers
-carry data and have no reset, so they join the unknown group of Registers
-without reset. The ``8 x 12`` multiply and the add of ``G`` take one
+carry data and have no reset. Each takes a row in Registers without reset,
+in the group that its sources give it under the rule there. The ``8 x 12`` multiply and the add of ``G`` take one
 period, and each ``16 x 19`` scaling multiply is split at bit 9 of ``G`` into
 a signed upper and an unsigned lower part, which the next stage adds, as the
 trial product splits its own. Every new path is register to register in one
