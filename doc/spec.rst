@@ -889,9 +889,10 @@ the forward bound can clamp in the trial product, and from 2.0 up ``H'``
 itself clamps. Results in saturation are still those of the formulae
 above, and the model gives them bit for bit.
 
-Because ``G`` is linear in ``C``, its extremes over a range of bins lie at the
-range's ends. Firmware keeps ``|G(k')|`` at or below 23,040 on every bin with a
-nonzero trial response:
+``C`` falls with ``k'`` and ``G`` is linear in ``C``, so the extremes of ``G``
+over a run of bins lie at its ends. With unit-modulus trial responses,
+firmware keeps ``|G(k')|`` at or below 23,040 on every bin with a nonzero
+response:
 
 - With trial bins 71 to 127 at zero, as firmware loads them, the ends are
   k' = 0 (``C`` = 1024) and k' = 70 (``C`` = -150), so
