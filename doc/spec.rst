@@ -274,12 +274,12 @@ the tap store. On a half that is already full, ``res_done`` therefore comes
 that waits for its half ends ``1,037 * PASSES + 8`` cycles after the edge that
 takes the fill's last write, since that write sets the flag one edge later.
 
-At ``PASSES`` = 7 the scan is
-about 1,300 (forward) + 300 (inverse latency) + 4 x 1,024 (staggered first
-fills) + 8 x 7,260 (eight rounds) + 100 (hand-off) = 63,900 cycles, within the
-70,000 limit. At ``PASSES`` of 4 or more the inverse passes keep ahead of the
-lanes after the first round. At 3 or less the inverse passes set the pace and
-the full flags make the lanes wait.
+At ``PASSES`` = 7 the scan is about 1,300 (forward) + 300 (inverse latency)
++ 4 x 1,024 (staggered first fills) + 8 x 7,260 (eight rounds) + 100
+(hand-off) = 63,900 cycles, within the 70,000 limit. At ``PASSES`` of 4 or
+more the inverse passes keep ahead of the lanes after the first round. At 3
+or less the inverse passes set the pace and the full flags make the lanes
+wait.
 
 The engine runs in frames of 256 cycles on a grid that is fixed from the end
 of the ``clk`` reset, and every pass of a block is issued at a frame boundary.
