@@ -179,3 +179,168 @@ Second review
        defines the exact product rather than its circuit.
      - Cell counts of the first synthesis against the size limit, in
        ``runs/``.
+
+Final revision
+--------------
+
+The final revision's design (the specification's "Final revision" section,
+with the register map, the accesses that meet and the resets of
+``doc/interface.rst``) was read against the requirements and the rest of the
+specification before its RTL was written. Arithmetic cases were run in the
+reference model. Timing and cell figures are from the base top's layout
+reports and from synthesis of the named logic alone with the SS libraries and
+a 943 ps clock. They are estimates, since no final revision netlist or layout
+exists yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The section says the datapath carries ``|P(k)|`` up to 45/32 without
+       saturation for any snapshot, but its rule bounds only ``H'`` and
+       ``T``. A full-scale snapshot of the model
+       (``synthetic.snapshot(80.0, 3, gain=FULL_SCALE_GAIN)`` with
+       ``trial_set()``) at ``PEAK_MAIN`` = 0x2D and ``PEAK_OUTER`` = 0, which
+       the rule allows, clamps 177 parts in the inverse engine over the 32
+       hypotheses, against 2 at the reset taps. With the reset ``CONFIG``
+       and ``RADIUS`` hypothesis 19 still wins. Outside the rule, at
+       ``PEAK_MAIN`` = 0x7F, hypothesis 7 wins.
+     - minor
+     - Say that the rule keeps ``H'`` and ``T`` free of clamps and that the
+       inverse engine's headroom shrinks by the largest ``|P|``. Where the
+       capture runs near full scale, firmware trades ``SHIFT`` for any gain
+       above 1 (taps 0x17 and 0 at ``SHIFT`` 6 leave no engine clamp in the
+       same case). State that the block does not check the rule and that a
+       scan outside it can pick a wrong hypothesis.
+     - Bench run ``peak_limit`` checks, bit for bit, a full-scale capture
+       at the rule's limit whose inverse passes clamp in the engine. A model
+       test checks that one step of the ``SHIFT`` trade removes the engine
+       clamps of that case.
+   * - F2
+     - ``make check-four-state-final`` fails on any flop that is unknown
+       after the first reset and that no "unknown" row of the table in
+       "Registers without reset" names. The final revision adds 264 such
+       flops (the two-cycle delay of the snapshot word, 128, the scaling
+       partial products, 104, and ``H'``, 32), and the section gives neither
+       their paths nor their group. ``H'`` serves X and Y alike, so it
+       cannot lie inside either ``u_spectrum.u_product_*`` instance, and the
+       check fails on the final netlists.
+     - minor
+     - Add rows with the new registers' paths. The snapshot delay, the
+       partial products and ``H'`` are unknown (macro data, taken only with
+       the delayed valid bit). ``C(k')`` and ``G(k')`` are known, loaded on
+       every cycle from reset registers behind a gate that is open during
+       reset.
+     - ``make check-four-state-final`` on the final revision's netlists,
+       with the new rows in the table.
+   * - F3
+     - The section puts the scan at 63,902 cycles, 2 more than the base's
+       estimate of 63,900. The base measures 64,301 cycles in bench run
+       ``workload`` (64,302 in sign-off on the bench of commit ``bd032fb``).
+       From the same start phase the final revision's scan is as long as the
+       base's, or one frame (256 cycles) longer for the 2 phases that miss
+       their frame, so ``workload`` can read up to 64,558.
+     - minor
+     - Derive the figure from the measured base, at most 64,558 cycles for
+       the ``workload`` start and 2 cycles more than the base's worst over
+       all phases, both under 70,000.
+     - Bench run ``workload`` on the final revision prints
+       ``FIGURE scan_cycles`` and fails above 70,000 cycles.
+   * - F4
+     - The section says the top's chains hold about 725 flops outside chain
+       0. The stitching parts the ``clk`` flops at gaps of more than 40 um,
+       which gives a west group of 7,285 flops on 10 chains (longest 729, as
+       measured) and the scoring unit's 345 flops on one. All 339 new flops
+       lie in the west group, whose chains then hold 763 flops each. The
+       limit of 800 still holds.
+     - minor
+     - Give 763 flops as the longest chain of the final revision.
+     - The scan shift simulation and the floorplan check on the final
+       revision's placed top, with every chain under 800 flops.
+   * - F5
+     - The documents disagree on the top's utilization. The table of
+       ``doc/floorplan.rst`` reads 45.3%, while its own rows (6,639 um2 of
+       cells over 14,559 um2 of free area) give 45.6%, and its text puts the
+       drop at 49.3%. The specification gives 45.6% and 49.5%. At 0.16 um2 a
+       cell the 3,500 cells are 560 um2, which gives 49.4% from the table's
+       rows.
+     - minor
+     - Derive the base figure and the reserve once, in
+       ``doc/floorplan.rst``, from one placed run, and quote that figure in
+       the specification.
+     - ``scripts/check_floorplan`` on the final revision's placed top
+       reports its utilization against 56%.
+   * - F6
+     - The section says every new path is register to register in one
+       period. The operand select is combinational from the macro outputs
+       to the trial product's first registers, so the scaling multiply of
+       cycle 2 starts at the trial macros' read data. Its base version has
+       +34.0 ps at SS at the clock-tree stage (snapshot macro to
+       ``u_product_x.bin_sum[15]``, 239.8 ps of derated read, 154.4 ps of
+       select and buffers and 394.4 ps of 17-bit adder, with the macro
+       clocked 88.5 ps after the flop). Synthesis of the 16-way select and
+       the 16 x 10 partial products, with the read and that lag as input
+       delay, needs about 800 ps of the 943 ps period (met at 800 ps,
+       96 ps short at 700 ps), where the base's select and adder meet
+       700 ps.
+     - moderate
+     - Either keep two stages and state this path and its budget in the
+       pipeline text, with its layout slack in the run record, or register
+       the selected response at cycle 3, move the partial products to 4 and
+       ``H'`` to 5, and take an issue lead of 9 (3 of the 256 start phases
+       then wait a frame more than in the base).
+     - Sign-off setup at SS on the final revision, with the worst path from
+       a trial macro into the scaling registers given in the run record.
+
+The other topics were worked through and found sound.
+
+- Widths. ``G(k')`` runs from -196,608 (``m`` = ``o`` = -128 at k' = 0,
+  ``P`` = -12) to 196,096, inside 19 bits, and ``H * G`` fits 34 bits before
+  rounding. The cosine table equals ``W(k').r`` and keeps its quarter-wave
+  symmetry on every entry. At ``G`` = 23,040 a unit-modulus response gives
+  ``|H'|`` of at most 23,041.6, and the forward engine's linear bound with
+  its own twiddles is 23,170.5 (bin 0), so ``T`` stays at or below 32,586.3,
+  under the section's 32,587. At the extreme taps ``H'`` and ``T`` clamp
+  through ``sat16``, and every later step saturates as in the base, so no
+  value wraps. ``TRIAL`` reads return ``H``, and the hand-off carries only
+  saturated lane values.
+- Reset values. All 65,536 values of a part give ``H'`` = ``H``, -32,768
+  included (``(-536,870,912 + 8,192) >> 14``). ``G`` = 16,384 splits at bit 9
+  into 32 and 0. The trial products of all 2,401 operand sets with parts of
+  -32,768, -32,767, -1, 0, 1, 16,384 and 32,767 equal the base's.
+- Registers and resets. Register accesses are serial, so a tap write cannot
+  meet ``START``. Tap writes are ignored while ``BUSY``, which falls only at
+  the last hand-off beat, after the last inverse pass. ``rst_n`` alone in a
+  scan abandons it and resets the taps with ``CONFIG``. An access that
+  waited on it is performed on the reset state, where ``BUSY`` is 0, so a
+  tap write is then taken. ``reg_rst_n`` alone leaves the taps and the scan.
+  The first access after either reset is served as usual.
+- Other timing. The ``8 x 12`` multiply and add of ``G`` meet 500 ps in
+  synthesis of that logic alone, and the scaling's partial products from
+  registers and its sum, rounding and saturation meet 600 ps. The gain path
+  crosses about 190 um from the register block (``CONFIG`` flops near
+  y = 200 um in the base layout) to the trial product (near y = 35 um),
+  with over 400 ps left for that wire.
+- Schedule. With an issue lead of 8 the frame decision falls at engine frame
+  position 247 instead of 249. The first inverse pass waits for
+  ``snapshot_written``, which the sequencer sees 530 cycles after block 3
+  enters the engine (frame position 18, two frames on), so its frame is
+  unchanged. At ``PASSES`` of 3 or less the passes run back to back, so the
+  last beat keeps its place on the frame grid, and the rotation run's 1,037
+  cycles modulo 256 still hold. At 4 or more a fill that misses a frame in
+  the two extra cycles still ends over 2,000 cycles before its lane needs
+  it, since the lane's other hypothesis takes at least 4,155 cycles and the
+  wait, pass and fill about 1,800.
+- Area. Synthesis gives 1,608 cells for the scaling and 429 for the cosine
+  table and gain, input registers included, under the table's 1,800 and 700.
+  At 56% the top can hold 8,153 um2 of cells, 1,514 um2 above the base's
+  6,639 um2, or about 9,500 cells at 0.16 um2.
+- ``ID`` and the base revision. ``ID`` tells the two revisions apart, and the
+  base's ``PEAK_*`` addresses read 0 and ignore writes like any unlisted
+  address, so firmware that writes the taps reads 0 back on the base.
