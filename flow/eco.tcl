@@ -151,6 +151,39 @@ if {$timing_faults || [llength $bare_inputs] > 0 || [info procs level_eco] ne ""
   }
 }
 
+# TIMING ROUNDS ON THE ROUTED WIRES
+# A repair on nets without wires can leave setup or hold short once they are
+# routed: one top went from -7.4 ps into the ECO to -24.7 ps out of it. While
+# either is short, timing is repaired again on the extracted wires, without
+# the electrical repair, and the changed nets are routed, for at most three
+# rounds.
+proc worst_slacks {name} {
+  global reports
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::build_dir/$name.spef
+  read_spef $::build_dir/$name.spef
+  tee -file $reports/$name.rpt {report_worst_slack -max -digits 1}
+  tee -append -file $reports/$name.rpt {report_worst_slack -min -digits 1}
+  set text [read [open $reports/$name.rpt]]
+  regexp {worst slack max (\S+)} $text -> setup
+  regexp {worst slack min (\S+)} $text -> hold
+  return [list $setup $hold]
+}
+for {set round 1} {$round <= 3} {incr round} {
+  lassign [worst_slacks ${eco_output}_round$round] setup_slack hold_slack
+  puts "eco: round $round starts at setup $setup_slack, hold $hold_slack"
+  if {$setup_slack >= 0 && $hold_slack >= 0} {
+    break
+  }
+  note_layout
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin {*}$repair_options
+  repair_timing -hold -hold_margin $hold_margin
+  legalize
+  global_connect
+  route_changed_nets
+}
+
 # STAGE CHECKS
 check_supply_pins
 check_endpoints

@@ -87,8 +87,104 @@ proc buffer_static_fanout {port} {
   puts "fanout: $port drives [llength $loads] loads through [llength $groups] buffers"
 }
 
+# LANE SCAN PORTS
+# Each lane's scan ports run straight to the top's pins over the vertical
+# channel, 110 to 220 um away across a lane. The repairs' buffers on these
+# nets can only stand in rows, and one build placed them around the west
+# region, about 390 um for a path of 170, which missed setup by 25 ps that no
+# repair won back. Before routing, each such net loses those buffers and gets
+# a BUFx12f at the top's pin and one where the vertical and horizontal
+# channels cross, so that only the short run along the horizontal channel
+# and the run over the lane are wire alone. Later repairs may still size or
+# add to them.
+proc buffer_lane_scan_ports {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set lanes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::env(BLOCKS)} {
+      lappend lanes $inst
+    }
+  }
+  set west_edge {}
+  set east_edge {}
+  set low_edge {}
+  set high_edge {}
+  foreach lane $lanes {
+    set box [$lane getBBox]
+    lappend west_edge [$box xMin]
+    lappend east_edge [$box xMax]
+    lappend low_edge [$box yMin]
+    lappend high_edge [$box yMax]
+  }
+  set west_column_end [lindex [lsort -integer $east_edge] 0]
+  set east_column_start [lindex [lsort -integer -decreasing $west_edge] 0]
+  set south_row_end [lindex [lsort -integer $high_edge] 0]
+  set north_row_start [lindex [lsort -integer -decreasing $low_edge] 0]
+  set crossing [list [expr {($west_column_end + $east_column_start) / 2.0 / $dbu}] \
+    [expr {($south_row_end + $north_row_start) / 2.0 / $dbu}]]
+  set index 0
+  foreach lane $lanes {
+    foreach iterm [$lane getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {!([string match scan_in* $pin] || [string match scan_out* $pin]) || $net eq "NULL"} {
+        continue
+      }
+      set chain {}
+      set input [string match scan_in* $pin]
+      while {[llength [$net getBTerms]] == 0} {
+        set next {}
+        foreach other [$net getITerms] {
+          set inst [$other getInst]
+          set master [[$inst getMaster] getName]
+          if {$inst eq $lane || ![string match BUF* $master] || [$inst isDoNotTouch]} {
+            continue
+          }
+          if {$input && [$other isOutputSignal]} {
+            set next [[$inst findITerm A] getNet]
+          } elseif {!$input && [$other isInputSignal] && [llength [$net getITerms]] == 2} {
+            set next [[$inst findITerm Y] getNet]
+          }
+          if {$next ne ""} {
+            lappend chain [$inst getName]
+            break
+          }
+        }
+        if {$next eq ""} {
+          error "lane scan port [$lane getName]/$pin: no buffer path to a top pin"
+        }
+        set net $next
+      }
+      if {[llength $chain] > 0} {
+        remove_buffers {*}$chain
+      }
+      set bterm [lindex [[$iterm getNet] getBTerms] 0]
+      lassign [$bterm getFirstPinLocation] found x y
+      set at_pin [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      set lane_pin [get_pins [string map {\\ {}} "[$lane getName]/$pin"]]
+      if {$input} {
+        set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $lane_pin \
+          -buffer_name lane_scan_$index -net_name lane_scan_net_$index -location $crossing]
+        incr index
+        set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+          -buffer_name lane_scan_$index -net_name lane_scan_net_$index -location $at_pin]
+      } else {
+        set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [get_nets -of_objects $lane_pin] \
+          -buffer_name lane_scan_$index -net_name lane_scan_net_$index -location $crossing]
+        incr index
+        set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_ports [$bterm getName]] \
+          -buffer_name lane_scan_$index -net_name lane_scan_net_$index -location $at_pin]
+      }
+      incr index
+    }
+  }
+  puts "lane scan ports: $index buffers, crossing at $crossing"
+}
+
 proc level_route {} {
   buffer_static_fanout test_mode
+  buffer_lane_scan_ports
 }
 
 # CAPTURE PORT AT THE ECO
