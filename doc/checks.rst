@@ -2,11 +2,11 @@ Project checks
 ==============
 
 Sign-off measures timing, electrical rules, crossings, the layout and the
-testbench, but not every target of the specification. Five checks of our own
-cover the rest: a scan shift through every chain, a four-state simulation of
-the reset, the SLVT share, the update loop and flat timing across the
-hierarchy. A sixth stands in for one part of sign-off's layout rule deck that
-the top's run cannot judge (memory supply vias, below). Each has a script in ``scripts/``, a small testbench in
+testbench, but not every target of the specification. Our own checks cover
+the rest: a scan shift through every chain, a four-state simulation of the
+reset, the SLVT share, the update loop, flat timing across the hierarchy and
+the capture window. Two more hold the top's ``drc`` tool row to what it
+claims (memory supply vias and DRC markers, below). Each has a script in ``scripts/``, a small testbench in
 ``tests/checks/`` where it simulates, and a make target in
 ``tools/checks.mk``. A script fails when its input is missing, when a log ends
 without the verdict it looks for, or when a line it expects cannot be read.
@@ -17,7 +17,7 @@ without the verdict it looks for, or when a line it expects cannot be read.
    * - Target
      - Checks
    * - ``make checks``
-     - All five, on the placed levels and again on the final ones
+     - All of them, on the placed levels and again on the final ones
    * - ``make check-scan-shift``
      - Scan shift of the placed lane and top
    * - ``make check-four-state``
@@ -36,6 +36,12 @@ without the verdict it looks for, or when a line it expects cannot be read.
      - Flat timing on the placed levels with estimated parasitics
    * - ``make check-memory-vias``
      - The supply vias onto the lane's memories, on the lane's ``6_final.def``
+   * - ``make check-drc-markers``
+     - The top's judged DRC markers against the lane memories' supply pins,
+       from the top's last whole sign-off
+   * - ``make check-capture-window``
+     - Setup at SS, hold at FF and the clock lead of the capture memory, on
+       the top's ``6_final.v`` with its sign-off parasitics
    * - ``make check-negative``
      - Every script on a bad input, which it must reject
 
@@ -314,3 +320,36 @@ the pins. It was seen to fail on a copy of the lane's DEF with the store
 memory moved up by one M4 pitch (``make check-memory-vias-negative``): 366 of
 806 enclosures off the pins. It does not judge any other rule, nor the
 top's own memories, which sign-off takes as their LEF pins.
+
+DRC markers
+-----------
+
+The top's ``drc`` row stays a ``tool:`` row only while every marker of a
+rule that sign-off judges lies on a supply pin of a lane memory.
+``scripts/drc_markers.py`` reads the rules that failed in the top's
+``report.json``, their markers in the deck's marker list, and every
+placement of the lane memories in the top's GDS, through the lanes, with
+the memories' M4 supply pins from their LEF. A marker passes when its box
+lies inside one pin rectangle, within a nanometre. The check fails when the
+report has no ``drc`` check, when a rule's count differs from the markers
+listed, on a line it cannot read, when no memory is placed, and on any
+marker off the pins. It runs after the top's whole sign-off, since it reads
+that run. It was seen to fail on a copy of the release run's marker list
+with the first M4.W.3 marker moved 0.4 um up, between two supply bars
+(``make check-drc-markers-negative``): 1 of 508 markers off the pins.
+
+Capture window
+--------------
+
+``scripts/capture_window.tcl`` times the capture port on the top's final
+netlist with the parasitics of its last whole sign-off and the lane's views,
+one corner a session. At SS it reports the worst setup slack from
+``cap_valid`` and ``cap_data`` to the capture memory's inputs, at FF the worst
+hold slack, and at each corner how far the memory's clock pin leads the
+register that the constraints take as the mean arrival's reference (late
+arrivals at SS, early at FF). It fails on a negative slack, on missing
+inputs and when no path is timed. It was seen to fail with the capture
+inputs given 100 ps more outside (``make check-capture-window-negative``):
+-80.9 ps at SS on the release layout of commit ``00a4bdb``, where the window
+read +19.1 ps of setup at SS and +11.1 ps of hold at FF, with the memory
+clocked 144.8 ps ahead at SS and 74.0 ps at FF.
