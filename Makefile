@@ -102,6 +102,7 @@ $(FINAL_DIR)/design.json: $(FINAL_INPUTS)
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + "/"; \
 	  d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
 	  d["bench"]["data"] = [p + f for f in d["bench"]["data"]]; \
+	  d["inc"] = [p + f for f in d["inc"]]; d["bench"]["inc"] = [p + f for f in d["bench"]["inc"]]; \
 	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(FINAL_SRC)/design.json $(FINAL_SRC) $@
 
 # DROP MAP
