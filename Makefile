@@ -105,6 +105,24 @@ $(FINAL_DIR)/design.json: $(FINAL_INPUTS)
 	  d["inc"] = [p + f for f in d["inc"]]; d["bench"]["inc"] = [p + f for f in d["bench"]["inc"]]; \
 	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(FINAL_SRC)/design.json $(FINAL_SRC) $@
 
+# FROZEN FLOORPLAN
+# The final revision keeps the base's outline, pins and the places of its memories and lanes.
+FROZEN_BLOCKS = --block cde_lane --block fakeram_256x128 --block fakeregfile_128x64 --block fakeregfile_64x64
+
+.PHONY: check-frozen-floorplan check-frozen-floorplan-negative
+check-frozen-floorplan:
+	python3 scripts/frozen_floorplan.py --base build/chub_cde/6_final.def --final build/chub_cde_final/6_final.def \
+	  $(FROZEN_BLOCKS)
+
+# Lane 1 moved east by one site must fail.
+check-frozen-floorplan-negative:
+	mkdir -p build/checks/frozen
+	awk '/ u_lane1 cde_lane / { for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) += 54; break } } 1' \
+	  build/chub_cde_final/6_final.def > build/checks/frozen/moved.def
+	! python3 scripts/frozen_floorplan.py --base build/chub_cde/6_final.def --final build/checks/frozen/moved.def \
+	  $(FROZEN_BLOCKS) > build/checks/frozen/negative.log
+	grep "^differs: u_lane1 (cde_lane) at (111.51" build/checks/frozen/negative.log
+
 # DROP MAP
 # The static drop of the top's last whole sign-off, both rails side by side, for doc/img.
 .PHONY: drop-map
