@@ -232,11 +232,14 @@ exists yet.
        cannot lie inside either ``u_spectrum.u_product_*`` instance, and the
        check fails on the final netlists.
      - minor
-     - Add rows with the new registers' paths. The snapshot delay, the
+     - Add rows with the new registers' paths. The selected response, the
        partial products and ``H'`` are unknown (macro data, taken only with
-       the delayed valid bit). ``C(k')`` and ``G(k')`` are known, loaded on
-       every cycle from reset registers behind a gate that is open during
-       reset.
+       the delayed valid bits). They lie in ``u_spectrum.u_product_scale``,
+       under the existing unknown row ``u_spectrum.u_product_*.*``, because
+       an unknown row whose registers exist only in the final revision would
+       fail the same check on the base netlists. ``C(k')``, ``G(k')`` and the
+       delayed snapshot address are known, loaded on every cycle from reset
+       registers, the first two behind a gate that is open during reset.
      - ``make check-four-state-final`` on the final revision's netlists,
        with the new rows in the table.
    * - F3
@@ -249,7 +252,7 @@ exists yet.
      - minor
      - Derive the figure from the measured base, at most 64,558 cycles for
        the ``workload`` start and 2 cycles more than the base's worst over
-       all phases, both under 70,000.
+       all phases (3 with the issue lead of 9 of F6), both under 70,000.
      - Bench run ``workload`` on the final revision prints
        ``FIGURE scan_cycles`` and fails above 70,000 cycles.
    * - F4
@@ -260,7 +263,8 @@ exists yet.
        lie in the west group, whose chains then hold 763 flops each. The
        limit of 800 still holds.
      - minor
-     - Give 763 flops as the longest chain of the final revision.
+     - Give the longest chain of the final revision from the west group
+       and the added flops (763 for 339 flops).
      - The scan shift simulation and the floorplan check on the final
        revision's placed top, with every chain under 800 flops.
    * - F5

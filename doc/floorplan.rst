@@ -59,7 +59,7 @@ in.
      - Top
    * - Cell area, placed (um2)
      - 4,166
-     - 6,639
+     - 6,599
    * - Macro area (um2)
      - 2,960
      - 10,346
@@ -87,16 +87,19 @@ chosen so that the top comes out near 1.6:1. The top's core is exactly two
 lanes and one channel tall, and its width gives the top's own cells 46% of
 the free area. The die is 1.60:1. Both outlines were sized from placed runs
 of the synthesis then current, with scan flops, taps and placement repair
-in. The figures above are from the placed runs of the frozen RTL
-(``make check-floorplan`` in CI at commit ``00a4bdb``; the top read 45.6% at
-commit ``9a8942b``, with the placement stage of that commit). Hold padding
-and the clock tree come later and add a few points.
+in. The figures above are from the placed runs of the frozen RTL. The top's
+cell area is read from the placed top of the current flow, on which ``make
+check-floorplan`` reads 45.3% and 49.3% with the reserve below, as it did in
+CI at commit ``00a4bdb``. Hold padding and the clock tree come later and add a
+few points.
 
-The final revision adds about 3,500 cells to the top. At the mean size of
-the placed top's cells (0.16 um2) they raise the utilization to 49.3%, under
-56%, so the base outline holds the drop with room to spare. The 3,500 cells
-were estimated against 16,000 top cells, while the placed top has about
-40,000, so the drop is a smaller share than first thought.
+The top's 6,599 um2 of cells, taps included, over 14,559 um2 of free area give
+45.3%. The final revision adds about 3,500 cells to the top. At the mean size
+of the placed top's 38,971 logic cells (0.164 um2) they add 575 um2, which
+gives 49.3%, under 56%, so the base outline holds the drop with room to
+spare. The 3,500 cells were estimated against 16,000 top cells, while the
+placed top has about 40,000, so the drop is a smaller share than first
+thought.
 
 The lane's core is 372 rows tall. Its die height is then an odd multiple of
 half the M4 pitch, so the east pins of the mirrored copies land on the top's

@@ -464,10 +464,21 @@ gave the same figures. On the RTL, ``make check-four-state`` checked the same
        ``ACCESS_REPLY``, and read only in the access states or with
        ``trial_ack``.
    * - ``u_spectrum.u_product_*.*``
-     - ``cde_spectrum_product`` 31, 50, 72
+     - ``cde_spectrum_product`` 31, 50, 72, and in the final revision
+       ``cde_spectrum_scale`` 36, 51, 69
      - unknown
-     - Trial product pipeline. ``engine_data`` takes it only with
-       ``result_valid``.
+     - Trial product pipeline. In the final revision it includes the
+       selected response, partial products and ``H'`` of
+       ``u_product_scale``, which serves both products. ``engine_data`` takes
+       it only with ``result_valid``.
+   * - ``u_spectrum.delay_snapshot_row``, ``u_spectrum.delay_snapshot_macro``,
+       ``u_spectrum.delay_odd``, ``u_spectrum.u_product_scale.cosine``,
+       ``u_spectrum.u_product_scale.gain``
+     - final revision ``cde_spectrum`` 122, ``cde_spectrum_scale`` 20, 36
+     - known
+     - Final revision only. Loaded every cycle from the read registers, or
+       from them and the ``PEAK_*`` registers behind a gate that is open
+       during reset.
    * - ``u_fft.stage0_in``, ``u_fft.u_twiddle*.real_digits``,
        ``u_fft.u_twiddle*.imaginary_digits``
      - ``cde_fft`` 111, ``cde_fft_twiddle`` 58
@@ -761,7 +772,7 @@ fill pins and its tap store by the result pins.
 Utilization is standard-cell area with taps and without fill, over the core
 left after the macros. At the top the lane array's bounding box, channels
 included, also leaves the denominator. The lanes are placed at 54.0%
-against 54%, and the top's own logic at 45.6% against 46%, or 49.5% with the
+against 54%, and the top's own logic at 45.3% against 46%, or 49.3% with the
 final revision's 3,500 cells reserved against 56%. ``doc/floorplan.rst``
 gives the derivation, the power grid and the pin sides.
 
@@ -785,10 +796,10 @@ frozen RTL with scan flops, taps and placement repair in.
      - 340.362 x 210.6
    * - Placed utilization
      - 54.0% (target 54%)
-     - 45.6% (target 46%)
+     - 45.3% (target 46%)
    * - With the final drop's 3,500 cells
      -
-     - 49.5% (at most 56%)
+     - 49.3% (at most 56%)
    * - Channels between lanes
      -
      - 5.13 and 5.4 um (under 12 um)
@@ -881,13 +892,19 @@ Largest gain
 
 We let ``|P(k)|`` stand for ``|G(k')| / 16384``. The forward pass bounds a bin
 at 23,170, and a unit-modulus trial response (parts of
-``floor(16384 e^(j phi) + 0.5)``) has a magnitude of at most 16,385. The
-datapath carries ``|P(k)|`` up to 1.40625 (45/32) without saturation for any
+``floor(16384 e^(j phi) + 0.5)``) has a magnitude of at most 16,385. Up to a
+``|P(k)|`` of 1.40625 (45/32), neither ``H'`` nor ``T`` clamps for any
 snapshot and any unit-modulus trial response. ``H'`` then stays under 23,042
 in magnitude and ``T`` under 32,587 on each part. Above about 1.414 a bin at
 the forward bound can clamp in the trial product, and from 2.0 up ``H'``
 itself clamps. Results in saturation are still those of the formulae
 above, and the model gives them bit for bit.
+
+The bound covers the trial product only. The inverse engine takes ``T``, which
+the gain raises by up to the largest ``|P|``, so the engine's headroom shrinks
+by that factor. A capture near full scale that clamps a few parts in the
+engine at the reset taps clamps many more at a gain of 45/32, and its costs
+then depart from those of the linear pass.
 
 ``C`` falls with ``k'`` and ``G`` is linear in ``C``, so the extremes of ``G``
 over a run of bins lie at its ends. With unit-modulus trial responses,
@@ -904,8 +921,18 @@ For more gain, firmware divides both taps by ``2^n``, rounded to 5 fraction
 bits, until the rule above holds, and lowers ``SHIFT`` by ``n``. The inverse
 pass is linear up to its roundings, so each step of ``SHIFT`` gives back a
 factor of 2 at the requantizer, and ``SHIFT`` = 7 leaves room for ``n`` up to 7.
+Where the capture runs near full scale, firmware makes the same trade for any
+gain above 1, which keeps the engine's headroom that of the base revision.
+Taps 0x17 and 0 at ``SHIFT`` 6, for example, take the place of 0x2D and 0 at
+``SHIFT`` 7. In the model, with the full-scale capture
+``synthetic.snapshot(80.0, 3, gain=FULL_SCALE_GAIN)`` and ``trial_set()``, the
+taps 0x2D and 0 clamp parts in the inverse engine and 0x17 and 0 clamp none.
 ``RADIUS`` follows the square of the lane sample level, as in the base
 revision.
+
+The block does not check the rule. Taps outside it are used as written, every
+step saturates as described above, and a scan can then pick a wrong
+hypothesis.
 
 Peaking registers
 ~~~~~~~~~~~~~~~~~
@@ -929,9 +956,10 @@ registers in the register block, with the field and reset values of
 Pipeline
 ~~~~~~~~
 
-The gain is computed from the bin while the macros are read, and the scaling
-of ``H`` adds two register stages ahead of the trial product. Cycles count
-from the issue of a bin.
+The cosine is looked up from the trial bin that the macro address registers
+hold, and the selected trial response is registered ahead of the scaling
+multiply, so no new path starts at a macro output. Cycles count from the issue
+of a bin.
 
 .. list-table::
    :header-rows: 1
@@ -942,81 +970,98 @@ from the issue of a bin.
    * - Issue, ``k'`` from the issue position
      - 0
      - 0
-   * - Macro addresses and ``C(k')`` registered
+   * - Trial macro address registered (with the snapshot's in the base)
      - 1
      - 1
-   * - Macro outputs and operand select, ``G(k')`` registered
+   * - Trial macro outputs and row select, ``C(k')`` registered
      - 2
      - 2
-   * - Scaling partial products registered
+   * - Selected response and ``G(k')`` registered
      -
      - 3
-   * - ``H'`` rounded, saturated and registered
+   * - Scaling partial products registered, snapshot address registered
      -
      - 4
+   * - ``H'`` rounded, saturated and registered, snapshot macro read
+     -
+     - 5
    * - Trial product (three stages)
      - 3 to 5
-     - 5 to 7
+     - 6 to 8
    * - Engine input register
      - 6
-     - 8
+     - 9
 
-The snapshot word, its valid bit and the bin-128 zero are delayed by two
-cycles to meet ``H'``. The two added valid bits are reset like the product's
-own. The cosine, gain, partial product, ``H'`` and delayed operand registers
-carry data and have no reset. Each takes a row in Registers without reset,
-in the group that its sources give it under the rule there. The ``8 x 12`` multiply and the add of ``G`` take one
-period, and each ``16 x 19`` scaling multiply is split at bit 9 of ``G`` into
-a signed upper and an unsigned lower part, which the next stage adds, as the
-trial product splits its own. Every new path is register to register in one
-period, and no multicycle path is used.
+The snapshot macros are read three cycles after the trial macros. Their row,
+macro select and word select pass three more registers, so the bin meets
+``H'`` at the trial product with no delay of the 64-bit word, and the path from
+a snapshot macro through the bin select into the trial product is the base
+revision's. The ``8 x 12`` multiply and the add of ``G`` take one period, and
+each ``16 x 19`` scaling multiply is split at bit 9 of ``G`` into a signed
+upper and an unsigned lower part, which the next stage adds, as the trial
+product splits its own. Every new path is register to register in one
+period, and no multicycle path is used. The three added valid bits are reset
+like the product's own. The other added registers carry data or addresses and
+have no reset, and each has its row in Registers without reset.
 
 Both passes must reach the engine on the same frame position. The sequencer's
-issue lead therefore grows from 6 to 8 cycles, and the forward pass requests
-its capture read 4 cycles after the issue instead of 2. The passes keep
-their engine frames, so only the wait for the first frame changes. A start in
-2 of the 256 frame phases misses the frame that the base revision would have
-caught and waits one frame more, and the longest wait over all phases grows
-by 2 cycles. The scan estimate at ``PASSES`` = 7 becomes 63,902 cycles, under
-the 70,000 limit.
+issue lead therefore grows from 6 to 9 cycles, and the forward pass requests
+its capture read 5 cycles after the issue instead of 2, with its window sample
+delayed to match. The passes keep their engine frames, so only the wait for
+the first frame changes. A start in 3 of the 256 frame phases misses the
+frame that the base revision would have caught and waits one frame more, and
+the longest wait over all phases grows by 3 cycles.
+
+The base revision's scan measures 64,302 cycles in bench run ``workload``.
+From the same start phase the final revision's scan is as long, or one frame
+(256 cycles) longer in the 3 phases that now miss their frame. ``workload``
+can therefore read up to 64,558 cycles, and the worst start phase takes 3
+cycles more than the base's worst, both under the 70,000 limit. On the final
+RTL ``workload`` reads 64,302 cycles, since its start is not one of the 3
+phases (``signoff run signoff/chub_cde_final.toml --only lock,design,bench``).
 
 Area
 ~~~~
 
-The estimate comes from the operand widths above and is replaced by the
-synthesized figure. Every part lies in the top.
+Every part lies in the top. The flops below are those that synthesis of the
+final revision keeps (``make synth-final``). It removes the 9 lowest bits of
+each lower partial product, since the rounded sum never reads them.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - Flops
-     - Cells
-   * - ``PEAK_*`` registers, decode and read-back
+   * - ``PEAK_*`` registers
      - 16
-     - 80
-   * - Cosine table, 65 entries and sign
+   * - Cosine register
      - 12
-     - 300
-   * - Gain ``G``, ``8 x 12`` multiply and add
+   * - Gain ``G``
      - 19
-     - 400
-   * - Scaling ``H'``, two ``16 x 19`` multiplies, rounding, saturation
-     - 136
-     - 1,800
-   * - Snapshot word and control, two-cycle delay
-     - 132
-     - 150
-   * - Sequencer lead and capture request delay
-     - 24
-     - 40
-   * - Clock gating, buffers, hold and placement repair
-     -
-     - 730
+   * - Selected response
+     - 32
+   * - Scaling partial products (100 in the RTL)
+     - 82
+   * - Scaled response ``H'``
+     - 32
+   * - Snapshot row, macro and word select delay
+     - 30
+   * - Added valid bits
+     - 3
+   * - Forward alignment
+     - 3
+   * - Sequencer capture request and window sample delay
+     - 33
    * - Total
-     - 339
-     - 3,500
+     - 262
 
-The top's flops grow from 7,716 to about 8,060. Its 12 chains stay under 800
-flops each, at about 725 outside chain 0, and the reserved 3,500 cells keep
-the top at 49.5% against 56% (Floorplan).
+The same synthesis gives the top's own logic 35,796 logic cells and 7,978
+registers, 2,457 cells and 262 registers more than the base's 33,339 and
+7,716, against the goal of 36,839. That leaves 1,043 of the 3,500 cells
+reserved for the drop to clock gating, buffers, hold and placement repair.
+
+The stitching parts the ``clk`` flops at gaps of more than 40 um. In the base
+this gives a west group of 7,285 flops on 10 chains (longest 729) and the
+scoring unit's 345 flops on one. Every added flop lies in the west group, whose
+chains then hold at most 755 flops each, under the limit of 800. The reserved
+3,500 cells keep the top at 49.3% against 56% (Floorplan).
