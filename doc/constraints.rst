@@ -228,3 +228,22 @@ gathers its 12 loads into groups that lie within 60 um of each group's first
 load, gives each group a BUFx4 at its centre and the port a BUFx6f
 (``buffer_static_fanout`` in ``flow/chub_cde/route.tcl``). The lane's own
 ``test_mode`` net gets no such tree; the lane's sign-off reads no slew fault on it.
+
+Port buffers
+~~~~~~~~~~~~
+
+Every input that switches gets a buffer at its pin during placement, after
+the first electrical repair and ahead of every timing repair, and no later
+repair may remove or resize it. Each repair therefore times the port's paths
+through its buffer. The buffers used to go in at the ECO stage, after its
+last repair, which left the lane's ``rst_n`` path 33.8 ps slower than any
+repair had seen: the lane's setup margin at sign-off fell to +4.6 ps against
++22.7 ps at the ECO. With the buffers in at placement the lane read +38.7 ps
+at sign-off, with the lane's ``rst_n`` budget unchanged at 472 ps. Only the
+lane's ``test_mode``, held by case analysis, still gets its buffer at the
+ECO stage, ahead of that stage's repair, where no timing sees it.
+
+The top's capture inputs keep their buffers through the ECO stage's own
+steps: the capture padding is taken out, the capture memory's clock buffer is
+sized again, and the hold repair pads the paths afresh behind the port
+buffers.
