@@ -1,4 +1,4 @@
-diff -ruN -x tests a/design.json b/design.json
+diff -ruN a/design.json b/design.json
 --- a/design.json	2026-12-21 23:37:19.411363050 +0000
 +++ b/design.json	2026-12-21 23:39:27.165928790 +0000
 @@ -29,6 +29,8 @@
@@ -10,7 +10,7 @@ diff -ruN -x tests a/design.json b/design.json
              "rtl/cde_spectrum.sv",
              "rtl/cde_fill_requantize.sv",
              "rtl/cde_fill.sv",
-diff -ruN -x tests a/rtl/cde_regs.sv b/rtl/cde_regs.sv
+diff -ruN a/rtl/cde_regs.sv b/rtl/cde_regs.sv
 --- a/rtl/cde_regs.sv	2026-12-21 23:37:19.405507024 +0000
 +++ b/rtl/cde_regs.sv	2026-12-21 23:38:26.664128135 +0000
 @@ -15,6 +15,8 @@
@@ -31,7 +31,7 @@ diff -ruN -x tests a/rtl/cde_regs.sv b/rtl/cde_regs.sv
      .scan_start      (scan_start),
      .capture_arm     (capture_arm),
      .scan_busy       (scan_busy),
-diff -ruN -x tests a/rtl/cde_regs_file.sv b/rtl/cde_regs_file.sv
+diff -ruN a/rtl/cde_regs_file.sv b/rtl/cde_regs_file.sv
 --- a/rtl/cde_regs_file.sv	2026-12-21 23:37:19.405422658 +0000
 +++ b/rtl/cde_regs_file.sv	2026-12-21 23:38:38.555862942 +0000
 @@ -14,6 +14,8 @@
@@ -130,7 +130,7 @@ diff -ruN -x tests a/rtl/cde_regs_file.sv b/rtl/cde_regs_file.sv
    // SCAN AND CAPTURE CONTROL
  
    assign start_accepted = register_write & (access_addr == ADDR_CTRL) & access_wdata[0] & ~scan_busy & snapshot_valid;
-diff -ruN -x tests a/rtl/cde_sequencer.sv b/rtl/cde_sequencer.sv
+diff -ruN a/rtl/cde_sequencer.sv b/rtl/cde_sequencer.sv
 --- a/rtl/cde_sequencer.sv	2026-12-21 23:37:19.405674838 +0000
 +++ b/rtl/cde_sequencer.sv	2026-12-21 23:38:14.172725403 +0000
 @@ -18,7 +18,7 @@
@@ -193,7 +193,7 @@ diff -ruN -x tests a/rtl/cde_sequencer.sv b/rtl/cde_sequencer.sv
    end
  
    // LANE START
-diff -ruN -x tests a/rtl/cde_spectrum.sv b/rtl/cde_spectrum.sv
+diff -ruN a/rtl/cde_spectrum.sv b/rtl/cde_spectrum.sv
 --- a/rtl/cde_spectrum.sv	2026-12-21 23:37:19.405614046 +0000
 +++ b/rtl/cde_spectrum.sv	2026-12-21 23:46:41.499677542 +0000
 @@ -1,4 +1,4 @@
@@ -398,7 +398,7 @@ diff -ruN -x tests a/rtl/cde_spectrum.sv b/rtl/cde_spectrum.sv
        engine_data <= window_word;
      end else begin
        engine_data <= '0;
-diff -ruN -x tests a/rtl/cde_spectrum_cosine.sv b/rtl/cde_spectrum_cosine.sv
+diff -ruN a/rtl/cde_spectrum_cosine.sv b/rtl/cde_spectrum_cosine.sv
 --- a/rtl/cde_spectrum_cosine.sv	1970-01-01 00:00:00.000000000 +0000
 +++ b/rtl/cde_spectrum_cosine.sv	2026-12-21 23:38:59.238748231 +0000
 @@ -0,0 +1,89 @@
@@ -491,7 +491,7 @@ diff -ruN -x tests a/rtl/cde_spectrum_cosine.sv b/rtl/cde_spectrum_cosine.sv
 +  assign cosine = negate ? 12'sd0 - $signed({1'b0, magnitude}) : $signed({1'b0, magnitude});
 +
 +endmodule
-diff -ruN -x tests a/rtl/cde_spectrum_scale.sv b/rtl/cde_spectrum_scale.sv
+diff -ruN a/rtl/cde_spectrum_scale.sv b/rtl/cde_spectrum_scale.sv
 --- a/rtl/cde_spectrum_scale.sv	1970-01-01 00:00:00.000000000 +0000
 +++ b/rtl/cde_spectrum_scale.sv	2026-12-21 23:38:59.259570697 +0000
 @@ -0,0 +1,83 @@
@@ -578,7 +578,7 @@ diff -ruN -x tests a/rtl/cde_spectrum_scale.sv b/rtl/cde_spectrum_scale.sv
 +  endfunction
 +
 +endmodule
-diff -ruN -x tests a/rtl/chub_cde.sv b/rtl/chub_cde.sv
+diff -ruN a/rtl/chub_cde.sv b/rtl/chub_cde.sv
 --- a/rtl/chub_cde.sv	2026-12-21 23:37:19.405556872 +0000
 +++ b/rtl/chub_cde.sv	2026-12-21 23:38:26.664350696 +0000
 @@ -60,6 +60,8 @@
@@ -608,3 +608,319 @@ diff -ruN -x tests a/rtl/chub_cde.sv b/rtl/chub_cde.sv
      .engine_valid     (engine_valid),
      .engine_inverse   (engine_inverse),
      .engine_data      (engine_data),
+diff -ruN a/tests/unit/top/cde_datapath_tb.sv b/tests/unit/top/cde_datapath_tb.sv
+--- a/tests/unit/top/cde_datapath_tb.sv	2026-12-21 23:42:49.063247533 +0000
++++ b/tests/unit/top/cde_datapath_tb.sv	2026-12-21 23:42:58.844688619 +0000
+@@ -21,6 +21,7 @@
+   // EXPECTED DATA
+   logic [127:0] capture_beats [256];
+   logic [31:0]  trial_words [4096];
++  logic [31:0]  peak_words [2];
+   logic [63:0]  forward_words [1024];
+   logic [63:0]  inverse_words [32768];
+   logic [63:0]  symbol_words [8192];
+@@ -69,6 +70,8 @@
+   logic [31:0]  trial_rdata;
+   logic [1:0]   cfg_offset;
+   logic [3:0]   cfg_shift;
++  logic [7:0]   cfg_peak_main;
++  logic [7:0]   cfg_peak_outer;
+ 
+   cde_capture u_capture (
+     .clk            (clk),
+@@ -121,6 +124,8 @@
+     .issue_block      (issue_block),
+     .issue_position   (issue_position),
+     .window_word      (window_word),
++    .peak_main        (cfg_peak_main),
++    .peak_outer       (cfg_peak_outer),
+     .engine_valid     (engine_valid),
+     .engine_inverse   (engine_inverse),
+     .engine_data      (engine_data),
+@@ -349,12 +354,15 @@
+ 
+     $readmemh({vectors, "/capture.hex"}, capture_beats);
+     $readmemh({vectors, "/trial.hex"}, trial_words);
++    $readmemh({vectors, "/peak.hex"}, peak_words);
+     $readmemh({vectors, "/forward_in.hex"}, forward_words);
+     $readmemh({vectors, "/inverse_in.hex"}, inverse_words);
+     $readmemh({vectors, "/symbols.hex"}, symbol_words);
+ 
+     cfg_offset = 2'(offset);
+     cfg_shift = 4'(shift);
++    cfg_peak_main = peak_words[0][7:0];
++    cfg_peak_outer = peak_words[1][7:0];
+     cap_valid = 1'b0;
+     cap_data = '0;
+     capture_arm = 1'b0;
+diff -ruN a/tests/unit/top/cde_spectrum_scale_tb.sv b/tests/unit/top/cde_spectrum_scale_tb.sv
+--- a/tests/unit/top/cde_spectrum_scale_tb.sv	1970-01-01 00:00:00.000000000 +0000
++++ b/tests/unit/top/cde_spectrum_scale_tb.sv	2026-12-21 23:40:43.008579772 +0000
+@@ -0,0 +1,143 @@
++// Scaled trial product bench: the peaking scale and both trial products against the reference model's words.
++`timescale 1ps/1ps
++
++module cde_spectrum_scale_tb;
++
++  localparam int SCALE_LATENCY = 4;      // from the k' step to the scaled response
++  localparam int PRODUCT_LATENCY = 3;
++
++  logic        clk = 1'b0;
++  logic [6:0]  bin;
++  logic [7:0]  peak_main;
++  logic [7:0]  peak_outer;
++  logic [31:0] response;
++  logic [31:0] scaled;
++  logic [63:0] snapshot;
++  logic [63:0] product;
++
++  always #471 clk = ~clk;
++
++  cde_spectrum_scale u_scale (
++    .clk        (clk),
++    .bin        (bin),
++    .peak_main  (peak_main),
++    .peak_outer (peak_outer),
++    .response   (response),
++    .scaled     (scaled)
++  );
++
++  cde_spectrum_product u_product_x (
++    .clk      (clk),
++    .bin      (snapshot[63:32]),
++    .response (scaled),
++    .product  (product[63:32])
++  );
++
++  cde_spectrum_product u_product_y (
++    .clk      (clk),
++    .bin      (snapshot[31:0]),
++    .response (scaled),
++    .product  (product[31:0])
++  );
++
++  // VECTORS
++  logic [15:0] vector_taps [$];
++  logic [6:0]  vector_bin [$];
++  logic [31:0] vector_response [$];
++  logic [63:0] vector_snapshot [$];
++  logic [31:0] vector_scaled [$];
++  logic [63:0] vector_product [$];
++
++  task automatic read_vectors(input string path);
++    int          file;
++    logic [15:0] taps;
++    logic [6:0]  trial_bin;
++    logic [31:0] stored;
++    logic [63:0] bin_word;
++    logic [31:0] scaled_word;
++    logic [63:0] product_word;
++
++    file = $fopen(path, "r");
++    if (file == 0) begin
++      $fatal(1, "cannot open %s", path);
++    end
++    while ($fscanf(file, "%h %h %h %h %h %h", taps, trial_bin, stored, bin_word, scaled_word,
++                   product_word) == 6) begin
++      vector_taps.push_back(taps);
++      vector_bin.push_back(trial_bin);
++      vector_response.push_back(stored);
++      vector_snapshot.push_back(bin_word);
++      vector_scaled.push_back(scaled_word);
++      vector_product.push_back(product_word);
++    end
++    $fclose(file);
++  endtask
++
++  initial begin
++    string vectors;
++    int    count;
++    int    scaled_errors;
++    int    product_errors;
++    int    checked;
++
++    if (!$value$plusargs("vectors=%s", vectors)) begin
++      $fatal(1, "+vectors=FILE is required");
++    end
++    read_vectors(vectors);
++    count = vector_bin.size();
++    if (count == 0) begin
++      $fatal(1, "no vectors in %s", vectors);
++    end
++    scaled_errors = 0;
++    product_errors = 0;
++    checked = 0;
++
++    // Each operand is set at a falling edge, k' one step ahead of the response and
++    // taps, the snapshot word four steps later, where the scaled response appears.
++    for (int step = 0; step < count + SCALE_LATENCY + PRODUCT_LATENCY; step++) begin
++      int vector;
++
++      @(negedge clk);
++      vector = step - SCALE_LATENCY;
++      if (vector >= 0 && vector < count) begin
++        if (scaled !== vector_scaled[vector]) begin
++          if (scaled_errors < 10) begin
++            $error("vector %0d: scaled %h, expected %h", vector, scaled, vector_scaled[vector]);
++          end
++          scaled_errors++;
++        end
++      end
++      vector = step - SCALE_LATENCY - PRODUCT_LATENCY;
++      if (vector >= 0 && vector < count) begin
++        if (product !== vector_product[vector]) begin
++          if (product_errors < 10) begin
++            $error("vector %0d: product %h, expected %h", vector, product, vector_product[vector]);
++          end
++          product_errors++;
++        end
++        checked++;
++      end
++
++      bin = (step < count) ? vector_bin[step] : '0;
++      vector = step - 1;
++      if (vector >= 0 && vector < count) begin
++        {peak_main, peak_outer} = vector_taps[vector];
++        response = vector_response[vector];
++      end
++      vector = step - SCALE_LATENCY;
++      if (vector >= 0 && vector < count) begin
++        snapshot = vector_snapshot[vector];
++      end
++    end
++
++    $display("%0d scaled trial products checked", checked);
++    if (checked == count && scaled_errors == 0 && product_errors == 0) begin
++      $display("BENCH PASS");
++    end else begin
++      $display("BENCH FAIL %0d scaled and %0d product errors", scaled_errors, product_errors);
++      $fatal(1, "scaled trial product mismatch");
++    end
++    $finish;
++  end
++
++endmodule
+diff -ruN a/tests/unit/top/make_scale_vectors.py b/tests/unit/top/make_scale_vectors.py
+--- a/tests/unit/top/make_scale_vectors.py	1970-01-01 00:00:00.000000000 +0000
++++ b/tests/unit/top/make_scale_vectors.py	2026-12-21 23:40:28.023645183 +0000
+@@ -0,0 +1,86 @@
++"""Writes the scaled trial product bench's operands and expected words from the reference model."""
++
++import argparse
++import pathlib
++
++import numpy as np
++
++import cde_model as model
++import synthetic
++
++# TAP PAIRS
++# The reset taps, the register extremes and the taps of the final revision cases.
++FIXED_TAPS = [(0x20, 0x00), (0x00, 0x00), (0x7F, 0x7F), (0x80, 0x80), (0x7F, 0x80),
++              (0x80, 0x7F), (0x80, 0x00), (0x2D, 0x00), (0x01, 0x00), (0x00, 0x01)]
++CASES = ["peak_reset", "peak_narrow", "peak_limit", "peak_extreme"]
++RANDOM_BLOCKS = 8
++CORNERS = np.array([-32768, -32767, -1, 0, 1, 16384, 32767])
++
++
++def case_taps(cases_dir, name):
++    values = (cases_dir / name / "peak.hex").read_text().split()
++    return int(values[0], 16) & 0xFF, int(values[1], 16) & 0xFF
++
++
++def part_word(re, im):
++    return ((int(re) & 0xFFFF) << 16) | (int(im) & 0xFFFF)
++
++
++def vectors(spectrum, trial_h, taps):
++    """One line per bin of a block: taps, k', response, bin, expected H' and T."""
++    scaled = model.scaled_response(trial_h[None], taps)[0]
++    products = model.trial_array(spectrum[None], trial_h[None], taps)[0, 0]
++    lines = []
++    for k in range(model.POINTS):
++        stored = k if k <= 128 else model.POINTS - k
++        trial_bin = stored % 128
++        if k == 128:
++            response = 0
++            expected_scaled = 0
++        else:
++            response = part_word(*trial_h[trial_bin])
++            expected_scaled = part_word(*scaled[trial_bin])
++        snapshot_word = (part_word(*spectrum[k, 0:2]) << 32) | part_word(*spectrum[k, 2:4])
++        product_word = (part_word(*products[k, 0:2]) << 32) | part_word(*products[k, 2:4])
++        lines.append(f"{taps[0]:02x}{taps[1]:02x} {trial_bin:02x} {response:08x} "
++                     f"{snapshot_word:016x} {expected_scaled:08x} {product_word:016x}")
++    return lines
++
++
++def main():
++    parser = argparse.ArgumentParser()
++    parser.add_argument("--cases", type=pathlib.Path, required=True)
++    parser.add_argument("--out", type=pathlib.Path, required=True)
++    args = parser.parse_args()
++    rng = np.random.default_rng(5)
++
++    # BLOCKS
++    fibre = model.forward_array(synthetic.snapshot(km=48.0, seed=7), 1)[0]
++    full_scale = model.forward_array(
++        synthetic.snapshot(80.0, 3, gain=synthetic.FULL_SCALE_GAIN), 0)[2]
++    trial = synthetic.trial_set()
++    blocks = []
++    for index, taps in enumerate(FIXED_TAPS + [case_taps(args.cases, name) for name in CASES]):
++        spectrum = full_scale if index % 2 else fibre
++        blocks.append((spectrum, trial[(7 * index) % 32], taps))
++
++    # The corner block pairs every corner value of a bin part with every corner
++    # value of a response part, at random taps.
++    corner_spectrum = CORNERS[rng.integers(0, len(CORNERS), size=(model.POINTS, 4))]
++    corner_trial = CORNERS[rng.integers(0, len(CORNERS), size=(128, 2))]
++    for taps in [(0x20, 0x00), (0x7F, 0x80), (0x80, 0x80)]:
++        blocks.append((corner_spectrum, corner_trial, taps))
++    for _ in range(RANDOM_BLOCKS):
++        spectrum = rng.integers(-32768, 32768, size=(model.POINTS, 4))
++        trial_h = rng.integers(-32768, 32768, size=(128, 2))
++        taps = tuple(int(tap) for tap in rng.integers(0, 256, size=2))
++        blocks.append((spectrum, trial_h, taps))
++
++    lines = [line for spectrum, trial_h, taps in blocks for line in vectors(spectrum, trial_h, taps)]
++    args.out.mkdir(parents=True, exist_ok=True)
++    (args.out / "scale.hex").write_text("\n".join(lines) + "\n")
++    print(f"{len(lines)} vectors in {len(blocks)} blocks")
++
++
++if __name__ == "__main__":
++    main()
+diff -ruN a/tests/unit/top/make_vectors.py b/tests/unit/top/make_vectors.py
+--- a/tests/unit/top/make_vectors.py	2026-12-21 23:42:49.063358569 +0000
++++ b/tests/unit/top/make_vectors.py	2026-12-21 23:42:58.844222178 +0000
+@@ -48,10 +48,13 @@
+     parser.add_argument("case", choices=sorted(CASES))
+     parser.add_argument("--offset", type=int, default=0)
+     parser.add_argument("--shift", type=int, default=7)
++    parser.add_argument("--peak", nargs=2, default=["20", "00"], metavar=("MAIN", "OUTER"),
++                        help="PEAK_MAIN and PEAK_OUTER in hex")
+     parser.add_argument("--out", type=pathlib.Path, required=True)
+     args = parser.parse_args()
+ 
+     samples, trial = CASES[args.case]()
++    peaking = tuple(int(tap, 16) & 0xFF for tap in args.peak)
+     args.out.mkdir(parents=True, exist_ok=True)
+ 
+     # INPUTS
+@@ -59,6 +62,7 @@
+     write_hex(args.out / "capture.hex", beats, 32)
+     trial_words = [model.tap_word(trial[h][k]) for h in range(32) for k in range(128)]
+     write_hex(args.out / "trial.hex", trial_words, 8)
++    write_hex(args.out / "peak.hex", peaking, 8)
+ 
+     # ENGINE INPUT
+     window = model.window_array(samples, args.offset)
+@@ -66,7 +70,7 @@
+     write_hex(args.out / "forward_in.hex", forward_in, 16)
+ 
+     spectrum = model.forward_array(samples, args.offset)
+-    products = model.trial_array(spectrum, trial)
++    products = model.trial_array(spectrum, trial, peaking)
+     inverse_in = [word(products[h, b, model.bitrev8(n)])
+                   for h in range(32) for b in range(4) for n in range(256)]
+     write_hex(args.out / "inverse_in.hex", inverse_in, 16)
