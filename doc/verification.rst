@@ -202,6 +202,46 @@ or another case). Sign-off runs the same list in two states with
 ``signoff run signoff/chub_cde.toml --only design,bench``. A case is written
 by ``model/make_cases.py`` with the arguments given in its ``README.txt``.
 
+Final revision
+--------------
+
+The RTL patch carries two unit benches of its own, which ``make unit-final``
+runs on the patched sources in ``build/final/src``. The scaled trial product
+bench (``tests/unit/top/cde_spectrum_scale_tb.sv``) drives
+``cde_spectrum_scale`` and both ``cde_spectrum_product`` instances with 6,400
+bins in 25 blocks that ``tests/unit/top/make_scale_vectors.py`` writes from
+the model. It compares ``H'`` and ``T`` word for word. The blocks cover the
+reset taps, the register extremes, the taps of the four peak cases, corner
+parts at three tap pairs and eight random blocks, and the taps change from one
+block to the next. The base's datapath bench, patched to read ``peak.hex``,
+runs capture, sequencer, spectrum, engine and fill against the model with an
+outer tap, so that the cosine's alignment, the snapshot read delay and the
+issue lead are all checked. At the reset taps these would pass with any
+cosine.
+
+The target makes a broken copy for each bench and requires it to fail. The
+results below are from ``make unit-final`` on the patch of commit
+``57dba3b``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Run
+     - Result
+   * - Scaled trial product, 6,400 bins
+     - PASS
+   * - The same, scaling truncated instead of rounded
+     - FAIL as required, 1,777 ``H'`` and 988 ``T`` mismatches
+   * - Datapath, fibre vectors at taps 0x28 and 0xFA, ``PASSES`` 7 and 1
+     - PASS
+   * - Datapath, saturating vectors at taps 0x7F and 0x80, ``PASSES`` 3
+     - PASS
+   * - Datapath, fibre vectors at the reset taps, ``PASSES`` 7
+     - PASS
+   * - Datapath at taps 0x28 and 0xFA, cosine looked up one bin early
+     - FAIL as required, 25,120 errors
+
 Coverage and mutants
 --------------------
 
