@@ -403,6 +403,10 @@ on the ``TRIAL`` and ``RESULT`` access paths that the run does not use. The
 synthesized netlists of the same run, which the synthesis warning is about,
 gave the same figures. On the RTL, ``make check-four-state`` checked the same
 39,697 cycles with the trial stores unwritten, with no unknown output.
+The final revision's synthesized top (``make check-four-state-final
+FOUR_STATE_NETLIST_chub_cde=build/chub_cde_final/synth/chub_cde.v``, with the
+base's final lane) gave the same cycle, beat and data figures, with 20,717 of
+its 21,994 flops unknown at the end of the first reset, all in "unknown" rows.
 
 .. list-table::
    :header-rows: 1
