@@ -18,7 +18,7 @@ LANE_VIEWS = build/cde_lane/abstract/cde_lane.lef \
 # One stage of one level: level, stage script, log name.
 layout_run = mkdir -p build/$(1)/logs && \
   LEVEL=$(1) BUILD_DIR=build/$(1) NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) \
-  THREADS=$(LAYOUT_THREADS) $(3) $(PNR) $(PNR_FLAGS) $(2) > build/$(1)/logs/$(4).log 2>&1 \
+  THREADS=$(LAYOUT_THREADS) FLOW_HOME=$(FLOW_HOME) $(3) $(PNR) $(PNR_FLAGS) $(2) > build/$(1)/logs/$(4).log 2>&1 \
   || { tail -40 build/$(1)/logs/$(4).log; exit 1; }
 
 define layout_level
