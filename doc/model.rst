@@ -163,8 +163,13 @@ the model.
    * - ``peak_extreme``
      - ``--passes 7 --km 60 --seed 3 --shift 8 --step 0 --radius 0x1000 --full-scale --peak 0x7f 0x80``
      - hypothesis 0, 2,637 parts of ``H'`` and 32 trial products clamped
+   * - ``peak_shift``
+     - ``--passes 2 --km 80 --seed 3 --shift 6 --step 0 --radius 0x1000 --full-scale --magnitude 16384 --peak 0x17 0x00``
+     - hypothesis 15, the ``SHIFT`` trade of the specification's example
+       (taps 0x17 and 0 at ``SHIFT`` 6 for 0x2D and 0 at ``SHIFT`` 7) on a
+       full-scale capture
 
-The four ``peak_`` cases are for the final revision. The base revision ignores
+The five ``peak_`` cases are for the final revision. The base revision ignores
 the ``PEAK_*`` writes, so only ``peak_reset`` also holds for it.
 
 ``model/make_corner_case.py`` writes the ``rotation`` case in the same
