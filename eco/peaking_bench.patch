@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
 --- a/design.json	2026-12-21 23:40:45.933292065 +0000
-+++ b/design.json	2026-12-21 23:47:27.609107829 +0000
++++ b/design.json	2026-12-21 23:55:03.205064703 +0000
 @@ -40,17 +40,17 @@
    ],
    "reset": {"port": "rst_n", "active": "low", "sync": false},
@@ -13,9 +13,10 @@ diff -ruN a/design.json b/design.json
 +                         "+test=fullscale +then=peak_extreme",
                           "+test=saturation",
                           "+test=rotation",
-                          "+test=p3",
+-                         "+test=p3",
 -                         "+test=backpressure",
 -                         "+test=collisions",
++                         "+test=p3 +then=peak_shift",
 +                         "+test=backpressure +then=peak_narrow",
 +                         "+test=collisions +then=peak_limit",
                           "+test=reset_scan",
@@ -28,8 +29,8 @@ diff -ruN a/design.json b/design.json
    "spec": "doc/spec.rst",
 diff -ruN a/tb/chub_cde_final_runs.sv b/tb/chub_cde_final_runs.sv
 --- a/tb/chub_cde_final_runs.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/chub_cde_final_runs.sv	2026-12-21 23:51:10.506506632 +0000
-@@ -0,0 +1,328 @@
++++ b/tb/chub_cde_final_runs.sv	2026-12-21 23:55:03.204195061 +0000
+@@ -0,0 +1,329 @@
 +  // FINAL REVISION RUNS
 +  // Sign-off takes twelve runs at most and the base fills them, so each of
 +  // these follows a base run in the same simulation, chosen by +then. A run
@@ -355,6 +356,7 @@ diff -ruN a/tb/chub_cde_final_runs.sv b/tb/chub_cde_final_runs.sv
 +      "peak_narrow": run_peak_narrow();
 +      "peak_limit": run_peak_case("peak_limit", "largest carried gain");
 +      "peak_extreme": run_peak_case("peak_extreme", "extreme taps");
++      "peak_shift": run_peak_case("peak_shift", "SHIFT trade");
 +      default: abort({"unknown run ", then_name});
 +    endcase
 +  endtask
