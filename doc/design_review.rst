@@ -125,8 +125,9 @@ First review
      - minor
      - Reset the main tap to 1.0 (0x20) and the outer taps to 0, with the
        multiply by 1.0 exact.
-     - Not built yet. The final revision's test set reruns the base cases
-       and expects bit-identical results.
+     - The final revision's bench runs every base run at the reset taps,
+       with bit-identical results, and bench run
+       ``test=workload,case=peak_reset`` gives the ``peak_reset`` case.
 
 Second review
 -------------
@@ -218,10 +219,12 @@ exists yet.
        above 1 (taps 0x17 and 0 at ``SHIFT`` 6 leave no engine clamp in the
        same case). State that the block does not check the rule and that a
        scan outside it can pick a wrong hypothesis.
-     - Bench run ``peak_limit`` checks, bit for bit, a full-scale capture
-       at the rule's limit whose inverse passes clamp in the engine. A model
-       test checks that one step of the ``SHIFT`` trade removes the engine
-       clamps of that case.
+     - Bench run ``test=collisions,then=peak_limit`` checks, bit for bit,
+       a full-scale capture at the rule's limit whose inverse passes clamp
+       in the engine, and ``test=p3,then=peak_shift`` the trade's taps 0x17
+       and 0 at ``SHIFT`` 6 on a full-scale capture. A model test checks
+       that one step of the ``SHIFT`` trade removes the engine clamps of
+       that case.
    * - F2
      - ``make check-four-state-final`` fails on any flop that is unknown
        after the first reset and that no "unknown" row of the table in
@@ -253,8 +256,8 @@ exists yet.
      - Derive the figure from the measured base, at most 64,558 cycles for
        the ``workload`` start and 2 cycles more than the base's worst over
        all phases (3 with the issue lead of 9 of F6), both under 70,000.
-     - Bench run ``workload`` on the final revision prints
-       ``FIGURE scan_cycles`` and fails above 70,000 cycles.
+     - Bench run ``test=workload,case=peak_reset`` on the final revision
+       prints ``FIGURE scan_cycles`` and fails above 70,000 cycles.
    * - F4
      - The section says the top's chains hold about 725 flops outside chain
        0. The stitching parts the ``clk`` flops at gaps of more than 40 um,

@@ -205,6 +205,139 @@ by ``model/make_cases.py`` with the arguments given in its ``README.txt``.
 Final revision
 --------------
 
+The final revision's bench is the base's with ``eco/peaking_bench.patch``,
+which ``make final-source`` applies in ``build/final/src`` together with the
+RTL patch. Sign-off takes at most twelve runs and the base uses all of them,
+so each peaking run follows a base run in the same simulation. The patch adds
+``tb/chub_cde_final_runs.sv``, which the bench includes, and names the
+following run with ``+then`` in the plusargs of the design file. A run with a
+case follows a base run that loaded the same trial spectra, because a full
+load takes about 3 s of the simulator's time. It compares the two trial sets
+word by word and writes only the words that differ (none, for the cases
+below). Every peaking run first requires ``ID`` to read 0x43444502.
+
+The base runs are otherwise unchanged, and in the final revision they run
+with the taps at their reset values, since no base run writes ``PEAK_*``
+except while ``BUSY``. The ``workload`` run takes the ``peak_reset`` case,
+whose files are the workload's, so every base result of that run is checked
+bit for bit at the reset taps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 17 45 20
+
+   * - Run
+     - Follows
+     - What it does
+     - Covers
+   * - ``peak_registers``
+     - ``reset_access`` with ``+seed=2``
+     - Both taps must read 0x20 and 0 after the base run's resets. Each of
+       the 32 bits is written alone into one register with its complement in
+       the other, then the extremes 0x7F and 0x80, bits 31:8 alone and eight
+       random pairs. Bits 7:0 must read back and bits 31:8 read 0. Writes to
+       ``ID``, ``CONFIG``, ``RADIUS``, ``BEST`` and the unlisted addresses
+       0x0018, 0x0108, 0x0808 and 0x0F09 must leave both taps.
+     - Register map
+   * - ``peak_resets``
+     - ``reset_access``
+     - ``rst_n`` alone, idle, in mid-capture and in mid-scan, each after
+       non-reset taps are written. The first access, at the first
+       ``reg_clk`` edge after the release, reads ``PEAK_MAIN`` and must give
+       0x20, then ``PEAK_OUTER`` 0. ``rst_n`` is then swept across a
+       ``PEAK_OUTER`` write from 12 ns before the request to 88 ns after it.
+       The write must leave the written value or 0, never the old one, and
+       the written value when it was requested during the reset. Then
+       ``reg_rst_n`` alone, after which the first access must read both
+       taps unchanged, and ``reg_rst_n`` swept across a ``PEAK_MAIN`` write.
+       A request kept high must leave the written value, and a dropped one
+       the old or the written value.
+     - Resets table
+   * - ``peak_narrow``
+     - ``backpressure``
+     - Case ``peak_narrow`` (a 40 GHz narrowed channel, taps 0x28 and 0xFA),
+       with the taps written as the last accesses before ``START``. The next
+       accesses write the reset taps, and eight more tap writes follow at
+       random points of the scan. ``reg_rst_n`` falls twice with a tap write
+       in flight, once with the request dropped and once kept. Every write
+       must be acknowledged, the taps must read their start values during
+       and after the scan, and every pass cost, two hypotheses' taps and the
+       hand-off must equal the case.
+     - Accesses that meet, ``reg_rst_n`` in mid-scan
+   * - ``peak_limit``
+     - ``collisions``
+     - Case ``peak_limit``, a full-scale capture at ``SHIFT`` 8 with taps
+       0x21 and 0xD9, so that ``|512 m + 1024 o|`` is 23,040, the rule's
+       limit, and the inverse passes clamp in the engine. Results as for
+       ``peak_narrow``.
+     - F1
+   * - ``peak_extreme``
+     - ``fullscale``
+     - Case ``peak_extreme`` at the register extremes 0x7F and 0x80, where
+       ``H'`` and ``T`` saturate. Results as for ``peak_narrow``.
+     - Gain saturation
+   * - ``peak_shift``
+     - ``p3``
+     - Case ``peak_shift``, the specification's ``SHIFT`` trade near full
+       scale. Taps 0x17 and 0 at ``SHIFT`` 6 take the place of 0x2D and 0
+       at ``SHIFT`` 7 on a full-scale capture, at ``PASSES`` = 2 to keep the
+       run short. Results as for ``peak_narrow``.
+     - F1
+   * - ``workload`` with ``+case=peak_reset``
+     -
+     - The base run on the ``peak_reset`` case. It prints
+       ``FIGURE scan_cycles`` and fails above 70,000 cycles.
+     - R10, F3
+
+Sign-off names a run after its plusargs, so the peaking runs appear as
+``test=backpressure,then=peak_narrow`` and so on.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Result
+   * - ``signoff run signoff/chub_cde_final.toml --only lock,design,bench``
+     - PASS, 12 runs in 36.2 s. ``workload`` read 64,302 cycles, as in the
+       base, and the peaking scans 64,203 (``peak_narrow``), 64,384
+       (``peak_limit``), 64,203 (``peak_extreme``) and 36,791
+       (``peak_shift``, two passes).
+   * - ``make bench BENCH_DESIGN=build/final/design.json``, the same
+       sources in four states
+     - All 12 runs pass.
+   * - The bench patch on the base RTL, without the RTL patch, in Verilator
+     - The six peaking runs fail and the six base runs pass, the
+       ``workload`` run on ``peak_reset`` included. ``peak_narrow`` reports
+       ``ID reads 43444501`` and ``hand-off beat 0 is 8e579b1589, expected
+       8e550a488d``.
+
+The first two rows are from the bench patch of commit ``490e683`` and the
+RTL patch of commit ``57dba3b``.
+
+On scratch copies of the RTL with one fault each, the run that checks it
+failed: tap writes taken while ``BUSY`` (``peak_narrow``), taps reset by
+``reg_rst_n`` and taps not reset by ``rst_n`` (``peak_resets``), and a tap
+read that sign-extends (``peak_registers``).
+
+What the final revision's bench leaves out:
+
+- The ``peak_shift`` run checks the results of one traded setting against the
+  model. That the trade removes the engine's clamps is a property of the
+  model, which its own test checks.
+- After ``rst_n`` the reset taps are checked at the registers only. A form of
+  the bench that also scanned ``peak_reset`` after such a reset, following
+  ``p3``, passed, but its runs took 45.7 s in sign-off, over the 40 s that the
+  bench keeps to, so that scan was dropped.
+- The ``workload`` case itself does not run in the final revision, since
+  ``peak_reset`` takes its place with the same files.
+
+Unit benches
+~~~~~~~~~~~~
+
 The RTL patch carries two unit benches of its own, which ``make unit-final``
 runs on the patched sources in ``build/final/src``. The scaled trial product
 bench (``tests/unit/top/cde_spectrum_scale_tb.sv``) drives
