@@ -67,8 +67,9 @@ Sign-off allows twelve runs that together take under 40 seconds. A scan's
 trial spectra are 4,096 register writes of about 95 ns each, which is about
 390 us of simulated time and about 3 s of simulator time, so every case is
 used in one run only, and the register reset and test-mode runs load no
-trials. The eleven runs take about 28 s in sign-off on the RTL, and one slot
-of the twelve is kept for the final revision's test set.
+trials. The twelve runs take 31 s in sign-off on the RTL
+(``signoff run signoff/chub_cde.toml --only design,bench``), so no slot is
+left, and the final revision's test set has to fit into the existing runs.
 
 .. list-table::
    :header-rows: 1
@@ -99,6 +100,15 @@ of the twelve is kept for the final revision's test set.
        the tie rule. Every pass cost and a second hypothesis's taps are
        compared.
      - R2 (taps and costs), S1, ties
+   * - ``rotation``
+     - ``rotation``
+     - Scan at ``PASSES`` = 3 of a case in which hypothesis 19 brings eight
+       X real parts of exactly -32,768 to the -j rotation after stage 4.
+       Every pass cost and a second hypothesis's taps are compared. The
+       snapshot is then scanned again at ``PASSES`` = 2. Neither scan has
+       register traffic, and the two last beats must lie 1,037 cycles apart
+       modulo 256.
+     - Rotation saturation, pass length
    * - ``p3``
      - ``p3``
      - Scan at ``PASSES`` = 3, where the inverse passes set the pace and
@@ -192,6 +202,30 @@ the scan for a power window that leaves out the trial load.
      - 36,810
    * - ``collisions`` (``PASSES`` = 1)
      - 35,824
+   * - ``rotation`` (``PASSES`` = 3, then 2)
+     - 37,848 and 36,914
+
+The ``rotation`` row is from ``signoff run signoff/chub_cde.toml --only
+design,bench`` on the bench of commit ``bd032fb``. That run read 64,302
+cycles for ``workload``, one more than the table.
+
+Pass length
+-----------
+
+A scan's length from ``START`` cannot pin the length of a pass, since the
+forward pass waits for the next boundary of the engine's 256-cycle frame grid
+and the register crossing adds its own cycles. At ``PASSES`` of 3 or less the
+last beat falls at a fixed point of that grid instead, and it moves by 1,037
+cycles for each pass added (doc/spec.rst, Schedule). The ``rotation`` run
+therefore scans one snapshot twice, one pass apart, with ``ho_ready`` high
+and no register access from ``START`` to the last beat, and requires the two
+last beats to lie 1,037 cycles apart modulo 256. A pass that is one cycle
+longer or shorter moves them by one.
+
+The lane unit bench checks the same figure at the lane's ports, where no
+frame grid comes in. Every hypothesis must raise ``res_done`` exactly
+``1,037 * PASSES + 7`` cycles after its start, or ``1,037 * PASSES + 8``
+after the fill's last write when it waited for the fill.
 
 Running
 -------
@@ -200,7 +234,12 @@ Running
 RTL, in four states, and ``BENCH_EXTRA`` adds plusargs to each run (a seed,
 or another case). Sign-off runs the same list in two states with
 ``signoff run signoff/chub_cde.toml --only design,bench``. A case is written
-by ``model/make_cases.py`` with the arguments given in its ``README.txt``.
+by ``model/make_cases.py`` with the arguments given in its ``README.txt``,
+and the ``rotation`` case by ``model/make_corner_case.py``.
+
+The lane unit bench (``make -f tools/unit_lane.mk unit-lane``) drives the lane
+partition at its own ports with vectors from the model. Neither sign-off nor
+CI runs it.
 
 Final revision
 --------------
@@ -380,8 +419,10 @@ Coverage and mutants
 
 Sign-off measures coverage and draws mutants over the same runs, with
 ``signoff run signoff/chub_cde.toml --only coverage,mutants``. The table
-gives the figures with the nine runs and the full twiddle table, and with
-the eleven runs and the table as it is now.
+gives the figures with the nine runs and the full twiddle table, with the
+eleven runs and the table as it is now, and with the twelve runs. The last
+column is from ``--only coverage`` and ``--only mutants`` on the bench of
+commit ``bd032fb``.
 
 .. list-table::
    :header-rows: 1
@@ -390,20 +431,25 @@ the eleven runs and the table as it is now.
      - Limit
      - Nine runs
      - Eleven runs
+     - Twelve runs
    * - Lines
      - 90%
      - 89.2% (1,080 of 1,211)
      - 100% (1,077 of 1,077)
+     - 100% (1,079 of 1,079)
    * - Branches
      - 90%
      - 79.8% (525 of 658)
+     - 100% (526 of 526)
      - 100% (526 of 526)
    * - Mutants caught, all logic
      - 26 of 30
      - 26 of 30
      - 28 of 30
+     - 29 of 30
    * - Mutants caught, control logic
      - 14 of 20
+     - 17 of 20
      - 17 of 20
      - 17 of 20
 
@@ -413,15 +459,36 @@ The ``saturation`` run reaches the negation of -32,768 in the second-output
 rule, and the ``test_mode`` run reaches the bypass of the reset
 synchronizers. Three points of ``cde_lane_control`` are left out in the
 sign-off configurations, each with its reason. Two are the lane's wait in
-its ``WAIT`` state, which never happens because the sequencer starts a lane
-only after the fill's last write to the half, and the full flag is set on
-the edge that raises ``ctl_start``. The third is the default of the state
-case, which no state code reaches.
+its ``WAIT`` state, which never happens at the top because the sequencer
+starts a lane only after the fill's last write to the half, and the full
+flag is set on the edge that raises ``ctl_start``. The third is the default
+of the state case, which no state code reaches.
+
+The lane unit bench reaches the wait at the lane's ports. It starts a lane
+on a half that is not full, checks that the lane stays busy with its datapath
+clock stopped and raises no done pulse, then fills the half and compares
+every tap and cost with the model. On a scratch copy of the RTL with the
+wait removed, the same bench fails on the clock, the result and the length.
+The two exclusions stay in the sign-off configurations, because the top's
+bench still cannot reach the wait and sign-off does not run the unit bench.
+
+Coverage is part of CI from the RTL freeze on, with the top's design checks
+(``CHECKS_chub_cde`` in the Makefile). With the twelve runs,
+``signoff run signoff/chub_cde.toml --only coverage`` took 93 s with four
+jobs, and 117 s in a later run beside other work, which brings CI from 16 to
+17 minutes to about 18 to 19. The top's run measures the lane's modules over
+the same runs, so CI does not repeat it for the lane.
 
 The ``test_mode`` run catches the reset bypass stuck in reset (mutant 29),
 and the second stop of ``reset_scan`` catches a lane that clears its full
 flag outside ``WAIT`` (mutant 11), which the single stop caught only on some
-seeds. These mutants survive, and no input at the ports shows them:
+seeds. The ``rotation`` run catches mutant 23, the -j rotation after stage 4
+saturating the negation of -32,766 instead of -32,768. Its case brings
+exactly -32,768 to that rotation, and the mutant turns the 32,767 there into
+-32,768, which changes hypothesis 19's lane samples, its pass costs and the
+hand-off. Sign-off's draw over the twelve runs took 872 s with four jobs and
+lists mutant 23 as caught by ``rotation``. These mutants survive, and no
+input at the ports shows them:
 
 .. list-table::
    :header-rows: 1
@@ -435,33 +502,32 @@ seeds. These mutants survive, and no input at the ports shows them:
        With lane 1 or 3 the count is one too high and every scan fails.
      - The fills run in hypothesis order and every hypothesis of a scan
        takes the same time, so when lane 0 starts slot ``s`` lane 1 has
-       started slot ``s - 1``, and both counts are ``s``.
-   * - 23
-     - The -j rotation after stage 4 saturates the negation of an X real
-       part of -32,766 instead of -32,768.
-     - It needs a stage 4 value of exactly -32,766 in an inverse pass. Stage
-       4 sums 32 trial products, and over 40 full-scale captures of the kind
-       that ``model/make_cases.py`` writes, at random lengths, seeds and
-       offsets, its values stayed within 18,400 of zero. No case that the
-       script can write reaches it.
+       started slot ``s - 1`` and not yet slot ``s``, and both counts are
+       ``s``. A reset or a new scan clears every count.
    * - 90
      - The clk side of the crossing takes address, data and direction on
        every cycle except the start of an access.
-     - The port holds them from the request until the acknowledge, and the
-       access ends on the clk side before it is acknowledged, so the value
-       taken is the same.
+     - The ``reg_clk`` side loads them only as a request rises, at least two
+       ``clk`` cycles before the access starts, and no new request can rise
+       until the access has ended, across either reset too. The value taken
+       is the same.
    * - 95
      - Trial macro 1 is read outside inverse passes.
      - Its read data is used only by an inverse pass and by a register
        reply, which takes the row read one cycle earlier.
    * - 107
      - A lane takes its pass count on any start, not only when idle.
-     - The sequencer starts a lane only while it is idle.
+     - The sequencer starts a lane only while it is idle, and its start is
+       a single-cycle pulse.
 
 The lane's own sign-off, ``signoff run signoff/cde_lane.toml``, measures
-the lane's modules over the same runs. It reaches 100% of 270 lines and 101
-branches, with the same three points left out, and catches 29 of 30 mutants
-and 18 of 20 in control logic. Its survivors change no output either:
+the lane's modules over the same runs. With the twelve runs it reaches 100%
+of 270 lines and 101 branches, with the same three points left out, and
+catches 30 of 30 mutants and 18 of 20 in control logic (``--only coverage``
+and ``--only mutants``, 743 s with four jobs). The ``rotation`` run catches
+mutant 21, the slot counter advancing in slot cycle 1 instead of 3, since
+each pass ends two cycles early and the last beats then lie 1,035 cycles
+apart modulo 256. The other survivors change no output:
 
 .. list-table::
    :header-rows: 1
@@ -470,22 +536,28 @@ and 18 of 20 in control logic. Its survivors change no output either:
    * - Mutant
      - Change
      - Why no port shows it
-   * - 21
-     - The slot counter advances in slot cycle 1 instead of 3, so each pass
-       ends two cycles early.
-     - The last tap write of a pass comes before either cycle, so only the
-       scan length moves, by two cycles a pass. The interface bounds the
-       length but does not fix it.
    * - 100
      - The pass cost register follows the error power on every cycle but
        the pass end.
-     - The error power does not change in the cycles before the pass end,
-       and the lane's datapath clock stops after the last pass, so every
-       stored cost is the same.
+     - The last power update of a pass comes seven cycles before its end,
+       so the error power does not change in the cycles before the pass
+       end, and the lane's datapath clock stops after the last pass. Every
+       stored cost is the same. Only with the clock gates open in test mode
+       would the cost be overwritten, and the interface gives no result for
+       a scan in test mode.
    * - 106
      - The lane's datapath clock stays on after the last pass.
      - Nothing in the equalizer changes while the lane is idle, so only the
-       power moves.
+       power moves. The lane unit bench fails on it, because the
+       datapath clock must not run while ``res_busy`` is low. Sign-off's
+       bench may not reach inside the design, so that check cannot be part
+       of it.
+
+Each new check was seen to fail on a scratch copy of the RTL with the
+mutant's change made by hand, and to pass on the RTL: the ``rotation`` run on
+mutants 23 and 21, and the lane unit bench on mutants 21 and 106. We read the
+arguments for mutants 8, 90, 95, 107 and 100 again against the RTL, and each
+holds.
 
 Limits
 ------
@@ -501,6 +573,12 @@ Limits
 - Register traffic during a scan may move its end. The ``collisions`` run
   allows 1,000 cycles, far less than the half scan that a restart would add.
   On the RTL the two scans differ by 121 cycles.
+- The second scan of the ``rotation`` run is checked only for its length,
+  its beat count and ``STATUS``, because the case holds the model's results
+  for its first scan alone.
+- The lane's datapath clock is checked only in the lane unit bench, which
+  may read the gate's output. Sign-off's bench may not reach inside the
+  design, so sign-off's draw keeps mutant 106 as a survivor.
 - The bench was seen to fail on a case with one hand-off bit flipped, and on
   interface stand-ins that reset the crossing's ``clk`` side with ``rst_n``,
   hid a high ``reg_ack`` during ``rst_n``, acknowledged twice, let
