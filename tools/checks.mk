@@ -130,6 +130,10 @@ FOUR_STATE_NETLISTS = $(FOUR_STATE_NETLIST_chub_cde) $(FOUR_STATE_NETLIST_cde_la
 checks: check-four-state-final
 check-negative: check-four-state-final-negative
 
+# The lane's unit bench holds the full-flag wait and the idle datapath clock, which the top cannot reach.
+checks: unit-lane
+check-negative: unit-lane-negative
+
 # One netlist run: log name, defines.
 define four_state_netlist_run
 	$(CHECK_SIM) --top four_state_tb -nospecify --seed 1 -DNETLIST $(2) -I$(FOUR_STATE_FINAL_DIR) \
