@@ -105,6 +105,29 @@ $(FINAL_DIR)/design.json: $(FINAL_INPUTS)
 	  d["inc"] = [p + f for f in d["inc"]]; d["bench"]["inc"] = [p + f for f in d["bench"]["inc"]]; \
 	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(FINAL_SRC)/design.json $(FINAL_SRC) $@
 
+# HAND-OFF
+# Each revision's views for chip integration in one folder: GDS with the lanes inside, LEF, Liberty at
+# SS, TT and FF, the final netlist, the extracted parasitics and the constraints of each mode.
+HANDOFF_DIR = build/handoff
+
+.PHONY: handoff handoff-base handoff-final
+handoff: handoff-base handoff-final
+
+handoff-base: final-chub_cde views-chub_cde
+	rm -rf $(HANDOFF_DIR)/base && mkdir -p $(HANDOFF_DIR)/base
+	cp build/chub_cde/6_final.gds build/chub_cde/6_final.v build/chub_cde/6_final.spef $(HANDOFF_DIR)/base/
+	cp build/chub_cde/views/chub_cde.lef build/chub_cde/views/chub_cde_*.lib $(HANDOFF_DIR)/base/
+	cp constraints/chub_cde_func.sdc constraints/chub_cde_shift.sdc $(HANDOFF_DIR)/base/
+	cd $(HANDOFF_DIR)/base && mv 6_final.gds chub_cde.gds && mv 6_final.v chub_cde.v && mv 6_final.spef chub_cde.spef
+
+handoff-final: final-final views-final
+	rm -rf $(HANDOFF_DIR)/final && mkdir -p $(HANDOFF_DIR)/final
+	cp build/chub_cde_final/6_final.gds build/chub_cde_final/6_final.v build/chub_cde_final/6_final.spef \
+	  $(HANDOFF_DIR)/final/
+	cp build/chub_cde_final/views/chub_cde.lef build/chub_cde_final/views/chub_cde_*.lib $(HANDOFF_DIR)/final/
+	cp constraints/chub_cde_func.sdc constraints/chub_cde_shift.sdc $(HANDOFF_DIR)/final/
+	cd $(HANDOFF_DIR)/final && mv 6_final.gds chub_cde.gds && mv 6_final.v chub_cde.v && mv 6_final.spef chub_cde.spef
+
 # FROZEN FLOORPLAN
 # The final revision keeps the base's outline, pins and the places of its memories and lanes.
 FROZEN_BLOCKS = --block cde_lane --block fakeram_256x128 --block fakeregfile_128x64 --block fakeregfile_64x64
@@ -130,6 +153,18 @@ drop-map:
 	python3 scripts/drop_map.py --rail VDD=build/signoff/chub_cde/ir/VDD.voltage.csv=0.7 \
 	  --rail VSS=build/signoff/chub_cde/ir/VSS.voltage.csv=0 --supply 0.7 --width 344.682 --height 214.92 \
 	  --output doc/img/chub_cde_drop.png
+
+# FINAL REVISION SIGN-OFF
+# The final revision is built as an ECO on the base's placed top and judged by its own configuration, which
+# needs the lane's whole run and the base's final layout in place.
+.PHONY: signoff-final
+signoff-final:
+	$(MAKE) final-source
+	status=0; \
+	$(MAKE) final-final views-final || status=1; \
+	$(SIGNOFF) run signoff/chub_cde_final.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) check-frozen-floorplan || status=1; \
+	exit $$status
 
 .PHONY: clean
 clean:
