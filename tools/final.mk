@@ -73,3 +73,26 @@ synth-final: $(FINAL_BUILD)/synth/chub_cde.v
 place-final: $(FINAL_BUILD)/3_place.odb
 final-final: $(FINAL_BUILD)/6_final.odb
 views-final: $(FINAL_VIEWS)
+
+# CELLS BY UNIT
+# Both revisions' tops synthesized once more with their units kept in place, for the count of cells and
+# area by unit. These netlists go nowhere else.
+UNITS = cde_capture cde_fft cde_spectrum cde_fill cde_sequencer cde_score cde_regs
+UNIT_DIR = build/units
+
+# One report run: revision, command that lists its files, prerequisites.
+define unit_run
+$(UNIT_DIR)/$(1)/units.txt: tools/synth.tcl tools/final.mk build/cde_lane/abstract/cde_lane_SS.lib $(3)
+	rm -rf $(UNIT_DIR)/$(1)/run && mkdir -p $(UNIT_DIR)/$(1)/run
+	$(2) > $(UNIT_DIR)/$(1)/run/files.f
+	EDA_NO_STAMP=1 $$(SYNTH) $$(SYNTH_SCRIPT) top=chub_cde out=$(UNIT_DIR)/$(1)/run files=$(UNIT_DIR)/$(1)/run/files.f \
+	  sdc=$$(SYNTH_SDC_chub_cde) resets="$$(SYNTH_RESETS_chub_cde)" $$(SYNTH_BOX_chub_cde) keep="$(UNITS)" \
+	  > $(UNIT_DIR)/$(1)/run/synth.log 2>&1 || { tail -40 $(UNIT_DIR)/$(1)/run/synth.log; exit 1; }
+	cp $(UNIT_DIR)/$(1)/run/units.txt $$@
+endef
+
+$(eval $(call unit_run,base,printf '%s\n' $$(RTL_chub_cde),design.json))
+$(eval $(call unit_run,final,$(final_files),$(FINAL_DESIGN)))
+
+.PHONY: unit-cells
+unit-cells: $(UNIT_DIR)/base/units.txt $(UNIT_DIR)/final/units.txt

@@ -1,4 +1,4 @@
-array set option {box "" box_lib "" resets ""}
+array set option {box "" box_lib "" resets "" keep ""}
 foreach word $argv {
     regexp {^([a-z_]+)=(.*)$} $word -> key value
     set option($key) $value
@@ -56,6 +56,12 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
+# A report run keeps the named units in place, so that cells can be counted by unit. The build of the
+# netlist that the layout takes keeps none.
+if {$option(keep) ne ""} {
+    set_keep_hierarchy -in_place {*}$option(keep)
+}
+
 if {$option(box) ne ""} {
     read_rtl -top $top -blackbox $option(box) -ignore_assertions $sources
 } else {
@@ -81,5 +87,8 @@ write_hints $out_dir/hints
 
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cells.txt
+if {$option(keep) ne ""} {
+    report_cell_usage > $out_dir/units.txt
+}
 report_estimate > $out_dir/estimate.txt
 write_netlist $out_dir/$top.v
