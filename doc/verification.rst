@@ -355,7 +355,35 @@ Results
        8e550a488d``.
 
 The first two rows are from the bench patch of commit ``490e683`` and the
-RTL patch of commit ``57dba3b``.
+RTL patch of commit ``57dba3b``, and so are the coverage and mutant figures
+of the final revision, from ``signoff run signoff/chub_cde_final.toml --only
+coverage`` and ``--only mutants``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Limit
+     - Final revision
+   * - Lines
+     - 90%
+     - 100% (1,193 of 1,193)
+   * - Branches
+     - 90%
+     - 100% (604 of 604)
+   * - Mutants caught, all logic
+     - 26 of 30
+     - 29 of 30
+   * - Mutants caught, control logic
+     - 14 of 20
+     - 17 of 20
+
+Two of the mutants fall in the peaking logic, a stuck bit in the scaling's
+imaginary sum (15) and one in the cosine table's fold (17). The
+``peak_limit`` run catches both. At the reset taps the outer tap is 0 and the
+cosine does not reach the gain, so no base run could catch mutant 17. The
+survivors are mutants 8, 90, 95 and 107, the same changes as the base's
+survivors in the table below.
 
 On scratch copies of the RTL with one fault each, the run that checks it
 failed: tap writes taken while ``BUSY`` (``peak_narrow``), taps reset by
