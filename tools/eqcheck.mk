@@ -29,7 +29,8 @@ eq_quoted = $(subst $(space),$(comma)$(space),$(foreach word,$(1),'$(word)'))
 # the link's real folder with its inputs one folder below.
 eq_dir = $(realpath build)/$(1)/eqcheck/$(2)
 
-# One proof: level, name, netlist, ports that the layout added and the RTL ties off. The synthesis stages
+# One proof: level, name, netlist, ports that the layout added and the RTL ties off. A level whose build
+# folder is not named after its top module names it in EQ_TOP_level. The synthesis stages
 # name black boxes without defining them, so each stage gets the boxes' ports appended.
 define eq_job
 build/$(1)/eqcheck/$(2)/inputs.sum: $(3) build/$(1)/synth/synth.done $$(RTL_$(1)) tools/eqcheck.yaml FORCE
@@ -40,7 +41,7 @@ build/$(1)/eqcheck/$(2)/inputs.sum: $(3) build/$(1)/synth/synth.done $$(RTL_$(1)
 build/$(1)/eqcheck/$(2)/verdict.txt: build/$(1)/eqcheck/$(2)/inputs.sum
 	rm -rf $$(call eq_dir,$(1),$(2))/in $$(call eq_dir,$(1),$(2))/report.json $$@
 	mkdir -p $$(call eq_dir,$(1),$(2))/in
-	$$(SYNTH) ref --top $(1) $$(addprefix --lib ,$$(EQ_LIBS_$(1))) $$(EQ_BOX_$(1)) $(addprefix --remove-port ,$(4)) \
+	$$(SYNTH) ref --top $$(or $$(EQ_TOP_$(1)),$(1)) $$(addprefix --lib ,$$(EQ_LIBS_$(1))) $$(EQ_BOX_$(1)) $(addprefix --remove-port ,$(4)) \
 	  --ignore-assertions --findings $$(call eq_dir,$(1),$(2))/in/ref.findings \
 	  -o $$(call eq_dir,$(1),$(2))/in/ref.v $$(RTL_$(1)) > build/$(1)/eqcheck/$(2)/ref.log 2>&1 \
 	  || { tail -20 build/$(1)/eqcheck/$(2)/ref.log; exit 1; }
@@ -48,7 +49,7 @@ build/$(1)/eqcheck/$(2)/verdict.txt: build/$(1)/eqcheck/$(2)/inputs.sum
 	cp -r build/$(1)/synth/hints $$(call eq_dir,$(1),$(2))/in/hints
 	for stage in $$(call eq_dir,$(1),$(2))/in/hints/*.v; do \
 	  grep -q '(\* blackbox \*)' $$$$stage || cat $$(call eq_dir,$(1),$(2))/in/ref.v.boxes >> $$$$stage; done
-	sed -e "s|@TOP@|$(1)|" -e "s|@CLOCKS@|$$(EQ_CLOCKS_$(1))|" -e "s|@IGNORED@|$$(EQ_IGNORED)|" -e "s|@CONTROL@|$$(EQ_CONTROL_$(1))|" -e "s|@BUDGET@|$$(EQ_BUDGET_$(1))|" \
+	sed -e "s|@TOP@|$$(or $$(EQ_TOP_$(1)),$(1))|" -e "s|@CLOCKS@|$$(EQ_CLOCKS_$(1))|" -e "s|@IGNORED@|$$(EQ_IGNORED)|" -e "s|@CONTROL@|$$(EQ_CONTROL_$(1))|" -e "s|@BUDGET@|$$(EQ_BUDGET_$(1))|" \
 	  -e "s|@HINTS@|'in/hints'|" -e "s|@LIBERTY@|$$(call eq_quoted,$$(EQ_LIBS_$(1)))|" \
 	  tools/eqcheck.yaml > $$(call eq_dir,$(1),$(2))/job.yaml
 	cd $$(call eq_dir,$(1),$(2)) && $(EQCHECK) --config job.yaml > run.log 2>&1; \

@@ -96,3 +96,15 @@ $(eval $(call unit_run,final,$(final_files),$(FINAL_DESIGN)))
 
 .PHONY: unit-cells
 unit-cells: $(UNIT_DIR)/base/units.txt $(UNIT_DIR)/final/units.txt
+
+# EQUIVALENCE
+# The final revision's synthesized netlist against its patched RTL, as the base's is proved. The design
+# file exists only once final-source has run, so a clean checkout reads no list until then.
+EQ_TOP_chub_cde_final = chub_cde
+EQ_LIBS_chub_cde_final = $(EQ_LIBS_chub_cde)
+EQ_BOX_chub_cde_final = $(EQ_BOX_chub_cde)
+EQ_CLOCKS_chub_cde_final = $(EQ_CLOCKS_chub_cde)
+EQ_CONTROL_chub_cde_final = $(EQ_CONTROL_chub_cde)
+EQ_BUDGET_chub_cde_final = $(EQ_BUDGET_chub_cde)
+RTL_chub_cde_final = $(if $(wildcard $(FINAL_DESIGN)),$(shell $(final_files)))
+$(eval $(call eq_job,chub_cde_final,synth,$(FINAL_BUILD)/synth/chub_cde.v,))
