@@ -322,8 +322,9 @@ check-memory-vias-negative:
 # pin of a lane memory. Reads the top's last whole sign-off, so it runs after it.
 DRC_MARKER_DIR = $(CHECKS_DIR)/drc_markers
 DRC_MARKER_RUN ?= build/signoff/chub_cde
+DRC_MARKER_GDS ?= build/chub_cde/6_final.gds
 drc_markers = $(PYTHON_EXE) scripts/drc_markers.py --report $(DRC_MARKER_RUN)/report.json --markers $(1) \
-  --gds build/chub_cde/6_final.gds $(addprefix --lef $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef fakeram7_64x256.lef) \
+  --gds $(DRC_MARKER_GDS) $(addprefix --lef $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef fakeram7_64x256.lef) \
   > $(2) 2>&1
 
 .PHONY: check-drc-markers-negative
@@ -349,7 +350,8 @@ check-drc-markers-negative:
 # the top's final netlist with the parasitics of its last whole sign-off.
 CAPTURE_DIR = $(CHECKS_DIR)/capture
 CAPTURE_SPEF_DIR ?= build/signoff/chub_cde/parasitics
-capture_window = CORNER=$(1) FLOW_HOME=$(FLOW_HOME) TOP_NETLIST=build/chub_cde/6_final.v \
+CAPTURE_NETLIST ?= build/chub_cde/6_final.v
+capture_window = CORNER=$(1) FLOW_HOME=$(FLOW_HOME) TOP_NETLIST=$(CAPTURE_NETLIST) \
   TOP_SPEF=$(CAPTURE_SPEF_DIR)/$(1).spef LANE_LIB=build/cde_lane/views/cde_lane_$(1).lib $(3) \
   $(PNR) -no_init -no_splash -exit -threads 2 scripts/capture_window.tcl > $(2) 2>&1
 
@@ -370,3 +372,28 @@ check-capture-window-negative:
 	! cmp -s constraints/chub_cde_func.sdc $(CAPTURE_DIR)/late.sdc
 	! $(call capture_window,SS,$(CAPTURE_DIR)/negative.log,SDC=$(CAPTURE_DIR)/late.sdc)
 	grep "^CAPTURE FAIL SS setup -" $(CAPTURE_DIR)/negative.log
+
+# FINAL REVISION
+# The checks on the final revision's top, whose lanes are the base's, on its final files and its own
+# sign-off, each in a folder of its own.
+FINAL_REVISION_TOP = build/chub_cde_final
+FINAL_REVISION_CHECKS = $(CHECKS_DIR)/final_revision
+
+.PHONY: checks-final
+checks-final:
+	@status=0; \
+	$(MAKE) --no-print-directory check-scan-shift-chub_cde SCAN_NETLIST_chub_cde=$(FINAL_REVISION_TOP)/6_final.v \
+	  SCAN_NETLIST_cde_lane=$(FINAL_cde_lane) SCAN_DIR=$(FINAL_REVISION_CHECKS)/scan || status=1; \
+	$(MAKE) --no-print-directory check-slvt-final FINAL_chub_cde=$(FINAL_REVISION_TOP)/6_final.v \
+	  CHECKS_DIR=$(FINAL_REVISION_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-four-state-final FOUR_STATE_NETLIST_chub_cde=$(FINAL_REVISION_TOP)/6_final.v \
+	  CHECKS_DIR=$(FINAL_REVISION_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-flat-timing FLAT_TOP_NETLIST=$(FINAL_REVISION_TOP)/6_final.v \
+	  FLAT_TOP_SPEF=$(FINAL_REVISION_TOP)/6_final.spef FLAT_DIR=$(FINAL_REVISION_CHECKS)/flat || status=1; \
+	$(MAKE) --no-print-directory check-capture-window CAPTURE_NETLIST=$(FINAL_REVISION_TOP)/6_final.v \
+	  CAPTURE_SPEF_DIR=build/signoff/chub_cde_final/parasitics CAPTURE_DIR=$(FINAL_REVISION_CHECKS)/capture \
+	  || status=1; \
+	$(MAKE) --no-print-directory check-drc-markers DRC_MARKER_RUN=build/signoff/chub_cde_final \
+	  DRC_MARKER_GDS=$(FINAL_REVISION_TOP)/6_final.gds DRC_MARKER_DIR=$(FINAL_REVISION_CHECKS)/drc_markers \
+	  || status=1; \
+	exit $$status
