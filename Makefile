@@ -70,8 +70,10 @@ ci:
 	$(MAKE) early
 
 # SIGN-OFF
-# Every level is built to its final layout and the whole sign-off runs, one level at a time, the lane
-# first. The project's own checks follow, and every part runs even where an earlier one failed.
+# Both revisions are built to their final layouts and every whole sign-off runs, one at a time: the lane,
+# the base's top, then the final revision's top, an ECO on the base's placed top. The project's own
+# checks, the frozen floorplan check, the equivalence proofs and the hand-off folders follow, and every
+# part runs even where an earlier one failed.
 .PHONY: signoff
 signoff:
 	$(MAKE) final-cde_lane views-cde_lane
@@ -79,8 +81,12 @@ signoff:
 	$(SIGNOFF) run signoff/cde_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) final-chub_cde views-chub_cde || status=1; \
 	$(SIGNOFF) run signoff/chub_cde.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) checks || status=1; \
-	$(MAKE) equivalence-synth-cde_lane equivalence-synth-chub_cde || status=1; \
+	$(MAKE) final-source || status=1; \
+	$(MAKE) final-final views-final || status=1; \
+	$(SIGNOFF) run signoff/chub_cde_final.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) checks checks-final check-frozen-floorplan || status=1; \
+	$(MAKE) equivalence-synth-cde_lane equivalence-synth-chub_cde equivalence-synth-chub_cde_final || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 # FINAL REVISION SOURCES
