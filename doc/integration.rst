@@ -2,9 +2,39 @@ Integration notes
 =================
 
 Chub-CDE is delivered as one hard block, ``chub_cde``, with its four lanes
-inside it. Chip integration sees only the top's pins, views and supply
-connections described here. The register map and port protocols are in
-``interface.rst``, and the arithmetic and schedule in ``spec.rst``.
+inside it, in two revisions. The base revision ships first. The final
+revision adds the peaking filter in the trial multiply and drops into the
+same outline and pins. Chip integration sees only the top's pins, views and
+supply connections described here. The register map and port protocols are
+in ``interface.rst``, and the arithmetic and schedule in ``spec.rst``.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``ID``
+     - ``PEAK_MAIN``, ``PEAK_OUTER``
+     - Build folder
+   * - Base
+     - 0x43444501
+     - read 0, writes ignored
+     - ``build/chub_cde``
+   * - Final
+     - 0x43444502
+     - read and write, reset to 0x20 and 0
+     - ``build/chub_cde_final``
+
+Both revisions have the same ports, outline, pin places, memories and lane
+placement, and the same four lanes, which ``make check-frozen-floorplan``
+holds against the base's final layout. Firmware tells them apart by ``ID``.
+At the reset values of the peaking taps the final revision gives the base's
+results bit for bit, so base firmware runs on it unchanged. Firmware that
+sets the taps keeps to the gain rule of ``spec.rst`` (Final revision), and
+trades ``SHIFT`` for any gain above 1 near full scale, since the block does
+not check the rule.
 
 Views
 -----
@@ -15,7 +45,14 @@ each level's LEF and one Liberty view per corner (SS, TT, FF) under
 ``build/LEVEL/views``, each in a session of its own from constraints without
 driving cells, beside the SDC it read. The top's Liberty views time the
 lanes by the lane's routed views. The constraints of both modes are the
-files in ``constraints/``.
+files in ``constraints/``. The final revision's files are made the same way
+in ``build/chub_cde_final`` (``make final-final views-final``).
+
+``make handoff`` gathers each revision's hand-off set into
+``build/handoff/base`` and ``build/handoff/final``: ``chub_cde.gds`` with the
+lanes inside, ``chub_cde.lef``, ``chub_cde_SS.lib``, ``chub_cde_TT.lib`` and
+``chub_cde_FF.lib``, the netlist ``chub_cde.v``, the extracted
+``chub_cde.spef``, and ``chub_cde_func.sdc`` and ``chub_cde_shift.sdc``.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +78,7 @@ Outline and pins
 ----------------
 
 The outline and pin placement are frozen, and the final revision keeps them.
-The die is 344.7 x 214.9 um (1.60:1).
+The die is 344.7 x 214.9 um (1.60:1) in both revisions.
 
 .. list-table::
    :header-rows: 1
