@@ -58,8 +58,8 @@ in.
      - Lane
      - Top
    * - Cell area, placed (um2)
-     - 4,166
-     - 6,599
+     - 4,176
+     - 6,828
    * - Macro area (um2)
      - 2,960
      - 10,346
@@ -76,8 +76,8 @@ in.
      - 7,719
      - 14,559
    * - Utilization
-     - 54.0%
-     - 45.3%
+     - 54.1%
+     - 46.9%
    * - Target
      - 54%
      - 46%, 56% with the final drop
@@ -87,19 +87,20 @@ chosen so that the top comes out near 1.6:1. The top's core is exactly two
 lanes and one channel tall, and its width gives the top's own cells 46% of
 the free area. The die is 1.60:1. Both outlines were sized from placed runs
 of the synthesis then current, with scan flops, taps and placement repair
-in. The figures above are from the placed runs of the frozen RTL. The top's
-cell area is read from the placed top of the current flow, on which ``make
-check-floorplan`` reads 45.3% and 49.3% with the reserve below, as it did in
-CI at commit ``00a4bdb``. Hold padding and the clock tree come later and add a
-few points.
+in. The figures above are from the placed runs of the frozen RTL with the
+current flow, on which ``make check-floorplan`` reads 54.1% for the lane and
+46.9% for the top, and 50.8% with the reserve below (the base layout of
+commit ``9b9ff4e``, ``runs/top_closure_3.rst``). The top read 45.3% before
+the stages put every port buffer in at placement, ahead of the repairs,
+which also changed what the repairs add. Hold padding and the clock tree
+come later and add a few points.
 
-The top's 6,599 um2 of cells, taps included, over 14,559 um2 of free area give
-45.3%. The final revision adds about 3,500 cells to the top. At the mean size
-of the placed top's 38,971 logic cells (0.164 um2) they add 575 um2, which
-gives 49.3%, under 56%, so the base outline holds the drop with room to
-spare. The 3,500 cells were estimated against 16,000 top cells, while the
-placed top has about 40,000, so the drop is a smaller share than first
-thought.
+The top's 6,828 um2 of cells, taps included, over 14,559 um2 of free area give
+46.9%. The final revision adds about 3,500 cells to the top. At the mean size
+of the placed top's cells (0.162 um2) they add 568 um2, which gives 50.8%,
+under 56%, so the base outline holds the drop with room to spare. The drop
+came to 2,457 logic cells in synthesis, and the final revision's placed top
+reads 49.3% (``final_revision.rst``).
 
 The lane's core is 372 rows tall. Its die height is then an odd multiple of
 half the M4 pitch, so the east pins of the mirrored copies land on the top's

@@ -775,16 +775,18 @@ fill pins and its tap store by the result pins.
 
 Utilization is standard-cell area with taps and without fill, over the core
 left after the macros. At the top the lane array's bounding box, channels
-included, also leaves the denominator. The lanes are placed at 54.0%
-against 54%, and the top's own logic at 45.3% against 46%, or 49.3% with the
-final revision's 3,500 cells reserved against 56%. ``doc/floorplan.rst``
+included, also leaves the denominator. The lanes are placed at 54.1%
+against 54%, and the top's own logic at 46.9% against 46%, or 50.8% with the
+final revision's 3,500 cells reserved against 56%. The final revision's
+placed top reads 49.3%. ``doc/floorplan.rst``
 gives the derivation, the power grid and the pin sides.
 
 RTL freeze
 ----------
 
 The RTL is frozen with the outline below, taken from the placed runs of the
-frozen RTL with scan flops, taps and placement repair in.
+frozen RTL with scan flops, taps and placement repair in, as the flow then
+stood.
 
 .. list-table::
    :header-rows: 1
@@ -1068,4 +1070,5 @@ The stitching parts the ``clk`` flops at gaps of more than 40 um. In the base
 this gives a west group of 7,285 flops on 10 chains (longest 729) and the
 scoring unit's 345 flops on one. Every added flop lies in the west group, whose
 chains then hold at most 755 flops each, under the limit of 800. The reserved
-3,500 cells keep the top at 49.3% against 56% (Floorplan).
+3,500 cells keep the top at 50.8% against 56% (Floorplan), and the final
+revision's placed top reads 49.3%.
