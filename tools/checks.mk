@@ -12,12 +12,12 @@ OWN_CELLS = sim/cells/ICGx1_ASAP7_75t_R.sv
   check-memory-vias check-drc-markers check-capture-window check-negative
 
 checks: check-scan-shift check-four-state check-slvt check-update-loop check-scan-shift-final check-slvt-final \
-  check-flat-timing check-memory-vias check-drc-markers check-capture-window
+  check-flat-timing check-memory-vias check-drc-markers check-capture-window check-top-cell-drop
 
 # Each script on a bad input, which it must reject.
 check-negative: check-scan-shift-negative check-four-state-negative check-slvt-negative \
   check-update-loop-negative check-flat-timing-negative check-memory-vias-negative check-drc-markers-negative \
-  check-capture-window-negative
+  check-capture-window-negative check-top-cell-drop-negative
 
 # PLACED NETLISTS
 # Each level's netlist is written from its placed database whenever that is newer. The checks only read
@@ -373,6 +373,28 @@ check-capture-window-negative:
 	! $(call capture_window,SS,$(CAPTURE_DIR)/negative.log,SDC=$(CAPTURE_DIR)/late.sdc)
 	grep "^CAPTURE FAIL SS setup -" $(CAPTURE_DIR)/negative.log
 
+# TOP CELL DROP
+# Stands in for the top's ir check, which places each lane's whole current at one row of the lane's own
+# supply pins (the top's ir rows in signoff/pending): every instance of the top's own must stay within
+# its 2% on both rails, from the voltages of the top's last whole sign-off.
+DROP_RUN ?= build/signoff/chub_cde/ir
+DROP_DIR = $(CHECKS_DIR)/drop
+top_cell_drop = python3 scripts/top_cell_drop.py --run $(1) --supply 0.7 --limit 2 --block u_lane > $(2) 2>&1
+
+.PHONY: check-top-cell-drop check-top-cell-drop-negative
+check-top-cell-drop:
+	@mkdir -p $(DROP_DIR)
+	$(call top_cell_drop,$(DROP_RUN),$(DROP_DIR)/top.log) || { tail -5 $(DROP_DIR)/top.log; exit 1; }
+	grep -h "^VDD\|^VSS\|^PASS" $(DROP_DIR)/top.log
+
+# The first instance of the VDD list at 0.6 V must fail.
+check-top-cell-drop-negative:
+	@mkdir -p $(DROP_DIR)/low
+	cp $(DROP_RUN)/VSS.voltage.csv $(DROP_DIR)/low/
+	awk -F, 'BEGIN { OFS = "," } NR == 2 { $$6 = 0.6 } 1' $(DROP_RUN)/VDD.voltage.csv > $(DROP_DIR)/low/VDD.voltage.csv
+	! $(call top_cell_drop,$(DROP_DIR)/low,$(DROP_DIR)/negative.log)
+	grep "^FAIL top cell drop: VDD over" $(DROP_DIR)/negative.log
+
 # FINAL REVISION
 # The checks on the final revision's top, whose lanes are the base's, on its final files and its own
 # sign-off, each in a folder of its own.
@@ -396,4 +418,6 @@ checks-final:
 	$(MAKE) --no-print-directory check-drc-markers DRC_MARKER_RUN=build/signoff/chub_cde_final \
 	  DRC_MARKER_GDS=$(FINAL_REVISION_TOP)/6_final.gds DRC_MARKER_DIR=$(FINAL_REVISION_CHECKS)/drc_markers \
 	  || status=1; \
+	$(MAKE) --no-print-directory check-top-cell-drop DROP_RUN=build/signoff/chub_cde_final/ir \
+	  CHECKS_DIR=$(FINAL_REVISION_CHECKS) || status=1; \
 	exit $$status
