@@ -22,8 +22,37 @@ took out::
 
 The largest drop on either rail is at the 64 x 64 register file of the
 engine's stage 6, in the second memory column, where the engine's cells
-draw most of the top's current. With the lane's 0.45% the sum stays under
-1.5%, against 3%. The grid was left as it is.
+draw most of the top's current. This run had no whole run of the lane in
+its build folder, so the lanes counted with no power of their own. That is
+not the sign-off's reading: a whole run counts each lane with its own run's
+power (below).
+
+Lane power in the top's drop
+----------------------------
+
+In the first release attempt of commit ``31d01a5`` the lanes counted with
+the 17.51 mW of the lane's whole run, and the top's drop check failed::
+
+   drop/VDD: 2.2316 % (at most 2), 15.6 mV at u_lane2 (277.764, 161.46)
+   drop/VSS: 2.559 % (at most 2), 17.9 mV at u_lane2 (277.452, 161.459)
+
+The largest currents of the analysis sit on the lanes' own M5 supply pins,
+in the 2.3 um between the row through each lane's centre and the top's
+nearest via5 array, about 1.88 mA on each of the lane's straps::
+
+   M5,212.7480,159.1440,M5,212.7480,161.4600,1.889e-03
+
+The analysis puts each lane's whole current (25 mA a rail) on that one
+row. The same analysis run again by hand with the M5 layer's resistance near
+zero read 1.2 mV (0.18%) at ``u_lane2`` on VDD, so 14.4 of the 15.6 mV lie in
+the lane's own straps, which the lane's own run counts (0.45%). The top's own
+instances read at most 0.84% on VDD and 1.03% on VSS in the failing run, at
+the same register file as before. The grid was left as it is, and the top's
+``ir`` rows are tool rows, with ``make check-top-cell-drop`` holding every
+instance of the top's own to 2% in the same run. The drop map of that run:
+
+.. image:: ../doc/img/chub_cde_drop.png
+   :width: 100%
 
 The DRC row on the release layout
 ---------------------------------
@@ -108,7 +137,7 @@ Sign-off on the build of commit ``9b9ff4e``
 -------------------------------------------
 
 ``--only slack,electrical,clocks,routing`` on both levels, and power and IR
-drop at the top:
+drop at the top (with the lanes at no power of their own, as above):
 
 .. list-table::
    :header-rows: 1
