@@ -5,8 +5,9 @@ Sign-off measures timing, electrical rules, crossings, the layout and the
 testbench, but not every target of the specification. Our own checks cover
 the rest: a scan shift through every chain, a four-state simulation of the
 reset, the SLVT share, the update loop, flat timing across the hierarchy and
-the capture window. Two more hold the top's ``drc`` tool row to what it
-claims (memory supply vias and DRC markers, below). Each has a script in ``scripts/``, a small testbench in
+the capture window. Three more hold the top's tool rows to what they claim
+(memory supply vias and DRC markers for ``drc``, the top cell drop for
+``ir``, below). Each has a script in ``scripts/``, a small testbench in
 ``tests/checks/`` where it simulates, and a make target in
 ``tools/checks.mk``. A script fails when its input is missing, when a log ends
 without the verdict it looks for, or when a line it expects cannot be read.
@@ -42,6 +43,12 @@ without the verdict it looks for, or when a line it expects cannot be read.
    * - ``make check-capture-window``
      - Setup at SS, hold at FF and the clock lead of the capture memory, on
        the top's ``6_final.v`` with its sign-off parasitics
+   * - ``make check-top-cell-drop``
+     - The top's own instances against 2% on both rails, from the top's last
+       whole sign-off
+   * - ``make checks-final``
+     - The checks that the final revision's top changes, on its own files
+       and sign-off
    * - ``make check-negative``
      - Every script on a bad input, which it must reject
 
@@ -353,3 +360,18 @@ inputs given 100 ps more outside (``make check-capture-window-negative``):
 -80.9 ps at SS on the release layout of commit ``00a4bdb``, where the window
 read +19.1 ps of setup at SS and +11.1 ps of hold at FF, with the memory
 clocked 144.8 ps ahead at SS and 74.0 ps at FF.
+
+Top cell drop
+-------------
+
+Sign-off's drop analysis at the top counts each lane with its own run's
+power, and puts the lane's whole current at one row of the lane's own M5
+supply pins, through its centre. The drop it reads there lies mostly in the
+lane's own straps, which the lane's own run counts, so the top's ``ir`` row
+is a tool row. ``scripts/top_cell_drop.py`` stands in for the top's part:
+it reads the voltages that the top's whole sign-off wrote for each rail and
+requires every instance of the top's own, the lanes left out, to stay within
+2% of the supply. It prints the lanes' rows without judging them. It fails
+when a rail's file is missing or holds no voltage, and on any top instance
+over the limit. It was seen to fail on a copy of the voltages with the first
+instance of the VDD list at 0.6 V (``make check-top-cell-drop-negative``).

@@ -340,6 +340,16 @@ The top's power leaves out the lanes, whose views carry none, and the
 memories count by their views rather than at 2 mW each. All these figures
 are estimates, and the VSS side of the first top grid was not run.
 
+Sign-off's drop check on the routed top, with the workload's activity and
+each lane at the 17.5 mW of its own run, reads 0.84% on VDD and 1.03% on VSS
+at the top's own cells, worst at the stage 6 register file, against 2%. It
+puts each lane's whole current at one row of the lane's own M5 pins, and
+reads 2.2% and 2.6% there, of which all but 0.18% lies in the lane's own
+straps (``runs/top_closure_3.rst``). The top's ``ir`` check is therefore a
+tool row, and ``make check-top-cell-drop`` holds the top's own cells to 2%.
+With the lane's own 0.45%, each rail stays under the 3% of the
+specification.
+
 Taps are placed every 25 um in each row, with a tap at both ends of every row
 piece.
 
