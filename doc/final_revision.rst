@@ -91,9 +91,10 @@ The drop itself is the cosine table, gain and scaled response in
 request delay in ``cde_sequencer``, and the two tap registers in
 ``cde_regs``. The engine is not changed, and its 309 fewer cells are
 synthesis finding another form for the same logic. The flat synthesis that
-the layout takes has 35,796 logic cells and 7,978 registers, against 33,339
-and 7,716 in the base: 2,457 logic cells and 262 registers more, under the
-3,500 cells reserved, and within the goal of 36,839.
+the layout takes has 35,796 logic cells and 7,978 registers, against 33,779
+and 7,716 in the base, both against the same placed lane view: 2,017 logic
+cells and 262 registers more, under the 3,500 cells reserved, and within the
+goal of 36,839.
 
 The 273 registers that the base lacks, 177 of them in the scaled response,
 were placed in the west region between x = 16 and 82 um, with their median
@@ -190,7 +191,7 @@ array):
 
 The final revision stays under the 56% allowed after the drop. The floorplan
 had reserved 3,500 cells at the placed top's mean cell size, which would
-have given 50.8% placed. The drop came to 2,457 logic cells and 2.4 points,
+have given 50.8% placed. The drop came to 2,017 logic cells and 2.4 points,
 because the registered response and the shorter paths that F6 of the design
 review asked for are counted in, while the 3,500 cells of the estimate
 included repair and hold cells that the base's layout had already paid for.

@@ -99,7 +99,7 @@ The top's 6,828 um2 of cells, taps included, over 14,559 um2 of free area give
 46.9%. The final revision adds about 3,500 cells to the top. At the mean size
 of the placed top's cells (0.162 um2) they add 568 um2, which gives 50.8%,
 under 56%, so the base outline holds the drop with room to spare. The drop
-came to 2,457 logic cells in synthesis, and the final revision's placed top
+came to 2,017 logic cells in synthesis, and the final revision's placed top
 reads 49.3% (``final_revision.rst``).
 
 The lane's core is 372 rows tall. Its die height is then an odd multiple of

@@ -812,8 +812,9 @@ stood.
 
 The plan sized the top at about 16,000 cells and the lane at 26,000. The
 lane synthesizes to 25,755 logic cells, as planned. The top's own logic is
-33,339 cells, twice the plan, and we take that as its planned size from the
-freeze on. Two parts of the engine account for the difference:
+33,339 cells at the freeze and 33,779 against the current flow's placed lane
+view, twice the plan, and we take that as its planned size from the freeze
+on. Two parts of the engine account for the difference:
 
 - The six twiddle multipliers. Design review case S3 put eight complex
   16 x 16 products at 16,000 to 32,000 cells alone, against the whole
@@ -1062,9 +1063,10 @@ each lower partial product, since the rounded sum never reads them.
      - 262
 
 The same synthesis gives the top's own logic 35,796 logic cells and 7,978
-registers, 2,457 cells and 262 registers more than the base's 33,339 and
-7,716, against the goal of 36,839. That leaves 1,043 of the 3,500 cells
-reserved for the drop to clock gating, buffers, hold and placement repair.
+registers, 2,017 cells and 262 registers more than the base's 33,779 and
+7,716 against the same placed lane view, within the goal of 36,839. That
+leaves about 1,500 of the 3,500 cells reserved for the drop to clock gating,
+buffers, hold and placement repair.
 
 The stitching parts the ``clk`` flops at gaps of more than 40 um. In the base
 this gives a west group of 7,285 flops on 10 chains (longest 729) and the
