@@ -34,6 +34,9 @@ base's final DEF, with no exception, and ``make check-frozen-floorplan`` holds
 the outline, every pin and the places of the memories and lanes to the base's
 final layout (it fails on a lane moved one site east).
 
+.. image:: img/chub_cde_final_route.png
+   :width: 100%
+
 Where the cells went
 --------------------
 
