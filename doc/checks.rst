@@ -59,52 +59,10 @@ whenever the database is newer, and a missing database fails the check.
 Results
 -------
 
-These results come from ``make checks`` in the release run of commit
-``00a4bdb`` (``runs/release_1.rst``), on the layouts that its stages built
-from that commit's scripts in a clean clone.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Limit
-     - Result
-     - Verdict
-   * - Scan shift, placed lane and final lane
-     - 800 flops a chain
-     - 6 chains of 584, 3,504 scan flops
-     - pass
-   * - Scan shift, placed top and final top
-     - 800 flops a chain
-     - 12 own chains, longest 729, 7,716 scan flops, and 24 lane chains of 584
-     - pass
-   * - Four-state reset
-     - no unknown one-bit output
-     - 0 unknown in 39,697 checked cycles
-     - pass
-   * - SLVT share
-     - 35% of cells
-     - 7.8% placed lane, 10.3% placed top; 4.2% final lane, 27.9% final top,
-       10.6% in all
-     - pass
-   * - Update loop
-     - 12 cycles, and the specification's table
-     - tap writes in cycles 10 (X) and 11 (Y), 12 cycles
-     - pass
-   * - Flat timing
-     - setup at SS and hold at FF met
-     - func setup +20.4 ps, func hold +10.1 ps, shift setup +4,466.5 ps,
-       shift hold +10.1 ps
-     - pass
-   * - Clock balance, in flat timing
-     - each lane's registers within 30 ps of the top's
-     - -5.3 to -1.7 ps at SS, +0.6 to +2.6 ps at FF; the top's registers at
-       390.7 ps at SS and 229.3 ps at FF
-     - pass
-   * - Memory supply vias
-     - every enclosure on a memory supply pin
-     - 806 of 806 in the lane
-     - pass
+The results of every check on both revisions, from ``make checks`` and
+``make checks-final`` in the release run of commit ``db6a0ee``, are in the
+table of ``runs/release_2.rst``. Every check passed there. The figures of the
+earlier release run, of commit ``00a4bdb``, are in ``runs/release_1.rst``.
 
 Scan shift
 ----------

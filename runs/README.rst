@@ -371,3 +371,75 @@ typical-only timing views and is an estimate.
      - 0
      - 0
      - 6,701
+   * - Top, port buffers at placement before electrical repair
+     - ``top_closure_3.rst``
+     - 5_eco
+     - -40.8
+     - -432.5
+     - +5.5
+     - 0
+     - 0
+     -
+   * - Top, port buffers after electrical repair
+     - ``top_closure_3.rst``
+     - 5_eco, three timing rounds
+     - -9.5
+     - -9.5
+     - +10.7
+     - 0
+     - 0
+     -
+   * - Lane, port buffers at placement, commit ``9b9ff4e``
+     - ``top_closure_3.rst``
+     - partial sign-off; slack, electrical, routing pass
+     - +38.7
+     - 0
+     - +9.5
+     - 0
+     - 0
+     -
+   * - Top, lane scan ports rebuilt, commit ``9b9ff4e``
+     - ``top_closure_3.rst``
+     - partial sign-off; slack, electrical, clocks, routing, power, ir pass
+     - +15.0
+     - 0
+     - +10.4
+     - 0
+     - 0
+     -
+   * - Final revision, first ECO build, commit ``74fafad``
+     - ``../doc/final_revision.rst``
+     - partial sign-off; frozen, slack, electrical, clocks, routing, power, ir pass
+     - +12.0
+     - 0
+     - +11.9
+     - 0
+     - 0
+     -
+   * - Release 1.0, run of ``db6a0ee``, lane
+     - ``release_2.rst``
+     - SIGNOFF PASS, 28 passed
+     - +38.7
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 4,267
+   * - Release 1.0, run of ``db6a0ee``, base top
+     - ``release_2.rst``
+     - SIGNOFF OPEN, 27 passed; ir and drc tool rows
+     - +15.0
+     - 0
+     - +10.4
+     - 0
+     - 534 (tool row)
+     - 7,011
+   * - Release 1.0, run of ``db6a0ee``, final top
+     - ``release_2.rst``
+     - SIGNOFF OPEN, 28 passed; ir and drc tool rows
+     - +12.0
+     - 0
+     - +11.9
+     - 0
+     - 504 (tool row)
+     - 7,320

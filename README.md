@@ -13,60 +13,64 @@ one top level, `chub_cde`, with four copies of the hardened partition
 
 ## Status
 
-Figures below come from the release run of commit `00a4bdb`: `make signoff
-SIGNOFF_FLAGS=--record` in a clean clone, which built both levels from RTL
-to GDS with their hand-off views and ran both whole sign-offs, the project's
-own checks and the equivalence proofs (`runs/release_1.rst`).
+Release 1.0 is commit `db6a0ee`. Its figures come from the release
+run of that commit: `make signoff SIGNOFF_FLAGS=--record` in a clean clone,
+which built the lane, the base revision's top and the final revision's top
+(an ECO on the base's placed top) from RTL to GDS with their hand-off views,
+and ran the three whole sign-offs, the project's own checks of both
+revisions, the frozen floorplan check and the three equivalence proofs
+(`runs/release_2.rst`).
 
-- Closed: specification, reference model, RTL of every unit (frozen, with
-  the outline in `doc/spec.rst`), the top-level testbench (11 runs, 100%
-  line and branch coverage, mutants over the bars), constraints for both
-  modes, synthesis, both levels' layouts to GDS, hand-off views of both
-  levels (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC), and the lane:
-  `SIGNOFF PASS cde_lane: 27 passed` in the release run.
-- The top: `SIGNOFF OPEN chub_cde: 26 passed; open: power, ir, drc` in the
-  release run, every open item on the pending list: setup +20.0 ps and hold
-  +10.9 ps over both modes and every corner, no slew, load or clock edge
-  fault, no router violation, and LVS, crossings, equivalence, coverage,
-  mutants and the bench on RTL and netlists passed. Flat timing across both
-  levels meets setup and hold in both modes. The top is not signed off.
-- Open, each a row of `signoff/pending`: the top's DRC markers at the supply
-  vias onto the lanes' memories, which sign-off reads without the memories'
-  pins inside a hardened block (a `tool:` row; `make check-memory-vias`
-  stands in and passes); the top's power and IR drop checks, which stop on
-  the limits' macro list because it names the lanes' memories; and the
-  top's 33,339 logic cells against the 32,000 that the limits' comment names
-  as its ceiling. The final revision (peaking filter) is not built.
+- The lane: `SIGNOFF PASS cde_lane: 28 passed`.
+- The base revision's top: `SIGNOFF OPEN chub_cde: 27 passed; open: ir, drc`.
+- The final revision's top: `SIGNOFF OPEN chub_cde_final: 28 passed; open: ir, drc`.
+- Open, each a `tool:` row of `signoff/pending` with its own check standing
+  in and passing in the same run, so neither top is signed off:
+  - `drc` at both tops: sign-off reads the supply vias onto the lanes'
+    memories without the memories' pins inside the lane's GDS (M4.W.3).
+    `make check-memory-vias` and `make check-drc-markers` stand in.
+  - `ir` at both tops: sign-off puts each lane's whole current at one row of
+    the lane's own M5 pins and reads 2.2% and 2.6% there, nearly all of it in
+    the lane's own straps. `make check-top-cell-drop` holds the top's own
+    cells to 2% (0.84% and 1.03%).
+- Closed: specification, model, RTL (frozen), testbench, constraints,
+  synthesis, layouts and hand-off views of both revisions, design review of
+  the drop, and the lane.
 
 ## Targets
 
-| Target | Limit | Measured | Where |
-| --- | --- | --- | --- |
-| Scan length, 32 hypotheses at 7 passes | under 70,000 cycles | 64,302 | bench `workload` |
-| Lane setup at SS, func | 0.943 ns, 28 ps uncertainty, 5% OCV | +4.6 ps (thin: `rst_n` at its half-period port budget) | lane sign-off |
-| Lane hold at FF | 8 ps uncertainty | +10.0 ps | lane sign-off |
-| Top setup and hold, both modes, every corner | met | setup +20.0 ps, hold +10.9 ps | top sign-off |
-| Flat timing, both levels | met | func setup +20.4 ps, hold +10.1 ps; shift hold +10.1 ps | `make check-flat-timing` |
-| Lane clock against the top's registers | within 30 ps | -5.3 to +2.6 ps | `make check-flat-timing` |
-| Capture port, 615 ps in and out | met | met | top sign-off |
-| Hand-off port, 380 ps in and out | met | met | top sign-off |
-| Slew at SS | 320 ps | met at both levels | sign-off `electrical` |
-| Register clock edges at TT | 60 ps | met at both levels | sign-off `clocks` |
-| Outline | about 1.6:1 | 344.7 x 214.9 um, 1.60:1 | `doc/spec.rst` |
-| Lane utilization | 54% | 54.0% | placed lane |
-| Top's own utilization | 46%, 56% with the drop | 45.3%, 49.3% with the drop reserved | placed top |
-| Channels between lanes | under 12 um | 5.13 and 5.4 um | placed top |
-| Routing layers | lane M1-M5, top M1-M7 | lane M5, top M7 | sign-off |
-| Static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.45%; top not measured, the check stops on the limits' macro list (1.31% estimated at placement on an earlier grid) | sign-off |
-| SLVT cells | at most 35% | lane 4.2%, top 27.9% (final), 10.6% in all | `scripts/slvt_share.py` |
-| Update loop | at most 12 cycles | 12 | `scripts/update_loop.py` |
-| Scan chains | about 800 flops | lane 6 x 584, top's own longest 729 | `scripts/scan_shift.py` |
-| Cells, lane | estimate 26,000, ceiling 78,000 | 25,755 logic cells | synthesis |
-| Cells, top's own | estimate 16,000, ceiling 32,000 in the limits | 33,339 logic cells | synthesis |
+| Target | Limit | Base | Final | Where |
+| --- | --- | --- | --- | --- |
+| Scan length, 32 hypotheses at 7 passes | under 70,000 cycles | 64,302 | 64,302 | bench `workload` |
+| Lane setup at SS, func | 0.943 ns, 28 ps uncertainty, 5% OCV | +38.7 ps | same lane | lane sign-off |
+| Lane hold at FF | 8 ps uncertainty | +9.5 ps | same lane | lane sign-off |
+| Top setup, both modes, every corner | met | +15.0 ps | +12.0 ps | top sign-off |
+| Top hold, both modes, every corner | met | +10.4 ps | +11.9 ps | top sign-off |
+| Flat timing, both levels | met | setup +10.8 ps, hold +6.5 ps | setup +7.8 ps, hold +9.3 ps | `make check-flat-timing` |
+| Capture port, 615 ps in and out | met | setup +17.2 ps, hold +10.6 ps | setup +12.9 ps, hold +12.8 ps | `make check-capture-window` |
+| Hand-off port, 380 ps in and out | met | met | met | top sign-off |
+| Slew at SS | 320 ps | met | met | sign-off `electrical` |
+| Register clock edges at TT | 60 ps | 28.9 ps | 28.6 ps | sign-off `clocks` |
+| Outline | about 1.6:1, frozen | 344.7 x 214.9 um, 1.60:1 | same, pins and blocks unchanged | `make check-frozen-floorplan`, sign-off `frozen` |
+| Lane utilization | 54% | 54.1% | same lane | placed lane |
+| Top's own utilization | 46%, 56% after the drop | 46.9% (50.8% with 3,500 cells reserved) | 49.3% | placed top |
+| Channels between lanes | under 12 um | 5.13 and 5.4 um | same | placed top |
+| Routing layers | lane M1-M5, top M1-M7 | M5, M7 | M7 | sign-off |
+| Static IR drop, lane | 1% | 0.45% | same lane | lane sign-off |
+| Static IR drop, top's own cells | 2% | 0.84% VDD, 1.03% VSS | 0.84% VDD, 1.03% VSS | `make check-top-cell-drop` (sign-off's `ir` is a tool row) |
+| Power, workload at TT | none | 115.2 mW, lanes included | 115.6 mW, lanes included | sign-off `power` |
+| SLVT cells | at most 35% | lane 4.2%, top 14.0%, 7.0% in all | top 13.6%, 6.9% in all | `scripts/slvt_share.py` |
+| Update loop | at most 12 cycles | 12 | same lane | `scripts/update_loop.py` |
+| Scan chains | about 800 flops | lane 6 x 584, top's longest 729 | top's longest 755 | `scripts/scan_shift.py` |
+| Cells, lane | estimate 26,000 | 25,755 logic cells | same lane | synthesis |
+| Cells, top's own | estimate 16,000 in the plan; 33,339 at the freeze, planned since | 33,779 logic cells | 35,796, goal 36,839 | synthesis |
+| Drop's cells | about 3,500 | | 2,017 logic cells, 262 registers | synthesis |
 
-The top is twice its cell estimate, mostly in the FFT engine's six twiddle
-multipliers and 4,032 delay flops. Every SRAM has only a typical timing view,
-so each slack through one and every power figure is an estimate.
+The top is twice the plan's estimate, mostly in the engine's six twiddle
+multipliers and its 4,032 delay flops (design review case S3), and
+`doc/spec.rst` takes the synthesized size as the planned one. Every SRAM
+has only a typical timing view, so each slack through one and every power
+and drop figure is an estimate.
 
 ## Using it
 
@@ -77,24 +81,29 @@ the model's tests, the lane through placement with the layout's checks, the
 proof of the placed lane against the RTL, the floorplan check of both placed
 levels and the early sign-off of both levels.
 
-`make signoff` rebuilds every level from RTL to GDS with its hand-off
-views and runs the whole sign-off and the project's own checks; with
-`SIGNOFF_FLAGS=--record` it also renews `runs/signoff.csv`. The release run
-took 142 minutes. Other
-targets run single stages (`make synth-cde_lane`, `make place-chub_cde`,
-`make views`, `make bench`, `make checks`).
+`make signoff` rebuilds both revisions from RTL to GDS with their
+hand-off views, the final one as an ECO on the base's placed top, runs the
+three whole sign-offs, the project's own checks of both, the frozen floorplan
+check and the equivalence proofs, and gathers the hand-off folders
+(`make handoff`, `doc/integration.rst`); with `SIGNOFF_FLAGS=--record` it
+also renews `runs/signoff.csv`. The release run took 109
+minutes. Other targets run single stages (`make synth-cde_lane`, `make
+place-chub_cde`, `make final-source`, `make final-final`, `make views`,
+`make bench`, `make checks`).
 
 The project needs the installed `signoff` command (the project's sign-off:
 only `SIGNOFF PASS` is signed off), the synthesis, layout, simulation and
 equivalence tools listed in `tools/README.rst`, OpenROAD and KLayout for
-pictures and the GDS merge, Verilator, and Python 3 with NumPy and pytest.
+pictures and the GDS merge, Verilator, GNU patch for the final revision's
+sources, and Python 3 with NumPy and pytest.
 
 ## Contents
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | Specification, interface, design review, floorplan, constraints, verification, checks, model and integration notes |
-| `rtl/` | SystemVerilog, one module per file |
+| `doc/` | Specification, interface, design review, floorplan, constraints, verification, checks, model, final revision and integration notes |
+| `rtl/` | SystemVerilog of the base revision, one module per file |
+| `eco/` | The final revision's RTL and bench changes as patches |
 | `model/` | Bit-exact reference model, case generator and algorithm checks |
 | `tb/`, `tests/` | Top-level testbench, unit benches and model-written cases |
 | `sim/` | Simulation models of the SRAM macros and the clock gate cell |
