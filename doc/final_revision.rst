@@ -139,7 +139,10 @@ Timing and power
 The base as built at commit ``9b9ff4e`` and the final revision's first ECO
 build, at commit ``74fafad`` on that base, each in a clean clone and judged
 by ``signoff run --only`` with the timing, electrical, clock, routing, power
-and drop checks:
+and drop checks. The release run of commit ``db6a0ee`` built both layouts
+byte for byte again and read the same slacks (``runs/release_2.rst``). The
+power below leaves out the lanes, which a whole run counts at 17.51 mW each
+(115.19 and 115.56 mW in all).
 
 .. list-table::
    :header-rows: 1
