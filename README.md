@@ -75,8 +75,8 @@ and drop figure is an estimate.
 ## Using it
 
 The test command is `make ci`, which `.ci/run` calls after installing its
-packages. It runs the lock, design and bench checks of both levels and the
-mutants of the top, which are drawn over every module, the lane's included,
+packages. It runs the lock, design and bench checks of both levels, and the
+coverage and mutants of the top, which take in every module, the lane's included,
 the model's tests, the lane through placement with the layout's checks, the
 proof of the placed lane against the RTL, the floorplan check of both placed
 levels and the early sign-off of both levels.
