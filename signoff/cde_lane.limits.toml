@@ -17,8 +17,9 @@ role = "fast"
 [limits]
 ir_drop_pct = 1.0              # a lane's share of 3% per rail; the top keeps 2%
 
-[routing]
+[routing]                      # the specification's layers: a lane uses M1 to M5, its supply grid included
 top_layer = "M5"
+top_supply_layer = "M5"        # M6 and M7 over the lanes belong to the top
 
 [power.macro_mw]               # 2 mW assumed for each SRAM macro
 fakeram_256x64 = 2.0

@@ -17,8 +17,9 @@ role = "fast"
 [limits]
 ir_drop_pct = 2.0              # the top's share of 3% per rail; a lane keeps 1%
 
-[routing]
+[routing]                      # the specification's layers: the top uses M1 to M7, its supply grid included
 top_layer = "M7"
+top_supply_layer = "M7"        # M8 and above belong to the chip's grid, which feeds the top's M7 straps
 
 [power.macro_mw]               # 2 mW assumed for each SRAM macro of the top; each lane counts with its own run
 fakeram_256x128 = 2.0
