@@ -89,27 +89,42 @@ signoff:
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
-# FINAL REVISION SOURCES
-# The final revision's RTL, bench and cases are the base's with the patches of eco/ applied, in a copy,
-# so that the base's own files stay as they are. Its design file names the copy's files.
+# REVISION SOURCES
+# The final revision's RTL, bench and cases are the base's with the peaking patches of eco/ applied, in a
+# copy, so that the base's own files stay as they are. The read-data fix of release 1.2 is a second set of
+# patches, applied to a copy of the base and, after the peaking patches, to a copy of the final revision.
+# Each copy's design file names the copy's files.
 FINAL_DIR = build/final
-FINAL_SRC = $(FINAL_DIR)/src
-FINAL_INPUTS = $(sort $(shell git ls-files rtl tb tests sim design.json designs 2>/dev/null) $(wildcard eco/*.patch))
+ECO_BASE_DIR = build/eco_base
+ECO_FINAL_DIR = build/eco_final
+SOURCE_FILES = $(sort $(shell git ls-files rtl tb tests sim design.json designs 2>/dev/null))
+PEAKING_PATCHES = $(sort $(wildcard eco/peaking_*.patch))
+RDATA_PATCHES = $(sort $(wildcard eco/rdata_*.patch))
 
-.PHONY: final-source
+.PHONY: final-source eco-base-source eco-final-source
 final-source: $(FINAL_DIR)/design.json
-$(FINAL_DIR)/design.json: $(FINAL_INPUTS)
-	rm -rf $(FINAL_SRC)
-	mkdir -p $(FINAL_SRC)
-	cp -r rtl tb tests sim designs design.json $(FINAL_SRC)/
-	for patch in $(sort $(wildcard eco/*.patch)); do \
-	  patch -d $(FINAL_SRC) -p1 --no-backup-if-mismatch --forward < $$patch || exit 1; \
+eco-base-source: $(ECO_BASE_DIR)/design.json
+eco-final-source: $(ECO_FINAL_DIR)/design.json
+
+$(FINAL_DIR)/design.json: PATCHES = $(PEAKING_PATCHES)
+$(ECO_BASE_DIR)/design.json: PATCHES = $(RDATA_PATCHES)
+$(ECO_FINAL_DIR)/design.json: PATCHES = $(PEAKING_PATCHES) $(RDATA_PATCHES)
+$(FINAL_DIR)/design.json: $(SOURCE_FILES) $(PEAKING_PATCHES)
+$(ECO_BASE_DIR)/design.json: $(SOURCE_FILES) $(RDATA_PATCHES)
+$(ECO_FINAL_DIR)/design.json: $(SOURCE_FILES) $(PEAKING_PATCHES) $(RDATA_PATCHES)
+
+$(FINAL_DIR)/design.json $(ECO_BASE_DIR)/design.json $(ECO_FINAL_DIR)/design.json:
+	rm -rf $(@D)/src
+	mkdir -p $(@D)/src
+	cp -r rtl tb tests sim designs design.json $(@D)/src/
+	for patch in $(PATCHES); do \
+	  patch -d $(@D)/src -p1 --no-backup-if-mismatch --forward < $$patch || exit 1; \
 	done
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + "/"; \
 	  d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
 	  d["bench"]["data"] = [p + f for f in d["bench"]["data"]]; \
 	  d["inc"] = [p + f for f in d["inc"]]; d["bench"]["inc"] = [p + f for f in d["bench"]["inc"]]; \
-	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(FINAL_SRC)/design.json $(FINAL_SRC) $@
+	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(@D)/src/design.json $(@D)/src $@
 
 # HAND-OFF
 # Each revision's views for chip integration in one folder: GDS with the lanes inside, LEF, Liberty at
