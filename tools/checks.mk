@@ -94,14 +94,17 @@ check-scan-shift-negative: placed-netlist-cde_lane
 	grep "does not give back" $(SCAN_DIR)/broken.txt
 
 # FOUR-STATE RESET
-# The RTL top from an unknown start, memories included.
+# The RTL top from an unknown start, memories included. FOUR_STATE_DESIGN and FOUR_STATE_BENCH name a
+# patched copy's design file and bench instead.
 FOUR_STATE_DIR = $(CHECKS_DIR)/four_state
-TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FOUR_STATE_DESIGN ?= design.json
+FOUR_STATE_BENCH ?= tests/checks/four_state_tb.sv
+TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FOUR_STATE_DESIGN)"))["files"]))')
 SIM_MODELS = $(sort $(wildcard sim/models/*.sv)) $(OWN_CELLS)
 
 check-four-state:
 	@mkdir -p $(FOUR_STATE_DIR)
-	$(CHECK_SIM) --top four_state_tb --seed 1 $(SIM_MODELS) $(TOP_RTL) tests/checks/four_state_tb.sv \
+	$(CHECK_SIM) --top four_state_tb --seed 1 $(SIM_MODELS) $(TOP_RTL) $(FOUR_STATE_BENCH) \
 	  > $(FOUR_STATE_DIR)/top.log 2>&1 || { tail -20 $(FOUR_STATE_DIR)/top.log; exit 1; }
 	python3 scripts/four_state.py --log $(FOUR_STATE_DIR)/top.log | tee $(FOUR_STATE_DIR)/top.txt
 
@@ -117,6 +120,33 @@ check-four-state-negative:
 	  > $(FOUR_STATE_DIR)/broken.log 2>&1 || true
 	! python3 scripts/four_state.py --log $(FOUR_STATE_DIR)/broken.log > $(FOUR_STATE_DIR)/broken.txt
 	grep "UNKNOWN ho_valid" $(FOUR_STATE_DIR)/broken.txt
+
+# RELEASE 1.2 COPIES
+# The read-data fix's copies of both revisions (eco-base-source and eco-final-source in the Makefile), whose
+# four-state bench also holds reg_rdata known at every acknowledge and writes each register class before
+# the first read. Both revisions run even where the first fails.
+.PHONY: check-four-state-eco check-four-state-eco-negative
+check-four-state-eco: eco-base-source eco-final-source
+	@status=0; \
+	for revision in base final; do \
+	  $(MAKE) --no-print-directory check-four-state FOUR_STATE_DESIGN=build/eco_$$revision/design.json \
+	    FOUR_STATE_BENCH=build/eco_$$revision/src/tests/checks/four_state_tb.sv \
+	    FOUR_STATE_DIR=$(CHECKS_DIR)/four_state_eco_$$revision || status=1; \
+	done; \
+	exit $$status
+
+# The same bench on both revisions' sources without the fix must find reg_rdata unknown.
+check-four-state-eco-negative: eco-base-source final-source
+	@mkdir -p $(CHECKS_DIR)/four_state_eco_negative
+	for pair in base:design.json final:build/final/design.json; do \
+	  name=$${pair%%:*}; design=$${pair#*:}; \
+	  $(CHECK_SIM) --top four_state_tb --seed 1 $(SIM_MODELS) \
+	    $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $$design) \
+	    build/eco_base/src/tests/checks/four_state_tb.sv > $(CHECKS_DIR)/four_state_eco_negative/$$name.log 2>&1; \
+	  ! python3 scripts/four_state.py --log $(CHECKS_DIR)/four_state_eco_negative/$$name.log \
+	    > $(CHECKS_DIR)/four_state_eco_negative/$$name.txt || exit 1; \
+	  grep -m 1 "UNKNOWN reg_rdata" $(CHECKS_DIR)/four_state_eco_negative/$$name.txt || exit 1; \
+	done
 
 # FOUR-STATE NETLISTS
 # Both levels' final netlists from an unknown start, with the trial stores loaded. Each flop that is still
@@ -137,7 +167,7 @@ check-negative: unit-lane-negative
 # One netlist run: log name, defines.
 define four_state_netlist_run
 	$(CHECK_SIM) --top four_state_tb -nospecify --seed 1 -DNETLIST $(2) -I$(FOUR_STATE_FINAL_DIR) \
-	  tests/checks/four_state_tb.sv $(FOUR_STATE_NETLISTS) $(sort $(wildcard sim/models/*.sv)) \
+	  $(FOUR_STATE_BENCH) $(FOUR_STATE_NETLISTS) $(sort $(wildcard sim/models/*.sv)) \
 	  $(FOUR_STATE_FINAL_DIR)/cells.v $(OWN_CELLS) $(CELL_LIBRARY) > $(FOUR_STATE_FINAL_DIR)/$(1).log 2>&1
 endef
 
