@@ -211,6 +211,13 @@ lowers ``reg_ack``. The requester must see ``reg_ack`` low before it raises
 ``reg_req`` again. Inputs are sampled on the rising edge of ``reg_clk``, and
 outputs change after the rising edge.
 
+Release 1.2 brings a metal-fix revision of the base and one of the final
+revision. In both, ``reg_rdata`` also reads 0 while ``reg_ack`` is high after
+a write, whatever the address: the local registers, ``TRIAL``, ``RESULT`` and
+addresses not listed. In releases 1.0 and 1.1 its value after a write is
+undefined. ``ID`` reads the same in release 1.2 as in the revision that it
+fixes.
+
 An access takes a few ``reg_clk`` cycles, because the request and the
 acknowledge each cross two synchronizer stages.
 

@@ -572,6 +572,20 @@ Two ports carry unknown data where doc/interface.rst defines none:
 On the acknowledge of a ``TRIAL`` write, ``reg_rdata`` holds the data of the
 last ``TRIAL`` read, which is unknown if none has been made since power-up.
 
+The metal-fix revisions of release 1.2 define ``reg_rdata`` on the acknowledge
+of every write. The four-state run of release 1.0 found ``reg_rdata`` unknown
+on the acknowledge of a ``TRIAL`` write made before any ``TRIAL`` read,
+because ``access_rdata`` takes the trial store's read register
+(``u_spectrum.trial_rdata``) on every forwarded access, writes included. The
+interface allows it, but a bridge that registers the read data on every
+acknowledge carries the unknown into the chip's simulation. In release 1.2 the
+end of every write clears ``access_rdata`` instead of loading it, so each
+write is acknowledged with 0 (doc/interface.rst, Register port). The write is
+a term of the register's clear condition rather than a gate on each data bit,
+because the fix is to be made with spare cells on the routed layouts of both
+revisions. Synthesis folds the direction into the select terms that all 32
+read-data bits share, so the netlist change stays on those few nets.
+
 The trial stores are the one source of unknown values that reaches control.
 With ``TRIAL`` never written, the netlist takes unknown costs into the
 winner's choice and ``ho_valid`` becomes unknown after the header. In the RTL

@@ -442,6 +442,140 @@ results below are from ``make unit-final`` on the patch of commit
    * - Datapath at taps 0x28 and 0xFA, cosine looked up one bin early
      - FAIL as required, 25,120 errors
 
+Read data on writes (release 1.2)
+---------------------------------
+
+Release 1.2 adds one rule to both revisions: ``reg_rdata`` reads 0 while
+``reg_ack`` is high after a write (doc/interface.rst, Register port). The
+bench change is ``eco/rdata_bench.patch``. ``make eco-base-source`` applies it
+with ``eco/rdata_rtl.patch`` in ``build/eco_base/src``, and
+``make eco-final-source`` applies both after the peaking patches in
+``build/eco_final/src``. They apply before or after the peaking patches,
+with offsets only, and give the same files either way.
+
+Bench
+~~~~~
+
+The bench keeps its twelve runs and gains a port rule and a step:
+
+- The register port monitor requires ``reg_rdata`` to be 0 at the rise of
+  the acknowledge of every write, in every run, and to stay so while
+  ``reg_ack`` is high. An unknown bit fails the rule.
+- The ``reset_access`` run, in both of its entries, begins with a write to
+  every local address (``ID`` to ``PEAK_OUTER`` and the unlisted 0x0018),
+  one ``TRIAL`` word and one ``RESULT`` word, before any read after
+  power-up. The writes leave the reset state as it is. It then reads the
+  ``TRIAL`` word back, which loads the trial store's read register with a
+  known, non-zero word, writes every class again and reads the word back
+  once more. The run's own checks follow unchanged.
+
+Without the fix, the first ``TRIAL`` write is acknowledged with the store's
+read register, which is unknown until the first ``TRIAL`` read, and the
+write after the read carries the word just read. The step adds 1.4 us of
+simulated time to a ``reset_access`` run (53.5 us before, in the two-state
+builds by hand of the results below), a small part of the bench's 40 s.
+
+Four-state check
+~~~~~~~~~~~~~~~~
+
+The same patch changes ``tests/checks/four_state_tb.sv`` in the copies. It
+requires ``reg_rdata`` to be known in every cycle with ``reg_ack`` high,
+reads and writes alike, in the RTL run as in the netlist run, and it writes
+``RADIUS``, ``TRIAL`` word 0 (with the unit response that the netlist run
+loads) and a ``RESULT`` word before its first read. ``make
+check-four-state-eco`` runs it on both copies, and ``make
+check-four-state-eco-negative`` runs it on both revisions without the fix
+and requires ``reg_rdata`` to show as unknown.
+
+Mutants
+~~~~~~~
+
+``make bench-rdata-mutants`` makes each hand mutant below in a copy of the
+fixed register file of each revision and runs ``reset_access`` on it (with
+``+then=peak_resets`` in the final revision), in four states. A mutant counts
+as caught only when the run ends in ``BENCH FAIL``. ``make
+bench-rdata-mutants-negative`` gives it a mutant that restates the condition
+with ``access_live`` twice, which changes nothing, and requires the target to
+report that the bench passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 43 45
+
+   * - Mutant
+     - Clear condition of ``access_rdata``
+     - First mismatch, both revisions
+   * - ``inverted``
+     - ``access_done && access_live && !access_we``
+     - ``reg_rdata`` unknown on the first ``TRIAL`` write
+   * - ``dropped``
+     - ``access_done && access_live``, so every access clears
+     - The ``TRIAL`` word reads back 0
+   * - ``never``
+     - ``... && access_we && !access_live``, never true
+     - ``reg_rdata`` unknown on the first ``TRIAL`` write
+   * - ``trial``
+     - ``... && is_trial``, reads of ``TRIAL`` included
+     - The ``TRIAL`` word reads back 0
+   * - ``local``
+     - ``... && access_we && local_done``, forwarded writes left out
+     - ``reg_rdata`` unknown on the first ``TRIAL`` write
+
+A condition without ``access_live`` is not listed, because it cannot be seen
+at the ports. An access cut off by ``reg_rst_n`` is never acknowledged, and
+the reset has already cleared ``access_rdata``, so a write that then
+finishes leaves it at 0 either way.
+
+Results
+~~~~~~~
+
+The results are from a clean clone of commit ``81c134b``, whose patches are
+those of commit ``9aa8ef8``. The four-state figures of the copies are the
+same for both revisions: a scan of 35,740 cycles with all 21 hand-off beats,
+39,951 checked cycles and 645 cycles with ``reg_ack`` high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Run
+     - Result
+   * - ``make bench BENCH_DESIGN=build/eco_base/design.json``
+     - All 12 runs pass (30.9 s, against 29.4 s for the base's bench in the
+       same session).
+   * - ``make bench BENCH_DESIGN=build/eco_final/design.json``
+     - All 12 runs pass (35.3 s, against 35.1 s for the final revision's).
+   * - The bench patch on the base RTL without the fix, four states
+     - 10 runs fail and ``reset_reg`` and ``test_mode`` pass. Both
+       ``reset_access`` runs report ``reg_rdata reads xxxxxxxx on the
+       acknowledge of a write`` and then the word read back (149fd6b1), and
+       the eight runs that load trials fail on each of the 4,096 writes.
+   * - The bench patch on the final revision without the fix, four states
+     - The same 10 runs fail.
+   * - The copies in two states, built by hand
+     - All 12 runs of each copy pass with random start values, and
+       ``reset_access`` also with zero ones. Without the fix,
+       ``reset_access`` fails in both revisions, with one mismatch from zero
+       start values (the word read back) and two from random ones.
+   * - ``make check-four-state-eco``
+     - PASS on both copies, no unknown output and no cycle with unknown
+       ``reg_rdata``.
+   * - ``make check-four-state-eco-negative``
+     - FAIL as required on both revisions without the fix, 53 cycles with
+       unknown ``reg_rdata``, from the acknowledge of the ``TRIAL`` write at
+       ``clk`` cycle 274.
+   * - ``make check-four-state``, on the base RTL and its own bench
+     - PASS as before, 39,697 cycles.
+   * - ``make bench-rdata-mutants``
+     - All 10 caught, 5 mutants in each revision.
+   * - ``make bench-rdata-mutants-negative``
+     - Reports ``base restated: the bench passes``, as required.
+
+Sign-off has no configuration for the release 1.2 copies yet, so its bench,
+coverage and mutant draw have not run on them. No netlist of either copy has
+been simulated, so the netlist form of the four-state check has not run on
+the fix.
+
 Coverage and mutants
 --------------------
 

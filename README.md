@@ -103,7 +103,7 @@ sources, and Python 3 with NumPy and pytest.
 | --- | --- |
 | `doc/` | Specification, interface, design review, floorplan, constraints, verification, checks, model, final revision and integration notes |
 | `rtl/` | SystemVerilog of the base revision, one module per file |
-| `eco/` | The final revision's RTL and bench changes as patches |
+| `eco/` | The final revision's RTL and bench changes, and the read-data fix of release 1.2, as patches |
 | `model/` | Bit-exact reference model, case generator and algorithm checks |
 | `tb/`, `tests/` | Top-level testbench, unit benches and model-written cases |
 | `sim/` | Simulation models of the SRAM macros and the clock gate cell |
