@@ -11,7 +11,7 @@ NETLIST_chub_cde ?= build/chub_cde/synth/chub_cde.v
 SDC_chub_cde ?= constraints/chub_cde_func.sdc
 
 LAYOUT_SCRIPTS = flow/config.tcl flow/setup.tcl flow/checks.tcl
-FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl
+FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/spares.tcl
 LANE_VIEWS = build/cde_lane/abstract/cde_lane.lef \
   $(foreach corner,SS TT FF,build/cde_lane/abstract/cde_lane_$(corner).lib)
 
