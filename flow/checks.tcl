@@ -110,13 +110,19 @@ proc check_endpoints {} {
       }
     }
   }
+  # Spare flops have their clock pins tied low, so their pins are never timed.
+  set spare_pins 0
   set others [lmap pin $listed {
     set pin [string trim $pin]
     if {[dict exists $behind_scan_enable $pin]} continue
+    if {[string match spare_* $pin]} {
+      incr spare_pins
+      continue
+    }
     set pin
   }]
   if {[llength $others] > 0} {
     error "[llength $others] unconstrained endpoints not behind scan_en, such as [lrange $others 0 9]"
   }
-  puts "endpoints: all constrained, but for [expr {$count - [llength $others]}] behind scan_en"
+  puts "endpoints: all constrained, but for [expr {$count - [llength $others] - $spare_pins}] behind scan_en and $spare_pins of spare flops"
 }

@@ -11,8 +11,26 @@ set block [ord::get_db_block]
 # Cells that still serve the new netlist keep their places, and new cells are
 # put near their neighbours. The step is the router's own and comes from the
 # tools folder's hook.
+proc fixed_spares {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM" && [$inst isDoNotTouch]} {
+      incr count
+    }
+  }
+  return $count
+}
+set spares [fixed_spares]
 source $::env(NETLIST_HOOK)
 take_netlist $::env(NETLIST)
+
+# SPARE CELLS
+# The spares and their tie cells are in no netlist, and must come through
+# fixed and kept.
+if {[fixed_spares] != $spares} {
+  error "spares: [fixed_spares] of $spares still fixed and kept"
+}
+puts "spares: $spares fixed and kept"
 
 # CONSTRAINTS
 write_layout_sdc $::env(SDC) $build_dir/3_place.sdc
@@ -24,10 +42,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # SCAN FLOPS
 # The new netlist has plain flops, so they are rebuilt as scan flops as the
 # base's floorplan does. The rebuilt flops take back the place and fence of
-# the flop they replace.
+# the flop they replace. Spare flops are the base's and stay as they are.
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match DFF* [[$inst getMaster] getName]]} {
+  if {[string match DFF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lappend flops [list [$inst getName] [$inst getLocation] [$inst getOrient] [$inst getGroup]]
   }
 }

@@ -34,4 +34,7 @@ tapcell \
   -halo_width_x 0 \
   -halo_width_y 0
 
+# SPARE CELLS
+source flow/spares.tcl
+
 write_stage 1_floorplan

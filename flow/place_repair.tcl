@@ -53,7 +53,7 @@ proc clear_channels {} {
   set moved 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [regexp {^(BUF|INV|HB|TAPCELL)} [$master getName]]} {
+    if {[$master isBlock] || [$inst isFixed] || [regexp {^(BUF|INV|HB|TAPCELL)} [$master getName]]} {
       continue
     }
     lassign [$inst getLocation] x y

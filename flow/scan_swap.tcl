@@ -17,6 +17,9 @@ set inverted 0
 set unswapped {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {![regexp {^DFF([HL])Q(N?)x(\d)_ASAP7_75t_(\w+)$} $master_name -> edge negated drive vt]} {
     if {[string match DFF* $master_name]} {
       lappend unswapped "[$inst getName] ($master_name)"

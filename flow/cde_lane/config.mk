@@ -14,6 +14,12 @@ export MACRO_HALO = 1.62
 export TAP_DISTANCE = 25
 export TARGET_UTILIZATION = 54
 
+# SPARE CELLS
+# Nine islands of 33 spares, about 1.1% of the lane's logic cells: two
+# columns of three west of the store memory and one column of three under it
+# (x,y in um).
+export SPARE_ISLANDS = 20,17 53,17 90,10 20,51 53,51 90,28 20,85 53,85 90,46
+
 # PINS
 export PIN_LAYER_HORIZONTAL = M4
 export PIN_LAYER_VERTICAL = M5

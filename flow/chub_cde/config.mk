@@ -22,6 +22,12 @@ export TARGET_UTILIZATION = 46
 export FINAL_UTILIZATION = 56
 export FINAL_EXTRA_CELLS = 3500
 
+# SPARE CELLS
+# Fourteen islands of 33 spares, about 1.4% of the top's logic cells: two
+# beside the register block, five in the engine, four among the spectrum
+# stores and three in the east strip (x,y in um).
+export SPARE_ISLANDS = 40,203 64,203 20,185 55,185 88,185 35,150 80,150 28,110 28,65 28,20 55,60 337,35 337,107 337,180
+
 # PINS
 export PIN_LAYER_HORIZONTAL = M4
 export PIN_LAYER_VERTICAL = M5
@@ -29,8 +35,8 @@ export PIN_LAYER_VERTICAL = M5
 # POWER GRID
 # The top's cells sit in channels 14 um wide between the memory columns, so
 # its M5 straps are twice as dense as the lane's, which keeps every rail
-# within 2.7 um of a strap.
-export PDN_PIN_LAYER = M9
+# within 2.7 um of a strap. The M7 straps are the supply pins.
+export PDN_PIN_LAYER = M7
 export PDN_M5_WIDTH = 0.216
 export PDN_M5_SPACING = 0.096
 export PDN_M5_PITCH = 5.4
@@ -43,16 +49,6 @@ export PDN_M7_WIDTH = 0.544
 export PDN_M7_SPACING = 0.096
 export PDN_M7_PITCH = 10.8
 export PDN_M7_OFFSET = 5.4
-# The kit asks 1 um between M8 or M9 wires of 0.5 um and wider that run side
-# by side over the whole die, so each mesh pair stands that far apart.
-export PDN_M8_WIDTH = 1.6
-export PDN_M8_SPACING = 1.0
-export PDN_M8_PITCH = 10.8
-export PDN_M8_OFFSET = 2.7
-export PDN_M9_WIDTH = 1.6
-export PDN_M9_SPACING = 1.0
-export PDN_M9_PITCH = 10.8
-export PDN_M9_OFFSET = 2.7
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
