@@ -18,8 +18,9 @@ add_pdn_stripe -grid core -layer M5 -width $::env(PDN_M5_WIDTH) \
   -spacing $::env(PDN_M5_SPACING) -pitch $::env(PDN_M5_PITCH) -offset $::env(PDN_M5_OFFSET)
 add_pdn_connect -grid core -layers {M2 M5}
 
-if {$::env(PDN_PIN_LAYER) eq "M9"} {
+if {$::env(PDN_PIN_LAYER) eq "M7"} {
   # STRAPS OVER THE LANES
+  # The M7 straps are the top's supply pins, where the chip's grid lands.
   add_pdn_stripe -grid core -layer M6 -width $::env(PDN_M6_WIDTH) \
     -spacing $::env(PDN_M6_SPACING) -pitch $::env(PDN_M6_PITCH) -offset $::env(PDN_M6_OFFSET)
   add_pdn_stripe -grid core -layer M7 -width $::env(PDN_M7_WIDTH) \
@@ -27,15 +28,6 @@ if {$::env(PDN_PIN_LAYER) eq "M9"} {
   add_pdn_connect -grid core -layers {M5 M6}
   # The stock via arrays between M6 and M7 put cuts closer than the V6 rule allows.
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
-
-  # MESH
-  add_pdn_stripe -grid core -layer M8 -width $::env(PDN_M8_WIDTH) \
-    -spacing $::env(PDN_M8_SPACING) -pitch $::env(PDN_M8_PITCH) -offset $::env(PDN_M8_OFFSET)
-  add_pdn_stripe -grid core -layer M9 -width $::env(PDN_M9_WIDTH) \
-    -spacing $::env(PDN_M9_SPACING) -pitch $::env(PDN_M9_PITCH) -offset $::env(PDN_M9_OFFSET)
-  add_pdn_connect -grid core -layers {M7 M8}
-  # Likewise for V8, whose default array breaks the cut spacing.
-  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
   # LANES
   define_pdn_grid -name lanes -macro -cells $::env(BLOCKS)

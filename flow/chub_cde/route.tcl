@@ -1,6 +1,5 @@
 # LAYERS
-# The top's signals run on M2 to M7 and cross the lanes on M6 and M7. M8 and
-# M9 carry only the supply mesh.
+# The top's signals run on M2 to M7 and cross the lanes on M6 and M7.
 set signal_layers M2-M7
 set clock_layers M4-M7
 set route_bottom_layer M2
@@ -96,7 +95,8 @@ proc buffer_static_fanout {port} {
 # a BUFx12f at the top's pin and one where the vertical and horizontal
 # channels cross, so that only the short run along the horizontal channel
 # and the run over the lane are wire alone. Later repairs may still size or
-# add to them.
+# add to them. Delay cells that hold repair put on these nets go with the
+# buffers, and the later hold repairs size the path again.
 proc buffer_lane_scan_ports {} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -138,7 +138,7 @@ proc buffer_lane_scan_ports {} {
         foreach other [$net getITerms] {
           set inst [$other getInst]
           set master [[$inst getMaster] getName]
-          if {$inst eq $lane || ![string match BUF* $master] || [$inst isDoNotTouch]} {
+          if {$inst eq $lane || ![regexp {^(BUF|HB)} $master] || [$inst isDoNotTouch]} {
             continue
           }
           if {$input && [$other isOutputSignal]} {
