@@ -71,15 +71,18 @@ ci:
 
 # SIGN-OFF
 # Both revisions are built to their final layouts and every whole sign-off runs, one at a time: the lane,
-# the base's top, then the final revision's top, an ECO on the base's placed top. The project's own
-# checks, the frozen floorplan check, the equivalence proofs and the hand-off folders follow, and every
-# part runs even where an earlier one failed.
+# the base's top, then the final revision's top, an ECO on the base's placed top. The lane's sign-off
+# feeds its grid at the top's via landings, so the base's top is built first and the landings in the
+# lane's configuration are checked against its grid. The project's own checks, the frozen floorplan
+# check, the equivalence proofs and the hand-off folders follow, and every part runs even where an
+# earlier one failed.
 .PHONY: signoff
 signoff:
 	$(MAKE) final-cde_lane views-cde_lane
 	status=0; \
-	$(SIGNOFF) run signoff/cde_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) final-chub_cde views-chub_cde || status=1; \
+	$(MAKE) check-lane-sources || status=1; \
+	$(SIGNOFF) run signoff/cde_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/chub_cde.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) final-source || status=1; \
 	$(MAKE) final-final views-final || status=1; \
@@ -158,7 +161,7 @@ check-frozen-floorplan:
 	python3 scripts/frozen_floorplan.py --base build/chub_cde/6_final.def --final build/chub_cde_final/6_final.def \
 	  $(FROZEN_BLOCKS)
 
-# Lane 1 moved east by one site must fail.
+# Lane 1, and then one spare cell, moved east by one site must fail.
 check-frozen-floorplan-negative:
 	mkdir -p build/checks/frozen
 	awk '/ u_lane1 cde_lane / { for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) += 54; break } } 1' \
@@ -166,6 +169,29 @@ check-frozen-floorplan-negative:
 	! python3 scripts/frozen_floorplan.py --base build/chub_cde/6_final.def --final build/checks/frozen/moved.def \
 	  $(FROZEN_BLOCKS) > build/checks/frozen/negative.log
 	grep "^differs: u_lane1 (cde_lane) at (111.51" build/checks/frozen/negative.log
+	awk '/^ *- spare_3_0 / { for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) += 54; break } } 1' \
+	  build/chub_cde_final/6_final.def > build/checks/frozen/spare.def
+	! python3 scripts/frozen_floorplan.py --base build/chub_cde/6_final.def --final build/checks/frozen/spare.def \
+	  $(FROZEN_BLOCKS) > build/checks/frozen/spare.log
+	grep "^differs: spare_3_0 " build/checks/frozen/spare.log
+
+# SPARE MAPS
+# Where each level's spare islands stand, from its placed layout, for doc/img.
+SPARE_MACROS_cde_lane = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
+SPARE_MACROS_chub_cde = $(foreach memory,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,\
+  $(FLOW_HOME)/platforms/asap7/lef/$(memory).lef) build/cde_lane/views/cde_lane.lef
+SPARE_WIDTH_cde_lane = 400
+SPARE_WIDTH_chub_cde = 800
+
+.PHONY: spare-maps
+spare-maps: build/cde_lane/3_place.def build/chub_cde/3_place.def
+	for level in cde_lane chub_cde; do \
+	  macros="$(SPARE_MACROS_cde_lane)"; width=$(SPARE_WIDTH_cde_lane); \
+	  if [ $$level = chub_cde ]; then macros="$(SPARE_MACROS_chub_cde)"; width=$(SPARE_WIDTH_chub_cde); fi; \
+	  python3 scripts/spare_map.py --def build/$$level/3_place.def --macros "$$macros" --width $$width \
+	    --out build/$$level/spares.svg || exit 1; \
+	  convert build/$$level/spares.svg doc/img/$${level}_spares.png || exit 1; \
+	done
 
 # DROP MAP
 # The static drop of the top's last whole sign-off, both rails side by side, for doc/img.

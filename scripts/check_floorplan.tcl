@@ -31,12 +31,12 @@ proc overlaps {box lx ly ux uy} {
 # TARGETS
 # The figures below are the specification's, not the flow's settings.
 set targets [dict create \
-  cde_lane [dict create utilization 54 top_layer M5 supply_layer M5 chains 6 \
+  cde_lane [dict create utilization 54 tolerance 1.0 top_layer M5 supply_layer M5 chains 6 \
     sides {south {fill_* ctl_* clk rst_n test_mode scan_*} east {res_*}}] \
-  chub_cde [dict create utilization 46 final 56 top_layer M7 supply_layer M9 chains 12 \
+  chub_cde [dict create utilization 46 tolerance 2.0 final 56 top_layer M7 supply_layer M7 chains 12 \
     sides {west {cap_*} east {ho_*} north {reg_* scan_* test_mode clk reg_clk rst_n reg_rst_n}}]]
 set target [dict get $targets $design]
-set tolerance 2.0
+set tolerance [dict get $target tolerance]
 set chain_limit 800
 set channel_limit 12.0
 
@@ -80,9 +80,19 @@ if {[llength $lanes] > 0} {
   set array_uy [tcl::mathfunc::max {*}$ys]
   set free_area [expr {$free_area - double($array_ux - $array_lx) * ($array_uy - $array_ly)}]
 }
+set spare_area 0.0
+set spare_cells 0
+foreach inst $cells {
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + [box_area [$inst getBBox]]}]
+    incr spare_cells
+  }
+}
 set utilization [expr {100.0 * $cell_area / $free_area}]
 verdict utilization [expr {abs($utilization - [dict get $target utilization]) <= $tolerance}] \
-  [format "%.1f%% of %.0f um2 free (target %d%%)" $utilization [um2 $free_area] [dict get $target utilization]]
+  [format "%.1f%% of %.0f um2 free with %d spare cells of %.1f um2 (%.1f%% without them, target %d%% within %.0f)" \
+    $utilization [um2 $free_area] $spare_cells [um2 $spare_area] \
+    [expr {100.0 * ($cell_area - $spare_area) / $free_area}] [dict get $target utilization] $tolerance]
 if {[dict exists $target final]} {
   set logic_area 0.0
   set logic_cells 0
@@ -231,31 +241,36 @@ verdict macro_orientation [expr {[llength $wrong] == 0}] \
 
 # SCAN CHAINS
 # Each chain is traced from its scan input through SI pins, and through any
-# repeater that placement put on it, to its scan output.
-# The search runs through repeaters only, so functional fan-out of a flop's
-# output is never taken for the chain.
+# repeater that placement put on it, to its scan output. The search runs
+# through repeaters only, one level at a time, and stops at the nearest level
+# that reaches an SI pin or a scan output, since a repair can put a flop's
+# functional fan-out and its chain successor behind the same repeaters.
+# Repairs also take the kit's clock inverters as repeaters.
 proc next_on_chain {net} {
   set nets [list $net]
   set found {}
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SI"} {
-        lappend found [list flop $inst]
-      } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
-        lappend found [list lane $iterm]
-      } elseif {[regexp {^(BUF|INV|HB)} $master] && $pin eq "A"} {
-        lappend nets [[$inst findITerm Y] getNet]
+  while {[llength $nets] > 0 && [llength $found] == 0} {
+    set behind {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI"} {
+          lappend found [list flop $inst]
+        } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+          lappend found [list lane $iterm]
+        } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master] && $pin eq "A"} {
+          lappend behind [[$inst findITerm Y] getNet]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+          lappend found [list port $bterm]
+        }
       }
     }
-    foreach bterm [$net getBTerms] {
-      if {[string match scan_out* [$bterm getName]]} {
-        lappend found [list port $bterm]
-      }
-    }
+    set nets $behind
   }
   if {[llength $found] != 1} {
     return [list none {}]

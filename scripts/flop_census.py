@@ -37,8 +37,14 @@ def main():
     parser.add_argument("--out", required=True, type=Path)
     arguments = parser.parse_args()
 
-    references = [reference("", name) for name in flops(arguments.netlist)]
+    # Spare flops have their clock tied low and hold no state of the design,
+    # so they stay unknown and are counted apart.
+    top = flops(arguments.netlist)
     lane = flops(arguments.lane_netlist)
+    spares = [name for name in top + lane if name.startswith("spare_")]
+    top = [name for name in top if not name.startswith("spare_")]
+    lane = [name for name in lane if not name.startswith("spare_")]
+    references = [reference("", name) for name in top]
     for index in range(arguments.lanes):
         references += [reference(f"u_lane{index}.", name) for name in lane]
 
@@ -49,7 +55,8 @@ def main():
     lines.append("endtask")
     arguments.out.parent.mkdir(parents=True, exist_ok=True)
     arguments.out.write_text("\n".join(lines) + "\n")
-    print(f"{len(references)} flops in the census, written to {arguments.out}")
+    print(f"{len(references)} flops in the census, written to {arguments.out}; "
+          f"{len(spares)} spare flops left out (top and one lane)")
 
 
 if __name__ == "__main__":

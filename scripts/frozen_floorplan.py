@@ -6,6 +6,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--base", required=True, help="the base revision's final DEF")
 parser.add_argument("--final", required=True, help="the final revision's final DEF")
 parser.add_argument("--block", action="append", required=True, help="master of a macro or hardened block")
+parser.add_argument("--spares", default="spare_", help="name prefix of the spare cells and their tie cells")
 args = parser.parse_args()
 
 
@@ -23,7 +24,8 @@ def section(text, name, path):
 
 # DEF CONTENTS
 # The outline, every pin with its layer, shape, place and orientation, and
-# the place and orientation of every instance of the named masters.
+# the master, place and orientation of every instance of the named masters
+# and of every spare cell.
 def read(path):
     try:
         text = open(path).read()
@@ -44,15 +46,21 @@ def read(path):
             fail(f"{path}: pin {name.group(1)} has no shape or place")
         pins[name.group(1)] = (tuple(shapes), tuple(places))
     blocks = {}
+    spares = {}
     for entry in section(text, "COMPONENTS", path).split(";\n"):
         match = re.match(r"\s*- (\S+) (\S+) .*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", entry, re.S)
-        if match and match.group(2) in args.block:
-            blocks[match.group(1)] = (match.group(2), int(match.group(3)), int(match.group(4)), match.group(5))
-    return die.group(1), int(units.group(1)), pins, blocks
+        if match is None:
+            continue
+        place = (match.group(2), int(match.group(3)), int(match.group(4)), match.group(5))
+        if match.group(2) in args.block:
+            blocks[match.group(1)] = place
+        elif match.group(1).startswith(args.spares):
+            spares[match.group(1)] = place
+    return die.group(1), int(units.group(1)), pins, blocks, spares
 
 
-base_die, base_units, base_pins, base_blocks = read(args.base)
-final_die, final_units, final_pins, final_blocks = read(args.final)
+base_die, base_units, base_pins, base_blocks, base_spares = read(args.base)
+final_die, final_units, final_pins, final_blocks, final_spares = read(args.final)
 
 # COMPARISON
 faults = []
@@ -69,20 +77,29 @@ for name in sorted(set(base_pins) | set(final_pins)):
         faults.append(f"pin {name} differs: {final_pins[name]} against {base_pins[name]}")
 if not base_blocks:
     fail(f"{args.base} places no instance of {', '.join(args.block)}")
-for name in sorted(set(base_blocks) | set(final_blocks)):
-    if name not in final_blocks:
-        faults.append(f"{name} is missing")
-    elif name not in base_blocks:
-        faults.append(f"{name} is new")
-    elif base_blocks[name] != final_blocks[name]:
-        master, x, y, orient = final_blocks[name]
-        _, base_x, base_y, base_orient = base_blocks[name]
-        faults.append(f"{name} ({master}) at ({x / final_units}, {y / final_units}) {orient}, "
-                      f"against ({base_x / base_units}, {base_y / base_units}) {base_orient}")
+if not base_spares:
+    fail(f"{args.base} has no cell named {args.spares}*")
+
+
+def compare(base, final):
+    for name in sorted(set(base) | set(final)):
+        if name not in final:
+            faults.append(f"{name} is missing")
+        elif name not in base:
+            faults.append(f"{name} is new")
+        elif base[name] != final[name]:
+            master, x, y, orient = final[name]
+            base_master, base_x, base_y, base_orient = base[name]
+            faults.append(f"{name} ({master}) at ({x / final_units}, {y / final_units}) {orient}, "
+                          f"against {base_master} at ({base_x / base_units}, {base_y / base_units}) {base_orient}")
+
+
+compare(base_blocks, final_blocks)
+compare(base_spares, final_spares)
 for fault in faults[:20]:
     print(f"differs: {fault}")
 if faults:
-    fail(f"{len(faults)} differences in outline, pins and placed blocks")
+    fail(f"{len(faults)} differences in outline, pins, placed blocks and spare cells")
 masters = sorted({block[0] for block in base_blocks.values()})
-print(f"PASS frozen floorplan: outline, {len(base_pins)} pins and {len(base_blocks)} placed blocks "
-      f"({', '.join(masters)}) as in the base")
+print(f"PASS frozen floorplan: outline, {len(base_pins)} pins, {len(base_blocks)} placed blocks "
+      f"({', '.join(masters)}) and {len(base_spares)} spare and tie cells as in the base")

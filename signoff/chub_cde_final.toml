@@ -20,7 +20,8 @@ keep = ["pins", "pin_order", "outline"]
 reason = "both revisions fit the same die floorplan, with the same outline and pins"
 
 # GOALS
-# The top's own logic with the drop, the base's 33,339 logic cells and the drop's 3,500.
+# The top's own logic with the drop: the base's 33,339 logic cells at the outline's freeze and the drop's
+# 3,500. The base now synthesizes to 33,779, which leaves the drop 3,060.
 [[goal]]
 figure = "logic_cells"
 max = 36839
