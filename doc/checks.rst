@@ -7,10 +7,12 @@ the rest: a scan shift through every chain, a four-state simulation of the
 reset, the SLVT share, the update loop, flat timing across the hierarchy and
 the capture window. Three more hold the top's tool rows to what they claim
 (memory supply vias and DRC markers for ``drc``, the top cell drop for
-``ir``, below). Each has a script in ``scripts/``, a small testbench in
-``tests/checks/`` where it simulates, and a make target in
-``tools/checks.mk``. A script fails when its input is missing, when a log ends
-without the verdict it looks for, or when a line it expects cannot be read.
+``ir``, below), and two share the drop at the lanes' landings between the
+levels (lane sources and landing drop). Each has a script in ``scripts/``, a
+small testbench in ``tests/checks/`` where it simulates, and a make target in
+``tools/checks.mk`` or ``tools/grid.mk``. A script fails when its input is
+missing, when a log ends without the verdict it looks for, or when a line it
+expects cannot be read.
 
 .. list-table::
    :header-rows: 1
@@ -46,6 +48,12 @@ without the verdict it looks for, or when a line it expects cannot be read.
    * - ``make check-top-cell-drop``
      - The top's own instances against 2% on both rails, from the top's last
        whole sign-off
+   * - ``make check-lane-sources``
+     - The lane's drop sources in ``signoff/cde_lane.toml`` against the
+       landings in the top's ``2_pdn.def``
+   * - ``make check-landing-drop``
+     - The drop at the lanes' landings against 2% on both rails, on the
+       top's ``6_final.def`` with the power of its last whole sign-off
    * - ``make checks-final``
      - The checks that the final revision's top changes, on its own files
        and sign-off
@@ -333,3 +341,172 @@ requires every instance of the top's own, the lanes left out, to stay within
 when a rail's file is missing or holds no voltage, and on any top instance
 over the limit. It was seen to fail on a copy of the voltages with the first
 instance of the VDD list at 0.6 V (``make check-top-cell-drop-negative``).
+
+Lane sources
+------------
+
+The top joins each lane's vertical M5 supply pins from its M6 straps with
+V5 arrays, the landings. The lane's own drop run fed those pins whole, and
+the top's run feeds each lane on one row of them, so the drop along the
+lane's straps between landings was counted at neither level. The lane's run
+is now fed at the landings instead, as ``sources.VDD`` and ``sources.VSS`` in
+the ``[power]`` table of ``signoff/cde_lane.toml``.
+
+``scripts/supply_grid.tcl`` reads the top's DEF with the kit's technology and
+cell LEFs, the top's memories and the lane's hand-off LEF, as the layout
+stages do. It lists every M5 to M6 via of VDD and VSS whose cuts all lie on
+one of a lane copy's M5 supply pins, at the centre of its cuts, in the top's
+frame and in the lane's own, with its cut count. A bar cut counts as the
+cuts that its class in the technology LEF names, so each landing's four
+0.024 by 0.288 um bars count as 32 cuts. A via on a pin of the other net
+stops the script. ``scripts/lane_sources.py`` takes, for each net, the copy
+with the fewest landings, the first by name on a tie, and writes its
+landings between two marker lines. It notes in the block and in its output
+where the copies differ.
+
+- ``make lane-sources`` writes the block from ``build/chub_cde/2_pdn.def`` and
+  validates the configuration.
+- ``make check-lane-sources`` fails when the block is missing or differs from
+  what would be written.
+- Both fail when the DEF or the lane's LEF is missing.
+
+The block is kept in the configuration, where the lane's sign-off reads it
+like any other setting. ``make signoff`` builds the base's top before the
+lane's sign-off and runs this check between the two.
+
+On the release 1.0 top every copy has 90 landings a net. The mirrored copies
+(``u_lane1``, ``u_lane3``) land at other places in the lane's frame, since
+the M6 straps are not symmetric about the lane's centre (the first VDD row
+is 5.784 um above the lane's lower edge in ``u_lane0`` and 10.416 um in
+``u_lane1``), so the block holds the landings of ``u_lane0``. A first
+``2_pdn.def`` of the grid with its supply pins on M7, which keeps the M5 and
+M6 straps, gives the same block.
+
+The lane's ``ir`` check was run on the release 1.0 lane layout with those
+landings as sources (``signoff run signoff/cde_lane.toml --only ir``), and
+with the mirrored copy's landings in a copy of the configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fed at
+     - VDD
+     - VSS
+   * - Pins whole (release 1.0 sign-off)
+     - 0.452% (3.16 mV)
+     - 0.446% (3.12 mV)
+   * - Landings of ``u_lane0``
+     - 0.492% (3.44 mV)
+     - 0.485% (3.39 mV)
+   * - Landings of ``u_lane1``
+     - 0.494% (3.46 mV)
+     - 0.508% (3.55 mV)
+
+Both stay within the lane's 1%. The fewest-landings rule does not pick the
+worse copy on a tie, which here costs 0.16 mV on VSS.
+
+The check was seen to fail on a copy of the configuration with its block
+written and one landing moved 0.1 um (``make check-lane-sources-negative``).
+
+Landing drop
+------------
+
+``scripts/landing_drop.py`` stands in for the top's share of the drop at the
+landings. It solves the top's supply grid as a resistive network from M5 up
+to the layer of the supply pins, which it takes as the highest layer that
+the pins use (M9 in release 1.0, M7 from now on). The grid comes from
+``scripts/supply_grid.tcl`` on the top's final DEF:
+
+- Nodes stand at the vias and at the ends of each wire, and each wire joins
+  the nodes on it in order, with the sheet resistance times length over
+  width.
+- A via has the cut resistance over its cut count, bars counted by class.
+- The technology LEF carries no resistance, so each sheet resistance is the
+  platform's resistance per um times the layer's minimum width in that LEF.
+  The kit gives none above M7, and M8 and M9 take M7's.
+- The supply pin shapes on that layer are ideal, at 0.7 V (the typical
+  corner, at which sign-off takes power and drop) for VDD and 0 V for VSS.
+
+The currents come from ``power/instances.tsv`` of the top's last whole
+sign-off, with the 2 mW that the limits add to each memory. Each lane draws
+the power of the lane's own run, spread equally over its landings of the
+net. Each cell of the top's own is put on the nearest node of the top's M5
+straps, since the drop in its rails is held by ``make check-top-cell-drop``.
+A memory's own grid ties its supply bars together, so each memory is one
+node, joined through the V4 arrays onto its bars. The network is solved by
+conjugate gradients with Jacobi scaling, to a residual of 1e-12 of the
+current.
+
+Every landing must stay within 2% on both rails, the top's share. The worst
+node on the top's M5 straps is printed but not judged. The script fails on a
+missing or unreadable input, on an instance of the power table that the DEF
+lacks, on a lane without a landing, when current is drawn where no path
+leads to a pin, and when the solver does not converge.
+
+On the release 1.0 top (``make check-landing-drop``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - ``u_lane0``, ``u_lane1``
+     - ``u_lane2``, ``u_lane3``
+     - Top's M5, not judged
+   * - VDD
+     - 0.10%
+     - 0.19% (1.33 mV)
+     - 0.72%
+   * - VSS
+     - 0.16%
+     - 0.25% (1.75 mV)
+     - 0.84%
+
+The worst M5 node lies over the stage 6 register file. With the lane's
+0.49% and 0.51%, each rail stays well under the specification's 3%. The grid
+with its supply pins on M7 has no routed layout or power run yet. An estimate
+with its ``2_pdn.def`` wires and the release 1.0 instances and power reads
+0.17% on both rails at the landings. The final revision's top was not run.
+
+``make landing-drop-comparison`` feeds each lane where sign-off does, on the
+row that sign-off's voltage file gives for the lane, with the lane's M5 pins
+added as wires and tied together on that row, and prints sign-off's figures
+beside the solver's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Node
+     - Sign-off VDD
+     - Solver VDD
+     - Sign-off VSS
+     - Solver VSS
+   * - ``u_lane0``, ``u_lane1``
+     - 12.27 mV
+     - 12.78 mV
+     - 14.55 mV
+     - 14.88 mV
+   * - ``u_lane2``, ``u_lane3``
+     - 15.62 mV
+     - 16.03 mV
+     - 17.91 mV
+     - 18.18 mV
+   * - Memories
+     - 1.93 to 5.87 mV
+     - 1.59 to 5.02 mV
+     - 2.64 to 7.17 mV
+     - 2.16 to 5.88 mV
+
+The current through each of the 90 landings of a lane agrees with
+sign-off's to 37 uA, of up to 1.77 mA. The lanes read 1.5% to 4.2% above
+sign-off. The memories read 10% to 28% below, since the solver takes a
+memory as one node and leaves out the M4 bars. With every cut shape counted
+once, the landings' currents were up to 238 uA apart and the lanes read 3.0
+to 3.6 mV high on VDD, which is how the bar cuts' count was found.
+
+The check was seen to fail with every lane at 50 times its own power
+(``make check-landing-drop-negative``): 9.5% on VDD and 12.5% on VSS at
+``u_lane2``. A thinner grid was tried first. With the M6 straps over the
+lanes cut to one in four, their vias removed, the worst landing read 0.85%
+on VDD and 1.08% on VSS, and with one in eight, 1.70% and 2.16%. Those
+margins would change with the grid, so the lane's current is the negative
+case.

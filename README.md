@@ -58,6 +58,7 @@ revisions, the frozen floorplan check and the three equivalence proofs
 | Routing layers | lane M1-M5, top M1-M7 | M5, M7 | M7 | sign-off |
 | Static IR drop, lane | 1% | 0.45% | same lane | lane sign-off |
 | Static IR drop, top's own cells | 2% | 0.84% VDD, 1.03% VSS | 0.84% VDD, 1.03% VSS | `make check-top-cell-drop` (sign-off's `ir` is a tool row) |
+| Static IR drop, top at the lanes' landings | 2% | 0.19% VDD, 0.25% VSS | not run | `make check-landing-drop` |
 | Power, workload at TT | none | 115.2 mW, lanes included | 115.6 mW, lanes included | sign-off `power` |
 | SLVT cells | at most 35% | lane 4.2%, top 14.0%, 7.0% in all | top 13.6%, 6.9% in all | `scripts/slvt_share.py` |
 | Update loop | at most 12 cycles | 12 | same lane | `scripts/update_loop.py` |
