@@ -450,4 +450,7 @@ checks-final:
 	  || status=1; \
 	$(MAKE) --no-print-directory check-top-cell-drop DROP_RUN=build/signoff/chub_cde_final/ir \
 	  CHECKS_DIR=$(FINAL_REVISION_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-landing-drop LANDING_DEF=$(FINAL_REVISION_TOP)/6_final.def \
+	  LANDING_RUN=build/signoff/chub_cde_final LANDING_CONFIG=signoff/chub_cde_final.toml \
+	  CHECKS_DIR=$(FINAL_REVISION_CHECKS) || status=1; \
 	exit $$status

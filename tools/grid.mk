@@ -50,11 +50,12 @@ check-lane-sources-negative:
 LANDING_DEF ?= build/chub_cde/6_final.def
 LANDING_RUN ?= build/signoff/chub_cde
 LANDING_LANE_RUN ?= build/signoff/cde_lane
+LANDING_CONFIG ?= signoff/chub_cde.toml
 LANDING_SUPPLY = 0.7
 LANDING_LIMIT = 2
 # NumPy's threads are held to two, since its dot products would take every core.
 landing_drop = OPENBLAS_NUM_THREADS=2 OMP_NUM_THREADS=2 python3 scripts/landing_drop.py --grid $(1) \
-  --run $(LANDING_RUN) --lane-run $(LANDING_LANE_RUN) --config signoff/chub_cde.toml \
+  --run $(LANDING_RUN) --lane-run $(LANDING_LANE_RUN) --config $(LANDING_CONFIG) \
   --rc $(FLOW_HOME)/platforms/asap7/setRC.tcl --supply $(LANDING_SUPPLY) --limit $(LANDING_LIMIT) $(2)
 
 .PHONY: check-landing-drop check-landing-drop-negative landing-drop-comparison
