@@ -108,7 +108,14 @@ proc count_limit_faults {name} {
   return [regexp -all {VIOLATED} [read [open $reports/$name.rpt]]]
 }
 
-set timing_faults [expr {$setup_slack < 0 || $hold_slack < 0 || $limit_faults > 0}]
+# A level may repair setup below a floor of its own and to a wider margin
+# here, where sign-off's extraction reads its wires slower than the stages'.
+# The rounds on the routed wires below still stop at zero.
+set setup_floor [expr {[info exists eco_setup_floor] ? $eco_setup_floor : 0}]
+if {[info exists eco_setup_margin]} {
+  set setup_margin $eco_setup_margin
+}
+set timing_faults [expr {$setup_slack < $setup_floor || $hold_slack < 0 || $limit_faults > 0}]
 # The top's own ECO steps (reset delay cells, capture port) run in every build.
 if {$timing_faults || [llength $bare_inputs] > 0 || [info procs level_eco] ne ""} {
   note_layout

@@ -22,3 +22,9 @@ set clock_tree_options {-sink_clustering_max_diameter 30 -max_sink_slew 50}
 # the top's paths into the lanes end on those registers.
 set hold_margin 10
 set setup_margin 10
+# Sign-off's extraction reads the top's long wires slower than the stages'
+# own: the 300 um read path from the scoring unit to the register file read
+# +17.3 ps in the ECO stage and -2.9 ps at sign-off. The ECO stage repairs
+# setup below 20 ps, to a margin of 30 ps.
+set eco_setup_floor 20
+set eco_setup_margin 30

@@ -192,9 +192,11 @@ proc level_route {} {
 # clock buffer is then sized on the extracted wires.
 # Its size moves the memory's clock by about 35 ps at SS and 18 ps at FF,
 # which trades setup on the capture inputs at SS against their hold at FF. The
-# size taken gives the best setup once hold is held to the repair's margin,
-# each picosecond of hold short of it counting two and a half of setup, the
-# cost of padding.
+# size taken gives the best setup once hold is held to the repair's margin.
+# A size whose hold falls short of the margin gets padding, which costs a
+# delay cell on each padded path whatever the shortfall: BUFx4_R went from
+# 24.4 ps of setup to 0.5 ps once padded for 4.4 ps of hold, and sign-off
+# then read -0.5 ps. Such a size counts 24 ps less setup.
 proc level_eco {} {
   global bare_inputs hold_margin
   set block [ord::get_db_block]
@@ -266,7 +268,7 @@ proc level_eco {} {
       $capture_buffer swapMaster $master
       set setup [get_property [lindex [find_timing_paths -from [get_ports {cap_data[*]}] -path_delay max] 0] slack]
       set hold [get_property [lindex [find_timing_paths -from [get_ports {cap_data[*]}] -path_delay min] 0] slack]
-      set score [expr {$setup - 2.5 * max(0.0, $hold_margin - $hold)}]
+      set score [expr {$hold < $hold_margin ? $setup - 24.0 : $setup}]
       lappend candidates [list $score $master $setup $hold]
       puts [format "eco: capture clock with %s, setup %.1f ps, hold %.1f ps" [$master getName] $setup $hold]
     }
