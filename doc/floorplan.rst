@@ -48,8 +48,8 @@ Utilization is read as the specification states it: standard-cell area with
 taps and without fill, over the core left after the macros. At the top the
 lane array's bounding box, channels included, is also taken out of the core,
 while every top cell stays in the numerator. Cell areas are the cells'
-footprints in the placed layout, with scan flops, taps and placement repair
-in.
+footprints in the placed layout, with scan flops, taps, spare cells and
+placement repair in.
 
 .. list-table::
    :header-rows: 1
@@ -58,8 +58,8 @@ in.
      - Lane
      - Top
    * - Cell area, placed (um2)
-     - 4,176
-     - 6,828
+     - 4,207, spares 38.8
+     - 6,799, spares 60.4
    * - Macro area (um2)
      - 2,960
      - 10,346
@@ -76,8 +76,8 @@ in.
      - 7,719
      - 14,559
    * - Utilization
-     - 54.1%
-     - 46.9%
+     - 54.5% (54.0% without spares)
+     - 46.7% (46.2% without spares)
    * - Target
      - 54%
      - 46%, 56% with the final drop
@@ -88,19 +88,17 @@ lanes and one channel tall, and its width gives the top's own cells 46% of
 the free area. The die is 1.60:1. Both outlines were sized from placed runs
 of the synthesis then current, with scan flops, taps and placement repair
 in. The figures above are from the placed runs of the frozen RTL with the
-current flow, on which ``make check-floorplan`` reads 54.1% for the lane and
-46.9% for the top, and 50.8% with the reserve below (the base layout of
-commit ``9b9ff4e``, ``runs/top_closure_3.rst``). The top read 45.3% before
-the stages put every port buffer in at placement, ahead of the repairs,
-which also changed what the repairs add. Hold padding and the clock tree
-come later and add a few points.
+current flow and the spare cells, on which ``make check-floorplan`` reads
+54.5% for the lane and 46.7% for the top, and 50.6% with the reserve below
+(``runs/release_3.rst``). Release 1.0, without spares, read 54.1% and 46.9%.
+Hold padding and the clock tree come later and add a few points.
 
-The top's 6,828 um2 of cells, taps included, over 14,559 um2 of free area give
-46.9%. The final revision adds about 3,500 cells to the top. At the mean size
-of the placed top's cells (0.162 um2) they add 568 um2, which gives 50.8%,
-under 56%, so the base outline holds the drop with room to spare. The drop
-came to 2,017 logic cells in synthesis, and the final revision's placed top
-reads 49.3% (``final_revision.rst``).
+The top's 6,799 um2 of cells, taps and spares included, over 14,559 um2 of
+free area give 46.7%. The final revision adds about 3,500 cells to the top.
+At the mean size of the placed top's cells they add about 570 um2, which
+gives 50.6%, under 56%, so the base outline holds the drop with room to
+spare. The drop came to about 2,000 logic cells in synthesis
+(``final_revision.rst``).
 
 The lane's core is 372 rows tall. Its die height is then an odd multiple of
 half the M4 pitch, so the east pins of the mirrored copies land on the top's
@@ -260,8 +258,10 @@ Power grid
 
 Both levels have rails on M1 and M2 and straps on M5. The lane's M5 straps
 are its supply pins. The top adds M6 and M7 straps over everything,
-including the lanes, which it joins from M6 to their M5 pins, and a mesh on
-M8 and M9, whose straps are the top's supply pins.
+including the lanes, which it joins from M6 to their M5 pins. The top's M7
+straps are its supply pins, and each level's grid stays within its own
+routing layers (M5 in a lane, M7 at the top). M8 and above belong to the
+chip, whose grid lands on the top's M7 straps (``integration.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -282,30 +282,25 @@ M8 and M9, whose straps are the top's supply pins.
      - 0.288
      - 10.8
      - top
-   * - M7
+   * - M7 (top's pins)
      - 0.544
-     - 10.8
-     - top
-   * - M8, M9
-     - 1.6
      - 10.8
      - top
 
 The memories' M4 supply bars are joined by the M5 straps that cross them.
-The vias from M6 to M7 and from M8 to M9 are laid with a cut pitch of
-0.078 um and 0.114 um, since the default arrays break the cut spacing rules.
+The vias from M6 to M7 are laid with a cut pitch of 0.078 um, since the
+default arrays break the cut spacing rule.
+
 The static drop is judged at sign-off, on the routed design with the
-workload's power, against 1% in a lane and 2% at the top. The pitches above
-come from an estimate on the placed designs, at default switching activity,
-with each grid fed along its top layer and the platform's layer
-resistances. The first top grid had M5 at 10.8 um, M7 at 21.6 um and the
-mesh at 43.2 um, and its drop was spread evenly over M5, M6 and M7 in the
-west region, where the engine draws most of the top's current. A hand
-reckoning of one M7 strap fed from both ends (drop = J P_strap P_feed^2 R_sq
-/ 8w) matched the tool's share for that layer within 10%. The mesh was then
-made as dense as M6, which costs no signal tracks, M7 halved, and the top's
-M5 halved, since rails in the 14 um channels beside the memory columns lay
-up to 10 um from a strap.
+workload's power, against 1% in a lane and 2% at the top. The pitches were
+first set from estimates on the placed designs (below). Up to release 1.0
+the top's M7 straps were fed by an M8 and M9 mesh at 10.8 um, whose straps
+were the supply pins. With the mesh gone, sign-off feeds the M7 straps along
+their whole length, which is at least as stiff as the mesh was, and the
+release 1.0 drop map had its worst top cells at 0.84% (VDD) and 1.03% (VSS)
+in the register file of the engine's last stage, where the M5 straps at 5.4
+um carry the current to M6. We therefore kept the M5, M6 and M7 widths and
+pitches, and judged them again on the routed M7 grid (figures below).
 
 .. list-table::
    :header-rows: 1
@@ -336,19 +331,31 @@ up to 10 um from a strap.
      - 1.03%
      - 2%
 
-The top's power leaves out the lanes, whose views carry none, and the
-memories count by their views rather than at 2 mW each. All these figures
-are estimates, and the VSS side of the first top grid was not run.
+These are estimates at default switching activity, with each grid fed along
+its top layer and the platform's layer resistances. The top's power leaves
+out the lanes, and the VSS side of the first top grid was not run.
 
-Sign-off's drop check on the routed top, with the workload's activity and
-each lane at the 17.5 mW of its own run, reads 0.84% on VDD and 1.03% on VSS
-at the top's own cells, worst at the stage 6 register file, against 2%. It
-puts each lane's whole current at one row of the lane's own M5 pins, and
-reads 2.2% and 2.6% there, of which all but 0.18% lies in the lane's own
-straps (``runs/top_closure_3.rst``). The top's ``ir`` check is therefore a
-tool row, and ``make check-top-cell-drop`` holds the top's own cells to 2%.
-With the lane's own 0.45%, each rail stays under the 3% of the
-specification.
+The drop is counted in three parts, each by one check:
+
+- The lane's own run feeds its grid only at the top's V5 landings on its M5
+  pins, not over the whole pins (``[power] sources`` in
+  ``signoff/cde_lane.toml``, written by ``make lane-sources`` from the top's
+  grid and held to it by ``make check-lane-sources``). The drop along the
+  lane's straps between landings is therefore the lane's own.
+- The top's own cells are held to 2% on both rails by
+  ``make check-top-cell-drop``, from sign-off's drop analysis of the top.
+- The top's grid at the landings is held to 2% by ``make check-landing-drop``,
+  a resistive solve of the top's M5, M6 and M7 with each lane's current
+  spread over its landings (``checks.rst``).
+
+On the routed M7 grid the lane reads 0.52% (VDD) and 0.47% (VSS) fed at its
+landings, the top's own cells 0.82% and 0.88%, worst at the 64 x 64 register
+file of the engine's stage 6, and the top's grid at the landings 0.17% on
+both rails (``runs/top_closure_4.rst``). A rail therefore stays under 0.7% at
+a lane and under 0.9% at the top's cells, against the 3% of the
+specification. Sign-off's own drop check at the top puts each lane's whole
+current at one row of the lane's M5 pins and reads over 2% there only (2.20%
+and 2.32%), which is why the top's ``ir`` rows stay tool rows.
 
 Taps are placed every 25 um in each row, with a tap at both ends of every row
 piece.
@@ -386,6 +393,82 @@ synchronizer, and falling-edge flops go last.
      - 24, ports 12 to 35 to the lanes' chains
      -
      -
+
+Spare cells
+-----------
+
+Both levels carry islands of spare cells, so that a later logic fix can be
+made in metal and vias alone on base layers that are already frozen. Each
+island holds 33 spares and the five tie cells that hold their inputs. The
+mix follows the cell usage of the synthesized netlists, in RVT, the
+threshold of most of their logic. The kit has no MUX2, so an AO22 with a
+spare inverter stands in for one, and its only flop with reset has an
+asynchronous set and reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells in each island
+     - Count
+   * - INVx2, INVx4
+     - 4, 2
+   * - BUFx2, BUFx4
+     - 3, 2
+   * - NAND2x1, NOR2x1
+     - 3, 3
+   * - AOI21x1, AOI22x1, OAI21x1, OAI22x1
+     - 2 each
+   * - AO22x1, AND2x2
+     - 2 each
+   * - DFFHQNx1 (no reset), DFFASRHQNx1 (set and reset)
+     - 3, 1
+   * - TIELOx1, TIEHIx1
+     - 4, 1
+
+Every input is tied low through the island's own TIELO cells, and the
+flops' active-low set and reset are tied high. Outputs are left open. A
+spare flop's clock pin is tied low, so it is in no clock tree, and it is a
+plain flop, so no chain takes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Islands
+     - Spares
+     - Tie cells
+     - Of the logic cells
+     - Area (um2)
+   * - Lane
+     - 9
+     - 297
+     - 45
+     - 1.15%
+     - 38.8
+   * - Top, own
+     - 14
+     - 462
+     - 70
+     - 1.37%
+     - 60.4
+
+The lane's islands stand on a 3 x 3 grid, in two columns west of the store
+memory and one column under it, so that no register of the lane is more
+than about 20 um from one. At the top, two stand beside the register block
+in the north band, five in the engine, four among the spectrum store
+columns and three in the east strip beside the scoring unit. An island
+that falls inside a fence joins it.
+
+``flow/spares.tcl`` places them in the floorplan stage, after the macros and
+taps and before any standard cell, from the centres in each level's
+``config.mk``. Each island fills a window 12 um wide from the row nearest its
+centre outwards, with one free site between cells. Spares and tie cells are
+fixed and kept from every repair. The final revision starts from the base's
+placed top, checks that every spare comes through the new netlist fixed and
+kept, and its scan swap and flop restore pass them by.
+``make check-frozen-floorplan`` compares every spare and tie cell's master,
+place and orientation between the two revisions. ``make spare-maps`` draws
+them (``img/cde_lane_spares.png``, ``img/chub_cde_spares.png``).
 
 Floorplan study
 ---------------

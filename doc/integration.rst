@@ -107,10 +107,38 @@ the block. The hand-off port allows 380 ps outside in each direction.
 Power
 -----
 
-The top's grid ends in an M8 and M9 mesh, which the chip grid feeds from
-above. Static IR drop is budgeted at 2% inside the top's own grid and 1%
-inside each lane, against the 3% allowed per rail, with 2 mW assumed for each
-SRAM.
+The top uses M1 to M7 and its supply grid ends on M7. Its supply pins are
+the M7 straps, and the chip's grid lands on them from M8 with V7 vias. The
+top draws nothing above M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Layer
+     - Width (um)
+     - Pitch (um)
+     - Strap centres, x (um)
+     - Extent, y (um)
+   * - VSS
+     - M7, vertical
+     - 0.544
+     - 10.8
+     - 7.56 + 10.8 k, k = 0 to 31
+     - 2.151 to 212.769
+   * - VDD
+     - M7, vertical
+     - 0.544
+     - 10.8
+     - 8.20 + 10.8 k, k = 0 to 30
+     - 2.151 to 212.769
+
+Each VDD strap stands 0.096 um east of its VSS strap. The chip's M8 straps
+may cross them at any height. The top's drop figures take the M7 straps as
+ideal along their whole length, so the drop along M7 between the chip's
+landings belongs to the chip's budget. Static IR drop is
+budgeted at 2% inside the top's own grid and 1% inside each lane, against
+the 3% allowed per rail, with 2 mW assumed for each SRAM.
 
 Test
 ----
