@@ -34,6 +34,15 @@ base's final DEF, with no exception, and ``make check-frozen-floorplan`` holds
 the outline, every pin and the places of the memories and lanes to the base's
 final layout (it fails on a lane moved one site east).
 
+The base's spare cells (``floorplan.rst``) stay in the final revision where
+they stood. They are in neither netlist, so the new netlist leaves them as
+they are, the scan swap and the flop restore pass them by, and the placement
+stage stops unless all 532 spare and tie cells are still fixed and kept.
+``make check-frozen-floorplan`` compares each one's master, place and
+orientation with the base apart from the blocks, and counts them apart from
+the drop's cells (it also fails on one spare moved one site east). The
+drop's cells are the netlist's own and none of them is a spare.
+
 .. image:: img/chub_cde_final_route.png
    :width: 100%
 
