@@ -75,7 +75,9 @@ set_timing_derate -cell_check -early 1.10 $lane_memories
 set_timing_derate -cell_check -late 1.10 $lane_memories
 
 # Every copy reads the same file, so each must leave the same few drivers
-# without parasitics, such as unloaded adder outputs.
+# without parasitics, such as unloaded adder outputs. The spare cells
+# (spare_*) and their tie cells drive open or pin-only nets by design; they
+# are counted apart and left out of the 1% bound, which holds the rest.
 tee -file $report_dir/${mode}_${corner}_annotation.rpt {report_parasitic_annotation -report_unannotated}
 set annotation [open $report_dir/${mode}_${corner}_annotation.rpt]
 set unannotated [split [read $annotation] "\n"]
@@ -83,14 +85,15 @@ close $annotation
 set counts {}
 foreach lane $lanes {
   set name [get_full_name $lane]
-  set count [llength [lsearch -all -glob $unannotated " $name/*"]]
+  set spares [llength [lsearch -all -glob $unannotated " $name/spare_*"]]
+  set count [expr {[llength [lsearch -all -glob $unannotated " $name/*"]] - $spares}]
   set cells [llength [get_cells $name/*]]
-  puts "unannotated drivers in $name: $count of $cells cells"
+  puts "unannotated drivers in $name: $count of $cells cells, and $spares of its spare and tie cells"
   if {$count * 100 > $cells} {
     puts "FAIL: $name has $count drivers without parasitics"
     exit 1
   }
-  lappend counts $count
+  lappend counts "$count/$spares"
 }
 if {[llength [lsort -unique $counts]] != 1} {
   puts "FAIL: the lane copies differ in their unannotated drivers: $counts"

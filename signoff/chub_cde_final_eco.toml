@@ -24,7 +24,7 @@ reason = "the read-data fix of release 1.2 is made in metal and vias on the froz
 
 # GOALS
 # The top's own logic with the drop: the base's 33,339 logic cells at the outline's freeze and the drop's
-# 3,500. The base now synthesizes to 33,779, which leaves the drop 3,060.
+# 3,500. The base synthesizes to 33,585 in release 1.1 (33,779 in 1.0), which leaves the drop 3,254.
 [[goal]]
 figure = "logic_cells"
 max = 36839
