@@ -443,3 +443,30 @@ typical-only timing views and is an estimate.
      - 0
      - 504 (tool row)
      - 7,320
+   * - Release 1.1, run of ``f9a24ec``, lane
+     - ``release_3.rst``
+     - SIGNOFF PASS, 28 passed
+     - +27.9
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 4,274
+   * - Release 1.1, run of ``f9a24ec``, base top
+     - ``release_3.rst``
+     - SIGNOFF OPEN, 27 passed; ir and drc tool rows
+     - +2.4
+     - 0
+     - +10.7
+     - 0
+     - 504 (tool row)
+     - 6,896
+   * - Release 1.1, run of ``f9a24ec``, final top
+     - ``release_3.rst``
+     - SIGNOFF OPEN, 28 passed; ir and drc tool rows
+     - +5.1
+     - 0
+     - +9.6
+     - 0
+     - 456 (tool row)
+     - 7,349

@@ -13,58 +13,75 @@ one top level, `chub_cde`, with four copies of the hardened partition
 
 ## Status
 
-Release 1.0 is commit `db6a0ee`. Its figures come from the release
-run of that commit: `make signoff SIGNOFF_FLAGS=--record` in a clean clone,
-which built the lane, the base revision's top and the final revision's top
-(an ECO on the base's placed top) from RTL to GDS with their hand-off views,
-and ran the three whole sign-offs, the project's own checks of both
-revisions, the frozen floorplan check and the three equivalence proofs
-(`runs/release_2.rst`).
+Release 1.1 is commit `f9a24ec`. Its figures come from the release run of
+that commit: `make signoff SIGNOFF_FLAGS=--record` in a clean clone, which
+built the lane, the base revision's top and the final revision's top from RTL
+to GDS with their hand-off views, and ran the three whole sign-offs, the
+project's own checks of both revisions, the frozen floorplan check and the
+three equivalence proofs, exit 0 (`runs/release_3.rst`). Release 1.0 is
+commit `db6a0ee` (`runs/release_2.rst`).
+
+Release 1.1 puts the top's supply within its own layers (M7 straps are its
+supply pins), feeds the lane's drop analysis at the top's via landings, and
+places spare cells at both levels: 297 spares and 45 tie cells in nine islands
+a lane, 462 and 70 in fourteen islands at the top (`doc/floorplan.rst`,
+`doc/img/*_spares.png`).
 
 - The lane: `SIGNOFF PASS cde_lane: 28 passed`.
-- The base revision's top: `SIGNOFF OPEN chub_cde: 27 passed; open: ir, drc`.
-- The final revision's top: `SIGNOFF OPEN chub_cde_final: 28 passed; open: ir, drc`.
+- The base revision's top: `SIGNOFF OPEN chub_cde (not signed off): 27 passed; open: ir, drc`.
+- The final revision's top: `SIGNOFF OPEN chub_cde_final (not signed off): 28 passed; open: ir, drc`.
 - Open, each a `tool:` row of `signoff/pending` with its own check standing
   in and passing in the same run, so neither top is signed off:
   - `drc` at both tops: sign-off reads the supply vias onto the lanes'
-    memories without the memories' pins inside the lane's GDS (M4.W.3).
-    `make check-memory-vias` and `make check-drc-markers` stand in.
+    memories without the memories' pins inside the lane's GDS (M4.W.3, 504
+    and 456 markers). `make check-memory-vias` and `make check-drc-markers`
+    stand in and judge every marker.
   - `ir` at both tops: sign-off puts each lane's whole current at one row of
-    the lane's own M5 pins and reads 2.2% and 2.6% there, nearly all of it in
-    the lane's own straps. `make check-top-cell-drop` holds the top's own
-    cells to 2% (0.84% and 1.03%).
+    the lane's own M5 pins and reads 2.20% (VDD) and 2.32% (VSS) there, at
+    u_lane2. Each part of the drop is held elsewhere: the lane's own run,
+    fed at the top's 90 V5 landings a net, reads 0.52% and 0.47%;
+    `make check-top-cell-drop` holds the top's own cells (0.82% and 0.88%);
+    `make check-landing-drop` holds the top's grid at the lanes' landings
+    with each lane's current spread over them (0.17% on both rails).
 - Closed: specification, model, RTL (frozen), testbench, constraints,
-  synthesis, layouts and hand-off views of both revisions, design review of
-  the drop, and the lane.
+  synthesis, layouts and hand-off views of both revisions, spare cells, the
+  top's grid within M1 to M7, and the lane.
+- Open: release 1.2, the read-data fix as a metal-only ECO on both
+  revisions. Its patches (`eco/rdata_*.patch`), ECO files
+  (`eco/rdata_*.eco`), ECO stage (`make eco-chub_cde eco-chub_cde_final`),
+  proofs and sign-off configurations are committed; the ECO layouts keep
+  every cell in place and route the seven edited nets again, on M1 to M4 and
+  V1 to V3. Their sign-offs have not finished, `make signoff` does not yet
+  build them, and no release run of 1.2 was made.
 
 ## Targets
 
 | Target | Limit | Base | Final | Where |
 | --- | --- | --- | --- | --- |
 | Scan length, 32 hypotheses at 7 passes | under 70,000 cycles | 64,302 | 64,302 | bench `workload` |
-| Lane setup at SS, func | 0.943 ns, 28 ps uncertainty, 5% OCV | +38.7 ps | same lane | lane sign-off |
-| Lane hold at FF | 8 ps uncertainty | +9.5 ps | same lane | lane sign-off |
-| Top setup, both modes, every corner | met | +15.0 ps | +12.0 ps | top sign-off |
-| Top hold, both modes, every corner | met | +10.4 ps | +11.9 ps | top sign-off |
-| Flat timing, both levels | met | setup +10.8 ps, hold +6.5 ps | setup +7.8 ps, hold +9.3 ps | `make check-flat-timing` |
-| Capture port, 615 ps in and out | met | setup +17.2 ps, hold +10.6 ps | setup +12.9 ps, hold +12.8 ps | `make check-capture-window` |
+| Lane setup at SS, func | 0.943 ns, 28 ps uncertainty, 5% OCV | +27.9 ps | same lane | lane sign-off |
+| Lane hold at FF | 8 ps uncertainty | +10.1 ps | same lane | lane sign-off |
+| Top setup, both modes, every corner | met | +2.4 ps | +5.1 ps | top sign-off |
+| Top hold, both modes, every corner | met | +10.7 ps | +9.6 ps | top sign-off |
+| Flat timing, both levels | met | setup +7.4 ps, hold +10.2 ps | setup +4.3 ps, hold +10.2 ps | `make check-flat-timing` |
+| Capture port, 615 ps in and out | met | setup +6.5 ps, hold +13.8 ps | setup +5.8 ps, hold +11.6 ps | `make check-capture-window` |
 | Hand-off port, 380 ps in and out | met | met | met | top sign-off |
 | Slew at SS | 320 ps | met | met | sign-off `electrical` |
 | Register clock edges at TT | 60 ps | 28.9 ps | 28.6 ps | sign-off `clocks` |
 | Outline | about 1.6:1, frozen | 344.7 x 214.9 um, 1.60:1 | same, pins and blocks unchanged | `make check-frozen-floorplan`, sign-off `frozen` |
-| Lane utilization | 54% | 54.1% | same lane | placed lane |
-| Top's own utilization | 46%, 56% after the drop | 46.9% (50.8% with 3,500 cells reserved) | 49.3% | placed top |
+| Lane utilization | 54% | 54.5% with the spares, 54.0% without | same lane | placed lane, `doc/floorplan.rst` |
+| Top's own utilization | 46%, 56% after the drop | 46.7% with the spares, 46.2% without (50.6% with 3,500 cells reserved) | 49.3% in release 1.0, not measured again | placed top, `doc/floorplan.rst` |
 | Channels between lanes | under 12 um | 5.13 and 5.4 um | same | placed top |
-| Routing layers | lane M1-M5, top M1-M7 | M5, M7 | M7 | sign-off |
-| Static IR drop, lane | 1% | 0.45% | same lane | lane sign-off |
-| Static IR drop, top's own cells | 2% | 0.84% VDD, 1.03% VSS | 0.84% VDD, 1.03% VSS | `make check-top-cell-drop` (sign-off's `ir` is a tool row) |
-| Static IR drop, top at the lanes' landings | 2% | 0.19% VDD, 0.25% VSS | not run | `make check-landing-drop` |
-| Power, workload at TT | none | 115.2 mW, lanes included | 115.6 mW, lanes included | sign-off `power` |
-| SLVT cells | at most 35% | lane 4.2%, top 14.0%, 7.0% in all | top 13.6%, 6.9% in all | `scripts/slvt_share.py` |
+| Routing layers | lane M1-M5, top M1-M7, supply within each | lane M1-M5, supply pins on M5; top M1-M7, supply pins on M7 | top M1-M7, supply pins on M7 | sign-off `routing` |
+| Static IR drop, lane | 1% | 0.52% VDD, 0.47% VSS, fed at the top's landings | same lane | lane sign-off |
+| Static IR drop, top's own cells | 2% | 0.82% VDD, 0.88% VSS | 0.82% VDD, 0.88% VSS | `make check-top-cell-drop` (sign-off's `ir` is a tool row) |
+| Static IR drop, top at the lanes' landings | 2% | 0.17% VDD, 0.17% VSS | 0.17% VDD, 0.17% VSS | `make check-landing-drop` |
+| Power, workload at TT | none | 115.1 mW, lanes included | 115.6 mW, lanes included | sign-off `power` |
+| SLVT cells | at most 35% | lane 7.5%, top 8.0% placed, 7.9% in all | top 7.9%, 7.6% in all | `scripts/slvt_share.py` |
 | Update loop | at most 12 cycles | 12 | same lane | `scripts/update_loop.py` |
 | Scan chains | about 800 flops | lane 6 x 584, top's longest 729 | top's longest 755 | `scripts/scan_shift.py` |
-| Cells, lane | estimate 26,000 | 25,755 logic cells | same lane | synthesis |
-| Cells, top's own | estimate 16,000 in the plan; 33,339 at the freeze, planned since | 33,779 logic cells | 35,796, goal 36,839 | synthesis |
+| Cells, lane | estimate 26,000 | 25,755 logic cells, and 297 spares | same lane | synthesis |
+| Cells, top's own | estimate 16,000 in the plan; 33,339 at the freeze, planned since | 33,585 logic cells, and 462 spares | 35,813 cells in sign-off's count, goal 36,839 | synthesis |
 | Drop's cells | about 3,500 | | 2,017 logic cells, 262 registers | synthesis |
 
 The top is twice the plan's estimate, mostly in the engine's six twiddle
