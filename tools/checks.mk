@@ -425,32 +425,48 @@ check-top-cell-drop-negative:
 	! $(call top_cell_drop,$(DROP_DIR)/low,$(DROP_DIR)/negative.log)
 	grep "^FAIL top cell drop: VDD over" $(DROP_DIR)/negative.log
 
-# FINAL REVISION
-# The checks on the final revision's top, whose lanes are the base's, on its final files and its own
-# sign-off, each in a folder of its own.
-FINAL_REVISION_TOP = build/chub_cde_final
-FINAL_REVISION_CHECKS = $(CHECKS_DIR)/final_revision
+# OTHER REVISIONS
+# The checks on each top other than the base's, whose lanes are the base's, on its final files and its own
+# sign-off, each in a folder of its own: the final revision's (checks-final), and the release 1.2 metal ECO
+# of each revision (checks-eco), whose four-state bench is the patched copy's, which also holds reg_rdata
+# known at the acknowledge of every write. REVISION names the build folder, the sign-off run and the
+# configuration.
+REVISION ?= chub_cde_final
+REVISION_TOP = build/$(REVISION)
+REVISION_CHECKS = $(CHECKS_DIR)/revision_$(REVISION)
+REVISION_BENCH ?= tests/checks/four_state_tb.sv
 
-.PHONY: checks-final
+.PHONY: checks-final checks-eco checks-revision
 checks-final:
+	$(MAKE) --no-print-directory checks-revision REVISION=chub_cde_final
+
+checks-eco:
 	@status=0; \
-	$(MAKE) --no-print-directory check-scan-shift-chub_cde SCAN_NETLIST_chub_cde=$(FINAL_REVISION_TOP)/6_final.v \
-	  SCAN_NETLIST_cde_lane=$(FINAL_cde_lane) SCAN_DIR=$(FINAL_REVISION_CHECKS)/scan || status=1; \
-	$(MAKE) --no-print-directory check-slvt-final FINAL_chub_cde=$(FINAL_REVISION_TOP)/6_final.v \
-	  CHECKS_DIR=$(FINAL_REVISION_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory check-four-state-final FOUR_STATE_NETLIST_chub_cde=$(FINAL_REVISION_TOP)/6_final.v \
-	  CHECKS_DIR=$(FINAL_REVISION_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory check-flat-timing FLAT_TOP_NETLIST=$(FINAL_REVISION_TOP)/6_final.v \
-	  FLAT_TOP_SPEF=$(FINAL_REVISION_TOP)/6_final.spef FLAT_DIR=$(FINAL_REVISION_CHECKS)/flat || status=1; \
-	$(MAKE) --no-print-directory check-capture-window CAPTURE_NETLIST=$(FINAL_REVISION_TOP)/6_final.v \
-	  CAPTURE_SPEF_DIR=build/signoff/chub_cde_final/parasitics CAPTURE_DIR=$(FINAL_REVISION_CHECKS)/capture \
+	$(MAKE) --no-print-directory checks-revision REVISION=chub_cde_eco \
+	  REVISION_BENCH=build/eco_base/src/tests/checks/four_state_tb.sv || status=1; \
+	$(MAKE) --no-print-directory checks-revision REVISION=chub_cde_final_eco \
+	  REVISION_BENCH=build/eco_final/src/tests/checks/four_state_tb.sv || status=1; \
+	exit $$status
+
+checks-revision:
+	@status=0; \
+	$(MAKE) --no-print-directory check-scan-shift-chub_cde SCAN_NETLIST_chub_cde=$(REVISION_TOP)/6_final.v \
+	  SCAN_NETLIST_cde_lane=$(FINAL_cde_lane) SCAN_DIR=$(REVISION_CHECKS)/scan || status=1; \
+	$(MAKE) --no-print-directory check-slvt-final FINAL_chub_cde=$(REVISION_TOP)/6_final.v \
+	  CHECKS_DIR=$(REVISION_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-four-state-final FOUR_STATE_NETLIST_chub_cde=$(REVISION_TOP)/6_final.v \
+	  FOUR_STATE_BENCH=$(REVISION_BENCH) CHECKS_DIR=$(REVISION_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-flat-timing FLAT_TOP_NETLIST=$(REVISION_TOP)/6_final.v \
+	  FLAT_TOP_SPEF=$(REVISION_TOP)/6_final.spef FLAT_DIR=$(REVISION_CHECKS)/flat || status=1; \
+	$(MAKE) --no-print-directory check-capture-window CAPTURE_NETLIST=$(REVISION_TOP)/6_final.v \
+	  CAPTURE_SPEF_DIR=build/signoff/$(REVISION)/parasitics CAPTURE_DIR=$(REVISION_CHECKS)/capture \
 	  || status=1; \
-	$(MAKE) --no-print-directory check-drc-markers DRC_MARKER_RUN=build/signoff/chub_cde_final \
-	  DRC_MARKER_GDS=$(FINAL_REVISION_TOP)/6_final.gds DRC_MARKER_DIR=$(FINAL_REVISION_CHECKS)/drc_markers \
+	$(MAKE) --no-print-directory check-drc-markers DRC_MARKER_RUN=build/signoff/$(REVISION) \
+	  DRC_MARKER_GDS=$(REVISION_TOP)/6_final.gds DRC_MARKER_DIR=$(REVISION_CHECKS)/drc_markers \
 	  || status=1; \
-	$(MAKE) --no-print-directory check-top-cell-drop DROP_RUN=build/signoff/chub_cde_final/ir \
-	  CHECKS_DIR=$(FINAL_REVISION_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory check-landing-drop LANDING_DEF=$(FINAL_REVISION_TOP)/6_final.def \
-	  LANDING_RUN=build/signoff/chub_cde_final LANDING_CONFIG=signoff/chub_cde_final.toml \
-	  CHECKS_DIR=$(FINAL_REVISION_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-top-cell-drop DROP_RUN=build/signoff/$(REVISION)/ir \
+	  CHECKS_DIR=$(REVISION_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-landing-drop LANDING_DEF=$(REVISION_TOP)/6_final.def \
+	  LANDING_RUN=build/signoff/$(REVISION) LANDING_CONFIG=signoff/$(REVISION).toml \
+	  CHECKS_DIR=$(REVISION_CHECKS) || status=1; \
 	exit $$status
