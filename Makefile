@@ -73,9 +73,10 @@ ci:
 # Both revisions are built to their final layouts and every whole sign-off runs, one at a time: the lane,
 # the base's top, then the final revision's top, an ECO on the base's placed top. The lane's sign-off
 # feeds its grid at the top's via landings, so the base's top is built first and the landings in the
-# lane's configuration are checked against its grid. The project's own checks, the frozen floorplan
-# check, the equivalence proofs and the hand-off folders follow, and every part runs even where an
-# earlier one failed.
+# lane's configuration are checked against its grid. Release 1.2's read-data fix follows as a metal-only
+# ECO on each revision's routed top, with its patched RTL synthesized for the proofs, and each ECO top is
+# signed off on its own. The project's own checks on every top, the frozen floorplan check, the
+# equivalence proofs and the hand-off folders follow, and every part runs even where an earlier one failed.
 .PHONY: signoff
 signoff:
 	$(MAKE) final-cde_lane views-cde_lane
@@ -87,8 +88,13 @@ signoff:
 	$(MAKE) final-source || status=1; \
 	$(MAKE) final-final views-final || status=1; \
 	$(SIGNOFF) run signoff/chub_cde_final.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) checks checks-final check-frozen-floorplan || status=1; \
+	$(MAKE) eco-base-source eco-final-source synth-eco-chub_cde synth-eco-chub_cde_final || status=1; \
+	$(MAKE) eco-chub_cde eco-chub_cde_final views-eco-chub_cde views-eco-chub_cde_final || status=1; \
+	$(SIGNOFF) run signoff/chub_cde_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/chub_cde_final_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) checks checks-final checks-eco check-four-state-eco check-frozen-floorplan || status=1; \
 	$(MAKE) equivalence-synth-cde_lane equivalence-synth-chub_cde equivalence-synth-chub_cde_final || status=1; \
+	$(MAKE) equivalence-eco-chub_cde equivalence-eco-chub_cde_final || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
@@ -131,26 +137,33 @@ $(FINAL_DIR)/design.json $(ECO_BASE_DIR)/design.json $(ECO_FINAL_DIR)/design.jso
 
 # HAND-OFF
 # Each revision's views for chip integration in one folder: GDS with the lanes inside, LEF, Liberty at
-# SS, TT and FF, the final netlist, the extracted parasitics and the constraints of each mode.
+# SS, TT and FF, the final netlist, the extracted parasitics and the constraints of each mode. Release
+# 1.2's metal ECO of each revision has a folder of its own beside it (base_eco, final_eco).
 HANDOFF_DIR = build/handoff
 
-.PHONY: handoff handoff-base handoff-final
-handoff: handoff-base handoff-final
+# One folder: its name, the top's build folder.
+define handoff_copy
+	rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1)
+	cp $(2)/6_final.gds $(2)/6_final.v $(2)/6_final.spef $(HANDOFF_DIR)/$(1)/
+	cp $(2)/views/chub_cde.lef $(2)/views/chub_cde_*.lib $(HANDOFF_DIR)/$(1)/
+	cp constraints/chub_cde_func.sdc constraints/chub_cde_shift.sdc $(HANDOFF_DIR)/$(1)/
+	cd $(HANDOFF_DIR)/$(1) && mv 6_final.gds chub_cde.gds && mv 6_final.v chub_cde.v && mv 6_final.spef chub_cde.spef
+endef
+
+.PHONY: handoff handoff-base handoff-final handoff-eco-base handoff-eco-final
+handoff: handoff-base handoff-final handoff-eco-base handoff-eco-final
 
 handoff-base: final-chub_cde views-chub_cde
-	rm -rf $(HANDOFF_DIR)/base && mkdir -p $(HANDOFF_DIR)/base
-	cp build/chub_cde/6_final.gds build/chub_cde/6_final.v build/chub_cde/6_final.spef $(HANDOFF_DIR)/base/
-	cp build/chub_cde/views/chub_cde.lef build/chub_cde/views/chub_cde_*.lib $(HANDOFF_DIR)/base/
-	cp constraints/chub_cde_func.sdc constraints/chub_cde_shift.sdc $(HANDOFF_DIR)/base/
-	cd $(HANDOFF_DIR)/base && mv 6_final.gds chub_cde.gds && mv 6_final.v chub_cde.v && mv 6_final.spef chub_cde.spef
+	$(call handoff_copy,base,build/chub_cde)
 
 handoff-final: final-final views-final
-	rm -rf $(HANDOFF_DIR)/final && mkdir -p $(HANDOFF_DIR)/final
-	cp build/chub_cde_final/6_final.gds build/chub_cde_final/6_final.v build/chub_cde_final/6_final.spef \
-	  $(HANDOFF_DIR)/final/
-	cp build/chub_cde_final/views/chub_cde.lef build/chub_cde_final/views/chub_cde_*.lib $(HANDOFF_DIR)/final/
-	cp constraints/chub_cde_func.sdc constraints/chub_cde_shift.sdc $(HANDOFF_DIR)/final/
-	cd $(HANDOFF_DIR)/final && mv 6_final.gds chub_cde.gds && mv 6_final.v chub_cde.v && mv 6_final.spef chub_cde.spef
+	$(call handoff_copy,final,build/chub_cde_final)
+
+handoff-eco-base: eco-chub_cde views-eco-chub_cde
+	$(call handoff_copy,base_eco,build/chub_cde_eco)
+
+handoff-eco-final: eco-chub_cde_final views-eco-chub_cde_final
+	$(call handoff_copy,final_eco,build/chub_cde_final_eco)
 
 # FROZEN FLOORPLAN
 # The final revision keeps the base's outline, pins and the places of its memories and lanes.

@@ -26,10 +26,27 @@ Revisions
      - 0x43444502
      - read and write, reset to 0x20 and 0
      - ``build/chub_cde_final``
+   * - Base, release 1.2
+     - 0x43444501
+     - read 0, writes ignored
+     - ``build/chub_cde_eco``
+   * - Final, release 1.2
+     - 0x43444502
+     - read and write, reset to 0x20 and 0
+     - ``build/chub_cde_final_eco``
 
 Both revisions have the same ports, outline, pin places, memories and lane
 placement, and the same four lanes, which ``make check-frozen-floorplan``
 holds against the base's final layout. Firmware tells them apart by ``ID``.
+
+Release 1.2 is a metal-only ECO of each revision (``metal_eco.rst``): the
+same cells in the same places, with new wires on M1 to M4 and vias V1 to V3.
+It changes one thing at the register port: ``reg_rdata`` reads 0 while
+``reg_ack`` is high after a write, where releases 1.0 and 1.1 leave it
+undefined (``interface.rst``, Register port). A bridge that registers
+``reg_rdata`` on every acknowledge then carries no unknown into the chip's
+simulation. Reads, ports, pins, timing views' arcs and ``ID`` are unchanged,
+so firmware cannot tell release 1.2 from the revision that it fixes.
 At the reset values of the peaking taps the final revision gives the base's
 results bit for bit, so base firmware runs on it unchanged. Firmware that
 sets the taps keeps to the gain rule of ``spec.rst`` (Final revision), and
@@ -46,10 +63,13 @@ each level's LEF and one Liberty view per corner (SS, TT, FF) under
 driving cells, beside the SDC it read. The top's Liberty views time the
 lanes by the lane's routed views. The constraints of both modes are the
 files in ``constraints/``. The final revision's files are made the same way
-in ``build/chub_cde_final`` (``make final-final views-final``).
+in ``build/chub_cde_final`` (``make final-final views-final``), and release
+1.2's in ``build/chub_cde_eco`` and ``build/chub_cde_final_eco`` (``make
+eco-chub_cde eco-chub_cde_final views-eco-chub_cde views-eco-chub_cde_final``).
 
 ``make handoff`` gathers each revision's hand-off set into
-``build/handoff/base`` and ``build/handoff/final``: ``chub_cde.gds`` with the
+``build/handoff/base`` and ``build/handoff/final``, and release 1.2's into
+``build/handoff/base_eco`` and ``build/handoff/final_eco``: ``chub_cde.gds`` with the
 lanes inside, ``chub_cde.lef``, ``chub_cde_SS.lib``, ``chub_cde_TT.lib`` and
 ``chub_cde_FF.lib``, the netlist ``chub_cde.v``, the extracted
 ``chub_cde.spef``, and ``chub_cde_func.sdc`` and ``chub_cde_shift.sdc``.
