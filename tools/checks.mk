@@ -470,3 +470,13 @@ checks-revision:
 	  LANDING_RUN=build/signoff/$(REVISION) LANDING_CONFIG=signoff/$(REVISION).toml \
 	  CHECKS_DIR=$(REVISION_CHECKS) || status=1; \
 	exit $$status
+
+# The patched four-state bench on the base's routed netlist of release 1.1, without the fix, must find
+# reg_rdata unknown on the acknowledge of a write.
+.PHONY: check-four-state-eco-netlist-negative
+check-negative: check-four-state-eco-netlist-negative
+check-four-state-eco-netlist-negative: eco-base-source
+	! $(MAKE) --no-print-directory check-four-state-final FOUR_STATE_NETLIST_chub_cde=build/chub_cde/6_final.v \
+	  FOUR_STATE_BENCH=build/eco_base/src/tests/checks/four_state_tb.sv \
+	  CHECKS_DIR=$(CHECKS_DIR)/revision_unfixed > /dev/null 2>&1
+	grep -m 1 "UNKNOWN reg_rdata" $(CHECKS_DIR)/revision_unfixed/four_state_final/top.txt

@@ -115,6 +115,7 @@ equivalence-eco-chub_cde: equivalence-routed-chub_cde_eco
 equivalence-eco-chub_cde_final: equivalence-routed-chub_cde_final_eco
 
 .PHONY: equivalence-eco-negative check-metal-eco-negative
+check-negative: equivalence-eco-negative check-metal-eco-negative
 equivalence-eco-negative: build/chub_cde_eco/eqcheck/release/verdict.txt build/chub_cde_final_eco/eqcheck/release/verdict.txt
 
 # The report fails on a spare moved by one site, and an ECO file of the other revision stops at its
