@@ -206,6 +206,26 @@ spare-maps: build/cde_lane/3_place.def build/chub_cde/3_place.def
 	  convert build/$$level/spares.svg doc/img/$${level}_spares.png || exit 1; \
 	done
 
+# ECO PICTURES
+# A close view of each release 1.2 metal ECO, for doc/img: the edited nets, the spares' tie nets, and the
+# spares and edited gates highlighted over the cells, with M5 and above left out.
+ECO_PICTURE_chub_cde_eco = AREA="48 197 68 210" NETS="rdata_read_enable rdata_read_enable_n _07633_ _11853_ _11854_" \
+  TIES="spare_1_low1 spare_1_low2" CELLS="spare_1_28 spare_1_12 _41189_ _41192_"
+ECO_PICTURE_chub_cde_final_eco = AREA="4 181 24 207" \
+  NETS="rdata_read_enable rdata_read_enable_n _07627_ _07633_ _11856_" TIES="spare_2_low1 spare_2_low2" \
+  CELLS="spare_2_28 spare_2_12 _41189_ _41192_"
+
+.PHONY: eco-pictures
+eco-pictures: build/chub_cde_eco/6_final.def build/chub_cde_final_eco/6_final.def
+	for level in chub_cde_eco chub_cde_final_eco; do \
+	  settings='$(ECO_PICTURE_chub_cde_eco)'; \
+	  if [ $$level = chub_cde_final_eco ]; then settings='$(ECO_PICTURE_chub_cde_final_eco)'; fi; \
+	  eval env LEVEL=chub_cde BUILD_DIR=build/$$level FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	    OUTPUT=doc/img/$${level}_zoom.png $$settings $(VIEWER) -gui -no_init -no_splash flow/eco_picture.tcl \
+	    > build/$$level/logs/picture_zoom.log 2>&1 || exit 1; \
+	  test -s doc/img/$${level}_zoom.png || exit 1; \
+	done
+
 # DROP MAP
 # The static drop of the top's last whole sign-off, both rails side by side, for doc/img.
 .PHONY: drop-map

@@ -56,7 +56,14 @@ expects cannot be read.
        top's ``6_final.def`` with the power of its last whole sign-off
    * - ``make checks-final``
      - The checks that the final revision's top changes, on its own files
-       and sign-off
+       and sign-off (``make checks-revision REVISION=chub_cde_final``)
+   * - ``make checks-eco``
+     - The same checks on each release 1.2 metal ECO top, on its own files
+       and sign-off, with the patched four-state bench, which also holds
+       ``reg_rdata`` known at the acknowledge of every write
+   * - ``make check-four-state-eco``
+     - Four-state reset run of both release 1.2 RTL copies with the patched
+       bench
    * - ``make check-negative``
      - Every script on a bad input, which it must reject
 

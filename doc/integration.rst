@@ -45,8 +45,8 @@ It changes one thing at the register port: ``reg_rdata`` reads 0 while
 ``reg_ack`` is high after a write, where releases 1.0 and 1.1 leave it
 undefined (``interface.rst``, Register port). A bridge that registers
 ``reg_rdata`` on every acknowledge then carries no unknown into the chip's
-simulation. Reads, ports, pins, timing views' arcs and ``ID`` are unchanged,
-so firmware cannot tell release 1.2 from the revision that it fixes.
+simulation. Reads, ports, pins and ``ID`` are unchanged, so ``ID`` does not
+tell release 1.2 from the revision that it fixes.
 At the reset values of the peaking taps the final revision gives the base's
 results bit for bit, so base firmware runs on it unchanged. Firmware that
 sets the taps keeps to the gain rule of ``spec.rst`` (Final revision), and

@@ -571,10 +571,19 @@ same for both revisions: a scan of 35,740 cycles with all 21 hand-off beats,
    * - ``make bench-rdata-mutants-negative``
      - Reports ``base restated: the bench passes``, as required.
 
-Sign-off has no configuration for the release 1.2 copies yet, so its bench,
-coverage and mutant draw have not run on them. No netlist of either copy has
-been simulated, so the netlist form of the four-state check has not run on
-the fix.
+Sign-off's configurations of the two ECO tops (``signoff/chub_cde_eco.toml``
+and ``signoff/chub_cde_final_eco.toml``) run the bench, coverage, mutant draw
+and gate-level simulation on the patched copies; their results are in
+``metal_eco.rst``.
+
+The netlist form of the four-state check runs the patched bench on each ECO
+top's routed netlist with the base's lanes (``make checks-eco``, results in
+``metal_eco.rst``). ``make check-four-state-eco-netlist-negative`` runs the
+patched bench on the base's routed netlist of release 1.1 and requires
+``reg_rdata`` to show as unknown. In a work tree of commit ``3d6bdce`` it
+found 53 of 666 transfer cycles with unknown data, the first at ``clk``
+cycle 274, the acknowledge of the first ``TRIAL`` write (the same cycle as
+in the RTL run without the fix).
 
 Coverage and mutants
 --------------------
