@@ -74,10 +74,14 @@ whenever the database is newer, and a missing database fails the check.
 Results
 -------
 
-The results of every check on both revisions, from ``make checks`` and
-``make checks-final`` in the release run of commit ``db6a0ee``, are in the
-table of ``runs/release_2.rst``. Every check passed there. The figures of the
-earlier release run, of commit ``00a4bdb``, are in ``runs/release_1.rst``.
+The results of every check on both revisions and on both release 1.2
+metal ECO tops, from ``make checks``, ``make checks-final``, ``make
+checks-eco`` and ``make check-four-state-eco`` in the release run of commit
+``c73ae1f``, are in the tables of ``runs/release_4.rst``. Every check passed
+there. The negative checks (``make check-negative``) are not part of that
+run. The figures of earlier release runs are in ``runs/release_3.rst``
+(``f9a24ec``), ``runs/release_2.rst`` (``db6a0ee``) and
+``runs/release_1.rst`` (``00a4bdb``).
 
 Scan shift
 ----------

@@ -470,3 +470,48 @@ typical-only timing views and is an estimate.
      - 0
      - 456 (tool row)
      - 7,349
+   * - Release 1.2, run of ``c73ae1f``, lane
+     - ``release_4.rst``
+     - SIGNOFF PASS, 28 passed
+     - +27.9
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 4,274
+   * - Release 1.2, run of ``c73ae1f``, base top
+     - ``release_4.rst``
+     - SIGNOFF OPEN, 27 passed; ir and drc tool rows
+     - +2.4
+     - 0
+     - +10.7
+     - 0
+     - 504 (tool row)
+     - 6,896
+   * - Release 1.2, run of ``c73ae1f``, final top
+     - ``release_4.rst``
+     - SIGNOFF OPEN, 28 passed; ir and drc tool rows
+     - +5.1
+     - 0
+     - +9.6
+     - 0
+     - 456 (tool row)
+     - 7,349
+   * - Release 1.2, run of ``c73ae1f``, base metal ECO
+     - ``release_4.rst``
+     - SIGNOFF OPEN, 28 passed; ir and drc tool rows
+     - +2.4
+     - 0
+     - +10.7
+     - 0
+     - 504 (tool row)
+     - 6,896
+   * - Release 1.2, run of ``c73ae1f``, final metal ECO
+     - ``release_4.rst``
+     - SIGNOFF OPEN, 28 passed; ir and drc tool rows
+     - +5.5
+     - 0
+     - +9.0
+     - 0
+     - 456 (tool row)
+     - 7,349

@@ -30,6 +30,22 @@ chub_cde,setup_slack_ns,0.002369
 chub_cde,synth_cells,33599
 chub_cde,timed_endpoints,34262
 chub_cde,wire_length_um,434086
+chub_cde_eco,bench_scan_cycles,64302
+chub_cde_eco,bench_scan_end_ns,473601
+chub_cde_eco,bench_scan_start_ns,412965
+chub_cde_eco,cell_area_um2,6895.6
+chub_cde_eco,core_area_um2,71680.2
+chub_cde_eco,die_area_um2,74079.1
+chub_cde_eco,excepted_endpoints,344
+chub_cde_eco,exceptions,14
+chub_cde_eco,hold_slack_ns,0.010745
+chub_cde_eco,max_delays_ns,10.943
+chub_cde_eco,period_ns,0.943
+chub_cde_eco,power_mw,115.138
+chub_cde_eco,setup_slack_ns,0.002365
+chub_cde_eco,synth_cells,33473
+chub_cde_eco,timed_endpoints,34262
+chub_cde_eco,wire_length_um,434113
 chub_cde_final,bench_scan_cycles,64302
 chub_cde_final,bench_scan_end_ns,473601
 chub_cde_final,bench_scan_start_ns,412965
@@ -46,3 +62,19 @@ chub_cde_final,setup_slack_ns,0.005106
 chub_cde_final,synth_cells,35813
 chub_cde_final,timed_endpoints,35312
 chub_cde_final,wire_length_um,467369
+chub_cde_final_eco,bench_scan_cycles,64302
+chub_cde_final_eco,bench_scan_end_ns,473601
+chub_cde_final_eco,bench_scan_start_ns,412965
+chub_cde_final_eco,cell_area_um2,7348.51
+chub_cde_final_eco,core_area_um2,71680.2
+chub_cde_final_eco,die_area_um2,74079.1
+chub_cde_final_eco,excepted_endpoints,344
+chub_cde_final_eco,exceptions,14
+chub_cde_final_eco,hold_slack_ns,0.009044
+chub_cde_final_eco,max_delays_ns,10.943
+chub_cde_final_eco,period_ns,0.943
+chub_cde_final_eco,power_mw,115.585
+chub_cde_final_eco,setup_slack_ns,0.005492
+chub_cde_final_eco,synth_cells,35811
+chub_cde_final_eco,timed_endpoints,35312
+chub_cde_final_eco,wire_length_um,467451
