@@ -97,7 +97,11 @@ The top's 6,799 um2 of cells, taps and spares included, over 14,559 um2 of
 free area give 46.7%. The final revision adds about 3,500 cells to the top.
 At the mean size of the placed top's cells they add about 570 um2, which
 gives 50.6%, under 56%, so the base outline holds the drop with room to
-spare. The drop came to about 2,000 logic cells in synthesis
+spare. The final revision's placed top reads 50.2% (49.7% without the
+spares): ``scripts/check_floorplan.tcl`` with ``DEF`` at
+``build/chub_cde_final/3_place.def`` of the release run of ``c73ae1f``, run
+by hand after that run; the script's own utilization verdict judges the
+base's 46% and fails there. The drop came to about 2,000 logic cells in synthesis
 (``final_revision.rst``).
 
 The lane's core is 372 rows tall. Its die height is then an odd multiple of

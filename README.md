@@ -70,7 +70,7 @@ register port is in `doc/integration.rst` and `doc/interface.rst`.
 | Register clock edges at TT | 60 ps | 28.9 ps | 28.6 ps | sign-off `clocks` |
 | Outline | about 1.6:1, frozen | 344.7 x 214.9 um, 1.60:1 | same, pins and blocks unchanged | `make check-frozen-floorplan`, sign-off `frozen` |
 | Lane utilization | 54% | 54.5% with the spares, 54.0% without | same lane | placed lane, `doc/floorplan.rst` |
-| Top's own utilization | 46%, 56% after the drop | 46.7% with the spares, 46.2% without (50.6% with 3,500 cells reserved) | 49.3% in release 1.0, not measured again | placed top, `doc/floorplan.rst` |
+| Top's own utilization | 46%, 56% after the drop | 46.7% with the spares, 46.2% without (50.6% with 3,500 cells reserved) | 50.2% with the spares, 49.7% without, placed (`scripts/check_floorplan.tcl` with `DEF` at the final revision's `3_place.def` of the release run of 1.2, run by hand; its own verdict judges the base's 46%) | placed top, `doc/floorplan.rst` |
 | Channels between lanes | under 12 um | 5.13 and 5.4 um | same | placed top |
 | Routing layers | lane M1-M5, top M1-M7, supply within each | lane M1-M5, supply pins on M5; top M1-M7, supply pins on M7 | top M1-M7, supply pins on M7 | sign-off `routing` |
 | Static IR drop, lane | 1% | 0.52% VDD, 0.47% VSS, fed at the top's landings | same lane | lane sign-off |
