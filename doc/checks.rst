@@ -79,7 +79,8 @@ metal ECO tops, from ``make checks``, ``make checks-final``, ``make
 checks-eco`` and ``make check-four-state-eco`` in the release run of commit
 ``c73ae1f``, are in the tables of ``runs/release_4.rst``. Every check passed
 there. The negative checks (``make check-negative``) are not part of that
-run. The figures of earlier release runs are in ``runs/release_3.rst``
+run; they ran in the same clone right after it, in 289 s, exit 0: every
+check failed on its bad input as it must (``runs/release_4.rst``). The figures of earlier release runs are in ``runs/release_3.rst``
 (``f9a24ec``), ``runs/release_2.rst`` (``db6a0ee``) and
 ``runs/release_1.rst`` (``00a4bdb``).
 
@@ -266,7 +267,9 @@ registers and of each lane's registers (memories and clock gates left out),
 and fails when a lane is more than 30 ps from the top, the share that the
 lane's port budgets leave for it. It was seen to fail on the placed lane,
 which has no clock tree, beside the final top (``make
-check-flat-timing-negative``): +11,567.8 ps for ``u_lane0``.
+check-flat-timing-negative``): +11,660.3 ps for ``u_lane0`` in the clone of
+the release run of ``c73ae1f``, after that run (+11,567.8 ps before the spare
+cells).
 
 On the routed layouts flat timing first failed at -178.4 ps, on ``rst_n``
 through the reset bypass into the lanes. That led to the reset distribution
@@ -280,7 +283,8 @@ sign-off and was last taken before the clock tree existed.
 
 It was seen to fail on a lane SPEF cut off after its first net
 (``make check-flat-timing-negative``), which left about 31,000 drivers of
-``u_lane0`` without parasitics, and with the final files missing, as above.
+``u_lane0`` without parasitics (30,975 in the same clone), and with the final
+files missing, as above.
 The same target runs ``scripts/estimate_spef.tcl`` on a database that does not
 exist, and it stops.
 

@@ -23,7 +23,14 @@ nothing of it is recorded here.
 
 The run's own logs are in the clone's ``build/`` folder, which is not kept.
 The negative checks (``make check-negative``) are not part of ``make
-signoff`` and were not run in it.
+signoff``. They ran in the same clone right after the release run, on its
+build, in 289 s, exit 0: each check failed on its bad input, among them the
+flat timing balance (+11,660.3 ps at ``u_lane0`` beside the placed lane) and
+its cut lane SPEF (30,975 drivers without parasitics), the patched
+four-state bench on the base's 1.1 routed netlist (``reg_rdata`` unknown
+first at clk cycle 274), both ECO proofs on the 1.1 netlists
+(NOT-EQUIVALENT, exit 1), the ECO report on a spare moved by 54 nm, and the
+ECO edit step on the other revision's ECO file.
 
 Verdicts
 --------
