@@ -18,7 +18,8 @@ that commit: `make signoff SIGNOFF_FLAGS=--record` in a clean clone with an
 empty HOME, which built the lane, both revisions' tops and both release 1.2
 metal ECO tops from RTL to GDS with their hand-off views, and ran the five
 whole sign-offs, the project's own checks of every top, the frozen floorplan
-check and the five equivalence proofs, exit 0 (`runs/release_4.rst`).
+check and the five equivalence proofs, exit 0 (`runs/release_4.rst`); it is
+tagged `release-1.2`, and later commits change only records and documents.
 Release 1.1 is commit `f9a24ec` (`runs/release_3.rst`), release 1.0 commit
 `db6a0ee` (`runs/release_2.rst`).
 
