@@ -34,7 +34,9 @@ In release 1.2 a write clears ``access_rdata`` instead:
 eco-base-source`` applies to a copy of the base's sources and ``make
 eco-final-source`` to a copy of the final revision's (after the peaking
 patches), so that ``rtl/`` and the peaking patches still build the 1.1
-databases byte for byte. The bench and four-state checks of the fix are in
+databases byte for byte. A build of release 1.1's commit and the release run of 1.2
+gave the same three ``6_final.def``, netlists and GDS files, byte for byte
+(``runs/release_4.rst``). The bench and four-state checks of the fix are in
 ``verification.rst`` (Read data on writes (release 1.2)).
 
 The gate-level change

@@ -32,6 +32,14 @@ first at clk cycle 274), both ECO proofs on the 1.1 netlists
 (NOT-EQUIVALENT, exit 1), the ECO report on a spare moved by 54 nm, and the
 ECO edit step on the other revision's ECO file.
 
+The 1.1 layouts are unchanged by release 1.2's patches: a clean clone of
+release 1.1's commit ``f9a24ec`` with an empty HOME, ``make final-cde_lane
+final-chub_cde final-source final-final LAYOUT_THREADS=4`` (528 s, exit 0),
+gave ``6_final.def``, ``6_final.v`` and ``6_final.gds`` of the lane, the base
+top and the final top, and the base top's ``6_final.odb``, with the same
+SHA-256 as this run's: ``4a4e5ea7``, ``bcbbc82d`` and ``3d279aee`` for the
+three DEF files.
+
 Verdicts
 --------
 - ``SIGNOFF PASS cde_lane: 28 passed``

@@ -105,7 +105,7 @@ proof of the placed lane against the RTL, the floorplan check of both placed
 levels and the early sign-off of both levels.
 `.ci/run` passed on a clean clone of commit `c73ae1f` with an empty HOME
 in 10 minutes (607 s) on 2026-12-22, with the release run sharing the
-machine.
+machine, and again on commit `5e508ae` in 583 s.
 
 `make signoff` rebuilds both revisions from RTL to GDS with their
 hand-off views, the final one as an ECO on the base's placed top, and
