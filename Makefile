@@ -73,10 +73,9 @@ ci:
 # Both revisions are built to their final layouts and every whole sign-off runs, one at a time: the lane,
 # the base's top, then the final revision's top, an ECO on the base's placed top. The lane's sign-off
 # feeds its grid at the top's via landings, so the base's top is built first and the landings in the
-# lane's configuration are checked against its grid. Release 1.2's read-data fix follows as a metal-only
-# ECO on each revision's routed top, with its patched RTL synthesized for the proofs, and each ECO top is
-# signed off on its own. The project's own checks on every top, the frozen floorplan check, the
-# equivalence proofs and the hand-off folders follow, and every part runs even where an earlier one failed.
+# lane's configuration are checked against its grid. The project's own checks on every top, the frozen
+# floorplan check, the equivalence proofs and the hand-off folders follow, and every part runs even where
+# an earlier one failed. Release 1.2's metal-only ECO tops are built from that release's own commit.
 .PHONY: signoff
 signoff:
 	$(MAKE) final-cde_lane views-cde_lane
@@ -88,45 +87,26 @@ signoff:
 	$(MAKE) final-source || status=1; \
 	$(MAKE) final-final views-final || status=1; \
 	$(SIGNOFF) run signoff/chub_cde_final.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco-base-source eco-final-source synth-eco-chub_cde synth-eco-chub_cde_final || status=1; \
-	$(MAKE) eco-chub_cde eco-chub_cde_final views-eco-chub_cde views-eco-chub_cde_final || status=1; \
-	$(SIGNOFF) run signoff/chub_cde_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/chub_cde_final_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) checks checks-final checks-eco check-four-state-eco check-frozen-floorplan || status=1; \
+	$(MAKE) checks checks-final check-frozen-floorplan || status=1; \
 	$(MAKE) equivalence-synth-cde_lane equivalence-synth-chub_cde equivalence-synth-chub_cde_final || status=1; \
-	$(MAKE) equivalence-eco-chub_cde equivalence-eco-chub_cde_final || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
 # REVISION SOURCES
 # The final revision's RTL, bench and cases are the base's with the peaking patches of eco/ applied, in a
-# copy, so that the base's own files stay as they are. The read-data fix of release 1.2 is a second set of
-# patches, applied to a copy of the base and, after the peaking patches, to a copy of the final revision.
-# Each copy's design file names the copy's files.
+# copy, so that the base's own files stay as they are. The copy's design file names the copy's files.
 FINAL_DIR = build/final
-ECO_BASE_DIR = build/eco_base
-ECO_FINAL_DIR = build/eco_final
 SOURCE_FILES = $(sort $(shell git ls-files rtl tb tests sim design.json designs 2>/dev/null))
 PEAKING_PATCHES = $(sort $(wildcard eco/peaking_*.patch))
-RDATA_PATCHES = $(sort $(wildcard eco/rdata_*.patch))
 
-.PHONY: final-source eco-base-source eco-final-source
+.PHONY: final-source
 final-source: $(FINAL_DIR)/design.json
-eco-base-source: $(ECO_BASE_DIR)/design.json
-eco-final-source: $(ECO_FINAL_DIR)/design.json
 
-$(FINAL_DIR)/design.json: PATCHES = $(PEAKING_PATCHES)
-$(ECO_BASE_DIR)/design.json: PATCHES = $(RDATA_PATCHES)
-$(ECO_FINAL_DIR)/design.json: PATCHES = $(PEAKING_PATCHES) $(RDATA_PATCHES)
 $(FINAL_DIR)/design.json: $(SOURCE_FILES) $(PEAKING_PATCHES)
-$(ECO_BASE_DIR)/design.json: $(SOURCE_FILES) $(RDATA_PATCHES)
-$(ECO_FINAL_DIR)/design.json: $(SOURCE_FILES) $(PEAKING_PATCHES) $(RDATA_PATCHES)
-
-$(FINAL_DIR)/design.json $(ECO_BASE_DIR)/design.json $(ECO_FINAL_DIR)/design.json:
 	rm -rf $(@D)/src
 	mkdir -p $(@D)/src
 	cp -r rtl tb tests sim designs design.json $(@D)/src/
-	for patch in $(PATCHES); do \
+	for patch in $(PEAKING_PATCHES); do \
 	  patch -d $(@D)/src -p1 --no-backup-if-mismatch --forward < $$patch || exit 1; \
 	done
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + "/"; \
@@ -137,8 +117,7 @@ $(FINAL_DIR)/design.json $(ECO_BASE_DIR)/design.json $(ECO_FINAL_DIR)/design.jso
 
 # HAND-OFF
 # Each revision's views for chip integration in one folder: GDS with the lanes inside, LEF, Liberty at
-# SS, TT and FF, the final netlist, the extracted parasitics and the constraints of each mode. Release
-# 1.2's metal ECO of each revision has a folder of its own beside it (base_eco, final_eco).
+# SS, TT and FF, the final netlist, the extracted parasitics and the constraints of each mode.
 HANDOFF_DIR = build/handoff
 
 # One folder: its name, the top's build folder.
@@ -150,20 +129,14 @@ define handoff_copy
 	cd $(HANDOFF_DIR)/$(1) && mv 6_final.gds chub_cde.gds && mv 6_final.v chub_cde.v && mv 6_final.spef chub_cde.spef
 endef
 
-.PHONY: handoff handoff-base handoff-final handoff-eco-base handoff-eco-final
-handoff: handoff-base handoff-final handoff-eco-base handoff-eco-final
+.PHONY: handoff handoff-base handoff-final
+handoff: handoff-base handoff-final
 
 handoff-base: final-chub_cde views-chub_cde
 	$(call handoff_copy,base,build/chub_cde)
 
 handoff-final: final-final views-final
 	$(call handoff_copy,final,build/chub_cde_final)
-
-handoff-eco-base: eco-chub_cde views-eco-chub_cde
-	$(call handoff_copy,base_eco,build/chub_cde_eco)
-
-handoff-eco-final: eco-chub_cde_final views-eco-chub_cde_final
-	$(call handoff_copy,final_eco,build/chub_cde_final_eco)
 
 # FROZEN FLOORPLAN
 # The final revision keeps the base's outline, pins and the places of its memories and lanes.
@@ -204,26 +177,6 @@ spare-maps: build/cde_lane/3_place.def build/chub_cde/3_place.def
 	  python3 scripts/spare_map.py --def build/$$level/3_place.def --macros "$$macros" --width $$width \
 	    --out build/$$level/spares.svg || exit 1; \
 	  convert build/$$level/spares.svg doc/img/$${level}_spares.png || exit 1; \
-	done
-
-# ECO PICTURES
-# A close view of each release 1.2 metal ECO, for doc/img: the edited nets, the spares' tie nets, and the
-# spares and edited gates highlighted over the cells, with M5 and above left out.
-ECO_PICTURE_chub_cde_eco = AREA="48 197 68 210" NETS="rdata_read_enable rdata_read_enable_n _07633_ _11853_ _11854_" \
-  TIES="spare_1_low1 spare_1_low2" CELLS="spare_1_28 spare_1_12 _41189_ _41192_"
-ECO_PICTURE_chub_cde_final_eco = AREA="4 181 24 207" \
-  NETS="rdata_read_enable rdata_read_enable_n _07627_ _07633_ _11856_" TIES="spare_2_low1 spare_2_low2" \
-  CELLS="spare_2_28 spare_2_12 _41189_ _41192_"
-
-.PHONY: eco-pictures
-eco-pictures: build/chub_cde_eco/6_final.def build/chub_cde_final_eco/6_final.def
-	for level in chub_cde_eco chub_cde_final_eco; do \
-	  settings='$(ECO_PICTURE_chub_cde_eco)'; \
-	  if [ $$level = chub_cde_final_eco ]; then settings='$(ECO_PICTURE_chub_cde_final_eco)'; fi; \
-	  eval env LEVEL=chub_cde BUILD_DIR=build/$$level FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
-	    OUTPUT=doc/img/$${level}_zoom.png $$settings $(VIEWER) -gui -no_init -no_splash flow/eco_picture.tcl \
-	    > build/$$level/logs/picture_zoom.log 2>&1 || exit 1; \
-	  test -s doc/img/$${level}_zoom.png || exit 1; \
 	done
 
 # DROP MAP

@@ -56,14 +56,12 @@ expects cannot be read.
        top's ``6_final.def`` with the power of its last whole sign-off
    * - ``make checks-final``
      - The checks that the final revision's top changes, on its own files
-       and sign-off (``make checks-revision REVISION=chub_cde_final``)
-   * - ``make checks-eco``
-     - The same checks on each release 1.2 metal ECO top, on its own files
-       and sign-off, with the patched four-state bench, which also holds
-       ``reg_rdata`` known at the acknowledge of every write
-   * - ``make check-four-state-eco``
-     - Four-state reset run of both release 1.2 RTL copies with the patched
-       bench
+       and sign-off (``make checks-revision REVISION=chub_cde_final``), and
+       its utilization
+   * - ``make check-floorplan-final``
+     - The final revision's own utilization against 56% on its
+       ``3_place.def``, with the other floorplan rules of the top (part of
+       ``make checks-final``)
    * - ``make check-negative``
      - Every script on a bad input, which it must reject
 

@@ -446,12 +446,13 @@ Read data on writes (release 1.2)
 ---------------------------------
 
 Release 1.2 adds one rule to both revisions: ``reg_rdata`` reads 0 while
-``reg_ack`` is high after a write (doc/interface.rst, Register port). The
-bench change is ``eco/rdata_bench.patch``. ``make eco-base-source`` applies it
-with ``eco/rdata_rtl.patch`` in ``build/eco_base/src``, and
-``make eco-final-source`` applies both after the peaking patches in
-``build/eco_final/src``. They apply before or after the peaking patches,
-with offsets only, and give the same files either way.
+``reg_ack`` is high after a write (doc/interface.rst, Register port). In
+release 1.2 it was a metal-only ECO on each routed top, with the RTL and
+bench changes kept as patches. From release 1.3 both are part of the base:
+``rtl/cde_regs_file.sv`` holds the fix, and ``tb/chub_cde_tb.sv`` and
+``tests/checks/four_state_tb.sv`` hold the bench changes below. The fix
+stays in ``eco/rdata_rtl.patch`` as the record of the change, and the
+negative checks take it back out of a copy with ``patch -R``.
 
 Bench
 ~~~~~
@@ -478,20 +479,20 @@ builds by hand of the results below), a small part of the bench's 40 s.
 Four-state check
 ~~~~~~~~~~~~~~~~
 
-The same patch changes ``tests/checks/four_state_tb.sv`` in the copies. It
-requires ``reg_rdata`` to be known in every cycle with ``reg_ack`` high,
-reads and writes alike, in the RTL run as in the netlist run, and it writes
-``RADIUS``, ``TRIAL`` word 0 (with the unit response that the netlist run
-loads) and a ``RESULT`` word before its first read. ``make
-check-four-state-eco`` runs it on both copies, and ``make
-check-four-state-eco-negative`` runs it on both revisions without the fix
-and requires ``reg_rdata`` to show as unknown.
+``tests/checks/four_state_tb.sv`` requires ``reg_rdata`` to be known in
+every cycle with ``reg_ack`` high, reads and writes alike, in the RTL run as
+in the netlist run, and it writes ``RADIUS``, ``TRIAL`` word 0 (with the
+unit response that the netlist run loads) and a ``RESULT`` word before its
+first read. ``make check-four-state`` and ``make checks-final`` run it on
+both revisions, and ``make check-four-state-rdata-negative`` runs it on both
+revisions' sources with the fix taken back out and requires ``reg_rdata``
+to show as unknown.
 
 Mutants
 ~~~~~~~
 
 ``make bench-rdata-mutants`` makes each hand mutant below in a copy of the
-fixed register file of each revision and runs ``reset_access`` on it (with
+register file of each revision and runs ``reset_access`` on it (with
 ``+then=peak_resets`` in the final revision), in four states. A mutant counts
 as caught only when the run ends in ``BENCH FAIL``. ``make
 bench-rdata-mutants-negative`` gives it a mutant that restates the condition
@@ -529,8 +530,9 @@ finishes leaves it at 0 either way.
 Results
 ~~~~~~~
 
-The results are from a clean clone of commit ``81c134b``, whose patches are
-those of commit ``9aa8ef8``. The four-state figures of the copies are the
+The results below are release 1.2's, from a clean clone of commit
+``81c134b``, whose patches are those of commit ``9aa8ef8``; the targets and
+copies they name (``eco_base``, ``eco_final``) belong to that release. The four-state figures of the copies are the
 same for both revisions: a scan of 35,740 cycles with all 21 hand-off beats,
 39,951 checked cycles and 645 cycles with ``reg_ack`` high.
 

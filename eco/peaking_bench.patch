@@ -1,7 +1,6 @@
-diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-21 23:40:45.933292065 +0000
-+++ b/design.json	2026-12-21 23:55:03.205064703 +0000
-@@ -40,17 +40,17 @@
+--- a/design.json
++++ b/design.json
+@@ -42,17 +42,17 @@
    ],
    "reset": {"port": "rst_n", "active": "low", "sync": false},
    "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
@@ -27,9 +26,8 @@ diff -ruN a/design.json b/design.json
                           "+test=reset_reg",
                           "+test=test_mode"]},
    "spec": "doc/spec.rst",
-diff -ruN a/tb/chub_cde_final_runs.sv b/tb/chub_cde_final_runs.sv
---- a/tb/chub_cde_final_runs.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/chub_cde_final_runs.sv	2026-12-21 23:55:03.204195061 +0000
+--- a/tb/chub_cde_final_runs.sv
++++ b/tb/chub_cde_final_runs.sv
 @@ -0,0 +1,329 @@
 +  // FINAL REVISION RUNS
 +  // Sign-off takes twelve runs at most and the base fills them, so each of
@@ -360,10 +358,9 @@ diff -ruN a/tb/chub_cde_final_runs.sv b/tb/chub_cde_final_runs.sv
 +      default: abort({"unknown run ", then_name});
 +    endcase
 +  endtask
-diff -ruN a/tb/chub_cde_tb.sv b/tb/chub_cde_tb.sv
---- a/tb/chub_cde_tb.sv	2026-12-21 23:40:45.933136008 +0000
-+++ b/tb/chub_cde_tb.sv	2026-12-21 23:41:45.569443138 +0000
-@@ -1379,6 +1379,8 @@
+--- a/tb/chub_cde_tb.sv
++++ b/tb/chub_cde_tb.sv
+@@ -1417,6 +1417,8 @@
      end
    endtask
  
@@ -372,7 +369,7 @@ diff -ruN a/tb/chub_cde_tb.sv b/tb/chub_cde_tb.sv
    // MAIN
    initial begin
      void'($value$plusargs("test=%s", test_name));
-@@ -1415,6 +1417,7 @@
+@@ -1453,6 +1455,7 @@
        "reset_reg": run_reset_reg();
        default: abort({"unknown test ", test_name});
      endcase

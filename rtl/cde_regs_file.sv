@@ -135,8 +135,12 @@ module cde_regs_file (
     end
   end
 
+  // A write clears the read data rather than taking the trial store's read
+  // register, which still holds the last TRIAL read, or nothing before one.
   always_ff @(posedge clk) begin
     if (!reg_rst_n_clk) begin
+      access_rdata <= '0;
+    end else if (access_done && access_live && access_we) begin
       access_rdata <= '0;
     end else if (access_done && access_live) begin
       access_rdata <= done_rdata;

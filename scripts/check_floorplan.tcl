@@ -89,24 +89,36 @@ foreach inst $cells {
   }
 }
 set utilization [expr {100.0 * $cell_area / $free_area}]
-verdict utilization [expr {abs($utilization - [dict get $target utilization]) <= $tolerance}] \
-  [format "%.1f%% of %.0f um2 free with %d spare cells of %.1f um2 (%.1f%% without them, target %d%% within %.0f)" \
-    $utilization [um2 $free_area] $spare_cells [um2 $spare_area] \
-    [expr {100.0 * ($cell_area - $spare_area) / $free_area}] [dict get $target utilization] $tolerance]
-if {[dict exists $target final]} {
-  set logic_area 0.0
-  set logic_cells 0
-  foreach inst $cells {
-    if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} {
-      set logic_area [expr {$logic_area + [box_area [$inst getBBox]]}]
-      incr logic_cells
-    }
+set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
+set logic_area 0.0
+set logic_cells 0
+foreach inst $cells {
+  if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+    set logic_area [expr {$logic_area + [box_area [$inst getBBox]]}]
+    incr logic_cells
   }
-  set mean_cell [expr {$logic_area / $logic_cells}]
-  set reserved [expr {100.0 * ($cell_area + $::env(FINAL_EXTRA_CELLS) * $mean_cell) / $free_area}]
-  verdict final_reserve [expr {$reserved <= [dict get $target final]}] \
-    [format "%.1f%% with %d more cells of the mean size (at most %d%%)" \
-      $reserved $::env(FINAL_EXTRA_CELLS) [dict get $target final]]
+}
+set mean_cell [expr {$logic_area / $logic_cells}]
+set extra_cells [expr {[info exists ::env(FINAL_EXTRA_CELLS)] ? $::env(FINAL_EXTRA_CELLS) : 0}]
+
+# The final revision's placed top is held to the limit after the drop, with any cells still reserved.
+if {$revision eq "final"} {
+  set reserved [expr {100.0 * ($cell_area + $extra_cells * $mean_cell) / $free_area}]
+  verdict final_utilization [expr {$reserved <= [dict get $target final]}] \
+    [format "%.1f%% of %.0f um2 free with %d spare cells of %.1f um2 (%.1f%% without them), %.1f%% with %d more cells of the mean size reserved (at most %d%%)" \
+      $utilization [um2 $free_area] $spare_cells [um2 $spare_area] \
+      [expr {100.0 * ($cell_area - $spare_area) / $free_area}] $reserved $extra_cells [dict get $target final]]
+} else {
+  verdict utilization [expr {abs($utilization - [dict get $target utilization]) <= $tolerance}] \
+    [format "%.1f%% of %.0f um2 free with %d spare cells of %.1f um2 (%.1f%% without them, target %d%% within %.0f)" \
+      $utilization [um2 $free_area] $spare_cells [um2 $spare_area] \
+      [expr {100.0 * ($cell_area - $spare_area) / $free_area}] [dict get $target utilization] $tolerance]
+  if {[dict exists $target final]} {
+    set reserved [expr {100.0 * ($cell_area + $extra_cells * $mean_cell) / $free_area}]
+    verdict final_reserve [expr {$reserved <= [dict get $target final]}] \
+      [format "%.1f%% with %d more cells of the mean size (at most %d%%)" \
+        $reserved $extra_cells [dict get $target final]]
+  }
 }
 
 # KEEP-OUTS

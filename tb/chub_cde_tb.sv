@@ -15,6 +15,7 @@ module chub_cde_tb;
   localparam logic [13:0] ADDR_PEAK_OUTER = 14'h0009;
   localparam logic [13:0] ADDR_TRIAL = 14'h1000;
   localparam logic [13:0] ADDR_RESULT = 14'h2000;
+  localparam logic [13:0] ADDR_UNLISTED = 14'h0018;
 
   localparam logic [31:0] ID_BASE = 32'h4344_4501;
   localparam logic [31:0] ID_FINAL = 32'h4344_4502;
@@ -374,8 +375,14 @@ module chub_cde_tb;
           acks_in_request++;
           ack_read = !reg_we;
           ack_data = reg_rdata;
+          if (!ack_read && reg_rdata !== '0)
+            fail($sformatf("reg_rdata reads %08h on the acknowledge of a write to %04h", reg_rdata, reg_addr));
         end else if (reg_ack && ack_seen && ack_read && reg_rdata != ack_data) begin
           fail($sformatf("reg_rdata changes from %08h to %08h while reg_ack is high", ack_data, reg_rdata));
+          ack_data = reg_rdata;
+        end else if (reg_ack && ack_seen && !ack_read && reg_rdata !== ack_data) begin
+          fail($sformatf("reg_rdata changes from %08h to %08h while the acknowledge of a write is high",
+                         ack_data, reg_rdata));
           ack_data = reg_rdata;
         end
         if (!reg_ack && ack_seen && reg_req)
@@ -653,6 +660,36 @@ module chub_cde_tb;
     reg_expect(ADDR_BEST_COST, '0, '1, {"BEST_COST ", when});
     reg_expect(ADDR_PEAK_MAIN, peak_main_value, '1, {"PEAK_MAIN ", when});
     reg_expect(ADDR_PEAK_OUTER, peak_outer_value, '1, {"PEAK_OUTER ", when});
+  endtask
+
+  // Every class of register is written before the first read after power-up,
+  // while the trial store's read register has never been loaded. A TRIAL word
+  // is then read back and each class written again, so that the register
+  // holds data. The port monitor requires 0 on every write's acknowledge.
+  task automatic write_every_class(input int word, input int line, input logic [31:0] value);
+    reg_write(ADDR_ID, random_next());
+    reg_write(ADDR_CTRL, random_next() & ~32'h1);
+    reg_write(ADDR_STATUS, random_next());
+    reg_write(ADDR_CAPTURE, random_next() & ~32'h1);
+    reg_write(ADDR_CONFIG, config_value);
+    reg_write(ADDR_RADIUS, radius_value);
+    reg_write(ADDR_BEST, random_next());
+    reg_write(ADDR_BEST_COST, random_next());
+    reg_write(ADDR_PEAK_MAIN, PEAK_MAIN_RESET);
+    reg_write(ADDR_PEAK_OUTER, '0);
+    reg_write(ADDR_UNLISTED, random_next());
+    reg_write(ADDR_TRIAL + 14'(word), value);
+    reg_write(ADDR_RESULT + 14'(line), random_next());
+  endtask
+
+  task automatic check_write_data();
+    int word = random_below(TRIAL_WORDS);
+    int line = random_below(RESULT_WORDS);
+    logic [31:0] value = random_next() | 32'h0001_0001;
+    write_every_class(word, line, value);
+    reg_expect(ADDR_TRIAL + 14'(word), value, '1, "TRIAL word written before any read");
+    write_every_class(word, line, ~value);
+    reg_expect(ADDR_TRIAL + 14'(word), ~value, '1, "TRIAL word written after a read");
   endtask
 
   task automatic write_case_regs();
@@ -1258,6 +1295,7 @@ module chub_cde_tb;
   endtask
 
   task automatic run_reset_access();
+    check_write_data();
     check_identity();
     check_reset_state("after power-up");
     for (int i = 0; i < access_points; i++)

@@ -99,15 +99,16 @@ module four_state_tb;
       check_known("cap_ready", cap_ready);
       check_known("ho_valid", ho_valid);
       check_known("reg_ack", reg_ack);
+      // Every acknowledge, of a write too, carries known read data.
+      if (reg_ack === 1'b1) begin
+        check_data("reg_rdata", reg_rdata);
+      end
 `ifdef NETLIST
       // In the netlist each scan_out bit is the last flop of a chain, and that
       // flop may have no reset, so scan_out is left out outside shift mode. The
       // trial stores are loaded here, so a transfer must also carry known data.
       if (ho_valid === 1'b1) begin
         check_data("ho_data", ho_data);
-      end
-      if (reg_ack === 1'b1 && reg_we === 1'b0) begin
-        check_data("reg_rdata", reg_rdata);
       end
 `else
       for (int c = 0; c < 36; c++) begin
@@ -257,6 +258,11 @@ module four_state_tb;
     ho_ready = 1'b1;
     repeat (4) @(posedge reg_clk);
 
+    // A write of each register class comes before the first read. The trial
+    // word is the unit response that the netlist run loads.
+    reg_write(14'h0005, 32'h0000_3000);
+    reg_write(14'h1000, 32'h4000_0000);
+    reg_write(14'h2000, 32'h0000_0000);
     reg_read(14'h0000, data);
     reg_write(14'h0004, 32'h0000_0710);
     reg_read(14'h0002, data);
@@ -286,8 +292,8 @@ module four_state_tb;
              ready_from, valid_from, ack_from);
 `ifdef NETLIST
     flop_census("end");
-    $display("DATA %0d transfer cycles, %0d unknown", data_checked, data_unknown);
 `endif
+    $display("DATA %0d transfer cycles, %0d unknown", data_checked, data_unknown);
     $display("CHECKED %0d cycles, %0d unknown", checked, unknown);
     if (unknown == 0 && data_unknown == 0 && timeouts == 0) begin
       $display("FOUR STATE PASS");
