@@ -37,7 +37,7 @@ bench:
 	exit $$failed
 
 # READ-DATA MUTANTS
-# Hand mutants of the read-data fix of release 1.2, each made in a copy of the fixed register file of both
+# Hand mutants of the read-data fix of release 1.2, each made in a copy of the register file of both
 # revisions. The reset_access run, which writes every register class before its first read, must end in
 # BENCH FAIL on each. A run that ends without a verdict does not count as a catch.
 RDATA_MUTANT_DIR = build/bench/rdata_mutants
@@ -49,20 +49,24 @@ RDATA_MUTANT_trial = s/ \&\& access_we) begin/ \&\& is_trial) begin/
 RDATA_MUTANT_local = s/ \&\& access_we) begin/ \&\& access_we \&\& local_done) begin/
 RDATA_RUN_base = +test=reset_access
 RDATA_RUN_final = +test=reset_access +then=peak_resets
+RDATA_DESIGN_base = design.json
+RDATA_DESIGN_final = build/final/design.json
+RDATA_SOURCE_base = rtl/cde_regs_file.sv
+RDATA_SOURCE_final = build/final/src/rtl/cde_regs_file.sv
 
 design_field = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print($(2))' $(1))
 
 # One mutant: revision, mutant.
 define rdata_mutant
 	@mkdir -p $(RDATA_MUTANT_DIR)/$(1)_$(2)
-	sed -e '$(RDATA_MUTANT_$(2))' build/eco_$(1)/src/rtl/cde_regs_file.sv > $(RDATA_MUTANT_DIR)/$(1)_$(2)/cde_regs_file.sv
-	test $$(diff build/eco_$(1)/src/rtl/cde_regs_file.sv $(RDATA_MUTANT_DIR)/$(1)_$(2)/cde_regs_file.sv | grep -c '^>') -eq 1
+	sed -e '$(RDATA_MUTANT_$(2))' $(RDATA_SOURCE_$(1)) > $(RDATA_MUTANT_DIR)/$(1)_$(2)/cde_regs_file.sv
+	test $$(diff $(RDATA_SOURCE_$(1)) $(RDATA_MUTANT_DIR)/$(1)_$(2)/cde_regs_file.sv | grep -c '^>') -eq 1
 	@if poppy sim --threads 2 --build-threads 2 --cache $(BENCH_CACHE) --seed 1 \
-	  --top $(call design_field,build/eco_$(1)/design.json,d["bench"]["top"]) $(BENCH_MODELS) \
-	  $(subst build/eco_$(1)/src/rtl/cde_regs_file.sv,$(RDATA_MUTANT_DIR)/$(1)_$(2)/cde_regs_file.sv,\
-	  $(call design_field,build/eco_$(1)/design.json," ".join(d["files"] + d["bench"]["files"]))) \
-	  $(call design_field,build/eco_$(1)/design.json," ".join("-I " + f for f in d["inc"] + d["bench"]["inc"])) \
-	  $(RDATA_RUN_$(1)) +period_ns=$(call design_field,build/eco_$(1)/design.json,d["clocks"][0]["period_ns"]) \
+	  --top $(call design_field,$(RDATA_DESIGN_$(1)),d["bench"]["top"]) $(BENCH_MODELS) \
+	  $(subst $(RDATA_SOURCE_$(1)),$(RDATA_MUTANT_DIR)/$(1)_$(2)/cde_regs_file.sv,\
+	  $(call design_field,$(RDATA_DESIGN_$(1))," ".join(d["files"] + d["bench"]["files"]))) \
+	  $(call design_field,$(RDATA_DESIGN_$(1))," ".join("-I " + f for f in d["inc"] + d["bench"]["inc"])) \
+	  $(RDATA_RUN_$(1)) +period_ns=$(call design_field,$(RDATA_DESIGN_$(1)),d["clocks"][0]["period_ns"]) \
 	  > $(RDATA_MUTANT_DIR)/$(1)_$(2)/run.log 2>&1; then \
 	  echo "FAIL  $(1) $(2): the bench passes"; exit 1; fi
 	@grep -q "^BENCH FAIL" $(RDATA_MUTANT_DIR)/$(1)_$(2)/run.log \
@@ -72,14 +76,14 @@ define rdata_mutant
 endef
 
 .PHONY: bench-rdata-mutants
-bench-rdata-mutants: eco-base-source eco-final-source
+bench-rdata-mutants: final-source
 	$(foreach revision,base final,$(foreach mutant,$(RDATA_MUTANTS),$(call rdata_mutant,$(revision),$(mutant))))
 
 # The fix's condition restated with access_live twice changes nothing, so the target must report it.
 RDATA_MUTANT_restated = s/ \&\& access_we) begin/ \&\& access_we \&\& access_live) begin/
 
 .PHONY: bench-rdata-mutants-negative
-bench-rdata-mutants-negative: eco-base-source eco-final-source
+bench-rdata-mutants-negative: final-source
 	@mkdir -p $(RDATA_MUTANT_DIR)
 	! $(MAKE) --no-print-directory bench-rdata-mutants RDATA_MUTANTS=restated > $(RDATA_MUTANT_DIR)/negative.log 2>&1
 	grep "^FAIL  base restated: the bench passes" $(RDATA_MUTANT_DIR)/negative.log

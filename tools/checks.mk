@@ -121,31 +121,27 @@ check-four-state-negative:
 	! python3 scripts/four_state.py --log $(FOUR_STATE_DIR)/broken.log > $(FOUR_STATE_DIR)/broken.txt
 	grep "UNKNOWN ho_valid" $(FOUR_STATE_DIR)/broken.txt
 
-# RELEASE 1.2 COPIES
-# The read-data fix's copies of both revisions (eco-base-source and eco-final-source in the Makefile), whose
-# four-state bench also holds reg_rdata known at every acknowledge and writes each register class before
-# the first read. Both revisions run even where the first fails.
-.PHONY: check-four-state-eco check-four-state-eco-negative
-check-four-state-eco: eco-base-source eco-final-source
-	@status=0; \
-	for revision in base final; do \
-	  $(MAKE) --no-print-directory check-four-state FOUR_STATE_DESIGN=build/eco_$$revision/design.json \
-	    FOUR_STATE_BENCH=build/eco_$$revision/src/tests/checks/four_state_tb.sv \
-	    FOUR_STATE_DIR=$(CHECKS_DIR)/four_state_eco_$$revision || status=1; \
-	done; \
-	exit $$status
+# READ-DATA FIX
+# The four-state bench holds reg_rdata known at every acknowledge. On both revisions' sources with release
+# 1.2's read-data fix taken back out of the register file (eco/rdata_rtl.patch reversed), it must find
+# reg_rdata unknown.
+RDATA_FIX = eco/rdata_rtl.patch
 
-# The same bench on both revisions' sources without the fix must find reg_rdata unknown.
-check-four-state-eco-negative: eco-base-source final-source
-	@mkdir -p $(CHECKS_DIR)/four_state_eco_negative
-	for pair in base:design.json final:build/final/design.json; do \
-	  name=$${pair%%:*}; design=$${pair#*:}; \
+.PHONY: check-four-state-rdata-negative
+check-negative: check-four-state-rdata-negative
+check-four-state-rdata-negative: final-source
+	@mkdir -p $(CHECKS_DIR)/four_state_rdata_negative
+	for pair in base:design.json:rtl final:build/final/design.json:build/final/src/rtl; do \
+	  name=$${pair%%:*}; rest=$${pair#*:}; design=$${rest%%:*}; source=$${rest#*:}; \
+	  unfixed=$(CHECKS_DIR)/four_state_rdata_negative/$$name/cde_regs_file.sv; mkdir -p $$(dirname $$unfixed); \
+	  patch -R -s -o - $$source/cde_regs_file.sv < $(RDATA_FIX) > $$unfixed || exit 1; \
 	  $(CHECK_SIM) --top four_state_tb --seed 1 $(SIM_MODELS) \
-	    $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $$design) \
-	    build/eco_base/src/tests/checks/four_state_tb.sv > $(CHECKS_DIR)/four_state_eco_negative/$$name.log 2>&1; \
-	  ! python3 scripts/four_state.py --log $(CHECKS_DIR)/four_state_eco_negative/$$name.log \
-	    > $(CHECKS_DIR)/four_state_eco_negative/$$name.txt || exit 1; \
-	  grep -m 1 "UNKNOWN reg_rdata" $(CHECKS_DIR)/four_state_eco_negative/$$name.txt || exit 1; \
+	    $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $$design \
+	      | sed "s|$$source/cde_regs_file.sv|$$unfixed|") \
+	    tests/checks/four_state_tb.sv > $(CHECKS_DIR)/four_state_rdata_negative/$$name.log 2>&1; \
+	  ! python3 scripts/four_state.py --log $(CHECKS_DIR)/four_state_rdata_negative/$$name.log \
+	    > $(CHECKS_DIR)/four_state_rdata_negative/$$name.txt || exit 1; \
+	  grep -m 1 "UNKNOWN reg_rdata" $(CHECKS_DIR)/four_state_rdata_negative/$$name.txt || exit 1; \
 	done
 
 # FOUR-STATE NETLISTS
@@ -427,26 +423,35 @@ check-top-cell-drop-negative:
 
 # OTHER REVISIONS
 # The checks on each top other than the base's, whose lanes are the base's, on its final files and its own
-# sign-off, each in a folder of its own: the final revision's (checks-final), and the release 1.2 metal ECO
-# of each revision (checks-eco), whose four-state bench is the patched copy's, which also holds reg_rdata
-# known at the acknowledge of every write. REVISION names the build folder, the sign-off run and the
-# configuration.
+# sign-off, in a folder of its own: the final revision's (checks-final). REVISION names the build folder,
+# the sign-off run and the configuration.
 REVISION ?= chub_cde_final
 REVISION_TOP = build/$(REVISION)
 REVISION_CHECKS = $(CHECKS_DIR)/revision_$(REVISION)
 REVISION_BENCH ?= tests/checks/four_state_tb.sv
 
-.PHONY: checks-final checks-eco checks-revision
+.PHONY: checks-final checks-revision
 checks-final:
-	$(MAKE) --no-print-directory checks-revision REVISION=chub_cde_final
-
-checks-eco:
 	@status=0; \
-	$(MAKE) --no-print-directory checks-revision REVISION=chub_cde_eco \
-	  REVISION_BENCH=build/eco_base/src/tests/checks/four_state_tb.sv || status=1; \
-	$(MAKE) --no-print-directory checks-revision REVISION=chub_cde_final_eco \
-	  REVISION_BENCH=build/eco_final/src/tests/checks/four_state_tb.sv || status=1; \
+	$(MAKE) --no-print-directory checks-revision REVISION=chub_cde_final || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
 	exit $$status
+
+# The final revision's placed top against the utilization after the drop, with its cells all in.
+.PHONY: check-floorplan-final check-floorplan-final-negative
+check-floorplan-final: build/chub_cde_final/3_place.def
+	@mkdir -p $(CHECKS_DIR)/floorplan_final
+	LEVEL=chub_cde REVISION=final DEF=$< FINAL_EXTRA_CELLS=0 FLOW_HOME=$(FLOW_HOME) \
+	  $(VIEWER) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(CHECKS_DIR)/floorplan_final/check.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)|^check_floorplan" $(CHECKS_DIR)/floorplan_final/check.log; exit $$status
+
+# With 12,000 more cells of the mean size reserved, the same top must fail the limit.
+check-negative: check-floorplan-final-negative
+check-floorplan-final-negative: build/chub_cde_final/3_place.def
+	@mkdir -p $(CHECKS_DIR)/floorplan_final
+	! LEVEL=chub_cde REVISION=final DEF=$< FINAL_EXTRA_CELLS=12000 FLOW_HOME=$(FLOW_HOME) \
+	  $(VIEWER) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(CHECKS_DIR)/floorplan_final/negative.log 2>&1
+	grep "^FAIL  final_utilization" $(CHECKS_DIR)/floorplan_final/negative.log
 
 checks-revision:
 	@status=0; \
@@ -471,12 +476,3 @@ checks-revision:
 	  CHECKS_DIR=$(REVISION_CHECKS) || status=1; \
 	exit $$status
 
-# The patched four-state bench on the base's routed netlist of release 1.1, without the fix, must find
-# reg_rdata unknown on the acknowledge of a write.
-.PHONY: check-four-state-eco-netlist-negative
-check-negative: check-four-state-eco-netlist-negative
-check-four-state-eco-netlist-negative: eco-base-source
-	! $(MAKE) --no-print-directory check-four-state-final FOUR_STATE_NETLIST_chub_cde=build/chub_cde/6_final.v \
-	  FOUR_STATE_BENCH=build/eco_base/src/tests/checks/four_state_tb.sv \
-	  CHECKS_DIR=$(CHECKS_DIR)/revision_unfixed > /dev/null 2>&1
-	grep -m 1 "UNKNOWN reg_rdata" $(CHECKS_DIR)/revision_unfixed/four_state_final/top.txt
