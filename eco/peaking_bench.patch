@@ -1,6 +1,6 @@
 --- a/design.json
 +++ b/design.json
-@@ -42,17 +42,17 @@
+@@ -40,17 +40,17 @@
    ],
    "reset": {"port": "rst_n", "active": "low", "sync": false},
    "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],

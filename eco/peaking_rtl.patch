@@ -244,7 +244,7 @@
  
    assign access_active = (access_state == ACCESS_READ) | (access_state == ACCESS_WRITE);
  
-@@ -187,13 +211,13 @@
+@@ -187,14 +211,14 @@
      logic read;
  
      assign write = store_row & (store_block[1] == m[0]);
@@ -253,6 +253,7 @@
  
      cde_sram_256x128 u_store (
        .clk        (clk),
+       .test_mode  (test_mode),
        .enable     (write | read),
        .write      (write),
 -      .address    (write ? {store_block[0], store_index[7:1]} : read_snapshot_row),
@@ -260,7 +261,7 @@
        .write_data ({store_data, store_even}),
        .read_data  (snapshot_data[m])
      );
-@@ -241,7 +265,6 @@
+@@ -243,7 +267,6 @@
    end
  
    // OPERAND SELECT
@@ -268,7 +269,7 @@
    logic         select_odd;
    logic [1:0]   select_word;
    logic [1:0]   select_trial_macro;
-@@ -254,16 +277,22 @@
+@@ -256,16 +279,22 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        select_valid <= 1'b0;
@@ -293,7 +294,7 @@
      select_zero <= read_zero;
    end
  
-@@ -273,6 +302,29 @@
+@@ -275,6 +304,29 @@
    assign operand_bin = select_odd ? snapshot_row[127:64] : snapshot_row[63:0];
    assign operand_response = select_zero ? 32'd0 : row_response;
  
@@ -323,7 +324,7 @@
    // TRIAL PRODUCT
    logic        operand_valid;
    logic        product_valid;
-@@ -285,7 +337,7 @@
+@@ -287,7 +339,7 @@
        product_valid <= 1'b0;
        result_valid <= 1'b0;
      end else begin
@@ -332,7 +333,7 @@
        product_valid <= operand_valid;
        result_valid <= product_valid;
      end
-@@ -296,7 +348,7 @@
+@@ -298,7 +350,7 @@
  
    cde_clock_gate u_product_gate (
      .clk         (clk),
@@ -341,7 +342,7 @@
      .test_enable (test_mode),
      .rst_n       (rst_n),
      .gated_clk   (product_clk)
-@@ -305,27 +357,27 @@
+@@ -307,27 +359,27 @@
    cde_spectrum_product u_product_x (
      .clk      (product_clk),
      .bin      (operand_bin[63:32]),
@@ -375,7 +376,7 @@
      end
    end
  
-@@ -335,7 +387,7 @@
+@@ -337,7 +389,7 @@
        engine_valid <= 1'b0;
        engine_inverse <= 1'b0;
      end else begin
@@ -384,7 +385,7 @@
        engine_inverse <= result_valid;
      end
    end
-@@ -343,7 +395,7 @@
+@@ -345,7 +397,7 @@
    always_ff @(posedge clk) begin
      if (result_valid) begin
        engine_data <= result;

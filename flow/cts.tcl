@@ -39,14 +39,26 @@ set block [ord::get_db_block]
 # hung on the register tree once it stands. Hardened blocks stay on the net,
 # so that the tree is balanced to the insertion delay of their views. A
 # register file has a read and a write clock pin, and each pin keeps the net
-# it came from, which may be a clock gate's output.
+# it came from, which may be a clock gate's output. A memory with a clock gate
+# of its own keeps it: the gate's clock pin is taken off instead, and the gate
+# later stands in for the memory's leaf buffer.
 set memory_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $::env(BLOCKS)} {
     foreach name {clk rclk wclk} {
       set pin [$inst findITerm $name]
-      if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
-        lappend memory_clocks [list $pin [[$pin getNet] getName]]
+      if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+        continue
+      }
+      set net [$pin getNet]
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]] \
+          && [llength [$net getITerms]] == 2} {
+        set gate_clock [[$driver getInst] findITerm CLK]
+        lappend memory_clocks [list $gate_clock [[$gate_clock getNet] getName] $pin]
+        $gate_clock disconnect
+      } else {
+        lappend memory_clocks [list $pin [$net getName] $pin]
         $pin disconnect
       }
     }
@@ -67,7 +79,10 @@ clock_tree_synthesis \
 # hangs on the parent of the nearest leaf that grows from the pin's own net,
 # so the memory is clocked at the level of the flops around it and stays
 # behind its clock gate. A shared leaf would carry the memory's pin load over
-# 50 um of wire and reach it with a slow edge.
+# 50 um of wire and reach it with a slow edge. A memory's own clock gate takes
+# the leaf buffer's place and moves beside the memory's pin. The RTL's ICGx1
+# gave the macro's clock pin a 380 ps edge, so the gate is taken at four
+# times its strength.
 proc grows_from {net root} {
   if {$net eq $root} {
     return 1
@@ -94,11 +109,12 @@ foreach inst [$block getInsts] {
 }
 puts "clock leaves: [llength $leaf_nets]"
 
+set memory_clock_gate ICGx4_ASAP7_75t_R
 set count 0
 foreach memory_clock $memory_clocks {
-  lassign $memory_clock pin root_name
+  lassign $memory_clock pin root_name memory_pin
   set root [$block findNet $root_name]
-  lassign [$pin getAvgXY] found pin_x pin_y
+  lassign [$memory_pin getAvgXY] found pin_x pin_y
   set best {}
   foreach net $leaf_nets {
     if {$net eq $root || ![grows_from $net $root]} {
@@ -112,10 +128,19 @@ foreach memory_clock $memory_clocks {
     }
   }
   if {$best eq {}} {
-    error "no clock leaf grows from $root_name for [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    error "no clock leaf grows from $root_name for [[$memory_pin getInst] getName]/[[$memory_pin getMTerm] getName]"
   }
   set leaf_driver [lindex $best 1]
   set parent [[$leaf_driver findITerm A] getNet]
+  if {$pin ne $memory_pin} {
+    set gate [$pin getInst]
+    $gate swapMaster [[ord::get_db] findMaster $memory_clock_gate]
+    $pin connect $parent
+    $gate setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $gate setPlacementStatus PLACED
+    puts "memory clock: [[$memory_pin getInst] getName]/[[$memory_pin getMTerm] getName] behind [$gate getName] from [$parent getName]"
+    continue
+  }
   set buffer [odb::dbInst_create $block [$leaf_driver getMaster] clkbuf_memory_$count]
   set net [odb::dbNet_create $block clknet_memory_$count]
   $net setSigType CLOCK

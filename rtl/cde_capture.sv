@@ -114,6 +114,7 @@ module cde_capture (
 
   cde_sram_256x128 u_buffer (
     .clk        (clk),
+    .test_mode  (test_mode),
     .enable     (buffer_write | read_q),
     .write      (buffer_write),
     .address    (buffer_address),

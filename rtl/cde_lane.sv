@@ -142,6 +142,7 @@ module cde_lane #(
 
     cde_sram_256x64 u_buffer (
       .clk        (clk),
+      .test_mode  (test_mode),
       .enable     (fill_here || read_here),
       .write      (fill_here),
       .address    (fill_here ? fill_addr_q : read_address),
@@ -208,6 +209,7 @@ module cde_lane #(
   ) u_store (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .write_enable (write_enable),
     .write_row    (write_row),
     .slot         (slot),

@@ -4,6 +4,7 @@ module cde_lane_store #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       test_mode,
   input  logic                       write_enable,
   input  logic [2:0]                 write_row,
   input  logic [2:0]                 slot,
@@ -72,6 +73,7 @@ module cde_lane_store #(
 
   cde_sram_64x256 u_store (
     .clk        (clk),
+    .test_mode  (test_mode),
     .enable     (write_enable || issue),
     .write      (write_enable),
     .address    (address),

@@ -191,6 +191,7 @@ module cde_spectrum (
 
     cde_sram_256x128 u_store (
       .clk        (clk),
+      .test_mode  (test_mode),
       .enable     (write | read),
       .write      (write),
       .address    (write ? {store_block[0], store_index[7:1]} : read_snapshot_row),
@@ -214,6 +215,7 @@ module cde_spectrum (
 
     cde_sram_256x128 u_store (
       .clk        (clk),
+      .test_mode  (test_mode),
       .enable     (access | read),
       .write      (access & (access_state == ACCESS_WRITE)),
       .address    (access ? access_row : read_trial_row),

@@ -189,7 +189,7 @@ proc level_route {} {
 
 # CAPTURE PORT AT THE ECO
 # The port buffers go in here, ahead of the repairs, and the capture memory's
-# clock buffer is then sized on the extracted wires.
+# clock gate is then sized on the extracted wires.
 # Its size moves the memory's clock by about 35 ps at SS and 18 ps at FF,
 # which trades setup on the capture inputs at SS against their hold at FF. The
 # size taken gives the best setup once hold is held to the repair's margin.
@@ -262,9 +262,9 @@ proc level_eco {} {
   set capture_clock [[$block findInst u_capture.u_buffer.u_macro] findITerm clk]
   set capture_buffer [[[$capture_clock getNet] getFirstOutput] getInst]
   set candidates {}
-  foreach size {x4 x6f x8 x12f} {
+  foreach size $::capture_gate_sizes {
     foreach flavour {L R} {
-      set master [[ord::get_db] findMaster BUF${size}_ASAP7_75t_$flavour]
+      set master [[ord::get_db] findMaster ICG${size}_ASAP7_75t_$flavour]
       $capture_buffer swapMaster $master
       set setup [get_property [lindex [find_timing_paths -from [get_ports {cap_data[*]}] -path_delay max] 0] slack]
       set hold [get_property [lindex [find_timing_paths -from [get_ports {cap_data[*]}] -path_delay min] 0] slack]
