@@ -6,7 +6,7 @@ CHECK_SIM ?= poppy sim --threads 2 --build-threads 2
 KIT_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_CELL_MODELS = $(sort $(wildcard $(KIT_CELLS)/asap7sc7p5t_*.v))
 CELL_LIBRARY = $(addprefix -v ,$(KIT_CELL_MODELS) $(KIT_CELLS)/empty.v)
-OWN_CELLS = sim/cells/ICGx1_ASAP7_75t_R.sv
+OWN_CELLS = $(sort $(wildcard sim/cells/*.sv))
 
 .PHONY: checks check-scan-shift check-four-state check-slvt check-update-loop check-flat-timing \
   check-memory-vias check-drc-markers check-capture-window check-negative
