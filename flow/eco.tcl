@@ -9,8 +9,9 @@ set reports $build_dir/reports
 file mkdir $reports
 
 # CUT RESISTANCE
-# A level that names cut resistances extracts with them here and at the final
-# stage, which reads this stage's database.
+# A level that names cut resistances keeps them in the database, for the final
+# stage's own extraction. The timing of this stage reads OpenROAD's
+# extraction, which sets them for every level (extract_wires).
 if {[info exists cut_resistances]} {
   dict for {layer ohms} $cut_resistances {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
@@ -18,9 +19,7 @@ if {[info exists cut_resistances]} {
 }
 
 # EXTRACTED TIMING
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/${eco_output}_before.spef
-read_spef $build_dir/${eco_output}_before.spef
+extract_wires ${eco_output}_before
 tee -file $reports/${eco_output}_before.rpt {report_worst_slack -max -digits 1}
 tee -append -file $reports/${eco_output}_before.rpt {report_worst_slack -min -digits 1}
 tee -append -file $reports/${eco_output}_before.rpt {report_check_types -max_slew -max_capacitance -violators}
@@ -101,16 +100,13 @@ proc route_changed_nets {} {
 # Slew and load faults on the extracted wires of the database as it stands.
 proc count_limit_faults {name} {
   global reports
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $::build_dir/$name.spef
-  read_spef $::build_dir/$name.spef
+  extract_wires $name
   tee -file $reports/$name.rpt {report_check_types -max_slew -max_capacitance -violators}
   return [regexp -all {VIOLATED} [read [open $reports/$name.rpt]]]
 }
 
-# A level may repair setup below a floor of its own and to a wider margin
-# here, where sign-off's extraction reads its wires slower than the stages'.
-# The rounds on the routed wires below still stop at zero.
+# A level may repair setup below a floor of its own and to a margin of its
+# own here. The rounds on the routed wires below still stop at zero.
 set setup_floor [expr {[info exists eco_setup_floor] ? $eco_setup_floor : 0}]
 if {[info exists eco_setup_margin]} {
   set setup_margin $eco_setup_margin
@@ -166,9 +162,7 @@ if {$timing_faults || [llength $bare_inputs] > 0 || [info procs level_eco] ne ""
 # rounds.
 proc worst_slacks {name} {
   global reports
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $::build_dir/$name.spef
-  read_spef $::build_dir/$name.spef
+  extract_wires $name
   tee -file $reports/$name.rpt {report_worst_slack -max -digits 1}
   tee -append -file $reports/$name.rpt {report_worst_slack -min -digits 1}
   set text [read [open $reports/$name.rpt]]
@@ -199,9 +193,9 @@ write_db $build_dir/$eco_output.odb
 write_def $build_dir/$eco_output.def
 
 # REPORTS
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/$eco_output.spef
-read_spef $build_dir/$eco_output.spef
+extract_wires $eco_output
+set endpoint_report $reports/${eco_output}_endpoints.rpt
+source flow/report_endpoints.tcl
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $reports/${eco_output}_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \

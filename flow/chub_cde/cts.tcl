@@ -25,9 +25,9 @@ set capture_gate_sizes {x2 x3 x4 x5}
 # the top's paths into the lanes end on those registers.
 set hold_margin 10
 set setup_margin 10
-# Sign-off's extraction reads the top's long wires slower than the stages'
-# own: the 300 um read path from the scoring unit to the register file read
-# +17.3 ps in the ECO stage and -2.9 ps at sign-off. The ECO stage repairs
-# setup below 20 ps, to a margin of 30 ps.
-set eco_setup_floor 20
-set eco_setup_margin 30
+# The ECO stage times OpenROAD's extraction, as sign-off does. On release
+# 1.2's routed top it read sign-off's 100 worst setup endpoints at SS within
+# 0.7 ps, and no endpoint more than 0.5 ps better than sign-off, so setup is
+# repaired below 1 ps, to the level's own margin.
+set eco_setup_floor 1
+set eco_setup_margin $setup_margin
