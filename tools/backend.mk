@@ -22,11 +22,11 @@ build/$(1)/4_cts.odb: build/$(1)/3_place.odb flow/cts.tcl flow/$(1)/cts.tcl $(wi
     $(BACKEND_COMMON)
 	$$(call backend_run,$(1),flow/cts.tcl,4_cts)
 
-build/$(1)/5_route.odb: build/$(1)/4_cts.odb flow/route.tcl flow/routed_setup.tcl flow/$(1)/cts.tcl \
+build/$(1)/5_route.odb: build/$(1)/4_cts.odb flow/route.tcl flow/routed_setup.tcl flow/extract.tcl flow/$(1)/cts.tcl \
     flow/$(1)/route.tcl $(wildcard flow/$(1)/route_blockages.tcl) $(BACKEND_COMMON)
 	$$(call backend_run,$(1),flow/route.tcl,5_route)
 
-build/$(1)/5_eco.odb: build/$(1)/5_route.odb flow/eco.tcl flow/routed_setup.tcl flow/$(1)/cts.tcl \
+build/$(1)/5_eco.odb: build/$(1)/5_route.odb flow/eco.tcl flow/routed_setup.tcl flow/extract.tcl flow/report_endpoints.tcl flow/$(1)/cts.tcl \
     flow/$(1)/route.tcl $(BACKEND_COMMON)
 	$$(call backend_run,$(1),flow/eco.tcl,5_eco)
 

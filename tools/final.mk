@@ -45,11 +45,11 @@ $(FINAL_BUILD)/4_cts.odb: $(FINAL_BUILD)/3_place.odb flow/cts.tcl flow/chub_cde/
     $(LANE_FINAL_VIEWS) $(BACKEND_COMMON)
 	$(call final_run,flow/cts.tcl,4_cts)
 
-$(FINAL_BUILD)/5_route.odb: $(FINAL_BUILD)/4_cts.odb flow/route.tcl flow/routed_setup.tcl flow/chub_cde/route.tcl \
+$(FINAL_BUILD)/5_route.odb: $(FINAL_BUILD)/4_cts.odb flow/route.tcl flow/routed_setup.tcl flow/extract.tcl flow/chub_cde/route.tcl \
     flow/chub_cde/route_blockages.tcl $(LANE_FINAL_VIEWS) $(BACKEND_COMMON)
 	$(call final_run,flow/route.tcl,5_route)
 
-$(FINAL_BUILD)/5_eco.odb: $(FINAL_BUILD)/5_route.odb flow/eco.tcl flow/routed_setup.tcl flow/chub_cde/route.tcl \
+$(FINAL_BUILD)/5_eco.odb: $(FINAL_BUILD)/5_route.odb flow/eco.tcl flow/routed_setup.tcl flow/extract.tcl flow/report_endpoints.tcl flow/chub_cde/route.tcl \
     $(LANE_FINAL_VIEWS) $(BACKEND_COMMON)
 	$(call final_run,flow/eco.tcl,5_eco)
 
