@@ -351,3 +351,48 @@ The other topics were worked through and found sound.
 - ``ID`` and the base revision. ``ID`` tells the two revisions apart, and the
   base's ``PEAK_*`` addresses read 0 and ignore writes like any unlisted
   address, so firmware that writes the taps reads 0 back on the base.
+
+Register read timing
+--------------------
+
+Release 1.3 changes the path of register reads between the register block
+and the scoring unit, after release 1.2's layout. The entry below describes
+the change as it was made. It has not been reviewed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A register read crosses the die in one cycle. In release 1.2's routed
+       base top the worst setup at SS is ``u_regs.u_file.result_req`` to
+       ``u_score.result_address[1]``, +2.4 ps. The request leaves the
+       register block at (61.7, 209.5) um and reaches the address register's
+       enable select at (335.1, 120.7) um, 362 um apart along the axes,
+       through 21 buffers. The read word returns the same way
+       (``u_score.word[1]`` to ``u_regs.u_file.access_rdata[1]``, 292 um,
+       +60.8 ps), and so do ``BEST_COST`` (``u_score.best_cost[29]`` to
+       ``access_rdata[29]``, 294 um, +21.1 ps) and the start
+       (``u_regs.u_file.scan_start`` to ``u_score.candidate_valid``, 283 um,
+       +28.8 ps). A few picoseconds of layout change make any of them
+       fail.
+     - moderate
+     - Each of these crossings goes from a register at one end into a plain
+       register at the other. The scoring unit registers ``scan_start``,
+       ``result_req`` and the result address on arrival. The register file
+       registers ``result_ack``, the read word and the three ``BEST`` values
+       before its read-data select. A ``RESULT`` read takes two ``clk``
+       cycles more and ``BEST`` is read one cycle old (``doc/interface.rst``,
+       Register port, and ``doc/spec.rst``, Register crossing). Left as they
+       are: the lanes' ``res_rd_addr`` and ``ctl_*`` inputs, which a
+       register already drives into the hardened lane's port budget, and
+       the capture port.
+     - All 12 bench runs of each revision, the unit benches of the register
+       block and the scoring unit, ``make check-four-state``, and sign-off's
+       coverage and mutants on the base. The timing itself waits for the
+       next layout's sign-off.

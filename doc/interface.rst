@@ -219,7 +219,12 @@ undefined. ``ID`` reads the same in release 1.2 as in the revision that it
 fixes.
 
 An access takes a few ``reg_clk`` cycles, because the request and the
-acknowledge each cross two synchronizer stages.
+acknowledge each cross two synchronizer stages. From release 1.3 a
+``RESULT`` read outside a scan takes two ``clk`` cycles more than in
+release 1.2, and a read of ``BEST`` or ``BEST_COST`` returns the value of
+one ``clk`` cycle before the access. Both are far below one ``reg_clk``
+cycle, and the crossing already leaves the exact ``clk`` cycle of an access
+open.
 
 Register map
 ------------

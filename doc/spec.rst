@@ -349,6 +349,24 @@ falls. ``ack`` crosses back through ``cde_sync``.
   rise of ``reg_ack`` but never cut a high one short, so an access served
   before ``rst_n`` asserts is acknowledged exactly once.
 
+The register block lies under the ``reg_`` pins on the north edge and the
+scoring unit on the east edge, about 300 um apart. The start, the result
+read and the ``BEST`` values cross between them from a register at one end
+into a plain register, with no logic in front, at the other:
+
+- The scoring unit registers ``scan_start``, ``result_req`` and the result
+  address on arrival, and acts on them one cycle later.
+- The register file registers the scoring unit's ``result_ack``, its read
+  word and ``BEST``, ``BEST_COST`` and ``BEST.VALID`` before the read-data
+  select.
+
+A ``RESULT`` read therefore takes two ``clk`` cycles more, and ``BEST`` and
+``BEST_COST`` are read one cycle old. ``DONE`` and the copy of
+``BEST.VALID`` are set on the same edge. A ``RESULT`` read counts as
+performed when its acknowledge reaches the register file. A ``rst_n`` that
+clears the acknowledge on its way abandons the read, and the read is made
+again once the reset ends, on tap stores that the reset leaves unchanged.
+
 Registers without reset
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -551,19 +569,35 @@ its 21,994 flops unknown at the end of the first reset, all in "unknown" rows.
        reads the held fields only once ``req_held`` has crossed.
    * - ``u_regs.u_file.access_we``, ``u_regs.u_file.access_addr``,
        ``u_regs.u_file.access_wdata``
-     - ``cde_regs_file`` 105
+     - ``cde_regs_file`` 110
      - unknown
      - Loaded at ``access_start`` and read only in the access phases.
+   * - ``u_regs.u_file.best_hypothesis_q``, ``u_regs.u_file.best_cost_q``,
+       ``u_regs.u_file.best_valid_q``
+     - ``cde_regs_file`` 228
+     - known
+     - Loaded every cycle from the scoring unit's ``BEST`` registers, which
+       reset.
+   * - ``u_regs.u_file.result_rdata_q``
+     - ``cde_regs_file`` 228
+     - unknown
+     - Loaded every cycle from ``u_score.word``. The read data takes it
+       only with ``result_ack_q``.
    * - ``u_score.pending_cost``, ``u_score.candidate_cost``,
        ``u_score.candidate_hypothesis``, ``u_score.read_for_result``,
        ``u_score.read_lane``, ``u_score.res_rd_addr``, ``u_score.word``,
        ``u_score.result_address``
-     - ``cde_score`` 96, 114, 185, 213, 239
+     - ``cde_score`` 118, 136, 207, 235, 261
      - unknown
      - Loaded in the edge that sets ``pending``, ``candidate_valid``,
        ``read_busy``, ``word_valid``, ``result_ack`` or ``result_pending``.
+   * - ``u_score.result_addr_q``
+     - ``cde_score`` 81
+     - unknown
+     - Loaded every cycle from the register file's ``access_addr``.
+       ``result_address`` takes it only with ``result_req_q``.
    * - ``u_score.ho_data``
-     - ``cde_score`` 269
+     - ``cde_score`` 291
      - unknown
      - Loaded in the edge that sets ``ho_valid``.
 

@@ -75,7 +75,7 @@
  
    typedef enum logic [1:0] {
      PHASE_IDLE,
-@@ -208,14 +214,12 @@
+@@ -234,14 +240,12 @@
  
    // READ DATA
  
@@ -91,9 +91,9 @@
          end
          ADDR_STATUS: begin
            local_rdata[0] = scan_busy;
-@@ -239,6 +243,12 @@
+@@ -265,6 +269,12 @@
          ADDR_BEST_COST: begin
-           local_rdata = best_cost;
+           local_rdata = best_cost_q;
          end
 +        ADDR_PEAK_MAIN: begin
 +          local_rdata[7:0] = cfg_peak_main;
@@ -104,7 +104,7 @@
          default: begin
            local_rdata = '0;
          end
-@@ -282,6 +292,22 @@
+@@ -308,6 +318,22 @@
      end
    end
  

@@ -76,6 +76,11 @@ module cde_regs_file (
   logic        start_accepted;
   logic        arm_accepted;
   logic        scan_done;
+  logic        result_ack_q;
+  logic [31:0] result_rdata_q;
+  logic [4:0]  best_hypothesis_q;
+  logic [31:0] best_cost_q;
+  logic        best_valid_q;
 
   // CROSSING
 
@@ -157,11 +162,13 @@ module cde_regs_file (
   assign forward = ~scan_busy & (is_trial | (is_result & ~access_we));
 
   assign local_done = (phase == PHASE_DECODE) & ~forward;
-  assign forward_done = (phase == PHASE_FORWARD) & (trial_ack | result_ack);
+  assign forward_done = (phase == PHASE_FORWARD) & (trial_ack | result_ack_q);
   // A forwarded acknowledge counts even in the first cycle of a clk reset,
   // because the store has already performed the access then. A reset that
   // comes earlier abandons the access, which is performed again once the
-  // reset ends.
+  // reset ends. A RESULT acknowledge counts from its register here, so a
+  // reset that clears it on the way abandons the read, which is then made
+  // again on unchanged tap stores.
   assign access_done = (local_done & rst_n) | forward_done;
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -181,7 +188,7 @@ module cde_regs_file (
           end
         end
         default: begin
-          if (trial_ack || result_ack) begin
+          if (trial_ack || result_ack_q) begin
             phase <= PHASE_IDLE;
           end
         end
@@ -205,6 +212,25 @@ module cde_regs_file (
   assign trial_addr = access_addr[11:0];
   assign trial_wdata = access_wdata;
   assign result_addr = access_addr[10:0];
+
+  // The scoring unit lies on the far edge of the die, so its acknowledge and
+  // word, and the BEST values, are registered here before any select. A
+  // RESULT read is acknowledged one cycle later for it, and BEST is read one
+  // cycle old.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_ack_q <= 1'b0;
+    end else begin
+      result_ack_q <= result_ack;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result_rdata_q <= result_rdata;
+    best_hypothesis_q <= best_hypothesis;
+    best_cost_q <= best_cost;
+    best_valid_q <= best_valid;
+  end
 
   // READ DATA
 
@@ -233,11 +259,11 @@ module cde_regs_file (
           local_rdata[15:0] = cfg_radius;
         end
         ADDR_BEST: begin
-          local_rdata[4:0] = best_hypothesis;
-          local_rdata[31] = best_valid;
+          local_rdata[4:0] = best_hypothesis_q;
+          local_rdata[31] = best_valid_q;
         end
         ADDR_BEST_COST: begin
-          local_rdata = best_cost;
+          local_rdata = best_cost_q;
         end
         default: begin
           local_rdata = '0;
@@ -252,7 +278,7 @@ module cde_regs_file (
     end else if (trial_ack) begin
       done_rdata = trial_rdata;
     end else begin
-      done_rdata = result_rdata;
+      done_rdata = result_rdata_q;
     end
   end
 

@@ -26,6 +26,9 @@ module cde_score #(
 
   localparam logic [2:0] LAST_TAP = 3'(TAPS - 1);
 
+  logic             scan_start_q;
+  logic             result_req_q;
+  logic [10:0]      result_addr_q;
   logic [3:0]       pending;
   logic [3:0][31:0] pending_cost;
   logic [3:0][2:0]  lane_slot;
@@ -60,6 +63,25 @@ module cde_score #(
   logic             beat_last;
   logic             last_transfer;
 
+  // ARRIVAL REGISTERS
+
+  // The register block is at the far end of the die, so its start and
+  // result requests are registered here before any logic. The unit then acts
+  // one cycle after the register block.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_start_q <= 1'b0;
+      result_req_q <= 1'b0;
+    end else begin
+      scan_start_q <= scan_start;
+      result_req_q <= result_req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result_addr_q <= result_addr;
+  end
+
   // LANE RESULTS
 
   // Lanes may finish in the same cycle, so each finished cost waits in its
@@ -77,7 +99,7 @@ module cde_score #(
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 4; l++) begin
-      if (!rst_n || scan_start) begin
+      if (!rst_n || scan_start_q) begin
         pending[l] <= 1'b0;
         lane_slot[l] <= 3'd0;
       end else begin
@@ -104,7 +126,7 @@ module cde_score #(
   // RUNNING MINIMUM
 
   always_ff @(posedge clk) begin
-    if (!rst_n || scan_start) begin
+    if (!rst_n || scan_start_q) begin
       candidate_valid <= 1'b0;
     end else begin
       candidate_valid <= pick_any;
@@ -125,7 +147,7 @@ module cde_score #(
                         | ((candidate_cost == best_cost) & (candidate_hypothesis < best_hypothesis));
 
   always_ff @(posedge clk) begin
-    if (!rst_n || scan_start) begin
+    if (!rst_n || scan_start_q) begin
       best_any <= 1'b0;
       best_hypothesis <= 5'd0;
       best_cost <= 32'd0;
@@ -137,7 +159,7 @@ module cde_score #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || scan_start) begin
+    if (!rst_n || scan_start_q) begin
       scored <= 5'd0;
       handoff_start <= 1'b0;
     end else begin
@@ -228,7 +250,7 @@ module cde_score #(
       result_ack <= 1'b0;
     end else begin
       result_ack <= (read_return & read_for_result) | result_spare_done;
-      if (result_req) begin
+      if (result_req_q) begin
         result_pending <= 1'b1;
       end else if (issue_result || result_spare_done) begin
         result_pending <= 1'b0;
@@ -237,8 +259,8 @@ module cde_score #(
   end
 
   always_ff @(posedge clk) begin
-    if (result_req) begin
-      result_address <= result_addr;
+    if (result_req_q) begin
+      result_address <= result_addr_q;
     end
   end
 
@@ -307,7 +329,7 @@ module cde_score #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || scan_start) begin
+    if (!rst_n || scan_start_q) begin
       best_valid <= 1'b0;
     end else if (last_transfer) begin
       best_valid <= 1'b1;

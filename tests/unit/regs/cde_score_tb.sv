@@ -158,7 +158,8 @@ module cde_score_tb;
     scan_start <= 1'b1;
     @(posedge clk);
     scan_start <= 1'b0;
-    @(posedge clk);
+    // The unit registers scan_start on arrival, so BEST clears an edge later
+    repeat (2) @(posedge clk);
     if (best_valid) begin
       fail($sformatf("%s: BEST.VALID still set after the start", name));
     end
