@@ -8,6 +8,8 @@ parser.add_argument("--grid", required=True, help="the top's supply grid, writte
 parser.add_argument("--source", required=True, help="the top's DEF that the grid was read from, named in the block")
 parser.add_argument("--config", required=True, help="the lane's sign-off configuration")
 parser.add_argument("--check", action="store_true", help="compare the configuration's block instead of writing it")
+parser.add_argument("--copy", action="append", default=[], metavar="NET=LANE",
+                    help="the copy whose landings read the worst lane drop on NET, once for each net")
 args = parser.parse_args()
 
 BEGIN = "# BEGIN LANDING SOURCES"
@@ -44,10 +46,26 @@ nets = sorted({net for net, _ in landings})
 if not nets:
     fail(f"{args.grid} has no landing on a lane")
 
-# FEWEST LANDINGS
-# Each net takes the copy with the fewest landings, the first by name on a
-# tie. The copies are mirrored, so equal counts can still stand at other
-# places in the lane's frame, and that is reported too.
+# CHOSEN COPIES
+# Each net is fed at the landings of the copy named for it, which is the one
+# whose landings read the worst lane drop on that net. The copies are mirrored,
+# so they can land at other places in the lane's frame, and the copies that
+# land alike or elsewhere are named in the block.
+copies = {}
+for choice in args.copy:
+    net, _, lane = choice.partition("=")
+    if not lane:
+        fail(f"--copy {choice} is not NET=LANE")
+    if net in copies:
+        fail(f"--copy names {net} twice")
+    copies[net] = lane
+unknown = sorted(set(copies) - set(nets))
+if unknown:
+    fail(f"{args.grid} has no landing of {', '.join(unknown)}")
+unnamed = [net for net in nets if net not in copies]
+if unnamed:
+    fail(f"no copy is named for {', '.join(unnamed)} (--copy NET=LANE)")
+
 chosen = {}
 notes = []
 for net in nets:
@@ -59,23 +77,19 @@ for net in nets:
     bare = [lane for lane, count in counts.items() if count == 0]
     if bare:
         fail(f"{', '.join(bare)} has no {net} landing")
-    fewest = min(counts, key=lambda lane: (counts[lane], lane))
-    chosen[net] = sorted(landings[net, fewest])
+    copy = copies[net]
+    if copy not in counts:
+        fail(f"{copy} is not a copy of the lane in {args.grid}")
+    chosen[net] = sorted(landings[net, copy])
+    others = [lane for lane in counts if lane != copy]
     places = {lane: sorted((x, y) for x, y, *_ in landings[net, lane]) for lane in counts}
-    more = [f"{lane} {counts[lane]}" for lane in counts if counts[lane] != counts[fewest]]
-    moved = [lane for lane in counts if counts[lane] == counts[fewest] and places[lane] != places[fewest]]
-    recut = [lane for lane in counts if places[lane] == places[fewest] and sorted(landings[net, lane]) != chosen[net]]
-    differences = []
-    if more:
-        differences.append(f"more landings at {', '.join(more)}")
-    if moved:
-        differences.append(f"{', '.join(moved)} {'land' if len(moved) > 1 else 'lands'} elsewhere in the lane's frame")
-    if recut:
-        differences.append(f"{', '.join(recut)} {'land' if len(recut) > 1 else 'lands'} with other cuts")
-    if differences:
-        note = f"{net}: the copies differ ({'; '.join(differences)}), so the {counts[fewest]} landings of {fewest} are used"
-    else:
-        note = f"{net}: the copies land alike, {counts[fewest]} landings as in {fewest}"
+    alike = [lane for lane in others if sorted(landings[net, lane]) == chosen[net]]
+    elsewhere = [lane for lane in others if places[lane] != places[copy]]
+    recut = [lane for lane in others if lane not in alike and lane not in elsewhere]
+    note = f"{net}: fed at the {counts[copy]} landings of {copy}, the copy that reads the worst lane drop on {net}"
+    for group, how in ((alike, "alike"), (elsewhere, "elsewhere in the lane's frame"), (recut, "with other cuts")):
+        if group:
+            note += f"; {', '.join(group)} {'land' if len(group) > 1 else 'lands'} {how}"
     notes.append(note)
     print(note)
 
@@ -105,7 +119,8 @@ if args.check:
         for line in list(difflib.unified_diff(held, block, "held", "landings", lineterm=""))[2:12]:
             print(line)
         fail(f"the block in {args.config} differs from the landings of {args.source}")
-    print(f"PASS lane sources: {args.config} holds the landings of {args.source}")
+    fed = ", ".join(f"{net} from {copies[net]}" for net in nets)
+    print(f"PASS lane sources: {args.config} holds the landings of {args.source}, {fed}")
     sys.exit(0)
 
 # The block goes into the [power] table, which is made at the end of the
