@@ -19,7 +19,11 @@ check-negative: check-lane-sources-negative check-landing-drop-negative
 # LANE SOURCES
 # The lane's drop is fed at the top's landings on its pins, written into the
 # lane's sign-off configuration from the top's grid.
-lane_sources = python3 scripts/lane_sources.py --grid $(GRID_DIR)/pdn.tsv --source $(GRID_PDN_DEF)
+# Each rail takes the copy whose landings read the worst lane drop on it
+# (runs/lane_drop_copies.rst). u_lane2 and u_lane3 land as u_lane0 and u_lane1.
+LANE_SOURCE_COPIES = VDD=u_lane0 VSS=u_lane1
+lane_sources_from = python3 scripts/lane_sources.py --grid $(GRID_DIR)/pdn.tsv --source $(GRID_PDN_DEF)
+lane_sources = $(lane_sources_from) $(addprefix --copy ,$(LANE_SOURCE_COPIES))
 
 lane-sources:
 	@$(call supply_grid,$(GRID_PDN_DEF),$(GRID_DIR)/pdn.tsv)
@@ -30,7 +34,12 @@ check-lane-sources:
 	@$(call supply_grid,$(GRID_PDN_DEF),$(GRID_DIR)/pdn.tsv)
 	$(lane_sources) --config signoff/cde_lane.toml --check
 
-# A copy with its block written and one landing moved 0.1 um must fail.
+# A copy with its block written and one landing moved 0.1 um must fail, and so
+# must a block written with each rail fed from the other of u_lane0 and
+# u_lane1, which are mirrored, on its landings and not only on its comments.
+lane_sources_other = $(foreach copy,$(LANE_SOURCE_COPIES),--copy \
+  $(firstword $(subst =, ,$(copy)))=$(if $(filter %=u_lane1,$(copy)),u_lane0,u_lane1))
+
 check-lane-sources-negative:
 	@$(call supply_grid,$(GRID_PDN_DEF),$(GRID_DIR)/pdn.tsv)
 	cp signoff/cde_lane.toml $(GRID_DIR)/written.toml
@@ -40,6 +49,13 @@ check-lane-sources-negative:
 	test $$(diff $(GRID_DIR)/written.toml $(GRID_DIR)/moved.toml | grep -c '^>') -eq 1
 	! $(lane_sources) --config $(GRID_DIR)/moved.toml --check > $(GRID_DIR)/negative.log
 	grep "^FAIL lane sources: the block in .* differs" $(GRID_DIR)/negative.log
+	cp signoff/cde_lane.toml $(GRID_DIR)/other.toml
+	$(lane_sources_from) $(lane_sources_other) --config $(GRID_DIR)/other.toml > $(GRID_DIR)/other.log
+	grep '^  \["M5", ' $(GRID_DIR)/written.toml > $(GRID_DIR)/written.points
+	grep '^  \["M5", ' $(GRID_DIR)/other.toml > $(GRID_DIR)/other.points
+	! cmp -s $(GRID_DIR)/written.points $(GRID_DIR)/other.points
+	! $(lane_sources) --config $(GRID_DIR)/other.toml --check > $(GRID_DIR)/negative_other.log
+	grep "^FAIL lane sources: the block in .* differs" $(GRID_DIR)/negative_other.log
 
 # LANDING DROP
 # Stands in for the drop at the lanes' landings, which sign-off at the top
