@@ -352,12 +352,17 @@ The other topics were worked through and found sound.
   base's ``PEAK_*`` addresses read 0 and ignore writes like any unlisted
   address, so firmware that writes the taps reads 0 back on the base.
 
-Register read timing
---------------------
+Release 1.3
+-----------
 
-Release 1.3 changes the path of register reads between the register block
-and the scoring unit, after release 1.2's layout. The entry below describes
-the change as it was made. It has not been reviewed yet.
+Release 1.3 makes two structural changes to the RTL after release 1.2's
+layout: a clock gate in front of each single-port memory (commit
+``65d84a2``), and registers at both ends of the register read path between
+the register block and the scoring unit (commit ``d859e96``). Each change was
+read against the requirements, the plan, the specification and
+``doc/interface.rst``, and was worked through cycle by cycle in the RTL of
+both revisions, the final revision's taken from the peaking patches applied
+to a copy.
 
 .. list-table::
    :header-rows: 1
@@ -390,9 +395,124 @@ the change as it was made. It has not been reviewed yet.
        cycles more and ``BEST`` is read one cycle old (``doc/interface.rst``,
        Register port, and ``doc/spec.rst``, Register crossing). Left as they
        are: the lanes' ``res_rd_addr`` and ``ctl_*`` inputs, which a
-       register already drives into the hardened lane's port budget, and
-       the capture port.
+       register already drives into the hardened lane's port budget, the
+       capture port, and ``handoff_done`` into ``scan_done`` and
+       ``scan_busy`` (+305.8 and +292.0 ps at SS in release 1.2's sign-off).
+       The review found no fault in the change (see below). ``DONE``, the
+       fall of ``BUSY`` and the copy of ``BEST.VALID`` now change on one
+       edge, where release 1.2 set ``BEST.VALID`` one edge earlier.
      - All 12 bench runs of each revision, the unit benches of the register
        block and the scoring unit, ``make check-four-state``, and sign-off's
-       coverage and mutants on the base. The timing itself waits for the
-       next layout's sign-off.
+       coverage and mutants on the base. A review bench of the register
+       block and the scoring unit with stub tap stores, which sweeps a
+       4-edge ``rst_n`` pulse across a ``RESULT`` read. The timing itself
+       waits for the next layout's sign-off.
+   * - L2
+     - Each single-port memory's clock passes a ``cde_clock_gate`` opened by
+       the memory's own enable, so that the macros' clock pin energy
+       (1.345 pJ an edge) is spent only on access cycles. The three wrappers
+       tie the gate's ``rst_n`` to 1 (``rtl/cde_sram_256x128.sv``,
+       ``cde_sram_256x64.sv`` and ``cde_sram_64x256.sv``, line 21), so these
+       19 gates (7 in the top, 3 a lane) stay closed during reset and their
+       latches follow the memory enable. The specification still says that
+       every ``cde_clock_gate`` opens while its domain's reset is asserted
+       ("Clocks, resets and modes") and that each gate's latch follows an
+       enable held high during reset ("Registers without reset"). In the
+       four-state run of the RTL the 19 latches are unknown for the first 4
+       edges of ``clk`` (to 3.3 ns) against 3 edges for every other gate,
+       so each memory's clock pin is unknown on one edge more. Each
+       memory's ``ce_in`` is unknown on the same edges, so no access is
+       taken then, and the contents are undefined after power-up in any
+       case. ``doc/power.rst`` still gives the gate as a change not built,
+       with release 1.2's figures, and neither it nor the specification's
+       Memories section names the gates.
+     - minor
+     - No RTL change. The specification states that the memory gates have
+       no reset term, because no flop lies behind them and the macro acts
+       only with ``ce_in``, and that their latches are unknown at power-up
+       until the memory enables are known, for the first four edges of
+       ``clk``. The Memories section names each memory's gate and enable,
+       and ``doc/power.rst`` gives the change with its power from the
+       release run.
+     - The 12 bench runs of each revision and ``make check-four-state``,
+       with the gates in the RTL. The lane's sign-off on the commit (setup
+       +26.8 ps, hold +9.5 ps, 8.98 mW against 17.50 mW). A review
+       comparison of the gated 256 x 128 wrapper with an ungated macro. The
+       top's timing with the gates, including the gates' enable checks, its
+       power, its equivalence and its gate-level runs wait for the release
+       run's sign-off.
+
+The other topics were worked through and found sound.
+
+- Gate enables. Every memory enable is decoded in the cycle from registers:
+  the capture buffer's from ``ready_n_q`` and ``read_q`` (``cap_valid``
+  reaches neither the gate nor the macro), the snapshot and trial stores'
+  from the store, read and access-state registers, the sample buffers' from
+  ``fill_valid_q`` and ``read_enable``, the tap store's from
+  ``write_enable`` and ``pending``. The gate's latch is transparent while
+  ``clk`` is low and closes at the rising edge, so an enable needs only to
+  settle before that edge at the gate's clock pin, one level above the
+  memory pin, and a change while ``clk`` is high never reaches the macro.
+  Sign-off times this as the gate's setup check. The capture memory's gate,
+  which the clock balance moves up the tree, keeps a leaf buffer behind it
+  that is sized on the ``cap_data`` paths alone, and its enable check is
+  left to sign-off, with two registers beside it as its only sources.
+- Read data after a cycle without access. The gate's enable is the macro's
+  ``ce_in``, so the macro is clocked on exactly the edges at which it takes
+  an access, and ``rd_out`` holds after a cycle without access as before.
+  Every consumer takes ``rd_out`` in the cycle after its read (window word,
+  trial reply and merge, operand select, sample buffer output register,
+  tap-store word). The trial merge's read then write, and a write then a
+  read, keep the gate open on both edges. The review comparison found no
+  difference from an ungated macro over 20,256 cycles, 15,058 of them after
+  a cycle without access, with the enable unknown for the first three edges
+  and ``test_mode`` raised for 5,000 cycles. A copy whose gate opened only
+  for reads gave 15,312 differences. With the kit's own behavioural model,
+  which drives ``rd_out`` unknown after a clocked cycle without access, the
+  gated wrapper holds the word instead.
+- Reset and test mode. An access whose enable is set before a reset edge is
+  made at that edge, as in release 1.2, and every memory enable is 0 during
+  reset. In ``shift`` and in the ``test_mode`` run the test enable holds the
+  gates open, so the memories are clocked on every edge as before. The FFT's
+  two register files stay behind the FFT's own gate.
+- Read classes. ``TRIAL`` accesses are unchanged. A ``RESULT`` request
+  reaches the scoring unit one cycle later and its acknowledge and word
+  return one cycle later, rows 5 to 7 included. ``BEST``, ``BEST_COST`` and
+  ``BEST.VALID`` are read one cycle old. Local registers, ``PEAK_*`` in the
+  final revision, and the read data of 0 on every write are unchanged, since
+  a ``RESULT`` write is answered locally.
+- Resets in a read. ``rst_n`` clears ``result_req``, ``result_req_q``,
+  ``result_pending``, ``result_ack`` and ``result_ack_q``, so no
+  acknowledge outlives a reset. An acknowledge that is in its register in
+  the first reset cycle is counted once. An earlier reset abandons the read,
+  which is made again after the reset on unchanged tap stores.
+  ``reg_rst_n`` alone leaves the forwarded read to run to its acknowledge,
+  which the port does not see, and a new request waits for it. The review
+  bench pulsed ``rst_n`` for 4 edges at each of 90 offsets across a
+  ``RESULT`` read. Each read gave one acknowledge and its word, and the
+  ``RADIUS`` read after it the reset value.
+- Status relations. At ``START`` ``DONE`` clears on the edge that performs
+  the write, ``BUSY`` rises one edge later and the copy of ``BEST.VALID``
+  clears three edges later, so ``BUSY`` and the last scan's ``BEST.VALID``
+  are both set for 2 cycles. The next access starts at least two ``reg_clk``
+  cycles after the ``START`` is acknowledged, so no read can see it. In the
+  review bench the first ``BEST`` read after the ``START`` of a second scan
+  had ``VALID`` at 0, and ``DONE`` was never set while the copy of
+  ``BEST.VALID`` was 0.
+- Final revision. Its register file differs only in ``ID`` and the
+  ``PEAK_*`` registers, and its scoring unit is the base's file.
+
+The review read commits ``65d84a2`` and ``d859e96`` with their layout
+scripts, the three wrappers and every memory enable, and the register file
+and scoring unit of both revisions. It ran on the RTL of ``d859e96``: the
+base's 12 bench runs (``make bench``) and the final revision's 12 on its
+patched copy, all passing, the unit benches of the register block and the
+scoring unit, ``make check-four-state`` (39,951 cycles, no unknown output),
+and three review benches that are not kept in the repository: the wrapper
+comparison above, the read bench (seen to fail with 83 errors on a copy of
+the register file that counts the unregistered acknowledge), and a monitor
+of every clock gate's latch in the four-state run. No synthesis, layout,
+sign-off, equivalence or gate-level run was made. The layout changes for
+the gates (the tree's gate in place of the leaf buffer, the capture gate's
+move and size) were read but not run, and the lane's sign-off figures are
+those given with the commit.

@@ -324,9 +324,11 @@ with ``DISTRIBUTE`` set), so that the reset pin reaches only that register
 and the synchronizer's first stage, and the wide reset net starts at a clock
 edge. This adds one edge to the reset's effect (doc/interface.rst, Resets). All
 other flip-flops reset synchronously, since the ASAP7 scan flops have no
-asynchronous reset. ``cde_clock_gate`` is an ICG with a test enable, and it
-opens while its domain's synchronized reset is asserted, so that a
-synchronous reset reaches every flop behind a closed gate.
+asynchronous reset. ``cde_clock_gate`` is an ICG with a test enable. A gate
+in front of flops opens while its domain's synchronized reset is asserted, so
+that a synchronous reset reaches every flop behind a closed gate. A memory's
+own gate (see Memories) has its reset input tied off and follows the memory's
+enable, because no flop stands behind it and the macro has no reset.
 
 Register crossing
 ~~~~~~~~~~~~~~~~~
@@ -386,8 +388,12 @@ at their last values. The reset clears the flags and states that qualify
 them, so a stale value is never taken as new.
 
 The clock gate's latch in ``cde_clock_gate`` has no reset either. It is
-transparent while ``clk`` is low and follows an enable that is held high
-during reset.
+transparent while ``clk`` is low. In a gate in front of flops it follows an
+enable that is held high during reset. In a memory's own gate it follows the
+memory's enable, which is unknown until the reset has passed the
+distribution register (one edge later than the other gates' latches, in the
+four-state run). The macro's ``ce_in`` is then unknown too, and its contents
+are undefined after power-up in any case.
 
 At power-up no output is known until the asserted reset has passed the
 domain's synchronizer and distribution register. Synthesis warns that the
@@ -676,6 +682,14 @@ Memories
 
 That is 9 + 4 x 3 = 21 macros. Every one has only a typical timing view, so its
 timing carries a 10% derate and every figure that rests on it is an estimate.
+
+Each single-port macro is clocked through a clock gate in its wrapper, opened
+by the macro's own enable, so its clock runs only in cycles that access it.
+``test_mode`` holds the gate open. The macros' Liberty charges the clock pin
+its access energy on every edge, enabled or not (doc/power.rst). A cycle
+without an access leaves the read data as it was, as with the enable low and
+the clock running. The two register files sit behind the engine's own gate
+and have none of their own.
 
 Snapshot spectrum. Bin ``k`` of block ``b`` is in macro ``b / 2``, row
 ``128 * (b % 2) + k / 2``, bits 63:0 for even ``k`` and 127:64 for odd ``k``.

@@ -82,7 +82,8 @@ clock_tree_synthesis \
 # 50 um of wire and reach it with a slow edge. A memory's own clock gate takes
 # the leaf buffer's place and moves beside the memory's pin. The RTL's ICGx1
 # gave the macro's clock pin a 380 ps edge, so the gate is taken at four
-# times its strength.
+# times its strength. A memory that the level lists in buffered_memory_gates
+# keeps a leaf buffer behind its gate, for a level that sizes that buffer.
 proc grows_from {net root} {
   if {$net eq $root} {
     return 1
@@ -110,6 +111,7 @@ foreach inst [$block getInsts] {
 puts "clock leaves: [llength $leaf_nets]"
 
 set memory_clock_gate ICGx4_ASAP7_75t_R
+set buffered_memory_gates [expr {[info exists buffered_memory_gates] ? $buffered_memory_gates : {}}]
 set count 0
 foreach memory_clock $memory_clocks {
   lassign $memory_clock pin root_name memory_pin
@@ -139,17 +141,21 @@ foreach memory_clock $memory_clocks {
     $gate setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
     $gate setPlacementStatus PLACED
     puts "memory clock: [[$memory_pin getInst] getName]/[[$memory_pin getMTerm] getName] behind [$gate getName] from [$parent getName]"
-    continue
+    if {[[$memory_pin getInst] getName] ni $buffered_memory_gates} {
+      continue
+    }
+    set parent [$memory_pin getNet]
+    $memory_pin disconnect
   }
   set buffer [odb::dbInst_create $block [$leaf_driver getMaster] clkbuf_memory_$count]
   set net [odb::dbNet_create $block clknet_memory_$count]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
-  $pin connect $net
+  $memory_pin connect $net
   $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
   $buffer setPlacementStatus PLACED
-  puts "memory clock: [[$pin getInst] getName]/[[$pin getMTerm] getName] on clkbuf_memory_$count from [$parent getName]"
+  puts "memory clock: [[$memory_pin getInst] getName]/[[$memory_pin getMTerm] getName] on clkbuf_memory_$count from [$parent getName]"
   incr count
 }
 

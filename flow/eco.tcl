@@ -127,8 +127,10 @@ if {$timing_faults || [llength $bare_inputs] > 0 || [info procs level_eco] ne ""
   # PORT BUFFERS
   # Inputs still bare here (the lane's test_mode, which placement leaves)
   # get their buffers ahead of the repair, so that it times them.
+  # A level's own steps may take padding out, so the repair then runs
+  # whatever the timing read before them.
   buffer_inputs {}
-  if {$timing_faults} {
+  if {$timing_faults || [info procs level_eco] ne ""} {
     repair_electrical
     repair_timing -setup -setup_margin $setup_margin {*}$repair_options
     repair_timing -hold -hold_margin $hold_margin

@@ -41,8 +41,14 @@ check_supply_pins
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/6_final.v
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
+
+# PARASITICS
+# The hand-off SPEF, which the views and flat timing also read, comes from
+# OpenROAD's extraction, as in the routed stages and at sign-off.
+set ::env(EXTRACT_DEF) $build_dir/6_final.def
+set ::env(EXTRACT_SPEF) $build_dir/6_final.spef
+exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/extract.tcl \
+  > $build_dir/logs/6_final_extraction.log 2>@1
 
 # GDS
 # The layout is streamed from the DEF, with the kit's cell drawings merged in.

@@ -509,7 +509,7 @@ def main():
         accesses = 0.0
         for pin in enables:
             probability = activity[f"{name}.{pin}"][1]
-            accesses = max(accesses, probability * min(cycles, clock_cycles))
+            accesses = max(accesses, min(probability * cycles, clock_cycles))
         origins = sorted({memory_clocks[(name, pin)] for pin in clock_energy[cell]})
         rows.append([name, cell, ", ".join(origins), milliwatt(clock_w), milliwatt(row[1] - clock_w + row[2]),
                      milliwatt(row[3]), f"{fixed[cell]:.3f}", f"{fixed[cell] + row[4] * 1e3:.3f}",

@@ -167,24 +167,29 @@ foreach lane [$block getInsts] {
 # that much against setup. Hold keeps 15 ps in hand for the routed wires and
 # for the constraints' reference register, which can change as the repairs
 # resize the tree. The ECO stage sizes the buffer again on extracted wires.
-# The memory's buffer is its own clock gate, which is moved and sized the
-# same way.
+# Where the memory's clock gate stands ahead of the buffer, the gate is what
+# moves up the tree.
 set port_buffer_slow 25.0
 set port_buffer_fast 10.0
 set hold_guard 15.0
 set capture_clock [[$block findInst u_capture.u_buffer.u_macro] findITerm clk]
 set capture_buffer [[[$capture_clock getNet] getFirstOutput] getInst]
 set capture_masters {}
-foreach size $capture_gate_sizes {
+foreach size {x4 x6f x8 x12f} {
   foreach flavour {L R} {
-    lappend capture_masters [[ord::get_db] findMaster ICG${size}_ASAP7_75t_$flavour]
+    lappend capture_masters [[ord::get_db] findMaster BUF${size}_ASAP7_75t_$flavour]
   }
 }
+set capture_input [$capture_buffer findITerm A]
+set gate_output [[$capture_input getNet] getFirstOutput]
+if {$gate_output ne "NULL" && [string match ICG* [[[$gate_output getInst] getMaster] getName]]} {
+  set capture_input [[$gate_output getInst] findITerm CLK]
+}
 set candidates {}
-set net [[$capture_buffer findITerm CLK] getNet]
+set net [$capture_input getNet]
 while {$net ne "NULL"} {
-  [$capture_buffer findITerm CLK] disconnect
-  [$capture_buffer findITerm CLK] connect $net
+  $capture_input disconnect
+  $capture_input connect $net
   foreach master $capture_masters {
     $capture_buffer swapMaster $master
     estimate_parasitics -placement
@@ -204,8 +209,8 @@ while {$net ne "NULL"} {
   set net [[[$driver getInst] findITerm A] getNet]
 }
 lassign [lindex [lsort -real -decreasing -index 0 $candidates] 0] score net master setup hold
-[$capture_buffer findITerm CLK] disconnect
-[$capture_buffer findITerm CLK] connect $net
+$capture_input disconnect
+$capture_input connect $net
 $capture_buffer swapMaster $master
 estimate_parasitics -placement
 puts [format "capture clock: from %s with %s, setup %.1f ps at SS, hold %.1f ps at FF" \

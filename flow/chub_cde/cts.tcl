@@ -16,9 +16,11 @@ set clock_max_skew 30
 # gave edges of 100 ps at TT at sign-off against 45 ps estimated, so the
 # clusters are held to 30 um and the register pins to 50 ps.
 set clock_tree_options {-sink_clustering_max_diameter 30 -max_sink_slew 50}
-# The capture memory's clock gate is moved up the tree and sized among these
-# drives (clock_balance.tcl, and again at the ECO stage).
-set capture_gate_sizes {x2 x3 x4 x5}
+# The capture memory's clock is trimmed by moving its gate up the tree and
+# sizing the leaf buffer behind the gate (clock_balance.tcl, and again at the
+# ECO stage). The gates' own drives step the clock by about 20 ps, too coarse
+# for the capture window.
+set buffered_memory_gates {u_capture.u_buffer.u_macro}
 
 # REPAIR
 # The lanes' hold paths read 4 to 6 ps worse in flat timing than alone, and

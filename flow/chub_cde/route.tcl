@@ -189,14 +189,15 @@ proc level_route {} {
 
 # CAPTURE PORT AT THE ECO
 # The port buffers go in here, ahead of the repairs, and the capture memory's
-# clock gate is then sized on the extracted wires.
+# clock buffer is then sized on the extracted wires.
 # Its size moves the memory's clock by about 35 ps at SS and 18 ps at FF,
 # which trades setup on the capture inputs at SS against their hold at FF. The
 # size taken gives the best setup once hold is held to the repair's margin.
 # A size whose hold falls short of the margin gets padding, which costs a
-# delay cell on each padded path whatever the shortfall: BUFx4_R went from
-# 24.4 ps of setup to 0.5 ps once padded for 4.4 ps of hold, and sign-off
-# then read -0.5 ps. Such a size counts 24 ps less setup.
+# delay cell on each padded path for each 9 ps or part of the shortfall at
+# FF: BUFx4_R went from 24.4 ps of setup to 0.5 ps once padded for 4.4 ps of
+# hold, and from 54.7 to -0.1 ps for 16.4 ps. Each such cell counts 24 ps
+# less setup.
 proc level_eco {} {
   global bare_inputs hold_margin
   set block [ord::get_db_block]
@@ -262,13 +263,13 @@ proc level_eco {} {
   set capture_clock [[$block findInst u_capture.u_buffer.u_macro] findITerm clk]
   set capture_buffer [[[$capture_clock getNet] getFirstOutput] getInst]
   set candidates {}
-  foreach size $::capture_gate_sizes {
+  foreach size {x4 x6f x8 x12f} {
     foreach flavour {L R} {
-      set master [[ord::get_db] findMaster ICG${size}_ASAP7_75t_$flavour]
+      set master [[ord::get_db] findMaster BUF${size}_ASAP7_75t_$flavour]
       $capture_buffer swapMaster $master
       set setup [get_property [lindex [find_timing_paths -from [get_ports {cap_data[*]}] -path_delay max] 0] slack]
       set hold [get_property [lindex [find_timing_paths -from [get_ports {cap_data[*]}] -path_delay min] 0] slack]
-      set score [expr {$hold < $hold_margin ? $setup - 24.0 : $setup}]
+      set score [expr {$setup - 24.0 * ceil(max(0.0, $hold_margin - $hold) / 9.0)}]
       lappend candidates [list $score $master $setup $hold]
       puts [format "eco: capture clock with %s, setup %.1f ps, hold %.1f ps" [$master getName] $setup $hold]
     }
