@@ -30,7 +30,7 @@ build/$(1)/5_eco.odb: build/$(1)/5_route.odb flow/eco.tcl flow/routed_setup.tcl 
     flow/$(1)/route.tcl $(BACKEND_COMMON)
 	$$(call backend_run,$(1),flow/eco.tcl,5_eco)
 
-build/$(1)/6_final.odb: build/$(1)/5_eco.odb flow/final.tcl flow/merge_gds.py
+build/$(1)/6_final.odb: build/$(1)/5_eco.odb flow/final.tcl flow/extract.tcl flow/merge_gds.py
 	$$(call backend_run,$(1),flow/final.tcl,6_final,$$(FINAL_ENV_$(1)))
 
 build/$(1)/6_final.def build/$(1)/6_final.gds build/$(1)/6_final.v build/$(1)/6_final.spef: build/$(1)/6_final.odb ;

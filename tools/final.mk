@@ -53,7 +53,7 @@ $(FINAL_BUILD)/5_eco.odb: $(FINAL_BUILD)/5_route.odb flow/eco.tcl flow/routed_se
     $(LANE_FINAL_VIEWS) $(BACKEND_COMMON)
 	$(call final_run,flow/eco.tcl,5_eco)
 
-$(FINAL_BUILD)/6_final.odb: $(FINAL_BUILD)/5_eco.odb flow/final.tcl flow/merge_gds.py build/cde_lane/6_final.gds
+$(FINAL_BUILD)/6_final.odb: $(FINAL_BUILD)/5_eco.odb flow/final.tcl flow/extract.tcl flow/merge_gds.py build/cde_lane/6_final.gds
 	$(call final_run,flow/final.tcl,6_final,$(FINAL_ENV_chub_cde))
 
 $(FINAL_BUILD)/6_final.def $(FINAL_BUILD)/6_final.gds $(FINAL_BUILD)/6_final.v $(FINAL_BUILD)/6_final.spef: \
