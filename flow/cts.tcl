@@ -80,9 +80,10 @@ clock_tree_synthesis \
 # so the memory is clocked at the level of the flops around it and stays
 # behind its clock gate. A shared leaf would carry the memory's pin load over
 # 50 um of wire and reach it with a slow edge. A memory's own clock gate takes
-# the leaf buffer's place and moves beside the memory's pin. The RTL's ICGx1
-# gave the macro's clock pin a 380 ps edge, so the gate is taken at four
-# times its strength. A memory that the level lists in buffered_memory_gates
+# the leaf buffer's place and moves beside the memory's pin, at four times
+# the RTL's drive, as the floorplan takes it (again here, for a netlist that
+# reached the placed database by a netlist update). A memory that the level
+# lists in buffered_memory_gates
 # keeps a leaf buffer behind its gate, for a level that sizes that buffer.
 proc grows_from {net root} {
   if {$net eq $root} {
@@ -110,7 +111,6 @@ foreach inst [$block getInsts] {
 }
 puts "clock leaves: [llength $leaf_nets]"
 
-set memory_clock_gate ICGx4_ASAP7_75t_R
 set buffered_memory_gates [expr {[info exists buffered_memory_gates] ? $buffered_memory_gates : {}}]
 set count 0
 foreach memory_clock $memory_clocks {
@@ -136,7 +136,7 @@ foreach memory_clock $memory_clocks {
   set parent [[$leaf_driver findITerm A] getNet]
   if {$pin ne $memory_pin} {
     set gate [$pin getInst]
-    $gate swapMaster [[ord::get_db] findMaster $memory_clock_gate]
+    $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
     $pin connect $parent
     $gate setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
     $gate setPlacementStatus PLACED

@@ -20,6 +20,30 @@ source $platform_dir/openRoad/make_tracks.tcl
 # rebuilt instances are the ones that join them.
 source flow/scan_swap.tcl
 
+# MEMORY CLOCK GATES
+# A memory's own clock gate drives the macro's clock pin, and the RTL's ICGx1
+# gave it a 380 ps edge. Taken at four times the drive here, before
+# placement, the gate also stops adding some 190 ps to the memory's clock in
+# the placement's timing, which had the repair resize 3,099 lane cells.
+set memory_clock_gate ICGx4_ASAP7_75t_R
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] in $::env(BLOCKS)} {
+    continue
+  }
+  foreach name {clk rclk wclk} {
+    set pin [$inst findITerm $name]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]] \
+        && [llength [[$pin getNet] getITerms]] == 2} {
+      [$driver getInst] swapMaster [[ord::get_db] findMaster $memory_clock_gate]
+    }
+  }
+}
+
 # MACROS AND PINS
 # Pins come second because some follow the macros they feed.
 source flow/macros.tcl
