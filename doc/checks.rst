@@ -5,9 +5,10 @@ Sign-off measures timing, electrical rules, crossings, the layout and the
 testbench, but not every target of the specification. Our own checks cover
 the rest: a scan shift through every chain, a four-state simulation of the
 reset, the SLVT share, the update loop, flat timing across the hierarchy and
-the capture window. Three more hold the top's tool rows to what they claim
-(memory supply vias and DRC markers for ``drc``, the top cell drop for
-``ir``, below), and two share the drop at the lanes' landings between the
+the capture window. Two more hold the top's ``drc`` tool row to what it
+claims (memory supply vias and DRC markers), the top cell drop holds the top's
+own cells to the drop limit (it stood in for the ``ir`` tool row until
+release 1.3, when sign-off's ``ir`` passed), and two share the drop at the lanes' landings between the
 levels (lane sources and landing drop). Each has a script in ``scripts/``, a
 small testbench in ``tests/checks/`` where it simulates, and a make target in
 ``tools/checks.mk`` or ``tools/grid.mk``. A script fails when its input is
@@ -72,15 +73,14 @@ whenever the database is newer, and a missing database fails the check.
 Results
 -------
 
-The results of every check on both revisions and on both release 1.2
-metal ECO tops, from ``make checks``, ``make checks-final``, ``make
-checks-eco`` and ``make check-four-state-eco`` in the release run of commit
-``c73ae1f``, are in the tables of ``runs/release_4.rst``. Every check passed
-there. The negative checks (``make check-negative``) are not part of that
-run; they ran in the same clone right after it, in 289 s, exit 0: every
-check failed on its bad input as it must (``runs/release_4.rst``). The figures of earlier release runs are in ``runs/release_3.rst``
-(``f9a24ec``), ``runs/release_2.rst`` (``db6a0ee``) and
-``runs/release_1.rst`` (``00a4bdb``).
+The results of every check on both revisions, from ``make checks`` and
+``make checks-final`` in the release run of commit ``cd9409f``, are in the
+tables of ``runs/release_5.rst``. Every check passed there. The negative
+checks (``make check-negative``) are not part of that run; they ran in the
+same clone right after it (``runs/release_5.rst``). The figures of earlier
+release runs are in ``runs/release_4.rst`` (``c73ae1f``),
+``runs/release_3.rst`` (``f9a24ec``), ``runs/release_2.rst`` (``db6a0ee``)
+and ``runs/release_1.rst`` (``00a4bdb``).
 
 Scan shift
 ----------
@@ -347,7 +347,8 @@ Sign-off's drop analysis at the top counts each lane with its own run's
 power, and puts the lane's whole current at one row of the lane's own M5
 supply pins, through its centre. The drop it reads there lies mostly in the
 lane's own straps, which the lane's own run counts, so the top's ``ir`` row
-is a tool row. ``scripts/top_cell_drop.py`` stands in for the top's part:
+was a tool row until release 1.3, when the lanes' lower current brought it
+under 2%. ``scripts/top_cell_drop.py`` holds the top's part:
 it reads the voltages that the top's whole sign-off wrote for each rail and
 requires every instance of the top's own, the lanes left out, to stay within
 2% of the supply. It prints the lanes' rows without judging them. It fails

@@ -76,8 +76,8 @@ placement repair in.
      - 7,719
      - 14,559
    * - Utilization
-     - 54.5% (54.0% without spares)
-     - 46.7% (46.2% without spares)
+     - 54.7% (54.2% without spares)
+     - 46.4% (45.9% without spares)
    * - Target
      - 54%
      - 46%, 56% with the final drop
@@ -89,19 +89,18 @@ the free area. The die is 1.60:1. Both outlines were sized from placed runs
 of the synthesis then current, with scan flops, taps and placement repair
 in. The figures above are from the placed runs of the frozen RTL with the
 current flow and the spare cells, on which ``make check-floorplan`` reads
-54.5% for the lane and 46.7% for the top, and 50.6% with the reserve below
-(``runs/release_3.rst``). Release 1.0, without spares, read 54.1% and 46.9%.
+54.7% for the lane and 46.4% for the top, and 50.3% with the reserve below,
+on the commit of release 1.3 (``runs/release_5.rst``). Release 1.2 read
+54.5% and 46.7%, and release 1.0, without spares, 54.1% and 46.9%.
 Hold padding and the clock tree come later and add a few points.
 
 The top's 6,799 um2 of cells, taps and spares included, over 14,559 um2 of
 free area give 46.7%. The final revision adds about 3,500 cells to the top.
 At the mean size of the placed top's cells they add about 570 um2, which
 gives 50.6%, under 56%, so the base outline holds the drop with room to
-spare. The final revision's placed top reads 50.2% (49.7% without the
-spares): ``scripts/check_floorplan.tcl`` with ``DEF`` at
-``build/chub_cde_final/3_place.def`` of the release run of ``c73ae1f``, run
-by hand after that run; the script's own utilization verdict judges the
-base's 46% and fails there. The drop came to about 2,000 logic cells in synthesis
+spare. The final revision's placed top reads 49.5% (49.1% without the
+spares) in release 1.3's release run, where ``make check-floorplan-final``
+holds it to 56% (``runs/release_5.rst``). The drop came to about 2,000 logic cells in synthesis
 (``final_revision.rst``).
 
 The lane's core is 372 rows tall. Its die height is then an odd multiple of
@@ -352,14 +351,15 @@ The drop is counted in three parts, each by one check:
   a resistive solve of the top's M5, M6 and M7 with each lane's current
   spread over its landings (``checks.rst``).
 
-On the routed M7 grid the lane reads 0.52% (VDD) and 0.47% (VSS) fed at its
-landings, the top's own cells 0.82% and 0.88%, worst at the 64 x 64 register
-file of the engine's stage 6, and the top's grid at the landings 0.17% on
-both rails (``runs/top_closure_4.rst``). A rail therefore stays under 0.7% at
-a lane and under 0.9% at the top's cells, against the 3% of the
-specification. Sign-off's own drop check at the top puts each lane's whole
-current at one row of the lane's M5 pins and reads over 2% there only (2.20%
-and 2.32%), which is why the top's ``ir`` rows stay tool rows.
+On the routed M7 grid of release 1.3 the lane reads 0.31% on both rails
+fed at its landings (VDD at ``u_lane0``'s, VSS at ``u_lane1``'s, the copies
+that read worst on each rail, ``runs/lane_drop_copies.rst``), the top's own
+cells 0.82% and 0.87%, and the top's grid at the landings 0.09% on both
+rails (``runs/release_5.rst``). Sign-off's own drop check at the top puts
+each lane's whole current at one row of the lane's M5 pins. With the
+ungated memories of release 1.2 it read over 2% there (2.20% and 2.32%),
+and the top's ``ir`` rows were tool rows. With the lanes' current about
+halved by the memory clock gates it reads 1.13% and 1.19%, and passes.
 
 Taps are placed every 25 um in each row, with a tap at both ends of every row
 piece.

@@ -26,27 +26,51 @@ Revisions
      - 0x43444502
      - read and write, reset to 0x20 and 0
      - ``build/chub_cde_final``
-   * - Base, release 1.2
-     - 0x43444501
-     - read 0, writes ignored
-     - ``build/chub_cde_eco``
-   * - Final, release 1.2
-     - 0x43444502
-     - read and write, reset to 0x20 and 0
-     - ``build/chub_cde_final_eco``
 
 Both revisions have the same ports, outline, pin places, memories and lane
 placement, and the same four lanes, which ``make check-frozen-floorplan``
 holds against the base's final layout. Firmware tells them apart by ``ID``.
 
-Release 1.2 is a metal-only ECO of each revision (``metal_eco.rst``): the
-same cells in the same places, with new wires on M1 to M4 and vias V1 to V3.
-It changes one thing at the register port: ``reg_rdata`` reads 0 while
-``reg_ack`` is high after a write, where releases 1.0 and 1.1 leave it
-undefined (``interface.rst``, Register port). A bridge that registers
-``reg_rdata`` on every acknowledge then carries no unknown into the chip's
-simulation. Reads, ports, pins and ``ID`` are unchanged, so ``ID`` does not
-tell release 1.2 from the revision that it fixes.
+Release 1.3 rebuilds both revisions from RTL in the same outline, pins,
+lane and memory places. Against release 1.2 it changes these at the
+register port (``interface.rst``, Register port):
+
+- ``reg_rdata`` reads 0 while ``reg_ack`` is high after a write, as in
+  release 1.2, whose metal-only ECO (``metal_eco.rst``) is now part of the
+  RTL. Releases 1.0 and 1.1 leave it undefined.
+- A ``RESULT`` read takes two ``clk`` cycles more, and ``BEST`` and
+  ``BEST_COST`` are read one cycle old, since the register block and the
+  scoring unit now register each other's signals on arrival. The port
+  protocol waits for ``reg_ack``, so firmware sees only a longer access.
+
+``ID`` is unchanged. Release 1.2 is built from its own commit.
+
+Power
+~~~~~
+
+Sign-off's power on the bench's workload at TT (``power.rst``), with each
+memory's fixed 2 mW from the limits included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release 1.2 (mW)
+     - Release 1.3 (mW)
+   * - Lane
+     - 17.50
+     - 8.97
+   * - Base top, lanes included
+     - 115.14
+     - 61.61
+   * - Final top, lanes included
+     - 115.59
+     - 62.10
+
+Each single-port memory's clock now runs only in cycles that access it, so
+the figures fall by the memories' clock pin power. The memories' models are
+abstract, so these are estimates of a sign-off figure.
+
 At the reset values of the peaking taps the final revision gives the base's
 results bit for bit, so base firmware runs on it unchanged. Firmware that
 sets the taps keeps to the gain rule of ``spec.rst`` (Final revision), and
@@ -63,16 +87,16 @@ each level's LEF and one Liberty view per corner (SS, TT, FF) under
 driving cells, beside the SDC it read. The top's Liberty views time the
 lanes by the lane's routed views. The constraints of both modes are the
 files in ``constraints/``. The final revision's files are made the same way
-in ``build/chub_cde_final`` (``make final-final views-final``), and release
-1.2's in ``build/chub_cde_eco`` and ``build/chub_cde_final_eco`` (``make
-eco-chub_cde eco-chub_cde_final views-eco-chub_cde views-eco-chub_cde_final``).
+in ``build/chub_cde_final`` (``make final-final views-final``).
 
 ``make handoff`` gathers each revision's hand-off set into
-``build/handoff/base`` and ``build/handoff/final``, and release 1.2's into
-``build/handoff/base_eco`` and ``build/handoff/final_eco``: ``chub_cde.gds`` with the
+``build/handoff/base`` and ``build/handoff/final``: ``chub_cde.gds`` with the
 lanes inside, ``chub_cde.lef``, ``chub_cde_SS.lib``, ``chub_cde_TT.lib`` and
 ``chub_cde_FF.lib``, the netlist ``chub_cde.v``, the extracted
 ``chub_cde.spef``, and ``chub_cde_func.sdc`` and ``chub_cde_shift.sdc``.
+From release 1.3 the SPEF comes from OpenROAD's extractor with the kit's
+rules and cut resistances, as sign-off's does, and gives the same setup
+slack as sign-off on the routed top (``runs/timing_correlation.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,11 @@
 Release 1.2: the read-data metal ECO
 ====================================
 
+Release 1.2 is built from its own commit, ``c73ae1f``. From release 1.3
+the read-data fix is part of the RTL of both revisions, and the metal ECO
+stages, their configurations and their views are no longer part of ``make
+signoff``, so the targets named below exist only at that commit.
+
 Release 1.2 makes one logic change in both revisions and lays it out in
 metal and vias alone, on each revision's routed top of release 1.1. The
 base layers of both tops, the lanes, the memories and every cell's place and

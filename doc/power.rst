@@ -9,8 +9,8 @@ the main clock keeps running. Every memory figure rests on the memories'
 typical-only abstract models and is an estimate, and each memory carries a
 fixed 2 mW from the limits on top of its Liberty power.
 
-Where the power goes
---------------------
+Release 1.2
+-----------
 Figures are from the release run of 1.2 (``runs/power_1_2.rst``, made by
 ``scripts/power_breakdown.py``).
 
@@ -54,7 +54,7 @@ Figures are from the release run of 1.2 (``runs/power_1_2.rst``, made by
      - 2.4
      - 2.6
 
-- The memories dominate: 85% of the lane, and 87% of the top with the
+- The memories dominated: 85% of the lane, and 87% of the top with the
   lanes' memories included. Each single-port memory draws 2.85 mW at its
   clock pin because its clock comes straight from the tree and runs on
   every cycle, while it is accessed on 0.02% (the lane's tap store) to 3%
@@ -66,40 +66,48 @@ Figures are from the release run of 1.2 (``runs/power_1_2.rst``, made by
   ones.
 - Hold cells (0.07 mW over the chip) and repair buffers (1.1 mW) are small.
 
-Where to save
--------------
-The savings below are estimated from the tables, at the sign-off total of
-115.1 mW (base), and have not been built.
+Memory clock gates
+------------------
+Each single-port memory's clock now passes a clock gate in its wrapper,
+opened by the memory's own enable, so the memory is clocked on exactly its
+access cycles (``spec.rst``, Memories). The tree hangs the gate in place of
+the memory's leaf buffer at four times the RTL's drive, and the capture
+memory keeps its sized leaf buffer behind the gate, which moves up the tree
+to trim the ``cap_data`` window. We judged the other causes too small for
+the goals: the ungated flops draw 1.4 mW at the top, repair buffers 0.6 mW
+and hold cells 0.06 mW, while the fixed 2 mW a memory is the limits' figure.
+The figures are from the release run of 1.3 (``runs/power_1_3.rst``).
 
-.. list-table::
+.. list-table:: Power at TT on the workload (mW)
    :header-rows: 1
 
-   * - Cause
-     - Change
-     - Estimated saving (mW)
-   * - Memory clocks running while idle
-     - A clock gate in front of each single-port memory's clock leaf,
-       opened by the memory's own access enable
-     - 53.5 (8.5 a lane, 19.6 at the top), 46%
-   * - Flops without a clock gate
-     - Gates on ``u_score``, ``u_spectrum``, ``u_fill``, ``u_regs``,
-       ``u_sequencer`` and the lane's control and store registers
-     - about 2.2 (1.2 at the top, 0.24 a lane)
-   * - Repair buffers and hold cells
-     - None for power
-     - under 1.2
-   * - Fixed memory share and memory leakage
-     - None: the share is the limits' assumption
-     - 0 of 44.7
+   * - Level
+     - Release 1.2
+     - Release 1.3
+     - Goal
+   * - Lane
+     - 17.50
+     - 8.97
+     - at most 15.75
+   * - Base top, lanes included
+     - 115.14
+     - 61.61
+     - at most 103.6
+   * - Final top, lanes included
+     - 115.59
+     - 62.10
+     - at most 104.0
 
-A coarser gate, open for the whole scan, would keep 12% of the clock pin
-power of the memories that are used only in the scan and none of the
-trial stores' while they are loaded, so the access enable is the better
-control. The memory clock gates carry the risk. The capture memory takes the front
-end's data within a third of a cycle and the lane's update loop reads its
-sample buffers, so each gate must sit at the memory's own leaf buffer with
-its delay taken into the clock balance, and the memory must see its clock
-in the cycle before an access. The clock pin energy of the abstract models
-is charged on every edge whether the memory is enabled or not, so the
-saving is a saving of the sign-off figure on these models. A compiled
-memory draws less on a deselected cycle, and would gain less.
+- Each memory's Liberty power falls to its leakage and the energy of its
+  accesses, so the memories' share beyond the fixed 2 mW drops from
+  8.95 to 0.47 mW in the lane and from 21.9 to 2.3 mW at the top.
+- The engine's two register files keep 0.37 mW each of clock pin power,
+  since they are clocked on every cycle of a transform behind the engine's
+  own gate.
+- The register block's 71 new flops (``design_review.rst``, L1) add
+  0.09 mW, and the cells' own groups move by under 0.2 mW.
+
+The clock pin energy of the abstract models is charged on every edge
+whether the memory is enabled or not, so the saving is a saving of the
+sign-off figure on these models. A compiled memory draws less on a
+deselected cycle, and would gain less from its gate.

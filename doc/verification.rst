@@ -732,6 +732,31 @@ mutants 23 and 21, and the lane unit bench on mutants 21 and 106. We read the
 arguments for mutants 8, 90, 95, 107 and 100 again against the RTL, and each
 holds.
 
+Release 1.3's draw
+~~~~~~~~~~~~~~~~~~
+
+The release run of 1.3 drew over the new RTL (``runs/release_5.rst``). The
+top caught 28 of 30 and 17 of 20 in control logic in both revisions, and the
+lane 30 of 30 and 18 of 20. The survivors 8, 90, 95 and 108 at the top (108
+is the earlier 107, renumbered) and 100 and 105 in the lane (105 is the
+earlier 106) are the changes argued above. One is new:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Change
+     - Why no port shows it
+   * - 22 (24 in the final revision)
+     - The test enable of a trial store's memory clock gate is inverted, so
+       the gate is held open outside test mode.
+     - The macro still acts only with ``ce_in``, which is the gate's
+       enable, so it is clocked on idle cycles without taking an access,
+       and only the power moves. Sign-off's bench may not reach inside the
+       design to see the gate's output, and no port test can catch it. It
+       stays a survivor.
+
 Limits
 ------
 

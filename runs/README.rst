@@ -515,3 +515,57 @@ typical-only timing views and is an estimate.
      - 0
      - 456 (tool row)
      - 7,349
+   * - Release 1.2's base top, ECO stage on OpenROAD's extraction
+     - ``timing_correlation.rst``
+     - 5_eco (copy of the release build of ``c73ae1f``)
+     - +6.0
+     - 0
+     - +10.6
+     -
+     -
+     -
+   * - Lane with memory clock gates, sign-off
+     - ``power_1_3.rst``
+     - SIGNOFF FAIL, record only (power 8.98 mW against 17.505)
+     - +26.8
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 4,355
+   * - Top with memory clock gates, sign-off
+     - ``power_1_3.rst``
+     - SIGNOFF FAIL, levels and record only; drc tool row; ir passed
+     - +13.5
+     - 0
+     - +10.1
+     - 0
+     - 478 (tool row)
+     - 6,784
+   * - Release 1.3, run of ``cd9409f``, lane
+     - ``release_5.rst``
+     - SIGNOFF PASS, 28 passed
+     - +36.5
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 4,299
+   * - Release 1.3, run of ``cd9409f``, base top
+     - ``release_5.rst``
+     - SIGNOFF OPEN, 28 passed; drc tool row
+     - +13.4
+     - 0
+     - +11.7
+     - 0
+     - 478 (tool row)
+     - 7,055
+   * - Release 1.3, run of ``cd9409f``, final top
+     - ``release_5.rst``
+     - SIGNOFF OPEN, 29 passed; drc tool row
+     - +6.3
+     - 0
+     - +10.0
+     - 0
+     - 430 (tool row)
+     - 7,455

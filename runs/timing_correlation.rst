@@ -198,3 +198,30 @@ Not checked
   ``flow/extract.tcl`` and ``flow/report_endpoints.tcl`` among the ECO
   stage's inputs.
 - Only the SS corner was compared endpoint by endpoint.
+
+On release 1.3
+--------------
+
+The release run of ``cd9409f`` (``release_5.rst``) built both tops with
+this extraction in every routed stage. ``scripts/timing_correlation.py``
+on each top's ``reports/5_eco_endpoints.rpt`` against sign-off's
+``timing/func/SS/sta.tsv`` of the same run, 100 worst endpoints (all of
+them on the capture port at both tops):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Sign-off's worst (ps)
+     - Stage's worst of them (ps)
+     - Difference, largest / mean (ps)
+   * - Base
+     - +13.4
+     - +12.4
+     - -1.0 / -1.0
+   * - Final
+     - +6.3
+     - +6.6
+     - +0.3 / +0.3
+
+The stage is at most 0.3 ps optimistic there, inside the 1 ps floor.

@@ -13,46 +13,41 @@ one top level, `chub_cde`, with four copies of the hardened partition
 
 ## Status
 
-Release 1.2 is commit `c73ae1f`. Its figures come from the release run of
+Release 1.3 is commit `cd9409f`. Its figures come from the release run of
 that commit: `make signoff SIGNOFF_FLAGS=--record` in a clean clone with an
-empty HOME, which built the lane, both revisions' tops and both release 1.2
-metal ECO tops from RTL to GDS with their hand-off views, and ran the five
-whole sign-offs, the project's own checks of every top, the frozen floorplan
-check and the five equivalence proofs, exit 0 (`runs/release_4.rst`); it is
-tagged `release-1.2`, and later commits change only records and documents.
-Release 1.1 is commit `f9a24ec` (`runs/release_3.rst`), release 1.0 commit
-`db6a0ee` (`runs/release_2.rst`).
+empty HOME, which built the lane and both revisions' tops from RTL to GDS
+with their hand-off views, and ran the three whole sign-offs, the project's
+own checks of both tops, the frozen floorplan check and the three
+equivalence proofs, exit 0 (`runs/release_5.rst`); it is tagged
+`release-1.3`, and later commits change only records and documents.
+Release 1.2 is commit `c73ae1f` (`runs/release_4.rst`) and is built from
+that commit, release 1.1 commit `f9a24ec` (`runs/release_3.rst`), release
+1.0 commit `db6a0ee` (`runs/release_2.rst`).
 
-Release 1.2 makes `reg_rdata` read 0 on the acknowledge of every write, in
-both revisions, as a metal-only ECO on each revision's routed top of 1.1: two
-spare cells of a placed island take the new logic, no cell is added,
-removed, moved or resized, seven nets are routed again, and only the masks
-of M1 to M4 and V1 to V3 change (`doc/metal_eco.rst`). The change at the
-register port is in `doc/integration.rst` and `doc/interface.rst`.
+Release 1.3 cuts the workload's power at TT by 46 to 49% at every level,
+mostly by clocking each single-port memory only in the cycles that access it
+(`doc/power.rst`, `runs/power_1_3.rst`). It also takes release 1.2's
+read-data fix into the RTL, registers the register block's and scoring
+unit's signals on arrival, so that a `RESULT` read takes two `clk` cycles
+more (`doc/interface.rst`, `doc/integration.rst`), and times the routed
+stages on OpenROAD's extraction, as sign-off does (`runs/timing_correlation.rst`).
 
 - The lane: `SIGNOFF PASS cde_lane: 28 passed`.
-- The base revision's top: `SIGNOFF OPEN chub_cde (not signed off): 27 passed; open: ir, drc`.
-- The final revision's top: `SIGNOFF OPEN chub_cde_final (not signed off): 28 passed; open: ir, drc`.
-- Release 1.2 of the base: `SIGNOFF OPEN chub_cde_eco (not signed off): 28 passed; open: ir, drc`.
-- Release 1.2 of the final revision: `SIGNOFF OPEN chub_cde_final_eco (not signed off): 28 passed; open: ir, drc`.
-- Open, each a `tool:` row of `signoff/pending` with its own check standing
-  in and passing in the same run, so no top is signed off:
-  - `drc` at every top: sign-off reads the supply vias onto the lanes'
-    memories without the memories' pins inside the lane's GDS (M4.W.3, 504
-    markers at the base and its ECO, 456 at the final revision and its
-    ECO). `make check-memory-vias` and `make check-drc-markers` stand in and
-    judge every marker.
-  - `ir` at every top: sign-off puts each lane's whole current at one row of
-    the lane's own M5 pins and reads 2.20% (VDD) and 2.32% (VSS) there, at
-    u_lane2. Each part of the drop is held elsewhere: the lane's own run,
-    fed at the top's 90 V5 landings a net, reads 0.52% and 0.47%;
-    `make check-top-cell-drop` holds the top's own cells (0.82% and 0.88%);
-    `make check-landing-drop` holds the top's grid at the lanes' landings
-    with each lane's current spread over them (0.17% on both rails).
+- The base revision's top: `SIGNOFF OPEN chub_cde (not signed off): 28 passed; open: drc`.
+- The final revision's top: `SIGNOFF OPEN chub_cde_final (not signed off): 29 passed; open: drc`.
+- Open, a `tool:` row of `signoff/pending` with its own check standing in
+  and passing in the same run, so no top is signed off: `drc` at both tops.
+  Sign-off reads the supply vias onto the lanes' memories without the
+  memories' pins inside the lane's GDS (M4.W.3, 478 markers at the base, 430
+  at the final revision). `make check-memory-vias` and `make
+  check-drc-markers` stand in and judge every marker.
+- Closed since release 1.2: `ir` at both tops, which sign-off now passes at
+  1.13% (VDD) and 1.19% (VSS) at u_lane2, with the lanes' current halved.
+  The project's drop checks still run: the top's own cells 0.82% and 0.87%,
+  the lanes' landings 0.09% on both rails.
 - Closed: specification, model, RTL (frozen), testbench, constraints,
-  synthesis, layouts and hand-off views of both revisions and of both
-  release 1.2 ECO tops, spare cells, the top's grid within M1 to M7, and the
-  lane.
+  synthesis, layouts and hand-off views of both revisions, spare cells, the
+  top's grid within M1 to M7, and the lane.
 - Open: nothing beyond the `tool:` rows above.
 
 ## Targets
@@ -60,34 +55,32 @@ register port is in `doc/integration.rst` and `doc/interface.rst`.
 | Target | Limit | Base | Final | Where |
 | --- | --- | --- | --- | --- |
 | Scan length, 32 hypotheses at 7 passes | under 70,000 cycles | 64,302 | 64,302 | bench `workload` |
-| Lane setup at SS, func | 0.943 ns, 28 ps uncertainty, 5% OCV | +27.9 ps | same lane | lane sign-off |
-| Lane hold at FF | 8 ps uncertainty | +10.1 ps | same lane | lane sign-off |
-| Top setup, both modes, every corner | met | +2.4 ps (1.2 ECO +2.4 ps) | +5.1 ps (1.2 ECO +5.5 ps) | top sign-off |
-| Top hold, both modes, every corner | met | +10.7 ps (1.2 ECO +10.7 ps) | +9.6 ps (1.2 ECO +9.0 ps) | top sign-off |
-| Flat timing, both levels | met | setup +7.4 ps, hold +10.2 ps (1.2 ECO the same) | setup +4.3 ps, hold +10.2 ps (1.2 ECO +5.1 ps, +10.2 ps) | `make check-flat-timing` |
-| Capture port, 615 ps in and out | met | setup +6.5 ps, hold +13.8 ps (1.2 ECO the same) | setup +5.8 ps, hold +11.6 ps (1.2 ECO +4.6 ps, +11.8 ps) | `make check-capture-window` |
+| Lane setup at SS, func | 0.943 ns, 28 ps uncertainty, 5% OCV | +36.5 ps (1.2: +27.9 ps) | same lane | lane sign-off |
+| Lane hold at FF | 8 ps uncertainty | +9.2 ps (1.2: +10.1 ps) | same lane | lane sign-off |
+| Top setup, both modes, every corner | met | +13.4 ps (1.2: +2.4 ps) | +6.3 ps (1.2: +5.1 ps) | top sign-off |
+| Top's own register-to-register setup at SS | at least +10 ps | +31.1 ps | +50.8 ps | top sign-off's endpoints, capture port apart |
+| Top hold, both modes, every corner | met | +11.7 ps (1.2: +10.7 ps) | +10.0 ps (1.2: +9.6 ps) | top sign-off |
+| Flat timing, both levels | met | setup +24.1 ps, hold +4.6 ps (1.2: +7.4 ps, +10.2 ps) | setup +26.1 ps, hold +1.0 ps at the capture port (1.2: +4.3 ps, +10.2 ps) | `make check-flat-timing` |
+| Capture port, 615 ps in and out | met | setup +12.3 ps, hold +12.2 ps (1.2: +6.5 ps, +13.8 ps) | setup +6.2 ps, hold +9.8 ps (1.2: +5.8 ps, +11.6 ps) | `make check-capture-window` |
 | Hand-off port, 380 ps in and out | met | met | met | top sign-off |
 | Slew at SS | 320 ps | met | met | sign-off `electrical` |
-| Register clock edges at TT | 60 ps | 28.9 ps | 28.6 ps | sign-off `clocks` |
-| Outline | about 1.6:1, frozen | 344.7 x 214.9 um, 1.60:1 | same, pins and blocks unchanged | `make check-frozen-floorplan`, sign-off `frozen` |
-| Lane utilization | 54% | 54.5% with the spares, 54.0% without | same lane | placed lane, `doc/floorplan.rst` |
-| Top's own utilization | 46%, 56% after the drop | 46.7% with the spares, 46.2% without (50.6% with 3,500 cells reserved) | 50.2% with the spares, 49.7% without, placed (`scripts/check_floorplan.tcl` with `DEF` at the final revision's `3_place.def` of the release run of 1.2, run by hand; its own verdict judges the base's 46%) | placed top, `doc/floorplan.rst` |
+| Register clock edges at TT | 60 ps | lane 32.8 ps, top 32.1 ps | 29.4 ps | sign-off `clocks` |
+| Outline | about 1.6:1, frozen | 344.7 x 214.9 um, 1.60:1, pins, lanes and memories as in 1.2 | same, pins and blocks unchanged | `make check-frozen-floorplan`, sign-off `frozen` |
+| Lane utilization | 54% | 54.7% with the spares, 54.2% without | same lane | placed lane, `make check-floorplan` |
+| Top's own utilization | 46%, 56% after the drop | 46.4% with the spares, 45.9% without (50.3% with 3,500 cells reserved) | 49.5% with the spares, 49.1% without | placed top, `make check-floorplan`, `make check-floorplan-final` |
 | Channels between lanes | under 12 um | 5.13 and 5.4 um | same | placed top |
 | Routing layers | lane M1-M5, top M1-M7, supply within each | lane M1-M5, supply pins on M5; top M1-M7, supply pins on M7 | top M1-M7, supply pins on M7 | sign-off `routing` |
-| Static IR drop, lane | 1% | 0.52% VDD, 0.47% VSS, fed at the top's landings | same lane | lane sign-off |
-| Static IR drop, top's own cells | 2% | 0.82% VDD, 0.88% VSS | 0.82% VDD, 0.88% VSS | `make check-top-cell-drop` (sign-off's `ir` is a tool row) |
-| Static IR drop, top at the lanes' landings | 2% | 0.17% VDD, 0.17% VSS | 0.17% VDD, 0.17% VSS | `make check-landing-drop` |
-| Power, workload at TT | none | 115.1 mW, lanes included (1.2 ECO the same) | 115.6 mW, lanes included (1.2 ECO the same) | sign-off `power` |
-| SLVT cells | at most 35% | lane 7.5%, top 7.9% routed (8.0% placed), 7.6% in all | top 18.8%, 10.8% in all | `scripts/slvt_share.py` |
+| Static IR drop, lane | 1% | 0.31% VDD, 0.31% VSS, VDD fed at u_lane0's landings, VSS at u_lane1's | same lane | lane sign-off |
+| Static IR drop, top | 2% | 1.13% VDD, 1.19% VSS | 1.13% VDD, 1.19% VSS | top sign-off `ir` |
+| Static IR drop, top's own cells | 2% | 0.82% VDD, 0.87% VSS | 0.82% VDD, 0.87% VSS | `make check-top-cell-drop` |
+| Static IR drop, top at the lanes' landings | 2% | 0.09% VDD, 0.09% VSS | 0.09% VDD, 0.09% VSS | `make check-landing-drop` |
+| Power, workload at TT | lane 15.75 mW, base 103.6 mW, final 104.0 mW | 61.61 mW, lanes included (1.2: 115.14 mW); lane 8.97 mW (1.2: 17.50 mW) | 62.10 mW, lanes included (1.2: 115.59 mW) | sign-off `power` |
+| SLVT cells | at most 35% | lane 6.6%, top 15.4%, 9.1% in all | top 15.5%, 9.3% in all | `scripts/slvt_share.py` |
 | Update loop | at most 12 cycles | 12 | same lane | `scripts/update_loop.py` |
-| Scan chains | about 800 flops | lane 6 x 584, top's longest 729 | top's longest 755 | `scripts/scan_shift.py` |
-| Cells, lane | estimate 26,000 | 25,755 logic cells, and 297 spares | same lane | synthesis |
-| Cells, top's own | estimate 16,000 in the plan; 33,339 at the freeze, planned since | 33,585 logic cells, and 462 spares | 35,813 cells in sign-off's count, goal 36,839 | synthesis |
+| Scan chains | about 800 flops | lane 6 x 584, top's longest 736 | top's longest 762 | `scripts/scan_shift.py` |
+| Cells, lane | estimate 26,000 | 25,979 logic cells, and 297 spares | same lane | synthesis |
+| Cells, top's own | estimate 16,000 in the plan; 33,339 at the freeze, planned since | 33,877 logic cells, and 462 spares | 35,868 cells in sign-off's count, goal 36,839 | synthesis |
 | Drop's cells | about 3,500 | | 2,017 logic cells, 262 registers | synthesis |
-
-Each release 1.2 ECO top keeps its revision's cells, places, grid and
-outline, so the area, utilization, drop and cell figures above hold for it
-too; its own timing and power are in `doc/metal_eco.rst`.
 
 The top is twice the plan's estimate, mostly in the engine's six twiddle
 multipliers and its 4,032 delay flops (design review case S3), and
@@ -103,20 +96,19 @@ coverage and mutants of the top, which take in every module, the lane's included
 the model's tests, the lane through placement with the layout's checks, the
 proof of the placed lane against the RTL, the floorplan check of both placed
 levels and the early sign-off of both levels.
-`.ci/run` passed on a clean clone of commit `c73ae1f` with an empty HOME
-in 10 minutes (607 s) on 2026-12-22, with the release run sharing the
-machine, and again on commit `5e508ae` in 583 s.
+`.ci/run` passed on a clean clone of commit `cd9409f` with an empty HOME
+in 8.5 minutes (509 s) on 2026-12-23.
 
 `make signoff` rebuilds both revisions from RTL to GDS with their
-hand-off views, the final one as an ECO on the base's placed top, and
-release 1.2's metal ECO of each on its routed top, runs the five whole
-sign-offs, the project's own checks of every top, the frozen floorplan check
-and the equivalence proofs, and gathers the hand-off folders (`make
-handoff`, `doc/integration.rst`); with `SIGNOFF_FLAGS=--record` it also
-renews `runs/signoff.csv`. The release run of 1.2 took 94
-minutes with `SIGNOFF_JOBS=12` and four layout threads. Other targets run single stages (`make synth-cde_lane`, `make
-place-chub_cde`, `make final-source`, `make final-final`, `make eco-chub_cde`, `make views`,
-`make bench`, `make checks`).
+hand-off views, the final one as an ECO on the base's placed top, runs the
+three whole sign-offs, the project's own checks of both tops, the frozen
+floorplan check and the equivalence proofs, and gathers the hand-off folders
+(`make handoff`, `doc/integration.rst`); with `SIGNOFF_FLAGS=--record` it
+also renews `runs/signoff.csv`. The release run of 1.3 took 60 minutes
+with `SIGNOFF_JOBS=12` and four layout threads. Other targets run single
+stages (`make synth-cde_lane`, `make place-chub_cde`, `make final-source`,
+`make final-final`, `make views`, `make bench`, `make checks`). Release
+1.2's metal ECO tops are built from its own commit, `c73ae1f`.
 
 The project needs the installed `signoff` command (the project's sign-off:
 only `SIGNOFF PASS` is signed off), the synthesis, layout, simulation and
@@ -128,12 +120,12 @@ sources, and Python 3 with NumPy and pytest.
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | Specification, interface, design review, floorplan, constraints, verification, checks, model, final revision, metal ECO and integration notes |
+| `doc/` | Specification, interface, design review, floorplan, constraints, verification, checks, model, power, final revision, release 1.2's metal ECO and integration notes |
 | `rtl/` | SystemVerilog of the base revision, one module per file |
-| `eco/` | The final revision's RTL and bench changes, and the read-data fix of release 1.2, as patches |
+| `eco/` | The final revision's RTL and bench changes as patches, and release 1.2's read-data fix, which the RTL now holds, as the record of that change |
 | `model/` | Bit-exact reference model, case generator and algorithm checks |
 | `tb/`, `tests/` | Top-level testbench, unit benches and model-written cases |
-| `sim/` | Simulation models of the SRAM macros and the clock gate cell |
+| `sim/` | Simulation models of the SRAM macros and the clock gate cells |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Layout stages from floorplan to GDS |
 | `scripts/` | The project's own checks |
