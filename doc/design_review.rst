@@ -405,8 +405,10 @@ to a copy.
        block and the scoring unit, ``make check-four-state``, and sign-off's
        coverage and mutants on the base. A review bench of the register
        block and the scoring unit with stub tap stores, which sweeps a
-       4-edge ``rst_n`` pulse across a ``RESULT`` read. The timing itself
-       waits for the next layout's sign-off.
+       4-edge ``rst_n`` pulse across a ``RESULT`` read. The release run of
+       1.3 (``runs/release_5.rst``): the top's worst register-to-register
+       setup at SS is +31.1 ps in the base and +50.8 ps in the final
+       revision, against +2.4 ps on the crossing in release 1.2.
    * - L2
      - Each single-port memory's clock passes a ``cde_clock_gate`` opened by
        the memory's own enable, so that the macros' clock pin energy
@@ -438,9 +440,10 @@ to a copy.
        with the gates in the RTL. The lane's sign-off on the commit (setup
        +26.8 ps, hold +9.5 ps, 8.98 mW against 17.50 mW). A review
        comparison of the gated 256 x 128 wrapper with an ungated macro. The
-       top's timing with the gates, including the gates' enable checks, its
-       power, its equivalence and its gate-level runs wait for the release
-       run's sign-off.
+       release run of 1.3 (``runs/release_5.rst``): in the lane's and both
+       tops' sign-offs the slack (with the gates' enable checks), power,
+       equivalence and gate-level simulation checks passed (lane 8.97 mW,
+       base 61.61 mW, final 62.10 mW).
 
 The other topics were worked through and found sound.
 

@@ -192,9 +192,15 @@ Hand-off
 ``chub_cde.gds``, ``chub_cde.lef``, the three Liberty views, ``chub_cde.v``,
 ``chub_cde.spef`` and both modes' SDC.
 
-Not run
--------
+Negative checks and what was not run
+------------------------------------
 
 The negative checks (``make check-negative``) are not part of ``make
-signoff``; their run on this build is recorded below once it ends. No
-corner but TT was taken for power.
+signoff``. They ran in the same clone right after the release run, on its
+build, with an empty HOME, in 198 s, exit 0: each check failed on its bad
+input, among them the four-state bench on both revisions' sources with the
+read-data fix taken back out (``reg_rdata`` unknown from clk cycle 274),
+the final revision's utilization with 12,000 more cells reserved, the lane
+sources written from the other copies of each rail, and the flat timing
+balance beside the placed lane (+11,415.5 ps at ``u_lane0``). No corner
+but TT was taken for power.
