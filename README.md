@@ -97,7 +97,7 @@ the model's tests, the lane through placement with the layout's checks, the
 proof of the placed lane against the RTL, the floorplan check of both placed
 levels and the early sign-off of both levels.
 `.ci/run` passed on a clean clone of commit `cd9409f` with an empty HOME
-in 8.5 minutes (509 s) on 2026-12-23.
+in 8.5 minutes (509 s) on 2026-12-23, and on commit `a2d135c` in 648 s.
 
 `make signoff` rebuilds both revisions from RTL to GDS with their
 hand-off views, the final one as an ECO on the base's placed top, runs the
