@@ -753,9 +753,155 @@ earlier 106) are the changes argued above. One is new:
        the gate is held open outside test mode.
      - The macro still acts only with ``ce_in``, which is the gate's
        enable, so it is clocked on idle cycles without taking an access,
-       and only the power moves. Sign-off's bench may not reach inside the
-       design to see the gate's output, and no port test can catch it. It
-       stays a survivor.
+       and only the power moves. The memory wrapper unit bench fails on
+       it, because a macro's clock must not rise on a cycle without an
+       access outside test mode (see Unit checks inside the design below).
+       Sign-off's bench may not reach inside the design to see the gate's
+       output, so the mutant stays a survivor of sign-off's draw.
+
+Unit checks inside the design
+-----------------------------
+
+Three unit checks reach parts of the design that sign-off's bench can
+neither drive nor see. Their targets are in ``tools/unit_memory.mk`` and each
+builds in its own folder under ``build/memory_unit``. ``make checks`` runs
+them, and ``make check-negative`` runs each on a broken copy that it must
+reject. Neither sign-off nor CI runs them.
+
+Memory wrappers
+~~~~~~~~~~~~~~~
+
+``tests/unit/memory/cde_memory_tb.sv`` drives one wrapper of each of the five
+kinds beside its macro model, which sits on the same pins with the ungated
+clock. Every row is written first, then 20,000 cycles of random traffic
+follow with an access in about one cycle in four, and ``test_mode`` is high
+for 5,000 of them. Inputs change at the falling edge, where the gate's latch
+is open, and the read data of every wrapper is compared bit for bit with its
+model at the next falling edge.
+
+The bench also counts the rising edges on the macro's clock pin inside each
+single-port wrapper. The count must be one in a cycle with an access or with
+``test_mode`` high, and zero in every other cycle. The two register files sit
+behind the engine's gate and have none of their own, so only their read data
+is compared.
+
+``make unit-memory-negative`` inverts the test enable at the gate cell in a
+copy of ``cde_clock_gate``. That is sign-off's surviving mutant 22 (24 in the
+final revision), which makes the same change on one trial store's gate, and
+the copy carries it into every wrapper. The bench must report a macro clock
+that rises on a cycle without an access outside test mode and one that stops
+in test mode, with every read word still equal to the model's. Two copies
+made by hand also failed: one whose gates open only for reads, so that writes
+never reach the macros, on the missing edges and the read data, and a 64x64
+register file that reads at its write address, on the read data.
+
+What it leaves out:
+
+- The models are those in ``sim/models``. The kit's own models are not run.
+- Whether each instance's ``test_mode`` pin is tied to the top's port is not
+  checked. The bench drives the wrappers alone.
+
+RESULT read path
+~~~~~~~~~~~~~~~~
+
+``tests/unit/regs/cde_read_path_tb.sv`` joins the register block and the
+scoring unit. Stub lanes answer a tap-store read three cycles after the
+request, as the lane's store does, with a word made from the lane and the
+row, and drop the reads in flight on ``rst_n``. A stub sequencer is busy from
+``scan_start`` to ``handoff_done``. The bench checks:
+
+- 18 ``RESULT`` reads without a reset, rows 5 to 7 among them, against the
+  word that the register map places there.
+- A ``RESULT`` read with ``rst_n`` low for four ``clk`` edges, from 0 to 89
+  cycles after the request rises, which sweeps the reset from before the
+  access starts to after its acknowledge. Every read must return its word
+  and be acknowledged once, and the ``RADIUS`` read that follows must give
+  its reset value. In the run below the reset cut off seven of the 90
+  reads after they had been forwarded, and each was forwarded again.
+- Two scans. After the first, ``BEST`` must read 0x8000001B and
+  ``BEST_COST`` 1. The second starts while ``BEST.VALID`` is set. The first
+  ``BEST`` read after ``START`` must give 0 and a ``RESULT`` read during the
+  scan 0, and tied costs must give ``BEST`` 0x80000000 and ``BEST_COST`` 5.
+
+``make unit-read-path-negative`` makes a copy of the register file that ends a
+forwarded read on the scoring unit's ``result_ack`` rather than on its
+registered copy ``result_ack_q``. Each read then takes the word of the read
+before it, and the bench must fail.
+
+It leaves out ``reg_rst_n``, which the register bench covers, the lane's own
+tap store, which the lane bench covers, and the hand-off beats, which the
+scoring bench covers. It runs on the base's sources only, since the final
+revision's register file has the peaking registers as well.
+
+Clock gate latches
+~~~~~~~~~~~~~~~~~~
+
+``tests/checks/gate_latch_monitor.sv`` is bound to every
+``ICGx1_ASAP7_75t_R`` cell in the four-state run of the RTL top, with the
+bench of ``make check-four-state``. That is 28 gates, 12 in the top's own
+units and 4 in each lane. The bench holds ``rst_n`` low from power-up, and a
+reset acts within four edges of its own clock, so every latch must be known
+at each rising edge of ``clk`` from the fifth to the end of the run, later
+resets included. A monitor fails the run at the first unknown edge and
+prints one line for each gate. An unknown latch gives unknown edges to every flop
+behind its gate, which the four-state check sees only once the unknown
+reaches a control output.
+
+The rule has no margin. The gates that ``rst_n`` holds open are known from
+the fourth edge, and the memories' gates, whose enables come from flops
+that reset at the fourth edge, from the fifth. With a window of three edges
+those 19 gates fail.
+
+``make unit-gate-latch-negative`` takes the reset off ``datapath_enable`` in
+a copy of the lane control. Each lane's latch is then unknown from the end of
+reset until that lane's first start, and the monitor must fail. The
+four-state check's own verdict on the same run is ``FOUR STATE PASS``.
+
+The monitor is bound to the RTL's gate cell and runs on the RTL alone. No
+netlist run binds it, and in the netlists the memories' gates are
+``ICGx4_ASAP7_75t_R`` cells.
+
+Results
+~~~~~~~
+
+Each figure is from ``make -j 1`` with the target alone, in a copy of the
+working tree of commit ``8e3d881`` with these benches added and the RTL as
+committed. Times are wall times, builds included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Target
+     - Time
+     - Result
+   * - ``unit-memory``
+     - 0.5 s
+     - PASS, 20,256 cycles compared, 6,313 with every single-port macro
+       idle outside test mode, 5,000 in test mode
+   * - ``unit-memory-four-state``
+     - 0.4 s
+     - PASS
+   * - ``unit-memory-negative``
+     - 0.5 s
+     - FAIL as required, 33,965 idle edges and 11,271 stops in test mode,
+       no output mismatch
+   * - ``unit-read-path``
+     - 0.4 s
+     - PASS, 213 accesses
+   * - ``unit-read-path-four-state``
+     - 0.3 s
+     - PASS
+   * - ``unit-read-path-negative``
+     - 0.4 s
+     - FAIL as required, 96 errors, the first on a plain read
+   * - ``unit-gate-latch``
+     - 1.1 s
+     - PASS, 28 gates, none unknown after the fourth edge
+   * - ``unit-gate-latch-negative``
+     - 1.5 s
+     - FAIL as required on the four lane gates, unknown for 4,053 to 7,125
+       edges after reset
 
 Limits
 ------
@@ -777,6 +923,9 @@ Limits
 - The lane's datapath clock is checked only in the lane unit bench, which
   may read the gate's output. Sign-off's bench may not reach inside the
   design, so sign-off's draw keeps mutant 106 as a survivor.
+- The memories' clocks are checked only in the memory wrapper unit bench,
+  so sign-off's draw keeps mutant 22 (24 in the final revision) as a
+  survivor.
 - The bench was seen to fail on a case with one hand-off bit flipped, and on
   interface stand-ins that reset the crossing's ``clk`` side with ``rst_n``,
   hid a high ``reg_ack`` during ``rst_n``, acknowledged twice, let
