@@ -160,6 +160,10 @@ check-negative: check-four-state-final-negative
 checks: unit-lane
 check-negative: unit-lane-negative
 
+# The memories' gated clocks, RESULT reads under rst_n and the clock gates' latches after reset.
+checks: unit-memory unit-read-path unit-gate-latch
+check-negative: unit-memory-negative unit-read-path-negative unit-gate-latch-negative
+
 # One netlist run: log name, defines.
 define four_state_netlist_run
 	$(CHECK_SIM) --top four_state_tb -nospecify --seed 1 -DNETLIST $(2) -I$(FOUR_STATE_FINAL_DIR) \
