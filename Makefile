@@ -87,9 +87,31 @@ signoff:
 	$(MAKE) final-source || status=1; \
 	$(MAKE) final-final views-final || status=1; \
 	$(SIGNOFF) run signoff/chub_cde_final.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) bringup-energy || status=1; \
 	$(MAKE) checks checks-final check-frozen-floorplan || status=1; \
 	$(MAKE) equivalence-synth-cde_lane equivalence-synth-chub_cde equivalence-synth-chub_cde_final || status=1; \
 	$(MAKE) handoff || status=1; \
+	exit $$status
+
+# BRING-UP ENERGY
+# Sign-off takes power and drop over the scan. The same layouts' power and drop over the whole workload run,
+# trial loading included, come from runs of their own. A top counts each lane with the power of a lane run
+# only when that run is whole (a run of some checks counts the lanes at nothing), so the lane's bring-up
+# run is a whole sign-off, recorded in runs/signoff.csv as its own level, and the tops' runs, of power and
+# drop alone, follow it side by side.
+BRINGUP_CHECKS = power,ir
+.PHONY: bringup-energy
+bringup-energy:
+	mkdir -p build/signoff_bringup
+	$(SIGNOFF) run signoff/cde_lane_bringup.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_bringup/cde_lane.log 2>&1; \
+	  status=$$?; tail -1 build/signoff_bringup/cde_lane.log; exit $$status
+	status=0; \
+	for level in chub_cde chub_cde_final; do \
+	  $(SIGNOFF) run signoff/$${level}_bringup.toml -j $(SIGNOFF_JOBS) --only $(BRINGUP_CHECKS) \
+	    > build/signoff_bringup/$$level.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	tail -n 3 build/signoff_bringup/chub_cde.log build/signoff_bringup/chub_cde_final.log; \
 	exit $$status
 
 # REVISION SOURCES

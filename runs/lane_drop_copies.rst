@@ -85,3 +85,38 @@ Not checked
   lane's sources and were not run again.
 - The README and earlier records still quote the lane's VSS drop as 0.47%.
 - The figures rest on the memories' typical-only power and are estimates.
+
+At the scan's power (release 1.3's layouts)
+-------------------------------------------
+Sign-off now takes power and drop over the scan window. We ran the lane's
+drop again with each copy's landings, on release 1.3's layouts (the release
+run of ``cd9409f``, ``release_5.rst``, in its clone), with the lane's
+configuration as it is now (``signoff/cde_lane.toml`` with the window,
+including ``signoff/parts/cde_lane.toml``), one copy of the shared part
+for each landing pattern, and ``name = "cde_lane"``::
+
+   signoff run cde_lane_u_lane0.toml -j 4 --only ir --out OUT/lane_u_lane0   (497 s)
+   signoff run cde_lane_u_lane1.toml -j 4 --only ir --out OUT/lane_u_lane1   (497 s)
+
+Both ended ``SIGNOFF PARTIAL`` with ``ir`` passed. The lane draws
+24.10 mW over the scan (8.97 mW over the whole run).
+
+.. list-table:: Lane drop over the scan, at TT (0.7 V), limit 1%
+   :header-rows: 1
+
+   * - Landings of
+     - VDD
+     - VSS
+   * - ``u_lane0`` (and ``u_lane2``)
+     - 0.61143% (4.28 mV at ``clkbuf_leaf_55__03890_``)
+     - 0.65057% (4.55 mV at ``_37527_``)
+   * - ``u_lane1`` (and ``u_lane3``)
+     - 0.67514% (4.73 mV at ``rebuffer1496``)
+     - 0.73129% (5.12 mV at ``clkbuf_leaf_62__03890_``)
+
+At the scan's power ``u_lane1`` reads worst on both rails, so
+``LANE_SOURCE_COPIES`` is now ``VDD=u_lane1 VSS=u_lane1`` and the block in
+``signoff/parts/cde_lane.toml`` was written from the same grid by
+``scripts/lane_sources.py``; it equals the ``u_lane1`` run's block byte for
+byte. The earlier choice, VDD from ``u_lane0``, would have read 0.611% on
+VDD, 0.064 points under the worst copy.

@@ -299,10 +299,27 @@ def main():
     report = json.loads(report_path.read_text())
     figures = report.get("figures", {})
     keys = ["power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
-            "sequential_power_mw", "combinational_power_mw", "macro_power_mw", "workload_ns", "period_clk_ns"]
+            "sequential_power_mw", "combinational_power_mw", "macro_power_mw", "workload_ns"]
     for key in keys:
         if not isinstance(figures.get(key), (int, float)):
             fail(f"{report_path}: figure {key} is missing")
+    # A run of the power checks alone has no period figure: the power check's own item gives it.
+    if not isinstance(figures.get("period_clk_ns"), (int, float)):
+        items = report.get("checks", {}).get("power", {}).get("items", [])
+        periods = [re.search(r"runs clk at ([0-9.]+) ns", item.get("text", "")) for item in items]
+        periods = [float(match.group(1)) for match in periods if match]
+        if len(periods) != 1:
+            fail(f"{report_path}: neither figure period_clk_ns nor the power check's period item")
+        figures["period_clk_ns"] = periods[0]
+    # The window that the power check counted, from its note; the whole run where there is none.
+    notes = report.get("checks", {}).get("power", {}).get("notes", [])
+    windows = [re.search(r"activity is counted from (\d+) to (\d+) ns of the run's (\d+)", note) for note in notes]
+    windows = [tuple(int(value) for value in match.groups()) for match in windows if match]
+    if len(windows) > 1:
+        fail(f"{report_path}: the power check gives more than one window")
+    window = windows[0] if windows else None
+    if window is not None and abs(window[1] - window[0] - figures["workload_ns"]) > 1:
+        fail(f"{report_path}: the window {window[0]} to {window[1]} ns is not workload_ns {figures['workload_ns']}")
     limits = tomllib.loads(read_text(arguments.limits))
     fixed = limits.get("power", {}).get("macro_mw")
     if not fixed:
@@ -364,11 +381,18 @@ def main():
     seconds = figures["workload_ns"] * 1e-9
     cycles = seconds / (figures["period_clk_ns"] * 1e-9)
     scans = len(bench["scan_cycles"])
-    busy_ns = sum(end - start for start, end in zip(bench["scan_start_ns"], bench["scan_end_ns"]))
-    print(f"Power of {report.get('name')} on the workload at TT")
-    print("-" * len(f"Power of {report.get('name')} on the workload at TT"))
+    if window is None:
+        busy_ns = sum(end - start for start, end in zip(bench["scan_start_ns"], bench["scan_end_ns"]))
+        title = f"Power of {report.get('name')} on the workload at TT"
+    else:
+        busy_ns = sum(max(0, min(end, window[1]) - max(start, window[0]))
+                      for start, end in zip(bench["scan_start_ns"], bench["scan_end_ns"]))
+        title = f"Power of {report.get('name')} on the workload at TT, from {window[0]:,} to {window[1]:,} ns"
+    print(title)
+    print("-" * len(title))
     print()
     table("Workload", ["Figure", "Value"], [
+        ["Window (ns)", "the whole run" if window is None else f"{window[0]:,} to {window[1]:,} of {window[2]:,}"],
         ["Duration (us)", f"{figures['workload_ns'] / 1e3:,.1f}"],
         ["Main clock cycles", f"{cycles:,.0f}"],
         ["Scans", scans],
