@@ -75,7 +75,9 @@ ci:
 # feeds its grid at the top's via landings, so the base's top is built first and the landings in the
 # lane's configuration are checked against its grid. The project's own checks on every top, the frozen
 # floorplan check, the equivalence proofs and the hand-off folders follow, and every part runs even where
-# an earlier one failed. Release 1.2's metal-only ECO tops are built from that release's own commit.
+# an earlier one failed. Sign-off takes power over the scan; the bring-up energy runs take it over the
+# whole workload on the same layouts. Release 1.2's metal-only ECO tops are built from that release's own
+# commit.
 .PHONY: signoff
 signoff:
 	$(MAKE) final-cde_lane views-cde_lane

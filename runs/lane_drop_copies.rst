@@ -120,3 +120,33 @@ At the scan's power ``u_lane1`` reads worst on both rails, so
 ``scripts/lane_sources.py``; it equals the ``u_lane1`` run's block byte for
 byte. The earlier choice, VDD from ``u_lane0``, would have read 0.611% on
 VDD, 0.064 points under the worst copy.
+
+With the top's M6 pairs every 5.4 um
+------------------------------------
+The top's grid now has an M6 pair every 5.4 um (``grid_scan.rst``), so
+every copy has 190 landings a rail. On VSS all four copies land alike; on
+VDD ``u_lane0`` and ``u_lane2`` land elsewhere in the lane's frame than
+``u_lane1`` and ``u_lane3``. In the work tree of this grid we ran the
+lane's sign-off whole with VDD from ``u_lane1`` and its ``ir`` alone with
+VDD from ``u_lane0``, over the scan::
+
+   signoff run signoff/cde_lane.toml -j 7                                          (whole)
+   signoff run cde_lane_u_lane0.toml -j 3 --only ir --out OUT/u_lane0              (556 s)
+
+.. list-table:: Lane drop over the scan on the new grid, limit 1%
+   :header-rows: 1
+
+   * - VDD landings of
+     - VDD
+     - VSS (all copies alike)
+   * - ``u_lane0`` (and ``u_lane2``)
+     - 0.44086% (3.09 mV at ``clkbuf_leaf_51__03890_``)
+     - 0.44171% (3.09 mV at ``clkbuf_3_0_0_clk``)
+   * - ``u_lane1`` (and ``u_lane3``)
+     - 0.43143% (3.02 mV at ``clkbuf_leaf_51__03890_``)
+     - 0.44171%
+
+``u_lane0`` reads worst on VDD now, so ``LANE_SOURCE_COPIES`` is
+``VDD=u_lane0 VSS=u_lane1`` again and ``make lane-sources`` wrote the block
+from the new grid. ``make check-lane-sources`` and its negative passed on
+it. The lane's drop falls from 0.73% to 0.44% with twice the landings.

@@ -16,8 +16,8 @@ from_ns = "scan_start_ns"
 to_ns = "scan_end_ns"
 
 # GOALS
-# Power over the scan at TT, at most the figure that release 1.3's layouts give over the same window
-# (144.204 mW in runs/power_scan_1_3.rst; 61.615 mW over the whole run).
+# Power over the scan at TT, at release 1.3's figure over the same window, rounded up in the fourth
+# decimal (144.204 mW in runs/power_scan_1_3.rst; 61.615 mW over the whole run).
 [[goal]]
 figure = "power_mw"
-max = 144.20
+max = 144.2040

@@ -16,8 +16,8 @@ from_ns = "scan_start_ns"
 to_ns = "scan_end_ns"
 
 # GOALS
-# Power over the scan at TT, at most the figure that release 1.3's layouts give over the same window
-# (145.176 mW in runs/power_scan_1_3.rst; 62.10 mW over the whole run).
+# Power over the scan at TT, at release 1.3's figure over the same window, rounded up in the fourth
+# decimal (145.176 mW in runs/power_scan_1_3.rst; 62.10 mW over the whole run).
 [[goal]]
 figure = "power_mw"
-max = 145.17
+max = 145.1756

@@ -36,6 +36,12 @@ export PIN_LAYER_VERTICAL = M5
 # The top's cells sit in channels 14 um wide between the memory columns, so
 # its M5 straps are twice as dense as the lane's, which keeps every rail
 # within 2.7 um of a strap. The M7 straps are the supply pins.
+# Each lane's current leaves its M5 pins at the M6 landings, and the east
+# lanes' pins lie half a pitch from the M7 straps of their rail. With one M6
+# pair every 10.8 um, the scan's current ran up to 5.4 um along the lanes'
+# 0.216 um pins and along M6 to M7 (3.2% of drop at u_lane3 over the scan).
+# M6 pairs every 5.4 um halve both runs and put a pair on each lane's middle
+# row (runs/grid_scan.rst).
 export PDN_PIN_LAYER = M7
 export PDN_M5_WIDTH = 0.216
 export PDN_M5_SPACING = 0.096
@@ -43,8 +49,8 @@ export PDN_M5_PITCH = 5.4
 export PDN_M5_OFFSET = 2.7
 export PDN_M6_WIDTH = 0.288
 export PDN_M6_SPACING = 0.096
-export PDN_M6_PITCH = 10.8
-export PDN_M6_OFFSET = 5.4
+export PDN_M6_PITCH = 5.4
+export PDN_M6_OFFSET = 2.7
 export PDN_M7_WIDTH = 0.544
 export PDN_M7_SPACING = 0.096
 export PDN_M7_PITCH = 10.8
