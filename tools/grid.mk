@@ -21,7 +21,7 @@ check-negative: check-lane-sources-negative check-landing-drop-negative
 # lane's sign-off configuration from the top's grid.
 # Each rail takes the copy whose landings read the worst lane drop on it
 # at the scan's power (runs/lane_drop_copies.rst). u_lane2 and u_lane3 land as u_lane0 and u_lane1.
-LANE_SOURCE_COPIES = VDD=u_lane1 VSS=u_lane1
+LANE_SOURCE_COPIES = VDD=u_lane0 VSS=u_lane1
 # The block sits in the lane's shared configuration, which the scan and bring-up runs include.
 LANE_SOURCE_CONFIG = signoff/parts/cde_lane.toml
 lane_sources_from = python3 scripts/lane_sources.py --grid $(GRID_DIR)/pdn.tsv --source $(GRID_PDN_DEF)
