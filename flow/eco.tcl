@@ -135,6 +135,23 @@ if {$timing_faults || [llength $bare_inputs] > 0 || [info procs level_eco] ne ""
     repair_timing -setup -setup_margin $setup_margin {*}$repair_options
     repair_timing -hold -hold_margin $hold_margin
   }
+
+  # POWER RECOVERY
+  # A level may give the slack above a margin of its own back for power, on
+  # the extracted wires: cells on paths with more slack are sized down or
+  # take a slower threshold flavour. The repair takes itself back where the
+  # worst path is already under the margin; only a recovery that changed
+  # cells has hold repaired again after it.
+  if {[info exists eco_power_margin]} {
+    set area_before [rsz::design_area]
+    repair_timing -recover_power 100 -setup_margin $eco_power_margin
+    set area_after [rsz::design_area]
+    puts [format "eco: power recovery above %s ps took the design area from %.2f to %.2f um2" \
+      $eco_power_margin [expr {$area_before * 1e12}] [expr {$area_after * 1e12}]]
+    if {$area_after != $area_before} {
+      repair_timing -hold -hold_margin $hold_margin
+    }
+  }
   legalize
   global_connect
   route_changed_nets
