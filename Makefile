@@ -105,9 +105,11 @@ BRINGUP_CHECKS = power,ir
 .PHONY: bringup-energy
 bringup-energy:
 	mkdir -p build/signoff_bringup
-	$(SIGNOFF) run signoff/cde_lane_bringup.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_bringup/cde_lane.log 2>&1; \
-	  status=$$?; tail -1 build/signoff_bringup/cde_lane.log; exit $$status
 	status=0; \
+	$(SIGNOFF) run signoff/cde_lane_bringup.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  > build/signoff_bringup/cde_lane.log 2>&1 || status=1; \
+	tail -1 build/signoff_bringup/cde_lane.log; \
+	test -f build/signoff/cde_lane_bringup/report.json || exit 1; \
 	for level in chub_cde chub_cde_final; do \
 	  $(SIGNOFF) run signoff/$${level}_bringup.toml -j $(SIGNOFF_JOBS) --only $(BRINGUP_CHECKS) \
 	    > build/signoff_bringup/$$level.log 2>&1 & \

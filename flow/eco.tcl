@@ -137,14 +137,16 @@ if {$timing_faults || [llength $bare_inputs] > 0 || [info procs level_eco] ne ""
   }
 
   # POWER RECOVERY
-  # A level may give the slack above a margin of its own back for power, on
-  # the extracted wires: cells on paths with more slack are sized down or
-  # take a slower threshold flavour. The repair takes itself back where the
-  # worst path is already under the margin; only a recovery that changed
-  # cells has hold repaired again after it.
+  # A level may give the setup slack above a margin of its own back for
+  # power, on the extracted wires: cells on paths with more slack are sized
+  # down. Sizing alone is allowed, since the repair's last step, which also
+  # swaps threshold flavours and sizes every cell at once, took the lane to
+  # 18.1 ps against a margin of 20 and was taken back whole. The repair takes
+  # itself back where the worst path ends under the margin; only a recovery
+  # that changed cells has hold repaired again after it.
   if {[info exists eco_power_margin]} {
     set area_before [rsz::design_area]
-    repair_timing -recover_power 100 -setup_margin $eco_power_margin
+    repair_timing -recover_power 100 -setup_margin $eco_power_margin -sequence size
     set area_after [rsz::design_area]
     puts [format "eco: power recovery above %s ps took the design area from %.2f to %.2f um2" \
       $eco_power_margin [expr {$area_before * 1e12}] [expr {$area_after * 1e12}]]

@@ -30,3 +30,29 @@ read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 read_spef $build_dir/6_final.spef
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
+
+# REGISTER INSERTION
+# The mean arrival of the rising clock edge at the block's registers, midway
+# between early and late, the memories and clock gates left out, in ps from
+# the clock port. A top balances its own registers against it, since the
+# timing view gives only the shortest and longest clock path.
+set arrivals {}
+foreach pin [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match "fakeram*" [get_property $cell ref_name]] || [string match "ICG*" [get_property $cell ref_name]]} {
+    continue
+  }
+  with_output_to_variable text [list report_arrival -digits 3 [get_full_name $pin]]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    puts "FAIL: cannot read the clock arrival at [get_full_name $pin]"
+    exit 1
+  }
+  lappend arrivals [expr {($early + $late) / 2.0}]
+}
+if {[llength $arrivals] == 0} {
+  puts "FAIL: no register of clk"
+  exit 1
+}
+set insertion [open $view_dir/${design}_$corner.insertion w]
+puts $insertion [format "%.3f %d" [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}] [llength $arrivals]]
+close $insertion

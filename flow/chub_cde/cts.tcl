@@ -35,9 +35,9 @@ set eco_setup_floor 1
 set eco_setup_margin $setup_margin
 
 # POWER RECOVERY
-# Paths with more than 13 ps of setup slack give the rest back for power in
+# Paths with more than 12 ps of setup slack give the rest back for power in
 # the ECO stage: the level's 10 ps margin, which is the register-to-register
-# goal, and 3 ps for the stage's reading against sign-off's on the new wires.
-# At the final revision's ECO the capture port is already under it, and the
-# recovery changes nothing.
-set eco_power_margin 13
+# goal, and 2 ps for the stage's reading against sign-off's on the new wires
+# (0.7 ps on the base's first trial). At the final revision's ECO the capture
+# port is already under it, and the recovery takes itself back.
+set eco_power_margin 12

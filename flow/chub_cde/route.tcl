@@ -187,6 +187,29 @@ proc level_route {} {
   buffer_lane_scan_ports
 }
 
+# Arrival of the rising clock edge at a pin in ps, midway between early and
+# late, as the port budgets count it.
+proc eco_clock_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no clock arrival at $pin"
+  }
+  expr {($early + $late) / 2}
+}
+
+# Mean arrival of the clock at the lane's registers in ps from its clock pin,
+# which flow/views.tcl writes beside each of the lane's timing views.
+proc lane_register_insertion {corner} {
+  set path [string map [list CORNER $corner .lib .insertion] [lindex $::env(BLOCK_LIBS) 0]]
+  if {![file exists $path]} {
+    error "$path is missing"
+  }
+  set source [open $path]
+  set fields [split [string trim [read $source]]]
+  close $source
+  lindex $fields 0
+}
+
 # CAPTURE PORT AT THE ECO
 # The port buffers go in here, ahead of the repairs, and the capture memory's
 # clock buffer is then sized on the extracted wires.
@@ -202,6 +225,46 @@ proc level_eco {} {
   global bare_inputs hold_margin
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
+
+  # LANE CLOCK BALANCE
+  # The tree step sets the buffers at each lane's clock pin on placement
+  # estimates. With M6 pairs every 5.4 um the routed top's own registers came
+  # 23 ps later in flat timing than in release 1.3, and u_lane0 and u_lane1
+  # read 32.4 ps early against them, beyond the 30 ps that the lanes' port
+  # budgets leave. Here, on the extracted wires, a lane's registers stand at
+  # its pin's arrival plus their mean insertion in the routed lane, which its
+  # views give; the midway of the view's shortest and longest clock path read
+  # 29 ps more. A lane more than 25 ps early, 5 ps inside the budget for the
+  # stage's reading against flat timing, gets as many more buffers beside its
+  # pin as bring it nearest the top's mean at SS, each counted at the delay
+  # of the buffer that drives the pin. A lane within that is left alone:
+  # every lane made later moves the block's mean arrival, from which flat
+  # timing counts the capture port's budget, and a lane balanced to the top's
+  # mean took the final revision's capture setup from +3.0 to -1.1 ps there.
+  set register_mean [mean_clock_arrival clk SS]
+  set insertion [lane_register_insertion SS]
+  foreach lane [$block getInsts] {
+    if {[[$lane getMaster] getName] ni $::env(BLOCKS)} {
+      continue
+    }
+    set pin [$lane findITerm clk]
+    set pin_name "[$lane getName]/clk"
+    set arrival [eco_clock_arrival $pin_name SS]
+    set driver [[$pin getNet] getFirstOutput]
+    set stage [expr {$arrival - [eco_clock_arrival "[[$driver getInst] getName]/A" SS]}]
+    set gap [expr {$register_mean - $arrival - $insertion}]
+    set count [expr {$gap > 25.0 ? max(1, int(floor($gap / $stage + 0.5))) : 0}]
+    puts [format "eco: lane clock %s registers %+.1f ps from the top's mean at SS, %d more buffers of %.1f ps" \
+      [$lane getName] [expr {-$gap}] $count $stage]
+    lassign [$pin getAvgXY] found x y
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pin_name] \
+        -buffer_name clkbuf_[$lane getName]_eco_$index -net_name clknet_[$lane getName]_eco_$index \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      # The tool appends a number to the net's name, so the net is found at the pin.
+      [[$lane findITerm clk] getNet] setSigType CLOCK
+    }
+  }
 
   # RESET HOLD IN SHIFT
   # The functional constraints check no hold from rst_n, which is
