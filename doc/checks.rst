@@ -50,7 +50,7 @@ expects cannot be read.
      - The top's own instances against 2% on both rails, from the top's last
        whole sign-off
    * - ``make check-lane-sources``
-     - The lane's drop sources in ``signoff/cde_lane.toml`` against the
+     - The lane's drop sources in ``signoff/parts/cde_lane.toml`` against the
        landings in the top's ``2_pdn.def``
    * - ``make check-landing-drop``
      - The drop at the lanes' landings against 2% on both rails, on the
@@ -364,7 +364,7 @@ V5 arrays, the landings. The lane's own drop run fed those pins whole, and
 the top's run feeds each lane on one row of them, so the drop along the
 lane's straps between landings was counted at neither level. The lane's run
 is now fed at the landings instead, as ``sources.VDD`` and ``sources.VSS`` in
-the ``[power]`` table of ``signoff/cde_lane.toml``.
+the ``[power]`` table of ``signoff/parts/cde_lane.toml``.
 
 ``scripts/supply_grid.tcl`` reads the top's DEF with the kit's technology and
 cell LEFs, the top's memories and the lane's hand-off LEF, as the layout
@@ -395,6 +395,14 @@ is 5.784 um above the lane's lower edge in ``u_lane0`` and 10.416 um in
 ``u_lane1``), so the block holds the landings of ``u_lane0``. A first
 ``2_pdn.def`` of the grid with its supply pins on M7, which keeps the M5 and
 M6 straps, gives the same block.
+
+With the top's M6 pairs every 5.4 um (release 1.4) every copy has 190
+landings a net. All four land alike on VSS; on VDD ``u_lane0`` and
+``u_lane2`` land elsewhere than ``u_lane1`` and ``u_lane3``, and each rail
+takes the copy that reads the worst lane drop over the scan
+(``runs/lane_drop_copies.rst``). The block is in
+``signoff/parts/cde_lane.toml``, the part that the lane's scan and bring-up
+configurations share.
 
 The lane's ``ir`` check was run on the release 1.0 lane layout with those
 landings as sources (``signoff run signoff/cde_lane.toml --only ir``), and

@@ -283,12 +283,20 @@ chip, whose grid lands on the top's M7 straps (``integration.rst``).
      - both
    * - M6
      - 0.288
-     - 10.8
+     - 5.4 (10.8 up to release 1.3)
      - top
    * - M7 (top's pins)
      - 0.544
      - 10.8
      - top
+
+From release 1.4 the top's M6 pairs stand every 5.4 um, with one on each
+lane's middle row. Over the scan each lane draws 24.1 mW, and with pairs
+every 10.8 um its current ran up to 5.4 um along the lane's 0.216 um pins to
+a landing and, for the east lanes, whose pins lie half a pitch from the M7
+straps of their rail, 5.4 um along M6 to M7; sign-off read 3.2% there
+(``runs/grid_scan.rst``). The M7 straps, the top's supply pins, are as
+before.
 
 The memories' M4 supply bars are joined by the M5 straps that cross them.
 The vias from M6 to M7 are laid with a cut pitch of 0.078 um, since the
@@ -342,7 +350,7 @@ The drop is counted in three parts, each by one check:
 
 - The lane's own run feeds its grid only at the top's V5 landings on its M5
   pins, not over the whole pins (``[power] sources`` in
-  ``signoff/cde_lane.toml``, written by ``make lane-sources`` from the top's
+  ``signoff/parts/cde_lane.toml``, written by ``make lane-sources`` from the top's
   grid and held to it by ``make check-lane-sources``). The drop along the
   lane's straps between landings is therefore the lane's own.
 - The top's own cells are held to 2% on both rails by

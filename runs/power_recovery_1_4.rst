@@ -5,14 +5,14 @@ The power goal of each level is release 1.3's figure over the scan
 (``power_scan_1_3.rst``). With the new M6 grid (``grid_scan.rst``) the base
 top was placed, repaired and routed anew, and its trial sign-off read
 144.228 mW against the goal of 144.204 mW, with setup +16.9 ps and hold
-+10.6 ps. The final revision read 145.162 mW against 145.176 mW and passed.
++10.6 ps. The final revision read 145.162 mW against 145.176 mW.
 
 Where the 0.024 mW came from
 ----------------------------
 We compared the base's ``power/instances.tsv`` over the scan with release
-1.3's, grouped by unit and by the names that repair gives its cells
-(``scripts/power_breakdown.py`` groups alike). The top's own cells and the
-memories' Liberty power rose from 29.815 to 29.840 mW. The largest moves:
+1.3's, grouped by unit and by the names that repair gives its cells. The
+top's own cells and the memories' Liberty power rose from 29.815 to
+29.840 mW. The largest moves:
 
 .. list-table:: (mW)
    :header-rows: 1
@@ -37,49 +37,67 @@ The placement repair took another course on the new placement (it rebuilt
 949 cones of logic where it had rebuilt none), and the tree builder made
 fewer, larger leaf buffers. Every unit's own logic moved by under 5 uW. No
 group points to a fault; the difference is the spread of two placements.
+The lane clock buffers that the ECO stage now adds where a lane is early
+(``lane_clock_balance.rst``) cost about 3 uW each.
 
 The change
 ----------
-The top's ECO stage now gives the slack above 13 ps back for power,
-``repair_timing -recover_power 100 -setup_margin 13``, after its repairs
-and before the changed nets are routed, and repairs hold again if the
-recovery changed cells (``flow/eco.tcl``, margin in
-``flow/chub_cde/cts.tcl``). 13 ps is the level's 10 ps margin, which is
-also the register-to-register goal, and 3 ps for the stage's reading
+The top's ECO stage gives the setup slack above 12 ps back for power after
+its repairs and before the changed nets are routed, by sizing alone:
+``repair_timing -recover_power 100 -setup_margin 12 -sequence size``. Hold
+is repaired again if the recovery changed cells (``flow/eco.tcl``, margin
+in ``flow/chub_cde/cts.tcl``). 12 ps is the level's 10 ps margin, which is
+also the register-to-register goal, and 2 ps for the stage's reading
 against sign-off's on the new wires. The lane does not take it.
 
-Runs
-----
-In a copy of the work tree with the new grid, the base's ECO and final
-stages were run again, then the final revision's stages, and sign-off's
-``power`` and ``slack`` on the base::
+What was run
+------------
+In a copy of the work tree, each variant ran the top's ECO and final stages
+(``make final-chub_cde``), and the ones that changed cells sign-off's
+``power`` and ``slack`` (``--only power,slack``).
 
-   make final-chub_cde LAYOUT_THREADS=6 && make final-source final-final LAYOUT_THREADS=6
-   signoff run signoff/chub_cde.toml -j 6 --only power,slack --out OUT/chub_cde
-
-.. list-table::
+.. list-table:: Base top
    :header-rows: 1
 
-   * - Base top
-     - Power over the scan (mW)
-     - Setup (ps)
-     - Hold (ps)
-   * - Without recovery (trial sign-off)
-     - 144.228
-     - +16.9
-     - +10.6
-   * - With recovery above 13 ps
-     - 143.930
-     - +12.5
-     - +9.7
+   * - Variant
+     - Outcome at the ECO stage
+     - Sign-off over the scan
+   * - No recovery (trial sign-off of the grid)
+     - setup +17.2, hold +10.6 ps
+     - 144.228 mW, setup +16.9, hold +10.6 ps
+   * - Every move, margin 25 ps
+     - taken back: the worst path, 17.3 ps, was already under the margin;
+       the second hold repair added 110 hold buffers
+     -
+   * - Every move, margin 13 ps
+     - 49.6 um2 of cells off, setup +11.8, hold +10.3 ps
+     - 143.930 mW, setup +12.5, hold +9.7 ps
+   * - The same with the lane clock balance
+     - taken back: the last step, which sizes every cell at once, ended at
+       7.6 ps
+     -
+   * - Without the last step (``-skip_last_gasp``)
+     - taken back at 6.3 ps
+     -
+   * - Threshold swaps alone (``-sequence vt_swap``), or ``-few_cells``
+     - no cell changed
+     -
+   * - Sizing alone, margin 13 ps
+     - taken back at 12.86 ps
+     -
+   * - Sizing alone, margin 12 ps (taken)
+     - 66 um2 of cells off, setup +11.9, hold +9.9 ps
+     - 144.100 mW, setup +12.4, hold +10.1 ps
 
-The recovery took 49.6 um2 of cell area off the base (0.7% of its own
-cells), and the stage read setup +11.8 ps and hold +10.3 ps after its
-routed rounds. At the final revision's ECO the worst path, the capture
-port, stood under 13 ps, the repair took itself back, and the final
-revision's layout is the one without recovery.
+The lane was tried too, with a margin of 20 ps against its +36.2 ps. Every
+move was taken back at 18.1 ps; sizing alone took 24.5 um2 off and left the
+lane at +24.6 ps. But the lane's slower port paths then reached the top,
+which read -33.1 ps into its ECO stage and ended at -0.0 ps, so the lane
+keeps its layout.
 
-A first try with a margin of 25 ps, above the base's worst path of
-17.3 ps, was taken back by the repair, and the second hold repair then
-added 110 hold buffers; hold is now repaired again only after a recovery
-that changed cells.
+At the final revision's ECO stage the worst path, the capture port, stands
+at 4.1 ps, under the margin. Sizing alone then repaired the other paths up
+to 12 ps and sized others down, 105 um2 in all, and left the capture port
+as it was.
+
+The release run's figures are in ``release_6.rst``.
