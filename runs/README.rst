@@ -569,3 +569,57 @@ typical-only timing views and is an estimate.
      - 0
      - 430 (tool row)
      - 7,455
+   * - Release 1.3's layouts over the scan window, three levels
+     - ``power_scan_1_3.rst``
+     - lane whole sign-off, tops ``power`` and ``ir``: tops' drop 3.03% / 3.20% over 2%
+     -
+     -
+     -
+     -
+     -
+     -
+   * - Top grid with M6 pairs every 5.4 um, base top, trial sign-off
+     - ``grid_scan.rst``, ``power_recovery_1_4.rst``
+     - drop 1.56% / 1.32%; power 144.228 mW over its 144.204 mW goal
+     - +16.9
+     - 0
+     - +10.6
+     -
+     -
+     -
+   * - Base top, power recovery by sizing above 12 ps
+     - ``power_recovery_1_4.rst``
+     - sign-off ``power`` and ``slack``: 144.100 mW
+     - +12.4
+     - 0
+     - +10.1
+     -
+     -
+     -
+   * - Release 1.4, run of ``5ddd6af``, lane
+     - ``release_6.rst``
+     - SIGNOFF PASS, 28 passed
+     - +36.5
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 4,299
+   * - Release 1.4, run of ``5ddd6af``, base top
+     - ``release_6.rst``
+     - SIGNOFF OPEN, 28 passed; drc tool row
+     - +12.6
+     - 0
+     - +9.4
+     - 0
+     - 478 (tool row)
+     - 6,997
+   * - Release 1.4, run of ``5ddd6af``, final top
+     - ``release_6.rst``
+     - SIGNOFF OPEN, 29 passed; drc tool row
+     - +3.1
+     - 0
+     - +10.9
+     - 0
+     - 400 (tool row)
+     - 7,243
