@@ -45,11 +45,67 @@ register port (``interface.rst``, Register port):
 
 ``ID`` is unchanged. Release 1.2 is built from its own commit.
 
+Release 1.4 rebuilds both revisions in the same outline, pins, pin order,
+lane and memory places, with the same function and ports. Against release
+1.3 it changes the top's supply grid inside the outline: the M6 strap pairs
+are every 5.4 um instead of 10.8 um, so each lane's M5 supply pins land on
+the top's grid at 190 points a rail. The M7 supply pins are unchanged.
+
 Power
 ~~~~~
 
-Sign-off's power on the bench's workload at TT (``power.rst``), with each
-memory's fixed 2 mW from the limits included:
+Sign-off's power at TT on the bench's workload (``power.rst``), with each
+memory's fixed 2 mW from the limits included. From release 1.4 sign-off
+takes power and static drop over the scan, from ``scan_start_ns`` to
+``scan_end_ns`` of the workload run (60.6 us of 520.1 us), when the engine
+and all four lanes work. The whole run's average, mostly trial loading over
+the register port with the datapath's clocks gated, is the bring-up's
+energy, from runs of their own on the same layouts.
+
+.. list-table:: Power over the scan (mW)
+   :header-rows: 1
+
+   * - Level
+     - Release 1.3
+     - Release 1.4
+     - Energy of one scan, release 1.4 (nJ)
+   * - Lane
+     - 24.097
+     - 24.097
+     - 1,461
+   * - Base top, lanes included
+     - 144.204
+     - 144.095
+     - 8,737
+   * - Final top, lanes included
+     - 145.176
+     - 145.036
+     - 8,794
+
+.. list-table:: Power over the whole bring-up run (mW)
+   :header-rows: 1
+
+   * - Level
+     - Release 1.3
+     - Release 1.4
+   * - Lane
+     - 8.972
+     - 8.972
+   * - Base top, lanes included
+     - 61.615
+     - 61.471
+   * - Final top, lanes included
+     - 62.10
+     - 61.913
+
+Release 1.4's figures are from its release run (``runs/release_6.rst``),
+release 1.3's over the scan from a run on that release's layouts
+(``runs/power_scan_1_3.rst``). Over the scan the static drop is at most
+1.56% (VDD) and 1.32% (VSS) at the top, at ``u_lane2``, and 0.44% in the
+lane, against the 2% and 1% budgeted below; over the whole run it is 0.58%
+and 0.28%.
+
+Earlier releases' power over the whole run:
 
 .. list-table::
    :header-rows: 1
@@ -182,7 +238,8 @@ may cross them at any height. The top's drop figures take the M7 straps as
 ideal along their whole length, so the drop along M7 between the chip's
 landings belongs to the chip's budget. Static IR drop is
 budgeted at 2% inside the top's own grid and 1% inside each lane, against
-the 3% allowed per rail, with 2 mW assumed for each SRAM.
+the 3% allowed per rail, with 2 mW assumed for each SRAM, at the current
+drawn over the scan.
 
 Test
 ----

@@ -3,9 +3,14 @@ Power
 
 Sign-off takes power at TT on the bench's ``workload`` test, which loads
 the trial spectra over the register port, captures one snapshot, runs one
-scan and reads the results back. The run lasts 516.8 us, of which the scan
+scan and reads the results back. The run lasts 520.1 us, of which the scan
 takes 60.6 us (64,302 cycles), so the datapath is idle for 88% of it while
-the main clock keeps running. Every memory figure rests on the memories'
+the main clock keeps running. Until release 1.3 sign-off averaged the whole
+run; from release 1.4 it takes power, and the static drop that it feeds,
+over the scan alone (``[power] from_ns = "scan_start_ns"`` and ``to_ns =
+"scan_end_ns"`` in each level's ``signoff/LEVEL.toml``), and the whole
+run's average is the bring-up's energy, from runs of their own on the same
+layouts (``make bringup-energy``, configurations ``signoff/*_bringup.toml``). Every memory figure rests on the memories'
 typical-only abstract models and is an estimate, and each memory carries a
 fixed 2 mW from the limits on top of its Liberty power.
 
@@ -111,3 +116,90 @@ The clock pin energy of the abstract models is charged on every edge
 whether the memory is enabled or not, so the saving is a saving of the
 sign-off figure on these models. A compiled memory draws less on a
 deselected cycle, and would gain less from its gate.
+
+Release 1.4: over the scan
+--------------------------
+Over the scan the engine and all four lanes work, and each lane's equalizer
+draws 13.3 mW against 1.6 mW averaged over the whole run. Measured first on
+release 1.3's layouts (``runs/power_scan_1_3.rst``), the scan's current took
+the tops' static drop to 3.03% (VDD) and 3.20% (VSS) at the east lanes,
+over the top's 2%; the lane read 0.73% against its 1%. The cause was each
+lane pin's run along its own M5 and the top's M6 to the nearest M7 strap,
+and the top's M6 pairs are now every 5.4 um (``runs/grid_scan.rst``). The
+project's drop checks (top cell drop, drop at the lanes' landings, the
+lane's sources from the worst copy of each rail) read sign-off's scan runs.
+
+Each level's configuration holds its power over the scan as a ``power_mw``
+goal at release 1.3's figure, rounded up in the fourth decimal. The new
+grid's top came out 0.024 mW over its goal, and the top's ECO stage now
+gives setup slack above 12 ps back for power by sizing
+(``runs/power_recovery_1_4.rst``).
+
+Figures are from the release run of 1.4 (``runs/release_6.rst``);
+release 1.3's over the scan from ``runs/power_scan_1_3.rst``.
+
+.. list-table:: Power at TT (mW) and static drop at 0.7 V
+   :header-rows: 1
+
+   * - Level
+     - Over the scan, 1.3
+     - Over the scan, 1.4
+     - Goal
+     - Whole run (bring-up), 1.4
+     - Drop over the scan, 1.4, VDD / VSS
+     - Limit
+   * - Lane
+     - 24.097
+     - 24.097
+     - 24.0972
+     - 8.972
+     - 0.441% / 0.442%
+     - 1%
+   * - Base top, lanes included
+     - 144.204
+     - 144.095
+     - 144.2040
+     - 61.471
+     - 1.557% / 1.321%
+     - 2%
+   * - Final top, lanes included
+     - 145.176
+     - 145.036
+     - 145.1756
+     - 61.913
+     - 1.557% / 1.321%
+     - 2%
+
+The energy of one scan is 1,461 nJ for a lane, 8,737 nJ for the base and
+8,794 nJ for the final revision; the whole bring-up run takes 4,666, 31,969
+and 32,199 nJ.
+
+.. list-table:: Largest shares over the scan, release 1.4 (mW)
+   :header-rows: 1
+
+   * - Share
+     - mW
+   * - Lane: equalizer
+     - 13.33
+   * - Lane: each block buffer, with its fixed 2 mW
+     - 2.50
+   * - Lane: clock tree
+     - 1.71
+   * - Lane: repair buffers
+     - 1.38
+   * - Base: four lanes
+     - 96.39
+   * - Base: each FFT register file, with its fixed 2 mW
+     - 5.33
+   * - Base: clock tree
+     - 3.20
+   * - Base: FFT stage 5
+     - 2.56
+   * - Base: repair buffers
+     - 2.28
+
+The breakdown is ``scripts/power_breakdown.py`` on the release run's
+sign-off folders. Over the scan the lanes take two thirds of the top, and
+each lane's equalizer more than half of the lane. The FFT's two register
+files are clocked on every cycle of a transform and draw 3.19 mW each at
+their clock pins. The window is the scan's mean, not its peak cycles.

@@ -13,24 +13,32 @@ one top level, `chub_cde`, with four copies of the hardened partition
 
 ## Status
 
-Release 1.3 is commit `cd9409f`. Its figures come from the release run of
-that commit: `make signoff SIGNOFF_FLAGS=--record` in a clean clone with an
-empty HOME, which built the lane and both revisions' tops from RTL to GDS
-with their hand-off views, and ran the three whole sign-offs, the project's
-own checks of both tops, the frozen floorplan check and the three
-equivalence proofs, exit 0 (`runs/release_5.rst`); it is tagged
-`release-1.3`, and later commits change only records and documents.
-Release 1.2 is commit `c73ae1f` (`runs/release_4.rst`) and is built from
-that commit, release 1.1 commit `f9a24ec` (`runs/release_3.rst`), release
-1.0 commit `db6a0ee` (`runs/release_2.rst`).
+Release 1.4 is commit `5ddd6af` (design and flow as of `0bf8465`; the
+commits between add documents only). Its figures come from the release run
+of that commit: `make signoff SIGNOFF_FLAGS=--record` in a clean clone with
+an empty HOME, which built the lane and both revisions' tops from RTL to
+GDS with their hand-off views, ran the three whole sign-offs, the bring-up
+energy runs, the project's own checks of both tops, the frozen floorplan
+check and the three equivalence proofs, exit 0 in 153 minutes
+(`runs/release_6.rst`); it is tagged `release-1.4`, and later commits
+change only records and documents. Release 1.3 is commit `cd9409f`
+(`runs/release_5.rst`), release 1.2 `c73ae1f` (`runs/release_4.rst`),
+release 1.1 `f9a24ec` (`runs/release_3.rst`) and release 1.0 `db6a0ee`
+(`runs/release_2.rst`), each tagged `release-1.N` and built from its own
+commit.
 
-Release 1.3 cuts the workload's power at TT by 46 to 49% at every level,
-mostly by clocking each single-port memory only in the cycles that access it
-(`doc/power.rst`, `runs/power_1_3.rst`). It also takes release 1.2's
-read-data fix into the RTL, registers the register block's and scoring
-unit's signals on arrival, so that a `RESULT` read takes two `clk` cycles
-more (`doc/interface.rst`, `doc/integration.rst`), and times the routed
-stages on OpenROAD's extraction, as sign-off does (`runs/timing_correlation.rst`).
+Release 1.4 signs off power and static drop over the scan, when the engine
+and all four lanes work, instead of over the whole workload run, which is
+mostly trial loading with the datapath's clocks gated (`doc/power.rst`). On
+release 1.3's layouts the scan's current took the tops' drop to 3.03% and
+3.20%, over the top's 2% (`runs/power_scan_1_3.rst`); the top's M6 supply
+pairs are now every 5.4 um, inside the same outline and pins, and the drop
+is 1.56% and 1.32% (`runs/grid_scan.rst`). Each level's configuration holds
+its power over the scan as a goal at release 1.3's figure. The top's ECO
+stage gives setup slack above 12 ps back for power
+(`runs/power_recovery_1_4.rst`) and balances each lane's clock pin again on
+the extracted wires (`runs/lane_clock_balance.rst`). Function, outline,
+pins, pin order, lane and memory places are release 1.3's.
 
 - The lane: `SIGNOFF PASS cde_lane: 28 passed`.
 - The base revision's top: `SIGNOFF OPEN chub_cde (not signed off): 28 passed; open: drc`.
@@ -38,13 +46,15 @@ stages on OpenROAD's extraction, as sign-off does (`runs/timing_correlation.rst`
 - Open, a `tool:` row of `signoff/pending` with its own check standing in
   and passing in the same run, so no top is signed off: `drc` at both tops.
   Sign-off reads the supply vias onto the lanes' memories without the
-  memories' pins inside the lane's GDS (M4.W.3, 478 markers at the base, 430
-  at the final revision). `make check-memory-vias` and `make
-  check-drc-markers` stand in and judge every marker.
-- Closed since release 1.2: `ir` at both tops, which sign-off now passes at
-  1.13% (VDD) and 1.19% (VSS) at u_lane2, with the lanes' current halved.
-  The project's drop checks still run: the top's own cells 0.82% and 0.87%,
-  the lanes' landings 0.09% on both rails.
+  memories' pins inside the lane's GDS (M4.W.3, 478 markers at the base, 400
+  at the final revision, in the release run of 1.4). `make
+  check-memory-vias` and `make check-drc-markers` stand in and judge every
+  marker. Sign-off read them again in that run, with the same result.
+- Closed since release 1.3: power and drop over the scan at every level,
+  within the power goals and the drop shares; the memory wrapper, register
+  read path and clock gate latch unit benches (`make checks`), the wrapper
+  bench catching sign-off's surviving mutant 22 (24 in the final revision),
+  which stays a listed survivor of sign-off's draw.
 - Closed: specification, model, RTL (frozen), testbench, constraints,
   synthesis, layouts and hand-off views of both revisions, spare cells, the
   top's grid within M1 to M7, and the lane.
@@ -55,31 +65,33 @@ stages on OpenROAD's extraction, as sign-off does (`runs/timing_correlation.rst`
 | Target | Limit | Base | Final | Where |
 | --- | --- | --- | --- | --- |
 | Scan length, 32 hypotheses at 7 passes | under 70,000 cycles | 64,302 | 64,302 | bench `workload` |
-| Lane setup at SS, func | 0.943 ns, 28 ps uncertainty, 5% OCV | +36.5 ps (1.2: +27.9 ps) | same lane | lane sign-off |
-| Lane hold at FF | 8 ps uncertainty | +9.2 ps (1.2: +10.1 ps) | same lane | lane sign-off |
-| Top setup, both modes, every corner | met | +13.4 ps (1.2: +2.4 ps) | +6.3 ps (1.2: +5.1 ps) | top sign-off |
-| Top's own register-to-register setup at SS | at least +10 ps | +31.1 ps | +50.8 ps | top sign-off's endpoints, capture port apart |
-| Top hold, both modes, every corner | met | +11.7 ps (1.2: +10.7 ps) | +10.0 ps (1.2: +9.6 ps) | top sign-off |
-| Flat timing, both levels | met | setup +24.1 ps, hold +4.6 ps (1.2: +7.4 ps, +10.2 ps) | setup +26.1 ps, hold +1.0 ps at the capture port (1.2: +4.3 ps, +10.2 ps) | `make check-flat-timing` |
-| Capture port, 615 ps in and out | met | setup +12.3 ps, hold +12.2 ps (1.2: +6.5 ps, +13.8 ps) | setup +6.2 ps, hold +9.8 ps (1.2: +5.8 ps, +11.6 ps) | `make check-capture-window` |
+| Lane setup at SS, func | 0.943 ns, 28 ps uncertainty, 5% OCV | +36.5 ps (1.3: +36.5 ps) | same lane | lane sign-off |
+| Lane hold at FF | 8 ps uncertainty | +9.2 ps (1.3: +9.2 ps) | same lane | lane sign-off |
+| Top setup, both modes, every corner | met | +12.6 ps (1.3: +13.4 ps) | +3.1 ps (1.3: +6.3 ps) | top sign-off |
+| Top's own register-to-register setup at SS | at least +10 ps | +12.6 ps (1.3: +31.1 ps) | +15.2 ps (1.3: +50.8 ps) | top sign-off's endpoints, ports apart |
+| Top hold, both modes, every corner | met | +9.4 ps (1.3: +11.7 ps) | +10.9 ps (1.3: +10.0 ps) | top sign-off |
+| Flat timing, both levels | met | setup +12.1 ps, hold +4.0 ps (1.3: +24.1 ps, +4.6 ps) | setup +14.5 ps, hold +6.7 ps (1.3: +26.1 ps, +1.0 ps) | `make check-flat-timing` |
+| Lanes' registers against the top's, flat | within 30 ps | -6.9 to -18.1 ps | -16.1 to -16.4 ps | `make check-flat-timing` |
+| Capture port, 615 ps in and out | met | setup +18.0 ps, hold +9.4 ps (1.3: +12.3 ps, +12.2 ps) | setup +3.3 ps, hold +11.4 ps (1.3: +6.2 ps, +9.8 ps) | `make check-capture-window` |
 | Hand-off port, 380 ps in and out | met | met | met | top sign-off |
 | Slew at SS | 320 ps | met | met | sign-off `electrical` |
-| Register clock edges at TT | 60 ps | lane 32.8 ps, top 32.1 ps | 29.4 ps | sign-off `clocks` |
-| Outline | about 1.6:1, frozen | 344.7 x 214.9 um, 1.60:1, pins, lanes and memories as in 1.2 | same, pins and blocks unchanged | `make check-frozen-floorplan`, sign-off `frozen` |
+| Register clock edges at TT | 60 ps | lane 32.8 ps, top 31.7 ps (1.3: 32.1 ps) | 30.6 ps (1.3: 29.4 ps) | sign-off `clocks` |
+| Outline | about 1.6:1, frozen | 344.7 x 214.9 um, 1.60:1, pins, lanes and memories as in 1.3 | same, pins and blocks as in the base | `make check-frozen-floorplan`, sign-off `frozen` |
 | Lane utilization | 54% | 54.7% with the spares, 54.2% without | same lane | placed lane, `make check-floorplan` |
-| Top's own utilization | 46%, 56% after the drop | 46.4% with the spares, 45.9% without (50.3% with 3,500 cells reserved) | 49.5% with the spares, 49.1% without | placed top, `make check-floorplan`, `make check-floorplan-final` |
+| Top's own utilization | 46%, 56% after the drop | 47.6% with the spares, 47.2% without (51.5% with 3,500 cells reserved; 1.3: 46.4%) | 49.3% with the spares, 48.9% without (1.3: 49.5%) | placed top, `make check-floorplan`, `make check-floorplan-final` |
 | Channels between lanes | under 12 um | 5.13 and 5.4 um | same | placed top |
 | Routing layers | lane M1-M5, top M1-M7, supply within each | lane M1-M5, supply pins on M5; top M1-M7, supply pins on M7 | top M1-M7, supply pins on M7 | sign-off `routing` |
-| Static IR drop, lane | 1% | 0.31% VDD, 0.31% VSS, VDD fed at u_lane0's landings, VSS at u_lane1's | same lane | lane sign-off |
-| Static IR drop, top | 2% | 1.13% VDD, 1.19% VSS | 1.13% VDD, 1.19% VSS | top sign-off `ir` |
-| Static IR drop, top's own cells | 2% | 0.82% VDD, 0.87% VSS | 0.82% VDD, 0.87% VSS | `make check-top-cell-drop` |
-| Static IR drop, top at the lanes' landings | 2% | 0.09% VDD, 0.09% VSS | 0.09% VDD, 0.09% VSS | `make check-landing-drop` |
-| Power, workload at TT | lane 15.75 mW, base 103.6 mW, final 104.0 mW | 61.61 mW, lanes included (1.2: 115.14 mW); lane 8.97 mW (1.2: 17.50 mW) | 62.10 mW, lanes included (1.2: 115.59 mW) | sign-off `power` |
-| SLVT cells | at most 35% | lane 6.6%, top 15.4%, 9.1% in all | top 15.5%, 9.3% in all | `scripts/slvt_share.py` |
+| Static IR drop over the scan, lane | 1% | 0.441% VDD, 0.442% VSS (1.3: 0.675%, 0.731%), fed at u_lane0's landings on VDD, u_lane1's on VSS | same lane | lane sign-off |
+| Static IR drop over the scan, top | 2% | 1.557% VDD, 1.321% VSS at u_lane2 (1.3: 3.030%, 3.199%) | same | top sign-off `ir` |
+| Static IR drop over the scan, top's own cells | 2% | 0.957% VDD, 1.073% VSS | same | `make check-top-cell-drop` |
+| Static IR drop over the scan, top at the lanes' landings | 2% | 0.109% VDD, 0.109% VSS | same | `make check-landing-drop` |
+| Power over the scan at TT | goal: release 1.3's figure; lane 24.0972, base 144.2040, final 145.1756 mW | 144.095 mW, lanes included (1.3: 144.204 mW); lane 24.097 mW (1.3: 24.097 mW) | 145.036 mW (1.3: 145.176 mW) | sign-off `power`, `goals` |
+| Power over the whole workload at TT, bring-up | lane 15.75 mW, base 103.6 mW, final 104.0 mW | 61.47 mW (1.3: 61.61 mW); lane 8.97 mW | 61.91 mW (1.3: 62.10 mW) | `make bringup-energy` |
+| SLVT cells | at most 35% | lane 6.6%, top 13.3%, 8.5% in all (1.3: 15.4%, 9.1%) | top 19.5%, 10.3% in all (1.3: 15.5%, 9.3%) | `scripts/slvt_share.py` |
 | Update loop | at most 12 cycles | 12 | same lane | `scripts/update_loop.py` |
 | Scan chains | about 800 flops | lane 6 x 584, top's longest 736 | top's longest 762 | `scripts/scan_shift.py` |
 | Cells, lane | estimate 26,000 | 25,979 logic cells, and 297 spares | same lane | synthesis |
-| Cells, top's own | estimate 16,000 in the plan; 33,339 at the freeze, planned since | 33,877 logic cells, and 462 spares | 35,868 cells in sign-off's count, goal 36,839 | synthesis |
+| Cells, top's own | estimate 16,000 in the plan; 33,339 at the freeze, planned since | 33,877 logic cells, and 462 spares | 35,854 cells in sign-off's count, goal 36,839 | synthesis |
 | Drop's cells | about 3,500 | | 2,017 logic cells, 262 registers | synthesis |
 
 The top is twice the plan's estimate, mostly in the engine's six twiddle
@@ -101,11 +113,16 @@ in 8.5 minutes (509 s) on 2026-12-23, and on commit `a2d135c` in 648 s.
 
 `make signoff` rebuilds both revisions from RTL to GDS with their
 hand-off views, the final one as an ECO on the base's placed top, runs the
-three whole sign-offs, the project's own checks of both tops, the frozen
-floorplan check and the equivalence proofs, and gathers the hand-off folders
-(`make handoff`, `doc/integration.rst`); with `SIGNOFF_FLAGS=--record` it
-also renews `runs/signoff.csv`. The release run of 1.3 took 60 minutes
-with `SIGNOFF_JOBS=12` and four layout threads. Other targets run single
+three whole sign-offs over the scan, the bring-up energy runs over the whole
+workload (`make bringup-energy`), the project's own checks of both tops, the
+frozen floorplan check and the equivalence proofs, and gathers the hand-off
+folders (`make handoff`, `doc/integration.rst`); with
+`SIGNOFF_FLAGS=--record` it also renews `runs/signoff.csv`. The release run
+of 1.4 took 153 minutes with `SIGNOFF_JOBS=12` and four layout threads
+(release 1.3's, without the bring-up runs, 60 minutes). The layout tool's
+results depend on its thread count, so the release figures hold at four
+layout threads. `make check-negative` runs each project check on a bad
+input and expects it to fail. Other targets run single
 stages (`make synth-cde_lane`, `make place-chub_cde`, `make final-source`,
 `make final-final`, `make views`, `make bench`, `make checks`). Release
 1.2's metal ECO tops are built from its own commit, `c73ae1f`.
