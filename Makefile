@@ -165,13 +165,17 @@ handoff-final: final-final views-final
 	$(call handoff_copy,final,build/chub_cde_final)
 
 # FROZEN FLOORPLAN
-# The final revision keeps the base's outline, pins and the places of its memories and lanes.
+# The final revision keeps the base's outline, pins and the places of its memories and lanes, and the
+# base keeps release 1.3's, whose frame (flow/chub_cde/frame_1_3.def, written by scripts/frozen_frame.py
+# from that release's floorplan and supply grid stages) holds what the comparison reads.
 FROZEN_BLOCKS = --block cde_lane --block fakeram_256x128 --block fakeregfile_128x64 --block fakeregfile_64x64
+FROZEN_FRAME = flow/chub_cde/frame_1_3.def
 
 .PHONY: check-frozen-floorplan check-frozen-floorplan-negative
 check-frozen-floorplan:
 	python3 scripts/frozen_floorplan.py --base build/chub_cde/6_final.def --final build/chub_cde_final/6_final.def \
 	  $(FROZEN_BLOCKS)
+	python3 scripts/frozen_floorplan.py --base $(FROZEN_FRAME) --final build/chub_cde/6_final.def $(FROZEN_BLOCKS)
 
 # Lane 1, and then one spare cell, moved east by one site must fail.
 check-frozen-floorplan-negative:
@@ -186,6 +190,9 @@ check-frozen-floorplan-negative:
 	! python3 scripts/frozen_floorplan.py --base build/chub_cde/6_final.def --final build/checks/frozen/spare.def \
 	  $(FROZEN_BLOCKS) > build/checks/frozen/spare.log
 	grep "^differs: spare_3_0 " build/checks/frozen/spare.log
+	! python3 scripts/frozen_floorplan.py --base $(FROZEN_FRAME) --final build/checks/frozen/moved.def \
+	  $(FROZEN_BLOCKS) > build/checks/frozen/frame.log
+	grep "^differs: u_lane1 (cde_lane) at (111.51" build/checks/frozen/frame.log
 
 # SPARE MAPS
 # Where each level's spare islands stand, from its placed layout, for doc/img.

@@ -23,6 +23,17 @@ if {$::env(PDN_PIN_LAYER) eq "M7"} {
   # The M7 straps are the top's supply pins, where the chip's grid lands.
   add_pdn_stripe -grid core -layer M6 -width $::env(PDN_M6_WIDTH) \
     -spacing $::env(PDN_M6_SPACING) -pitch $::env(PDN_M6_PITCH) -offset $::env(PDN_M6_OFFSET)
+  # The supply pins are frozen since release 1.0. Each M7 strap runs as far
+  # as the outermost M6 strap of its net: up to release 1.3 the north pair's
+  # VSS strap sat on the core's north edge and carried the VSS pins 0.135 um
+  # past the VDD pins, to 212.904 um. The pairs every 5.4 um end 2.7 um lower,
+  # so that VSS strap is drawn again here. The tool takes no single strap
+  # whose offset leaves it no core height above, so it is the second of two
+  # straps a half core apart; the first falls on a VSS strap of the pairs.
+  if {[info exists ::env(PDN_M6_NORTH_VSS)]} {
+    add_pdn_stripe -grid core -layer M6 -nets VSS -width $::env(PDN_M6_WIDTH) \
+      -pitch $::env(PDN_M6_NORTH_VSS) -offset $::env(PDN_M6_NORTH_VSS) -number_of_straps 2
+  }
   add_pdn_stripe -grid core -layer M7 -width $::env(PDN_M7_WIDTH) \
     -spacing $::env(PDN_M7_SPACING) -pitch $::env(PDN_M7_PITCH) -offset $::env(PDN_M7_OFFSET)
   add_pdn_connect -grid core -layers {M5 M6}

@@ -51,6 +51,11 @@ export PDN_M6_WIDTH = 0.288
 export PDN_M6_SPACING = 0.096
 export PDN_M6_PITCH = 5.4
 export PDN_M6_OFFSET = 2.7
+# A VSS strap on the core's north edge (210.6 um above the core's south
+# edge), where release 1.3's north pair put it, keeps the VSS pins' north
+# ends (flow/pdn.tcl): the tool draws it as the second of two straps this
+# far apart.
+export PDN_M6_NORTH_VSS = 105.3
 export PDN_M7_WIDTH = 0.544
 export PDN_M7_SPACING = 0.096
 export PDN_M7_PITCH = 10.8
