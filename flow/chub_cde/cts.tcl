@@ -35,9 +35,10 @@ set eco_setup_floor 1
 set eco_setup_margin $setup_margin
 
 # POWER RECOVERY
-# Paths with more than 12 ps of setup slack give the rest back for power in
+# Paths with more than 14 ps of setup slack give the rest back for power in
 # the ECO stage: the level's 10 ps margin, which is the register-to-register
-# goal, and 2 ps for the stage's reading against sign-off's on the new wires
-# (0.7 ps on the base's first trial). At the final revision's ECO the capture
-# port is already under it, and the recovery takes itself back.
-set eco_power_margin 12
+# goal, and 4 ps for the stage's reading before the changed nets are routed
+# against its reading after. At 12 ps the final revision's twiddle multiplier
+# path read 9.5 ps once routed and 9.9 ps in sign-off, under the goal
+# (runs/frozen_pins_1_4.rst); the base's first trial had lost 0.7 ps.
+set eco_power_margin 14
