@@ -32,7 +32,12 @@ the base's database:
 ``[frozen]`` table keeps the pins, the pin order and the outline against the
 base's final DEF, with no exception, and ``make check-frozen-floorplan`` holds
 the outline, every pin and the places of the memories and lanes to the base's
-final layout (it fails on a lane moved one site east).
+final layout (it fails on a lane moved one site east). It also holds the
+base's final layout to release 1.3's frame, ``flow/chub_cde/frame_1_3.def``:
+the header, pins and placed blocks and spare cells of that release's grid
+stage, which ``scripts/frozen_frame.py`` writes from a DEF, so that a later
+release keeps the frozen outline and pins without keeping release 1.3's
+layout (``runs/release_6.rst``).
 
 The base's spare cells (``floorplan.rst``) stay in the final revision where
 they stood. They are in neither netlist, so the new netlist leaves them as

@@ -225,7 +225,7 @@ top draws nothing above M7.
      - 0.544
      - 10.8
      - 7.56 + 10.8 k, k = 0 to 31
-     - 2.151 to 212.769
+     - 2.151 to 212.904
    * - VDD
      - M7, vertical
      - 0.544
@@ -233,7 +233,10 @@ top draws nothing above M7.
      - 8.20 + 10.8 k, k = 0 to 30
      - 2.151 to 212.769
 
-Each VDD strap stands 0.096 um east of its VSS strap. The chip's M8 straps
+Each VDD strap stands 0.096 um east of its VSS strap. The VSS straps run
+0.135 um further north than the VDD straps, to an M6 VSS strap on the
+core's north edge; this note gave them the VDD straps' ends until release
+1.4, and release 1.4's grid keeps that strap for them (``runs/release_6.rst``). The chip's M8 straps
 may cross them at any height. The top's drop figures take the M7 straps as
 ideal along their whole length, so the drop along M7 between the chip's
 landings belongs to the chip's budget. Static IR drop is

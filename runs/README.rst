@@ -623,3 +623,30 @@ typical-only timing views and is an estimate.
      - 0
      - 400 (tool row)
      - 7,243
+   * - North VSS strap, trial, base top (recovery margin 12 and 14 ps alike)
+     - ``frozen_pins_1_4.rst``
+     - SIGNOFF FAIL, record only (against the release run's figures); drc tool row
+     - +13.9
+     - 0
+     - +11.6
+     - 0
+     - 478 (tool row)
+     - 6,823
+   * - North VSS strap, trial, final top, recovery margin 12 ps
+     - ``frozen_pins_1_4.rst``
+     - SIGNOFF FAIL, record only; drc tool row; register-to-register +9.9 ps under +10
+     - +9.9
+     - 0
+     - +10.7
+     - 0
+     - 430 (tool row)
+     - 7,372
+   * - North VSS strap, trial, final top, recovery margin 14 ps
+     - ``frozen_pins_1_4.rst``
+     - sign-off ``power``, ``slack`` and ``ir`` only
+     - +14.9
+     - 0
+     - +10.6
+     -
+     -
+     -

@@ -101,3 +101,10 @@ to 12 ps and sized others down, 105 um2 in all, and left the capture port
 as it was.
 
 The release run's figures are in ``release_6.rst``.
+
+The margin is 14 ps from ``0a4aac3``. On the trial build of the grid with
+release 1.3's north VSS strap (``frozen_pins_1_4.rst``), the final
+revision's recovery at 12 ps took 94.6 um2 off and its routed changed nets
+left the twiddle multiplier path at +9.5 ps at the stage and +9.9 ps in
+sign-off, under the +10 ps goal; at 14 ps the recovery changed nothing at
+either top there.

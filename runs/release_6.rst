@@ -1,6 +1,11 @@
 Release 1.4: release run of 5ddd6af
 ===================================
 
+This run is not the release: its base top's VSS supply pins end 0.135 um
+short of release 1.3's at the north edge (Against release 1.3's base,
+below), so it is not tagged. The grid's fix is ``6f7b1e0``, with ``0a4aac3``
+(``frozen_pins_1_4.rst``).
+
 What was run
 ------------
 ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12 LAYOUT_THREADS=4`` in
@@ -243,13 +248,36 @@ blocks and 532 spare and tie cells as in the base): all passed.
 
 Against release 1.3's base
 --------------------------
-The frozen floorplan check of the final revision holds it to this run's
-base. This run's base was not compared with release 1.3's base
-``6_final.def``: that build is gone with its clone. Against release 1.3 the
-base's floorplan differs only in the top's M6 straps (``grid_scan.rst``);
-``flow/chub_cde/config.mk`` is the only floorplan input changed since
-``cd9409f``, and the outline, pins, lanes' and memories' places are given by
-files unchanged since then.
+Release 1.3's base layout is gone with its clone, so its frame was built
+again: ``flow/floorplan.tcl`` and ``flow/pdn.tcl`` of ``cd9409f`` on this
+run's synthesized top (the RTL, synthesis script and constraints are
+unchanged since then) and lane views. The floorplan stage's DEF came out
+byte for byte this run's. ``python3 scripts/frozen_floorplan.py --base``
+with that grid stage's DEF and ``--final`` with this run's base
+``6_final.def``, blocks as in ``make check-frozen-floorplan``, exit 1::
+
+   differs: pin VSS differs: ... ('M7', '( -272 -105309 ) ( 272 105309 )') ...
+     (('( 342360 107460 )', 'N'),)) against ... ('M7', '( -272 -105376 ) ( 272 105377 )') ...
+     (('( 342360 107527 )', 'N'),))
+   FAIL frozen floorplan: 1 differences in outline, pins, placed blocks and spare cells
+
+Every VSS pin strap on M7 runs from 2.151 to 212.769 um in this run and to
+212.904 um in release 1.3; the outline, the other 332 pins, the 13 blocks
+and the 532 spare and tie cells match. Each M7 strap runs as far as the
+outermost M6 strap of its net. Release 1.3's north M6 pair put its VSS
+strap on the core's north edge (212.76 um), with its VDD strap beyond it
+left out; the pairs every 5.4 um end at 210.06 um (VSS) and 210.44 um
+(VDD), so the VSS pins ended with the VDD pins. ``doc/integration.rst``
+gave both rails' pins as ending at 212.769 um since release 1.0, which held
+for VDD only.
+
+The fix (``6f7b1e0``) draws that VSS strap again, and ``make
+check-frozen-floorplan`` now also holds the base to release 1.3's frame,
+which ``scripts/frozen_frame.py`` wrote from the grid stage above
+(``flow/chub_cde/frame_1_3.def``). On this run's base the new comparison
+fails as above; at the grid stage of the fix it passes, and the lanes'
+landings are unchanged (190 a rail, ``make check-lane-sources``). Its
+trial build is in ``frozen_pins_1_4.rst``.
 
 Equivalence proofs
 ------------------
@@ -267,5 +295,5 @@ What was not run
 - No corner but TT was taken for power, and the window is the scan's mean,
   not its peak cycles.
 - The bring-up runs of the tops ran ``power`` and ``ir`` only.
-- The base was not compared with release 1.3's base by the frozen floorplan
-  script (above).
+- The base was compared with release 1.3's frame rebuilt from that
+  release's commit, not with its own layout, which is gone (above).

@@ -13,32 +13,39 @@ one top level, `chub_cde`, with four copies of the hardened partition
 
 ## Status
 
-Release 1.4 is commit `5ddd6af` (design and flow as of `0bf8465`; the
-commits between add documents only). Its figures come from the release run
-of that commit: `make signoff SIGNOFF_FLAGS=--record` in a clean clone with
-an empty HOME, which built the lane and both revisions' tops from RTL to
-GDS with their hand-off views, ran the three whole sign-offs, the bring-up
-energy runs, the project's own checks of both tops, the frozen floorplan
-check and the three equivalence proofs, exit 0 in 153 minutes
-(`runs/release_6.rst`); it is tagged `release-1.4`, and later commits
-change only records and documents. Release 1.3 is commit `cd9409f`
-(`runs/release_5.rst`), release 1.2 `c73ae1f` (`runs/release_4.rst`),
-release 1.1 `f9a24ec` (`runs/release_3.rst`) and release 1.0 `db6a0ee`
-(`runs/release_2.rst`), each tagged `release-1.N` and built from its own
-commit.
+Release 1.3, commit `cd9409f` (`runs/release_5.rst`), is the released
+block. Release 1.4 is open: its release run, `make signoff
+SIGNOFF_FLAGS=--record` of commit `5ddd6af` in a clean clone with an empty
+HOME, built the lane and both revisions' tops from RTL to GDS with their
+hand-off views, ran the three whole sign-offs, the bring-up energy runs,
+the project's own checks, the frozen floorplan check between the revisions
+and the three equivalence proofs, exit 0 in 153 minutes
+(`runs/release_6.rst`), and the figures below come from it. But its base
+top's VSS supply pins end 0.135 um short of release 1.3's at the north
+edge, against the frozen pins, so it is not tagged. The grid's fix is
+commit `6f7b1e0`, with `make check-frozen-floorplan` now holding the base
+to release 1.3's frame, and `0a4aac3` keeps the final revision's
+register-to-register slack above +10 ps on the new placement; a trial build
+of both tops from them passed the frozen checks with every goal met in the
+checks it ran (`runs/frozen_pins_1_4.rst`). Release 1.4's release run is
+to be made again from them, and the figures below then renewed. Release 1.2 is `c73ae1f`
+(`runs/release_4.rst`), release 1.1 `f9a24ec` (`runs/release_3.rst`) and
+release 1.0 `db6a0ee` (`runs/release_2.rst`), each tagged `release-1.N`
+and built from its own commit.
 
 Release 1.4 signs off power and static drop over the scan, when the engine
 and all four lanes work, instead of over the whole workload run, which is
 mostly trial loading with the datapath's clocks gated (`doc/power.rst`). On
 release 1.3's layouts the scan's current took the tops' drop to 3.03% and
 3.20%, over the top's 2% (`runs/power_scan_1_3.rst`); the top's M6 supply
-pairs are now every 5.4 um, inside the same outline and pins, and the drop
+pairs are now every 5.4 um, inside the same outline, and the drop
 is 1.56% and 1.32% (`runs/grid_scan.rst`). Each level's configuration holds
 its power over the scan as a goal at release 1.3's figure. The top's ECO
 stage gives setup slack above 12 ps back for power
 (`runs/power_recovery_1_4.rst`) and balances each lane's clock pin again on
 the extracted wires (`runs/lane_clock_balance.rst`). Function, outline,
-pins, pin order, lane and memory places are release 1.3's.
+pin order, lane and memory places are release 1.3's, and so are the pins
+but for the VSS pins' north ends (above).
 
 - The lane: `SIGNOFF PASS cde_lane: 28 passed`.
 - The base revision's top: `SIGNOFF OPEN chub_cde (not signed off): 28 passed; open: drc`.
@@ -50,15 +57,18 @@ pins, pin order, lane and memory places are release 1.3's.
   at the final revision, in the release run of 1.4). `make
   check-memory-vias` and `make check-drc-markers` stand in and judge every
   marker. Sign-off read them again in that run, with the same result.
-- Closed since release 1.3: power and drop over the scan at every level,
-  within the power goals and the drop shares; the memory wrapper, register
+- Met in the run of `5ddd6af`, new since release 1.3: power and drop over
+  the scan at every level, within the power goals and the drop shares; the memory wrapper, register
   read path and clock gate latch unit benches (`make checks`), the wrapper
   bench catching sign-off's surviving mutant 22 (24 in the final revision),
   which stays a listed survivor of sign-off's draw.
 - Closed: specification, model, RTL (frozen), testbench, constraints,
   synthesis, layouts and hand-off views of both revisions, spare cells, the
   top's grid within M1 to M7, and the lane.
-- Open: nothing beyond the `tool:` rows above.
+- Open: release 1.4's release run from the grid's fix, and its tag; the
+  run of `5ddd6af` failed the frozen pins against release 1.3 (VSS pins'
+  north ends), which its own checks did not hold then. Nothing else beyond
+  the `tool:` rows above.
 
 ## Targets
 
@@ -76,7 +86,7 @@ pins, pin order, lane and memory places are release 1.3's.
 | Hand-off port, 380 ps in and out | met | met | met | top sign-off |
 | Slew at SS | 320 ps | met | met | sign-off `electrical` |
 | Register clock edges at TT | 60 ps | lane 32.8 ps, top 31.7 ps (1.3: 32.1 ps) | 30.6 ps (1.3: 29.4 ps) | sign-off `clocks` |
-| Outline | about 1.6:1, frozen | 344.7 x 214.9 um, 1.60:1, pins, lanes and memories as in 1.3 | same, pins and blocks as in the base | `make check-frozen-floorplan`, sign-off `frozen` |
+| Outline | about 1.6:1, frozen | 344.7 x 214.9 um, 1.60:1, lanes and memories as in 1.3; VSS pins' north ends 0.135 um short of 1.3's (fixed in `6f7b1e0`, not yet released) | same, pins and blocks as in the base | `make check-frozen-floorplan`, sign-off `frozen` |
 | Lane utilization | 54% | 54.7% with the spares, 54.2% without | same lane | placed lane, `make check-floorplan` |
 | Top's own utilization | 46%, 56% after the drop | 47.6% with the spares, 47.2% without (51.5% with 3,500 cells reserved; 1.3: 46.4%) | 49.3% with the spares, 48.9% without (1.3: 49.5%) | placed top, `make check-floorplan`, `make check-floorplan-final` |
 | Channels between lanes | under 12 um | 5.13 and 5.4 um | same | placed top |
@@ -108,8 +118,9 @@ coverage and mutants of the top, which take in every module, the lane's included
 the model's tests, the lane through placement with the layout's checks, the
 proof of the placed lane against the RTL, the floorplan check of both placed
 levels and the early sign-off of both levels.
-`.ci/run` passed on a clean clone of commit `cd9409f` with an empty HOME
-in 8.5 minutes (509 s) on 2026-12-23, and on commit `a2d135c` in 648 s.
+`.ci/run` passed on a clean clone of commit `0a4aac3` with an empty HOME
+in 906 s on 2026-12-23 (a layout trial ran beside it), and on commit
+`6711395` in 963 s.
 
 `make signoff` rebuilds both revisions from RTL to GDS with their
 hand-off views, the final one as an ECO on the base's placed top, runs the
