@@ -55,11 +55,25 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 set_input_delay {*}$register_side -max 5000 [get_ports reg_rst_n]
 set_input_delay {*}$register_side -min 0 [get_ports reg_rst_n]
 
+# TEST PORTS
+# Scan chain 0 holds the reg_clk flops, so its ports are timed on reg_clk; every other chain's are timed
+# on clk.
+set clk_scan_inputs {}
+set clk_scan_outputs {}
+for {set chain 1} {$chain < 36} {incr chain} {
+  lappend clk_scan_inputs "scan_in\[$chain\]"
+  lappend clk_scan_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$register_side -max 5000 [get_ports {scan_in[0]}]
+set_input_delay {*}$register_side -min 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$register_side -max 5000 [get_ports {scan_out[0]}]
+set_output_delay {*}$register_side -min 0 [get_ports {scan_out[0]}]
+
 # OTHER PORTS
-set other_inputs [get_ports {cap_valid cap_data[*] ho_ready test_mode scan_en scan_in[*]}]
+set other_inputs [get_ports [concat cap_valid {cap_data[*]} ho_ready test_mode scan_en $clk_scan_inputs]]
 set_input_delay {*}$outside -max 5000 $other_inputs
 set_input_delay {*}$outside -min 0 $other_inputs
 
-set other_outputs [get_ports {cap_ready ho_valid ho_data[*] scan_out[*]}]
+set other_outputs [get_ports [concat cap_ready ho_valid {ho_data[*]} $clk_scan_outputs]]
 set_output_delay {*}$outside -max 5000 $other_outputs
 set_output_delay {*}$outside -min 0 $other_outputs

@@ -66,18 +66,22 @@ Top-level port budgets
      - ``reg_clk``
      - 5000
      - 5000
-   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``test_mode``, ``scan_en``, ``scan_in[1]`` to ``[35]``, ``scan_out[1]`` to ``[35]``
      - ``clk``
      - 472
      - 472
+   * - ``scan_in[0]``, ``scan_out[0]`` (chain 0)
+     - ``reg_clk``
+     - 5000
+     - 5000
    * - ``rst_n``, ``reg_rst_n``
      - none
      - bounded to 943
      -
 
 Every minimum delay is 0. In ``shift`` every port has 5000 ps in both
-directions, on ``reg_clk`` for the register port and ``reg_rst_n`` and on
-``clk`` for the rest.
+directions, on ``reg_clk`` for the register port, ``reg_rst_n``,
+``scan_in[0]`` and ``scan_out[0]`` and on ``clk`` for the rest.
 
 Capture port
 ~~~~~~~~~~~~
@@ -189,8 +193,8 @@ Exceptions
      - Both resets are asynchronous and reach only the first stage of their
        reset synchronizer, and ``rst_n`` also the bypass select ahead of the
        ``clk`` domain's distribution register. Hold from both pins is
-       checked in both modes, so that the layout, which reads the functional
-       constraints, pads them for the tester in ``shift``.
+       cut in ``func``, where both are asynchronous, and checked in
+       ``shift``, where the tester drives them.
    * - Case analysis of ``test_mode`` and ``scan_en``
      - both
      - 0 in ``func``, 1 in ``shift``.
