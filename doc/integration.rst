@@ -250,8 +250,8 @@ Test
 ``test_mode`` bypasses both reset synchronizers and opens every clock gate.
 With ``scan_en`` and ``test_mode`` high and both clocks at 10 ns, the 36 scan
 chains shift from ``scan_in`` to ``scan_out``. Chains 0 to 11 hold the top's
-own flops, and chains ``12 + 6l`` to ``17 + 6l`` those of lane ``l``. The
-ASAP7 scan flop has only an inverting output, so a chain may invert the data.
+own flops, and chains ``12 + 6l`` to ``17 + 6l`` those of lane ``l``. Chain 0
+holds the ``reg_clk`` flops and shifts on ``reg_clk``. The ASAP7 scan flop has only an inverting output, so a chain may invert the data.
 ``scripts/`` has the project's scan shift simulation, which gives each chain's
 length and polarity.
 

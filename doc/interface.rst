@@ -117,16 +117,17 @@ All ports are on ``clk`` unless the table says otherwise.
    * - ``scan_in``
      - in
      - 36
-     - clk
+     - clk, chain 0 reg_clk
      - Scan chain inputs
    * - ``scan_out``
      - out
      - 36
-     - clk
+     - clk, chain 0 reg_clk
      - Scan chain outputs
 
 Scan chains 0 to 11 belong to the top's own logic. Chains ``12 + 6l`` to
-``17 + 6l`` are the six chains of lane ``l``. In the RTL the scan outputs are
+``17 + 6l`` are the six chains of lane ``l``. Chain 0 holds the ``reg_clk``
+flops and shifts on ``reg_clk``. In the RTL the scan outputs are
 driven low, and the chains are stitched in the layout. ``test_mode`` and
 ``scan_en`` must be 0 in functional operation.
 
@@ -160,8 +161,9 @@ Capture port
 The capture port is a valid/ready interface. A beat transfers on a rising edge
 of ``clk`` at which both ``cap_valid`` and ``cap_ready`` are high.
 
-- ``cap_ready`` is high only while a capture is armed and fewer than 256 beats
-  have been taken. It falls in the cycle after the 256th transfer.
+- ``cap_ready`` rises before the ``reg_ack`` of the write that arms a capture
+  and stays high until the 256th transfer. It falls in the cycle after that
+  transfer and is low at all other times.
 - A capture is armed by a write of 1 to ``CAPTURE.ARM``. Arming clears
   ``STATUS.SNAPSHOT``, which is set when the 256th beat is taken.
 - ``cap_ready`` is low from the fourth edge after ``rst_n`` falls until the
@@ -176,7 +178,8 @@ Hand-off port
 At the end of every scan the block sends ``1 + 4 * TAPS`` beats (21 beats with
 ``TAPS = 5``). A beat transfers on a rising edge of ``clk`` at which
 ``ho_valid`` and ``ho_ready`` are both high. Once ``ho_valid`` is high it stays
-high, with ``ho_data`` unchanged, until the beat transfers. ``ho_valid`` may
+high, with ``ho_data`` unchanged, until the beat transfers or ``rst_n`` takes
+effect. ``ho_valid`` may
 rise whatever the state of ``ho_ready``. The main equalizer may hold
 ``ho_ready`` low for any number of cycles, and the scan stays busy until the
 last beat transfers.
@@ -203,8 +206,9 @@ Register port
 -------------
 
 The register port is a four-phase handshake on ``reg_clk``. The requester
-drives ``reg_we``, ``reg_addr`` and ``reg_wdata`` and then raises ``reg_req``,
-and it holds all four until it sees ``reg_ack`` high. The block performs the
+drives ``reg_we``, ``reg_addr`` and ``reg_wdata`` no later than the cycle in
+which it raises ``reg_req``, and holds all four until it sees ``reg_ack``
+high. The block performs the
 access once and raises ``reg_ack``. After a read, ``reg_rdata`` is valid while
 ``reg_ack`` is high. The requester then lowers ``reg_req``, and the block
 lowers ``reg_ack``. The requester must see ``reg_ack`` low before it raises
@@ -219,7 +223,10 @@ undefined. ``ID`` reads the same in release 1.2 as in the revision that it
 fixes.
 
 An access takes a few ``reg_clk`` cycles, because the request and the
-acknowledge each cross two synchronizer stages. From release 1.3 a
+acknowledge each cross two synchronizer stages. Outside resets, the requester
+sees ``reg_ack`` high at the latest at the fifth rising edge of ``reg_clk``
+after the one that samples ``reg_req`` high, and low at the latest at the
+fifth after the one that samples it low. From release 1.3 a
 ``RESULT`` read outside a scan takes two ``clk`` cycles more than in
 release 1.2, and a read of ``BEST`` or ``BEST_COST`` returns the value of
 one ``clk`` cycle before the access. Both are far below one ``reg_clk``
@@ -269,13 +276,13 @@ acknowledged as usual.
      - ``CONFIG``
      - RW
      - 1:0 ``OFFSET``, window start in units of 128 samples. 6:4 ``PASSES``,
-       passes per hypothesis, 1 to 7 (0 is taken as 1). 11:8 ``SHIFT``,
+       passes per hypothesis, 1 to 7 (0 is taken as 1 and reads back as 0). 11:8 ``SHIFT``,
        requantizer right shift. 15:12 ``STEP``, step size exponent.
      - 0x0000_0770
    * - 0x0005
      - ``RADIUS``
      - RW
-     - 15:0 ``R2``, CMA modulus target in units of the squared output.
+     - 15:0 ``R2``, unsigned, CMA modulus target in units of the squared output.
      - 0x0000_3000
    * - 0x0006
      - ``BEST``
@@ -290,13 +297,13 @@ acknowledged as usual.
    * - 0x0008
      - ``PEAK_MAIN``
      - RW (final)
-     - 7:0 main tap of the peaking filter, signed, 5 fraction bits. Reads 0
+     - 7:0 main tap of the peaking filter, signed two's complement, 5 fraction bits. Reads 0
        and ignores writes in the base revision.
      - 0x20 (final)
    * - 0x0009
      - ``PEAK_OUTER``
      - RW (final)
-     - 7:0 outer taps of the peaking filter, signed, 5 fraction bits. Reads 0
+     - 7:0 outer taps of the peaking filter, signed two's complement, 5 fraction bits. Reads 0
        and ignores writes in the base revision.
      - 0 (final)
    * - 0x1000 + 128h + k
@@ -313,13 +320,13 @@ acknowledged as usual.
      - Tap-store word of hypothesis ``h``: rows r = 0 to 3 hold the taps of
        filters XX, XY, YX, YY (word w = tap, zero for w >= ``TAPS``), row 4
        the cost of each pass (word w = pass, zero for w >= ``PASSES``).
-       Rows 5 to 7 read as 0.
+       Rows 5 to 7 always read as 0.
      - undefined
 
 The ``CONFIG`` reset value gives ``OFFSET`` 0, ``PASSES`` 7, ``SHIFT`` 7 and
 ``STEP`` 0. Contents of ``TRIAL`` and ``RESULT`` are undefined after power-up
-and are not cleared by a reset. ``RESULT`` of hypothesis ``h`` is defined once
-a scan has completed since the last reset of ``clk``.
+and are not cleared by a reset. A reset leaves ``RESULT`` unchanged. A scan
+cut by ``rst_n`` leaves ``RESULT`` undefined until the next scan completes.
 
 Scan
 ----
@@ -335,8 +342,8 @@ the last hand-off beat transfers, ``BUSY`` falls and ``DONE`` and
 
 A full scan of 32 hypotheses at ``PASSES`` = 7 takes under 70,000 cycles of
 ``clk`` from the cycle after the start takes effect to the last hand-off beat,
-when ``ho_ready`` stays high. Register accesses during a scan may delay its
-end by a few cycles each.
+when ``ho_ready`` stays high. Register accesses during a scan do not delay
+it.
 
 Accesses that meet
 ------------------
@@ -414,4 +421,6 @@ distribution register.
      - Served as usual.
 
 No port accepts a transfer while the logic behind it is in reset:
-``cap_ready``, ``ho_valid`` and ``reg_ack`` are low then.
+``cap_ready`` and ``ho_valid`` are low then. ``reg_ack`` is low during
+``reg_rst_n``, and during ``rst_n`` it rises only for an access performed
+before the reset took effect.
