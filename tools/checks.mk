@@ -93,6 +93,53 @@ check-scan-shift-negative: placed-netlist-cde_lane
 	  --chains 6 --limit $(SCAN_CHAIN_LIMIT) > $(SCAN_DIR)/broken.txt
 	grep "does not give back" $(SCAN_DIR)/broken.txt
 
+# SCAN PORT CLOCKS
+# Every scan port of each level, in both modes, must be timed for setup and hold on the clock of the flops
+# of its chain (scripts/scan_ports.tcl). The checks run on the routed netlists, the top with the lane's
+# hand-off view; SCAN_PORTS_NETLIST_chub_cde names another top's.
+SCAN_PORTS_DIR ?= $(CHECKS_DIR)/scan_ports
+SCAN_PORTS_NETLIST_cde_lane ?= $(FINAL_cde_lane)
+SCAN_PORTS_NETLIST_chub_cde ?= $(FINAL_chub_cde)
+SCAN_PORTS_LANE_LIB ?= build/cde_lane/views/cde_lane_FF.lib
+scan_ports = LEVEL=$(1) NETLIST=$(2) SDC=$(3) LANE_LIB=$(5) FLOW_HOME=$(FLOW_HOME) \
+  $(PNR) -no_init -no_splash -exit -threads 2 scripts/scan_ports.tcl > $(4) 2>&1
+
+.PHONY: check-scan-ports check-scan-ports-negative
+checks: check-scan-ports
+check-scan-ports:
+	@mkdir -p $(SCAN_PORTS_DIR)
+	@failed=0; \
+	for level in cde_lane chub_cde; do \
+	  netlist=$(SCAN_PORTS_NETLIST_cde_lane); \
+	  if [ $$level = chub_cde ]; then netlist=$(SCAN_PORTS_NETLIST_chub_cde); fi; \
+	  for mode in func shift; do \
+	    log=$(SCAN_PORTS_DIR)/$${level}_$$mode.log; \
+	    $(call scan_ports,$$level,$$netlist,constraints/$${level}_$$mode.sdc,$$log,$(SCAN_PORTS_LANE_LIB)) || failed=1; \
+	    grep -h -e '^SCAN PORTS' -e '^FAIL' $$log || { echo "FAIL: $$level $$mode ended without a result"; failed=1; }; \
+	  done; \
+	done; \
+	exit $$failed
+
+# The same on the placed levels, the top with the placed lane's view, for CI.
+.PHONY: check-scan-ports-placed
+check-scan-ports-placed: placed-netlist-cde_lane placed-netlist-chub_cde
+	$(MAKE) --no-print-directory check-scan-ports SCAN_PORTS_NETLIST_cde_lane=$(PLACED_cde_lane) \
+	  SCAN_PORTS_NETLIST_chub_cde=$(PLACED_chub_cde) SCAN_PORTS_LANE_LIB=build/cde_lane/abstract/cde_lane_FF.lib \
+	  SCAN_PORTS_DIR=$(CHECKS_DIR)/scan_ports_placed
+
+# The shift constraints with chain 0's ports put back on clk, as release 1.4's were, must fail: scan_in[0]
+# and scan_out[0] lose their hold check to the clock crossing's cut. Run on the placed top with the placed
+# lane's view, so that it needs no routed layout.
+check-negative: check-scan-ports-negative
+check-scan-ports-negative: placed-netlist-chub_cde
+	@mkdir -p $(SCAN_PORTS_DIR)
+	sed -e '/scan_in\[0\]\|scan_out\[0\]/d' -e 's/for {set chain 1} {$$chain < 36}/for {set chain 0} {$$chain < 36}/' \
+	  constraints/chub_cde_shift.sdc > $(SCAN_PORTS_DIR)/chain0_on_clk.sdc
+	! cmp -s constraints/chub_cde_shift.sdc $(SCAN_PORTS_DIR)/chain0_on_clk.sdc
+	! $(call scan_ports,chub_cde,$(PLACED_chub_cde),$(SCAN_PORTS_DIR)/chain0_on_clk.sdc,$(SCAN_PORTS_DIR)/negative.log,build/cde_lane/abstract/cde_lane_FF.lib)
+	grep "^FAIL: scan_in\[0\] has no hold check" $(SCAN_PORTS_DIR)/negative.log
+	grep "^FAIL: scan_out\[0\] has no hold check" $(SCAN_PORTS_DIR)/negative.log
+
 # FOUR-STATE RESET
 # The RTL top from an unknown start, memories included. FOUR_STATE_DESIGN and FOUR_STATE_BENCH name a
 # patched copy's design file and bench instead.
@@ -461,6 +508,8 @@ checks-revision:
 	@status=0; \
 	$(MAKE) --no-print-directory check-scan-shift-chub_cde SCAN_NETLIST_chub_cde=$(REVISION_TOP)/6_final.v \
 	  SCAN_NETLIST_cde_lane=$(FINAL_cde_lane) SCAN_DIR=$(REVISION_CHECKS)/scan || status=1; \
+	$(MAKE) --no-print-directory check-scan-ports SCAN_PORTS_NETLIST_chub_cde=$(REVISION_TOP)/6_final.v \
+	  SCAN_PORTS_DIR=$(REVISION_CHECKS)/scan_ports || status=1; \
 	$(MAKE) --no-print-directory check-slvt-final FINAL_chub_cde=$(REVISION_TOP)/6_final.v \
 	  CHECKS_DIR=$(REVISION_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory check-four-state-final FOUR_STATE_NETLIST_chub_cde=$(REVISION_TOP)/6_final.v \
