@@ -58,7 +58,7 @@ model-tests:
 # CI
 # The lane goes through global placement with its checks, and its placed netlist is proved equal to the RTL.
 # The placed lane's views are made next, since the top's synthesis is timed against them. The top is then
-# synthesized and placed against them once, for the floorplan check and the early run.
+# synthesized and placed against them once, for the floorplan check, the scan port clocks and the early run.
 .PHONY: ci
 ci:
 	$(MAKE) check-design
@@ -67,6 +67,7 @@ ci:
 	$(MAKE) equivalence-place-cde_lane
 	$(MAKE) abstract-cde_lane
 	$(MAKE) check-floorplan
+	$(MAKE) check-scan-ports-placed check-scan-ports-negative
 	$(MAKE) early
 
 # SIGN-OFF

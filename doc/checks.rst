@@ -3,7 +3,7 @@ Project checks
 
 Sign-off measures timing, electrical rules, crossings, the layout and the
 testbench, but not every target of the specification. Our own checks cover
-the rest: a scan shift through every chain, a four-state simulation of the
+the rest: a scan shift through every chain, the clock of every scan port, a four-state simulation of the
 reset, the SLVT share, the update loop, flat timing across the hierarchy and
 the capture window. Two more hold the top's ``drc`` tool row to what it
 claims (memory supply vias and DRC markers), the top cell drop holds the top's
@@ -24,6 +24,10 @@ expects cannot be read.
      - All of them, on the placed levels and again on the final ones
    * - ``make check-scan-shift``
      - Scan shift of the placed lane and top
+   * - ``make check-scan-ports``
+     - Clock of every scan port's setup and hold check, both modes, on both
+       levels' ``6_final.v`` (``make check-scan-ports-placed`` on the placed
+       levels)
    * - ``make check-four-state``
      - Four-state reset run of the RTL top
    * - ``make check-slvt``
@@ -109,6 +113,27 @@ chain 0. The same target gives ``scripts/cell_variants.py`` a netlist with a
 made-up LVT cell, and it stops because the kit has no regular twin to wrap.
 The lane's clock tree and final netlists also passed, so clock and hold
 buffers do not upset the zero-delay simulation.
+
+Scan port clocks
+----------------
+
+``scripts/scan_ports.tcl`` reads a level's netlist, the top with the lane's
+FF view, and one mode's constraints at FF with ideal clocks. For every
+``scan_in`` port it takes the timed paths to the registers it reaches, and for
+every ``scan_out`` port those from the registers that drive it, for setup and
+for hold. Each port must have both checks, and each path must start and end on
+the same clock, so that the port is timed on the clock of its chain's flops.
+An unconstrained check, a path without a clock at one end, or a port on
+another clock than its register fails. ``make check-scan-ports`` runs it on
+both levels in ``func`` and ``shift``, and ``make checks-final`` on the final
+revision's top.
+
+It was seen to fail on the shift constraints of commit ``2089fb0``, which
+timed ``scan_in[0]`` and ``scan_out[0]`` on ``clk`` while chain 0's flops are
+on ``reg_clk``: both lost their hold check to the cut between the clocks, and
+their setup was only the crossing's bound (``runs/scan_ports.rst``). ``make
+check-scan-ports-negative`` rebuilds that case from the present constraints
+and requires both hold faults.
 
 Four-state reset
 ----------------
