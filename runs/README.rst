@@ -650,3 +650,39 @@ typical-only timing views and is an estimate.
      -
      -
      -
+   * - Scan port clocks, placed top, shift constraints before and after chain 0's fix
+     - ``scan_ports.rst``
+     - check only: 4 faults before, 0 after
+     -
+     -
+     -
+     -
+     -
+     -
+   * - Chain 0 on reg_clk in shift, run of ``5f55eb6``, lane
+     - ``shift_chain0_signoff.rst``
+     - SIGNOFF PASS, 28 passed
+     - +36.5
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 4,299
+   * - Chain 0 on reg_clk in shift, run of ``5f55eb6``, base top
+     - ``shift_chain0_signoff.rst``
+     - SIGNOFF OPEN, 28 passed; drc tool row
+     - +13.9
+     - 0
+     - +11.6
+     - 0
+     - 478 (tool row)
+     - 6,823
+   * - Chain 0 on reg_clk in shift, run of ``5f55eb6``, final top
+     - ``shift_chain0_signoff.rst``
+     - SIGNOFF OPEN, 29 passed; drc tool row
+     - +14.9
+     - 0
+     - +10.6
+     - 0
+     - 456 (tool row)
+     - 7,462
