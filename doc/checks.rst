@@ -78,11 +78,12 @@ Results
 -------
 
 The results of every check on both revisions, from ``make checks`` and
-``make checks-final`` in the release run of commit ``cd9409f``, are in the
-tables of ``runs/release_5.rst``. Every check passed there. The negative
-checks (``make check-negative``) are not part of that run; they ran in the
-same clone right after it (``runs/release_5.rst``). The figures of earlier
-release runs are in ``runs/release_4.rst`` (``c73ae1f``),
+``make checks-final`` in the sign-off run of commit ``5f55eb6``, are in the
+tables of ``runs/shift_chain0_signoff.rst``. Every check passed there. The
+negative checks (``make check-negative``) are not part of that run; they ran
+in the same clone right after it, and each failed on its bad input. The
+figures of earlier runs are in ``runs/release_6.rst`` (``5ddd6af``),
+``runs/release_5.rst`` (``cd9409f``, release 1.3), ``runs/release_4.rst`` (``c73ae1f``),
 ``runs/release_3.rst`` (``f9a24ec``), ``runs/release_2.rst`` (``db6a0ee``)
 and ``runs/release_1.rst`` (``00a4bdb``).
 

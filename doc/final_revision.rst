@@ -37,7 +37,7 @@ base's final layout to release 1.3's frame, ``flow/chub_cde/frame_1_3.def``:
 the header, pins and placed blocks and spare cells of that release's grid
 stage, which ``scripts/frozen_frame.py`` writes from a DEF, so that a later
 release keeps the frozen outline and pins without keeping release 1.3's
-layout (``runs/release_6.rst``).
+layout (``runs/frozen_pins_1_4.rst``).
 
 The base's spare cells (``floorplan.rst``) stay in the final revision where
 they stood. They are in neither netlist, so the new netlist leaves them as

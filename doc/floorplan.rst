@@ -89,9 +89,8 @@ the free area. The die is 1.60:1. Both outlines were sized from placed runs
 of the synthesis then current, with scan flops, taps and placement repair
 in. The figures above are from the placed runs of the frozen RTL with the
 current flow and the spare cells, on which ``make check-floorplan`` reads
-54.7% for the lane and 47.6% for the top, and 51.5% with the reserve below,
-on the commit of release 1.4 (``runs/release_6.rst``), where the top's
-placement repair rebuilt more logic on the denser M6 grid. Release 1.3 read
+54.7% for the lane and 46.3% for the top, and 50.2% with the reserve below,
+at commit ``5f55eb6`` (``runs/shift_chain0_signoff.rst``). Release 1.3 read
 54.7% and 46.4%, release 1.2 54.5% and 46.7%, and release 1.0, without
 spares, 54.1% and 46.9%.
 Hold padding and the clock tree come later and add a few points.
@@ -100,9 +99,10 @@ The top's 6,799 um2 of cells, taps and spares included, over 14,559 um2 of
 free area give 46.7%. The final revision adds about 3,500 cells to the top.
 At the mean size of the placed top's cells they add about 570 um2, which
 gives 50.6%, under 56%, so the base outline holds the drop with room to
-spare. The final revision's placed top reads 49.3% (48.9% without the
-spares) in release 1.4's release run, where ``make check-floorplan-final``
-holds it to 56% (``runs/release_6.rst``; 49.5% in release 1.3). The drop came to about 2,000 logic cells in synthesis
+spare. The final revision's placed top reads 49.8% (49.4% without the
+spares) in the sign-off run of ``5f55eb6``, where ``make
+check-floorplan-final`` holds it to 56% (``runs/shift_chain0_signoff.rst``;
+49.5% in release 1.3). The drop came to about 2,000 logic cells in synthesis
 (``final_revision.rst``).
 
 The lane's core is 372 rows tall. Its die height is then an odd multiple of
@@ -362,13 +362,13 @@ The drop is counted in three parts, each by one check:
   spread over its landings (``checks.rst``).
 
 From release 1.4 every drop figure is taken at the current drawn over the
-scan (``power.rst``). On the routed grid of release 1.4, with the top's M6
+scan (``power.rst``). On the present routed grid, with the top's M6
 pairs every 5.4 um, the lane reads 0.441% (VDD) and 0.442% (VSS) fed at its
 190 landings a rail (VDD at ``u_lane0``'s, VSS at ``u_lane1``'s, the copies
 that read worst on each rail, ``runs/lane_drop_copies.rst``), sign-off's
 drop at the top 1.557% and 1.321% at ``u_lane2``, the top's own cells
-0.957% and 1.073% at the FFT's 64x64 register file, and the top's grid at
-the landings 0.109% on both rails (``runs/release_6.rst``). Over the scan
+0.956% and 1.073% at the FFT's 64x64 register file, and the top's grid at
+the landings 0.109% on both rails (``runs/shift_chain0_signoff.rst``). Over the scan
 release 1.3's grid read 3.03% and 3.20% at the top
 (``runs/power_scan_1_3.rst``, ``runs/grid_scan.rst``). The figures below
 are over the whole workload run, as sign-off took them until release 1.3:

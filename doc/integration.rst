@@ -67,43 +67,43 @@ energy, from runs of their own on the same layouts.
 
    * - Level
      - Release 1.3
-     - Release 1.4
-     - Energy of one scan, release 1.4 (nJ)
+     - Now
+     - Energy of one scan, now (nJ)
    * - Lane
      - 24.097
      - 24.097
      - 1,461
    * - Base top, lanes included
      - 144.204
-     - 144.095
-     - 8,737
+     - 143.787
+     - 8,719
    * - Final top, lanes included
      - 145.176
-     - 145.036
-     - 8,794
+     - 145.125
+     - 8,800
 
 .. list-table:: Power over the whole bring-up run (mW)
    :header-rows: 1
 
    * - Level
      - Release 1.3
-     - Release 1.4
+     - Now
    * - Lane
      - 8.972
      - 8.972
    * - Base top, lanes included
      - 61.615
-     - 61.471
+     - 61.407
    * - Final top, lanes included
      - 62.10
-     - 61.913
+     - 62.029
 
-Release 1.4's figures are from its release run (``runs/release_6.rst``),
-release 1.3's over the scan from a run on that release's layouts
+The present figures are from the sign-off run of ``5f55eb6``
+(``runs/shift_chain0_signoff.rst``), release 1.3's over the scan from a run on that release's layouts
 (``runs/power_scan_1_3.rst``). Over the scan the static drop is at most
 1.56% (VDD) and 1.32% (VSS) at the top, at ``u_lane2``, and 0.44% in the
-lane, against the 2% and 1% budgeted below; over the whole run it is 0.58%
-and 0.28%.
+lane, against the 2% and 1% budgeted below; over the whole run it is at
+most 0.78% and 0.28%.
 
 Earlier releases' power over the whole run:
 
@@ -235,8 +235,7 @@ top draws nothing above M7.
 
 Each VDD strap stands 0.096 um east of its VSS strap. The VSS straps run
 0.135 um further north than the VDD straps, to an M6 VSS strap on the
-core's north edge; this note gave them the VDD straps' ends until release
-1.4, and release 1.4's grid keeps that strap for them (``runs/release_6.rst``). The chip's M8 straps
+core's north edge (``runs/frozen_pins_1_4.rst``). The chip's M8 straps
 may cross them at any height. The top's drop figures take the M7 straps as
 ideal along their whole length, so the drop along M7 between the chip's
 landings belongs to the chip's budget. Static IR drop is

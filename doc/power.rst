@@ -132,21 +132,23 @@ lane's sources from the worst copy of each rail) read sign-off's scan runs.
 Each level's configuration holds its power over the scan as a ``power_mw``
 goal at release 1.3's figure, rounded up in the fourth decimal. The new
 grid's top came out 0.024 mW over its goal, and the top's ECO stage now
-gives setup slack above 12 ps back for power by sizing
-(``runs/power_recovery_1_4.rst``).
+gives setup slack above 14 ps back for power by sizing
+(``runs/power_recovery_1_4.rst``); on the present layouts it finds nothing
+to give back at either top.
 
-Figures are from the release run of 1.4 (``runs/release_6.rst``);
-release 1.3's over the scan from ``runs/power_scan_1_3.rst``.
+Figures are from the sign-off run of ``5f55eb6``
+(``runs/shift_chain0_signoff.rst``); release 1.3's over the scan from
+``runs/power_scan_1_3.rst``.
 
 .. list-table:: Power at TT (mW) and static drop at 0.7 V
    :header-rows: 1
 
    * - Level
      - Over the scan, 1.3
-     - Over the scan, 1.4
+     - Over the scan, now
      - Goal
-     - Whole run (bring-up), 1.4
-     - Drop over the scan, 1.4, VDD / VSS
+     - Whole run (bring-up), now
+     - Drop over the scan, now, VDD / VSS
      - Limit
    * - Lane
      - 24.097
@@ -157,24 +159,24 @@ release 1.3's over the scan from ``runs/power_scan_1_3.rst``.
      - 1%
    * - Base top, lanes included
      - 144.204
-     - 144.095
+     - 143.787
      - 144.2040
-     - 61.471
+     - 61.407
      - 1.557% / 1.321%
      - 2%
    * - Final top, lanes included
      - 145.176
-     - 145.036
+     - 145.125
      - 145.1756
-     - 61.913
+     - 62.029
      - 1.557% / 1.321%
      - 2%
 
-The energy of one scan is 1,461 nJ for a lane, 8,737 nJ for the base and
-8,794 nJ for the final revision; the whole bring-up run takes 4,666, 31,969
-and 32,199 nJ.
+The energy of one scan is 1,461 nJ for a lane, 8,719 nJ for the base and
+8,800 nJ for the final revision; the whole bring-up run takes 4,666, 31,936
+and 32,260 nJ.
 
-.. list-table:: Largest shares over the scan, release 1.4 (mW)
+.. list-table:: Largest shares over the scan, run of ``5f55eb6`` (mW)
    :header-rows: 1
 
    * - Share
@@ -192,14 +194,14 @@ and 32,199 nJ.
    * - Base: each FFT register file, with its fixed 2 mW
      - 5.33
    * - Base: clock tree
-     - 3.20
+     - 2.96
    * - Base: FFT stage 5
-     - 2.56
+     - 2.57
    * - Base: repair buffers
-     - 2.28
+     - 1.85
 
-The breakdown is ``scripts/power_breakdown.py`` on the release run's
-sign-off folders. Over the scan the lanes take two thirds of the top, and
+The breakdown is ``scripts/power_breakdown.py`` on that run's sign-off
+folders. Over the scan the lanes take two thirds of the top, and
 each lane's equalizer more than half of the lane. The FFT's two register
 files are clocked on every cycle of a transform and draw 3.19 mW each at
 their clock pins. The window is the scan's mean, not its peak cycles.

@@ -14,38 +14,34 @@ one top level, `chub_cde`, with four copies of the hardened partition
 ## Status
 
 Release 1.3, commit `cd9409f` (`runs/release_5.rst`), is the released
-block. Release 1.4 is open: its release run, `make signoff
-SIGNOFF_FLAGS=--record` of commit `5ddd6af` in a clean clone with an empty
-HOME, built the lane and both revisions' tops from RTL to GDS with their
-hand-off views, ran the three whole sign-offs, the bring-up energy runs,
-the project's own checks, the frozen floorplan check between the revisions
-and the three equivalence proofs, exit 0 in 153 minutes
-(`runs/release_6.rst`), and the figures below come from it. But its base
-top's VSS supply pins end 0.135 um short of release 1.3's at the north
-edge, against the frozen pins, so it is not tagged. The grid's fix is
-commit `6f7b1e0`, with `make check-frozen-floorplan` now holding the base
-to release 1.3's frame, and `0a4aac3` keeps the final revision's
-register-to-register slack above +10 ps on the new placement; a trial build
-of both tops from them passed the frozen checks with every goal met in the
-checks it ran (`runs/frozen_pins_1_4.rst`). Release 1.4's release run is
-to be made again from them, and the figures below then renewed. Release 1.2 is `c73ae1f`
-(`runs/release_4.rst`), release 1.1 `f9a24ec` (`runs/release_3.rst`) and
-release 1.0 `db6a0ee` (`runs/release_2.rst`), each tagged `release-1.N`
-and built from its own commit.
+block. The figures below come from the sign-off run of commit `5f55eb6`:
+`make signoff SIGNOFF_FLAGS=--record` in a clean clone with an empty HOME,
+which built the lane and both revisions' tops from RTL to GDS with their
+hand-off views, ran the three whole sign-offs in both modes, the bring-up
+energy runs, the project's own checks, the frozen floorplan checks and the
+three equivalence proofs, exit 0 in 65 minutes
+(`runs/shift_chain0_signoff.rst`). That commit is release 1.3 with power
+and drop signed off over the scan, the top's M6 supply pairs every 5.4 um,
+and the shift constraints timing scan chain 0 on `reg_clk`; it is not
+tagged as a release. Release 1.2 is `c73ae1f` (`runs/release_4.rst`),
+release 1.1 `f9a24ec` (`runs/release_3.rst`) and release 1.0 `db6a0ee`
+(`runs/release_2.rst`), each tagged `release-1.N` and built from its own
+commit.
 
-Release 1.4 signs off power and static drop over the scan, when the engine
-and all four lanes work, instead of over the whole workload run, which is
+Sign-off takes power and static drop over the scan, when the engine and
+all four lanes work, instead of over the whole workload run, which is
 mostly trial loading with the datapath's clocks gated (`doc/power.rst`). On
 release 1.3's layouts the scan's current took the tops' drop to 3.03% and
 3.20%, over the top's 2% (`runs/power_scan_1_3.rst`); the top's M6 supply
-pairs are now every 5.4 um, inside the same outline, and the drop
-is 1.56% and 1.32% (`runs/grid_scan.rst`). Each level's configuration holds
-its power over the scan as a goal at release 1.3's figure. The top's ECO
-stage gives setup slack above 12 ps back for power
-(`runs/power_recovery_1_4.rst`) and balances each lane's clock pin again on
-the extracted wires (`runs/lane_clock_balance.rst`). Function, outline,
-pin order, lane and memory places are release 1.3's, and so are the pins
-but for the VSS pins' north ends (above).
+pairs are now every 5.4 um, inside the same outline, and the drop is 1.56%
+and 1.32% (`runs/grid_scan.rst`). Each level's configuration holds its
+power over the scan as a goal at release 1.3's figure. Scan chain 0 holds
+the top's 88 `reg_clk` flops, and both modes' constraints time its ports
+on `reg_clk`; `make check-scan-ports` holds every scan port of each level
+to the clock of its chain's flops in both modes (`runs/scan_ports.rst`).
+Function, outline, pins, pin order, lane and memory places are release
+1.3's; the base is held to release 1.3's frame by `make
+check-frozen-floorplan`.
 
 - The lane: `SIGNOFF PASS cde_lane: 28 passed`.
 - The base revision's top: `SIGNOFF OPEN chub_cde (not signed off): 28 passed; open: drc`.
@@ -53,22 +49,17 @@ but for the VSS pins' north ends (above).
 - Open, a `tool:` row of `signoff/pending` with its own check standing in
   and passing in the same run, so no top is signed off: `drc` at both tops.
   Sign-off reads the supply vias onto the lanes' memories without the
-  memories' pins inside the lane's GDS (M4.W.3, 478 markers at the base, 400
-  at the final revision, in the release run of 1.4). `make
+  memories' pins inside the lane's GDS (M4.W.3, 478 markers at the base, 456
+  at the final revision, in the run of `5f55eb6`). `make
   check-memory-vias` and `make check-drc-markers` stand in and judge every
   marker. Sign-off read them again in that run, with the same result.
-- Met in the run of `5ddd6af`, new since release 1.3: power and drop over
-  the scan at every level, within the power goals and the drop shares; the memory wrapper, register
-  read path and clock gate latch unit benches (`make checks`), the wrapper
-  bench catching sign-off's surviving mutant 22 (24 in the final revision),
-  which stays a listed survivor of sign-off's draw.
+- Met in the run of `5f55eb6`: scan chain 0's ports timed on `reg_clk` in
+  `shift` at both tops, hold +20.2 ps and +70.8 ps at the base, +23.7 ps
+  and +82.6 ps at the final revision; every other figure below.
 - Closed: specification, model, RTL (frozen), testbench, constraints,
   synthesis, layouts and hand-off views of both revisions, spare cells, the
   top's grid within M1 to M7, and the lane.
-- Open: release 1.4's release run from the grid's fix, and its tag; the
-  run of `5ddd6af` failed the frozen pins against release 1.3 (VSS pins'
-  north ends), which its own checks did not hold then. Nothing else beyond
-  the `tool:` rows above.
+- Open: nothing beyond the `tool:` rows above.
 
 ## Targets
 
@@ -77,27 +68,28 @@ but for the VSS pins' north ends (above).
 | Scan length, 32 hypotheses at 7 passes | under 70,000 cycles | 64,302 | 64,302 | bench `workload` |
 | Lane setup at SS, func | 0.943 ns, 28 ps uncertainty, 5% OCV | +36.5 ps (1.3: +36.5 ps) | same lane | lane sign-off |
 | Lane hold at FF | 8 ps uncertainty | +9.2 ps (1.3: +9.2 ps) | same lane | lane sign-off |
-| Top setup, both modes, every corner | met | +12.6 ps (1.3: +13.4 ps) | +3.1 ps (1.3: +6.3 ps) | top sign-off |
-| Top's own register-to-register setup at SS | at least +10 ps | +12.6 ps (1.3: +31.1 ps) | +15.2 ps (1.3: +50.8 ps) | top sign-off's endpoints, ports apart |
-| Top hold, both modes, every corner | met | +9.4 ps (1.3: +11.7 ps) | +10.9 ps (1.3: +10.0 ps) | top sign-off |
-| Flat timing, both levels | met | setup +12.1 ps, hold +4.0 ps (1.3: +24.1 ps, +4.6 ps) | setup +14.5 ps, hold +6.7 ps (1.3: +26.1 ps, +1.0 ps) | `make check-flat-timing` |
-| Lanes' registers against the top's, flat | within 30 ps | -6.9 to -18.1 ps | -16.1 to -16.4 ps | `make check-flat-timing` |
-| Capture port, 615 ps in and out | met | setup +18.0 ps, hold +9.4 ps (1.3: +12.3 ps, +12.2 ps) | setup +3.3 ps, hold +11.4 ps (1.3: +6.2 ps, +9.8 ps) | `make check-capture-window` |
+| Top setup, both modes, every corner | met | +13.9 ps (1.3: +13.4 ps) | +14.9 ps (1.3: +6.3 ps) | top sign-off |
+| Top's own register-to-register setup at SS | at least +10 ps | +27.0 ps (1.3: +31.1 ps) | +41.6 ps (1.3: +50.8 ps) | top sign-off's endpoints, ports apart |
+| Top hold, both modes, every corner | met | +11.6 ps (1.3: +11.7 ps) | +10.6 ps (1.3: +10.0 ps) | top sign-off |
+| Scan chain 0's ports in shift, on reg_clk | met | setup +4,777.6 ps, hold +20.2 ps | setup +4,757.6 ps, hold +23.7 ps | top sign-off, `make check-scan-ports` |
+| Flat timing, both levels | met | setup +23.5 ps, hold +7.7 ps (1.3: +24.1 ps, +4.6 ps) | setup +15.3 ps, hold +9.0 ps (1.3: +26.1 ps, +1.0 ps) | `make check-flat-timing` |
+| Lanes' registers against the top's, flat | within 30 ps | -14.6 to -17.2 ps | +1.4 to +2.5 ps | `make check-flat-timing` |
+| Capture port, 615 ps in and out | met | setup +13.8 ps, hold +14.3 ps (1.3: +12.3 ps, +12.2 ps) | setup +15.0 ps, hold +11.4 ps (1.3: +6.2 ps, +9.8 ps) | `make check-capture-window` |
 | Hand-off port, 380 ps in and out | met | met | met | top sign-off |
 | Slew at SS | 320 ps | met | met | sign-off `electrical` |
-| Register clock edges at TT | 60 ps | lane 32.8 ps, top 31.7 ps (1.3: 32.1 ps) | 30.6 ps (1.3: 29.4 ps) | sign-off `clocks` |
-| Outline | about 1.6:1, frozen | 344.7 x 214.9 um, 1.60:1, lanes and memories as in 1.3; VSS pins' north ends 0.135 um short of 1.3's (fixed in `6f7b1e0`, not yet released) | same, pins and blocks as in the base | `make check-frozen-floorplan`, sign-off `frozen` |
+| Register clock edges at TT | 60 ps | lane 32.8 ps, top 31.6 ps (1.3: 32.1 ps) | 32.6 ps (1.3: 29.4 ps) | sign-off `clocks` |
+| Outline | about 1.6:1, frozen | 344.7 x 214.9 um, 1.60:1, pins, lanes and memories as in 1.3 | same, pins and blocks as in the base | `make check-frozen-floorplan`, sign-off `frozen` |
 | Lane utilization | 54% | 54.7% with the spares, 54.2% without | same lane | placed lane, `make check-floorplan` |
-| Top's own utilization | 46%, 56% after the drop | 47.6% with the spares, 47.2% without (51.5% with 3,500 cells reserved; 1.3: 46.4%) | 49.3% with the spares, 48.9% without (1.3: 49.5%) | placed top, `make check-floorplan`, `make check-floorplan-final` |
+| Top's own utilization | 46%, 56% after the drop | 46.3% with the spares, 45.9% without (50.2% with 3,500 cells reserved; 1.3: 46.4%) | 49.8% with the spares, 49.4% without (1.3: 49.5%) | placed top, `make check-floorplan`, `make check-floorplan-final` |
 | Channels between lanes | under 12 um | 5.13 and 5.4 um | same | placed top |
 | Routing layers | lane M1-M5, top M1-M7, supply within each | lane M1-M5, supply pins on M5; top M1-M7, supply pins on M7 | top M1-M7, supply pins on M7 | sign-off `routing` |
 | Static IR drop over the scan, lane | 1% | 0.441% VDD, 0.442% VSS (1.3: 0.675%, 0.731%), fed at u_lane0's landings on VDD, u_lane1's on VSS | same lane | lane sign-off |
 | Static IR drop over the scan, top | 2% | 1.557% VDD, 1.321% VSS at u_lane2 (1.3: 3.030%, 3.199%) | same | top sign-off `ir` |
-| Static IR drop over the scan, top's own cells | 2% | 0.957% VDD, 1.073% VSS | same | `make check-top-cell-drop` |
+| Static IR drop over the scan, top's own cells | 2% | 0.956% VDD, 1.073% VSS | 1.103% VDD, 1.073% VSS | `make check-top-cell-drop` |
 | Static IR drop over the scan, top at the lanes' landings | 2% | 0.109% VDD, 0.109% VSS | same | `make check-landing-drop` |
-| Power over the scan at TT | goal: release 1.3's figure; lane 24.0972, base 144.2040, final 145.1756 mW | 144.095 mW, lanes included (1.3: 144.204 mW); lane 24.097 mW (1.3: 24.097 mW) | 145.036 mW (1.3: 145.176 mW) | sign-off `power`, `goals` |
-| Power over the whole workload at TT, bring-up | lane 15.75 mW, base 103.6 mW, final 104.0 mW | 61.47 mW (1.3: 61.61 mW); lane 8.97 mW | 61.91 mW (1.3: 62.10 mW) | `make bringup-energy` |
-| SLVT cells | at most 35% | lane 6.6%, top 13.3%, 8.5% in all (1.3: 15.4%, 9.1%) | top 19.5%, 10.3% in all (1.3: 15.5%, 9.3%) | `scripts/slvt_share.py` |
+| Power over the scan at TT | goal: release 1.3's figure; lane 24.0972, base 144.2040, final 145.1756 mW | 143.787 mW, lanes included (1.3: 144.204 mW); lane 24.097 mW (1.3: 24.097 mW) | 145.125 mW (1.3: 145.176 mW) | sign-off `power`, `goals` |
+| Power over the whole workload at TT, bring-up | lane 15.75 mW, base 103.6 mW, final 104.0 mW | 61.41 mW (1.3: 61.61 mW); lane 8.97 mW | 62.03 mW (1.3: 62.10 mW) | `make bringup-energy` |
+| SLVT cells | at most 35% | lane 6.6%, top 17.0%, 9.4% in all (1.3: 15.4%, 9.1%) | top 15.8%, 9.4% in all (1.3: 15.5%, 9.3%) | `scripts/slvt_share.py` |
 | Update loop | at most 12 cycles | 12 | same lane | `scripts/update_loop.py` |
 | Scan chains | about 800 flops | lane 6 x 584, top's longest 736 | top's longest 762 | `scripts/scan_shift.py` |
 | Cells, lane | estimate 26,000 | 25,979 logic cells, and 297 spares | same lane | synthesis |
@@ -117,10 +109,10 @@ packages. It runs the lock, design and bench checks of both levels, and the
 coverage and mutants of the top, which take in every module, the lane's included,
 the model's tests, the lane through placement with the layout's checks, the
 proof of the placed lane against the RTL, the floorplan check of both placed
-levels and the early sign-off of both levels.
-`.ci/run` passed on a clean clone of commit `0a4aac3` with an empty HOME
-in 906 s on 2026-12-23 (a layout trial ran beside it), and on commit
-`6711395` in 963 s.
+levels, the scan port clocks of both placed levels with that check's
+negative, and the early sign-off of both levels.
+`.ci/run` passed on a clean clone of commit `5f55eb6` with an empty HOME
+in 536 s on 2026-12-23, beside that commit's sign-off run.
 
 `make signoff` rebuilds both revisions from RTL to GDS with their
 hand-off views, the final one as an ECO on the base's placed top, runs the
@@ -128,14 +120,14 @@ three whole sign-offs over the scan, the bring-up energy runs over the whole
 workload (`make bringup-energy`), the project's own checks of both tops, the
 frozen floorplan check and the equivalence proofs, and gathers the hand-off
 folders (`make handoff`, `doc/integration.rst`); with
-`SIGNOFF_FLAGS=--record` it also renews `runs/signoff.csv`. The release run
-of 1.4 took 153 minutes with `SIGNOFF_JOBS=12` and four layout threads
-(release 1.3's, without the bring-up runs, 60 minutes). The layout tool's
-results depend on its thread count, so the release figures hold at four
-layout threads. `make check-negative` runs each project check on a bad
+`SIGNOFF_FLAGS=--record` it also renews `runs/signoff.csv`. The run of
+`5f55eb6` took 65 minutes with `SIGNOFF_JOBS=12` and four layout threads
+(an earlier one of `5ddd6af`, 153 minutes). The layout tool's results
+depend on its thread count, so the figures hold at four layout threads. `make check-negative` runs each project check on a bad
 input and expects it to fail. Other targets run single
 stages (`make synth-cde_lane`, `make place-chub_cde`, `make final-source`,
-`make final-final`, `make views`, `make bench`, `make checks`). Release
+`make final-final`, `make views`, `make bench`, `make checks`, `make
+check-scan-ports`). Release
 1.2's metal ECO tops are built from its own commit, `c73ae1f`.
 
 The project needs the installed `signoff` command (the project's sign-off:
