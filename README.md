@@ -52,7 +52,8 @@ check-frozen-floorplan`.
   memories' pins inside the lane's GDS (M4.W.3, 478 markers at the base, 456
   at the final revision, in the run of `5f55eb6`). `make
   check-memory-vias` and `make check-drc-markers` stand in and judge every
-  marker. Sign-off read them again in that run, with the same result.
+  marker. Sign-off 1.6d read them again in that run and still reports
+  them.
 - Met in the run of `5f55eb6`: scan chain 0's ports timed on `reg_clk` in
   `shift` at both tops, hold +20.2 ps and +70.8 ps at the base, +23.7 ps
   and +82.6 ps at the final revision; every other figure below.
