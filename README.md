@@ -113,7 +113,8 @@ proof of the placed lane against the RTL, the floorplan check of both placed
 levels, the scan port clocks of both placed levels with that check's
 negative, and the early sign-off of both levels.
 `.ci/run` passed on a clean clone of commit `5f55eb6` with an empty HOME
-in 536 s on 2026-12-23, beside that commit's sign-off run.
+in 536 s on 2026-12-23, beside that commit's sign-off run, and on commit
+`9494c8b` in 473 s on 2026-12-24.
 
 `make signoff` rebuilds both revisions from RTL to GDS with their
 hand-off views, the final one as an ECO on the base's placed top, runs the
